@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by readers who had no part in it and who worked concrete cases through it. A second reading of the plan and the requirements added cases S1 to S3. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their plusargs, as in the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The interrupt sources are in ``clk_core`` but ``irq`` is an ``hclk`` port with a 1.25 ns budget. Timed from ``clk_core`` it misses by 388 ps, and cut as asynchronous it has no bound.
+     - The level passes through a ``sync_bit`` into ``hclk``, and an ``hclk`` flop reset by ``hresetn`` drives the pin.
+     - Crossings check. Run ``test=registers`` raises, reads and clears an interrupt with each of ``hresetn`` and ``core_rst_n`` alone.
+   * - R2
+     - serious
+     - A byte-domain reset zeroes the Gray write pointer in one edge, the core samples a mix of old and new bits and delivers a stale entry into an open packet.
+     - Pointers are never reset. A reset raises a held clear request, and both pointers are zeroed only while both sides are stopped.
+     - Proof ``formal/buffer_clear.sby``. Run ``test=reset_rx`` resets each port alone mid-packet at random phases.
+   * - R3
+     - serious
+     - With a byte clock stopped, a core reset clears the read pointer, and the core waits forever or restarts against a stale write pointer.
+     - The clear request is a level held until acknowledged, so the port stays stopped until its clock returns while the other ports run.
+     - Run ``test=reset_core`` stops one byte clock, resets the core and restarts the clock.
+   * - R4
+     - serious
+     - A lookup keyed on {port, VC, DT} let frame start and frame end match no line context, so timestamps went stale and the last words of a frame waited for the next frame.
+     - Short packets match {port, VC} and act on every enabled context of that VC.
+     - Runs ``test=workload`` and ``test=frames`` (two contexts on one VC, RAW12 and embedded data).
+   * - R5
+     - serious
+     - With unequal pipeline depths a bank sampled one word's data at another's address, and reads from near and far banks arrived in one cycle.
+     - Write data travels with its request stage for stage, equal for every pair. Read data returns with one fixed latency from every bank.
+     - Crossbar assertion on the data at the bank pins. Run ``test=order`` alternates tiles between the nearest and farthest banks.
+   * - R6
+     - serious
+     - ``out_ready`` falls while 4 or 5 reads are in flight, and a two-entry skid buffer loses beats.
+     - The reader is credit-based, and the output FIFO covers the read round trip and the registered ``out_ready``.
+     - Run ``test=backpressure`` with random ``out_ready``, a drop in every cycle of a tile, and long holds.
+   * - R7
+     - serious
+     - Back-to-back inserts both compare against the old queue, and the queue loses its order.
+     - An insert also compares against the key being placed, a pop moves the insertion point, and equal keys go behind.
+     - Proof ``formal/queue_order.sby``. Run ``test=order`` with frame ends on all four ports within a few cycles.
+   * - R8
+     - serious
+     - Liberty charges every SRAM clock edge, so the 12 macros draw 62.9 mW, not the 23.2 mW that the grid was planned for.
+     - Each SRAM clock is gated in its wrapper by its enable, and the grid is sized for the signed-off total.
+     - signoff power and ir on the routed design.
+   * - R9
+     - serious
+     - The lower arm left 0.76 um for two port buffers.
+     - All four buffers sit in a row at the notch corner.
+     - Floorplan check in CI, and signoff placement.
+   * - R10
+     - minor
+     - The arbiters were in the corner in one place and in the pair channels in another.
+     - The arbiters sit in the pair channels and the request pipeline in the corner.
+     - Floorplan picture and the placed timing of the grant path.
+   * - R11
+     - minor
+     - The budget omitted the 80 ps of skew, swapped the SRAM read figures, and sized the read path at 150 um.
+     - About 630 ps of logic and wire. 218 ps in Liberty and 240 ps derated. The read path is sized at 200 um.
+     - The timing budget in the timing document, checked against the first placed timing report.
+   * - S1
+     - serious
+     - A read that loses to a write is granted a cycle late, in the same cycle as the next tile's first read at another bank, and the two collide on the return path or swap.
+     - Reads wait in order at their bank, and the reader starts the next tile only after the last read of the current one has returned.
+     - Run ``test=order``: a write wins at the bank of a tile's last read while the next tile is in another bank.
+   * - S2
+     - serious
+     - After a lost frame end, the next frame start relabels the old frame's open tile, and its words lead the new frame.
+     - Every tile closes at its line's end, and a frame start first closes any open tile with the old labels, flagged ``forced``.
+     - Run ``test=frames``: a frame end is lost before the next frame start.
+   * - S3
+     - serious
+     - After a truncated or odd-length line the descriptor cannot locate lines, because tiles mix lines and padding is invisible.
+     - A tile closes at the end of each long packet, and its descriptor gives the line, the word offset within it and the valid bytes of the last word.
+     - Runs ``test=frames`` and ``test=errors`` with truncated and odd-length lines.

@@ -1,0 +1,175 @@
+Interface
+=========
+
+``csi_capture`` has four camera ports on forwarded byte clocks, an output stream and a timestamp input on ``clk_core``, an AHB-Lite register port on ``hclk``, and scan ports. Every input is sampled on the rising edge of the clock named for it. This page gives every port and register, and the outcome wherever two requests can meet on one resource.
+
+Ports
+-----
+
+Camera ports (N is 0 to 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  ======  ==============  =====================================================
+Port               Dir    Width   Clock           Meaning
+=================  =====  ======  ==============  =====================================================
+rx_byteclkN        in     1       (clock)         byte clock forwarded by the PHY, 312.5 MHz
+rxN_rst_n          in     1       asynchronous    reset of the port's byte domain, active low
+rxN_data           in     32      rx_byteclkN     lane L byte at bits 8L+7 to 8L
+rxN_valid          in     4       rx_byteclkN     lane L byte valid at bit L
+=================  =====  ======  ==============  =====================================================
+
+A transmission (burst) holds exactly one CSI-2 packet. On each lane, valid rises once at the start of the burst, stays high for one byte per cycle, and falls once. Lane L carries bytes L, L+4, L+8 and so on of the packet, so lanes end at most one byte apart. The first valid byte of the four lanes may arrive in different cycles, at most 3 byte-clock cycles apart. Between the last valid byte of one burst (on any lane) and the first of the next, every valid is low for at least 4 cycles.
+
+A packet starts with its 4-byte header. Byte 0 is the data identifier (DT in bits 5:0, VC[1:0] in bits 7:6), bytes 1 and 2 are the word count WC (low byte first), and byte 3 holds the ECC in bits 5:0 and VCX, which is VC[3:2], in bits 7:6. A long packet (DT 0x10 and above) continues with WC payload bytes and a 2-byte CRC, low byte first. A short packet (DT 0x00 to 0x0F) ends after its header, and its WC field is a 16-bit data field (the frame number for a frame start).
+
+Output stream
+~~~~~~~~~~~~~
+
+=============  =====  ======  =================================================================
+Port           Dir    Width   Meaning
+=============  =====  ======  =================================================================
+out_valid      out    1       a beat is presented
+out_ready      in     1       the DMA takes the beat
+out_data       out    128     descriptor or payload data
+out_tag        out    5       context number of the tile
+out_desc       out    1       this beat is the tile's descriptor
+out_last       out    1       this beat is the tile's last data beat
+=============  =====  ======  =================================================================
+
+A beat transfers on each rising edge of ``clk_core`` at which ``out_valid`` and ``out_ready`` are both high. While ``out_valid`` is high and the beat has not transferred, ``out_data``, ``out_tag``, ``out_desc`` and ``out_last`` hold. Each tile leaves as one descriptor beat followed by its data beats, with no beat of another tile between them. ``out_valid`` never waits for ``out_ready``.
+
+Descriptor beat (``out_desc`` = 1):
+
+=========  ======  ============================================================================
+Bits       Field   Meaning
+=========  ======  ============================================================================
+63:0       ts      ``ts_value`` sampled at the context's last frame start
+79:64      frame   frame number from that frame start's data field
+95:80      line    line number within the frame (0 for the first long packet after frame start)
+107:96     offset  index of the tile's first data word within its line, in 16-byte words
+114:108    words   number of data beats, 1 to 64
+118:115    bytes   valid bytes in the last data beat, 0 meaning 16
+119        end     the tile holds the last word of its line
+120        crc     the line's CRC failed (only with ``end``)
+121        trunc   the line ended before its word count: lanes stopped, buffer overflow, or a reset
+122        corr    the line's header had a corrected single-bit error
+123        forced  the tile was closed by a frame start or a context write, not by its line's end
+124        ovf     the port's buffer overflowed during this line
+125        nofs    no frame start was seen for the context since it was enabled, so ts and frame are 0
+127:126    zero    always 0
+=========  ======  ============================================================================
+
+Data beats carry payload bytes in order, the first at bits 7:0. Bytes past ``bytes`` in the last beat are 0.
+
+Timestamp
+~~~~~~~~~
+
+=============  =====  ======  =================================================================
+Port           Dir    Width   Meaning
+=============  =====  ======  =================================================================
+ts_value       in     64      time from the time-sync unit, on ``clk_core``
+=============  =====  ======  =================================================================
+
+A frame start takes ``ts_value`` as registered at the input on some ``clk_core`` edge after the frame start's last byte reached the lane pins and before any tile of the new frame leaves. The testbench holds ``ts_value`` steady around frame starts, or checks the value against that window.
+
+Register port
+~~~~~~~~~~~~~
+
+AHB-Lite slave on ``hclk`` with ``hresetn``: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready`` in, and ``hrdata[31:0]``, ``hreadyout``, ``hresp`` out. ``irq`` is an ``hclk`` output, active high.
+
+Only word transfers (``hsize`` = 2) to word-aligned addresses are served. Every other NONSEQ or SEQ transfer gets the two-cycle ERROR response, and so does every transfer while the core is in reset (see Resets). A served transfer inserts wait states while it crosses into ``clk_core`` and back, and then gives OKAY. Transfers complete in order, and each one takes effect in the core before the next starts, so a read after a write to the same register returns the written value. IDLE and BUSY transfers get a zero-wait OKAY.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  =====  ======  ====================================================================
+Port           Dir    Width   Meaning
+=============  =====  ======  ====================================================================
+clk_core       in     1       core clock, 1.125 GHz
+core_rst_n     in     1       core reset, asynchronous, active low
+hclk           in     1       register port clock, 400 MHz
+hresetn        in     1       register port reset, asynchronous, active low
+test_mode      in     1       0 in function; 1 makes clock gates transparent and holds resets off
+scan_en        in     1       scan shift enable
+scan_in        in     16      scan chain inputs
+scan_out       out    16      scan chain outputs, 0 in the RTL
+=============  =====  ======  ====================================================================
+
+Registers
+---------
+
+Addresses are byte offsets in ``haddr[11:0]``. Unlisted addresses read 0 and ignore writes, with an OKAY response. RO registers ignore writes unless the table says that a write clears them. Counters are 16 bits wide, stop at 0xFFFF, and read in bits 15:0.
+
+=============  ===============  ======  =========================================================
+Offset         Name             Access  Contents
+=============  ===============  ======  =========================================================
+0x000          ID               RO      0x43534932
+0x004          PARAMS           RO      bits 7:0 CONTEXTS, bits 15:8 tiles (32), bits 19:16 ports (4)
+0x008          IRQ_STATUS       W1C     event bits, below
+0x00C          IRQ_ENABLE       RW      one enable for each IRQ_STATUS bit
+0x010          POOL             RO      bits 5:0 free tiles, bits 13:8 tiles waiting in the queue
+0x100 + 32P    PORT_PACKETS     RC      packets whose header was good or corrected, port P
+0x104 + 32P    PORT_CORRECTED   RC      headers with a corrected single-bit error
+0x108 + 32P    PORT_ECC_ERRORS  RC      headers with an uncorrectable error (packet dropped)
+0x10C + 32P    PORT_CRC_ERRORS  RC      long packets whose CRC failed
+0x110 + 32P    PORT_OVERFLOWS   RC      packets cut or lost by a full port buffer
+0x114 + 32P    PORT_UNMATCHED   RC      long packets that matched no enabled context
+0x118 + 32P    PORT_ALIGN       RC      bursts dropped because the lanes could not be aligned
+0x400 + 16C    CTX_CFG          RW      bit 0 enable, bits 5:4 port, bits 11:8 VC, bits 21:16 DT
+0x404 + 16C    CTX_FRAME        RO      bits 15:0 frame number, bits 31:16 line count
+0x408 + 16C    CTX_TILES        RC      tiles of context C handed to the output queue
+0x40C + 16C    CTX_DROPS        RC      lines cut short because no tile was free
+=============  ===============  ======  =========================================================
+
+RC means read-only, and any write clears the counter. C runs from 0 to CONTEXTS-1; addresses of higher contexts read 0.
+
+IRQ_STATUS bits (W1C: writing 1 clears the bit):
+
+===  ============  ================================================================
+Bit  Name          Set when
+===  ============  ================================================================
+0    ecc_error     a header had an uncorrectable error
+1    crc_error     a long packet's CRC failed
+2    overflow      a port buffer dropped an entry
+3    pool_empty    a line was cut because no tile was free
+4    unmatched     a long packet matched no enabled context
+5    align_error   a burst was dropped for lane alignment
+===  ============  ================================================================
+
+``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE. It follows the core's registers through a synchronizer into ``hclk``, 2 to 4 ``hclk`` cycles later.
+
+Outcomes where requests meet
+----------------------------
+
+=================================================  ===========================================================================
+Case                                               Outcome
+=================================================  ===========================================================================
+Two camera ports write one bank in one cycle       One write is granted per bank per cycle, round-robin between ports. The other waits; no data is lost. The order is free.
+A write and a read meet at one bank                The write is granted; the read waits at the bank. Reads of one tile return in order, and the reader starts the next tile only after the last read of the current one has returned, so no two tiles interleave.
+Queue insert meets a pop                           Both happen. The popped tile is the head before the insert, and the inserted tile is placed among the rest.
+Two inserts in consecutive cycles                  Both take their sorted places. A tile goes behind every queued tile with an equal timestamp, so each context's tiles leave in the order they were closed.
+Two contexts match one long packet                 The lowest-numbered enabled context takes it.
+A short packet and several contexts                It acts on every enabled context with the packet's port and VC, whatever their DT.
+An AHB access during core reset                    ERROR response; the core sees nothing.
+An AHB access that meets a core reset              ERROR response. A write may or may not have reached the core before the reset cleared it.
+A write to CTX_CFG of a live context               Takes effect for the next packet. The context's open tile, if any, is closed with ``forced``, and the rest of a line in progress on it is dropped.
+A counter increments in the cycle of its clear     The clear wins, and the count restarts at 0.
+An event in the cycle of its W1C                   The event wins, and the bit stays set.
+A port buffer is full                              The entry is dropped, and the rest of that packet too. Its line ends with ``trunc`` and ``ovf``, and PORT_OVERFLOWS counts it and every packet lost before space returned.
+No tile is free for a line's next word             The word and the rest of the line are dropped, the tile already filled closes at the line's end with ``trunc``, and CTX_DROPS counts the line.
+=================================================  ===========================================================================
+
+Resets
+------
+
+Each reset is an asynchronous input, synchronized inside the block, and must be held low for at least 4 cycles of its own clock, with that clock running. The resets can be applied in any order and overlap in any way.
+
+=============  ==========================================================================================
+Reset          What a reset of this domain alone does
+=============  ==========================================================================================
+rxN_rst_n      Port N's lane logic restarts and waits for the next burst. The entries of port N that the core has not yet read are discarded, the line in progress ends as truncated, and the other ports run on.
+core_rst_n     Every context is disabled, every counter, the queue and the tile pool are cleared, and the output stream holds ``out_valid`` low. Each camera port discards its packet in progress and accepts nothing until the core is out of reset and the port's buffer has been cleared. AHB transfers get ERROR.
+hresetn        The AHB slave, the ``hclk`` side of the register bridge and the ``irq`` flop reset. Core registers keep their values. A transfer cut by the reset may or may not have taken effect.
+=============  ==========================================================================================
+
+A camera port whose byte clock is stopped during a core reset keeps its buffer cleared and waits; when its clock returns, the port restarts with its next burst and the other ports are not delayed. After any reset ends, the first AHB transfer, the first burst on a port and the first ``out_ready`` are handled normally as soon as the logic behind them has left reset. Until then an AHB transfer gets ERROR, a burst is dropped, and ``out_valid`` stays low.

@@ -1,0 +1,195 @@
+Specification
+=============
+
+Kagoshima-CSI is the capture front end of an automotive data recorder. It receives four MIPI CSI-2 camera links from the chip's D-PHY receiver, decodes their packets, stores line data as frame tiles in eight SRAM banks, and streams completed tiles to the recording DMA in the order of their frame-start timestamps. It is one flat level, ``csi_capture``, in ASAP7 at a 1.125 GHz core clock, with the modes ``func`` and ``shift``. The ports and registers are in the interface document, the floorplan in the floorplan document, the timing budgets and constraints in the timing document.
+
+Data flow
+---------
+
+Each camera port has its own byte-clock domain. Its lane bytes are captured at the block pins, merged into 32-bit words, decoded and written as entries into the port's two-clock buffer. Everything after the buffer runs on ``clk_core``. An unpacker per port reads entries and packs payload into 16-byte words. The write scheduler maps each packet to a channel context, allocates tiles and returns a write address, and the port then writes its word into a tile bank through the crossbar. A tile closes when it is full or when its line ends. Closed tiles wait in a queue sorted by frame-start timestamp, and the output merger reads them out of the banks and streams them.
+
+=================  ==============  ======  ================================================================
+Unit               Clock           Count   Function
+=================  ==============  ======  ================================================================
+lane_capture       rx_byteclkN     4       36 capture flops at the lane pins
+lane_merger        rx_byteclkN     4       per-lane deskew FIFO of depth 4, lane alignment, 32-bit words
+header_decoder     rx_byteclkN     4       header ECC, word count, payload CRC, buffer entries
+port_buffer        both            4       64x64 two-clock SRAM, Gray pointers, overflow, clear handshake
+port_unpacker      clk_core        4       entry reads, 16-byte packing, one request at a time
+write_scheduler    clk_core        1       context lookup and state, tile allocation and closing
+bank_crossbar      clk_core        1       request pipelines, bank arbiters, read return
+output_merger      clk_core        1       sorted tile queue, bank reader, output FIFO, stream port
+ahb_slave          hclk            1       AHB-Lite slave with wait states
+reg_bridge         hclk, clk_core  1       request and acknowledge handshake into the core
+reg_file           clk_core        1       context configuration, counters, interrupt
+=================  ==============  ======  ================================================================
+
+Wrappers hold every SRAM (``sram_256x128``, ``sram_2clk_64x64``), clock gate (``clock_gate`` around ``ICGx1_ASAP7_75t_R``) and synchronizer (``sync_bit``, ``reset_sync``). The project's own behavioural models of the two macros are in ``rtl/models``, because the kit's model of the two-clock register file has the wrong ports and the single-port model ORs writes.
+
+Rates
+~~~~~
+
+At line rate a port delivers 32 bits each byte clock, which is one 16-byte word every 14.4 core cycles, 277.8 words per 1000 core cycles for the four ports. A 1920-pixel RAW12 line is a long packet of 2,880 payload bytes (180 words), which with header, CRC and the minimum gap of 4 byte cycles takes 726 byte cycles, so the four ports offer 275.5 words per 1000 core cycles. The output drains one beat per cycle, and a line costs 180 data beats and 3 descriptor beats. The sustained workload must deliver at least 270 payload words per 1000 core cycles.
+
+Each port is served one 16-byte word at a time: the scheduler answers in a few cycles and the crossbar write is acknowledged in a few more, well inside the 14.4 cycles that a word takes to arrive. A buffer of 64 entries holds 64 byte cycles, about 230 core cycles of stall.
+
+Lane capture and merging
+------------------------
+
+``lane_capture`` registers ``rxN_data`` and ``rxN_valid`` on every rising edge of ``rx_byteclkN``. These 36 flops have no reset and no logic in front of them, and they are placed at their pins.
+
+``lane_merger`` gives each lane a FIFO of four bytes. A burst starts when any lane's valid rises while the merger is idle. From then on each lane pushes its valid bytes, and a word is popped when all four FIFOs hold a byte, with lane L's byte in bits 8L+7 to 8L. A lane has ended once its valid has fallen. When every lane has ended, the remaining bytes form a last, partial word (lanes 0 upward, 1 to 3 bytes), and the burst ends. The merger marks the first word of a burst and gives every word its byte count.
+
+A lane whose FIFO would take a fifth byte, or whose valid rises again before the burst ends, stops the burst: the merger reports an alignment error and drops everything up to the point where all four valids have been low for a cycle.
+
+Header decoding
+---------------
+
+The first word of a burst is the packet header, bits D0 to D23 (the data identifier and word count, D0 being bit 0 of byte 0), D24 and D25 (VCX), and the received parity P5 to P0 in byte 3, bits 5:0. Parity bit Pk is the exclusive OR of the data bits whose column in the table below has bit k set.
+
+====  ======  ====  ======  ====  ======  ====  ======  ====  ======  ====  ======
+Bit   Column  Bit   Column  Bit   Column  Bit   Column  Bit   Column  Bit   Column
+====  ======  ====  ======  ====  ======  ====  ======  ====  ======  ====  ======
+D0    0x07    D5    0x15    D10   0x23    D15   0x2C    D20   0x1F    D25   0x3E
+D1    0x0B    D6    0x16    D11   0x25    D16   0x31    D21   0x2F
+D2    0x0D    D7    0x19    D12   0x26    D17   0x32    D22   0x37
+D3    0x0E    D8    0x1A    D13   0x29    D18   0x34    D23   0x3B
+D4    0x13    D9    0x1C    D14   0x2A    D19   0x38    D24   0x3D
+====  ======  ====  ======  ====  ======  ====  ======  ====  ======  ====  ======
+
+The syndrome is the received parity XOR the parity computed from the received bits. A zero syndrome is a good header. A syndrome equal to one data bit's column flips that bit, and a syndrome with exactly one bit set is an error in the parity itself; both count as corrected. Any other syndrome is an uncorrectable error: the decoder writes an ECC-error end entry and drops the rest of the burst. Some double errors give the column of a third bit and are miscorrected; the code cannot tell them apart.
+
+After the header, a long packet's payload bytes enter the CRC and leave as payload entries until WC bytes have passed. The next two bytes are the received CRC, low byte first. The CRC-16 has the polynomial x^16 + x^12 + x^5 + 1, takes each byte least significant bit first, starts from 0xFFFF and is not inverted at the end. In the reflected form, for each byte b: crc ^= b, then eight times crc = (crc >> 1) ^ (0x8408 if crc & 1 else 0). A zero-length payload has the CRC 0xFFFF. Bytes after the CRC in the burst are ignored. A burst that ends before WC + 2 bytes ends the packet as truncated, and its CRC is not judged.
+
+Buffer entries
+~~~~~~~~~~~~~~
+
+Each buffer entry is 64 bits: ``data`` in bits 31:0 and ``side`` in bits 63:32.
+
+===========  ===========  =================================================================================
+Kind         side[1:0]    Contents
+===========  ===========  =================================================================================
+payload      0            data: up to 4 payload bytes, first at bits 7:0. side[4:2]: byte count 1 to 4
+long header  1            data: WC at 15:0, DT at 21:16, VC at 25:22. side[5]: corrected
+short        2            data: data field at 15:0, DT at 21:16, VC at 25:22. side[5]: corrected
+end          3            side[6] crc error, side[7] truncated, side[8] overflow, side[9] ECC error,
+                          side[10] alignment error, side[23:16] packets lost to overflow since the last end
+===========  ===========  =================================================================================
+
+Every long packet whose header entry was written is followed by exactly one end entry. An end entry also reports a burst dropped for ECC or alignment, with no header before it. A short packet is one entry.
+
+When the buffer is full, the entry is dropped and so is the rest of its packet. The write side then owes an end entry with ``overflow`` set (and ``truncated`` where the packet's header was written), which it writes as soon as there is room; packets that start while it is owed are dropped whole and counted in its lost field, which stops at 255. The core adds one to PORT_OVERFLOWS for the owed end's own packet, if its header was written, and the lost count.
+
+Port buffer
+-----------
+
+``port_buffer`` holds one ``fakeregfile_64x64`` through ``sram_2clk_64x64``: writes on ``rx_byteclkN``, reads on ``clk_core``, read data one cycle after the read. Pointers are 7-bit binary counters with Gray copies; each side passes its Gray pointer through a two-flop ``sync_bit`` chain per bit. The buffer is full when the write pointer is 64 ahead of the synchronized read pointer and empty when the read pointer equals the synchronized write pointer.
+
+Clear handshake
+~~~~~~~~~~~~~~~
+
+Neither pointer is ever reset directly, because a pointer that jumps to zero is sampled by the other side as an arbitrary mix of old and new bits. Each side has a request level ``req`` and an acknowledge level ``ack`` that cross through ``sync_bit`` chains.
+
+1. A side's own reset sets its ``req``, and the side stops: it uses neither the buffer nor the peer's pointer.
+2. A side that sees the peer's ``req`` stops. The byte side drops the rest of its packet in progress. The core side discards unread entries, and its unpacker ends the open packet as truncated. The side then zeroes its own pointer and sets ``ack``.
+3. A side with ``req`` set that sees the peer's ``ack`` zeroes its own pointer and clears ``req``.
+4. A side with ``ack`` set that sees the peer's ``req`` clear clears ``ack``.
+5. A side runs again once its own and the peer's ``req`` and ``ack`` have all been seen clear for 3 of its own cycles.
+
+A pointer is zeroed only by a side that is stopped and knows that the peer has stopped, and each side changes its pointer at least one of its own cycles before the level that tells the peer. Because a side runs again only after the synchronizers have carried that level and three more cycles, it never reads a pointer in transition. Both sides stay stopped while either request is set, so a core reset whose port has a stopped byte clock leaves the port cleared and waiting until the clock returns, while the other ports run. A byte side that restarts waits for the next burst.
+
+Core write path
+---------------
+
+Port unpacker
+~~~~~~~~~~~~~
+
+The unpacker reads its buffer while it has room, one entry per cycle at most. It turns a header entry into a start request, a short entry into a short request, and an end entry into an end request, and packs payload bytes densely into 16-byte words. A word is requested when it holds 16 bytes, or at the packet's end with the remaining bytes. The unpacker presents one request at a time to the scheduler and waits for its answer. For a word, the answer is a bank and row, or a drop. The unpacker then sends the write through its own crossbar port and waits for the acknowledge before it presents the next request. When its buffer is cleared, the unpacker writes the word it has partly packed, if any, and then sends an end request marked truncated.
+
+Write scheduler
+~~~~~~~~~~~~~~~
+
+The scheduler takes one request per cycle, round-robin between the four unpackers and the register file, and has at most one request of each port in its pipeline. It holds a context table of CONTEXTS entries (configuration from CTX_CFG) and each context's state: frame-start timestamp, frame number, line count, whether a frame start was seen, and its open tile with word count, line, offset, last byte count and flags.
+
+Requests are handled as follows.
+
+- Start of a long packet: the enabled context with the same port, VC and DT, lowest number first, becomes the port's current context; with none, PORT_UNMATCHED and ``unmatched`` count it and the rest of the packet is dropped.
+- Short packet: acts on every enabled context of the port and VC. A frame start (DT 0x00) first closes each one's open tile with ``forced``, then takes ``ts_value`` and the frame number and clears the line count. A frame end (DT 0x01) closes each open tile. Other short packets are counted only.
+- Word: if the current context's open tile holds 64 words, the tile closes. With no open tile, the lowest-numbered free tile is allocated; with none free, the word and the rest of the line are dropped, CTX_DROPS and ``pool_empty`` count it, and the line is marked truncated. The answer is bank = tile[4:2] and row = {tile[1:0], word index}. The tile records the line number and the word's offset in its line when it takes its first word.
+- End: closes the open tile with ``end``, the CRC, truncated and overflow flags, adds one to the line count and updates the port counters.
+- Context write (from the register file): closes the context's open tile with ``forced`` and drops the rest of any line in progress on it.
+
+A full tile closes only on the next request of its context, and a port sends that request only after its last write was acknowledged, so every word of a tile is written before the tile enters the queue. Each closed tile goes to the output merger's queue with its timestamp as key and its descriptor fields, and CTX_TILES counts it.
+
+Tiles and banks
+~~~~~~~~~~~~~~~
+
+========  ==================  =====  ==============================================================
+Memory    Macro               Count  Use
+========  ==================  =====  ==============================================================
+buffer    fakeregfile_64x64   4      one entry per 32-bit word, 64 entries
+bank      fakeram_256x128     8      four tiles of 64 words; tile number {bank[2:0], slot[1:0]}
+========  ==================  =====  ==============================================================
+
+A bank read returns data on ``rd_out`` after the next edge, so read data is captured in the cycle after the access. Each SRAM's clock is gated in its wrapper by its enable (``ce_in``, ``wen_in``, ``ren_in``), because the Liberty views charge clock power on every edge and an idle SRAM should draw none. Both macros have a typical view only; their timing carries a 10% derate, and figures that rest on it are estimates.
+
+Bank crossbar
+~~~~~~~~~~~~~
+
+Each port's write (valid, bank, row, 128-bit data) and the reader's read (valid, bank, row) travel from the corner to every bank pair through the same number of pipeline stages for every pair, data stage for stage with its request, and wait in a holding register at the pair. Each bank's arbiter grants one access per cycle: writes first, round-robin between ports, then the oldest waiting read. The grant and the address and data select fit in one core cycle, and the selected request drives the SRAM pins directly. A granted write is acknowledged back to its port through the same number of stages for every pair. A granted read's data is captured at the pair and returns to the reader through a fixed number of stages, the same from every bank, so reads return in grant order.
+
+Output merger
+-------------
+
+The queue holds up to 32 closed tiles sorted by timestamp. An insert takes two cycles: the first compares the new key with all entries in parallel, and also with the key being placed by the previous insert; the second shifts the entries behind the insertion point. A new key goes behind every equal key. A pop in either cycle moves the insertion point. Inserts can come in consecutive cycles.
+
+The reader pops the head when it is idle, writes the descriptor beat into the output FIFO, and then issues the tile's reads in order. It issues a read only with a credit, that is, a free output FIFO slot not already promised to a read in flight. The FIFO is at least as deep as the read round trip, and the credits cover every read in flight, so no beat is ever dropped when ``out_ready`` falls. The reader starts the next tile only after the last read of the current tile has returned, so the beats of two tiles never mix, and a read held at its bank by writes can never be overtaken. When the last read has returned, the tile goes back to the free pool.
+
+Register access
+---------------
+
+``ahb_slave`` samples the address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high, holds ``hreadyout`` low while the access is carried out, and returns OKAY or the two-cycle ERROR. ``reg_bridge`` carries one access at a time into ``clk_core`` with a four-phase request and acknowledge, address, write data and direction held steady from request to acknowledge, and read data held steady from acknowledge until the request falls. The core side reports ``core_ready`` to ``hclk`` through a ``sync_bit``. It is low during core reset, and after reset it stays low until the core has seen the request low, so the ``hclk`` side never starts a request that a reset can swallow unseen. The ``hclk`` side answers ERROR without a request while ``core_ready`` is low, and ends a waiting request with ERROR when ``core_ready`` falls.
+
+``reg_file`` holds the registers of the interface document. The interrupt level passes through a ``sync_bit`` into ``hclk``, and an ``hclk`` flop reset by ``hresetn`` drives ``irq``.
+
+Clocks and resets
+-----------------
+
+==============  ================  ===========  ========================================================
+Clock           Port              Period       Domain
+==============  ================  ===========  ========================================================
+clk_core        clk_core          0.8889 ns    everything after the buffers, SRAM read side
+rx_byteclkN     rx_byteclkN       3.2 ns       capture, merger, decoder, buffer write side of port N
+hclk            hclk              2.5 ns       AHB slave, bridge ``hclk`` side, ``irq`` flop
+==============  ================  ===========  ========================================================
+
+The clocks are asynchronous to each other. In ``shift`` every clock port carries the 100 MHz test clock.
+
+Each reset input passes through its domain's ``reset_sync``, two flops with no asynchronous reset, because no ASAP7 scan flop has one. The synchronized reset is active high, held inactive while ``test_mode`` is 1, and used synchronously. The minimum length is 4 cycles of the domain's clock: two cover the synchronizer and the rest is margin, because every handshake that a reset must clear is held by a level until the peer answers.
+
+Crossings
+~~~~~~~~~
+
+==========================  ===============  ===============  ==========================================
+Signal                      From             To               Scheme
+==========================  ===============  ===============  ==========================================
+buffer write pointer, Gray  rx_byteclkN      clk_core         two-flop synchronizer per bit
+buffer read pointer, Gray   clk_core         rx_byteclkN      two-flop synchronizer per bit
+clear req and ack           both ways        both ways        two-flop synchronizer
+buffer read data            rx_byteclkN      clk_core         through the two-clock SRAM, qualified by the pointers
+bridge request              hclk             clk_core         two-flop synchronizer
+bridge acknowledge, ready   clk_core         hclk             two-flop synchronizer
+bridge address, data        hclk, clk_core   the other        held steady, qualified by request and acknowledge
+interrupt level             clk_core         hclk             two-flop synchronizer, then an ``hclk`` flop
+resets                      pins             each domain      ``reset_sync``
+==========================  ===============  ===============  ==========================================
+
+Modes and test
+--------------
+
+``func`` runs the clocks above with ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1, so clock gates are transparent and the synchronized resets are inactive. Synthesis gates the clock of registers with a common enable (Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R``, its SE pin on ``test_mode``), and the SRAM wrappers gate the macro clocks. The flow swaps every flop for an SDFH scan flop after synthesis and stitches 16 chains by location: chains 0 to 10 in ``clk_core``, 11 to 14 in ``rx_byteclk0`` to ``rx_byteclk3``, and 15 in ``hclk``. No chain crosses a domain, and none ends on the first stage of a synchronizer.
+
+Sizing
+------
+
+``CONTEXTS`` is a parameter of the top, from 8 to 24. It sets the context table, the context state and the per-context registers and counters. The tile pool is fixed by the banks.
