@@ -169,7 +169,7 @@ Reset          What a reset of this domain alone does
 =============  ==========================================================================================
 rxN_rst_n      Port N's lane logic restarts and waits for the next burst. The entries of port N that the core has not yet read are discarded, the line in progress ends as truncated, and the other ports run on.
 core_rst_n     Every context is disabled, every counter, the queue and the tile pool are cleared, and the output stream holds ``out_valid`` low. Each camera port discards its packet in progress and accepts nothing until the core is out of reset and the port's buffer has been cleared. AHB transfers get ERROR.
-hresetn        The AHB slave, the ``hclk`` side of the register bridge and the ``irq`` flop reset. Core registers keep their values. A transfer cut by the reset may or may not have taken effect.
+hresetn        The AHB slave, the ``hclk`` side of the register bridge and the ``irq`` flop reset. Core registers keep their values. A transfer cut by the reset may or may not have taken effect, and a write cut in its data phase can be carried out with whatever ``hwdata`` the master drives while it is itself in reset, because the slave leaves reset two or three cycles after the pin.
 =============  ==========================================================================================
 
 A camera port whose byte clock is stopped during a core reset keeps its buffer cleared and waits; when its clock returns, the port restarts with its next burst and the other ports are not delayed. After any reset ends, the first AHB transfer, the first burst on a port and the first ``out_ready`` are handled normally as soon as the logic behind them has left reset. Until then an AHB transfer gets ERROR, a burst is dropped, and ``out_valid`` stays low.

@@ -148,7 +148,7 @@ The reader pops the head when it is idle, writes the descriptor beat into the ou
 Register access
 ---------------
 
-``ahb_slave`` samples the address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high, holds ``hreadyout`` low while the access is carried out, and returns OKAY or the two-cycle ERROR. ``reg_bridge`` carries one access at a time into ``clk_core`` with a four-phase request and acknowledge, address, write data and direction held steady from request to acknowledge, and read data held steady from acknowledge until the request falls. The core side reports ``core_ready`` to ``hclk`` through a ``sync_bit``. It is low during core reset, and after reset it stays low until the core has seen the request low, so the ``hclk`` side never starts a request that a reset can swallow unseen. The ``hclk`` side answers ERROR without a request while ``core_ready`` is low, and ends a waiting request with ERROR when ``core_ready`` falls.
+``ahb_slave`` samples the address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high, holds ``hreadyout`` low while the access is carried out, and returns OKAY or the two-cycle ERROR. ``reg_bridge`` carries one access at a time into ``clk_core`` with a four-phase request and acknowledge, address, write data and direction held steady from request to acknowledge, and read data held steady from acknowledge until the request falls. The core side reports ``core_ready`` to ``hclk`` through a ``sync_bit``. It is low during core reset. After its own reset, and whenever it sees ``core_ready`` low, the ``hclk`` side raises ``restart`` and starts no request until the core side has answered with ``restart_done`` and dropped it again. The core side raises ``core_ready`` only when that exchange has completed with the request low. The exchange keeps a request that was in flight across a reset from being carried out after its ERROR, and keeps a stale acknowledge from answering a new request. The ``hclk`` side answers ERROR without a request while ``core_ready`` is low, and ends a waiting request with ERROR when ``core_ready`` falls.
 
 ``reg_file`` holds the registers of the interface document. The interrupt level passes through a ``sync_bit`` into ``hclk``, and an ``hclk`` flop reset by ``hresetn`` drives ``irq``.
 
@@ -179,6 +179,8 @@ clear req and ack           both ways        both ways        two-flop synchroni
 buffer read data            rx_byteclkN      clk_core         through the two-clock SRAM, qualified by the pointers
 bridge request              hclk             clk_core         two-flop synchronizer
 bridge acknowledge, ready   clk_core         hclk             two-flop synchronizer
+bridge restart              hclk             clk_core         two-flop synchronizer
+bridge restart done         clk_core         hclk             two-flop synchronizer
 bridge address, data        hclk, clk_core   the other        held steady, qualified by request and acknowledge
 interrupt level             clk_core         hclk             two-flop synchronizer, then an ``hclk`` flop
 resets                      pins             each domain      ``reset_sync``
