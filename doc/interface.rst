@@ -55,7 +55,7 @@ Bits       Field   Meaning
 122        corr    the line's header had a corrected single-bit error
 123        forced  the tile was closed by a frame start or a context write, not by its line's end
 124        ovf     the port's buffer overflowed during this line
-125        nofs    no frame start was seen for the context since it was enabled, so ts and frame are 0
+125        nofs    no frame start was seen since the context's last CTX_CFG write, so ts and frame are 0
 127:126    zero    always 0
 =========  ======  ============================================================================
 
@@ -152,7 +152,7 @@ Two contexts match one long packet                 The lowest-numbered enabled c
 A short packet and several contexts                It acts on every enabled context with the packet's port and VC, whatever their DT.
 An AHB access during core reset                    ERROR response; the core sees nothing.
 An AHB access that meets a core reset              ERROR response. A write may or may not have reached the core before the reset cleared it.
-A write to CTX_CFG of a live context               Takes effect for the next packet. The context's open tile, if any, is closed with ``forced``, and the rest of a line in progress on it is dropped.
+A write to CTX_CFG of a live context               Takes effect for the next packet. The context's open tile, if any, is closed with ``forced``, the rest of a line in progress on it is dropped, and its line count and frame start are cleared.
 A counter increments in the cycle of its clear     The clear wins, and the count restarts at 0.
 An event in the cycle of its W1C                   The event wins, and the bit stays set.
 A port buffer is full                              The entry is dropped, and the rest of that packet too. Its line ends with ``trunc`` and ``ovf``, and PORT_OVERFLOWS counts it and every packet lost before space returned.

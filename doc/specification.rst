@@ -109,7 +109,7 @@ The unpacker reads its buffer while it has room, one entry per cycle at most. It
 Write scheduler
 ~~~~~~~~~~~~~~~
 
-The scheduler takes one request per cycle, round-robin between the four unpackers and the register file, and has at most one request of each port in its pipeline. It holds a context table of CONTEXTS entries (configuration from CTX_CFG) and each context's state: frame-start timestamp, frame number, line count, whether a frame start was seen, and its open tile with word count, line, offset, last byte count and flags.
+The scheduler takes one request per cycle, round-robin between the four unpackers, and has at most one request of each port in its pipeline. A context write from the register file waits until the pipeline has drained and then passes through it alone, ahead of the ports, so requests before it use the old configuration and requests after it the new one. It holds a context table of CONTEXTS entries (configuration from CTX_CFG) and each context's state: frame-start timestamp, frame number, line count, whether a frame start was seen, and its open tile with word count, line, offset, last byte count and flags.
 
 Requests are handled as follows.
 
@@ -117,7 +117,9 @@ Requests are handled as follows.
 - Short packet: acts on every enabled context of the port and VC. A frame start (DT 0x00) first closes each one's open tile with ``forced``, then takes ``ts_value`` and the frame number and clears the line count. A frame end (DT 0x01) closes each open tile. Other short packets are counted only.
 - Word: if the current context's open tile holds 64 words, the tile closes. With no open tile, the lowest-numbered free tile is allocated; with none free, the word and the rest of the line are dropped, CTX_DROPS and ``pool_empty`` count it, and the line is marked truncated. The answer is bank = tile[4:2] and row = {tile[1:0], word index}. The tile records the line number and the word's offset in its line when it takes its first word.
 - End: closes the open tile with ``end``, the CRC, truncated and overflow flags, adds one to the line count and updates the port counters.
-- Context write (from the register file): closes the context's open tile with ``forced`` and drops the rest of any line in progress on it.
+- Context write (from the register file): closes the context's open tile with ``forced``, drops the rest of any line in progress on it, and clears its line count and its frame-start flag, so that its next tiles carry ``nofs`` until a frame start arrives.
+
+A frame end closes tiles without ``forced``. When a short packet closes tiles of several contexts, it closes one tile per pass through the pipeline, and all of them take the timestamp of its last pass. The line count wraps at 16 bits.
 
 A full tile closes only on the next request of its context, and a port sends that request only after its last write was acknowledged, so every word of a tile is written before the tile enters the queue. Each closed tile goes to the output merger's queue with its timestamp as key and its descriptor fields, and CTX_TILES counts it.
 
