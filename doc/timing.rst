@@ -1,0 +1,139 @@
+Timing
+======
+
+``csi_capture`` runs on six clocks in ``func``: ``clk_core`` for everything after the port buffers, one forwarded byte clock for each camera port, and ``hclk`` for the register port. They are asynchronous to each other. In ``shift`` every clock port carries the 100 MHz test clock. The constraints are one file for each mode, ``constraints/csi_capture.func.sdc`` and ``constraints/csi_capture.shift.sdc``, in ps and fF and arranged by clock and interface, with the crossings between clocks in ``constraints/csi_capture.crossings.tcl``. The port budgets, uncertainties, drivers and loads are the specification's limits, and every exception has its reason beside it.
+
+Clocks
+------
+
+============  =============  =============  ==================  =================  ==============
+Clock         Port           Period         Setup uncertainty   Hold uncertainty   Shift period
+============  =============  =============  ==================  =================  ==============
+clk_core      clk_core       888.9 ps       26.7 ps             10 ps              10,000 ps
+rx_byteclkN   rx_byteclkN    3,200 ps       96 ps               10 ps              10,000 ps
+hclk          hclk           2,500 ps       75 ps               10 ps              10,000 ps
+============  =============  =============  ==================  =================  ==============
+
+Setup uncertainty is 3% of each period, 300 ps in ``shift``. Each clock is created on its port under its own name in both modes, so that every port keeps the mean arrival of its own domain in ``shift`` as well. The clocks are ideal until the tree is built and propagated after it.
+
+Core clock budget
+-----------------
+
+A ``clk_core`` path between two registers at the slow corner (SS, 0.63 V, 100 C) has the following budget.
+
+=====================================================  =========
+Item                                                   ps
+=====================================================  =========
+period                                                 888.9
+setup uncertainty                                      -26.7
+late and early derate on the separate clock branches   -20
+skew between sink groups                               -80
+clock to output of the launching scan flop             -80
+setup of the capturing scan flop                       -25
+left for logic and wire, before derate                 657.2
+left for logic and wire, after the 5% late derate      626
+=====================================================  =========
+
+The derate term assumes about 200 ps of clock path below the last common buffer on each side, at 5% each. The 626 ps must cover the longest paths of the floorplan, which are the 128-bit write and read buses between the corner and the far bank pair (about 200 um), the bank grant with its address and data select, and the sorted-queue compare with its 64-bit fanout to 32 entries.
+
+A path that starts at an SRAM output has less. A ``fakeram_256x128`` read takes 218 ps in its Liberty view, 240 ps with the 10% derate for a typical-only view. In place of the 80 ps clock to output that leaves 497 ps before derate and 473 ps of logic and wire after it, from ``rd_out`` to the read-data capture register in the pair's channel. Figures that rest on the SRAM views are estimates, because the views are typical only.
+
+Lane inputs
+-----------
+
+The PHY launches ``rxN_data`` and ``rxN_valid`` on the rising edge of ``rx_byteclkN``, and at the block pins they change between 200 and 900 ps after that edge at the clock pin. They are constrained against the byte clock at its pin (input delay 200 ps minimum and 900 ps maximum, with no reference to the mean arrival), and each lane bit is captured by a flop placed at its pin.
+
+Setup has the rest of the 3,200 ps period. Less the 900 ps window edge, 96 ps of uncertainty and about 25 ps of setup, 2,179 ps remain for the pin-to-flop path, and the capture clock's insertion delay adds to that. Setup is therefore no concern.
+
+Hold binds. The earliest data reaches the pin 200 ps after the edge, and the capture clock reaches the flops after the tree's insertion delay, which the 5% late derate lengthens. At the slow corner the scan flop's hold time is about 10 ps at a 40 ps clock slew, and the BUFx2 that drives each lane pin in the constraints adds about 4 ps, so the data reaches a capture flop that sits at its pin at about 204 ps. Less 10 ps of hold uncertainty and the hold time, the capture clock may arrive no later than about 184 ps after derate, which is an insertion delay of 175 ps. That is 5 ps less than the specification's 180 ps. The capture branch of each byte clock must therefore stay within 175 ps at the slow corner, or each lane pin needs a buffer in front of its flop, which adds about 25 ps at the slow corner and keeps the wires of a lane equal. The fast corner has more margin, because its insertion delay is shorter.
+
+The spread of clock minus data arrival across the flops of a lane (40 ps at most) and of a port (80 ps at most) is a placement rule and is measured by the lane-skew report, not by the constraints.
+
+Port budgets
+------------
+
+Every other port delay counts from the mean clock arrival at the registers of its domain (``at_mean_arrival``). Before the tree this is the ideal clock edge. After it, each delay takes as reference pin the register whose clock arrival is nearest the mean, so the outside world sees the block's average insertion delay and the tree does not eat the budget.
+
+====================================================  ============  ==============  ==============
+Ports                                                 Clock         Input max/min   Output max/min
+====================================================  ============  ==============  ==============
+rxN_data, rxN_valid (at the pin)                      rx_byteclkN   900 / 200
+out_valid, out_data, out_tag, out_desc, out_last      clk_core                      400 / 0
+out_ready                                             clk_core      355 / 0
+ts_value                                              clk_core      355 / 0
+hsel, haddr, htrans, hwrite, hsize, hwdata, hready    hclk          1,250 / 0
+hrdata, hreadyout, hresp, irq                         hclk                          1,250 / 0
+core_rst_n, test_mode, scan_en                        clk_core      266.7 / 0
+rxN_rst_n                                             rx_byteclkN   960 / 0
+hresetn                                               hclk          750 / 0
+scan_in, scan_out chains 0 to 10                      clk_core      266.7 / 0       266.7 / 0
+scan_in, scan_out chain 11 + N                        rx_byteclkN   960 / 0         960 / 0
+scan_in, scan_out chain 15                            hclk          750 / 0         750 / 0
+====================================================  ============  ==============  ==============
+
+Resets, test and scan ports have 30% of their clock's period. In ``shift`` every port has 3,000 ps (30% of the test clock) as its maximum and 0 as its minimum, on the clock of its functional domain and from the mean arrival, the lane inputs included.
+
+Every input is driven by a BUFx2_ASAP7_75t_R, clock ports included. Outputs carry 5 fF, and the AHB outputs and ``irq`` 10 fF.
+
+Derates
+-------
+
+Cells and nets carry a derate of 5%, early and late. The two SRAM macros, ``fakeram_256x128`` and ``fakeregfile_64x64``, have a typical view only, so their cell delays carry 10% in its place.
+
+Crossings
+---------
+
+Every path between two clocks, and every path from an asynchronous reset input, is bounded by ``set_max_delay -ignore_clock_latency`` and has its hold check removed by ``set_false_path -hold``. The bound limits the delay from the launching register's clock pin (or the input pin) to the first synchronizer stage or the qualified register, whatever the clock trees do, so the protocol on top of it holds at every corner. No crossing uses clock groups or a false path on setup, and no exception names clocks alone.
+
+============================================  ===========  ===========  ========  ====================================================================================
+Crossing                                      From         To           Bound     Launching registers and receiving stage
+============================================  ===========  ===========  ========  ====================================================================================
+buffer write pointer, Gray                    rx_byteclkN  clk_core     888.9 ps  ``write_gray`` to ``u_write_pointer_sync``
+buffer read pointer, Gray                     clk_core     rx_byteclkN  888.9 ps  ``read_gray`` to ``u_read_pointer_sync``
+clear request and acknowledge                 rx_byteclkN  clk_core     888.9 ps  ``u_write_clear`` to ``u_read_clear.u_peer_sync``
+clear request and acknowledge                 clk_core     rx_byteclkN  888.9 ps  ``u_read_clear`` to ``u_write_clear.u_peer_sync``
+bridge request and restart                    hclk         clk_core     888.9 ps  ``u_hclk_side`` to ``u_request_sync``, ``u_restart_sync``
+bridge acknowledge, core ready, restart done  clk_core     hclk         888.9 ps  ``u_core_side`` to ``u_acknowledge_sync``, ``u_ready_sync``, ``u_restart_done_sync``
+bridge address, direction, data               hclk         clk_core     888.9 ps  ``held_addr``, ``held_write``, ``held_wdata`` to clk_core registers
+bridge read data                              clk_core     hclk         888.9 ps  ``held_rdata`` to ``u_ahb.hrdata``
+interrupt level                               clk_core     hclk         888.9 ps  ``u_regs.irq_level`` to ``u_irq_sync``
+core_rst_n                                    pin          clk_core     888.9 ps  ``u_core_reset``
+hresetn                                       pin          hclk         2,500 ps  ``u_ahb_reset``
+rxN_rst_n                                     pin          rx_byteclkN  3,200 ps  ``gen_port[N].u_byte_reset``
+============================================  ===========  ===========  ========  ====================================================================================
+
+The buffer crossings are inside ``gen_port[N].u_buffer`` and the bridge crossings inside ``u_bridge``. Synthesis merges the top bit of each Gray pointer with the top bit of its binary pointer, which is the same value, so the constraints and the crossing list name both registers.
+
+The Gray pointers are bounded by the shortest period on either side, one core cycle. A Gray pointer is sampled correctly when the arrival times of its bits differ by less than one period of its source clock, so that the first stages see each bit either at its old or at its new value. The clear handshake needs the same bound for another reason: a side zeroes its pointer at least one of its own cycles before it changes the level that tells the peer, and the peer must see the zeroed pointer settled before it sees that level. With both bounded by one core cycle, the pointer is settled before the level can arrive.
+
+The bridge holds its address, write data and direction steady from the request until the acknowledge, and its read data from the acknowledge until the request falls. The receiving side takes them only after the second stage of the request or acknowledge synchronizer, at least one cycle of its clock after the first stage. With the held data bounded by one core cycle, which is no longer than either side's period, the data is settled when it is taken. These are the qualified crossings of the crossings check.
+
+The resets are asynchronous inputs into each domain's ``reset_sync``. The bound keeps the raw reset within one cycle of its synchronizer's clock, including its 30% input delay, so the four-cycle minimum reset length covers it at every corner.
+
+The two-clock SRAM ``fakeregfile_64x64`` of each port buffer is written on ``rx_byteclkN`` and read on ``clk_core``. Its Liberty view has no arc from ``wclk`` to the read data, so each side is timed in its own clock and the array itself is the crossing. An entry is read only below the synchronized write pointer, so it was written at least two core cycles before the read. The crossings check does not see inside the macro, and this crossing rests on the Gray-pointer protocol and its tests.
+
+Inside one clock there are no multicycle or false paths.
+
+Constraints by mode
+-------------------
+
+=======================  ========================================  ==========================================
+Setting                  func                                      shift
+=======================  ========================================  ==========================================
+clocks                   six, at their functional periods          six, 10,000 ps each
+test_mode                0 by case analysis                        1 by case analysis
+scan_en                  0 by case analysis                        1 by case analysis
+port delays              as in Port budgets                        3,000 / 0 ps on the domain's clock
+clock crossings          bounded as above                          bounded as above
+reset pins               bounded at one period of their domain     bounded at 10,000 ps
+drivers, loads, derates  as above                                  as above
+=======================  ========================================  ==========================================
+
+OpenSTA still times the D input of a scan flop while ``scan_en`` holds it on its scan input, so the functional paths between clocks are timed in ``shift`` as well, on test clocks that share one waveform. They keep the bounds of ``func``, from the same file, because a hold check between two different clock trees on a path that does not matter in shift would only add buffers. The reset pins have 3,000 ps of input delay in ``shift``, so their bound there is one test-clock period. In shift they reach only the first stage of each ``reset_sync``, whose D input the scan flop ignores, and ``test_mode`` holds the synchronized resets inactive. No scan chain crosses a domain.
+
+Use in the flow
+---------------
+
+The crossings between clocks are in ``constraints/csi_capture.crossings.tcl``, which both mode files source from their own folder. A flow that reads a copy of a mode file from elsewhere finds the crossings under ``$PROJECT_ROOT/constraints`` instead. Both files also read ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``.
+
+The flow reads ``csi_capture.func.sdc`` before the clock tree with ideal clocks, and sources it again after clock tree synthesis with ``::clock_tree_built`` set to 1. The clocks are then propagated and the port delays take their reference pins from the built tree. The exceptions name registers, so the file must be read again after any step that replaces instances, such as the swap to scan flops, or the exceptions lose their registers.
