@@ -92,7 +92,7 @@ Neither pointer is ever reset directly, because a pointer that jumps to zero is 
 
 1. A side's own reset sets its ``req``, and the side stops: it uses neither the buffer nor the peer's pointer.
 2. A side that sees the peer's ``req`` stops. The byte side drops the rest of its packet in progress. The core side discards unread entries, and its unpacker ends the open packet as truncated. The side then zeroes its own pointer and sets ``ack``.
-3. A side with ``req`` set that sees the peer's ``ack`` zeroes its own pointer and clears ``req``.
+3. A side with ``req`` set that has seen the peer's ``ack`` low since it set ``req``, and then sees it high, zeroes its own pointer and clears ``req``. The low sighting is needed because the synchronizers have no reset: for a few cycles after a reset they can still carry a value from before the peer's own reset, and a stale high ``ack`` must not end the clear.
 4. A side with ``ack`` set that sees the peer's ``req`` clear clears ``ack``.
 5. A side runs again once its own and the peer's ``req`` and ``ack`` have all been seen clear for 3 of its own cycles.
 
