@@ -40,7 +40,7 @@ Lane capture and merging
 
 ``lane_merger`` gives each lane a FIFO of four bytes. A burst starts when any lane's valid rises while the merger is idle. From then on each lane pushes its valid bytes, and a word is popped when all four FIFOs hold a byte, with lane L's byte in bits 8L+7 to 8L. A lane has ended once its valid has fallen. When every lane has ended, the remaining bytes form a last, partial word (lanes 0 upward, 1 to 3 bytes), and the burst ends. The merger marks the first word of a burst and gives every word its byte count.
 
-A lane whose FIFO would take a fifth byte, or whose valid rises again before the burst ends, stops the burst: the merger reports an alignment error and drops everything up to the point where all four valids have been low for a cycle.
+When every lane's valid falls before the packet is complete, the burst has ended and the packet ends as truncated. A lane whose FIFO would take a fifth byte, or whose valid rises again before the burst ends, stops the burst: the merger reports an alignment error and drops everything up to the point where all four valids have been low for a cycle.
 
 Header decoding
 ---------------
@@ -57,7 +57,7 @@ D3    0x0E    D8    0x1A    D13   0x29    D18   0x34    D23   0x3B
 D4    0x13    D9    0x1C    D14   0x2A    D19   0x38    D24   0x3D
 ====  ======  ====  ======  ====  ======  ====  ======  ====  ======  ====  ======
 
-The syndrome is the received parity XOR the parity computed from the received bits. A zero syndrome is a good header. A syndrome equal to one data bit's column flips that bit, and a syndrome with exactly one bit set is an error in the parity itself; both count as corrected. Any other syndrome is an uncorrectable error: the decoder writes an ECC-error end entry and drops the rest of the burst. Some double errors give the column of a third bit and are miscorrected; the code cannot tell them apart.
+The syndrome is the received parity XOR the parity computed from the received bits. A zero syndrome is a good header. A syndrome equal to one data bit's column flips that bit, and a syndrome with exactly one bit set is an error in the parity itself; both count as corrected. Any other syndrome is an uncorrectable error: the decoder writes an ECC-error end entry and drops the rest of the burst. Every column has odd weight, so a double error always gives a syndrome of even weight that matches no column, and every double error is detected.
 
 After the header, a long packet's payload bytes enter the CRC and leave as payload entries until WC bytes have passed. The next two bytes are the received CRC, low byte first. The CRC-16 has the polynomial x^16 + x^12 + x^5 + 1, takes each byte least significant bit first, starts from 0xFFFF and is not inverted at the end. In the reflected form, for each byte b: crc ^= b, then eight times crc = (crc >> 1) ^ (0x8408 if crc & 1 else 0). A zero-length payload has the CRC 0xFFFF. Bytes after the CRC in the burst are ignored. A burst that ends before WC + 2 bytes ends the packet as truncated, and its CRC is not judged.
 
@@ -115,7 +115,7 @@ Requests are handled as follows.
 
 - Start of a long packet: the enabled context with the same port, VC and DT, lowest number first, becomes the port's current context; with none, PORT_UNMATCHED and ``unmatched`` count it and the rest of the packet is dropped.
 - Short packet: acts on every enabled context of the port and VC. A frame start (DT 0x00) first closes each one's open tile with ``forced``, then takes ``ts_value`` and the frame number and clears the line count. A frame end (DT 0x01) closes each open tile. Other short packets are counted only.
-- Word: if the current context's open tile holds 64 words, the tile closes. With no open tile, the lowest-numbered free tile is allocated; with none free, the word and the rest of the line are dropped, CTX_DROPS and ``pool_empty`` count it, and the line is marked truncated. The answer is bank = tile[4:2] and row = {tile[1:0], word index}. The tile records the line number and the word's offset in its line when it takes its first word.
+- Word: if the current context's open tile holds 64 words and a free tile exists, the full tile closes and the lowest-numbered free tile is allocated, as it is when there is no open tile. With no free tile, the word and the rest of the line are dropped, CTX_DROPS and ``pool_empty`` count it, and the tile already filled stays open and closes at the line's end with ``trunc``. The answer is bank = tile[4:2] and row = {tile[1:0], word index}. The tile records the line number and the word's offset in its line when it takes its first word.
 - End: closes the open tile with ``end``, the CRC, truncated and overflow flags, adds one to the line count and updates the port counters.
 - Context write (from the register file): closes the context's open tile with ``forced``, drops the rest of any line in progress on it, and clears its line count and its frame-start flag, so that its next tiles carry ``nofs`` until a frame start arrives.
 

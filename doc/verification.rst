@@ -1,0 +1,106 @@
+Verification
+============
+
+The block is verified at its top level by one self-checking SystemVerilog testbench, ``tb/csi_capture_tb.sv``, written from :doc:`specification` and :doc:`interface`, and by a Python reference model, ``model/csi_model.py``. The testbench drives the four camera ports, the output stream, the timestamp and the AHB port, predicts every tile that must leave, and checks every beat. Verilator builds it with ``--binary --timing``. It has ten runs, selected by ``+test=NAME`` and ``+seed=N``, which together take about 7 s of simulation on one core. ``+verbose`` prints every burst and every tile.
+
+Testbench
+---------
+
+Clocks and stimulus
+~~~~~~~~~~~~~~~~~~~
+
+Every run uses the clock periods of ``design.json`` (``clk_core`` 0.8889 ns, the byte clocks 3.2 ns, ``hclk`` 2.5 ns), except ``overflow``, which slows ``clk_core`` to a fifth (4.444 ns). A port at line rate then writes its buffer faster than the core can read it, which no other input can cause, because a blocked output only empties the tile pool. Each clock starts at a random phase, and each byte clock is offset from 3.2 ns by up to 200 ppm so that the ports drift against each other and against the core. Edges are placed on absolute times, so rounding to the 1 ps resolution does not accumulate.
+
+Inputs change 0.3 ns (lanes) or 0.2 ns (AHB) after the rising edge of their clock, as from real launch flops. A drive exactly at the edge from a delayed task would be seen by the design's flops at that same edge in Verilator's timing scheduler.
+
+Each port driver sends one packet per burst. Lane L carries bytes L, L+4 and so on, so lanes end at most one byte apart, each lane starts 0 to 3 cycles late, and at least 4 idle cycles separate bursts. Headers carry the ECC computed from the specification's column table and long packets the CRC-16 from its definition, both implemented in the testbench package ``tb/csi_tb_pkg.sv`` and again, independently, in the model. A packet can carry a header bit mask, a CRC mask, a shortened length or one of two alignment faults on a chosen lane: the lane starts five cycles before the others, or its valid falls after one byte and rises again a cycle later.
+
+Payload is self-identifying. In word k of the packet with tag s, bytes 0 and 1 hold s, bytes 2 and 3 hold k, and the other twelve bytes are a hash of s, k and the byte position. A beat therefore names the line and the word that it claims to be, and a stale, lost, duplicated or swapped word is found wherever it appears.
+
+``ts_value`` counts ``clk_core`` cycles from a random base up to 65,536 cycles below the carry into bit 63. Keys on the two sides of the carry differ in every bit above bit 15, so the queue's compares and the stored keys are exercised in their upper bits.
+
+Prediction and scoreboard
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a burst starts, the testbench decodes the header as the design must, applies the context rules of the write scheduler (lowest matching enabled context for a long packet, every enabled context of the port and VC for a short packet), and files a line record with the context: packet tag, received bytes, expected words, line number, frame start, and the ``corr``, ``crc`` and ``trunc`` flags. It also counts what every port counter, context counter and IRQ_STATUS bit must read.
+
+Every tile that leaves is matched to the next record of its context and checked for its offset, word count, last byte count, every data byte, zero fill, the ``end`` flag on exactly the tile that holds the line's last word, the flags, the line number, the frame number and ``nofs``. The descriptor's ``ts`` must lie between ``ts_value`` when the frame start's last byte was driven and ``ts_value`` when the tile left, and must equal that of every earlier tile of the same frame start and context.
+
+A record is exact unless a disturbance makes the outcome timing-dependent. The wider modes are:
+
+================  =============================================================================================
+Mode              What may leave for the line
+================  =============================================================================================
+exact             exactly the tiles of the rules, with the predicted flags
+whole or none     the exact tiles or nothing (a burst that starts while its port is in reset or clearing)
+prefix            nothing, or its tiles from word 0 without a gap, ending in ``end`` with ``trunc`` if cut short,
+                  or in a ``forced`` tile (the line in flight at a port reset, an overflow or a context write)
+loose             any of its tiles (lines in flight at a core reset, which are then purged)
+================  =============================================================================================
+
+Where a line may vanish, the following lines of its frame may be numbered one lower, and the record carries that range. The first tile of a line narrows the range of the later lines of its frame to what its own number allows. At the end of a run every exact line must have left completely, and where the counters are predictable every register is read and compared.
+
+The output monitor also checks that a beat held by a low ``out_ready`` stays unchanged until taken, that no beat of another tile comes between a descriptor and its last beat, that ``out_last`` falls on the descriptor's word count, that bits 127:126 are 0, and that ``out_valid`` is low from the fourth cycle of a core reset. ``scan_out`` must stay 0.
+
+AHB master
+~~~~~~~~~~
+
+The master issues single transfers and a write followed in the next address phase by a read of the same register. It checks the two-cycle form of ERROR, zero-wait OKAY for IDLE and BUSY, and aborts a transfer cut by ``hresetn``. After any reset it repeats a read until OKAY: every answer before that must be ERROR, and the first OKAY must carry the right data.
+
+Reference model and directed cases
+----------------------------------
+
+``model/csi_model.py`` holds the header code, the CRC, the payload hash, the burst layout and a functional model of the contexts, tiles, tile pool and registers. ``model/gen_cases.py`` writes the directed cases into ``tests/cases/``: a list of steps (context writes, bursts, waits, ``out_ready`` modes and register reads), every tile that the model expects per context, and the final value of every counter and context register. The testbench plays the steps, checks each tile against its own prediction and against the model's list, and compares the registers with both. A disagreement between the two predictions is reported like a design error, so the model and the testbench check each other.
+
+Only the workload depends on CONTEXTS, because it enables every context. ``gen_cases.py`` reads CONTEXTS from the top level's parameter (``--contexts N`` overrides it), and the other cases use the first eight contexts, which every allowed size has. The testbench reads CONTEXTS from PARAMS and stops with a message when the workload file was written for another size.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Run
+     - What it covers
+     - Answers
+   * - workload
+     - All four ports at line rate with 2,880-byte lines and 4-cycle gaps, every context enabled on its own VC (RAW12 and RAW10), frame starts and ends, ``out_ready`` high. Every tile is compared with the model. It ends with no overflow, no pool drop and every counter as predicted, and prints the figure.
+     - E3, R4
+   * - packet_errors
+     - Single header errors on all 32 bits, including a short packet and the VCX bits, 14 double errors, CRC errors in payload lines and embedded data, unmatched packets and a disabled context, two contexts matching one packet, a generic short packet, word counts 0, 17, 1024 and 1040, all 24 orders of lane start offsets and 5 more, and both alignment faults on each lane between good bursts.
+     - header ECC, CRC, lanes
+   * - frames
+     - Two contexts on one VC (RAW12 0x2C and embedded data 0x12) with their own line counts, a lost frame end followed by a frame start, word counts 0 to 1040 and lines cut after 1 to 501 bytes with lane offsets. Then frame starts 30 cycles apart on the four ports, lines ending together and frame ends together while ``out_ready`` is held, after which every tile but the first must leave in timestamp order.
+     - R4, R7
+   * - pool
+     - The output is held while port 0 fills all 32 tiles on 8 contexts whose frame starts are in VC order, so that the first seven tiles to leave come alternately from bank 0 and bank 7, with eight back-to-back reads each. The 24 tiles of the middle banks each have their own frame start, so later inserts land among distinct keys deep in the queue. A line needs a 33rd tile, so its filled tile closes at the line's end with ``trunc``, another line finds no tile at all, and POOL reads 0 free and 31 waiting. Three ports then get contexts, and their first words arrive while the reader is in the last bank-0 tile, so they are written into freed bank-0 tiles while it reads, and the next tile is in bank 1. The queue drains in key order, later with random ``out_ready``.
+     - R5, pool exhaustion, a read losing to writes
+   * - backpressure
+     - Random lines with lane offsets and some corrected headers and CRC errors on eight contexts. ``out_ready`` first drops for one cycle at three positions of every tile, moving by one position per tile, so that each of the 65 beat positions sees a drop. Then it is random at 50%, held three times for 300 to 1,300 cycles, and random at 90% and 35%.
+     - R6
+   * - registers
+     - Every register and field, RO writes ignored, unlisted and higher-context addresses, ERROR with no effect for byte, halfword, doubleword and unaligned transfers, IDLE and BUSY, a read right behind a write, every counter on every port to a count of 2 to 5 and its clear by any write, W1C bit by bit, each event alone on each port setting its own IRQ_STATUS bit, a lane gap in the middle of a packet on each port (the words before it leave as a line cut short with ``trunc``), and ``irq`` following each IRQ_ENABLE bit. ``irq`` is raised, survives ``hresetn`` alone with traffic running, is cleared by W1C, raised again and cleared by ``core_rst_n`` alone, with a read during the core reset. Then an access in the first cycle after each reset, ``hresetn`` in each of 14 cycles of a write, ``core_rst_n`` in each of 14 cycles of a read, and a context write in the middle of its line (``forced``).
+     - R1, registers
+   * - overflow
+     - ``clk_core`` is slowed to a fifth so that back-to-back lines overflow every port buffer. Lines end with ``trunc`` and ``ovf``, PORT_OVERFLOWS and the overflow bit count them, the other error counters stay 0, and short lines with long gaps afterwards pass exactly.
+     - buffer overflow
+   * - port_reset
+     - Each ``rxN_rst_n`` alone, three times per port at random phases in the middle of a packet, for 4 to 7 cycles, with traffic on all ports. The lanes either stop with the reset, and a new burst starts in the first cycle after it, or continue the packet. The cut line is a prefix with ``trunc``, no stale word appears, no ECC, alignment, CRC or overflow error is counted, and the other ports run on exactly.
+     - R2
+   * - core_reset
+     - ``rx_byteclk3`` stops in the middle of a packet, and ``core_rst_n`` pulses for 4 cycles with traffic on the other three ports and a read that must get ERROR. The contexts are written again and the three ports resume exactly. When the clock returns, port 3 drops the rest of its packet and resumes with no stale data, its first lines without a frame start carrying ``nofs``.
+     - R3
+   * - all_resets
+     - Three times from random traffic and random ``out_ready``: all six resets together, each for exactly 4 cycles of its own clock, an AHB read in the first cycle after ``hresetn`` and a burst on each port in the first cycle after its reset, then reconfiguration and exact traffic with every counter checked.
+     - resets together
+
+Workload figure
+---------------
+
+The ``workload`` run prints ``FIGURE words_per_kcycle N``, the payload data beats (``out_valid`` and ``out_ready`` high with ``out_desc`` low) delivered per 1000 ``clk_core`` cycles. Counting starts 1000 cycles after the first data beat and lasts 20,000 cycles, and the run fails unless every port is still sending when the window closes. The lines alone offer 275.5 words per 1000 cycles, and with the frame starts and ends between them the workload offers 274.9, which ``gen_cases.py`` prints. The run fails below 270. It measures 276.0, because the window edges fall inside tiles of 64 beats, so a single window can read up to about one tile above or below the offered rate.
+
+Not covered
+-----------
+
+The runs do not reach a 16-bit counter's limit of 0xFFFF, and they do not place a counter increment or a status event in the exact cycle of its clear, because the testbench cannot see the core cycle in which an AHB write lands. The queue's ordering under back-to-back inserts and pops is exercised by the ``frames`` and ``pool`` runs, and its proof is in the formal checks.
