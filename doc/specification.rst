@@ -143,7 +143,7 @@ Each port's write (valid, bank, row, 128-bit data) and the reader's read (valid,
 Output merger
 -------------
 
-The queue holds up to 32 closed tiles sorted by timestamp. An insert takes two cycles: the first compares the new key with all entries in parallel, and also with the key being placed by the previous insert; the second shifts the entries behind the insertion point. A new key goes behind every equal key. A pop in either cycle moves the insertion point. Inserts can come in consecutive cycles.
+The queue holds up to 32 closed tiles sorted by timestamp. An insert arrives through a register at the queue, so that the long wire from the scheduler stays out of the compare, and then takes two cycles: the first compares the new key with all entries in parallel, and also with the key being placed by the previous insert; the second shifts the entries behind the insertion point. A new key goes behind every equal key. A pop in either cycle moves the insertion point. Inserts can come in consecutive cycles.
 
 The reader pops the head when it is idle, writes the descriptor beat into the output FIFO, and then issues the tile's reads in order. It issues a read only with a credit, that is, a free output FIFO slot not already promised to a read in flight. The FIFO is at least as deep as the read round trip, and the credits cover every read in flight, so no beat is ever dropped when ``out_ready`` falls. The reader starts the next tile only after the last read of the current tile has returned, so the beats of two tiles never mix, and a read held at its bank by writes can never be overtaken. When the last read has returned, the tile goes back to the free pool.
 
