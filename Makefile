@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all lint bench mutants formal early check-floorplan ci signoff
+.PHONY: all lint bench function formal early check-floorplan ci signoff
 
 all: lint bench formal place check-floorplan early
 
@@ -16,8 +16,8 @@ lint:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
-mutants:
-	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # proofs
 FORMAL := $(wildcard formal/*.sby)
@@ -36,7 +36,7 @@ early: $(PLACED)
 check-floorplan: check check-bad
 
 # what CI runs on every landing
-ci: bench place check-floorplan early
+ci: function place check-floorplan early
 
 # the whole sign-off, outside CI
 signoff:

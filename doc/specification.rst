@@ -197,3 +197,5 @@ Sizing
 ------
 
 ``CONTEXTS`` is a parameter of the top, from 8 to 24. It sets the context table, the context state and the per-context registers and counters. The tile pool is fixed by the banks.
+
+The first synthesis, with ``CONTEXTS`` = 16, gave 81,228 instances (18,319 flops, 11,500 um2 of cells before the scan swap), against the 50,000 instances of the requirements' estimate. Most of the flops are in storage that the function needs at its stated size: the tile queue (32 entries of a 64-bit key and a descriptor), the output FIFO, the crossbar's holding registers at the four bank pairs, and the context state. ``CONTEXTS`` is therefore set to 8, the value nearest 50,000 instances, which gives 74,847 instances (16,602 flops, 10,560 um2 of cells before scan). No function was cut or padded to reach a size.

@@ -1,7 +1,7 @@
 module csi_capture
   import csi_pkg::*;
 #(
-  parameter int CONTEXTS = 16
+  parameter int CONTEXTS = 8
 ) (
   input  logic         clk_core,
   input  logic         core_rst_n,
