@@ -5,8 +5,8 @@ import argparse
 from pathlib import Path
 
 MACRO = "dphy_receiver"
-WIDTH = 116.0
-HEIGHT = 108.0
+WIDTH = 127.008
+HEIGHT = 118.8
 PORTS = 4
 LANES = 4
 

@@ -1,0 +1,117 @@
+Floorplan
+=========
+
+``csi_capture`` is an L-shaped block around the D-PHY protocol macro, which fills a notch at the lower left of the bounding box. The camera lanes enter on the two inner edges of the notch, the output stream leaves on the right edge, and the register port, timestamp and test pins are on the top edge. The port buffers sit at the inner corner of the L, where the byte-clock logic of all four ports meets the core, and the eight tile banks fill the two arms. The flow that builds it is ``flow/flow.mk`` on OpenROAD-flow-scripts, with the floorplan, pins, macros, capture flops, power grid and scan written as scripts under ``flow/scripts``.
+
+.. figure:: floorplan.png
+   :width: 60%
+
+   The placed block: banks and port buffers in green, cells in blue, pins in red and the notch in grey.
+   ``make -f flow/flow.mk picture`` draws it from the placed database.
+
+Outline
+-------
+
+The die is a polygon, so the notch has neither rows nor cells. The core is the same polygon less a margin on every edge, which keeps the outermost supply rails inside the die with all their vias. Every figure of the outline is a variable in ``flow/config.mk``, so that the outline can be reset from the measured area at RTL freeze.
+
+=========================  ===============  ==================
+Item                       Variable         Value
+=========================  ===============  ==================
+bounding box               OUTLINE_WIDTH,   232 x 216 um
+                           OUTLINE_HEIGHT
+notch at the lower left    NOTCH_WIDTH,     116 x 108 um
+                           NOTCH_HEIGHT
+die area                                    37,584 um2
+core margin                CORE_MARGIN      1.08 um (4 rows)
+core area                                   36,621 um2
+=========================  ===============  ==================
+
+OpenROAD turns the polygon into a hard placement blockage and an obstruction on every layer over the notch, so that no later step (legalisation, buffering, routing) can use it even where a tool reads the bounding box in place of the polygon.
+
+Regions and macros
+------------------
+
+=========  ==========================  =================================================================
+Region     Bounds (um)                 Contents
+=========  ==========================  =================================================================
+upper arm  x 0 to 116, y 108 to 216    lane band of ports 0 and 1 (y 108 to 122), banks 0 to 3 above it
+lower arm  x 116 to 232, y 0 to 108    lane band of ports 2 and 3 (x 116 to 130), banks 4 to 7 beside it
+corner     x 116 to 232, y 108 to 216  port buffers 0 to 3 in a row at the notch corner, core logic
+=========  ==========================  =================================================================
+
+The macros are found by master name (``fakeram_256x128`` for the banks, ``fakeregfile_64x64`` for the buffers), and each takes its number from the index in its wrapper's instance name, which is the tile-bank number or the camera port of the RTL. Their pins are all on M4 on one edge, so they stand upright. In each bank pair the lower-numbered bank is mirrored (MY) and the higher-numbered one is not (R0), so that both face the 12 um channel between them, which holds the pair's arbiters, selects and read capture registers. The backs of neighbouring pairs are 2 um apart.
+
+=============  ============================  ===========  ==================================
+Macro          Lower left (um)               Orientation  Note
+=============  ============================  ===========  ==================================
+bank 0         21.168, 122.016               MY           pair 0, far from the corner
+bank 1         49.842, 122.016               R0           pair 0
+bank 2         68.580, 122.016               MY           pair 1
+bank 3         97.308, 122.016               R0           pair 1, 2 um short of the corner
+bank 4         130.032, 21.984               MY           pair 2, beside the lane band
+bank 5         158.760, 21.984               R0           pair 2
+bank 6         177.444, 21.984               MY           pair 3
+bank 7         206.172, 21.984               R0           pair 3
+buffer 0 to 3  122.040 to 165.132, 110.016   R0           6 um apart, pins to the left
+=============  ============================  ===========  ==================================
+
+Each macro's position is snapped so that its pins sit on the M4 tracks. Rows are cut 2 um around every macro (``MACRO_ROWS_HALO_X`` and ``_Y``), which is its keep-out. The upper arm keeps about 21 um of width at its outer end and 10 um of height above the banks, and the lower arm about 9 um of width at the right edge and 22 um of height below the banks.
+
+Pins
+----
+
+Pins are placed by script on the tracks of their layer, each as a 0.24 um shape reaching into the core from the die edge.
+
+========================================  =====================================  =====  ====================================
+Interface                                 Edge                                   Layer  Order
+========================================  =====================================  =====  ====================================
+lanes of ports 0 and 1                    notch top edge, y = 108, x 0 to 116    M5     port 0 then port 1, left to right
+lanes of ports 2 and 3                    notch right edge, x = 116, y 0 to 108  M4     port 2 then port 3, top to bottom
+output stream                             right edge, y 110 to 214               M4     valid, ready, desc, last, tag, data
+test_mode, scan_en, scan_in, scan_out     top edge, x 2 to 114                   M5     scan_in[i] beside scan_out[i]
+ts_value, clk_core, core_rst_n, AHB-Lite  top edge, x 118 to 230                 M5     timestamp, core clock and reset, AHB
+========================================  =====================================  =====  ====================================
+
+Each camera port takes half of its notch edge and 38 slots in the PHY's order walking clockwise round the notch: lane 0 (``rxN_valid[0]``, ``rxN_data[7]`` down to ``rxN_data[0]``), lane 1, ``rx_byteclkN`` and ``rxN_rst_n``, lane 2, lane 3. A slot is 27 sites (1.458 um) on the top edge and 5 rows (1.35 um) on the right edge.
+
+Lane capture
+------------
+
+The 36 capture flops of each port (``gen_port[N].u_capture``) are found as the one flop that each lane pin drives, and are fixed in the first row or site inside the core, square to their pin: on the top edge with the flop's D pin under the lane pin, on the right edge in the row whose centre carries the pin. Each lane net therefore has the same short wire. A tap cell that falls on a capture slot moves by a few sites. The lane nets are marked dont_touch, so no port buffer or repair buffer enters them, and the capture flops are held against resizing.
+
+Each byte clock pin drives one ``BUFx12f`` root buffer (``rx_byteclkN_root``), fixed at the clock slot between lanes 1 and 2, which drives the whole domain until clock tree synthesis splits it into the short branch to the capture flops and the branch to the rest of the domain.
+
+Power grid
+----------
+
+==========  ===========  ========  =========  ==========================================
+Layer       Direction    Width     Pitch      Use
+==========  ===========  ========  =========  ==========================================
+M1, M2      horizontal   0.018 um  0.54 um    rails on the rows
+M5          vertical     0.12 um   5.4 um     straps over cells and macros, to the macros' M4 pins
+M6          horizontal   0.288 um  5.4 um     straps
+M7          vertical     0.544 um  21.6 um    straps
+M8          horizontal   1.6 um    21.6 um    straps and the block's supply pins
+==========  ===========  ========  =========  ==========================================
+
+The vias between M6 and M7 are laid with a cut pitch of 0.078 um, because the default array puts cuts 34 nm apart where the rules ask for 45 nm. The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 for them, which the drop analysis needs.
+
+Scan
+----
+
+After synthesis every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of the same drive and threshold voltage, and the netlist is written again. Both flops have only a QN output, so a chain inverts at every flop. Every clock gate, whether from the RTL's ``clock_gate`` or from synthesis, has its SE pin on ``test_mode``. The scan inputs and enables stay open through global placement, because a single ``scan_en`` net to every flop stalls the placer's buffering. After global placement the flops are stitched into 16 chains by location, and ``scan_en`` reaches them through a tree of ``BUFx4f`` cells, each driving 24 flops or buffers that lie next to each other on the chain's serpentine.
+
+========  ==========================  ===========================================================
+Chains    Clock                       Order
+========  ==========================  ===========================================================
+0 to 10   clk_core                    one serpentine over 10 um bins, cut into eleven equal parts
+11 to 14  rx_byteclk0 to rx_byteclk3  serpentine over the domain
+15        hclk                        serpentine over the domain
+========  ==========================  ===========================================================
+
+Each bit of a ``sync_bit`` or ``reset_sync`` is one unit of a chain, first stage then second stage, so the first stage's output reaches only its own second stage and no chain ends on a first stage. No chain starts or ends on a capture flop either, because those are held against repair and the long net to the scan pin needs buffers. The chain order is written to ``scan_chains.txt`` beside the placed database.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the placed database and the flow's settings to this plan: the outline, no rows or cells in the notch and its keep-outs on every layer, the starting utilization of the core (54 +- 5%, measured on the floorplan database after the scan swap), every pin on its interface's edge and the lane pins in the PHY's order, the macros upright, in their regions, fixed and facing across their channels, no rows in the macros' keep-outs, the capture flops at their pins, 16 chains from ``scan_in`` to ``scan_out`` with no domain crossing and no chain ending on a synchronizer's first stage, every scan enable on ``scan_en``, and signal routing on M2 to M7. ``make -f flow/flow.mk check-bad`` spoils a copy of the placed database four ways (a bank turned R90, an output pin on the top edge, a cell in the notch, a core chain flop clocked from ``hclk``) and passes only if the check reports each of them.

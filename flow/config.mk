@@ -1,0 +1,105 @@
+export DESIGN_NAME     = csi_capture
+export DESIGN_NICKNAME = csi_capture
+export PLATFORM        = asap7
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+# sources and constraints
+# The SRAMs' behavioural models under rtl/models are for simulation: synthesis takes the macros' Liberty views.
+export BANK_MASTER     = fakeram_256x128
+export BUFFER_MASTER   = fakeregfile_64x64
+export MACRO_MASTERS   = $(BANK_MASTER) $(BUFFER_MASTER)
+export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/csi_capture.func.sdc
+
+# libraries
+export ASAP7_USE_VT    = LVT RVT SLVT
+export MACRO_LEFS      = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export MACRO_LIBS      = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach m,$(MACRO_MASTERS),$(WORK_HOME)/lib/$(m)_fast.lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin, so the scan swap could not replace it.
+# The platform list is repeated here and passed on make's command line, where the platform cannot overwrite it.
+export FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+# synthesis
+export SYNTH_SCRIPT     = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HDL_FRONTEND = slang
+# the tile queue's compare tree unrolls past slang's default limit of 4000
+export SYNTH_SLANG_ARGS = --unroll-limit=100000
+export SYNTH_ARGS       = -noabc
+export ADDER_MAP_FILE   =
+export ABC_AREA         = 0
+export SYNTH_PERIOD_PS  = 888.9
+export CLOCK_GATE_CELL  = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# outline: an L with the notch for the PHY at the lower left
+# The core stands back from the die edge so that the outer rails keep their vias.
+export OUTLINE_WIDTH   = 254.016
+export OUTLINE_HEIGHT  = 237.6
+export NOTCH_WIDTH     = 127.008
+export NOTCH_HEIGHT    = 118.8
+export CORE_MARGIN     = 1.08
+OUTLINE_POLYGON        = $(NOTCH_WIDTH) 0 $(OUTLINE_WIDTH) 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT) \
+                         0 $(OUTLINE_HEIGHT) 0 $(NOTCH_HEIGHT) $(NOTCH_WIDTH) $(NOTCH_HEIGHT)
+inset                  = $(shell echo "$(1) $(CORE_MARGIN)" | awk '{print $$1 + $$2}')
+outset                 = $(shell echo "$(1) $(CORE_MARGIN)" | awk '{print $$1 - $$2}')
+CORE_POLYGON           = $(call inset,$(NOTCH_WIDTH)) $(CORE_MARGIN) \
+                         $(call outset,$(OUTLINE_WIDTH)) $(CORE_MARGIN) \
+                         $(call outset,$(OUTLINE_WIDTH)) $(call outset,$(OUTLINE_HEIGHT)) \
+                         $(CORE_MARGIN) $(call outset,$(OUTLINE_HEIGHT)) \
+                         $(CORE_MARGIN) $(call inset,$(NOTCH_HEIGHT)) \
+                         $(call inset,$(NOTCH_WIDTH)) $(call inset,$(NOTCH_HEIGHT))
+export DIE_AREA        = $(OUTLINE_POLYGON)
+export CORE_AREA       = $(CORE_POLYGON)
+
+# macro plan
+export LANE_BAND       = 14
+export PAIR_CHANNEL    = 12
+export PAIR_BACK_GAP   = 2
+export BANK_CORNER_GAP = 2
+export BUFFER_GAP      = 6
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# pins and capture flops
+# a lane slot is 27 sites (1.458 um) on the notch's top edge and 5 rows (1.35 um) on its right edge
+export LANE_SLOT_SITES = 27
+export LANE_SLOT_ROWS  = 5
+export PIN_LENGTH      = 0.24
+export TOP_PIN_LAYER   = M5
+export RIGHT_PIN_LAYER = M4
+export NOTCH_TOP_PIN_LAYER = M5
+export NOTCH_RIGHT_PIN_LAYER = M4
+export BYTE_CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
+
+# floorplan
+export FOOTPRINT_TCL    = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/capture_place.tcl
+export PDN_TCL          = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL     = $(FLOW_SCRIPTS)/protect.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY    = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS_CORE = 11
+export SCAN_BIN         = 10
+export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 24
+
+# reports and threads
+# The stock stage reports take minutes at this size; the flow's own placement report replaces them.
+export SKIP_REPORT_METRICS = 1
+export NUM_CORES        = 8

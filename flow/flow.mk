@@ -1,0 +1,115 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(PROJECT_ROOT)/build/flow
+export PYTHON_EXE ?= python3
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include $(PROJECT_ROOT)/flow/config.mk
+
+RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+LOGS := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+STAMPS := $(WORK_HOME)/stamps
+PLACED := $(RESULTS)/3_place.odb
+
+ORFS = cd $(WORK_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place check check-bad report-place congestion picture clean-flow FORCE
+synth: $(RESULTS)/1_2_yosys.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(PLACED)
+
+# Each stage restarts only when the content of its inputs changes: a key file of the stage's settings and
+# input hashes is rewritten only when it differs, and the stage's result depends on that file's date.
+relative = $(patsubst $(PROJECT_ROOT)/%,%,$(1))
+define update_key
+	@mkdir -p $(STAMPS)
+	@{ $(foreach v,$(2),printf '%s\n' "$(v)=$(call relative,$($(v)))";) sha256sum $(1) | sed 's|$(PROJECT_ROOT)/||; s|$(WORK_HOME)/||'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+SYNTH_SETTINGS = DESIGN_NAME VERILOG_FILES VERILOG_TOP_PARAMS ASAP7_USE_VT FLOW_DONT_USE CORNER SYNTH_ARGS SYNTH_SLANG_ARGS \
+  SYNTH_PERIOD_PS CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS MACRO_MASTERS
+SYNTH_INPUTS = $(VERILOG_FILES) $(FLOW_SCRIPTS)/synth.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
+
+FLOORPLAN_SETTINGS = CORNERS OUTLINE_WIDTH OUTLINE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT CORE_MARGIN LANE_BAND PAIR_CHANNEL \
+  PAIR_BACK_GAP BANK_CORNER_GAP BUFFER_GAP MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y LANE_SLOT_SITES LANE_SLOT_ROWS \
+  PIN_LENGTH TOP_PIN_LAYER RIGHT_PIN_LAYER NOTCH_TOP_PIN_LAYER NOTCH_RIGHT_PIN_LAYER BYTE_CLOCK_ROOT_CELL \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_DONT_USE SDC_FILE
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/synchronizers.txt $(SDC_FILE) \
+  $(addprefix $(FLOW_SCRIPTS)/,plan.tcl pins.tcl macro_place.tcl capture_place.tcl pdn.tcl protect.tcl set_rc.tcl)
+
+PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS_CORE SCAN_BIN SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT
+PLACE_INPUTS = $(STAMPS)/floorplan.key $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+$(STAMPS)/synth.key: FORCE
+	$(call update_key,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(STAMPS)/floorplan.key: $(RESULTS)/1_2_yosys.v $(SDC_FILE) FORCE
+	$(call update_key,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+
+$(STAMPS)/place.key: $(RESULTS)/2_floorplan.odb FORCE
+	$(call update_key,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
+# The SRAMs have one typical view. OpenSTA takes a library name once only, so the fast corner reads a
+# run-time copy under another name.
+FAST_MACRO_VIEWS = $(foreach m,$(MACRO_MASTERS),$(WORK_HOME)/lib/$(m)_fast.lib)
+$(WORK_HOME)/lib/%_fast.lib: $(FLOW_HOME)/platforms/$(PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/^library *( *$* *)/library($*_fast)/' $< > $@
+
+# stages
+# A database session after synthesis swaps the flops for scan flops and rewrites the netlist. The floorplan
+# stage reads the scan netlist and the constraints afresh into 1_synth.odb.
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.key | $(FAST_MACRO_VIEWS)
+	$(ORFS) do-yosys
+	@awk '/ cells$$/ {print "cells after synthesis, macros included:", $$1; exit}' $(REPORTS)/synth_stat.txt
+	$(ORFS) do-1_synth POST_SYNTH_TCL=$(FLOW_SCRIPTS)/scan_swap.tcl
+	cp $< $(RESULTS)/1_2_yosys.inputs
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key | $(FAST_MACRO_VIEWS)
+	$(ORFS) do-1_synth do-floorplan
+	cp $< $(RESULTS)/2_floorplan.inputs
+
+$(PLACED): $(STAMPS)/place.key
+	$(ORFS) do-place
+	cp $< $(RESULTS)/3_place.inputs
+
+# checks
+CHECK = openroad -python -exit $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(PROJECT_ROOT)/flow/config.mk \
+  --synchronizers $(RESULTS)/synchronizers.txt
+check: $(PLACED)
+	$(CHECK) --floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED) | tee $(REPORTS)/check_floorplan.txt
+
+# The check must fail on a spoilt copy of the placed database, and for each of the spoilt rules.
+BAD_CASE := $(PROJECT_ROOT)/tests/cases/floorplan
+check-bad: $(PLACED)
+	@mkdir -p $(WORK_HOME)/bad
+	GOOD_ODB=$(PLACED) GOOD_CHAINS=$(RESULTS)/scan_chains.txt BAD_ODB=$(WORK_HOME)/bad/3_place.odb \
+	  openroad -no_init -exit $(BAD_CASE)/bad_floorplan.tcl > $(WORK_HOME)/bad/spoil.log 2>&1
+	@if $(CHECK) --placed $(WORK_HOME)/bad/3_place.odb > $(WORK_HOME)/bad/check.txt 2>&1; then \
+	  echo "check_floorplan.py passed the spoilt database"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" $(WORK_HOME)/bad/check.txt || \
+	  { echo "check_floorplan.py missed: $$line"; exit 1; }; done < $(BAD_CASE)/expected_failures.txt
+	@echo "check_floorplan.py failed the spoilt database on every spoilt rule"
+
+# placed timing per clock at the slow corner and area, and a global-route congestion estimate, in the
+# environment of the flow's own sessions
+report-place: $(PLACED)
+	$(ORFS) command < $(FLOW_SCRIPTS)/report_place.tcl > $(LOGS)/3_report.log 2>&1
+	cat $(REPORTS)/place_timing.txt
+
+congestion: $(PLACED)
+	$(ORFS) command < $(FLOW_SCRIPTS)/congestion.tcl > $(LOGS)/3_congestion.log 2>&1
+	grep -E "^Total|GRT-0115" $(LOGS)/3_congestion.log
+
+picture: $(PLACED)
+	PICTURE_ODB=$(PLACED) PICTURE_PNG=$(PROJECT_ROOT)/doc/floorplan.png openroad -no_init -exit $(FLOW_SCRIPTS)/picture.tcl
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(STAMPS)
+
+FORCE:
