@@ -51,7 +51,7 @@ The obstructions cover the whole outline on M1 to M3, M6 and M7, and on M4 and M
 Timing
 ------
 
-The PHY launches data and valid on the rising edge of the port's byte clock. At the pins they change between 200 ps and 900 ps after that edge at the pin of ``rx_byteclkN``, at every corner. The PHY has no delay trims, so this window is the whole of the PHY's share and the block's capture has the rest of the 3.2 ns byte-clock period (see :doc:`timing`).
+The PHY launches data and valid on the rising edge of the port's byte clock. At the pins they change between 200 ps and 900 ps after that edge at the pin of ``rx_byteclkN``, at every corner. The PHY has no delay trims, so this window is the whole of the PHY's share and the block's capture has the rest of the 3.2 ns byte-clock period (see the timing document).
 
 The Liberty views model each data and valid pin with a ``rising_edge`` arc from its port's byte-clock pin. OpenSTA keeps only one arc of a kind between two pins, so the window is split into two views of the same cell: the late view holds 900 ps and the early view 200 ps. Both are read for every corner, the late one for maximum and the early one for minimum delay:
 
