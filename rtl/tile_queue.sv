@@ -67,21 +67,19 @@ module tile_queue
     end
   end
 
-  // insert, first cycle: compare
+  // insert compare
   logic [TILES-1:0] ahead;
   logic             placed_ahead;
   logic [TILES-1:0] ahead_next;
 
   // an entry with an equal key stays ahead, so equal keys keep their insert order
-  always_comb begin
-    for (int i = 0; i < TILES; i++) begin
-      ahead[i] = entry_valid[i] && !key_after(entry_key[i], arrive_key);
-    end
+  for (genvar i = 0; i < TILES; i++) begin : gen_compare
+    assign ahead[i] = entry_valid[i] && !key_after(entry_key[i], arrive_key);
   end
 
   assign placed_ahead = place_valid && !key_after(place_key, arrive_key);
 
-  // insert, second cycle: shift
+  // insert shift
   always_ff @(posedge clk) begin
     if (rst) begin
       place_valid <= 1'b0;
@@ -185,7 +183,7 @@ module tile_queue
 
   for (genvar i = 0; i < TILES - 1; i++) begin : gen_sorted
     assert property (@(posedge clk) disable iff (rst) entry_valid[i+1] -> entry_valid[i]);
-    assert property (@(posedge clk) disable iff (rst) entry_valid[i+1] -> entry_key[i] <= entry_key[i+1]);
+    assert property (@(posedge clk) disable iff (rst) entry_valid[i+1] -> !key_after(entry_key[i], entry_key[i+1]));
   end
 
 endmodule
