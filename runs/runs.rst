@@ -1,0 +1,35 @@
+Runs
+====
+
+One row for each flow run that decided something. Timing is at the slow corner with 5% derates and setup uncertainty, before any clock tree (ideal clocks), unless the row says otherwise. Area is standard cells after the scan swap plus the 12 macros (12,172 um2), and the percentage is the utilization of the L-shaped core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - clk_core WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - first-placement.rst, plan's outline, first queue
+     - CONTEXTS 8, carry-chain queue compare
+     - detailed placement
+     - -68.2 ps
+     - -990.1 ps
+     - not judged
+     - not run
+     - not run
+     - 11,914 + 12,172 um2 (65.8%)
+   * - first-placement.rst, plan's outline, tree compare
+     - queue key registered at the queue, tree compare
+     - detailed placement
+     - -20.2 ps
+     - -46.0 ps
+     - not judged
+     - 161 in 143 gcells (global route estimate)
+     - not run
+     - 11,720 + 12,172 um2 (65.2%)
