@@ -17,13 +17,13 @@ The die is a polygon, so the notch has neither rows nor cells. The core is the s
 =========================  ===============  ==================
 Item                       Variable         Value
 =========================  ===============  ==================
-bounding box               OUTLINE_WIDTH,   232 x 216 um
+bounding box               OUTLINE_WIDTH,   254.016 x 237.6 um
                            OUTLINE_HEIGHT
-notch at the lower left    NOTCH_WIDTH,     116 x 108 um
+notch at the lower left    NOTCH_WIDTH,     127.008 x 118.8 um
                            NOTCH_HEIGHT
-die area                                    37,584 um2
+die area                                    45,266 um2
 core margin                CORE_MARGIN      1.08 um (4 rows)
-core area                                   36,621 um2
+core area                                   44,208 um2
 =========================  ===============  ==================
 
 OpenROAD turns the polygon into a hard placement blockage and an obstruction on every layer over the notch, so that no later step (legalisation, buffering, routing) can use it even where a tool reads the bounding box in place of the polygon.
@@ -34,9 +34,9 @@ Regions and macros
 =========  ==========================  =================================================================
 Region     Bounds (um)                 Contents
 =========  ==========================  =================================================================
-upper arm  x 0 to 116, y 108 to 216    lane band of ports 0 and 1 (y 108 to 122), banks 0 to 3 above it
-lower arm  x 116 to 232, y 0 to 108    lane band of ports 2 and 3 (x 116 to 130), banks 4 to 7 beside it
-corner     x 116 to 232, y 108 to 216  port buffers 0 to 3 in a row at the notch corner, core logic
+upper arm  x 0 to 127, y 119 to 238    lane band of ports 0 and 1 (y 119 to 133), banks 0 to 3 above it
+lower arm  x 127 to 254, y 0 to 119    lane band of ports 2 and 3 (x 127 to 141), banks 4 to 7 beside it
+corner     x 127 to 254, y 119 to 238  port buffers 0 to 3 in a row at the notch corner, core logic
 =========  ==========================  =================================================================
 
 The macros are found by master name (``fakeram_256x128`` for the banks, ``fakeregfile_64x64`` for the buffers), and each takes its number from the index in its wrapper's instance name, which is the tile-bank number or the camera port of the RTL. Their pins are all on M4 on one edge, so they stand upright. In each bank pair the lower-numbered bank is mirrored (MY) and the higher-numbered one is not (R0), so that both face the 12 um channel between them, which holds the pair's arbiters, selects and read capture registers. The backs of neighbouring pairs are 2 um apart.
@@ -44,18 +44,18 @@ The macros are found by master name (``fakeram_256x128`` for the banks, ``fakere
 =============  ============================  ===========  ==================================
 Macro          Lower left (um)               Orientation  Note
 =============  ============================  ===========  ==================================
-bank 0         21.168, 122.016               MY           pair 0, far from the corner
-bank 1         49.842, 122.016               R0           pair 0
-bank 2         68.580, 122.016               MY           pair 1
-bank 3         97.308, 122.016               R0           pair 1, 2 um short of the corner
-bank 4         130.032, 21.984               MY           pair 2, beside the lane band
-bank 5         158.760, 21.984               R0           pair 2
-bank 6         177.444, 21.984               MY           pair 3
-bank 7         206.172, 21.984               R0           pair 3
-buffer 0 to 3  122.040 to 165.132, 110.016   R0           6 um apart, pins to the left
+bank 0         32.130, 132.816               MY           pair 0, far from the corner
+bank 1         60.858, 132.816               R0           pair 0
+bank 2         79.596, 132.816               MY           pair 1
+bank 3         108.324, 132.816              R0           pair 1, 2 um short of the corner
+bank 4         141.048, 32.784               MY           pair 2, beside the lane band
+bank 5         169.776, 32.784               R0           pair 2
+bank 6         188.460, 32.784               MY           pair 3
+bank 7         217.188, 32.784               R0           pair 3
+buffer 0 to 3  133.056 to 176.094, 120.816   R0           6 um apart, pins to the left
 =============  ============================  ===========  ==================================
 
-Each macro's position is snapped so that its pins sit on the M4 tracks. Rows are cut 2 um around every macro (``MACRO_ROWS_HALO_X`` and ``_Y``), which is its keep-out. The upper arm keeps about 21 um of width at its outer end and 10 um of height above the banks, and the lower arm about 9 um of width at the right edge and 22 um of height below the banks.
+Each macro's position is snapped so that its pins sit on the M4 tracks. Rows are cut 2 um around every macro (``MACRO_ROWS_HALO_X`` and ``_Y``), which is its keep-out. The upper arm keeps about 32 um of width at its outer end and 21 um of height above the banks, and the lower arm about 20 um of width at the right edge and 33 um of height below the banks.
 
 Pins
 ----
@@ -65,11 +65,11 @@ Pins are placed by script on the tracks of their layer, each as a 0.24 um shape 
 ========================================  =====================================  =====  ====================================
 Interface                                 Edge                                   Layer  Order
 ========================================  =====================================  =====  ====================================
-lanes of ports 0 and 1                    notch top edge, y = 108, x 0 to 116    M5     port 0 then port 1, left to right
-lanes of ports 2 and 3                    notch right edge, x = 116, y 0 to 108  M4     port 2 then port 3, top to bottom
-output stream                             right edge, y 110 to 214               M4     valid, ready, desc, last, tag, data
-test_mode, scan_en, scan_in, scan_out     top edge, x 2 to 114                   M5     scan_in[i] beside scan_out[i]
-ts_value, clk_core, core_rst_n, AHB-Lite  top edge, x 118 to 230                 M5     timestamp, core clock and reset, AHB
+lanes of ports 0 and 1                    notch top edge, y = 118.8, x 0 to 127  M5     port 0 then port 1, left to right
+lanes of ports 2 and 3                    notch right edge, x = 127, y 0 to 119  M4     port 2 then port 3, top to bottom
+output stream                             right edge, y 121 to 236               M4     valid, ready, desc, last, tag, data
+test_mode, scan_en, scan_in, scan_out     top edge, x 2 to 125                   M5     scan_in[i] beside scan_out[i]
+ts_value, clk_core, core_rst_n, AHB-Lite  top edge, x 129 to 252                 M5     timestamp, core clock and reset, AHB
 ========================================  =====================================  =====  ====================================
 
 Each camera port takes half of its notch edge and 38 slots in the PHY's order walking clockwise round the notch: lane 0 (``rxN_valid[0]``, ``rxN_data[7]`` down to ``rxN_data[0]``), lane 1, ``rx_byteclkN`` and ``rxN_rst_n``, lane 2, lane 3. A slot is 27 sites (1.458 um) on the top edge and 5 rows (1.35 um) on the right edge.
