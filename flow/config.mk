@@ -80,6 +80,7 @@ export RIGHT_PIN_LAYER = M4
 export NOTCH_TOP_PIN_LAYER = M5
 export NOTCH_RIGHT_PIN_LAYER = M4
 export BYTE_CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
+export LANE_BUFFER_CELL = BUFx2_ASAP7_75t_L
 
 # floorplan
 export FOOTPRINT_TCL    = $(FLOW_SCRIPTS)/pins.tcl
@@ -98,6 +99,22 @@ export SCAN_CHAINS_CORE = 11
 export SCAN_BIN         = 10
 export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
+
+# clock trees
+# The SRAM clock pins and the lane capture flops are held off while the trees are built and connected again
+# after, and timing is repaired once the constraints are read again with the trees built.
+export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/clock_prepare.tcl
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(FLOW_SCRIPTS)/clock_finish.tcl
+export FUNCTIONAL_SDC  := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+# ASAP7 has no antenna rules, so antenna repair is left out.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # reports and threads
 # The stock stage reports take minutes at this size; the flow's own placement report replaces them.

@@ -12,15 +12,23 @@ REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 LOGS := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 STAMPS := $(WORK_HOME)/stamps
 PLACED := $(RESULTS)/3_place.odb
+CLOCKED := $(RESULTS)/4_cts.odb
+GLOBAL_ROUTED := $(RESULTS)/5_1_grt.odb
+ROUTED := $(RESULTS)/5_route.odb
+FINAL := $(RESULTS)/6_final.odb
 
 ORFS = cd $(WORK_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place check check-bad report-place congestion picture clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route final check check-bad report-place congestion picture layout-picture clean-flow FORCE
 synth: $(RESULTS)/1_2_yosys.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(PLACED)
+cts: $(CLOCKED)
+global-route: $(GLOBAL_ROUTED)
+route: $(ROUTED)
+final: $(FINAL)
 
 # Each stage restarts only when the content of its inputs changes: a key file of the stage's settings and
 # input hashes is rewritten only when it differs, and the stage's result depends on that file's date.
@@ -37,13 +45,25 @@ SYNTH_INPUTS = $(VERILOG_FILES) $(FLOW_SCRIPTS)/synth.tcl $(FLOW_SCRIPTS)/scan_s
 
 FLOORPLAN_SETTINGS = CORNERS OUTLINE_WIDTH OUTLINE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT CORE_MARGIN LANE_BAND PAIR_CHANNEL \
   PAIR_BACK_GAP BANK_CORNER_GAP BUFFER_GAP MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y LANE_SLOT_SITES LANE_SLOT_ROWS \
-  PIN_LENGTH TOP_PIN_LAYER RIGHT_PIN_LAYER NOTCH_TOP_PIN_LAYER NOTCH_RIGHT_PIN_LAYER BYTE_CLOCK_ROOT_CELL \
+  PIN_LENGTH TOP_PIN_LAYER RIGHT_PIN_LAYER NOTCH_TOP_PIN_LAYER NOTCH_RIGHT_PIN_LAYER BYTE_CLOCK_ROOT_CELL LANE_BUFFER_CELL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_DONT_USE SDC_FILE
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/synchronizers.txt $(SDC_FILE) \
   $(addprefix $(FLOW_SCRIPTS)/,plan.tcl pins.tcl macro_place.tcl capture_place.tcl pdn.tcl protect.tcl set_rc.tcl)
 
 PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS_CORE SCAN_BIN SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT
 PLACE_INPUTS = $(STAMPS)/floorplan.key $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+CTS_SETTINGS = CTS_ARGS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+CTS_INPUTS = $(STAMPS)/place.key $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)/,clock_prepare.tcl clock_finish.tcl clock_report.tcl)
+
+GLOBAL_ROUTE_SETTINGS = GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR
+GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.key $(FLOW_SCRIPTS)/route_report.tcl $(FLOW_SCRIPTS)/clock_report.tcl
+
+ROUTE_SETTINGS = DETAILED_ROUTE_ARGS SKIP_ANTENNA_REPAIR_POST_DRT
+ROUTE_INPUTS = $(STAMPS)/global_route.key
+
+FINAL_SETTINGS = GDS_ALLOW_EMPTY
+FINAL_INPUTS = $(STAMPS)/route.key
 
 $(STAMPS)/synth.key: FORCE
 	$(call update_key,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
@@ -53,6 +73,18 @@ $(STAMPS)/floorplan.key: $(RESULTS)/1_2_yosys.v $(SDC_FILE) FORCE
 
 $(STAMPS)/place.key: $(RESULTS)/2_floorplan.odb FORCE
 	$(call update_key,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
+$(STAMPS)/cts.key: $(PLACED) FORCE
+	$(call update_key,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(STAMPS)/global_route.key: $(CLOCKED) FORCE
+	$(call update_key,$(GLOBAL_ROUTE_INPUTS),$(GLOBAL_ROUTE_SETTINGS))
+
+$(STAMPS)/route.key: $(GLOBAL_ROUTED) FORCE
+	$(call update_key,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+$(STAMPS)/final.key: $(ROUTED) FORCE
+	$(call update_key,$(FINAL_INPUTS),$(FINAL_SETTINGS))
 
 # The SRAMs have one typical view. OpenSTA takes a library name once only, so the fast corner reads a
 # run-time copy under another name.
@@ -77,6 +109,24 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key | $(FAST_MACRO_VIEWS)
 $(PLACED): $(STAMPS)/place.key
 	$(ORFS) do-place
 	cp $< $(RESULTS)/3_place.inputs
+
+$(CLOCKED): $(STAMPS)/cts.key
+	$(ORFS) do-cts
+	cp $< $(RESULTS)/4_cts.inputs
+	cat $(REPORTS)/cts_timing.txt
+
+$(GLOBAL_ROUTED): $(STAMPS)/global_route.key
+	$(ORFS) do-grt
+	cp $< $(RESULTS)/5_1_grt.inputs
+	cat $(REPORTS)/global_route_timing.txt
+
+$(ROUTED): $(STAMPS)/route.key
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $(RESULTS)/5_route.inputs
+
+$(FINAL): $(STAMPS)/final.key
+	$(ORFS) do-final do-gds
+	cp $< $(RESULTS)/6_final.inputs
 
 # checks
 CHECK = openroad -python -exit $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(PROJECT_ROOT)/flow/config.mk \
@@ -108,6 +158,10 @@ congestion: $(PLACED)
 
 picture: $(PLACED)
 	PICTURE_ODB=$(PLACED) PICTURE_PNG=$(PROJECT_ROOT)/doc/floorplan.png openroad -no_init -exit $(FLOW_SCRIPTS)/picture.tcl
+
+# the clock-tree database with the trees' buffers in purple
+layout-picture: $(CLOCKED)
+	PICTURE_ODB=$(CLOCKED) PICTURE_PNG=$(PROJECT_ROOT)/runs/layout.png openroad -no_init -exit $(FLOW_SCRIPTS)/picture.tcl
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(STAMPS)

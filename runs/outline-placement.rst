@@ -32,7 +32,7 @@ Figure                                          First placement (232 x 216 um)  
 core area                                       36,621 um2                           44,208 um2
 starting utilization                            64.9%                                53.7%
 placed utilization                              65.2%                                53.8%
-routing congestion in placement (top 0.5%)     1.22                                 1.16
+congestion in placement (top 0.5%)              1.22                                 1.16
 clk_core WNS / TNS at SS                        -20.2 ps / -46.0 ps (7 endpoints)    -15.2 ps / -22.0 ps (2 endpoints)
 hclk WNS at SS                                  +945.8 ps                            +943.7 ps
 rx_byteclk0 to 3 WNS at SS                      +1,870 ps or more                    +1,860.9 ps or more

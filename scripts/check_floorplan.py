@@ -242,26 +242,35 @@ def check_pins(block, settings):
 def check_capture(block, settings):
     units = block.getDbUnitsPerMicron()
     reach = (float(settings.get("CORE_MARGIN", 0)) + 2.0) * units
+    buffer_cell = settings.get("LANE_BUFFER_CELL")
     far = []
+    unbuffered = []
     for port in range(4):
         for name in lane_order(port):
             if "_data" not in name and "_valid" not in name:
                 continue
             bterm = block.findBTerm(name)
-            flops = [i.getInst() for i in bterm.getNet().getITerms()
-                     if i.getMTerm().getName() == "D" and i.getInst().getMaster().getName().startswith("SDF")]
             box = pin_box(bterm)
-            if len(flops) != 1 or flops[0].getPlacementStatus() != "FIRM":
-                far.append(f"{name} (no fixed capture flop)")
+            buffers = [i.getInst() for i in bterm.getNet().getITerms()]
+            if len(buffers) != 1 or buffers[0].getMaster().getName() != buffer_cell or buffers[0].getPlacementStatus() != "FIRM":
+                unbuffered.append(name)
                 continue
-            cell = flops[0].getBBox()
-            if LANE_EDGE[port] == "notch_top":
-                distance = abs(cell.yMin() - box.yMin()) + max(0, abs((cell.xMin() + cell.xMax() - box.xMin() - box.xMax()) / 2) - cell.getDX())
-            else:
-                distance = abs(cell.xMin() - box.xMin()) + max(0, abs((cell.yMin() + cell.yMax() - box.yMin() - box.yMax()) / 2) - cell.getDY())
-            if distance > reach:
-                far.append(f"{name} ({distance / units:.1f} um)")
-    check("capture flops fixed at their lane pins", not far, ", ".join(far[:6]))
+            buffer = buffers[0]
+            output = buffer.findITerm("Y").getNet()
+            flops = [i.getInst() for i in output.getITerms()
+                     if i.getMTerm().getName() == "D" and i.getInst().getMaster().getName().startswith("SDF")]
+            if len(output.getITerms()) != 2 or len(flops) != 1 or flops[0].getPlacementStatus() != "FIRM":
+                far.append(f"{name} (no fixed capture flop behind its buffer)")
+                continue
+            for cell in (buffer.getBBox(), flops[0].getBBox()):
+                if LANE_EDGE[port] == "notch_top":
+                    distance = abs(cell.yMin() - box.yMin()) + max(0, abs((cell.xMin() + cell.xMax() - box.xMin() - box.xMax()) / 2) - cell.getDX())
+                else:
+                    distance = abs(cell.xMin() - box.xMin()) + max(0, abs((cell.yMin() + cell.yMax() - box.yMin() - box.yMax()) / 2) - cell.getDY())
+                if distance > reach:
+                    far.append(f"{name} ({distance / units:.1f} um)")
+    check(f"one fixed {buffer_cell} at each lane pin", not unbuffered, ", ".join(unbuffered[:6]))
+    check("lane buffers and capture flops fixed at their lane pins", not far, ", ".join(far[:6]))
 
 
 def bank_index(inst):

@@ -131,7 +131,7 @@ set root_master [$db findMaster $::env(BYTE_CLOCK_ROOT_CELL)]
 foreach port {0 1 2 3} {
   set name rx_byteclk$port
   set clock_net [[$block findBTerm $name] getNet]
-  set root_net [odb::dbNet_create $block ${name}_root]
+  set root_net [odb::dbNet_create $block ${name}_tree]
   $root_net setSigType CLOCK
   foreach iterm [$clock_net getITerms] {
     $iterm disconnect
@@ -142,25 +142,52 @@ foreach port {0 1 2 3} {
   [$root findITerm Y] connect $root_net
 }
 
-# capture flops and roots at their slots
+# lane buffers: one of the same cell between every lane pin and its capture flop
+set ::buffer_master [$db findMaster $::env(LANE_BUFFER_CELL)]
+proc lane_buffer { port_name flop } {
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] {}} $port_name]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  set buffer [odb::dbInst_create $block $::buffer_master ${name}_buffer]
+  set data [$flop findITerm D]
+  set lane_net [$data getNet]
+  $data disconnect
+  $data connect $buffered
+  [$buffer findITerm A] connect $lane_net
+  [$buffer findITerm Y] connect $buffered
+  return $buffer
+}
+
+# lane buffers, capture flops and roots at their slots
+# The buffer takes the first row or site inside the core, square to the pin, and its flop the next one inward:
+# the row above on the top edge, the sites to the right on the right edge.
 foreach port {0 1 2 3} {
   foreach slot [lane_slots $port] {
     lassign $slot name kind x y
     if { $kind eq "lane" } {
-      set inst [capture_flop $name]
-      set pin_name D
+      set flop [capture_flop $name]
+      set inst [lane_buffer $name $flop]
+      set pin_name A
     } elseif { $kind eq "clock" } {
       set inst [$block findInst ${name}_root]
       set pin_name A
     } else {
       continue
     }
-    # the first row or site inside the core, square to the pin
     if { [port_edge $port] eq "notch_top" } {
-      place_in_row $inst [expr { $x - [pin_offset_x [$inst getMaster] $pin_name] }] [expr { $y + [um $::env(CORE_MARGIN)] }]
+      set first_row [expr { $y + [um $::env(CORE_MARGIN)] }]
+      place_in_row $inst [expr { $x - [pin_offset_x [$inst getMaster] $pin_name] }] $first_row
+      if { $kind eq "lane" } {
+        set flop_x [expr { [lindex [$inst getLocation] 0] + [pin_offset_x [$inst getMaster] Y] - [pin_offset_x [$flop getMaster] D] }]
+        place_in_row $flop $flop_x [expr { $first_row + $row_height }]
+      }
     } else {
-      place_in_row $inst [expr { $x + [um $::env(CORE_MARGIN)] }] [expr { $y - $row_height / 2 }]
+      set row_y [expr { $y - $row_height / 2 }]
+      place_in_row $inst [expr { $x + [um $::env(CORE_MARGIN)] }] $row_y
+      if { $kind eq "lane" } {
+        place_in_row $flop [[$inst getBBox] xMax] $row_y
+      }
     }
   }
-  utl::info FLW 933 "Capture flops and byte clock root of port $port placed."
+  utl::info FLW 933 "Lane buffers, capture flops and byte clock root of port $port placed."
 }

@@ -19,6 +19,8 @@ foreach inst [$block getInsts] {
     continue
   } elseif { [$inst getPlacementStatus] eq "FIRM" } {
     set kind fixed
+  } elseif { [regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]] } {
+    set kind clock
   } else {
     set kind cell
   }
@@ -39,5 +41,5 @@ foreach blockage [$block getBlockages] {
 }
 close $boxes
 
-exec $::env(PYTHON_EXE) $::env(FLOW_SCRIPTS)/picture.py $::env(PICTURE_PNG).boxes $::env(PICTURE_PNG)
+exec $::env(PYTHON_EXE) $::env(FLOW_SCRIPTS)/picture.py $::env(PICTURE_PNG).boxes $::env(PICTURE_PNG) 2>@ stderr
 file delete $::env(PICTURE_PNG).boxes

@@ -9,11 +9,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 935 "Cells held against repair: $protected."
 
-# Lane nets run straight from pin to capture flop with no port buffer, so that every lane's wire is alike.
+# Lane nets run from pin to lane buffer to capture flop with no other buffer, so that every lane's wire is alike.
 set lanes 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if { [regexp {^rx\d_(data|valid)\[} [$bterm getName]] } {
-    [$bterm getNet] setDoNotTouch 1
+    set net [$bterm getNet]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      [[[$iterm getInst] findITerm Y] getNet] setDoNotTouch 1
+    }
     incr lanes
   }
 }
