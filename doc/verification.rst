@@ -74,7 +74,7 @@ Runs
      - Two contexts on one VC (RAW12 0x2C and embedded data 0x12) with their own line counts, a lost frame end followed by a frame start, word counts 0 to 1040 and lines cut after 1 to 501 bytes with lane offsets. Then frame starts 30 cycles apart on the four ports, lines ending together and frame ends together while ``out_ready`` is held, after which every tile but the first must leave in timestamp order.
      - R4, R7
    * - pool
-     - The output is held while port 0 fills all 32 tiles on 8 contexts whose frame starts are in VC order, so that the first seven tiles to leave come alternately from bank 0 and bank 7, with eight back-to-back reads each. The 24 tiles of the middle banks each have their own frame start, so later inserts land among distinct keys deep in the queue. A line needs a 33rd tile, so its filled tile closes at the line's end with ``trunc``, another line finds no tile at all, and POOL reads 0 free and 31 waiting. Three ports then get contexts, and their first words arrive while the reader is in the last bank-0 tile, so they are written into freed bank-0 tiles while it reads, and the next tile is in bank 1. The queue drains in key order, later with random ``out_ready``.
+     - The output is held while port 0 fills all 32 tiles on 8 contexts whose frame starts are in VC order, so that the first seven tiles to leave come alternately from bank 0 and bank 7, with eight back-to-back reads each. The 24 tiles of the middle banks each have their own frame start, so later inserts land among distinct keys deep in the queue, and their lines end with 4 to 15 bytes in the last word, so that the tile which the last insert shifts into queue entry 30 carries every bit of the byte count. A line needs a 33rd tile, so its filled tile closes at the line's end with ``trunc``, another line finds no tile at all, and POOL reads 0 free and 31 waiting. Three ports then get contexts, and their first words arrive while the reader is in the last bank-0 tile, so they are written into freed bank-0 tiles while it reads, and the next tile is in bank 1. The queue drains in key order, later with random ``out_ready``.
      - R5, pool exhaustion, a read losing to writes
    * - backpressure
      - Random lines with lane offsets and some corrected headers and CRC errors on eight contexts. ``out_ready`` first drops for one cycle at three positions of every tile, moving by one position per tile, so that each of the 65 beat positions sees a drop. Then it is random at 50%, held three times for 300 to 1,300 cycles, and random at 90% and 35%.
@@ -83,7 +83,7 @@ Runs
      - Every register and field, RO writes ignored, unlisted and higher-context addresses, ERROR with no effect for byte, halfword, doubleword and unaligned transfers, IDLE and BUSY, a read right behind a write, every counter on every port to a count of 2 to 5 and its clear by any write, W1C bit by bit, each event alone on each port setting its own IRQ_STATUS bit, a lane gap in the middle of a packet on each port (the words before it leave as a line cut short with ``trunc``), and ``irq`` following each IRQ_ENABLE bit. ``irq`` is raised, survives ``hresetn`` alone with traffic running, is cleared by W1C, raised again and cleared by ``core_rst_n`` alone, with a read during the core reset. Then an access in the first cycle after each reset, ``hresetn`` in each of 14 cycles of a write, ``core_rst_n`` in each of 14 cycles of a read, and a context write in the middle of its line (``forced``).
      - R1, registers
    * - overflow
-     - ``clk_core`` is slowed to a fifth so that back-to-back lines overflow every port buffer. Lines end with ``trunc`` and ``ovf``, PORT_OVERFLOWS and the overflow bit count them, the other error counters stay 0, and short lines with long gaps afterwards pass exactly.
+     - ``clk_core`` is slowed to a fifth so that back-to-back lines overflow every port buffer. Lines end with ``trunc`` and ``ovf``, PORT_OVERFLOWS and the overflow bit count them, the other error counters stay 0, and short lines with long gaps afterwards pass exactly. On each port PORT_OVERFLOWS must count every packet lost whole (sent packets less PORT_PACKETS) plus at least the lines that left with ``ovf`` and at most the long lines sent, so a packet counted twice or not at all is found.
      - buffer overflow
    * - port_reset
      - Each ``rxN_rst_n`` alone, three times per port at random phases in the middle of a packet, for 4 to 7 cycles, with traffic on all ports. The lanes either stop with the reset, and a new burst starts in the first cycle after it, or continue the packet. The cut line is a prefix with ``trunc``, no stale word appears, no ECC, alignment, CRC or overflow error is counted, and the other ports run on exactly.
@@ -104,3 +104,5 @@ Not covered
 -----------
 
 The runs do not reach a 16-bit counter's limit of 0xFFFF, and they do not place a counter increment or a status event in the exact cycle of its clear, because the testbench cannot see the core cycle in which an AHB write lands. The queue's ordering under back-to-back inserts and pops is exercised by the ``frames`` and ``pool`` runs, and its proof is in the formal checks.
+
+A side of the buffer clear zeroes its pointer a cycle before it drops its request. In simulation the pointer and the request cross in the same cycle, and the peer waits three more cycles before it runs, so this cycle of margin is invisible at the ports. Without it, a second core reset during an unfinished clear would end the clear inside the reset and repeat it afterwards, which only delays the port's restart by one exchange. The specification sets no limit on that delay, so no run checks it.

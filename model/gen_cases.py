@@ -306,7 +306,9 @@ def pool(contexts):
     # fill the pool with the output held; keys rise with the virtual channel, and the
     # allocation order puts even channels in bank 0 and odd ones in bank 7. Channel 7
     # fills the middle banks with one frame per tile, so that the later inserts of
-    # channels 1, 3 and 5 land among distinct keys deep in the queue.
+    # channels 1, 3 and 5 land among distinct keys deep in the queue. Its lines end
+    # with 4 to 15 bytes in the last word, so that the tiles that the last inserts
+    # shift into queue entries 29 and 30 carry every bit of the byte count.
     case.hold()
     for vc in range(8):
         case.frame_start(0, vc, 200 + vc)
@@ -316,7 +318,7 @@ def pool(contexts):
     for frame in range(24):
         if frame:
             case.frame_start(0, 7, 300 + frame)
-        case.send(0, 7, RAW12, 8 * 16)
+        case.send(0, 7, RAW12, 7 * 16 + 4 + frame % 12)
     for vc in (1, 3, 5):
         case.send(0, vc, RAW12, 8 * 16)
     case.send(0, 5, RAW12, 80 * 16)

@@ -641,6 +641,7 @@ module csi_capture_tb;
   int core_low_cycles = 0;
   int tiles_seen = 0;
   int ovf_tiles = 0;
+  int ovf_lines [4] = '{0, 0, 0, 0};
   int data_beats = 0;
 
   int sort_left = 0;
@@ -775,6 +776,9 @@ module csi_capture_tb;
     end
     if ((d.flags & FLAG_OVF) != 0) begin
       ovf_tiles++;
+      if ((d.flags & FLAG_END) != 0) begin
+        ovf_lines[context_port(c)]++;
+      end
     end
 
     // sorted order after a hold

@@ -718,6 +718,7 @@
     int value;
     int overflows;
     int packets;
+    int longs [4] = '{0, 0, 0, 0};
     configure_two_per_port();
     for (int frame = 0; frame < 2; frame++) begin
       for (int p = 0; p < 4; p++) begin
@@ -731,6 +732,7 @@
           packet = new_packet(p, p + 8 * (n % 2), (n % 2 == 1) ? 'h2B : 'h2C, 2880);
           packet.mode = MODE_PREFIX;
           port_queue[p].push_back(packet);
+          longs[p]++;
         end
         for (int v = 0; v < 2; v++) begin
           port_queue[p].push_back(new_packet(p, p + 8 * v, 'h01, 50 + frame));
@@ -749,6 +751,7 @@
         packet = new_packet(p, p, 'h2C, 100 + 17 * n);
         packet.gap = 300;
         port_queue[p].push_back(packet);
+        longs[p]++;
       end
     end
     wait_ports_idle('hF);
@@ -764,6 +767,12 @@
       ahb_read(port_register(p, PORT_PACKETS), packets);
       if (packets > sent_packets[p] || packets + value < sent_packets[p]) begin
         fail($sformatf("port %0d: %0d packets sent, PORT_PACKETS %0d, PORT_OVERFLOWS %0d", p, sent_packets[p], packets, value));
+      end
+
+      // packets lost whole plus lines cut, each counted once
+      if (value < sent_packets[p] - packets + ovf_lines[p] || value > sent_packets[p] - packets + longs[p]) begin
+        fail($sformatf("port %0d: PORT_OVERFLOWS %0d is not %0d lost plus %0d to %0d cut", p, value,
+                       sent_packets[p] - packets, ovf_lines[p], longs[p]));
       end
       foreach (silent[i]) begin
         expect_register(port_register(p, silent[i]), 0, 'hFFFF, $sformatf("port %0d after overflow", p));
