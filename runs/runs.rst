@@ -33,3 +33,21 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 161 in 143 gcells (global route estimate)
      - not run
      - 11,720 + 12,172 um2 (65.2%)
+   * - outline-placement.rst, reset outline
+     - as the row above
+     - detailed placement
+     - -15.2 ps
+     - -22.0 ps
+     - not judged
+     - not run (placement congestion 1.16)
+     - not run
+     - 11,620 + 12,172 um2 (53.8%)
+   * - clock-trees.rst, lane buffers and clock trees
+     - as the row above
+     - clock tree synthesis with repair, propagated clocks
+     - +1.8 ps
+     - 0
+     - -76.4 ps at SS (628 endpoints), -54.1 ps at FF (1,524)
+     - not run
+     - not run
+     - 13,622 + 12,172 um2 (58.3%)
