@@ -21,12 +21,12 @@ The plan was reviewed against the requirements before design work began, by read
      - serious
      - A byte-domain reset zeroes the Gray write pointer in one edge, the core samples a mix of old and new bits and delivers a stale entry into an open packet.
      - Pointers are never reset. A reset raises a held clear request, and both pointers are zeroed only while both sides are stopped.
-     - Proof ``formal/buffer_clear.sby``. Run ``test=reset_rx`` resets each port alone mid-packet at random phases.
+     - Proof ``formal/buffer_clear.sby``. Run ``test=port_reset`` resets each port alone mid-packet at random phases.
    * - R3
      - serious
      - With a byte clock stopped, a core reset clears the read pointer, and the core waits forever or restarts against a stale write pointer.
      - The clear request is a level held until acknowledged, so the port stays stopped until its clock returns while the other ports run.
-     - Run ``test=reset_core`` stops one byte clock, resets the core and restarts the clock.
+     - Run ``test=core_reset`` stops one byte clock, resets the core and restarts the clock.
    * - R4
      - serious
      - A lookup keyed on {port, VC, DT} let frame start and frame end match no line context, so timestamps went stale and the last words of a frame waited for the next frame.
@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work began, by read
      - serious
      - With unequal pipeline depths a bank sampled one word's data at another's address, and reads from near and far banks arrived in one cycle.
      - Write data travels with its request stage for stage, equal for every pair. Read data returns with one fixed latency from every bank.
-     - Crossbar assertion on the data at the bank pins. Run ``test=order`` alternates tiles between the nearest and farthest banks.
+     - Crossbar assertion on the data at the bank pins. Run ``test=pool`` alternates tiles between bank 0 and bank 7 with back-to-back reads.
    * - R6
      - serious
      - ``out_ready`` falls while 4 or 5 reads are in flight, and a two-entry skid buffer loses beats.
@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work began, by read
      - serious
      - Back-to-back inserts both compare against the old queue, and the queue loses its order.
      - An insert also compares against the key being placed, a pop moves the insertion point, and equal keys go behind.
-     - Proof ``formal/queue_order.sby``. Run ``test=order`` with frame ends on all four ports within a few cycles.
+     - Proof ``formal/queue_order.sby``. Run ``test=frames`` with frame ends on all four ports within a few cycles.
    * - R8
      - serious
      - Liberty charges every SRAM clock edge, so the 12 macros draw 62.9 mW, not the 23.2 mW that the grid was planned for.
@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work began, by read
      - serious
      - A read that loses to a write is granted a cycle late, in the same cycle as the next tile's first read at another bank, and the two collide on the return path or swap.
      - Reads wait in order at their bank, and the reader starts the next tile only after the last read of the current one has returned.
-     - Run ``test=order``: a write wins at the bank of a tile's last read while the next tile is in another bank.
+     - Run ``test=pool``: writes meet the reads at a bank while the next tile waits in another bank, and the crossbar asserts one read grant per cycle. The pins cannot show which cycle a read was granted in.
    * - S2
      - serious
      - After a lost frame end, the next frame start relabels the old frame's open tile, and its words lead the new frame.
@@ -81,4 +81,4 @@ The plan was reviewed against the requirements before design work began, by read
      - serious
      - After a truncated or odd-length line the descriptor cannot locate lines, because tiles mix lines and padding is invisible.
      - A tile closes at the end of each long packet, and its descriptor gives the line, the word offset within it and the valid bytes of the last word.
-     - Runs ``test=frames`` and ``test=errors`` with truncated and odd-length lines.
+     - Runs ``test=frames`` and ``test=packet_errors`` with truncated and odd-length lines.

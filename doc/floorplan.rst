@@ -77,9 +77,9 @@ Each camera port takes half of its notch edge and 38 slots in the PHY's order wa
 Lane capture
 ------------
 
-The 36 capture flops of each port (``gen_port[N].u_capture``) are found as the one flop that each lane pin drives, and are fixed in the first row or site inside the core, square to their pin: on the top edge with the flop's D pin under the lane pin, on the right edge in the row whose centre carries the pin. Each lane net therefore has the same short wire. A tap cell that falls on a capture slot moves by a few sites. The lane nets are marked dont_touch, so no port buffer or repair buffer enters them, and the capture flops are held against resizing.
+Every lane pin drives one ``BUFx2_ASAP7_75t_L`` (``LANE_BUFFER_CELL``), because sign-off wants a buffer at every port that switches, and the buffer is the same for every lane. The buffer is fixed in the first row or site inside the core at its pin, and the lane's capture flop of ``gen_port[N].u_capture`` one step further in: the row above on the notch's top edge, the sites to the right on its right edge. Each lane therefore has the same short wires. A tap cell that falls on a capture slot moves by a few sites. The pin nets and the buffers' output nets are marked dont_touch, so no repair buffer enters them, and the capture flops are held against resizing.
 
-Each byte clock pin drives one ``BUFx12f`` root buffer (``rx_byteclkN_root``), fixed at the clock slot between lanes 1 and 2, which drives the whole domain until clock tree synthesis splits it into the short branch to the capture flops and the branch to the rest of the domain.
+Each byte clock pin drives one ``BUFx12f`` root buffer (instance ``rx_byteclkN_root``, output net ``rx_byteclkN_tree``), fixed at the clock slot between lanes 1 and 2. Clock tree synthesis builds the tree of the rest of the domain below it, and the capture flops are then hung directly on its output net, which is the short branch.
 
 Power grid
 ----------
