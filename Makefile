@@ -23,10 +23,13 @@ function:
 FORMAL := $(wildcard formal/*.sby)
 formal: $(FORMAL:formal/%.sby=build/formal/%.status)
 
+# SBY resolves [files] from its working folder, and a file with several tasks needs --prefix.
+# Every task must end in PASS; an undecided or timed-out task fails.
 build/formal/%.status: formal/%.sby $(wildcard formal/*.sv) $(wildcard rtl/*.sv)
 	@mkdir -p build/formal
-	sby -f -d build/formal/$* $< > build/formal/$*.log 2>&1; status=$$?; \
-	  tail -1 build/formal/$*.log; test $$status -eq 0 && grep -q "DONE (PASS" build/formal/$*.log
+	cd formal && sby -f -j 8 --prefix ../build/formal/$* $*.sby > ../build/formal/$*.log 2>&1; status=$$?; \
+	  grep "DONE (" ../build/formal/$*.log | tail -3; test $$status -eq 0 && \
+	  grep -q "DONE (" ../build/formal/$*.log && ! grep "DONE (" ../build/formal/$*.log | grep -qv "DONE (PASS"
 	@echo PASS > $@
 
 # constraints and taps on the placed database
