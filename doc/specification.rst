@@ -40,7 +40,7 @@ Lane capture and merging
 
 ``lane_merger`` gives each lane a FIFO of four bytes. A burst starts when any lane's valid rises while the merger is idle. From then on each lane pushes its valid bytes, and a word is popped when all four FIFOs hold a byte, with lane L's byte in bits 8L+7 to 8L. A lane has ended once its valid has fallen. When every lane has ended, the remaining bytes form a last, partial word (lanes 0 upward, 1 to 3 bytes), and the burst ends. The merger marks the first word of a burst and gives every word its byte count.
 
-When every lane's valid falls before the packet is complete, the burst has ended and the packet ends as truncated. A lane whose FIFO would take a fifth byte, or whose valid rises again before the burst ends, stops the burst: the merger reports an alignment error and drops everything up to the point where all four valids have been low for a cycle.
+When every lane's valid falls before the packet is complete, the burst has ended and the packet ends as truncated. A lane that has not started 4 cycles into a burst counts as ended, so that bursts of 1 to 3 bytes end. A last partial word that is not one byte per lane from lane 0 upward is an alignment error, a header shorter than 4 bytes gives an ECC-error end entry, and an alignment error inside an open long packet also marks it truncated. A lane whose FIFO would take a fifth byte, or whose valid rises again before the burst ends, stops the burst: the merger reports an alignment error and drops everything up to the point where all four valids have been low for a cycle.
 
 Header decoding
 ---------------
@@ -90,11 +90,13 @@ Clear handshake
 
 Neither pointer is ever reset directly, because a pointer that jumps to zero is sampled by the other side as an arbitrary mix of old and new bits. Each side has a request level ``req`` and an acknowledge level ``ack`` that cross through ``sync_bit`` chains.
 
-1. A side's own reset sets its ``req``, and the side stops: it uses neither the buffer nor the peer's pointer.
+1. A side's own reset stops it: it uses neither the buffer nor the peer's pointer, and it clears its own "zeroed" flag. The reset leaves a request pending, and ``req`` rises after the reset ends, once the side has seen the peer's previous ``ack`` low, so that a stale high ``ack`` can never answer it.
 2. A side that sees the peer's ``req`` stops. The byte side drops the rest of its packet in progress. The core side discards unread entries, and its unpacker ends the open packet as truncated. The side then zeroes its own pointer and sets ``ack``.
-3. A side with ``req`` set that has seen the peer's ``ack`` low since it set ``req``, and then sees it high, zeroes its own pointer and clears ``req``. The low sighting is needed because the synchronizers have no reset: for a few cycles after a reset they can still carry a value from before the peer's own reset, and a stale high ``ack`` must not end the clear.
-4. A side with ``ack`` set that sees the peer's ``req`` clear clears ``ack``.
+3. A side with ``req`` set that sees the peer's ``ack`` high, and has zeroed its own pointer, clears ``req``.
+4. A side with ``ack`` set clears it only when it sees the peer's ``req`` low. A reset does not clear ``ack``, because the synchronizers have no reset and the peer must see the acknowledge fall in order.
 5. A side runs again once its own and the peer's ``req`` and ``ack`` have all been seen clear for 3 of its own cycles.
+
+At power-up every reset is applied together, with every clock running, for at least the minimum length of the slowest domain. A core reset therefore stops a byte side only when the core reset ends; the entries written meanwhile are discarded, so the outcome at the ports is the same.
 
 A pointer is zeroed only by a side that is stopped and knows that the peer has stopped, and each side changes its pointer at least one of its own cycles before the level that tells the peer. Because a side runs again only after the synchronizers have carried that level and three more cycles, it never reads a pointer in transition. Both sides stay stopped while either request is set, so a core reset whose port has a stopped byte clock leaves the port cleared and waiting until the clock returns, while the other ports run. A byte side that restarts waits for the next burst.
 

@@ -51,7 +51,8 @@ module clear_handshake (
     end
   end
 
-  // an unknown acknowledge raises the request, so that both sides leave power-up
+  // an acknowledge still unknown after power-up counts as low, so that a four-state
+  // simulation leaves the clear
   always_ff @(posedge clk) begin
     if (peer_ack_seen || !want || rst) begin
       if (answered) begin
@@ -71,8 +72,8 @@ module clear_handshake (
     end
   end
 
-  // a reset keeps the acknowledge, which only the peer's request clears, and
-  // an unknown request seen during reset clears it
+  // a reset keeps the acknowledge, which the peer may have seen, until the peer's request
+  // is seen low
   always_ff @(posedge clk) begin
     if (peer_req_seen || !rst) begin
       ack <= peer_req_seen && (ack || zeroed);

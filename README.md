@@ -29,7 +29,7 @@ Closed: the specification and interface, the design review table, the reference 
 Open:
 - The clock trees miss the plan: clk_core insertion reaches 627 ps and its skew 236 ps against 350 and 80, and hold repair stops with 628 endpoints short at SS. The record gives the causes (two repair buffers on the clock port net, separate trees below and above 301 clock gates, SRAM clock pins hung on late leaves) and the next steps: the plan's trunk built with `-clk_nets`, SRAMs on ungated leaves, and shorter capture branches.
 - Routing, GDS and the whole sign-off run in both modes (E1, E2). Until then no sign-off timing, power, drop, DRC or LVS figure exists, and `signoff run` without `--only` is not expected to pass.
-- The buffer-clear proof (`formal/buffer_clear.sby`, the clear handshake with both clocks free-running) has not completed, so it counts as failed. The queue-order and tile-ownership proofs pass by k-induction with smtbmc and Yices (their properties compare 64-bit keys, and their only sums are 6- to 8-bit counters); a run with Z3 was not completed.
+- The buffer-clear proof (`formal/buffer_clear.sby`, both clocks free-running) proves that a pointer is zeroed only while both sides are stopped and that both sides run again (abc pdr), but its data task, that no stale entry is ever delivered, was undecided after two runs of about 55 minutes, so `make formal` fails there. The checker found stale-acknowledge failures in the first handshake, which was changed as the specification now states. The queue-order and tile-ownership proofs pass by k-induction with smtbmc and Yices (their properties compare 64-bit keys, and their only sums are 6- to 8-bit counters); a run with Z3 was not completed.
 - Mutant survivors, although the bars are met: the clear handshake's acknowledge-after-zeroing bit, which no port shows (a proof is the right place for it), queue entry 31, which the reader's hold on the 32nd tile may keep empty, and two nodes of the queue's compare tree that the bench's timestamps never reach because they differ only in their low bits. No run yet loses a whole packet to a full buffer, so the lost count of the owed end entry is not exercised.
 - The cell count is about 1.5 times the requirements' estimate of 50,000 instances; the specification gives the breakdown.
 - The cell count grows from 73,106 to 93,566 in the clock-tree stage, 16,200 of them hold buffers.
