@@ -42,5 +42,71 @@ check-floorplan: check check-bad
 ci: function place check-floorplan early
 
 # the whole sign-off, outside CI
-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+# The own checks run one after another, each to its log, and a failed one does not stop the rest. Their
+# timing sessions read the parasitics that signoff extracted into its output folder.
+SIGNOFF_OUT ?= build/signoff/csi_capture
+OWN_OUT ?= build/own_checks
+OWN_START ?= $(RESULTS)/2_floorplan.odb
+OWN_FINAL ?= $(FINAL)
+OWN_CHAINS = $(dir $(OWN_FINAL))scan_chains.txt
+OWN_CHECKS = x_after_reset scan_shift clock_tree lane_skew slvt_share utilization
+
+OWN_PARASITICS ?= extracted
+OWN_TIMING = CHECK_ODB=$(OWN_FINAL) CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_PARASITICS=$(OWN_PARASITICS)
+own_x_after_reset = python3 scripts/check_x_after_reset.py --out $(OWN_OUT)/x_after_reset
+own_scan_shift = python3 scripts/scan_shift_sim.py --odb $(OWN_FINAL) --chains $(OWN_CHAINS) --out $(OWN_OUT)/scan_shift
+own_clock_tree = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/clock_tree openroad -no_init -exit scripts/check_clocks.tcl
+own_lane_skew = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/lane_skew openroad -no_init -exit scripts/check_lane_skew.tcl
+own_slvt_share = openroad -python -exit scripts/check_slvt.py --odb $(OWN_FINAL)
+own_utilization = openroad -python -exit scripts/check_utilization.py --odb $(OWN_START) --final $(OWN_FINAL)
+
+# shell commands that add each failed check to the variable failed
+run_own_checks = mkdir -p $(OWN_OUT); \
+  $(foreach check,$(OWN_CHECKS),$(own_$(check)) > $(OWN_OUT)/$(check).log 2>&1 || failed="$$failed $(check)"; \
+    grep -E '^(PASS|FAIL) ' $(OWN_OUT)/$(check).log || echo "FAIL $(check): no result, see $(OWN_OUT)/$(check).log";)
+
+.PHONY: own-checks own-checks-bad
+
+signoff: $(FINAL) $(RESULTS)/2_floorplan.odb
+	@failed=""; signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || failed=" signoff"; \
+	$(run_own_checks) \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
+
+own-checks: $(OWN_FINAL) $(OWN_START)
+	@failed=""; $(run_own_checks) \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# Each spoilt input must make its check fail with every line of its case's expected_failures.txt, a grep -E
+# pattern each. The clock and lane cases are judged with the estimate, since signoff's extraction is of the
+# unspoilt layout.
+OWN_BAD = $(OWN_OUT)/bad
+spoil = GOOD_ODB=$(2) GOOD_CHAINS=$(OWN_CHAINS) BAD_ODB=$(OWN_BAD)/$(1).odb \
+  openroad -no_init -exit tests/cases/$(1)/$(3) > $(OWN_BAD)/$(1).spoil.log 2>&1
+bad_x_after_reset = python3 scripts/check_x_after_reset.py --case tests/cases/x_after_reset/core_reset_missing.args \
+  --out $(OWN_BAD)/x_after_reset
+bad_scan_shift = $(call spoil,scan_shift,$(OWN_FINAL),se_tied_low.tcl) && python3 scripts/scan_shift_sim.py \
+  --odb $(OWN_BAD)/scan_shift.odb --chains $(OWN_CHAINS) --out $(OWN_BAD)/scan_shift
+bad_clock_tree = $(call spoil,clock_tree,$(OWN_FINAL),delayed_sinks.tcl) && CHECK_ODB=$(OWN_BAD)/clock_tree.odb \
+  CHECK_PARASITICS=estimate CHECK_OUT=$(OWN_BAD)/clock_tree openroad -no_init -exit scripts/check_clocks.tcl
+bad_lane_skew = $(call spoil,lane_skew,$(OWN_FINAL),delayed_flop.tcl) && CHECK_ODB=$(OWN_BAD)/lane_skew.odb \
+  CHECK_PARASITICS=estimate CHECK_OUT=$(OWN_BAD)/lane_skew openroad -no_init -exit scripts/check_lane_skew.tcl
+bad_slvt_share = $(call spoil,slvt_share,$(OWN_FINAL),all_slvt.tcl) && \
+  openroad -python -exit scripts/check_slvt.py --odb $(OWN_BAD)/slvt_share.odb
+# the final database is left missing, which the final measurement must fail
+bad_utilization = $(call spoil,utilization,$(OWN_START),logic_removed.tcl) && \
+  openroad -python -exit scripts/check_utilization.py --odb $(OWN_BAD)/utilization.odb --final $(OWN_BAD)/missing.odb
+
+own-checks-bad: $(OWN_FINAL) $(OWN_START)
+	@mkdir -p $(OWN_BAD); missed=""; \
+	$(foreach check,$(OWN_CHECKS),rm -f $(OWN_BAD)/$(check).log; \
+	if { $(bad_$(check)); } > $(OWN_BAD)/$(check).log 2>&1; then \
+	  echo "$(check) passed its spoilt input"; missed="$$missed $(check)"; \
+	elif ! grep -q -E '^FAIL ' $(OWN_BAD)/$(check).log; then \
+	  echo "$(check) stopped without a result on its spoilt input, see $(OWN_BAD)/$(check).log"; missed="$$missed $(check)"; \
+	else \
+	  grep -E '^FAIL ' $(OWN_BAD)/$(check).log; \
+	  while IFS= read -r pattern; do grep -q -E -- "$$pattern" $(OWN_BAD)/$(check).log || \
+	    { echo "$(check) missed: $$pattern"; missed="$$missed $(check)"; }; done < tests/cases/$(check)/expected_failures.txt; \
+	fi;) \
+	if [ -n "$$missed" ]; then echo "spoilt inputs not caught:$$missed"; exit 1; fi; \
+	echo "every own check failed its spoilt input as expected"

@@ -1,20 +1,47 @@
 Own checks
 ==========
 
-The sign-off command does not measure every target of ``csi_capture``. Short scripts under ``scripts/`` measure the rest, and ``make signoff`` runs them after the command. Each prints one ``PASS`` or ``FAIL`` line with its figure and exits non-zero on a miss. A missing input, tool, report or parse fails the check, never passes it. Each check also has a spoilt input under ``tests/cases/<check>/``, on which it must fail.
+The sign-off command does not measure every target of ``csi_capture``. Short scripts under ``scripts/`` measure the rest, and ``make signoff`` runs them after the command. Each prints ``PASS`` or ``FAIL`` lines with its figures and exits non-zero on a miss. A missing input, tool, report or parse fails the check, never passes it. Each check also has a spoilt input under ``tests/cases/<check>/``, on which it must fail.
 
-================  =======================================================  ==================
-Check             Command, from the repository's root                      Spoilt input
-================  =======================================================  ==================
-four-state reset  ``python3 scripts/check_x_after_reset.py``               ``x_after_reset/``
-scan shift        ``python3 scripts/scan_shift_sim.py``                    ``scan_shift/``
-clock trees       ``openroad -no_init -exit scripts/check_clocks.tcl``     ``clock_tree/``
-lane skew         ``openroad -no_init -exit scripts/check_lane_skew.tcl``  ``lane_skew/``
-SLVT share        ``openroad -python -exit scripts/check_slvt.py``         ``slvt_share/``
-utilization       ``openroad -python -exit scripts/check_utilization.py``  ``utilization/``
-================  =======================================================  ==================
+================  =======================================================  ======================================================  ==================
+Check             Command, from the repository's root                      Reads                                                   Spoilt input
+================  =======================================================  ======================================================  ==================
+four-state reset  ``python3 scripts/check_x_after_reset.py``               the RTL of ``design.json``                              ``x_after_reset/``
+scan shift        ``python3 scripts/scan_shift_sim.py``                    ``6_final.odb``, ``scan_chains.txt``                    ``scan_shift/``
+clock trees       ``openroad -no_init -exit scripts/check_clocks.tcl``     ``6_final.odb``, signoff's ``SS.spef`` and ``FF.spef``  ``clock_tree/``
+lane skew         ``openroad -no_init -exit scripts/check_lane_skew.tcl``  ``6_final.odb``, signoff's ``SS.spef`` and ``FF.spef``  ``lane_skew/``
+SLVT share        ``openroad -python -exit scripts/check_slvt.py``         ``6_final.odb``                                         ``slvt_share/``
+utilization       ``openroad -python -exit scripts/check_utilization.py``  ``2_floorplan.odb`` and ``6_final.odb``                 ``utilization/``
+================  =======================================================  ======================================================  ==================
 
-The database checks read the flow's final database ``build/flow/results/asap7/csi_capture/base/6_final.odb``, and the utilization check its floorplan database ``2_floorplan.odb`` in the same folder, unless told otherwise (``--odb`` for the Python scripts, ``CHECK_ODB`` for the Tcl scripts). Their working files and reports are under ``build/own_checks/``.
+The databases are the flow's, in ``build/flow/results/asap7/csi_capture/base/``, unless told otherwise (``--odb`` and ``--final`` for the Python scripts, ``CHECK_ODB`` for the Tcl scripts). The parasitics are those that the sign-off command extracted into the ``parasitics`` folder of its output folder, ``build/signoff/csi_capture/`` or ``CHECK_SIGNOFF_OUT``. Working files and reports are under ``build/own_checks/`` or ``CHECK_OUT``.
+
+Make targets
+------------
+
+=========================  ===========================================================================================
+Target                     Action
+=========================  ===========================================================================================
+``make signoff``           builds the flow to ``6_final.odb`` and its GDS (the ``final`` target of ``flow/flow.mk``), runs ``signoff run signoff/csi_capture.toml --out build/signoff/csi_capture``, then every own check on the final database with signoff's extracted parasitics
+``make own-checks``        every own check on the existing databases and extraction
+``make own-checks-bad``    every spoilt input, each followed by its check
+=========================  ===========================================================================================
+
+``make signoff`` and ``make own-checks`` run all checks one after another, even after a failure, and write each check's output to ``build/own_checks/<check>.log``. They print every ``PASS`` and ``FAIL`` line and fail at the end if the sign-off command or any own check failed. In these targets the clock and lane checks judge extracted parasitics only (``CHECK_PARASITICS=extracted``). ``make own-checks-bad`` spoils a copy of the final database (of the floorplan database for utilization) under ``build/own_checks/bad/``. It fails unless each check exits non-zero and its output matches every line of the case's ``expected_failures.txt``, one ``grep -E`` pattern a line. The clock and lane cases are judged with the estimate, since the extraction is of the unspoilt layout.
+
+The targets take these variables, so that they can run on another build:
+
+==================  ==========================================================  ====================================
+Variable            Meaning                                                     Default
+==================  ==========================================================  ====================================
+``OWN_FINAL``       database of the scan, clock, lane, SLVT and final checks    the flow's ``6_final.odb``
+``OWN_START``       database of the starting utilization                        the flow's ``2_floorplan.odb``
+``SIGNOFF_OUT``     the sign-off command's output folder                        ``build/signoff/csi_capture``
+``OWN_PARASITICS``  ``extracted``, ``any`` or ``estimate``                      ``extracted``
+``OWN_OUT``         logs and working files                                      ``build/own_checks``
+==================  ==========================================================  ====================================
+
+The chain list ``scan_chains.txt`` is read from the folder of ``OWN_FINAL``.
 
 Four-state reset
 ----------------
@@ -28,34 +55,33 @@ The check fails on any X or Z in a sample.
 
 Icarus 13 reads neither packed array parameters nor variable indices into multi-dimensional packed arrays, both of which the RTL uses. Yosys therefore elaborates the RTL first (``read_slang``, ``proc``, ``flatten``, no optimization) into a flat word-level netlist. Yosys writes every branch as a multiplexer, which merges both inputs under an unknown select. A multiplexer whose source location is an ``if`` or ``case`` statement is rewritten to take its else input under an unknown condition, as an RTL simulator does, and one from a ``?:`` expression keeps the merge. Without that rewrite, the clear handshake of each port buffer, whose request level has no reset, stays unknown after a core reset that ends before the byte side's acknowledge is known.
 
-The spoilt input ``core_reset_missing.args`` never asserts ``core_rst_n``:
-
-.. code-block:: sh
-
-   python3 scripts/check_x_after_reset.py --case tests/cases/x_after_reset/core_reset_missing.args
+The spoilt input ``core_reset_missing.args`` never asserts ``core_rst_n``. The check must then report unknown control outputs.
 
 Scan shift
 ----------
 
-The check traces the 16 chains of the stitched database from each ``scan_in`` pin through the ``SI`` pins, buffers and inverters to its ``scan_out`` pin (``scripts/scan_chain_trace.py``), and fails unless every chain holds exactly the flops of the flow's list ``scan_chains.txt``, in its order. Each SDFH stage inverts, because the cell has only ``QN``, and so does each inverter on the path. The netlist is written from the same database with ``write_verilog``. Cell models come from the functions of the kit's Liberty views (Yosys ``read_liberty``), which leave out the clock gates, so each clock gate master gets a behavioural model: a latch that is open while the clock is low, then an AND with the clock.
+The check traces the 16 chains of the stitched database from each ``scan_in`` pin through the ``SI`` pins, buffers and inverters to its ``scan_out`` pin (``scripts/scan_chain_trace.py``), and fails unless every chain holds exactly the flops of the flow's list ``scan_chains.txt``, in its order. Each SDFH stage inverts, because the cell has only ``QN``, and so does each inverter on the path. The netlist is written from the same database with ``write_verilog``. The flow names each scan-enable buffer after the net that it drives, which Verilog does not allow in one module, so the simulated copy of the netlist gives those instances the suffix ``_cell``. Cell models come from the functions of the kit's Liberty views (Yosys ``read_liberty``), which leave out the clock gates, so each clock gate master gets a behavioural model: a latch that is open while the clock is low, then an AND with the clock.
 
 The testbench ``scripts/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` at 1 and drives all six clock ports from one 100 MHz test clock. It shifts a different 96-bit pseudo-random pattern into each chain and compares every ``scan_out`` with its pattern, inverted where the chain inverts, from the chain's length onwards. The check fails on any wrong or unknown bit. A run takes about two minutes.
 
-The spoilt input ``se_tied_low.tcl`` ties the scan enable of the 100th flop of chain 12 low:
-
-.. code-block:: sh
-
-   GOOD_ODB=build/flow/results/asap7/csi_capture/base/6_final.odb \
-   GOOD_CHAINS=build/flow/results/asap7/csi_capture/base/scan_chains.txt \
-   BAD_ODB=build/own_checks/bad/scan_shift.odb \
-     openroad -no_init -exit tests/cases/scan_shift/se_tied_low.tcl
-   python3 scripts/scan_shift_sim.py --odb build/own_checks/bad/scan_shift.odb \
-     --chains build/flow/results/asap7/csi_capture/base/scan_chains.txt --out build/own_checks/bad/scan_shift
+The spoilt input ``se_tied_low.tcl`` ties the scan enable of the 100th flop of chain 12 low. The check must fail chain 12 and no other.
 
 Timing sessions
 ---------------
 
-The clock and lane checks run one OpenROAD session for each corner, slow with the kit's SS views and fast with its FF views, each with every threshold voltage of the kit and the typical views of the SRAMs (``scripts/timing_corner.tcl``). A session reads the database and ``constraints/csi_capture.func.sdc`` with the clocks propagated. It then reads the parasitics that sign-off extracted for the corner (``build/signoff/csi_capture/parasitics/SS.spef`` and ``FF.spef``), or ``CHECK_SPEF``. The clock check falls back to the flow's estimate from placement where no extraction exists and says so. The lane check does not, since its limit is judged on extracted parasitics, unless ``CHECK_PARASITICS=estimate`` is set. Arrivals are those of the rising clock edge from the clock pin, with the SDC's derates, in ps.
+The clock and lane checks run one OpenROAD session for each corner, slow with the kit's SS views and fast with its FF views, each with every threshold voltage of the kit and the typical views of the SRAMs (``scripts/timing_corner.tcl``). A session reads the database and ``constraints/csi_capture.func.sdc`` with the clocks propagated. It then reads the parasitics that the sign-off command extracted for the corner, ``parasitics/SS.spef`` or ``parasitics/FF.spef`` in its output folder. ``CHECK_PARASITICS`` chooses between the extraction and the flow's estimate from placement:
+
+==================  =========================================================  ===============================================
+Value               Parasitics                                                 Used by
+==================  =========================================================  ===============================================
+``extracted``       the extraction, and the check fails where it is missing    lane skew by default, both checks in make targets
+``any``             the extraction, or the estimate where it is missing        clock trees by default
+``estimate``        the estimate                                               spoilt inputs, databases before routing
+==================  =========================================================  ===============================================
+
+Each session prints which it used, and the lane report repeats it. Arrivals are those of the rising clock edge from the clock pin, with the SDC's derates, in ps.
+
+Every lane pin drives one lane buffer, the flow's ``LANE_BUFFER_CELL`` (``BUFx2_ASAP7_75t_L``, read from ``flow/config.mk``), and that buffer drives the ``D`` pin of the lane's capture flop. The checks find each capture flop through its buffer and fail if a lane pin drives anything else, or the buffer more than that one pin.
 
 Clock trees
 -----------
@@ -69,21 +95,14 @@ Figure, at each corner                                       Limit
 ``rx_byteclkN`` insertion to the rest of its domain          350 ps
 ===========================================================  ======
 
-The sinks are the clock pins of all registers and every SRAM pin that a clock reaches, the read and write clocks of the port buffers included. Clock gates are not sinks. Skew is the larger spread of the late and of the early arrivals over the sinks, and insertion delay is the latest arrival. A capture flop is the one flop whose ``D`` a lane pin drives. The check fails on a figure over its limit at either corner.
+The sinks are the clock pins of all registers and every SRAM pin that a clock reaches, the read and write clocks of the port buffers included. Clock gates are not sinks. Skew is the larger spread of the late and of the early arrivals over the sinks, and insertion delay is the latest arrival. The check fails on a figure over its limit at either corner.
 
-The spoilt input ``delayed_sinks.tcl`` puts twelve buffers in front of the clock pin of one ``clk_core`` flop and of the capture flop of ``rx2_valid[0]``. It is judged with the estimate, since the extraction no longer matches it:
-
-.. code-block:: sh
-
-   GOOD_ODB=build/flow/results/asap7/csi_capture/base/6_final.odb BAD_ODB=build/own_checks/bad/clock_tree.odb \
-     openroad -no_init -exit tests/cases/clock_tree/delayed_sinks.tcl
-   CHECK_ODB=build/own_checks/bad/clock_tree.odb CHECK_PARASITICS=estimate CHECK_OUT=build/own_checks/bad/clock_tree \
-     openroad -no_init -exit scripts/check_clocks.tcl
+The spoilt input ``delayed_sinks.tcl`` puts twelve buffers in front of the clock pin of one ``clk_core`` flop and of the capture flop of ``rx2_valid[0]``. The check must fail the ``clk_core`` skew and the capture insertion of ``rx_byteclk2`` at the slow corner.
 
 Lane skew
 ---------
 
-For each capture flop (``data_q`` and ``valid_q`` of ``lane_capture``, 9 a lane, 16 lanes) the check takes the clock arrival at the flop's clock pin minus the data arrival at its ``D`` pin, where the data counts from the lane pin with the SDC's input delay. It does so in the late analysis (latest clock, latest data) and in the early one. The spread is the maximum less the minimum of these values, the larger of the two analyses.
+For each capture flop (``data_q`` and ``valid_q`` of ``lane_capture``, 9 a lane, 16 lanes) the check takes the clock arrival at the flop's clock pin minus the data arrival at its ``D`` pin. The data counts from the lane pin with the SDC's input delay, through the lane buffer. The check does so in the late analysis (latest clock, latest data) and in the early one. The spread is the maximum less the minimum of these values, the larger of the two analyses.
 
 ===========================  ======
 Spread, at SS and at FF      Limit
@@ -94,38 +113,72 @@ the 36 flops of a port       80 ps
 
 The table of all sixteen lanes and four ports at both corners is written to ``build/own_checks/lane_skew/lane_skew.rpt``, which goes with the hand-off. The check fails on a spread over its limit, a missing figure or missing extracted parasitics.
 
-The spoilt input ``delayed_flop.tcl`` puts eight buffers in front of the clock pin of the capture flop of ``rx1_data[13]``:
-
-.. code-block:: sh
-
-   GOOD_ODB=build/flow/results/asap7/csi_capture/base/6_final.odb BAD_ODB=build/own_checks/bad/lane_skew.odb \
-     openroad -no_init -exit tests/cases/lane_skew/delayed_flop.tcl
-   CHECK_ODB=build/own_checks/bad/lane_skew.odb CHECK_PARASITICS=estimate CHECK_OUT=build/own_checks/bad/lane_skew \
-     openroad -no_init -exit scripts/check_lane_skew.tcl
+The spoilt input ``delayed_flop.tcl`` puts eight buffers in front of the clock pin of the capture flop of ``rx1_data[13]``. The check must fail lane 1 of port 1 and port 1 as a whole at SS, and the same lane at FF.
 
 SLVT share
 ----------
 
-The share of standard cells of the final database whose master ends in ``_SL``, at most 25%. Fill and decap cells (LEF class ``CORE SPACER``), tap cells (``CORE WELLTAP``) and macros are left out, as the sign-off command leaves them out of its cell count. The spoilt input ``all_slvt.tcl`` swaps every cell that has an SLVT twin to it:
-
-.. code-block:: sh
-
-   GOOD_ODB=build/flow/results/asap7/csi_capture/base/6_final.odb BAD_ODB=build/own_checks/bad/slvt_share.odb \
-     openroad -no_init -exit tests/cases/slvt_share/all_slvt.tcl
-   openroad -python -exit scripts/check_slvt.py --odb build/own_checks/bad/slvt_share.odb
+The share of standard cells of the final database whose master ends in ``_SL``, at most 25%. Fill and decap cells (LEF class ``CORE SPACER``), tap cells (``CORE WELLTAP``) and macros are left out, as the sign-off command leaves them out of its cell count. The spoilt input ``all_slvt.tcl`` swaps every cell that has an SLVT twin to it.
 
 Utilization
 -----------
 
-The area of the standard cells, taps included and fill and decap left out, plus the area of the macros, over the area of the L-shaped core polygon. It is measured on the floorplan database ``2_floorplan.odb``, where the design starts, and must lie within 5 points of the starting target of 54%. The spoilt input ``logic_removed.tcl`` removes the logic and keeps the macros and taps:
+Utilization is the area of the standard cells, taps included and fill and decap left out, plus the area of the macros, over the area of the L-shaped core polygon. The check measures it twice:
 
-.. code-block:: sh
+========  ====================  ===================================================
+Figure    Database              Judged
+========  ====================  ===================================================
+starting  ``2_floorplan.odb``   within 5 points of the starting target of 54%
+final     ``6_final.odb``       reported, since the specification sets no limit
+========  ====================  ===================================================
 
-   GOOD_ODB=build/flow/results/asap7/csi_capture/base/2_floorplan.odb BAD_ODB=build/own_checks/bad/utilization.odb \
-     openroad -no_init -exit tests/cases/utilization/logic_removed.tcl
-   openroad -python -exit scripts/check_utilization.py --odb build/own_checks/bad/utilization.odb
+The final figure fails only if the database is missing, has no L-shaped core, or holds no cells or no macros. The spoilt input ``logic_removed.tcl`` removes the logic from the floorplan database and keeps the macros and taps, and ``make own-checks-bad`` gives the check a final database that does not exist. Both figures must fail.
 
 Clock-pin slew
 --------------
 
 The constraints set no ``set_max_transition -clock_path``, so the design has no clock-path slew limit of its own and no script measures one. The sign-off command judges clock-pin slew against its own limit.
+
+Results
+-------
+
+No routed database and no extraction exist yet, so no own check has run on a final database. The results below come from ``make own-checks`` and ``make own-checks-bad`` on the clock-tree database of the run in ``runs/clock-trees.rst`` (``4_cts.odb``, given as ``OWN_FINAL``), with its floorplan database after the power grid (``2_4_floorplan_pdn.odb``) as ``OWN_START`` and ``OWN_PARASITICS=estimate``. The clock and lane figures therefore rest on the flow's estimate from placement, not on extracted parasitics, and the SRAM timing on its typical view.
+
+================  ======  ===========================================================================================
+Check             Result  Figures
+================  ======  ===========================================================================================
+four-state reset  PASS    0 of 22 control outputs and 0 of 24 SRAM control pins unknown over 2,000 core cycles
+scan shift        PASS    16 chains of 88 to 1,380 flops (16,737 in all) returned their 96-bit patterns
+clock trees       FAIL    ``clk_core`` skew and insertion at both corners, byte-clock domains at SS (table below)
+lane skew         PASS    at most 7.9 ps in a lane and 13.0 ps in a port at SS, 7.4 ps and 12.5 ps at FF
+SLVT share        PASS    3,651 of 93,566 standard cells, 3.9%
+utilization       PASS    starting 54.3% (cells and taps 11,837 um2, macros 12,172 um2, core 44,208 um2)
+================  ======  ===========================================================================================
+
+The final utilization has no final database to measure yet. On the clock-tree database it reads 58.9% (cells and taps 13,861 um2).
+
+==================================================  ==================  ==================  ======
+Clock-tree figure                                   SS                  FF                  Limit
+==================================================  ==================  ==================  ======
+``clk_core`` skew, 15,185 sinks with 12 SRAM pins   193.4 ps            102.8 ps            80 ps
+``clk_core`` insertion                              655.5 ps            378.7 ps            350 ps
+``rx_byteclkN`` insertion to the capture flops      49.2 to 58.1 ps     29.1 to 36.7 ps     180 ps
+``rx_byteclkN`` insertion to the rest, 334 sinks    381.1 to 395.5 ps   202.5 to 222.2 ps   350 ps
+==================================================  ==================  ==================  ======
+
+The ``clk_core`` misses are those that ``runs/clock-trees.rst`` records, measured here over every sink, SRAM clock pins included, one corner a session. The rest of each byte-clock domain misses 350 ps at SS. In port 0, the only one examined sink by sink, the latest sink is ``gen_port[0].u_buffer.u_sram.u_macro/wclk`` at 381.1 ps, while the domain's flops reach at most 281.4 ps, so the SRAM write clock pin sits on a late leaf. The limits stand.
+
+Every spoilt input failed its check, with every expected line:
+
+================  ===================================================================================================
+Spoilt input      Failure
+================  ===================================================================================================
+x_after_reset     3 of 22 control outputs (``out_desc``, ``out_last``, ``irq``) and 20 of 24 SRAM control pins unknown
+scan_shift        chain 12 alone, 52 of 96 bits wrong
+clock_tree        ``rx_byteclk2`` capture insertion 351.8 ps at SS (51.4 ps unspoilt), ``clk_core`` skew 340.9 ps (193.4 ps)
+lane_skew         port 1 lane 1 209.5 ps at SS and 106.4 ps at FF, port 1 209.7 ps and 106.7 ps, every other lane as unspoilt
+slvt_share        93,258 of 93,566 cells SLVT, 99.7%
+utilization       starting 28.1% with the logic removed, and the missing final database
+================  ===================================================================================================
+
+On the clock-tree database the ``clk_core`` skew already fails unspoilt, so there only the ``rx_byteclk2`` capture figure tells the spoilt clock case apart. At FF that figure rose from 31.0 ps to 179.7 ps, just inside its limit. Without the extraction, the lane check with its default parasitics failed at both corners on the missing ``SS.spef`` and ``FF.spef``.

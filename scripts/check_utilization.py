@@ -1,6 +1,7 @@
 """Utilization of the L-shaped core of csi_capture: standard cells, taps and macros over the core polygon.
 
     openroad -python -exit scripts/check_utilization.py [--odb build/flow/results/asap7/csi_capture/base/2_floorplan.odb]
+        [--final build/flow/results/asap7/csi_capture/base/6_final.odb]
 """
 
 import argparse
@@ -9,14 +10,10 @@ from pathlib import Path
 
 import odb
 
+RESULTS = "build/flow/results/asap7/csi_capture/base"
 TARGET_PCT = 54.0
 BAND_PCT = 5.0
 NAME = "utilization"
-
-
-def fail(reason):
-    print(f"FAIL {NAME}: {reason}")
-    sys.exit(1)
 
 
 def polygon_area(points):
@@ -27,23 +24,20 @@ def polygon_area(points):
     return abs(area) / 2
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", default="build/flow/results/asap7/csi_capture/base/2_floorplan.odb")
-    args = parser.parse_args()
-    if not Path(args.odb).is_file():
-        fail(f"missing {args.odb}")
-
+def measure(path):
+    """Utilization in percent and its parts in um2, or the reason why the database can't be measured."""
+    if not Path(path).is_file():
+        return f"missing {path}"
     db = odb.dbDatabase.create()
-    odb.read_db(db, args.odb)
+    odb.read_db(db, str(path))
     block = db.getChip().getBlock() if db.getChip() else None
     if block is None:
-        fail(f"no block in {args.odb}")
+        return f"no block in {path}"
     units = block.getDbUnitsPerMicron()
 
     points = block.getCoreAreaPolygon().getPoints()
     if len(points) < 6:
-        fail(f"the core of {args.odb} is not an L ({len(points)} corners)")
+        return f"the core of {path} is not an L ({len(points)} corners)"
     core = polygon_area(points) / units / units
 
     # fill and decap (LEF class CORE SPACER) take no area from the logic
@@ -57,15 +51,48 @@ def main():
         elif master.getType() != "CORE_SPACER":
             cells += area
     if cells == 0 or macros == 0:
-        fail(f"{args.odb} has {cells:.0f} um2 of cells and {macros:.0f} um2 of macros")
+        return f"{path} has {cells:.0f} um2 of cells and {macros:.0f} um2 of macros"
+    return 100.0 * (cells + macros) / core, cells, macros, core
 
-    value = 100.0 * (cells + macros) / core
-    figure = (f"{value:.1f}% of the L core (cells and taps {cells:,.0f} um2, macros {macros:,.0f} um2, core {core:,.0f} um2), "
-              f"target {TARGET_PCT:.0f} +- {BAND_PCT:.0f}% in {args.odb}")
-    if abs(value - TARGET_PCT) > BAND_PCT:
-        fail(figure)
-    print(f"PASS {NAME}: {figure}")
+
+def figure(stage, result, path):
+    value, cells, macros, core = result
+    return (f"{stage} {value:.1f}% of the L core (cells and taps {cells:,.0f} um2, macros {macros:,.0f} um2, "
+            f"core {core:,.0f} um2) in {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", default=f"{RESULTS}/2_floorplan.odb", help="the floorplan database")
+    parser.add_argument("--final", default=f"{RESULTS}/6_final.odb", help="the final database")
+    args = parser.parse_args()
+    failures = 0
+
+    # starting utilization, held to the target
+    result = measure(args.odb)
+    if isinstance(result, str):
+        print(f"FAIL {NAME}: starting, {result}")
+        failures += 1
+    elif abs(result[0] - TARGET_PCT) > BAND_PCT:
+        print(f"FAIL {NAME}: {figure('starting', result, args.odb)}, target {TARGET_PCT:.0f} +- {BAND_PCT:.0f}%")
+        failures += 1
+    else:
+        print(f"PASS {NAME}: {figure('starting', result, args.odb)}, target {TARGET_PCT:.0f} +- {BAND_PCT:.0f}%")
+
+    # The final utilization has no limit of its own, so it is reported and fails only where it can't be measured.
+    result = measure(args.final)
+    if isinstance(result, str):
+        print(f"FAIL {NAME}: final, {result}")
+        failures += 1
+    else:
+        print(f"PASS {NAME}: {figure('final', result, args.final)}, no limit")
+
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Exception as error:
+        print(f"FAIL {NAME}: {type(error).__name__}: {error}")
+        sys.exit(1)

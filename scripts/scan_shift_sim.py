@@ -56,6 +56,28 @@ def checked(command, log, timeout=900):
     return result.stdout
 
 
+# The flow names each scan-enable buffer after the net that it drives, which Verilog forbids in one scope, so
+# such instances get a suffix in the simulated copy of the netlist.
+def unique_instance_names(netlist, renamed):
+    text = netlist.read_text()
+    nets = set(re.findall(r"^\s*(?:wire|input|output)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", text, re.M))
+    count = 0
+
+    def rename(match):
+        nonlocal count
+        indent, master, name = match.groups()
+        if name not in nets:
+            return match.group(0)
+        count += 1
+        return f"{indent}{master} {name}_cell ("
+
+    text = re.sub(r"^(\s*)(\w+) (\w+) \(", rename, text, flags=re.M)
+    renamed.write_text(text)
+    if count:
+        print(f"INFO {NAME}: {count} instances named like a net get the suffix _cell in {renamed.name}")
+    return renamed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default=f"{RESULTS}/6_final.odb")
@@ -104,6 +126,7 @@ def main():
         script = out / "write_netlist.tcl"
         script.write_text(f"read_db {odb_path}\nwrite_verilog {netlist}\n")
         checked(["openroad", "-no_init", "-exit", str(script)], out / "write_netlist.log")
+    netlist = unique_instance_names(netlist, out / "netlist_sim.v")
     cells = out / "cells.v"
     commands = "".join(f"read_liberty -ignore_miss_func {path}; " for path in libraries)
     checked(["yosys", "-q", "-p", f"{commands}write_verilog -noattr {cells}"], out / "yosys.log")

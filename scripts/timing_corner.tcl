@@ -3,6 +3,7 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 set platform_dir $flow_home/platforms/asap7
 set results $root/build/flow/results/asap7/csi_capture/base
 set corner_tags {slow SS fast FF}
+set signoff_out [file normalize [expr {[info exists ::env(CHECK_SIGNOFF_OUT)] && $::env(CHECK_SIGNOFF_OUT) ne "" ? $::env(CHECK_SIGNOFF_OUT) : "$root/build/signoff/csi_capture"}]]
 
 proc fail {reason} {
   puts "FAIL $::check: $reason"
@@ -15,6 +16,16 @@ proc read_file {path} {
   close $channel
   return $text
 }
+
+# the cell that the flow puts between each lane pin and its capture flop
+proc flow_setting {name} {
+  set path $::root/flow/config.mk
+  if {![file exists $path] || ![regexp -line "^export\\s+$name\\s*=\\s*(\\S+)\\s*\$" [read_file $path] -> value]} {
+    fail "no $name in $path"
+  }
+  return $value
+}
+set lane_buffer_cell [flow_setting LANE_BUFFER_CELL]
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -106,32 +117,21 @@ proc load_corner {} {
   set ::clock_tree_built 1
   read_sdc $sdc
 
-  # Parasitics: signoff's extraction of this corner, or the flow's estimate from placement. The check names the
-  # default (extracted, or any for the extraction where it exists), and CHECK_PARASITICS=estimate overrides it.
+  # Parasitics: signoff's extraction of this corner (OUT/parasitics/SS.spef or FF.spef of its --out folder), or
+  # the flow's estimate from placement. The check names the default (extracted, or any for the extraction where
+  # it exists), and CHECK_PARASITICS=estimate overrides it.
   set mode [setting CHECK_PARASITICS $::parasitics_default]
-  set spef [setting CHECK_SPEF ""]
-  if {$spef eq "" && $mode ne "estimate"} {
-    foreach name [list $tag [dict get {SS WC FF BC} $tag] $corner] {
-      set candidate $::root/build/signoff/csi_capture/parasitics/$name.spef
-      if {[file exists $candidate]} {
-        set spef $candidate
-        break
-      }
-    }
-  }
-  if {$spef ne "" && $mode ne "estimate"} {
-    if {![file exists $spef]} {
-      fail "missing $spef"
-    }
+  set spef $::signoff_out/parasitics/$tag.spef
+  if {$mode ne "estimate" && [file exists $spef]} {
     read_spef $spef
     set ::parasitics "extracted ($spef)"
   } elseif {$mode in {estimate any}} {
     set ::env(PLATFORM_DIR) $::platform_dir
     source $::root/flow/scripts/set_rc.tcl
     estimate_parasitics -placement
-    set ::parasitics "estimated from placement"
+    set ::parasitics [expr {$mode eq "estimate" ? "estimated from placement (CHECK_PARASITICS=estimate)" : "estimated from placement, since $spef does not exist"}]
   } else {
-    fail "no extracted parasitics for $corner in build/signoff/csi_capture/parasitics"
+    fail "no extracted parasitics for $corner: missing $spef"
   }
   sta::worst_slack_cmd max
   puts "INFO $::check: $corner ($tag), $odb, parasitics $::parasitics"
@@ -168,19 +168,33 @@ proc data_arrival {pin side} {
   return [tcl::mathfunc::$side {*}$times]
 }
 
-# The capture flop of a lane pin is the one flop whose D its net drives, with nothing in between.
-proc capture_flop {port_name} {
-  if {[catch {get_nets $port_name} net] || $net eq ""} {
-    fail "no net named $port_name on its lane pin"
-  }
+proc input_pins {net} {
   set loads {}
   foreach pin [get_pins -of_objects $net] {
     if {[get_property $pin direction] eq "input"} {
       lappend loads $pin
     }
   }
+  return $loads
+}
+
+# A lane pin drives one lane buffer (the flow's LANE_BUFFER_CELL), and that buffer the D pin of one flop.
+proc capture_flop {port_name} {
+  if {[catch {get_nets $port_name} net] || $net eq ""} {
+    fail "no net named $port_name on its lane pin"
+  }
+  set loads [input_pins $net]
+  set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] instance] : ""}]
+  if {$buffer eq "" || [get_property $buffer ref_name] ne $::lane_buffer_cell} {
+    fail "$port_name drives [join [lmap pin $loads {get_full_name $pin}] {, }], not one $::lane_buffer_cell"
+  }
+  set outputs [lmap pin [get_pins -of_objects $buffer] {expr {[get_property $pin direction] eq "output" ? $pin : [continue]}}]
+  if {[llength $outputs] != 1 || [catch {get_nets -of_objects [lindex $outputs 0]} buffered] || $buffered eq ""} {
+    fail "the lane buffer [get_full_name $buffer] of $port_name drives no net"
+  }
+  set loads [input_pins $buffered]
   if {[llength $loads] != 1 || [get_property [lindex $loads 0] lib_pin_name] ne "D"} {
-    fail "$port_name drives [join [lmap pin $loads {get_full_name $pin}] {, }], not one capture flop's D"
+    fail "the lane buffer [get_full_name $buffer] of $port_name drives [join [lmap pin $loads {get_full_name $pin}] {, }], not one capture flop's D"
   }
   return [lindex $loads 0]
 }

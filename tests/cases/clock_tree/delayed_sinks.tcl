@@ -31,9 +31,12 @@ foreach inst [$block getInsts] {
     break
   }
 }
-foreach iterm [[[$block findBTerm {rx2_valid[0]}] getNet] getITerms] {
-  if { [[$iterm getMTerm] getName] eq "D" } {
-    delay_clock [$iterm getInst] 12
+# the capture flop behind the lane buffer
+foreach buffer_input [[[$block findBTerm {rx2_valid[0]}] getNet] getITerms] {
+  foreach iterm [[[[$buffer_input getInst] findITerm Y] getNet] getITerms] {
+    if { [[$iterm getMTerm] getName] eq "D" } {
+      delay_clock [$iterm getInst] 12
+    }
   }
 }
 

@@ -4,9 +4,12 @@ read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
-foreach iterm [[[$block findBTerm {rx1_data[13]}] getNet] getITerms] {
-  if { [[$iterm getMTerm] getName] eq "D" } {
-    set flop [$iterm getInst]
+# the capture flop behind the lane buffer
+foreach buffer_input [[[$block findBTerm {rx1_data[13]}] getNet] getITerms] {
+  foreach iterm [[[[$buffer_input getInst] findITerm Y] getNet] getITerms] {
+    if { [[$iterm getMTerm] getName] eq "D" } {
+      set flop [$iterm getInst]
+    }
   }
 }
 set pin [$flop findITerm CLK]
