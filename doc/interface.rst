@@ -92,7 +92,7 @@ hresetn        in     1       register port reset, asynchronous, active low
 test_mode      in     1       0 in function; 1 makes clock gates transparent and holds resets off
 scan_en        in     1       scan shift enable
 scan_in        in     16      scan chain inputs
-scan_out       out    16      scan chain outputs, 0 in the RTL
+scan_out       out    16      scan chain outputs, 0 in the RTL and the last flop of each chain in the netlist
 =============  =====  ======  ====================================================================
 
 Registers

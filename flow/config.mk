@@ -39,7 +39,7 @@ export ADDER_MAP_FILE   =
 export ABC_AREA         = 0
 export SYNTH_PERIOD_PS  = 888.9
 export CLOCK_GATE_CELL  = ICGx1_ASAP7_75t_R
-export CLOCK_GATE_MIN_FLOPS = 4
+export CLOCK_GATE_MIN_FLOPS = 16
 
 # outline: an L with the notch for the PHY at the lower left
 # The core stands back from the die edge so that the outer rails keep their vias.
@@ -91,6 +91,7 @@ export POST_PDN_TCL     = $(FLOW_SCRIPTS)/protect.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
 
 # placement
 export PLACE_DENSITY    = 0.60
@@ -104,19 +105,35 @@ export SCAN_ENABLE_FANOUT = 24
 # The SRAM clock pins and the lane capture flops are held off while the trees are built and connected again
 # after, and timing is repaired once the constraints are read again with the trees built.
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/clock_prepare.tcl
-export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
+export CTS_ARGS         = -sink_clustering_enable -no_insertion_delay -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx16f_ASAP7_75t_L \
+                          -distance_between_buffers 100
+export CORE_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_SKEW_TARGET = 55
+export CLOCK_BALANCE_CELL = BUFx4f_ASAP7_75t_L
+export CLOCK_BALANCE_STEP = 45
+export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/clock_finish.tcl
 export FUNCTIONAL_SDC  := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 
 # routing
-# ASAP7 has no antenna rules, so antenna repair is left out.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
+# The technology and cell LEFs of ASAP7 have no ANTENNA statements and the platform has no diode cell,
+# so check_antennas has no rule to apply and antenna repair is left out.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# final report
+# The notch's obstructions are the database's own and stay, and the SPEF is read for each corner.
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 
 # reports and threads
 # The stock stage reports take minutes at this size; the flow's own placement report replaces them.
 export SKIP_REPORT_METRICS = 1
 export NUM_CORES        = 8
+# routing runs alone on the machine and takes most of the build
+export ROUTE_CORES      = 14

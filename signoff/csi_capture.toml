@@ -1,10 +1,14 @@
 include = "signoff/csi_capture.limits.toml"
 design = "design.json"
 
+# the flow's work folder, which a trial run can replace with -D work=FOLDER
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/csi_capture/base/1_2_yosys_plain.v"
-odb = "build/flow/results/asap7/csi_capture/base/6_final.odb"
-gds = "build/flow/results/asap7/csi_capture/base/6_final.gds"
+synth = "$work/results/asap7/csi_capture/base/1_2_yosys_plain.v"
+odb = "$work/results/asap7/csi_capture/base/6_final.odb"
+gds = "$work/results/asap7/csi_capture/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -69,19 +73,22 @@ from = ["core_rst_n", "hresetn", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst
 modes = ["shift"]
 reason = "test_mode holds every synchronized reset inactive in shift, and the synchronizer flops only shift"
 
-# Feed points 43.2 um apart in x and y, on every second M8 strap of each net (the straps of the
-# current grid script repeat every 21.6 um). They stand in for the chip's bumps until those are known.
+# Feed points stand in for the chip's bumps until those are known. Each net has one every 43.2 um
+# along every second M8 strap of its own, over a crossing M7 strap of the same net, and the VDD and
+# VSS points alternate in both directions. The notch at the lower left has no straps.
 [power]
 sources.VDD = [
-  ["M8", 151.2, 5.48], ["M8", 194.4, 5.48], ["M8", 151.2, 48.68], ["M8", 194.4, 48.68],
-  ["M8", 151.2, 91.88], ["M8", 194.4, 91.88], ["M8", 21.6, 135.08], ["M8", 64.8, 135.08],
-  ["M8", 108.0, 135.08], ["M8", 151.2, 135.08], ["M8", 194.4, 135.08], ["M8", 21.6, 178.28],
-  ["M8", 64.8, 178.28], ["M8", 108.0, 178.28], ["M8", 151.2, 178.28], ["M8", 194.4, 178.28],
+  ["M8", 133.448, 5.48], ["M8", 176.648, 5.48], ["M8", 219.848, 5.48],
+  ["M8", 133.448, 48.68], ["M8", 176.648, 48.68], ["M8", 219.848, 48.68],
+  ["M8", 133.448, 91.88], ["M8", 176.648, 91.88], ["M8", 219.848, 91.88],
+  ["M8", 3.848, 135.08], ["M8", 47.048, 135.08], ["M8", 90.248, 135.08], ["M8", 133.448, 135.08], ["M8", 176.648, 135.08], ["M8", 219.848, 135.08],
+  ["M8", 3.848, 178.28], ["M8", 47.048, 178.28], ["M8", 90.248, 178.28], ["M8", 133.448, 178.28], ["M8", 176.648, 178.28], ["M8", 219.848, 178.28],
+  ["M8", 3.848, 221.48], ["M8", 47.048, 221.48], ["M8", 90.248, 221.48], ["M8", 133.448, 221.48], ["M8", 176.648, 221.48], ["M8", 219.848, 221.48],
 ]
 sources.VSS = [
-  ["M8", 151.2, 24.68], ["M8", 194.4, 24.68], ["M8", 151.2, 67.88], ["M8", 194.4, 67.88],
-  ["M8", 21.6, 111.08], ["M8", 64.8, 111.08], ["M8", 108.0, 111.08], ["M8", 151.2, 111.08],
-  ["M8", 194.4, 111.08], ["M8", 21.6, 154.28], ["M8", 64.8, 154.28], ["M8", 108.0, 154.28],
-  ["M8", 151.2, 154.28], ["M8", 194.4, 154.28], ["M8", 21.6, 197.48], ["M8", 64.8, 197.48],
-  ["M8", 108.0, 197.48], ["M8", 151.2, 197.48], ["M8", 194.4, 197.48],
+  ["M8", 154.28, 24.68], ["M8", 197.48, 24.68], ["M8", 240.68, 24.68],
+  ["M8", 154.28, 67.88], ["M8", 197.48, 67.88], ["M8", 240.68, 67.88],
+  ["M8", 154.28, 111.08], ["M8", 197.48, 111.08], ["M8", 240.68, 111.08],
+  ["M8", 24.68, 154.28], ["M8", 67.88, 154.28], ["M8", 111.08, 154.28], ["M8", 154.28, 154.28], ["M8", 197.48, 154.28], ["M8", 240.68, 154.28],
+  ["M8", 24.68, 197.48], ["M8", 67.88, 197.48], ["M8", 111.08, 197.48], ["M8", 154.28, 197.48], ["M8", 197.48, 197.48], ["M8", 240.68, 197.48],
 ]

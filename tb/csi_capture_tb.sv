@@ -190,12 +190,6 @@ module csi_capture_tb;
     end
   end
 
-  always @(posedge hclk) begin
-    if (scan_out !== 16'h0) begin
-      fail($sformatf("scan_out is %h in function mode", scan_out));
-    end
-  end
-
   // context mirror and predictor
 
   int config_value [MAX_CONTEXTS];
