@@ -81,6 +81,13 @@ Every lane pin drives one ``BUFx2_ASAP7_75t_L`` (``LANE_BUFFER_CELL``), because 
 
 Each byte clock pin drives one ``BUFx12f`` root buffer (instance ``rx_byteclkN_root``, output net ``rx_byteclkN_tree``), fixed at the clock slot between lanes 1 and 2. Clock tree synthesis builds the tree of the rest of the domain below it, and the capture flops are then hung directly on its output net, which is the short branch.
 
+Clock trees
+-----------
+
+The clk_core pin drives one ``BUFx24_ASAP7_75t_L`` root buffer (``clk_core_root``) placed at the pin, and the tree builder starts below it. Before the tree is built every clock gate is moved to the centre of the registers it clocks, so that the root of its own tree sits at the gate. The clock inputs of the SRAM wrappers' gates are held off the tree while it is built and then hang on the nearest leaf of the ungated register tree, each with a ``BUFx6f`` between the gate and the macro, because the 25 fF macro clock pin takes an ``ICGx1`` about 150 ps at the slow corner. The builder's own balancing of gated against ungated branches is off (``-no_insertion_delay``), since it stacked delay buffers ahead of the register tree. Instead, every leaf whose earliest sink is more than 55 ps ahead of the latest sink at the slow corner gets a chain of ``BUFx4f`` cells in front of its sinks. Clock nets are routed on M5 to M7.
+
+The plan's wide, double-spaced trunk on M6 and M7 to the corner region is not built. The figures of this tree are in ``runs/clock-rework.rst``.
+
 Power grid
 ----------
 

@@ -193,7 +193,7 @@ resets                      pins             each domain      ``reset_sync``
 Modes and test
 --------------
 
-``func`` runs the clocks above with ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1, so clock gates are transparent and the synchronized resets are inactive. Synthesis gates the clock of registers with a common enable (Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R``, its SE pin on ``test_mode``), and the SRAM wrappers gate the macro clocks. The flow swaps every flop for an SDFH scan flop after synthesis and stitches 16 chains by location: chains 0 to 10 in ``clk_core``, 11 to 14 in ``rx_byteclk0`` to ``rx_byteclk3``, and 15 in ``hclk``. No chain crosses a domain, and none ends on the first stage of a synchronizer.
+``func`` runs the clocks above with ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1, so clock gates are transparent and the synchronized resets are inactive. Synthesis gates the clock of every group of at least 16 registers with a common enable (Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R``, its SE pin on ``test_mode``), which gives 130 gates, and the SRAM wrappers gate the macro clocks. Smaller groups keep an enable multiplexer, because each small gate adds a shallow branch that the clock tree must balance against the deep ones. The flow swaps every flop for an SDFH scan flop after synthesis and stitches 16 chains by location: chains 0 to 10 in ``clk_core``, 11 to 14 in ``rx_byteclk0`` to ``rx_byteclk3``, and 15 in ``hclk``. No chain crosses a domain, and none ends on the first stage of a synchronizer.
 
 Sizing
 ------
@@ -201,3 +201,21 @@ Sizing
 ``CONTEXTS`` is a parameter of the top, from 8 to 24. It sets the context table, the context state and the per-context registers and counters. The tile pool is fixed by the banks.
 
 The first synthesis, with ``CONTEXTS`` = 16, gave 81,228 instances (18,319 flops, 11,500 um2 of cells before the scan swap), against the 50,000 instances of the requirements' estimate. Most of the flops are in storage that the function needs at its stated size: the tile queue (32 entries of a 64-bit key and a descriptor), the output FIFO, the crossbar's holding registers at the four bank pairs, and the context state. ``CONTEXTS`` is therefore set to 8, the value nearest 50,000 instances, which gives 74,847 instances (16,602 flops, 10,560 um2 of cells before scan). No function was cut or padded to reach a size.
+
+RTL freeze and outline
+----------------------
+
+The RTL under ``rtl/`` is frozen as of commit ``ccb9663``, whose last change was the clear handshake of the port buffer after the buffer-clear proof found a stale acknowledge. From freeze on, an RTL change needs a reason from a report, a review or a failing test, and the change names it.
+
+The frozen RTL synthesizes to 76,784 cells with the macros, and after the scan swap the standard cells and taps take 12,097 um2 and the twelve macros 12,172 um2. At the starting utilization of 54% they need 44,942 um2 of core. The outline is fixed at that figure, rounded to the site and row grid:
+
+======================  ========================================
+Figure                  Value
+======================  ========================================
+bounding box            254.016 x 237.6 um
+notch (lower left)      127.008 x 118.8 um
+L-shaped die            45,266 um2
+L-shaped core           44,208 um2, 1.08 um inside the die edge
+starting utilization    54.9%
+======================  ========================================
+

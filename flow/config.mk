@@ -119,6 +119,9 @@ export HOLD_SLACK_MARGIN = 15
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
+# Hold repair after global routing is left out: on 10,446 endpoints it advanced about 20 iterations a minute.
+# Setup is still repaired there, and the hold misses stand for the ECO on the routed database.
+export ROUTE_HOLD_SLACK_MARGIN = -1000
 # The technology and cell LEFs of ASAP7 have no ANTENNA statements and the platform has no diode cell,
 # so check_antennas has no rule to apply and antenna repair is left out.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl

@@ -51,3 +51,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - not run
      - not run
      - 13,622 + 12,172 um2 (58.3%)
+   * - clock-rework.rst, new synthesis, reworked trees
+     - frozen RTL (``ccb9663``), gates of 16 registers or more
+     - clock tree synthesis with balance chains and repair, propagated clocks
+     - -33.9 ps
+     - -1,183.1 ps
+     - -59.5 ps at SS (501 endpoints), -59.7 ps at FF (2,667)
+     - not run
+     - not run
+     - 15,196 + 12,172 um2 (61.9%)
