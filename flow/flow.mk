@@ -159,9 +159,9 @@ congestion: $(PLACED)
 picture: $(PLACED)
 	PICTURE_ODB=$(PLACED) PICTURE_PNG=$(PROJECT_ROOT)/doc/floorplan.png openroad -no_init -exit $(FLOW_SCRIPTS)/picture.tcl
 
-# the clock-tree database with the trees' buffers in purple
-layout-picture: $(CLOCKED)
-	PICTURE_ODB=$(CLOCKED) PICTURE_PNG=$(PROJECT_ROOT)/runs/layout.png openroad -no_init -exit $(FLOW_SCRIPTS)/picture.tcl
+# the final database with the trees' buffers in purple
+layout-picture: $(FINAL)
+	PICTURE_ODB=$(FINAL) PICTURE_PNG=$(PROJECT_ROOT)/runs/layout.png openroad -no_init -exit $(FLOW_SCRIPTS)/picture.tcl
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(STAMPS)

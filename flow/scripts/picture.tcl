@@ -15,11 +15,11 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if { [$master isBlock] } {
     set kind macro
-  } elseif { [string match TAPCELL* [$master getName]] || [$inst getPlacementStatus] in {NONE UNPLACED} } {
+  } elseif { [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]] || [$inst getPlacementStatus] in {NONE UNPLACED} } {
     continue
   } elseif { [$inst getPlacementStatus] eq "FIRM" } {
     set kind fixed
-  } elseif { [regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]] } {
+  } elseif { [regexp {^(clkbuf|delaybuf|clkload|clock_balance_|sram_clock_buffer_|clk_core_root)} [$inst getName]] } {
     set kind clock
   } else {
     set kind cell
