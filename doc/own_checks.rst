@@ -60,7 +60,7 @@ The spoilt input ``core_reset_missing.args`` never asserts ``core_rst_n``. The c
 Scan shift
 ----------
 
-The check traces the 16 chains of the stitched database from each ``scan_in`` pin through the ``SI`` pins, buffers and inverters to its ``scan_out`` pin (``scripts/scan_chain_trace.py``), and fails unless every chain holds exactly the flops of the flow's list ``scan_chains.txt``, in its order. Each SDFH stage inverts, because the cell has only ``QN``, and so does each inverter on the path. The netlist is written from the same database with ``write_verilog``. The flow names each scan-enable buffer after the net that it drives, which Verilog does not allow in one module, so the simulated copy of the netlist gives those instances the suffix ``_cell``. Cell models come from the functions of the kit's Liberty views (Yosys ``read_liberty``), which leave out the clock gates, so each clock gate master gets a behavioural model: a latch that is open while the clock is low, then an AND with the clock.
+The check traces the 16 chains of the stitched database from each ``scan_in`` pin through the ``SI`` pins, buffers and inverters to its ``scan_out`` pin (``scripts/scan_chain_trace.py``), and fails unless every chain holds exactly the flops of the flow's list ``scan_chains.txt``, in its order. Each SDFH stage inverts, because the cell has only ``QN``, and so does each inverter on the path. The netlist is written from the same database with ``write_verilog``. The placement stage names each scan-enable buffer after the net that it drives, which Verilog does not allow in one module. The flow renames those instances with the suffix ``_cell`` before global routing, and the simulated copy of the netlist does the same for any that remain, so that the check also runs on a database from before that stage. Cell models come from the functions of the kit's Liberty views (Yosys ``read_liberty``), which leave out the clock gates, so each clock gate master gets a behavioural model: a latch that is open while the clock is low, then an AND with the clock.
 
 The testbench ``scripts/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` at 1 and drives all six clock ports from one 100 MHz test clock. It shifts a different 96-bit pseudo-random pattern into each chain and compares every ``scan_out`` with its pattern, inverted where the chain inverts, from the chain's length onwards. The check fails on any wrong or unknown bit. A run takes about two minutes.
 

@@ -95,10 +95,10 @@ cell area                                   11,632 um2      13,622 um2
 utilization of the L core                   53.8%           58.3%
 ==========================================  ==============  ==============
 
-.. figure:: layout.png
+.. figure:: clock-trees.png
    :width: 60%
 
-   The database after the trees, drawn by ``make layout-picture``: macros in green, cells in blue, the trees' buffers in purple, lane buffers, capture flops and root buffers in orange.
+   The database after the trees, drawn by ``flow/scripts/picture.tcl``: macros in green, cells in blue, the trees' buffers in purple, lane buffers, capture flops and root buffers in orange.
 
 Diagnosis
 ---------

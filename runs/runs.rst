@@ -60,3 +60,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - not run
      - not run
      - 15,196 + 12,172 um2 (61.9%)
+   * - first-route.rst, first route
+     - as the row above
+     - global route; detailed route not finished (iteration 1 of at most 20 running)
+     - -44.3 ps (global route)
+     - -3,147.9 ps (global route)
+     - -79.0 ps at SS (590 endpoints), -90.5 ps at FF (3,775), hold repair left for an ECO
+     - 0 (25.2% of tracks used)
+     - 37,739 after the first detailed-route iteration
+     - 15,202 + 12,172 um2 (61.9%), 108,475 cells without taps

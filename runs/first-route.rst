@@ -1,0 +1,71 @@
+First route
+===========
+
+The first routing of the full design, from the clock-tree database of ``clock-rework.rst`` (commit ``6842af8`` for the global route and ``1b7448b`` for the rest of the flow, which differ only in the picture target). It decides that hold is not repaired at global routing, and it shows that detailed routing of this database does not converge within the session that started it.
+
+Global route
+------------
+
+``make final`` on 14 threads (``ROUTE_CORES``), stage ``5_1_grt`` in 19 minutes. The instances that shared a net's name were renamed first, so that the written netlist is legal Verilog::
+
+    [INFO FLW-0970] Instances renamed apart from nets: 730.
+    Took 453 seconds: pin_access
+    Took 361 seconds: global_route -congestion_report_file ... -congestion_iterations 30 ...
+    Total          5334184       1343601           25.19%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 958318 um
+    Took 143 seconds: repair_timing -setup_margin 0 -hold_margin -1000 -repair_tns 100 -verbose
+
+=====  ========  ===========
+Layer  Usage     Overflow
+=====  ========  ===========
+M2     35.1%     0
+M3     39.9%     0
+M4     22.3%     0
+M5     21.0%     0
+M6     19.9%     0
+M7      6.9%     0
+=====  ========  ===========
+
+The first attempt repaired hold as well. Its hold repair found 10,446 endpoints and advanced about 20 iterations a minute (total negative slack from -29,598 to -25,164 ps in ten minutes), so it was stopped, and the stage now repairs setup only, with a hold margin of -1000 ps (``ROUTE_HOLD_SLACK_MARGIN``). The hold misses are left for an ECO on the routed database.
+
+Timing at global route, from the global-route parasitics (``global_route_timing.txt``), in ps:
+
+=======  ====================  ====================
+Corner   Setup                 Hold
+=======  ====================  ====================
+SS       -44.3, 143 endpoints  -79.0, 590 endpoints
+FF       +196.8                -90.5, 3,775 endpoints
+=======  ====================  ====================
+
+clk_core latency is 419.7 to 629.9 ps at SS (skew 210.2 ps) and 265.8 to 422.5 ps at FF.
+
+Detailed route
+--------------
+
+Stage ``5_2_route``, at most 20 iterations (``DETAILED_ROUTE_END_ITERATION``), 14 threads, with the function checks of CI running beside it at low priority for the first 65 minutes::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 27975 violations.
+        elapsed time = 00:40:17, memory = 32173.03 (MB).
+    [INFO DRT-0199]   Number of violations = 37739.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 30% with 28544 violations.
+        elapsed time = 00:15:55, memory = 34624.79 (MB).
+
+The trial route of the previous clock-tree database, with the stock clock layers and without balance chains, reached 13,577 violations at 70% of its first iteration. This run has 37,739 after it. Two causes are likely and neither is confirmed yet: clock nets are held to M5 and above (``MIN_CLK_ROUTING_LAYER``), which puts a via stack on each of about 17,000 clock pins, and the 8,088 balance buffers sit in chains at their leaf drivers, which crowds the pins there.
+
+The global-routed database shows the chains as dense purple clusters, most of them in the upper arm and at the right edge:
+
+.. figure:: layout.png
+   :width: 60%
+
+   The global-routed database: macros in green, cells in blue, clock-tree and balance buffers in purple, lane buffers, capture flops and root buffers in orange.
+
+``scripts/check_slvt.py`` on this database: 4,047 of 108,475 standard cells are SLVT, 3.7%.
+
+What next
+---------
+
+- Let the route run to its end and read the violation types from ``5_route_drc.rpt``.
+- Route clock nets from M4, as the platform does, and give the balance chains room, or replace them with a trunk and gate trees that need none.
+- Repair hold by ECO on the routed database, as a scripted stage.
