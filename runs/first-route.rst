@@ -63,6 +63,21 @@ The global-routed database shows the chains as dense purple clusters, most of th
 
 ``scripts/check_slvt.py`` on this database: 4,047 of 108,475 standard cells are SLVT, 3.7%.
 
+Own checks on the global-routed database
+----------------------------------------
+
+The own checks that read a database ran on ``5_1_grt.odb``, the timing ones with the placement estimate (``CHECK_PARASITICS=estimate``), which takes clock wires at the platform's 51 ohm/um and reads higher than the flow's report above, since no extraction exists yet::
+
+    PASS scan_shift: every scan_out returned its pattern after its chain's length; 16 chains of 88 to 1380 flops (16737 in all) ...
+    FAIL clock_tree: slow clk_core skew 194.5 ps (limit 80 ps), over 15185 sinks, 12 of them SRAM clock pins
+    FAIL clock_tree: slow clk_core insertion 728.8 ps (limit 350 ps), earliest 459.4 ps
+    FAIL clock_tree: slow rx_byteclk3 insertion to the rest of its domain 370.3 ps (limit 350 ps), 334 sinks, earliest 239.9 ps
+    FAIL clock_tree: fast clk_core skew 187.2 ps (limit 80 ps), over 15185 sinks, 12 of them SRAM clock pins
+    FAIL clock_tree: fast clk_core insertion 537.7 ps (limit 350 ps), earliest 303.4 ps
+    PASS lane_skew: all 16 lanes within 40 ps and all 4 ports within 80 ps at SS and FF ...
+
+The byte clocks reach their capture flops in 49.8 to 57.2 ps at SS and the rest of their domains in 285.6 to 310.9 ps, except ``rx_byteclk3`` at 370.3 ps. The widest lane spread is 7.5 ps (port 3, lane 1) and the widest port spread 12.9 ps (port 3), both at SS. These lane figures are estimates; E2 asks for extracted parasitics.
+
 What next
 ---------
 

@@ -11,7 +11,7 @@ The figures below come from the runs named beside them, built from commit `6842a
 | core clock | 1.125 GHz (888.9 ps) | setup -44.3 ps at SS (143 endpoints), +196.8 ps at FF, global-route estimate | runs/first-route.rst |
 | hold at SS and FF | 0 ps | -79.0 ps at SS (590 endpoints), -90.5 ps at FF (3,775), global-route estimate, hold repair left for an ECO | runs/first-route.rst |
 | clk_core insertion and skew | 350 ps and 80 ps | 419.7 to 629.9 ps and 210.2 ps at SS, global-route estimate | runs/first-route.rst |
-| byte-clock insertion, capture flops and rest of domain | 180 ps and 350 ps | 34.8 to 36.3 ps and up to 325.6 ps at SS, clock-tree estimate | runs/clock-rework.rst |
+| byte-clock insertion, capture flops and rest of domain | 180 ps and 350 ps | 49.8 to 57.2 ps and 285.6 to 370.3 ps at SS (rx_byteclk3 over), own check with the placement estimate on the global-routed database | runs/first-route.rst |
 | sustained workload (E3) | at least 270 words per 1000 core cycles, no overflow | 276.0 words per 1000 cycles, no overflow, no pool drop | `make function`, run test=workload |
 | instances | about 50,000 (ceiling 100,000) | 76,784 after synthesis; 108,475 cells without taps after the clock trees and global route, of which 21,053 hold buffers and 8,088 balance buffers | runs/clock-rework.rst, runs/first-route.rst |
 | starting utilization | 54% | 54.9% of the 44,208 um2 L-shaped core | runs/clock-rework.rst |
@@ -20,7 +20,9 @@ The figures below come from the runs named beside them, built from commit `6842a
 | SLVT share | at most 25% of cells | 3.7% (4,047 of 108,475 cells), `scripts/check_slvt.py` on the global-routed database | runs/first-route.rst |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 98.7% lines, 97.9% branches, 27 of 30 and 19 of 20 (CI on `1b7448b` passed `make function`) | `make function` |
 | floorplan and scan rules | outline, keep-outs, pin sides, macro orientation and regions, 16 chains | every check passes | `make check`, CI on `1b7448b` |
-| lane skew from extracted parasitics (E2), static IR drop 3%, DRC, LVS, power | | not measured: no routed layout | |
+| lane skew (E2) | 40 ps a lane, 80 ps a port, from extracted parasitics | 7.5 ps and 12.9 ps at worst with the placement estimate; not yet from extracted parasitics | runs/first-route.rst |
+| scan chains | 16 chains flushed | 16 chains, 16,737 flops, every pattern returned | runs/first-route.rst |
+| static IR drop 3%, DRC, LVS, power | | not measured: no routed layout | |
 
 ## RTL freeze and outline
 
@@ -32,7 +34,7 @@ Closed: the specification and interface, the design review table, the reference 
 
 Open:
 - Detailed routing of the first route had not converged (37,739 violations after the first iteration, the second running). Until it ends there is no GDS, no whole `signoff run` in either mode, no extracted timing, power, drop, DRC or LVS figure, and the own checks have not run on a routed database (E1, E2). The suspected causes, clock nets held to M5 and above and crowded balance chains, are in runs/first-route.rst and not yet confirmed.
-- The clk_core tree misses its limits: about 630 ps of insertion and 210 ps of skew at SS against 350 and 80. Each tree level costs 55 to 95 ps at SS with its wire, so the plan's six levels and a gate do not fit in 350 ps. The plan's wide trunk on M6 and M7 is not built. The balance chains cost 8,088 buffers and still leave 180 ps.
+- The clk_core tree misses its limits: about 630 ps of insertion and 210 ps of skew at SS against 350 and 80. Each tree level costs 55 to 95 ps at SS with its wire, so the plan's six levels and a gate do not fit in 350 ps. The plan's wide trunk on M6 and M7 is not built. The balance chains cost 8,088 buffers and still leave 180 ps. The own clock check reads 728.8 ps of insertion with the placement estimate, and 370.3 ps from `rx_byteclk3` to the rest of its domain against 350.
 - Hold: 21,053 hold buffers from the clock-tree stage, and misses of about 80 to 90 ps at SS and FF remain at global route, left for an ECO on the routed database that is not written yet.
 - The cell count after the clock trees (108,475 without taps) is over the requirements' ceiling of 100,000; hold and balance buffers are 29,141 of them.
 - The buffer-clear proof (`formal/buffer_clear.sby`) proves the handshake and that both sides run again, but its data task, that no stale entry is ever delivered, was undecided, so `make formal` fails there. The queue-order and tile-ownership proofs pass by k-induction with smtbmc and Yices; a run with Z3 was not completed.
