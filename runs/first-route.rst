@@ -1,7 +1,7 @@
 First route
 ===========
 
-The first routing of the full design, from the clock-tree database of ``clock-rework.rst`` (commit ``6842af8`` for the global route and ``1b7448b`` for the rest of the flow, which differ only in the picture target). It decides that hold is not repaired at global routing, and it shows that detailed routing of this database does not converge within the session that started it.
+The first routing of the full design, from the clock-tree database of ``clock-rework.rst`` (commit ``6842af8`` for the global route and ``1b7448b`` for the rest of the flow, which differ only in the picture target). It decides that hold is not repaired at global routing, and it shows that detailed routing of this database is slow: it converges, but had not ended when the session that started it stopped.
 
 Global route
 ------------
@@ -49,10 +49,13 @@ Stage ``5_2_route``, at most 20 iterations (``DETAILED_ROUTE_END_ITERATION``), 1
         elapsed time = 00:40:17, memory = 32173.03 (MB).
     [INFO DRT-0199]   Number of violations = 37739.
     [INFO DRT-0195] Start 1st optimization iteration.
-        Completing 30% with 28544 violations.
-        elapsed time = 00:15:55, memory = 34624.79 (MB).
+    [INFO DRT-0199]   Number of violations = 5684.
+    [INFO DRT-0267] cpu time = 14:00:27, elapsed time = 01:03:28, memory = 33176.97 (MB), peak = 37090.11 (MB)
+    [INFO DRT-0195] Start 2nd optimization iteration.
 
-The trial route of the previous clock-tree database, with the stock clock layers and without balance chains, reached 13,577 violations at 70% of its first iteration. This run has 37,739 after it. Two causes are likely and neither is confirmed yet: clock nets are held to M5 and above (``MIN_CLK_ROUTING_LAYER``), which puts a via stack on each of about 17,000 clock pins, and the 8,088 balance buffers sit in chains at their leaf drivers, which crowds the pins there.
+The stage was still in its second iteration, 2 hours after it started, when the session stopped, which ends every run, so it left no routed database.
+
+The trial route of the previous clock-tree database, with the stock clock layers and without balance chains, reached 13,577 violations at 70% of its first iteration. This run had 37,739 after it and 5,684 after the second. Two causes of the slow start are likely and neither is confirmed yet: clock nets are held to M5 and above (``MIN_CLK_ROUTING_LAYER``), which puts a via stack on each of about 17,000 clock pins, and the 8,088 balance buffers sit in chains at their leaf drivers, which crowds the pins there.
 
 The global-routed database shows the chains as dense purple clusters, most of them in the upper arm and at the right edge:
 
@@ -81,6 +84,6 @@ The byte clocks reach their capture flops in 49.8 to 57.2 ps at SS and the rest 
 What next
 ---------
 
-- Let the route run to its end and read the violation types from ``5_route_drc.rpt``.
+- Run the route again to its end, with the machine to itself, and read the violation types from ``5_route_drc.rpt``.
 - Route clock nets from M4, as the platform does, and give the balance chains room, or replace them with a trunk and gate trees that need none.
 - Repair hold by ECO on the routed database, as a scripted stage.

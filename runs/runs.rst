@@ -62,10 +62,10 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 15,196 + 12,172 um2 (61.9%)
    * - first-route.rst, first route
      - as the row above
-     - global route; detailed route not finished (iteration 1 of at most 20 running)
+     - global route; detailed route stopped in its third iteration by the end of the session
      - -44.3 ps (global route)
      - -3,147.9 ps (global route)
      - -79.0 ps at SS (590 endpoints), -90.5 ps at FF (3,775), hold repair left for an ECO
      - 0 (25.2% of tracks used)
-     - 37,739 after the first detailed-route iteration
+     - 37,739 after the first detailed-route iteration, 5,684 after the second
      - 15,202 + 12,172 um2 (61.9%), 108,475 cells without taps

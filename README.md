@@ -4,7 +4,7 @@
 
 ![layout](runs/layout.png)
 
-The figures below come from the runs named beside them, built from commit `6842af8` (the flow through global routing; `1b7448b` adds only the picture target), and runs/ holds each run's record. The design is **not signed off**. The first full pass stands at detailed routing, which had not converged when this was written (37,739 violations after its first iteration), so no GDS exists and no whole `signoff run` has been made. The clock trees miss their limits and hold is not met. Every open item is listed below and in `signoff/pending`. The picture is the global-routed database, drawn by `flow/scripts/picture.tcl` (`make layout-picture` draws the final database once it exists): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange.
+The figures below come from the runs named beside them, built from commit `6842af8` (the flow through global routing; `1b7448b` adds only the picture target), and runs/ holds each run's record. The design is **not signed off**. The first full pass stands at detailed routing, which converges slowly (37,739 violations after its first iteration and 5,684 after its second, two hours in) and was stopped with the session, so no GDS exists and no whole `signoff run` has been made. The clock trees miss their limits and hold is not met. Every open item is listed below and in `signoff/pending`. The picture is the global-routed database, drawn by `flow/scripts/picture.tcl` (`make layout-picture` draws the final database once it exists): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ The RTL is frozen as of commit `ccb9663`; after freeze an RTL change needs a rea
 Closed: the specification and interface, the design review table, the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs, coverage in CI (`make function`), constraints for both modes, the PHY's black-box view, the flow from synthesis through global routing with scan, the power grid and reworked clock trees, the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (each spoilt input seen to fail, doc/own_checks.rst), the outline for the limits, and CI, which passed end to end in a fresh clone on `1b7448b` (6 passed, 0 failed; 62 minutes while the route ran beside it at higher priority).
 
 Open:
-- Detailed routing of the first route had not converged (37,739 violations after the first iteration, the second running). Until it ends there is no GDS, no whole `signoff run` in either mode, no extracted timing, power, drop, DRC or LVS figure, and the own checks have not run on a routed database (E1, E2). The suspected causes, clock nets held to M5 and above and crowded balance chains, are in runs/first-route.rst and not yet confirmed.
+- Detailed routing of the first route converges slowly (37,739 violations after the first iteration, 5,684 after the second, 63 minutes for that one on 14 threads) and was stopped with the session in its third iteration. Until it ends there is no GDS, no whole `signoff run` in either mode, no extracted timing, power, drop, DRC or LVS figure, and the own checks have not run on a routed database (E1, E2). The suspected causes, clock nets held to M5 and above and crowded balance chains, are in runs/first-route.rst and not yet confirmed.
 - The clk_core tree misses its limits: about 630 ps of insertion and 210 ps of skew at SS against 350 and 80. Each tree level costs 55 to 95 ps at SS with its wire, so the plan's six levels and a gate do not fit in 350 ps. The plan's wide trunk on M6 and M7 is not built. The balance chains cost 8,088 buffers and still leave 180 ps. The own clock check reads 728.8 ps of insertion with the placement estimate, and 370.3 ps from `rx_byteclk3` to the rest of its domain against 350.
 - Hold: 21,053 hold buffers from the clock-tree stage, and misses of about 80 to 90 ps at SS and FF remain at global route, left for an ECO on the routed database that is not written yet.
 - The cell count after the clock trees (108,475 without taps) is over the requirements' ceiling of 100,000; hold and balance buffers are 29,141 of them.
