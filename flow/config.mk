@@ -127,7 +127,10 @@ export ROUTE_HOLD_SLACK_MARGIN = -1000
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 20
+# Iterations are capped so that a run ends in a known time: at 116,000 instances the first two took
+# 40 and 63 minutes on 14 threads (runs/first-route.rst), and the remaining markers are left for the
+# ECO stage and the report.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # final report
 # The notch's obstructions are the database's own and stay, and the SPEF is read for each corner.

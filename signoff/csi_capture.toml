@@ -33,6 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"
 
+# inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[6]", "hwdata[7]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "htrans[0] only tells BUSY from IDLE, which an AHB-Lite slave answers alike; the hwdata bits lie in no writable register field (doc/interface.rst, registers)"
+
 # crossings of each port buffer
 [[crossing]]
 scheme = "synchroniser"
@@ -61,17 +67,12 @@ from = ["u_regs.irq_level*"]
 reason = "interrupt level into hclk, where an hclk flop drives irq"
 
 # resets
+# Mode shift only shifts the scan chains and the command searches it for no crossing, so no entry names it.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its domain's reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "hresetn", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds every synchronized reset inactive in shift, and the synchronizer flops only shift"
 
 # Feed points stand in for the chip's bumps until those are known. Each net has one every 43.2 um
 # along every second M8 strap of its own, over a crossing M7 strap of the same net, and the VDD and
