@@ -142,31 +142,31 @@ The constraints set no ``set_max_transition -clock_path``, so the design has no 
 Results
 -------
 
-No routed database and no extraction exist yet, so no own check has run on a final database. The results below come from ``make own-checks`` and ``make own-checks-bad`` on the clock-tree database of the run in ``runs/clock-trees.rst`` (``4_cts.odb``, given as ``OWN_FINAL``), with its floorplan database after the power grid (``2_4_floorplan_pdn.odb``) as ``OWN_START`` and ``OWN_PARASITICS=estimate``. The clock and lane figures therefore rest on the flow's estimate from placement, not on extracted parasitics, and the SRAM timing on its typical view.
+The results below come from ``make signoff`` on the final database of the run in ``runs/route-to-gds.rst`` (``6_final.odb``, after detailed routing and fill), with the floorplan database (``2_floorplan.odb``) as the start and the parasitics that the sign-off run of the same command extracted (``SS.spef`` and ``FF.spef``). The SRAM timing rests on its typical view.
 
 ================  ======  ===========================================================================================
 Check             Result  Figures
 ================  ======  ===========================================================================================
 four-state reset  PASS    0 of 22 control outputs and 0 of 24 SRAM control pins unknown over 2,000 core cycles
 scan shift        PASS    16 chains of 88 to 1,380 flops (16,737 in all) returned their 96-bit patterns
-clock trees       FAIL    ``clk_core`` skew and insertion at both corners, byte-clock domains at SS (table below)
-lane skew         PASS    at most 7.9 ps in a lane and 13.0 ps in a port at SS, 7.4 ps and 12.5 ps at FF
-SLVT share        PASS    3,651 of 93,566 standard cells, 3.9%
-utilization       PASS    starting 54.3% (cells and taps 11,837 um2, macros 12,172 um2, core 44,208 um2)
+clock trees       FAIL    ``clk_core`` skew and insertion at both corners (table below)
+lane skew         PASS    at most 6.9 ps in a lane and 11.0 ps in a port at SS, 7.1 ps and 11.5 ps at FF
+SLVT share        PASS    4,047 of 108,475 standard cells, 3.7%
+utilization       PASS    starting 54.9% (cells and taps 12,097 um2, macros 12,172 um2, core 44,208 um2); final 62.5% (cells and taps 15,441 um2)
 ================  ======  ===========================================================================================
-
-The final utilization has no final database to measure yet. On the clock-tree database it reads 58.9% (cells and taps 13,861 um2).
 
 ==================================================  ==================  ==================  ======
 Clock-tree figure                                   SS                  FF                  Limit
 ==================================================  ==================  ==================  ======
-``clk_core`` skew, 15,185 sinks with 12 SRAM pins   193.4 ps            102.8 ps            80 ps
-``clk_core`` insertion                              655.5 ps            378.7 ps            350 ps
-``rx_byteclkN`` insertion to the capture flops      49.2 to 58.1 ps     29.1 to 36.7 ps     180 ps
-``rx_byteclkN`` insertion to the rest, 334 sinks    381.1 to 395.5 ps   202.5 to 222.2 ps   350 ps
+``clk_core`` skew, 15,185 sinks with 12 SRAM pins   129.5 ps            108.1 ps            80 ps
+``clk_core`` insertion                              580.2 ps            391.0 ps            350 ps
+``rx_byteclkN`` insertion to the capture flops      47.7 to 51.7 ps     28.0 to 33.4 ps     180 ps
+``rx_byteclkN`` insertion to the rest, 334 sinks    267.5 to 315.0 ps   163.8 to 208.9 ps   350 ps
 ==================================================  ==================  ==================  ======
 
-The ``clk_core`` misses are those that ``runs/clock-trees.rst`` records, measured here over every sink, SRAM clock pins included, one corner a session. The rest of each byte-clock domain misses 350 ps at SS. In port 0, the only one examined sink by sink, the latest sink is ``gen_port[0].u_buffer.u_sram.u_macro/wclk`` at 381.1 ps, while the domain's flops reach at most 281.4 ps, so the SRAM write clock pin sits on a late leaf. The limits stand.
+The ``clk_core`` tree misses both limits at both corners; ``runs/clock-rework.rst`` and ``runs/route-to-gds.rst`` record why. The byte-clock domains are now inside their limits at both corners, with the SRAM write clocks hung on register leaves after the tree.
+
+The spoilt inputs were last run on the clock-tree database of ``runs/clock-trees.rst`` (``4_cts.odb`` as ``OWN_FINAL``, ``2_4_floorplan_pdn.odb`` as ``OWN_START``, the placement estimate), not yet on the final database.
 
 Every spoilt input failed its check, with every expected line:
 

@@ -195,6 +195,11 @@ Modes and test
 
 ``func`` runs the clocks above with ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1, so clock gates are transparent and the synchronized resets are inactive. Synthesis gates the clock of every group of at least 16 registers with a common enable (Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R``, its SE pin on ``test_mode``), which gives 130 gates, and the SRAM wrappers gate the macro clocks. Smaller groups keep an enable multiplexer, because each small gate adds a shallow branch that the clock tree must balance against the deep ones. The flow swaps every flop for an SDFH scan flop after synthesis and stitches 16 chains by location: chains 0 to 10 in ``clk_core``, 11 to 14 in ``rx_byteclk0`` to ``rx_byteclk3``, and 15 in ``hclk``. No chain crosses a domain, and none ends on the first stage of a synchronizer.
 
+Timing levels
+-------------
+
+``csi_capture`` is one level: a single flat netlist and layout with no hardened partition inside it, so sign-off times it as a whole at each corner and mode. Flat timing across a hierarchy of partitions, with views of each, does not apply to it.
+
 Sizing
 ------
 

@@ -69,3 +69,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0 (25.2% of tracks used)
      - 37,739 after the first detailed-route iteration, 5,684 after the second
      - 15,202 + 12,172 um2 (61.9%), 108,475 cells without taps
+   * - route-to-gds.rst, route to GDS
+     - as the row above
+     - detailed route (8 iterations), fill, final report and GDS
+     - -49.1 ps (flow's extraction)
+     - -1,219.6 ps (flow's extraction)
+     - -71.4 ps at SS (488 endpoints), -85.6 ps at FF (3,274), no hold ECO yet
+     - 0 at global route
+     - 1 router marker (M2 spacing at bank 6); signoff: DRC clean on its 125 drawn windows, LVS clean
+     - 15,202 + 12,172 um2 cells and macros, 108,475 cells without taps and fill

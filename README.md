@@ -4,25 +4,30 @@
 
 ![layout](runs/layout.png)
 
-The figures below come from the runs named beside them, built from commit `6842af8` (the flow through global routing; `1b7448b` adds only the picture target), and runs/ holds each run's record. The design is **not signed off**. The first full pass stands at detailed routing, which converges slowly (37,739 violations after its first iteration and 5,684 after its second, two hours in) and was stopped with the session, so no GDS exists and no whole `signoff run` has been made. The clock trees miss their limits and hold is not met. Every open item is listed below and in `signoff/pending`. The picture is the global-routed database, drawn by `flow/scripts/picture.tcl` (`make layout-picture` draws the final database once it exists): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange.
+The figures below come from the runs named beside them, built from commit `6512e6d` (the stages through global routing are unchanged since `6842af8`), and runs/ holds each run's record. The design is **not signed off**. The first full pass has reached a routed GDS of the full design (one router marker left), and the whole `signoff run` has been made on it in both modes and every corner, with the own checks on signoff's extraction (runs/route-to-gds.rst). It fails on timing, the clock trees, the slew of the test-control nets and that one marker; each miss is listed below and in `signoff/pending`. The picture is the final database, drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.9 ps) | setup -44.3 ps at SS (143 endpoints), +196.8 ps at FF, global-route estimate | runs/first-route.rst |
-| hold at SS and FF | 0 ps | -79.0 ps at SS (590 endpoints), -90.5 ps at FF (3,775), global-route estimate, hold repair left for an ECO | runs/first-route.rst |
-| clk_core insertion and skew | 350 ps and 80 ps | 419.7 to 629.9 ps and 210.2 ps at SS, global-route estimate | runs/first-route.rst |
-| byte-clock insertion, capture flops and rest of domain | 180 ps and 350 ps | 49.8 to 57.2 ps and 285.6 to 370.3 ps at SS (rx_byteclk3 over), own check with the placement estimate on the global-routed database | runs/first-route.rst |
+| core clock | 1.125 GHz (888.9 ps) | setup -49.1 ps at SS (98 of 34,984 endpoints), signoff's extraction | runs/route-to-gds.rst |
+| hold at SS, TT and FF | 0 ps | -71.4 ps at SS (467 endpoints), -81.3 ps at TT (1,329), -85.6 ps at FF (3,269), in both modes; no hold ECO yet | runs/route-to-gds.rst |
+| clk_core insertion and skew | 350 ps and 80 ps | 580.2 ps and 129.5 ps at SS, 391.0 ps and 108.1 ps at FF (own check, signoff's extraction) | runs/route-to-gds.rst |
+| byte-clock insertion, capture flops and rest of domain | 180 ps and 350 ps | 47.7 to 51.7 ps and 267.5 to 315.0 ps at SS (own check, signoff's extraction) | runs/route-to-gds.rst |
+| clock-pin slew and port skew (signoff) | 60 ps, 44.4 ps | 138.5 ps at TT on 487 of 16,737 register clock pins; clk_core port skew 46.5 ps at SS (3 of 230 port registers) | runs/route-to-gds.rst |
 | sustained workload (E3) | at least 270 words per 1000 core cycles, no overflow | 276.0 words per 1000 cycles, no overflow, no pool drop | `make function`, run test=workload |
-| instances | about 50,000 (ceiling 100,000) | 76,784 after synthesis; 108,475 cells without taps after the clock trees and global route, of which 21,053 hold buffers and 8,088 balance buffers | runs/clock-rework.rst, runs/first-route.rst |
+| instances | about 50,000 (ceiling 100,000) | 76,784 after synthesis; 108,475 standard cells without taps and fill in the final database, of which about 21,000 hold buffers and 8,088 balance buffers | runs/clock-rework.rst, runs/route-to-gds.rst |
 | starting utilization | 54% | 54.9% of the 44,208 um2 L-shaped core | runs/clock-rework.rst |
-| utilization after global route | | 61.9% | runs/first-route.rst |
-| global-route overflow | 0 | 0, 25.2% of tracks used | runs/first-route.rst |
-| SLVT share | at most 25% of cells | 3.7% (4,047 of 108,475 cells), `scripts/check_slvt.py` on the global-routed database | runs/first-route.rst |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 98.7% lines, 97.9% branches, 27 of 30 and 19 of 20 (CI on `1b7448b` passed `make function`) | `make function` |
+| final utilization | | 62.5% (cells and taps 15,441 um2, macros 12,172 um2) | runs/route-to-gds.rst |
+| global-route overflow, router markers | 0 | 0 overflow; 1 M2 spacing marker at bank 6 after 8 detailed-route iterations | runs/first-route.rst, runs/route-to-gds.rst |
+| power | | 54.63 mW at TT (31.97 in the SRAMs, 13.65 in the clock network, 1.70 leakage) | runs/route-to-gds.rst |
+| static IR drop | 3% (signoff's limit 5%) | 2.94% (20.6 mV) at the stated feed points | runs/route-to-gds.rst |
+| DRC, LVS, antenna | clean | DRC clean on the 125 of 624 windows that signoff draws; LVS of metal and vias to the cells' pins clean; ASAP7 has no antenna rules | runs/route-to-gds.rst |
+| electrical (signoff) | 0.32 ns slew, port buffers | test_mode's nets up to 5.67 ns at SS (318 pins), scan_en's first level 0.55 ns; 4 scan outputs without a port buffer | runs/route-to-gds.rst |
+| logic (signoff) | equivalence, RTL, gate simulation, crossings, structure | every one passes on the final netlist | runs/route-to-gds.rst |
+| SLVT share | at most 25% of cells | 3.7% (4,047 of 108,475 cells) | runs/route-to-gds.rst |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 98.7% lines, 97.9% branches, 27 of 30 and 19 of 20 (CI on `1b7448b` passed `make function`; signoff's bench, coverage and mutants pass in the run above) | `make function` |
 | floorplan and scan rules | outline, keep-outs, pin sides, macro orientation and regions, 16 chains | every check passes | `make check`, CI on `1b7448b` |
-| lane skew (E2) | 40 ps a lane, 80 ps a port, from extracted parasitics | 7.5 ps and 12.9 ps at worst with the placement estimate; not yet from extracted parasitics | runs/first-route.rst |
-| scan chains | 16 chains flushed | 16 chains, 16,737 flops, every pattern returned | runs/first-route.rst |
-| static IR drop 3%, DRC, LVS, power | | not measured: no routed layout | |
+| lane skew (E2) | 40 ps a lane, 80 ps a port, from extracted parasitics | at most 6.9 ps a lane and 11.0 ps a port at SS, 7.1 and 11.5 ps at FF, from signoff's extraction | runs/route-to-gds.rst |
+| scan chains | 16 chains flushed | 16 chains, 16,737 flops, every pattern returned, on the final database | runs/route-to-gds.rst |
 
 ## RTL freeze and outline
 
@@ -30,16 +35,19 @@ The RTL is frozen as of commit `ccb9663`; after freeze an RTL change needs a rea
 
 ## Closed and open
 
-Closed: the specification and interface, the design review table, the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs, coverage in CI (`make function`), constraints for both modes, the PHY's black-box view, the flow from synthesis through global routing with scan, the power grid and reworked clock trees, the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (each spoilt input seen to fail, doc/own_checks.rst), the outline for the limits, and CI, which passed end to end in a fresh clone on `1b7448b` (6 passed, 0 failed; 62 minutes while the route ran beside it at higher priority).
+Closed: the specification and interface, the design review table, the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs, coverage in CI (`make function`), constraints for both modes, the PHY's black-box view, the flow from synthesis to GDS with scan, the power grid and reworked clock trees, the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (each spoilt input seen to fail, doc/own_checks.rst), the outline for the limits, a routed GDS of the full design with the whole `signoff run` in both modes and every own check run on it (runs/route-to-gds.rst), and CI, which passed end to end in a fresh clone on `1b7448b` (6 passed, 0 failed). In that run every logic check, placement, macros, the grid, power, static drop, DRC on the drawn windows, LVS, corners, parasitics and the constraint checks pass.
 
 Open:
-- Detailed routing of the first route converges slowly (37,739 violations after the first iteration, 5,684 after the second, 63 minutes for that one on 14 threads) and was stopped with the session in its third iteration. Until it ends there is no GDS, no whole `signoff run` in either mode, no extracted timing, power, drop, DRC or LVS figure, and the own checks have not run on a routed database (E1, E2). The suspected causes, clock nets held to M5 and above and crowded balance chains, are in runs/first-route.rst and not yet confirmed.
-- The clk_core tree misses its limits: about 630 ps of insertion and 210 ps of skew at SS against 350 and 80. Each tree level costs 55 to 95 ps at SS with its wire, so the plan's six levels and a gate do not fit in 350 ps. The plan's wide trunk on M6 and M7 is not built. The balance chains cost 8,088 buffers and still leave 180 ps. The own clock check reads 728.8 ps of insertion with the placement estimate, and 370.3 ps from `rx_byteclk3` to the rest of its domain against 350.
-- Hold: 21,053 hold buffers from the clock-tree stage, and misses of about 80 to 90 ps at SS and FF remain at global route, left for an ECO on the routed database that is not written yet.
-- The cell count after the clock trees (108,475 without taps) is over the requirements' ceiling of 100,000; hold and balance buffers are 29,141 of them.
+- Hold is not met: -71.4 ps at SS, -81.3 ps at TT and -85.6 ps at FF (3,269 endpoints at FF), in both modes. The clock-tree stage caps its hold buffers at 10% of the instances and global routing repairs setup only; the hold ECO on the routed database is not written yet. Setup misses by 49.1 ps at SS on 98 endpoints (the crossbar's hold registers to bank 0's write data).
+- The clk_core tree misses its limits: 580.2 ps of insertion and 129.5 ps of skew at SS, 391.0 and 108.1 ps at FF, against 350 and 80 (own check on signoff's extraction). Each tree level costs 55 to 95 ps at SS with its wire, so the plan's six levels and a gate do not fit in 350 ps; the plan's wide trunk on M6 and M7 is not built. Signoff also finds 487 register clock pins over its 60 ps clock slew at TT (138.5 ps at worst) and a clk_core port skew of 46.5 ps against 44.4 ps.
+- The flow SDC holds `test_mode` and `scan_en` by case analysis, so repair sees them as constants and never buffers them: `test_mode` reaches the 146 clock gates' SE pins and an inverter with about 150 loads with up to 5.67 ns of slew at SS against 0.32 ns, and the `scan_en` tree's first level reads 0.55 ns. Four scan outputs (`scan_out[8]`, `[9]`, `[10]`, `[13]`) leave from chain flops without a port buffer. Both need the flow SDC to leave the test controls free and a placement rerun, or an ECO.
+- One M2 spacing marker stays after detailed routing, between `net8630` and bank 6's SRAM; detailed routing took 3 h 28 min on 14 threads, most of it in the first three iterations, which reroute every net.
+- The cell count (108,475 without taps and fill) is over the requirements' ceiling of 100,000; hold and balance buffers are about 29,000 of them.
 - The buffer-clear proof (`formal/buffer_clear.sby`) proves the handshake and that both sides run again, but its data task, that no stale entry is ever delivered, was undecided, so `make formal` fails there. The queue-order and tile-ownership proofs pass by k-induction with smtbmc and Yices; a run with Z3 was not completed.
 - Mutant survivors, although the bars are met: the clear handshake's acknowledge-after-zeroing bit, which no port shows, queue entry 31, and two nodes of the queue's compare tree that the bench's timestamps never reach. The lost count of an owed end entry is not exercised.
-- CI takes about 27 minutes on an idle machine, over its 20-minute aim, because the flow through placement of 77,000 instances takes about 19 minutes on 8 threads.
+- The spoilt inputs of the own checks were last run on the clock-tree database, not on the final one.
+- DRC ran on the 125 of 624 windows that signoff draws by default, not on the whole die.
+- CI takes about 23 to 27 minutes, over its 20-minute aim, because the flow through placement of 77,000 instances takes about 19 minutes on 8 threads.
 - No limit in the locked limits file was found to misstate the requirements.
 
 ## Documents
