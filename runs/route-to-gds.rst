@@ -96,3 +96,12 @@ Own checks
     make signoff failed: signoff clock_tree
 
 The byte clocks pass at both corners: 47.7 to 51.7 ps to the capture flops and 267.5 to 315.0 ps to the rest of each domain at SS. ``lane-skew.rpt`` beside this record is the lane check's table from this run, as ``scripts/check_lane_skew.tcl`` wrote it, with the build paths shortened.
+
+Recorded run
+------------
+
+With the pending list rewritten from the run above, a second whole run, ``signoff run signoff/csi_capture.toml --record`` on the same GDS, wrote the main figures to ``runs/signoff.csv`` (a file that the command generates and compares in later runs) and ended::
+
+    SIGNOFF OPEN csi_capture (not signed off): 24 passed; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Nothing failed outside the pending list; the four open checks are those listed above.

@@ -4,7 +4,7 @@
 
 ![layout](runs/layout.png)
 
-The figures below come from the runs named beside them, built from commit `6512e6d` (the stages through global routing are unchanged since `6842af8`), and runs/ holds each run's record. The design is **not signed off**. The first full pass has reached a routed GDS of the full design (one router marker left), and the whole `signoff run` has been made on it in both modes and every corner, with the own checks on signoff's extraction (runs/route-to-gds.rst). It fails on timing, the clock trees, the slew of the test-control nets and that one marker; each miss is listed below and in `signoff/pending`. The picture is the final database, drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange.
+The figures below come from the runs named beside them, built from commit `6512e6d` (the stages through global routing are unchanged since `6842af8`), and runs/ holds each run's record. The design is **not signed off**. The first full pass has reached a routed GDS of the full design (one router marker left), and the whole `signoff run` has been made on it in both modes and every corner, with the own checks on signoff's extraction (runs/route-to-gds.rst). The recorded run ends `SIGNOFF OPEN csi_capture (not signed off): 24 passed; open: routing, slack, clocks, electrical`, and its main figures are in `runs/signoff.csv` (written by `signoff run --record`): it fails on timing, the clock trees, the slew of the test-control nets and that one marker, each listed below and in `signoff/pending`, with the own clock check failing as well. The picture is the final database, drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
