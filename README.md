@@ -19,7 +19,7 @@ The figures below come from the runs named beside them, built from commit `6512e
 | final utilization | | 62.5% (cells and taps 15,441 um2, macros 12,172 um2) | runs/route-to-gds.rst |
 | global-route overflow, router markers | 0 | 0 overflow; 1 M2 spacing marker at bank 6 after 8 detailed-route iterations | runs/first-route.rst, runs/route-to-gds.rst |
 | power | | 54.63 mW at TT (31.97 in the SRAMs, 13.65 in the clock network, 1.70 leakage) | runs/route-to-gds.rst |
-| static IR drop | 3% (signoff's limit 5%) | 2.94% (20.6 mV) at the stated feed points | runs/route-to-gds.rst |
+| static IR drop | 3% a rail | 2.94% (20.6 mV) at the stated feed points, signoff limit ir_drop_pct = 3 | runs/route-to-gds.rst |
 | DRC, LVS, antenna | clean | DRC clean on the 125 of 624 windows that signoff draws; LVS of metal and vias to the cells' pins clean; ASAP7 has no antenna rules | runs/route-to-gds.rst |
 | electrical (signoff) | 0.32 ns slew, port buffers | test_mode's nets up to 5.67 ns at SS (318 pins), scan_en's first level 0.55 ns; 4 scan outputs without a port buffer | runs/route-to-gds.rst |
 | logic (signoff) | equivalence, RTL, gate simulation, crossings, structure | every one passes on the final netlist | runs/route-to-gds.rst |
