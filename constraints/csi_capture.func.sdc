@@ -21,10 +21,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# functional mode: clock gates follow their enables and the synchronized resets act
-set_case_analysis 0 [get_ports test_mode]
-# functional mode: every scan flop takes its D input
-set_case_analysis 0 [get_ports scan_en]
+# functional mode: clock gates follow their enables, the synchronized resets act and every scan flop takes
+# its D input
+# The flow leaves both test controls free so that their nets get buffer trees and the shift paths get hold
+# repair (flow/csi_capture.flow.sdc).
+if {![info exists ::test_controls_free] || !$::test_controls_free} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -11,7 +11,9 @@ export BANK_MASTER     = fakeram_256x128
 export BUFFER_MASTER   = fakeregfile_64x64
 export MACRO_MASTERS   = $(BANK_MASTER) $(BUFFER_MASTER)
 export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
-export SDC_FILE        = $(PROJECT_ROOT)/constraints/csi_capture.func.sdc
+# The flow reads the functional constraints with the test controls free (flow/csi_capture.flow.sdc).
+export SDC_FILE        = $(PROJECT_ROOT)/flow/csi_capture.flow.sdc
+SDC_SOURCES            = $(SDC_FILE) $(addprefix $(PROJECT_ROOT)/constraints/,csi_capture.func.sdc csi_capture.crossings.tcl)
 
 # libraries
 export ASAP7_USE_VT    = LVT RVT SLVT
@@ -95,11 +97,15 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 # placement
 export PLACE_DENSITY    = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SCAN_CHAINS_CORE = 11
 export SCAN_BIN         = 10
 export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
+export SCAN_OUT_BUFFER = BUFx4f_ASAP7_75t_L
+export SPARE_CELLS      = NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+                          INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+export SPARE_TIE_CELL   = TIELOx1_ASAP7_75t_L
 
 # clock trees
 # The SRAM clock pins and the lane capture flops are held off while the trees are built and connected again
@@ -107,11 +113,30 @@ export SCAN_ENABLE_FANOUT = 24
 export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export CTS_ARGS         = -sink_clustering_enable -no_insertion_delay -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx16f_ASAP7_75t_L \
                           -distance_between_buffers 100
-export CORE_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_L
-export CLOCK_SKEW_TARGET = 55
-export CLOCK_BALANCE_CELL = BUFx4f_ASAP7_75t_L
-export CLOCK_BALANCE_STEP = 45
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+
+# clk_core tree, built by script (core_clock_tree.tcl): root, junction, squares, quadrants, taps and leaves
+# A leaf drives up to 32 registers within 50 um (half perimeter) and a tap up to 8 leaves of its area. Cells
+# are chosen by the estimated load in fF, the first whose limit covers it. The tree is SLVT throughout: with
+# six stages of LVT the slow corner's insertion came to about 400 ps against the limit of 350.
+export CORE_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_TAP_FANOUT = 8
+export CLOCK_TAP_BUFFERS = 20 BUFx12_ASAP7_75t_SL 40 BUFx16f_ASAP7_75t_SL 1000 BUFx24_ASAP7_75t_SL
+export CLOCK_LEAF_FANOUT = 32
+export CLOCK_LEAF_SPAN  = 50
+export CLOCK_LEAF_BUFFERS = 5 BUFx4_ASAP7_75t_SL 12 BUFx8_ASAP7_75t_SL 25 BUFx12_ASAP7_75t_SL 45 BUFx16f_ASAP7_75t_SL \
+                          1000 BUFx24_ASAP7_75t_SL
+export CLOCK_LEAF_GATES = 6 ICGx3_ASAP7_75t_SL 15 ICGx4_ASAP7_75t_SL 1000 ICGx8DC_ASAP7_75t_SL
+export CLOCK_SRAM_GATE  = ICGx8DC_ASAP7_75t_SL
+# balance by sizing: taps and leaves one step along these lists a round
+export CLOCK_BUFFER_LADDER = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+                          BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CLOCK_GATE_LADDER = ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+export CLOCK_BALANCE_TOLERANCE = 8
+export CLOCK_BALANCE_ROUNDS = 2
+export CLOCK_TRUNK_WIDTH = M5 0.12 M6 0.16 M7 0.16
+export CLOCK_TRUNK_SPACING = M5 0.048 M6 0.064 M7 0.064
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/clock_finish.tcl
 export FUNCTIONAL_SDC  := $(SDC_FILE)

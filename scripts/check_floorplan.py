@@ -345,7 +345,9 @@ def check_macros(block, settings):
 
 
 def check_scan(block, synchronizers):
-    flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDF")]
+    # spare flops stand tied off outside the chains until a metal change uses them
+    flops = [i for i in block.getInsts()
+             if i.getMaster().getName().startswith("SDF") and not i.getName().startswith("spare_")]
     plain = [i.getName() for i in block.getInsts() if re.match(r"DFF", i.getMaster().getName())]
     check("every flop is a scan flop", not plain, ", ".join(plain[:5]))
     predecessor = {}

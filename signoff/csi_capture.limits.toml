@@ -98,3 +98,10 @@ load_ff = 5
 [[goal]]
 figure = "bench_words_per_kcycle"
 min = 270
+
+# outline fixed at RTL freeze: 254.016 x 237.6 um bounding box (notch 127.008 x 118.8 um at the lower left),
+# sized from the frozen RTL's synthesized area at the 54% starting utilization of the L-shaped core
+[[goal]]
+figure = "die_area_um2"
+min = 60353
+max = 60355

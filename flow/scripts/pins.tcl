@@ -75,10 +75,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 spread_pins $test $::env(TOP_PIN_LAYER) top [um 2] [um [expr {$::env(NOTCH_WIDTH) - 2}]]
 
-# timestamp, core clock and reset, and AHB-Lite on the top edge over the corner
+# core clock and reset, timestamp and AHB-Lite on the top edge over the corner
+# clk_core comes first, straight above the inner corner of the L where its tree's junction stands.
 set ahb [concat hclk hresetn hsel [bits htrans 1 0] hwrite [bits hsize 2 0] hready [bits haddr 11 0] \
   [bits hwdata 31 0] [bits hrdata 31 0] hreadyout hresp irq]
-set corner_top [concat [bits ts_value 63 0] clk_core core_rst_n $ahb]
+set corner_top [concat clk_core core_rst_n [bits ts_value 63 0] $ahb]
 spread_pins $corner_top $::env(TOP_PIN_LAYER) top [um [expr {$::env(NOTCH_WIDTH) + 2}]] [um [expr {$::env(OUTLINE_WIDTH) - 2}]]
 
 # every port must have a place

@@ -218,8 +218,22 @@ proc connect_scan_out { port_name chain_net } {
   if { [string match *dbITerm $load] } {
     reconnect $load $chain_net
   } else {
+    # a scan output that port buffering left unbuffered (it was tied low) gets its own buffer at the pin
+    set block [ord::get_db_block]
+    set name [regsub -all {[][]} $port_name _]buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
     $load disconnect
-    $load connect $chain_net
+    $load connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $chain_net
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+    set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 946 "Buffer $name added at $port_name."
   }
   if { $net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1 } {
     foreach iterm [$net getITerms] {

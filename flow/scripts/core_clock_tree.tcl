@@ -1,0 +1,255 @@
+# clk_core tree, built by script on the sinks that clock_prepare.tcl held off the tree builder
+# The L is three squares of equal size, and the inner corner of the L is equally far from their centres, so the
+# trunk runs from the pin straight down to a junction at that corner and splits into three equal branches.
+# In each square an H-tree of two levels reaches sixteen tap points. Six cell stages lead from the pin to every
+# register: root, junction, square, quadrant, tap, and a leaf that is a buffer or a clone of the register's
+# clock gate. Balance comes from equal depth, equal branch lengths and sized leaves, with no delay cells.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+
+# groups of at most LIMIT items within SPAN (half perimeter, dbu), split at the median of the longer side
+proc bisect { items limit span } {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $items] <= $limit && $width + $height <= $span } {
+    return [list $items]
+  }
+  if { [llength $items] == 1 } {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $items]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [bisect [lrange $sorted 0 [expr { $half - 1 }]] $limit $span] \
+            [bisect [lrange $sorted $half end] $limit $span]]
+}
+
+proc centre { items } {
+  set x 0
+  set y 0
+  foreach item $items {
+    incr x [lindex $item 0]
+    incr y [lindex $item 1]
+  }
+  return [list [expr { $x / [llength $items] }] [expr { $y / [llength $items] }]]
+}
+
+proc pin_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# wire of a net over its loads in um: half perimeter and a share for each load
+proc wire_estimate { items } {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0 }]
+  set height [expr { ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0 }]
+  return [expr { $width + $height + 0.7 * sqrt([llength $items] * max($width * $height, 1.0)) }]
+}
+
+# the first cell of a size list whose load limit covers the load
+proc sized { sizes load } {
+  foreach {limit master} $sizes {
+    if { $load <= $limit } {
+      return $master
+    }
+  }
+  return [lindex $sizes end]
+}
+
+proc place_driver { inst location } {
+  lassign $location x y
+  $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] [expr { $y - [[$inst getMaster] getHeight] / 2 }]
+  $inst setPlacementStatus PLACED
+}
+
+# a buffer at LOCATION driving the items' pins (the third element of each item)
+proc drive { name master location items input_net } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  if { $input_net ne "NULL" } {
+    [$inst findITerm A] connect $input_net
+  }
+  [$inst findITerm Y] connect $net
+  foreach item $items {
+    connect_pin [lindex $item 2] $net
+  }
+  place_driver $inst $location
+  return $inst
+}
+
+# registers may be dont_touch against resizing, not against a new clock net
+proc connect_pin { iterm net } {
+  set inst [$iterm getInst]
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $touch
+}
+
+set leaf_fanout $::env(CLOCK_LEAF_FANOUT)
+set leaf_span [expr { round($::env(CLOCK_LEAF_SPAN) * $micron) }]
+set tap_fanout $::env(CLOCK_TAP_FANOUT)
+set leaf_buffers $::env(CLOCK_LEAF_BUFFERS)
+set leaf_gates $::env(CLOCK_LEAF_GATES)
+set sram_gate $::env(CLOCK_SRAM_GATE)
+set tap_buffers $::env(CLOCK_TAP_BUFFERS)
+set trunk_buffer $::env(CLOCK_TRUNK_BUFFER)
+
+# sinks: free registers, and the registers and SRAM clock pin behind each clock gate
+set free_sinks {}
+set gated_sinks {}
+set sram_gates {}
+foreach iterm $::core_clock_sinks {
+  set inst [$iterm getInst]
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    lappend free_sinks [concat [pin_centre $iterm] [list $iterm]]
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads [lmap load [$gated_net getITerms] {expr { [$load isInputSignal] ? $load : [continue] }}]
+  if { [llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock] } {
+    lappend sram_gates $inst
+    continue
+  }
+  foreach load $loads {
+    if { ![[[$load getInst] getMaster] isSequential] } {
+      utl::error FLW 985 "Clock gate [$inst getName] drives [[$load getInst] getName], which is not a register."
+    }
+    dict lappend gated_sinks $inst [concat [pin_centre $load] [list $load]]
+  }
+}
+utl::info FLW 986 [format "clk_core sinks: %d free registers, %d clock gates with %d registers, %d SRAM clock gates." \
+  [llength $free_sinks] [dict size $gated_sinks] [tcl::mathfunc::round [expr { [llength [join [dict values $gated_sinks]]] }]] \
+  [llength $sram_gates]]
+
+# leaves: a buffer for each group of free registers, a gate for each group of a gate's registers
+# The first group of a gate keeps the original cell, the others get clones with the same enable inputs.
+set leaves {}
+set leaf_count 0
+foreach group [bisect $free_sinks $leaf_fanout $leaf_span] {
+  set load [expr { 0.5 * [llength $group] + 0.17 * [wire_estimate $group] }]
+  set inst [drive clock_leaf_[incr leaf_count] [sized $leaf_buffers $load] [centre $group] $group NULL]
+  lappend leaves [concat [pin_centre [$inst findITerm A]] [list [$inst findITerm A]]]
+}
+set clone_count 0
+dict for {gate sinks} $gated_sinks {
+  set first 1
+  foreach group [bisect $sinks $leaf_fanout $leaf_span] {
+    set load [expr { 0.5 * [llength $group] + 0.17 * [wire_estimate $group] }]
+    set master [$db findMaster [sized $leaf_gates $load]]
+    if { $first } {
+      set inst $gate
+      $inst swapMaster $master
+      set gated_net [[$inst findITerm GCLK] getNet]
+    } else {
+      set name [$gate getName]_clone_[incr clone_count]
+      set inst [odb::dbInst_create $block $master $name]
+      foreach pin {ENA SE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set gated_net [odb::dbNet_create $block ${name}_gclk]
+      $gated_net setSigType CLOCK
+      [$inst findITerm GCLK] connect $gated_net
+      foreach item $group {
+        connect_pin [lindex $item 2] $gated_net
+      }
+    }
+    place_driver $inst [centre $group]
+    lappend leaves [concat [pin_centre [$inst findITerm CLK]] [list [$inst findITerm CLK]]]
+    set first 0
+  }
+}
+foreach gate $sram_gates {
+  $gate swapMaster [$db findMaster $sram_gate]
+  set macro_pin [lindex [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {expr { [$load isInputSignal] ? $load : [continue] }}] 0]
+  place_driver $gate [pin_centre $macro_pin]
+  lappend leaves [concat [pin_centre [$gate findITerm CLK]] [list [$gate findITerm CLK]]]
+}
+utl::info FLW 987 "clk_core leaves: $leaf_count buffers, [expr { [dict size $gated_sinks] + $clone_count }] register clock gates ($clone_count of them clones), [llength $sram_gates] SRAM clock gates."
+
+# the three squares and their quadrants and tap points
+set core [$block getCoreArea]
+set notch_x [expr { round($::env(NOTCH_WIDTH) * $micron) }]
+set notch_y [expr { round($::env(NOTCH_HEIGHT) * $micron) }]
+set squares [dict create \
+  upper  [list [$core xMin] $notch_y $notch_x [$core yMax]] \
+  corner [list $notch_x $notch_y [$core xMax] [$core yMax]] \
+  lower  [list $notch_x [$core yMin] [$core xMax] $notch_y]]
+proc quarters { box } {
+  lassign $box x0 y0 x1 y1
+  set xm [expr { ($x0 + $x1) / 2 }]
+  set ym [expr { ($y0 + $y1) / 2 }]
+  return [list [list $x0 $y0 $xm $ym] [list $xm $y0 $x1 $ym] [list $x0 $ym $xm $y1] [list $xm $ym $x1 $y1]]
+}
+proc box_centre { box } {
+  lassign $box x0 y0 x1 y1
+  return [list [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
+}
+proc inside { item box } {
+  lassign $item x y
+  lassign $box x0 y0 x1 y1
+  return [expr { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 }]
+}
+
+# the leaf pins get their positions again, since their cells were placed after they were listed
+set leaves [lmap leaf $leaves {concat [pin_centre [lindex $leaf 2]] [list [lindex $leaf 2]]}]
+
+# taps at the tap points over the leaves of their areas, quadrant buffers at the quadrants' centres and square
+# buffers at the squares' centres
+set root_net [odb::dbNet_create $block clk_core_trunk]
+$root_net setSigType CLOCK
+set junction_net [odb::dbNet_create $block clk_core_junction]
+$junction_net setSigType CLOCK
+set trunk_nets [list $root_net $junction_net]
+set tap_count 0
+set placed_leaves 0
+dict for {square box} $squares {
+  set square_inst [drive clock_square_$square $trunk_buffer [box_centre $box] {} $junction_net]
+  lappend trunk_nets [[$square_inst findITerm Y] getNet]
+  set quadrant_index 0
+  foreach quadrant [quarters $box] {
+    set quadrant_inst [drive clock_quadrant_${square}_[incr quadrant_index] $trunk_buffer [box_centre $quadrant] {} \
+      [[$square_inst findITerm Y] getNet]]
+    lappend trunk_nets [[$quadrant_inst findITerm Y] getNet]
+    foreach area [quarters $quadrant] {
+      set area_leaves [lmap leaf $leaves {expr { [inside $leaf $area] ? $leaf : [continue] }}]
+      if { $area_leaves eq {} } {
+        continue
+      }
+      incr placed_leaves [llength $area_leaves]
+      foreach group [bisect $area_leaves $tap_fanout [expr { 1000 * $micron }]] {
+        set load [expr { 3.0 * [llength $group] + 0.17 * [wire_estimate $group] }]
+        set tap [drive clock_tap_[incr tap_count] [sized $tap_buffers $load] [box_centre $area] $group \
+          [[$quadrant_inst findITerm Y] getNet]]
+      }
+    }
+  }
+}
+if { $placed_leaves != [llength $leaves] } {
+  utl::error FLW 988 "[expr { [llength $leaves] - $placed_leaves }] clk_core leaves lie outside the three squares."
+}
+
+# root at the pin, junction at the inner corner of the L
+set root_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root [odb::dbInst_create $block [$db findMaster $::env(CORE_CLOCK_ROOT_CELL)] clk_core_root]
+[$root findITerm A] connect [$block findNet clk_core]
+[$root findITerm Y] connect $root_net
+place_driver $root [list [expr { ([$root_box xMin] + [$root_box xMax]) / 2 }] [expr { [$core yMax] - 2 * $micron }]]
+set junction [odb::dbInst_create $block [$db findMaster $trunk_buffer] clock_junction]
+[$junction findITerm A] connect $root_net
+[$junction findITerm Y] connect $junction_net
+place_driver $junction [list [expr { $notch_x + 2 * $micron }] [expr { $notch_y + 2 * $micron }]]
+utl::info FLW 989 "clk_core tree: root, junction, 3 squares, 12 quadrants, $tap_count taps, [llength $leaves] leaves."
+
+# root, junction, square and quadrant nets: wide, double-spaced wire on the upper clock layers
+create_ndr -name clock_trunk -width $::env(CLOCK_TRUNK_WIDTH) -spacing $::env(CLOCK_TRUNK_SPACING)
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
