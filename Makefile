@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all lint bench function formal early check-floorplan ci signoff
+.PHONY: all lint bench function formal early check-floorplan ci signoff views
 
 all: lint bench formal place check-floorplan early
 
@@ -49,7 +49,7 @@ OWN_OUT ?= build/own_checks
 OWN_START ?= $(RESULTS)/2_floorplan.odb
 OWN_FINAL ?= $(FINAL)
 OWN_CHAINS = $(dir $(OWN_FINAL))scan_chains.txt
-OWN_CHECKS = x_after_reset scan_shift clock_tree lane_skew slvt_share utilization
+OWN_CHECKS = x_after_reset scan_shift clock_tree lane_skew lane_skew_report netlist_workload slvt_share utilization
 
 OWN_PARASITICS ?= extracted
 OWN_TIMING = CHECK_ODB=$(OWN_FINAL) CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_PARASITICS=$(OWN_PARASITICS)
@@ -57,6 +57,8 @@ own_x_after_reset = python3 scripts/check_x_after_reset.py --out $(OWN_OUT)/x_af
 own_scan_shift = python3 scripts/scan_shift_sim.py --odb $(OWN_FINAL) --chains $(OWN_CHAINS) --out $(OWN_OUT)/scan_shift
 own_clock_tree = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/clock_tree openroad -no_init -exit scripts/check_clocks.tcl
 own_lane_skew = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/lane_skew openroad -no_init -exit scripts/check_lane_skew.tcl
+own_lane_skew_report = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/lane_skew_report openroad -no_init -exit scripts/lane_skew_report.tcl
+own_netlist_workload = python3 scripts/netlist_workload.py $(OWN_FINAL:.odb=.v) --out $(OWN_OUT)/netlist_workload
 own_slvt_share = openroad -python -exit scripts/check_slvt.py --odb $(OWN_FINAL)
 own_utilization = openroad -python -exit scripts/check_utilization.py --odb $(OWN_START) --final $(OWN_FINAL)
 
@@ -90,6 +92,11 @@ bad_clock_tree = $(call spoil,clock_tree,$(OWN_FINAL),delayed_sinks.tcl) && CHEC
   CHECK_PARASITICS=estimate CHECK_OUT=$(OWN_BAD)/clock_tree openroad -no_init -exit scripts/check_clocks.tcl
 bad_lane_skew = $(call spoil,lane_skew,$(OWN_FINAL),delayed_flop.tcl) && CHECK_ODB=$(OWN_BAD)/lane_skew.odb \
   CHECK_PARASITICS=estimate CHECK_OUT=$(OWN_BAD)/lane_skew openroad -no_init -exit scripts/check_lane_skew.tcl
+# the report must refuse a database that signoff did not extract, and the workload a netlist with two lane bits swapped
+bad_lane_skew_report = CHECK_ODB=$(OWN_START) CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_OUT=$(OWN_BAD)/lane_skew_report \
+  openroad -no_init -exit scripts/lane_skew_report.tcl
+bad_netlist_workload = $(call spoil,netlist_workload,$(OWN_FINAL),lane_bits_swapped.tcl) && \
+  python3 scripts/netlist_workload.py --odb $(OWN_BAD)/netlist_workload.odb --out $(OWN_BAD)/netlist_workload
 bad_slvt_share = $(call spoil,slvt_share,$(OWN_FINAL),all_slvt.tcl) && \
   openroad -python -exit scripts/check_slvt.py --odb $(OWN_BAD)/slvt_share.odb
 # the final database is left missing, which the final measurement must fail
@@ -110,3 +117,5 @@ own-checks-bad: $(OWN_FINAL) $(OWN_START)
 	fi;) \
 	if [ -n "$$missed" ]; then echo "spoilt inputs not caught:$$missed"; exit 1; fi; \
 	echo "every own check failed its spoilt input as expected"
+
+include flow/views.mk

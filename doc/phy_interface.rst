@@ -1,7 +1,7 @@
 PHY interface
 =============
 
-The D-PHY receiver ``dphy_receiver`` is a hard macro outside ``csi_capture``. It fills the 116 by 108 um notch at the lower left of the block's bounding box, and for each of the four camera ports it drives four lanes of byte data with a valid per lane, a forwarded byte clock and the port's reset. The block's lane pins face the PHY's pins across the notch edges, in the same order, so that every lane wire is short and of the same length.
+The D-PHY receiver ``dphy_receiver`` is a hard macro outside ``csi_capture``. It fills the 127.008 by 118.8 um notch at the lower left of the block's bounding box, and for each of the four camera ports it drives four lanes of byte data with a valid per lane, a forwarded byte clock and the port's reset. The block's lane pins face the PHY's pins across the notch edges, in the same order, so that every lane wire is short and of the same length.
 
 The PHY is delivered as a black box. Its views describe only the side that faces the block: the serial lanes, the supplies and the PHY's configuration belong to the chip and are not in them.
 
@@ -44,7 +44,7 @@ Port   Edge   Layer  Slot 0             Slot 37             Slot order
 3      right  M4     y = 51.996         y = 2.028           top to bottom
 =====  =====  =====  =================  ==================  ===================
 
-A top-edge pin is 0.024 um wide and reaches 0.24 um down from y = 108, and a right-edge pin is 0.024 um tall and reaches 0.24 um in from x = 116. The block's lane pins follow the same rule on the other side of each edge, on the same layer and at the same centre. With ``BLOCK_ODB`` set to a placed database of the block, ``check_views.tcl`` also checks that every lane pin of the block abuts its PHY pin.
+A top-edge pin is 0.024 um wide and reaches 0.24 um down from y = 118.8, and a right-edge pin is 0.024 um tall and reaches 0.24 um in from x = 127.008. The block's lane pins follow the same rule on the other side of each edge, on the same layer and at the same centre. With ``BLOCK_ODB`` set to a placed database of the block, ``check_views.tcl`` also checks that every lane pin of the block abuts its PHY pin.
 
 The obstructions cover the whole outline on M1 to M3, M6 and M7, and on M4 and M5 all but a 0.5 um strip along the top and right edges, where the pins are.
 

@@ -1,14 +1,38 @@
 include = "signoff/csi_capture.limits.toml"
 design = "design.json"
 
-# the flow's work folder, which a trial run can replace with -D work=FOLDER
+# the flow's work folder and the committed hand-off views, which a trial run can replace with -D work=FOLDER
+# and -D views=FOLDER
 [vars]
 work = "build/flow"
+views = "views/csi_capture"
 
 [files]
 synth = "$work/results/asap7/csi_capture/base/1_2_yosys_plain.v"
 odb = "$work/results/asap7/csi_capture/base/6_final.odb"
 gds = "$work/results/asap7/csi_capture/base/6_final.gds"
+
+# hand-off views against those that make views built from this run into $work/views/csi_capture
+[[rebuilt]]
+committed = "$views/csi_capture.lef"
+built = "$work/views/csi_capture/csi_capture.lef"
+
+[[rebuilt]]
+committed = "$views/csi_capture_*.lib"
+built = "$work/views/csi_capture/csi_capture_*.lib"
+
+[[rebuilt]]
+committed = "$views/csi_capture.*.sdc"
+built = "$work/views/csi_capture/csi_capture.*.sdc"
+
+[[rebuilt]]
+committed = "$views/csi_capture.crossings.tcl"
+built = "$work/views/csi_capture/csi_capture.crossings.tcl"
+
+# the GDS, the netlist and the SPEF are compared by their SHA-256
+[[rebuilt]]
+committed = "$views/csi_capture.sha256"
+built = "$work/views/csi_capture/csi_capture.sha256"
 
 [[mode]]
 name = "func"

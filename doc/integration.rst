@@ -1,0 +1,244 @@
+Integration
+===========
+
+``csi_capture`` is one flat ASAP7 block, an L-shaped outline of 254.016 x 237.6 um whose notch of 127.008 x 118.8 um at the lower left holds the chip's D-PHY receiver. It takes four camera ports on their forwarded byte clocks across the notch edges, writes frame tiles into eight SRAM banks, and streams them to the recording DMA at the right edge. The register port, timestamp, core clock and reset, and the test pins are on the top edge.
+
+The block is not signed off. Figures marked with a run come from that run and are refreshed when the design closes. Run route-to-gds (``runs/route-to-gds.rst``) is the routed database built from commit ``6512e6d`` and the sign-off run made on it.
+
+Hand-off
+--------
+
+=========================  ================================================================  ===========================
+Item                       File                                                              Built by
+=========================  ================================================================  ===========================
+layout                     ``build/flow/results/asap7/csi_capture/base/6_final.gds``         ``make final``
+netlist, with scan         ``build/flow/results/asap7/csi_capture/base/6_final.v``           ``make final``
+constraints, functional    ``constraints/csi_capture.func.sdc``                              (source)
+constraints, scan shift    ``constraints/csi_capture.shift.sdc``                             (source)
+crossings of both modes    ``constraints/csi_capture.crossings.tcl``                         (source)
+PHY black-box view         ``views/phy/``                                                    ``views/phy/make_views.py``
+scan chain order           ``build/flow/results/asap7/csi_capture/base/scan_chains.txt``     ``make place``
+lane-skew report           ``build/own_checks/lane_skew_report/lane_skew_report.rst``        ``scripts/lane_skew_report.tcl``
+=========================  ================================================================  ===========================
+
+The GDS leaves the two SRAM masters empty (``GDS_ALLOW_EMPTY`` in ``flow/config.mk``), since the kit's ``fakeram`` macros have an abstract only. The chip merges their layout, or replaces them, at its own level. Both constraint files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival`` and find the crossings file in their own folder, or under ``$PROJECT_ROOT/constraints``.
+
+Clocks
+------
+
+All six clocks are asynchronous to each other, and the block needs no phase relation between them. Each is created on its own port, in both modes.
+
+=============  ==================================  ==========  ============  =======================================
+Clock port     Source                              Frequency   Period        Pin
+=============  ==================================  ==========  ============  =======================================
+clk_core       chip PLL                            1.125 GHz   888.9 ps      top edge, M5
+rx_byteclk0-3  forwarded by the D-PHY, one a port  312.5 MHz   3,200 ps      PHY slot 18 of the port, notch edge
+hclk           fabric                              400 MHz     2,500 ps      top edge, M5
+=============  ==================================  ==========  ============  =======================================
+
+In ``shift`` every clock port must carry the 100 MHz test clock (10,000 ps). The ``clk_core`` and ``hclk`` pins sit beside ``core_rst_n`` and ``hresetn`` at x = 180.204 and 181.788 um on the top edge (run route-to-gds).
+
+A byte clock that is stopped during a core reset leaves that port cleared and waiting until the clock returns, and the other ports are not delayed.
+
+Clock-tree figures of run route-to-gds, from signoff's extraction, in ps:
+
+======================================================  ==============  ==============  ======
+Figure                                                  SS              FF              Limit
+======================================================  ==============  ==============  ======
+``clk_core`` insertion, earliest to latest sink         383.9 to 580.2  244.6 to 391.0  350
+``clk_core`` skew                                       129.5           108.1           80
+byte-clock insertion to the 36 capture flops, latest    47.7 to 51.7    28.0 to 33.4    180
+byte-clock insertion to the rest of the domain, latest  267.5 to 315.0  163.8 to 208.9  350
+======================================================  ==============  ==============  ======
+
+The byte-clock rows give the range of the four ports' latest arrivals.
+
+The port budgets below count from the mean clock arrival at the registers of each domain, so the chip sees the block's average insertion delay and not its tree.
+
+Resets
+------
+
+Each domain has its own asynchronous, active-low reset, synchronized inside the block by a two-flop ``reset_sync`` and then used synchronously. A reset must be held low for at least 4 cycles of its own clock with that clock running. The resets may be asserted and released in any order and may overlap in any way.
+
+==========  ==============  =================  =========================
+Reset       Domain clock    Minimum length     Pin
+==========  ==============  =================  =========================
+core_rst_n  clk_core        4 cycles, 3.6 ns   top edge
+hresetn     hclk            4 cycles, 10 ns    top edge
+rxN_rst_n   rx_byteclkN     4 cycles, 12.8 ns  PHY slot 19 of port N
+==========  ==============  =================  =========================
+
+At power-up every reset is asserted together, with every clock running, for at least 12.8 ns, the minimum of the slowest domain. Until the logic behind a port has left reset, that port accepts nothing: an AHB transfer gets the two-cycle ERROR response, a burst on a camera port is dropped, and ``out_valid`` stays low. The first transfer after that is handled normally.
+
+A reset of one domain alone has these effects.
+
+==========  ==============================================================================================================
+Reset       Effect when asserted alone
+==========  ==============================================================================================================
+rxN_rst_n   Port N's lane logic restarts and waits for the next burst. Entries of port N that the core has not read are discarded and the line in progress ends as truncated (``trunc`` in its last tile's descriptor). The other ports run on.
+core_rst_n  Every context is disabled, and every counter, the tile queue and the tile pool are cleared. ``out_valid`` is held low. Each camera port drops its packet in progress and accepts nothing until the core has left reset and the port's buffer has been cleared. AHB transfers get ERROR. The contexts must then be configured again.
+hresetn     The AHB slave, the ``hclk`` side of the register bridge and the ``irq`` flop are reset, and the core registers keep their values. A transfer cut by the reset may or may not have taken effect.
+==========  ==============================================================================================================
+
+In ``shift`` ``test_mode`` holds every synchronized reset inactive, so the reset pins have no effect on the chains.
+
+PHY abutment and pin order
+--------------------------
+
+The PHY macro ``dphy_receiver`` is 127.008 x 118.8 um and is placed in the notch without rotation, its lower-left corner at the origin of the block's bounding box. Its lane pins are on its top edge (M5) and right edge (M4) and face the block's pins on the same layer and centre. Ports 0 and 1 run left to right along the top edge, and ports 2 and 3 top to bottom along the right edge, each in the order below, walking clockwise round the notch.
+
+=====  ======================================  =====  ======================================
+Slot   Pin                                     Slot   Pin
+=====  ======================================  =====  ======================================
+0      ``rxN_valid[0]``                        19     ``rxN_rst_n``
+1-8    ``rxN_data[7]`` to ``rxN_data[0]``      20     ``rxN_valid[2]``
+9      ``rxN_valid[1]``                        21-28  ``rxN_data[23]`` to ``rxN_data[16]``
+10-17  ``rxN_data[15]`` to ``rxN_data[8]``     29     ``rxN_valid[3]``
+18     ``rx_byteclkN``                         30-37  ``rxN_data[31]`` to ``rxN_data[24]``
+=====  ======================================  =====  ======================================
+
+Pin centres, in um from the block's origin, from ``views/phy/dphy_receiver.lef``:
+
+=====  ============  =====  ==============  ==============  ==============
+Port   Edge          Layer  Slot 0          Slot 18         Slot 37
+=====  ============  =====  ==============  ==============  ==============
+0      y = 118.8     M5     x = 4.764       x = 31.020      x = 58.716
+1      y = 118.8     M5     x = 68.268      x = 94.524      x = 122.220
+2      x = 127.008   M4     y = 114.060     y = 89.772      y = 64.140
+3      x = 127.008   M4     y = 54.684      y = 30.396      y = 4.716
+=====  ============  =====  ==============  ==============  ==============
+
+Each pin is 0.024 um wide and reaches 0.24 um from the edge, the PHY's into the notch and the block's into the core. All 152 PHY-facing pins of the final database of run route-to-gds abut their PHY pins on the same layer and centre. Each lane pin drives one ``BUFx2_ASAP7_75t_L`` and that buffer the lane's capture flop, placed square to the pin, so a lane pin loads the PHY with one buffer input.
+
+Boundary budgets
+----------------
+
+The limits file ``signoff/csi_capture.limits.toml`` states each budget as the specification's, and ``constraints/csi_capture.func.sdc`` carries it for timing. Delays are in ps at the block pins. The lane inputs count from the byte-clock edge at its pin, and every other port from the mean clock arrival at the registers of its domain (``at_mean_arrival``).
+
+====================================================  ============  =============  ==============  ========================
+Ports                                                 Clock         Input max/min  Output max/min  Section of the SDC
+====================================================  ============  =============  ==============  ========================
+rxN_data, rxN_valid                                   rx_byteclkN   900 / 200                      lanes
+out_valid, out_data, out_tag, out_desc, out_last      clk_core                     400 / 0         output stream
+out_ready                                             clk_core      355 / 0                        output stream
+ts_value                                              clk_core      355 / 0                        timestamp
+hsel, haddr, htrans, hwrite, hsize, hwdata, hready    hclk          1,250 / 0                      AHB-Lite and interrupt
+hrdata, hreadyout, hresp, irq                         hclk                         1,250 / 0       AHB-Lite and interrupt
+core_rst_n, test_mode, scan_en                        clk_core      266.7 / 0                      core reset, test inputs
+rxN_rst_n                                             rx_byteclkN   960 / 0                        byte resets
+hresetn                                               hclk          750 / 0                        register reset
+scan_in, scan_out of chains 0 to 10                   clk_core      266.7 / 0      266.7 / 0       core reset, test inputs
+scan_in, scan_out of chain 11 + N                     rx_byteclkN   960 / 0        960 / 0         byte resets
+scan_in, scan_out of chain 15                         hclk          750 / 0        750 / 0         register reset
+====================================================  ============  =============  ==============  ========================
+
+In the limits file the lanes are the entry with ``against = "pin"``, the stream, timestamp and AHB entries give ``input_ns`` and ``output_ns``, and the resets, clocks and test ports take 30% of their clock's period (``input_pct`` and ``output_pct``). Every input is driven by a ``BUFx2_ASAP7_75t_R``. Outputs are loaded with 5 fF, and ``hrdata``, ``hreadyout``, ``hresp`` and ``irq`` with 10 fF. In ``shift`` every port has 3,000 ps maximum and 0 minimum on its functional domain's clock (``constraints/csi_capture.shift.sdc``).
+
+Data and valid from the PHY may change only between 200 and 900 ps after the rising edge of the byte clock at its pin, at every corner, since the PHY has no trims. The block is responsible for the rest of the capture. The spread of clock minus data arrival over the capture flops must be at most 40 ps in a lane and 80 ps in a port, and the lane-skew report gives it for every flop at SS and FF. In run route-to-gds it is at most 6.9 ps in a lane and 11.0 ps in a port at SS, and 7.1 ps and 11.5 ps at FF.
+
+The reset pins are asynchronous. ``set_max_delay -ignore_clock_latency`` bounds each one to its first synchronizer stage at one period of its domain's clock (888.9, 2,500 and 3,200 ps), and hold is not checked there.
+
+Test mode and scan
+------------------
+
+=========  ===========  =======  ==============================================================
+Mode       test_mode    scan_en  Effect
+=========  ===========  =======  ==============================================================
+``func``   0            0        clock gates follow their enables, synchronized resets act, every scan flop takes D
+``shift``  1            1        clock gates are transparent, synchronized resets are held inactive, every scan flop takes SI
+=========  ===========  =======  ==============================================================
+
+Both pins must be held at 0 in mission mode, which the functional constraints assume by case analysis. ``test_mode`` drives the SE pin of every clock gate (146 in run route-to-gds) and the reset synchronizers. The functional D paths are also timed in ``shift`` on the test clocks, because OpenSTA times a scan flop's D input while ``scan_en`` holds it on SI.
+
+The flops are ``SDFH`` scan flops, which have only a ``QN`` output, so each chain inverts once per flop. The scan shift check found no other inversion on any chain of run route-to-gds. ``scan_out[i]`` returns ``scan_in[i]`` after exactly the chain's length in shift cycles, inverted when that length is odd. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a clock domain. The test pins are on the top edge over the upper arm: ``test_mode`` at x = 3.804 um, ``scan_en`` at 7.404 um, then the chains in pairs with ``scan_in[i]`` about 3.6 um left of ``scan_out[i]``, from 11.052 um (``scan_in[0]``) to 123.180 um (``scan_out[15]``) in run route-to-gds.
+
+Chains of run route-to-gds (``scan_chains.txt`` of its placed database), which the scan shift check traced through the final database:
+
+=====  ===========  ======  ========  ===========  ==============
+Chain  Clock        Length  Inverts   scan_in      scan_out
+=====  ===========  ======  ========  ===========  ==============
+0      clk_core     1,379   yes       scan_in[0]   scan_out[0]
+1      clk_core     1,380   no        scan_in[1]   scan_out[1]
+2      clk_core     1,379   yes       scan_in[2]   scan_out[2]
+3      clk_core     1,379   yes       scan_in[3]   scan_out[3]
+4      clk_core     1,380   no        scan_in[4]   scan_out[4]
+5      clk_core     1,379   yes       scan_in[5]   scan_out[5]
+6      clk_core     1,380   no        scan_in[6]   scan_out[6]
+7      clk_core     1,379   yes       scan_in[7]   scan_out[7]
+8      clk_core     1,379   yes       scan_in[8]   scan_out[8]
+9      clk_core     1,380   no        scan_in[9]   scan_out[9]
+10     clk_core     1,379   yes       scan_in[10]  scan_out[10]
+11     rx_byteclk0  369     yes       scan_in[11]  scan_out[11]
+12     rx_byteclk1  369     yes       scan_in[12]  scan_out[12]
+13     rx_byteclk2  369     yes       scan_in[13]  scan_out[13]
+14     rx_byteclk3  369     yes       scan_in[14]  scan_out[14]
+15     hclk         88      no        scan_in[15]  scan_out[15]
+=====  ===========  ======  ========  ===========  ==============
+
+The 16 chains hold 16,737 flops. Their lengths follow the placement and change with every placement run, so the list beside the database in use is the one to load into the tester.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, for its cells and its macros. Both are pins on M8 straps 1.6 um wide, each net at a pitch of 21.6 um and a VSS strap 0.8 um below each VDD strap, and the chip grid connects to them from above. The straps run horizontally, from x = 1.08 to 252.936 um over the upper arm and from x = 128.008 to 252.936 um over the lower arm. There is no strap over the notch.
+
+==========  ====================================================================  =================================
+Net         Strap centres (y, um)                                                 Extent (x, um)
+==========  ====================================================================  =================================
+VDD         5.48, 27.08, 48.68, 70.28, 91.88, 113.48                              128.008 to 252.936
+VDD         135.08, 156.68, 178.28, 199.88, 221.48                                1.08 to 252.936
+VSS         3.08, 24.68, 46.28, 67.88, 89.48, 111.08                              128.008 to 252.936
+VSS         132.68, 154.28, 175.88, 197.48, 219.08                                1.08 to 252.936
+==========  ====================================================================  =================================
+
+The static drop was analysed with the chip's feed points taken as the points below, in the ``[power]`` table of ``signoff/csi_capture.toml``. Each net has one every 43.2 um along every second M8 strap of its own, over a crossing M7 strap of the same net, and VDD and VSS points alternate in both directions. The chip must connect each of these points, or a denser set, to its grid.
+
+=====  ===============================  ===========================================
+Net    y (um)                           x (um)
+=====  ===============================  ===========================================
+VDD    5.48, 48.68, 91.88               133.448, 176.648, 219.848
+VDD    135.08, 178.28, 221.48           3.848, 47.048, 90.248, 133.448, 176.648, 219.848
+VSS    24.68, 67.88, 111.08             154.28, 197.48, 240.68
+VSS    154.28, 197.48                   24.68, 67.88, 111.08, 154.28, 197.48, 240.68
+=====  ===============================  ===========================================
+
+That gives 27 VDD and 21 VSS points. With them, the drop in run route-to-gds is 2.94% (20.6 mV) against 3% a rail, for 54.63 mW at TT (31.97 mW in the SRAMs, 13.65 mW in the clock network, 1.70 mW leakage). The analysis adds 2.5 mW for each bank and 0.8 mW for each port buffer to what the SRAMs' Liberty views charge. The SRAM figures rest on typical-only views and are estimates. The 3% is the drop within the block alone, and the chip's own drop to these points adds to it.
+
+Macros
+------
+
+==============================================  ==================  ==============  ============  =================================
+Instance                                        Master              Size (um)       Orientation   Use
+==============================================  ==================  ==============  ============  =================================
+``u_crossbar.gen_bank[0..7].u_bank.u_macro``    fakeram_256x128     16.72 x 84.0    MY or R0      tile banks 0 to 7, on clk_core
+``gen_port[0..3].u_buffer.u_sram.u_macro``      fakeregfile_64x64   8.36 x 28.0     R0            port buffers, write on the byte clock, read on ``clk_core``
+==============================================  ==================  ==============  ============  =================================
+
+Banks with even numbers are mirrored (MY) and odd ones are not (R0), so that the two banks of a pair face each other across their channel. Banks 0 to 3 stand in the upper arm and 4 to 7 in the lower arm, and the port buffers stand in a row at the inner corner of the L. Their positions are in the floorplan document. Each SRAM clock is gated in its wrapper by its enable. Both masters have one typical Liberty view, which the block's timing reads at every corner with a 10% derate on its cell delays.
+
+Known limits and open items
+---------------------------
+
+The release is the state of run route-to-gds. Its sign-off run ended ``SIGNOFF OPEN csi_capture (not signed off): 24 passed; open: routing, slack, clocks, electrical``. The open items, each in ``signoff/pending`` with its figure:
+
+=======================  ============================================================================================
+Item                     State in run route-to-gds
+=======================  ============================================================================================
+hold                     -71.4 ps at SS, -81.3 ps at TT and -85.6 ps at FF (3,269 endpoints at FF), in both modes. No hold ECO has been run on the routed database.
+setup                    -49.1 ps at SS on 98 endpoints, from the crossbar's holding registers to bank 0's write data.
+``clk_core`` tree        insertion 580.2 ps and skew 129.5 ps at SS, 391.0 and 108.1 ps at FF, against 350 and 80. The plan's wide trunk on M6 and M7 is not built.
+clock-pin slew           up to 138.5 ps at TT on 487 of 16,737 register clock pins, against sign-off's 60 ps. The ``clk_core`` port skew is 46.5 ps against 44.4 ps.
+test controls            ``test_mode`` reaches the clock gates' SE pins and an inverter with about 150 loads with no buffer, up to 5.67 ns of slew at SS against 0.32 ns, and the first level of the ``scan_en`` tree reads 0.55 ns. Until they are buffered, a change of either pin takes several nanoseconds to settle across the block, so the tester should leave at least one test-clock period after it.
+scan outputs             ``scan_out[8]``, ``[9]``, ``[10]`` and ``[13]`` leave from chain flops with no port buffer.
+routing                  one M2 spacing marker at bank 6 after 8 detailed-route iterations.
+cell count               108,475 standard cells without taps and fill, over the specification's ceiling of 100,000, of which about 21,000 are hold buffers and 8,088 balance buffers.
+=======================  ============================================================================================
+
+Other limits of the release:
+
+* DRC was run on the 125 of 624 windows that sign-off draws, not on the whole die. LVS compares metal and vias to the cells' pins, because ASAP7 has no LVS deck, and ASAP7 has no antenna rules.
+* The SRAM macros have typical-only Liberty views and empty GDS. Their timing and power figures are estimates.
+* The Makefile builds no LEF abstract, Liberty model or SPEF of the block yet, so the GDS, the netlist and the constraints above are the whole hand-off.
+* The buffer-clear proof (``formal/buffer_clear.sby``) proves the clear handshake and that both sides run again, but its data task, that no stale entry is delivered, is undecided.
+* The PHY document and ``views/phy/check_views.tcl`` still state the first outline's notch of 116 x 108 um, while the views and the block use 127.008 x 118.8 um. The check therefore fails on the views as they are, and the abutment above was measured with the views' own dimensions.
+* The spoilt inputs of the own checks were last run on the clock-tree database, not on the final one.
