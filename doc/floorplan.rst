@@ -97,16 +97,32 @@ Layer       Direction    Width     Pitch      Use
 M1, M2      horizontal   0.018 um  0.54 um    rails on the rows
 M5          vertical     0.12 um   5.4 um     straps over cells and macros, to the macros' M4 pins
 M6          horizontal   0.288 um  5.4 um     straps
-M7          vertical     0.544 um  21.6 um    straps
+M7          vertical     0.544 um  10.8 um    straps
 M8          horizontal   1.6 um    21.6 um    straps and the block's supply pins
 ==========  ===========  ========  =========  ==========================================
 
 The vias between M6 and M7 are laid with a cut pitch of 0.078 um, because the default array puts cuts 34 nm apart where the rules ask for 45 nm. The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 for them, which the drop analysis needs.
 
+Spare cells
+-----------
+
+Six clusters of spare cells are placed after global placement (``flow/scripts/spare_cells.tcl``) for later metal-only changes, two in each of the L's squares. Each cluster holds two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, one ``AO22x1`` (a multiplexer with an inverter) and one ``SDFHx1``, all with their inputs on a ``TIELOx1`` of their own and their outputs open. The logic spares are dont_touch so that repair leaves them in place, and the flop is not, because a dont_touch flop stops the tree builder. The 48 cells and 6 ties take 6.0 um2, 0.05% of the cell area. The positions below are the clusters' first cells before legalization, which moves each cell by a few sites.
+
+=============  ============  ====================================
+Cluster        Point (um)    Square
+=============  ============  ====================================
+upper_left     (30, 228)     upper arm, above bank 0
+upper_right    (100, 228)    upper arm, above banks 2 and 3
+corner_left    (150, 160)    corner region, beside the buffers
+corner_right   (230, 200)    corner region, near the output stage
+lower_top      (136, 100)    lower arm, in the lane band
+lower_bottom   (245, 20)     lower arm, right of bank 7
+=============  ============  ====================================
+
 Scan
 ----
 
-After synthesis every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of the same drive and threshold voltage, and the netlist is written again. Both flops have only a QN output, so a chain inverts at every flop. Every clock gate, whether from the RTL's ``clock_gate`` or from synthesis, has its SE pin on ``test_mode``. The scan inputs and enables stay open through global placement, because a single ``scan_en`` net to every flop stalls the placer's buffering. After global placement the flops are stitched into 16 chains by location, and ``scan_en`` reaches them through a tree of ``BUFx4f`` cells, each driving 24 flops or buffers that lie next to each other on the chain's serpentine.
+After synthesis every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of the same drive and threshold voltage, and the netlist is written again. Both flops have only a QN output, so a chain inverts at every flop. Every clock gate, whether from the RTL's ``clock_gate`` or from synthesis, has its SE pin on ``test_mode``. The scan inputs and enables stay open through global placement, because a single ``scan_en`` net to every flop stalls the placer's buffering. After global placement the flops are stitched into 16 chains by location, and ``scan_en`` reaches them through a tree of ``BUFx4f`` cells, each driving 24 flops or buffers that lie next to each other on the chain's serpentine. Each ``scan_out`` pin is driven through a ``BUFx4f`` at the pin (``SCAN_OUT_BUFFER``), since port buffering passes over outputs that the netlist ties low. The flow's constraints leave ``test_mode`` and ``scan_en`` free (doc/timing.rst), so design repair completes both nets' buffer trees.
 
 ========  ==========================  ===========================================================
 Chains    Clock                       Order
@@ -121,4 +137,4 @@ Each bit of a ``sync_bit`` or ``reset_sync`` is one unit of a chain, first stage
 Checks
 ------
 
-``scripts/check_floorplan.py`` holds the placed database and the flow's settings to this plan: the outline, no rows or cells in the notch and its keep-outs on every layer, the starting utilization of the core (54 +- 5%, measured on the floorplan database after the scan swap), every pin on its interface's edge and the lane pins in the PHY's order, the macros upright, in their regions, fixed and facing across their channels, no rows in the macros' keep-outs, the capture flops at their pins, 16 chains from ``scan_in`` to ``scan_out`` with no domain crossing and no chain ending on a synchronizer's first stage, every scan enable on ``scan_en``, and signal routing on M2 to M7. ``make -f flow/flow.mk check-bad`` spoils a copy of the placed database four ways (a bank turned R90, an output pin on the top edge, a cell in the notch, a core chain flop clocked from ``hclk``) and passes only if the check reports each of them.
+``scripts/check_floorplan.py`` holds the placed database and the flow's settings to this plan: the outline, no rows or cells in the notch and its keep-outs on every layer, the starting utilization of the core (54.9 +- 1%, the frozen outline's figure, measured on the floorplan database after the scan swap), every pin on its interface's edge and the lane pins in the PHY's order, the macros upright, in their regions, fixed and facing across their channels, no rows in the macros' keep-outs, the capture flops at their pins, 16 chains from ``scan_in`` to ``scan_out`` with no domain crossing and no chain ending on a synchronizer's first stage, every scan enable on ``scan_en``, and signal routing on M2 to M7. ``make -f flow/flow.mk check-bad`` spoils a copy of the placed database four ways (a bank turned R90, an output pin on the top edge, a cell in the notch, a core chain flop clocked from ``hclk``) and passes only if the check reports each of them.

@@ -129,7 +129,7 @@ export CLOCK_LEAF_BUFFERS = 5 BUFx4_ASAP7_75t_SL 12 BUFx8_ASAP7_75t_SL 25 BUFx12
                           1000 BUFx24_ASAP7_75t_SL
 export CLOCK_LEAF_GATES = 6 ICGx3_ASAP7_75t_SL 15 ICGx4_ASAP7_75t_SL 1000 ICGx8DC_ASAP7_75t_SL
 export CLOCK_SRAM_GATE  = ICGx8DC_ASAP7_75t_SL
-# balance by sizing: taps and leaves one step along these lists a round
+# balance by sizing: quadrants, taps and leaves one step along these lists a round
 export CLOCK_BUFFER_LADDER = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
                           BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CLOCK_GATE_LADDER = ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL

@@ -7,8 +7,9 @@ from pathlib import Path
 
 import odb
 
-UTILIZATION_TARGET = 54.0
-UTILIZATION_BAND = 5.0
+# the frozen outline was sized for 54.9% of the L core at the start, and is held to it within a point
+UTILIZATION_TARGET = 54.9
+UTILIZATION_BAND = 1.0
 ROUTING_LAYERS = ("M2", "M7")
 BANK_ORIENTATIONS = {"R0", "MY"}
 LANE_EDGE = {0: "notch_top", 1: "notch_top", 2: "notch_right", 3: "notch_right"}
@@ -176,7 +177,7 @@ def check_utilization(block, settings, stage):
     value = 100.0 * (cells + macros) / area
     if stage == "start":
         passed = abs(value - UTILIZATION_TARGET) <= UTILIZATION_BAND
-        check(f"starting utilization {UTILIZATION_TARGET:.0f} +- {UTILIZATION_BAND:.0f}%", passed,
+        check(f"starting utilization {UTILIZATION_TARGET:.1f} +- {UTILIZATION_BAND:.0f}%", passed,
               f"{value:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, L core {area:.0f} um2)")
     else:
         print(f"INFO placed utilization {value:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2)")

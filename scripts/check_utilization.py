@@ -11,8 +11,9 @@ from pathlib import Path
 import odb
 
 RESULTS = "build/flow/results/asap7/csi_capture/base"
-TARGET_PCT = 54.0
-BAND_PCT = 5.0
+# the frozen outline was sized for 54.9% of the L core at the start, and is held to it within a point
+TARGET_PCT = 54.9
+BAND_PCT = 1.0
 NAME = "utilization"
 
 
@@ -74,10 +75,10 @@ def main():
         print(f"FAIL {NAME}: starting, {result}")
         failures += 1
     elif abs(result[0] - TARGET_PCT) > BAND_PCT:
-        print(f"FAIL {NAME}: {figure('starting', result, args.odb)}, target {TARGET_PCT:.0f} +- {BAND_PCT:.0f}%")
+        print(f"FAIL {NAME}: {figure('starting', result, args.odb)}, target {TARGET_PCT:.1f} +- {BAND_PCT:.0f}%")
         failures += 1
     else:
-        print(f"PASS {NAME}: {figure('starting', result, args.odb)}, target {TARGET_PCT:.0f} +- {BAND_PCT:.0f}%")
+        print(f"PASS {NAME}: {figure('starting', result, args.odb)}, target {TARGET_PCT:.1f} +- {BAND_PCT:.0f}%")
 
     # The final utilization has no limit of its own, so it is reported and fails only where it can't be measured.
     result = measure(args.final)

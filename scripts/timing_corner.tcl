@@ -128,6 +128,8 @@ proc load_corner {} {
   } elseif {$mode in {estimate any}} {
     set ::env(PLATFORM_DIR) $::platform_dir
     source $::root/flow/scripts/set_rc.tcl
+    # clock wires as the flow's clock-tree stage estimates them
+    set_wire_rc -clock -layer M6
     estimate_parasitics -placement
     set ::parasitics [expr {$mode eq "estimate" ? "estimated from placement (CHECK_PARASITICS=estimate)" : "estimated from placement, since $spef does not exist"}]
   } else {

@@ -192,14 +192,29 @@ proc box_centre { box } {
   lassign $box x0 y0 x1 y1
   return [list [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
 }
-proc inside { item box } {
+
+# the tap area of a point: square by the notch's lines, then quadrant and area by each box's midlines
+proc area_of { item } {
+  upvar 1 squares squares notch_x notch_x notch_y notch_y
   lassign $item x y
-  lassign $box x0 y0 x1 y1
-  return [expr { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 }]
+  set square [expr { $x < $notch_x ? "upper" : ($y < $notch_y ? "lower" : "corner") }]
+  set key $square
+  set box [dict get $squares $square]
+  foreach level {1 2} {
+    lassign $box x0 y0 x1 y1
+    set index [expr { ($x >= ($x0 + $x1) / 2 ? 1 : 0) + ($y >= ($y0 + $y1) / 2 ? 2 : 0) }]
+    set box [lindex [quarters $box] $index]
+    append key _$index
+  }
+  return $key
 }
 
 # the leaf pins get their positions again, since their cells were placed after they were listed
-set leaves [lmap leaf $leaves {concat [pin_centre [lindex $leaf 2]] [list [lindex $leaf 2]]}]
+set area_leaves {}
+foreach leaf $leaves {
+  set leaf [concat [pin_centre [lindex $leaf 2]] [list [lindex $leaf 2]]]
+  dict lappend area_leaves [area_of $leaf] $leaf
+}
 
 # taps at the tap points over the leaves of their areas, quadrant buffers at the quadrants' centres and square
 # buffers at the squares' centres
@@ -209,31 +224,25 @@ set junction_net [odb::dbNet_create $block clk_core_junction]
 $junction_net setSigType CLOCK
 set trunk_nets [list $root_net $junction_net]
 set tap_count 0
-set placed_leaves 0
 dict for {square box} $squares {
   set square_inst [drive clock_square_$square $trunk_buffer [box_centre $box] {} $junction_net]
   lappend trunk_nets [[$square_inst findITerm Y] getNet]
-  set quadrant_index 0
-  foreach quadrant [quarters $box] {
-    set quadrant_inst [drive clock_quadrant_${square}_[incr quadrant_index] $trunk_buffer [box_centre $quadrant] {} \
+  foreach quadrant [quarters $box] quadrant_index {0 1 2 3} {
+    set quadrant_inst [drive clock_quadrant_${square}_$quadrant_index $trunk_buffer [box_centre $quadrant] {} \
       [[$square_inst findITerm Y] getNet]]
     lappend trunk_nets [[$quadrant_inst findITerm Y] getNet]
-    foreach area [quarters $quadrant] {
-      set area_leaves [lmap leaf $leaves {expr { [inside $leaf $area] ? $leaf : [continue] }}]
-      if { $area_leaves eq {} } {
+    foreach area [quarters $quadrant] area_index {0 1 2 3} {
+      set key ${square}_${quadrant_index}_$area_index
+      if { ![dict exists $area_leaves $key] } {
         continue
       }
-      incr placed_leaves [llength $area_leaves]
-      foreach group [bisect $area_leaves $tap_fanout [expr { 1000 * $micron }]] {
+      foreach group [bisect [dict get $area_leaves $key] $tap_fanout [expr { 1000 * $micron }]] {
         set load [expr { 3.0 * [llength $group] + 0.17 * [wire_estimate $group] }]
         set tap [drive clock_tap_[incr tap_count] [sized $tap_buffers $load] [box_centre $area] $group \
           [[$quadrant_inst findITerm Y] getNet]]
       }
     }
   }
-}
-if { $placed_leaves != [llength $leaves] } {
-  utl::error FLW 988 "[expr { [llength $leaves] - $placed_leaves }] clk_core leaves lie outside the three squares."
 }
 
 # root at the pin, junction at the inner corner of the L

@@ -1,0 +1,75 @@
+clk_core tree rebuilt as an H-tree
+==================================
+
+The first routed build clocked ``clk_core`` through the tree builder's clusters and 8,088 ``BUFx4f`` balance buffers that raised early leaves toward the late ones. It reached 580.2 ps of insertion and 129.5 ps of skew at SS against 350 and 80 (runs/route-to-gds.rst). This run replaces that tree with one built by script, as the plan draws it, and judges it at clock tree synthesis and global route.
+
+Structure
+---------
+
+``flow/scripts/core_clock_tree.tcl`` builds the tree on the ``clk_core`` sinks that ``clock_prepare.tcl`` holds off the tree builder, after the builder has made the byte-clock and ``hclk`` trees.
+
+The L is three squares of 127 by 119 um (upper arm, corner region, lower arm), and the inner corner of the L is 123 um (Manhattan) from the centre of each. The ``clk_core`` pin now stands on the top edge straight above that corner (``flow/scripts/pins.tcl``), so the trunk runs 117 um down to a junction buffer at the corner, which drives three equal branches to the squares' centres. In each square a two-level H reaches four quadrant buffers and then sixteen tap points. The leaves below the taps are buffers for free registers and clones of the register's own clock gate for gated ones, so that a gated register and a free one are equally deep. Each SRAM clock gate stands at its macro's clock pin as a leaf.
+
+=======  =============================================  ========  ====================================
+Stage    Cell                                           Count     Placed at
+=======  =============================================  ========  ====================================
+root     ``BUFx24_ASAP7_75t_SL``                        1         the clk_core pin
+junction ``BUFx24_ASAP7_75t_SL``                        1         the inner corner of the L
+square   ``BUFx24_ASAP7_75t_SL``                        3         each square's centre
+quadrant ``BUFx24_ASAP7_75t_SL`` or smaller             12        each quadrant's centre
+tap      ``BUFx12`` to ``BUFx24``                       194       the sixteen tap points of a square
+leaf     ``BUFx4`` to ``BUFx24``, or ``ICGx2`` to       1,119     the centre of its registers
+         ``ICGx8DC``, sized to the load
+=======  =============================================  ========  ====================================
+
+A leaf drives at most 32 registers within 50 um (half perimeter), and a tap at most 8 leaves of its area. The 116 register clock gates of synthesis became 959 leaf gates, 843 of them clones with the original's ``ENA`` and ``SE`` inputs. Every stage is SLVT: with LVT the six stages came to about 400 ps at SS in the trials below. The nets from the root down to the quadrants carry a non-default rule of 0.16 um width on M6 and M7 (0.12 um on M5) at double spacing. ``flow/scripts/clock_balance.tcl`` then sizes quadrant buffers, taps and leaves one step at a time toward the median leaf arrival, two rounds, and adds no cell.
+
+Trials
+------
+
+Each trial built the trees on a placed database in a scratch session and read the slow-corner arrivals with the flow's placement estimate. The first five ran on the placement of the first routed build, the rest on this run's placement with the ``clk_core`` pin still at x = 180 um. The clock wires were estimated at M5's resistance up to trial 8 and at M6's from trial 9, since M6 is the middle of the M5 to M7 range the trees are routed on.
+
+===  ===========================================================  ===============================  ============
+No.  Tree                                                         Late arrival at leaf outputs     Note
+===  ===========================================================  ===============================  ============
+2    gate clones as leaves, trunk buffers at the junction,        192 to 378 ps at sinks           1,023 gates
+     regions over taps, LVT
+4    branches halfway between junction and regions, gates as      191 to 314 ps at sinks           skew 122 ps
+     taps, LVT
+6    as 4, on this run's placement                                234 to 316 ps                    regions 135 to 180 ps
+7    as 6 with 60 um spans and leaf sizing                        223 to 334 ps                    worse
+8    H-tree from the L's inner corner, LVT                        348 to 446 ps                    M5 estimate
+9    as 8                                                         316 to 400 ps                    M6 estimate
+10   as 9, SLVT, taps of 8 leaves                                 273 to 340 ps                    chosen
+===  ===========================================================  ===============================  ============
+
+Trials 2 to 7 placed buffers at the centres of their loads. Their arrivals spread at every level where one net reached loads at very different distances: 181 ps through the region stage of trial 2, whose net ran 130 um into the upper arm, against 62 ps for a region in the corner. The H-tree gives every path from the junction the same wire lengths down to the tap points, and its spread at the quadrants was 14 ps.
+
+Result at clock tree synthesis
+------------------------------
+
+``make cts`` on 8 threads took 10 minutes 33 seconds, against 43 minutes for the first build's balance rounds. Arrivals at the slow corner with the flow's estimate, after balancing::
+
+    [INFO FLW-0992] clk_core junction         1 pins, arrival 55.7 to 55.7 ps, median 55.7 ps
+    [INFO FLW-0992] clk_core squares          3 pins, arrival 115.4 to 124.8 ps, median 121.8 ps
+    [INFO FLW-0992] clk_core quadrants       12 pins, arrival 166.9 to 180.1 ps, median 175.2 ps
+    [INFO FLW-0992] clk_core taps           194 pins, arrival 193.7 to 243.5 ps, median 234.6 ps
+    [INFO FLW-0992] clk_core leaves         148 pins, arrival 228.0 to 293.5 ps, median 247.2 ps
+    [INFO FLW-0992] clk_core leaf gates     971 pins, arrival 222.0 to 295.1 ps, median 274.9 ps
+    [INFO FLW-0992] clk_core leaf outputs  1119 pins, arrival 248.3 to 322.9 ps, median 298.7 ps
+
+The quadrant-to-tap stage adds most of the spread (13 ps at the quadrants, 50 ps at the taps), because the quadrants carry from a few to about thirty taps each.
+
+==================================  =======================  =======================
+Figure (flow estimate)              First build              This run
+==================================  =======================  =======================
+clk_core late insertion, SS         585.3 ps                 327.9 ps
+clk_core late arrival spread, SS    183.2 ps                 about 75 ps
+setup after repair, SS              -33.9 ps                 +5.7 ps
+hold after repair, SS               -59.5 ps (501)           -66.5 ps (95)
+hold after repair, FF               -59.7 ps (2,667)         -43.4 ps (522)
+hold buffers                        21,065                   8,596 (the cap of 10%)
+balance buffers                     8,088                    none
+==================================  =======================  =======================
+
+With ``scan_en`` free in the flow's constraints, the shift paths are repaired for hold as well. The worst hold endpoint left after the cap is a scan input in port 1's byte domain, where a capture flop clocked about 35 ps after the pin precedes a flop of the rest of the domain on the chain.
