@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified at its top level by one self-checking SystemVerilog testbench, ``tb/csi_capture_tb.sv``, written from the specification and the interface document, and by a Python reference model, ``model/csi_model.py``. The testbench drives the four camera ports, the output stream, the timestamp and the AHB port, predicts every tile that must leave, and checks every beat. Verilator builds it with ``--binary --timing``. It has ten runs, selected by ``+test=NAME`` and ``+seed=N``, which together take about 7 s of simulation on one core. ``+verbose`` prints every burst and every tile.
+The block is verified at its top level by one self-checking SystemVerilog testbench, ``tb/csi_capture_tb.sv``, written from the specification and the interface document, and by a Python reference model, ``model/csi_model.py``. The testbench drives the four camera ports, the output stream, the timestamp and the AHB port, predicts every tile that must leave, and checks every beat. Verilator builds it with ``--binary --timing``. It has ten runs, selected by ``+test=NAME`` and ``+seed=N``, which together take about 21 s of simulation (21.4 s in the run of Coverage and mutants). ``+verbose`` prints every burst and every tile.
 
 Testbench
 ---------
@@ -9,7 +9,7 @@ Testbench
 Clocks and stimulus
 ~~~~~~~~~~~~~~~~~~~
 
-Every run uses the clock periods of ``design.json`` (``clk_core`` 0.8889 ns, the byte clocks 3.2 ns, ``hclk`` 2.5 ns), except ``overflow``, which slows ``clk_core`` to a fifth (4.444 ns). A port at line rate then writes its buffer faster than the core can read it, which no other input can cause, because a blocked output only empties the tile pool. Each clock starts at a random phase, and each byte clock is offset from 3.2 ns by up to 200 ppm so that the ports drift against each other and against the core. Edges are placed on absolute times, so rounding to the 1 ps resolution does not accumulate.
+Every run uses the clock periods of ``design.json`` (``clk_core`` 0.8889 ns, the byte clocks 3.2 ns, ``hclk`` 2.5 ns), except ``overflow``, which slows ``clk_core`` to a fifth (4.444 ns) and for its last phase to a fortieth (35.6 ns). A port at line rate then writes its buffer faster than the core can read it, which no other input can cause, because a blocked output only empties the tile pool. Each clock starts at a random phase, and each byte clock is offset from 3.2 ns by up to 200 ppm so that the ports drift against each other and against the core. Edges are placed on absolute times, so rounding to the 1 ps resolution does not accumulate.
 
 Inputs change 0.3 ns (lanes) or 0.2 ns (AHB) after the rising edge of their clock, as from real launch flops. A drive exactly at the edge from a delayed task would be seen by the design's flops at that same edge in Verilator's timing scheduler.
 
@@ -17,14 +17,14 @@ Each port driver sends one packet per burst. Lane L carries bytes L, L+4 and so 
 
 Payload is self-identifying. In word k of the packet with tag s, bytes 0 and 1 hold s, bytes 2 and 3 hold k, and the other twelve bytes are a hash of s, k and the byte position. A beat therefore names the line and the word that it claims to be, and a stale, lost, duplicated or swapped word is found wherever it appears.
 
-``ts_value`` counts ``clk_core`` cycles from a random base up to 65,536 cycles below the carry into bit 63. Keys on the two sides of the carry differ in every bit above bit 15, so the queue's compares and the stored keys are exercised in their upper bits.
+``ts_value`` counts ``clk_core`` cycles from a random base up to 65,536 cycles below the carry into bit 63. Keys on the two sides of the carry differ in every bit above bit 15. A run can instead hold ``ts_value`` at a chosen key from before a frame start until well after the core has taken it, which the ``backpressure`` run does to place keys that differ in any chosen bit. The specification compares keys as unsigned 64-bit numbers and defines no wrap, so no run tests one.
 
 Prediction and scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When a burst starts, the testbench decodes the header as the design must, applies the context rules of the write scheduler (lowest matching enabled context for a long packet, every enabled context of the port and VC for a short packet), and files a line record with the context: packet tag, received bytes, expected words, line number, frame start, and the ``corr``, ``crc`` and ``trunc`` flags. It also counts what every port counter, context counter and IRQ_STATUS bit must read.
 
-Every tile that leaves is matched to the next record of its context and checked for its offset, word count, last byte count, every data byte, zero fill, the ``end`` flag on exactly the tile that holds the line's last word, the flags, the line number, the frame number and ``nofs``. The descriptor's ``ts`` must lie between ``ts_value`` when the frame start's last byte was driven and ``ts_value`` when the tile left, and must equal that of every earlier tile of the same frame start and context.
+Every tile that leaves is matched to the next record of its context and checked for its offset, word count, last byte count, every data byte, zero fill, the ``end`` flag on exactly the tile that holds the line's last word, the flags, the line number, the frame number and ``nofs``. The descriptor's ``ts`` must lie between ``ts_value`` when the frame start's last byte was driven and ``ts_value`` when the tile left, and must equal that of every earlier tile of the same frame start and context. Where ``ts_value`` was held across the frame start, ``ts`` must equal the held key, and the lines of such frames may leave out of line order, because a later frame of a context can have the lower key.
 
 A record is exact unless a disturbance makes the outcome timing-dependent. The wider modes are:
 
@@ -77,14 +77,14 @@ Runs
      - The output is held while port 0 fills all 32 tiles on 8 contexts whose frame starts are in VC order, so that the first seven tiles to leave come alternately from bank 0 and bank 7, with eight back-to-back reads each. The 24 tiles of the middle banks each have their own frame start, so later inserts land among distinct keys deep in the queue, and their lines end with 4 to 15 bytes in the last word, so that the tile which the last insert shifts into queue entry 30 carries every bit of the byte count. A line needs a 33rd tile, so its filled tile closes at the line's end with ``trunc``, another line finds no tile at all, and POOL reads 0 free and 31 waiting. Three ports then get contexts, and their first words arrive while the reader is in the last bank-0 tile, so they are written into freed bank-0 tiles while it reads, and the next tile is in bank 1. The queue drains in key order, later with random ``out_ready``.
      - R5, pool exhaustion, a read losing to writes
    * - backpressure
-     - Random lines with lane offsets and some corrected headers and CRC errors on eight contexts. ``out_ready`` first drops for one cycle at three positions of every tile, moving by one position per tile, so that each of the 65 beat positions sees a drop. Then it is random at 50%, held three times for 300 to 1,300 cycles, and random at 90% and 35%.
-     - R6
+     - Random lines with lane offsets and some corrected headers and CRC errors on eight contexts. ``out_ready`` first drops for one cycle at three positions of every tile, moving by one position per tile, so that each of the 65 beat positions sees a drop. Then it is random at 50%, held three times for 300 to 1,300 cycles, and random at 90% and 35%. Then the queue is filled to 32 tiles three times with ``out_ready`` held: 16 one-word tiles with one shared key on contexts 0 and 1, of which the first pass into the output FIFO, and then one tile per probe key on contexts 2 to 7 until POOL reads 0 free and 32 waiting. Probe k of fill f first differs from the shared key at bit 3k + f, below every queued key for odd k and above it for even k, so each of the 64 bits is once the highest bit in which an insert differs from every entry, with the lower bits pulling the other way. Probes equal to the highest one fill the pool, so queue entry 31 holds a key with 60 or more low zero bits. The tiles must then leave in exact key order, equal keys in insert order, each with its held key.
+     - R6, queue order, equal keys, entry 31
    * - registers
      - Every register and field, RO writes ignored, unlisted and higher-context addresses, ERROR with no effect for byte, halfword, doubleword and unaligned transfers, IDLE and BUSY, a read right behind a write, every counter on every port to a count of 2 to 5 and its clear by any write, W1C bit by bit, each event alone on each port setting its own IRQ_STATUS bit, a lane gap in the middle of a packet on each port (the words before it leave as a line cut short with ``trunc``), and ``irq`` following each IRQ_ENABLE bit. ``irq`` is raised, survives ``hresetn`` alone with traffic running, is cleared by W1C, raised again and cleared by ``core_rst_n`` alone, with a read during the core reset. Then an access in the first cycle after each reset, ``hresetn`` in each of 14 cycles of a write, ``core_rst_n`` in each of 14 cycles of a read, and a context write in the middle of its line (``forced``).
      - R1, registers
    * - overflow
-     - ``clk_core`` is slowed to a fifth so that back-to-back lines overflow every port buffer. Lines end with ``trunc`` and ``ovf``, PORT_OVERFLOWS and the overflow bit count them, the other error counters stay 0, and short lines with long gaps afterwards pass exactly. On each port PORT_OVERFLOWS must count every packet lost whole (sent packets less PORT_PACKETS) plus at least the lines that left with ``ovf`` and at most the long lines sent, so a packet counted twice or not at all is found.
-     - buffer overflow
+     - ``clk_core`` is slowed to a fifth so that back-to-back lines overflow every port buffer. Lines end with ``trunc`` and ``ovf``, PORT_OVERFLOWS and the overflow bit count them, the other error counters stay 0, and short lines with long gaps afterwards pass exactly. On each port PORT_OVERFLOWS must count every packet lost whole (sent packets less PORT_PACKETS) plus at least the lines that left with ``ovf`` and at most the long lines sent, so a packet counted twice or not at all is found. Last, ``clk_core`` runs at a fortieth while 160 short packets arrive on each port with the minimum gap. The buffers fill, later packets start while an end entry is owed and are lost whole, and on every port PORT_PACKETS and PORT_OVERFLOWS together must rise by exactly the packets sent, with at least one lost, so the lost count of an owed end entry is checked to the packet.
+     - buffer overflow, lost count
    * - port_reset
      - Each ``rxN_rst_n`` alone, three times per port at random phases in the middle of a packet, for 4 to 7 cycles, with traffic on all ports. The lanes either stop with the reset, and a new burst starts in the first cycle after it, or continue the packet. The cut line is a prefix with ``trunc``, no stale word appears, no ECC, alignment, CRC or overflow error is counted, and the other ports run on exactly.
      - R2
@@ -100,9 +100,47 @@ Workload figure
 
 The ``workload`` run prints ``FIGURE words_per_kcycle N``, the payload data beats (``out_valid`` and ``out_ready`` high with ``out_desc`` low) delivered per 1000 ``clk_core`` cycles. Counting starts 1000 cycles after the first data beat and lasts 20,000 cycles, and the run fails unless every port is still sending when the window closes. The lines alone offer 275.5 words per 1000 cycles, and with the frame starts and ends between them the workload offers 274.9, which ``gen_cases.py`` prints. The run fails below 270. It measures 276.0, because the window edges fall inside tiles of 64 beats, so a single window can read up to about one tile above or below the offered rate.
 
+Coverage and mutants
+--------------------
+
+``make function`` runs signoff's coverage and mutant checks over the ten runs (``signoff help function`` says how mutants are drawn). The figures below come from ``signoff run signoff/csi_capture.toml --only lock,design,bench,coverage,mutants -j 3``, run on 2026-12-26 on the testbench of this page, which took 20 min 30 s.
+
+=================================  ==============  ==================================================
+Check                              Bar             Result
+=================================  ==============  ==================================================
+bench                              every run       10 of 10 runs pass, 21.4 s of simulation together
+lines                              90%             98.9% (1,116 of 1,128)
+branches                           90%             98.4% (478 of 486)
+mutants over all modules           26 of 30        29 of 30 caught, 1 more set aside by rule
+mutants in control logic           14 of 20        20 of 20 caught, 1 more proved equivalent
+=================================  ==============  ==================================================
+
+The queue fills of ``backpressure`` catch the mutants in queue entry 31 and in the compare tree (a node of bits 24 to 27 at entry 11 and the equality of bit 48 at entry 18), which the counting timestamps of the other runs never reach. The one survivor makes the core side of port 0 drop its clear request in the cycle in which it zeroes its pointer instead of a cycle later (``rtl/clear_handshake.sv``, the ``zeroed`` term of ``answered``). It is not visible at the ports (see Not covered), and the buffer-clear proof catches it instead.
+
+Proofs
+------
+
+``make formal`` runs the SymbiYosys proofs in ``formal/``, each file with its own prefix under ``build/formal``, and fails unless every task ends in PASS. ``queue_order.sby`` proves the queue's sortedness and per-context order and ``tile_ownership.sby`` that each tile is in exactly one place, both by k-induction with smtbmc and Yices. ``buffer_clear.sby`` proves the port buffer's clear handshake on one ``port_buffer`` with both clocks free at any ratio (``multiclock on``). Its synchronizer flops are modelled without metastability, the resets and the write and read traffic are free after a power-up that holds both resets for 12 rounds of both clocks, and every write carries the number of earlier writes as its data.
+
+=========  ======================  ==============================================================================
+Task       Engine                  What it proves
+=========  ======================  ==============================================================================
+handshake  abc pdr                 a pointer goes from nonzero to zero only while both sides are stopped and neither is about to run, a pointer moves only while its side runs, a side drops its request only if its own pointer was already zero in its previous cycle, and once the resets stop both sides run again within 40 rounds
+control    abc pdr                 the facts about the clear that the two data tasks assume
+fresh      smtbmc yices, depth 1   an entry is read only if it was written after the read side last stopped and the write side last zeroed
+order      smtbmc yices, depth 1   entries leave in write order
+reach      smtbmc yices            both sides running, each zeroing from a nonzero pointer, and a delivery after a clear, within 80 steps
+=========  ======================  ==============================================================================
+
+The data property is not inductive on its own, and PDR on the whole buffer did not converge in 35 minutes. It is therefore proved in steps, in the manner of control-flow guided PDR ("Control-flow Guided Property Directed Reachability for Imperative Synchronous Programs", section 3): the reachable states of the clear are first described by facts about the handshake alone, which the control task proves with PDR, and these facts then restrict the transitions of the data tasks. The facts rest on ghost state in the harness: each side counts its zeroings, once per stop, each synchronizer stage carries the count that was current when it sampled, and the write side records the read side's count of stops at each of its zeroings. The control task proves that a stage is at most one zeroing behind, that while either side runs both sides have zeroed at least once and every stage is current, that a pointer is zeroed only while the peer is stopped, that the read side runs only after a write-side zeroing that followed its own last stop, and that while either side runs the two pointers start from the same clear. The fresh task assumes these facts and proves its property together with invariants on the pointers: the Gray copies, the order of the read pointer's copies at the write side, the read pointer, the write pointer's copies at the read side and the write pointer within 64 entries, and a written entry at every address between the read and the write pointer. The order task assumes the facts and those invariants and proves its property with the counts since the zeroing, the count and data held at the watched address and the count of each entry in the read prefetch. Every invariant is inductive in one step, so both tasks close by k-induction at depth 1, and because each task assumes only what an earlier task proves, the chain is sound.
+
+The fresh and order tasks read the register file through ``formal/regfile_watched.sv``, which keeps one address, chosen freely at the start, and returns any value from every other address. It allows more behaviour than the macro, so a pass holds for the macro too.
+
+The proof was seen to fail on two spoilt copies of the RTL, kept outside the repository, on 2026-12-26. With the write-side zeroing removed from ``port_buffer``, the fresh task ends UNKNOWN, because its invariants no longer hold, and a bounded check of the fresh property alone (smtbmc and Yices, 90 steps) reads a stale entry at step 49. The order task passes on that copy, since it assumes the fresh task's invariants, so only the two tasks together prove the order. With the ``zeroed`` term removed from ``answered`` in ``clear_handshake``, the change of the surviving mutant, the handshake task fails at step 38 on a request that falls before its pointer was zero. The facts and invariants were also checked not to exclude the property's cases: a cover run with the order task's assumptions (80 steps) reaches every cover of the reach task.
+
 Not covered
 -----------
 
-The runs do not reach a 16-bit counter's limit of 0xFFFF, and they do not place a counter increment or a status event in the exact cycle of its clear, because the testbench cannot see the core cycle in which an AHB write lands. The queue's ordering under back-to-back inserts and pops is exercised by the ``frames`` and ``pool`` runs, and its proof is in the formal checks.
+The runs do not reach a 16-bit counter's limit of 0xFFFF, and they do not place a counter increment or a status event in the exact cycle of its clear, because the testbench cannot see the core cycle in which an AHB write lands. The queue's ordering under back-to-back inserts and pops is exercised by the ``frames``, ``pool`` and ``backpressure`` runs, and its proof is in the formal checks.
 
-A side of the buffer clear zeroes its pointer a cycle before it drops its request. In simulation the pointer and the request cross in the same cycle, and the peer waits three more cycles before it runs, so this cycle of margin is invisible at the ports. Without it, a second core reset during an unfinished clear would end the clear inside the reset and repeat it afterwards, which only delays the port's restart by one exchange. The specification sets no limit on that delay, so no run checks it.
+A side of the buffer clear zeroes its pointer a cycle before it drops its request. In simulation the pointer and the request cross in the same cycle, and the peer waits three more cycles before it runs, so this cycle of margin is invisible at the ports. Without it, a second core reset during an unfinished clear would end the clear inside the reset and repeat it afterwards, which only delays the port's restart by one exchange. The specification sets no limit on that delay, so no run checks it, and the handshake task of the buffer-clear proof asserts the margin instead.

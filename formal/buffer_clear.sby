@@ -1,24 +1,33 @@
 [tasks]
 handshake
-data
+control
+fresh
+order
 reach
 
 [options]
 handshake: mode prove
-data: mode prove
-data: timeout 1800
+control: mode prove
+fresh: mode prove
+fresh: depth 1
+order: mode prove
+order: depth 1
 reach: mode cover
 reach: depth 80
 multiclock on
 
 [engines]
 handshake: abc pdr
-data: abc pdr
+control: abc pdr
+fresh: smtbmc yices
+order: smtbmc yices
 reach: smtbmc yices
 
 [script]
 handshake: read_slang -DHANDSHAKE csi_pkg.sv sync_bit.sv clear_handshake.sv port_buffer.sv sram_2clk_64x64.sv clock_gate.sv fakeregfile_64x64.sv ICGx1_ASAP7_75t_R.sv port_buffer_formal.sv --top port_buffer_formal
-data: read_slang -DDATA csi_pkg.sv sync_bit.sv clear_handshake.sv port_buffer.sv sram_2clk_64x64.sv clock_gate.sv fakeregfile_64x64.sv ICGx1_ASAP7_75t_R.sv port_buffer_formal.sv --top port_buffer_formal
+control: read_slang -DCONTROL csi_pkg.sv sync_bit.sv clear_handshake.sv port_buffer.sv sram_2clk_64x64.sv clock_gate.sv fakeregfile_64x64.sv ICGx1_ASAP7_75t_R.sv port_buffer_formal.sv --top port_buffer_formal
+fresh: read_slang -DFRESH csi_pkg.sv sync_bit.sv clear_handshake.sv port_buffer.sv sram_2clk_64x64.sv clock_gate.sv regfile_watched.sv ICGx1_ASAP7_75t_R.sv port_buffer_formal.sv --top port_buffer_formal
+order: read_slang -DORDER csi_pkg.sv sync_bit.sv clear_handshake.sv port_buffer.sv sram_2clk_64x64.sv clock_gate.sv regfile_watched.sv ICGx1_ASAP7_75t_R.sv port_buffer_formal.sv --top port_buffer_formal
 reach: read_slang csi_pkg.sv sync_bit.sv clear_handshake.sv port_buffer.sv sram_2clk_64x64.sv clock_gate.sv fakeregfile_64x64.sv ICGx1_ASAP7_75t_R.sv port_buffer_formal.sv --top port_buffer_formal
 prep -top port_buffer_formal
 
@@ -30,5 +39,6 @@ prep -top port_buffer_formal
 ../rtl/sram_2clk_64x64.sv
 ../rtl/clock_gate.sv
 ../rtl/models/fakeregfile_64x64.sv
+regfile_watched.sv
 ICGx1_ASAP7_75t_R.sv
 port_buffer_formal.sv

@@ -173,10 +173,12 @@ module csi_capture_tb;
   end
 
   // timestamp counts core cycles from a base just below the carry into bit 63, so keys on
-  // both sides of it differ in every bit above 15
+  // both sides of it differ in every bit above 15; a test can hold it at a chosen key instead
   longint unsigned core_cycles = 0;
+  bit ts_held = 0;
+  logic [63:0] ts_hold_value = '0;
   always @(posedge clk_core) begin
-    ts_value <= ts_value + 64'd1;
+    ts_value <= ts_held ? ts_hold_value : ts_value + 64'd1;
     core_cycles <= core_cycles + 1;
   end
 
@@ -215,6 +217,7 @@ module csi_capture_tb;
 
   logic [63:0] fs_low [int];
   logic [63:0] fs_seen_ts [int];
+  logic [63:0] fs_exact_ts [int];
   int next_fs_id = 1;
 
   function automatic bit context_enabled(int c);
@@ -642,6 +645,8 @@ module csi_capture_tb;
   int sort_skip = 0;
   bit sort_started = 0;
   logic [63:0] sort_last;
+  int order_context [$];
+  logic [63:0] order_key [$];
 
   bit measuring = 0;
   longint measure_start = 0;
@@ -789,7 +794,18 @@ module csi_capture_tb;
       sort_left--;
     end
 
+    // exact order where a test has given it
+    if (order_context.size() > 0) begin
+      if (c != order_context[0] || d.ts != order_key[0]) begin
+        fail($sformatf("queue order: ctx %0d ts %h leaves where ctx %0d ts %h was due (%s)", c, d.ts, order_context[0],
+                       order_key[0], describe(c, d)));
+      end
+      void'(order_context.pop_front());
+      void'(order_key.pop_front());
+    end
+
     // find the line that this tile belongs to
+    // frames started at a held key leave in key order, not line order, so their lines can be passed over
     found = -1;
     foreach (pending[c][k]) begin
       index = pending[c][k];
@@ -797,7 +813,7 @@ module csi_capture_tb;
         found = k;
         break;
       end
-      if (!skippable(index)) begin
+      if (!skippable(index) && !fs_exact_ts.exists(lines[index].fs_id)) begin
         r = lines[index];
         fail($sformatf("tile does not continue line seq %h (next word %0d of %0d, mode %0d): %s first beat %h",
                        r.seq, r.next_word, r.words, r.mode, describe(c, d), tile_beats[0]));
@@ -808,10 +824,14 @@ module csi_capture_tb;
       fail($sformatf("unexpected tile, no line of context %0d holds it: %s first beat %h", c, describe(c, d), tile_beats[0]));
       return;
     end
-    for (int k = 0; k < found; k++) begin
-      void'(pending[c].pop_front());
+    index = pending[c][found];
+    pending[c].delete(found);
+    for (int k = found - 1; k >= 0; k--) begin
+      if (!fs_exact_ts.exists(lines[pending[c][k]].fs_id)) begin
+        pending[c].delete(k);
+      end
     end
-    index = pending[c][0];
+    pending[c].push_front(index);
     r = lines[index];
     d.seq = r.seq;
     if (d.offset == 0 && d.line >= r.line_low && d.line <= r.line_high) begin
@@ -873,6 +893,9 @@ module csi_capture_tb;
         fail($sformatf("line seq %h: frame start %0d never finished", r.seq, r.fs_id));
       end else if (d.ts < fs_low[r.fs_id] || d.ts > ts_now) begin
         fail($sformatf("line seq %h: ts %h outside the frame start window %h to %h", r.seq, d.ts, fs_low[r.fs_id], ts_now));
+      end
+      if (fs_exact_ts.exists(r.fs_id) && d.ts != fs_exact_ts[r.fs_id]) begin
+        fail($sformatf("line seq %h: ts %h, the frame start was held at %h", r.seq, d.ts, fs_exact_ts[r.fs_id]));
       end
       if (fs_seen_ts.exists(c * 100000 + r.fs_id)) begin
         if (fs_seen_ts[c * 100000 + r.fs_id] != d.ts) begin

@@ -296,6 +296,144 @@
     if (sweep_tiles < 66) begin
       fail($sformatf("only %0d tiles left, too few to place a drop at every beat", sweep_tiles));
     end
+
+    for (int fill = 0; fill < QUEUE_FILLS; fill++) begin
+      fill_queue(fill);
+    end
+    check_lines_done();
+    check_counters("after the queue fills");
+  endtask
+
+  // queue filled to 32 tiles with chosen keys
+
+  localparam int QUEUE_FILLS = 3;
+  localparam int SHARED_TILES = 16;
+  localparam logic [63:0] LAST_KEY = 64'hFFFF_FFFF_FFFF_FFFF;
+
+  int queue_frame = 500;
+
+  task automatic hold_timestamp(logic [63:0] key);
+    ts_hold_value = key;
+    ts_held = 1;
+    cycles(2);
+  endtask
+
+  // a frame start at the held key, then a one-word line that closes a tile
+  task automatic send_keyed_tile(int c, bit start, logic [63:0] key);
+    packet_t packet;
+    int p;
+    p = context_port(c);
+    if (start) begin
+      packet = new_packet(p, context_vc(c), 'h00, queue_frame);
+      queue_frame++;
+      fs_exact_ts[packet.fs_id] = key;
+      port_queue[p].push_back(packet);
+    end
+    port_queue[p].push_back(new_packet(p, context_vc(c), context_dt(c), 16));
+    wait_ports_idle(1 << p);
+  endtask
+
+  // Probe k of fill f first differs from the shared key at bit 3k + f. Odd probes clear that bit
+  // and set every bit below it, even ones set it and clear every bit below, so each probe goes
+  // below or above every queued key and is compared with every entry at its own bit. Probes
+  // equal to the highest one fill the rest of the pool.
+  task automatic fill_queue(int fill);
+    int value;
+    int waiting;
+    int free_tiles;
+    int probes;
+    int probe_bit;
+    int c;
+    logic [63:0] shared;
+    logic [63:0] key;
+    logic [63:0] top;
+    logic [63:0] keys [$];
+    int owners [$];
+
+    shared = LAST_KEY;
+    for (int k = 0; 3 * k + fill < 64; k += 2) begin
+      shared[3 * k + fill] = 1'b0;
+    end
+    set_out(OUT_HOLD);
+    cycles(4);
+
+    // equal keys on two contexts; the first tiles pass into the output FIFO while it has room
+    hold_timestamp(shared);
+    send_keyed_tile(0, 1, shared);
+    send_keyed_tile(1, 1, shared);
+    for (int i = 2; i < SHARED_TILES; i++) begin
+      send_keyed_tile(i % 2, 0, shared);
+    end
+    cycles(200);
+    ahb_read('h010, value);
+    waiting = (value >> 8) & 'h3F;
+    free_tiles = value & 'h3F;
+    if (waiting + free_tiles != TILES) begin
+      fail($sformatf("fill %0d: POOL reads %h with the reader idle", fill, value));
+    end
+    for (int i = 0; i < SHARED_TILES; i++) begin
+      if (i >= SHARED_TILES - waiting) begin
+        keys.push_back(shared);
+        owners.push_back(i % 2);
+      end else begin
+        order_context.push_back(i % 2);
+        order_key.push_back(shared);
+      end
+    end
+
+    // probes on contexts 2 to 7
+    probes = (64 - fill + 2) / 3;
+    if (free_tiles < probes) begin
+      fail($sformatf("fill %0d: %0d free tiles, fewer than the %0d probes", fill, free_tiles, probes));
+      probes = free_tiles;
+    end
+    top = shared;
+    for (int k = 0; k < free_tiles; k++) begin
+      if (k < probes) begin
+        probe_bit = 3 * k + fill;
+        key = shared;
+        for (int b = 0; b <= probe_bit; b++) begin
+          key[b] = k % 2 == 1 ? b != probe_bit : b == probe_bit;
+        end
+        if (k % 2 == 0) begin
+          top = key;
+        end
+      end else begin
+        key = top;
+      end
+      c = 2 + k % 6;
+      hold_timestamp(key);
+      send_keyed_tile(c, 1, key);
+      cycles(100);
+      keys.push_back(key);
+      owners.push_back(c);
+    end
+    cycles(200);
+    expect_register('h010, TILES << 8, 'h3F3F, $sformatf("fill %0d", fill));
+
+    // the expected order is a stable sort by key
+    for (int i = 1; i < keys.size(); i++) begin
+      for (int j = i; j > 0 && keys[j] < keys[j - 1]; j--) begin
+        key = keys[j];
+        keys[j] = keys[j - 1];
+        keys[j - 1] = key;
+        c = owners[j];
+        owners[j] = owners[j - 1];
+        owners[j - 1] = c;
+      end
+    end
+    foreach (keys[i]) begin
+      order_context.push_back(owners[i]);
+      order_key.push_back(keys[i]);
+    end
+    hold_timestamp(LAST_KEY);
+    set_out(OUT_READY);
+    drain(20000);
+    if (order_context.size() != 0) begin
+      fail($sformatf("fill %0d: %0d tiles never left", fill, order_context.size()));
+      order_context.delete();
+      order_key.delete();
+    end
   endtask
 
   // registers, AHB responses and the interrupt across hresetn and core_rst_n
@@ -713,12 +851,17 @@
 
   // port buffer overflow with clk_core slowed to a fifth
 
+  localparam int TRAIN_PACKETS = 160;
+
   task automatic test_overflow();
     int silent [4] = '{PORT_ECC_ERRORS, PORT_CRC_ERRORS, PORT_UNMATCHED, PORT_ALIGN};
     int value;
     int overflows;
     int packets;
     int longs [4] = '{0, 0, 0, 0};
+    int overflows_before [4];
+    int packets_before [4];
+    int sent_before [4];
     configure_two_per_port();
     for (int frame = 0; frame < 2; frame++) begin
       for (int p = 0; p < 4; p++) begin
@@ -757,6 +900,47 @@
     wait_ports_idle('hF);
     drain(20000);
     check_lines_done();
+
+    // short packets while clk_core runs at a fortieth, so that the buffers fill and packets
+    // start while an end entry is owed
+    for (int p = 0; p < 4; p++) begin
+      ahb_read(port_register(p, PORT_OVERFLOWS), overflows_before[p]);
+      ahb_read(port_register(p, PORT_PACKETS), packets_before[p]);
+      sent_before[p] = sent_packets[p];
+    end
+    core_period = core_period * 8.0;
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < TRAIN_PACKETS; n++) begin
+        port_queue[p].push_back(new_packet(p, p, 'h08, n));
+      end
+    end
+    wait_ports_idle('hF);
+    core_period = core_period / 8.0;
+
+    // every short packet is counted once, as received or as lost
+    for (int p = 0; p < 4; p++) begin
+      int sent;
+      int received;
+      int lost;
+      sent = sent_packets[p] - sent_before[p];
+      for (int attempt = 0; attempt < 40; attempt++) begin
+        ahb_read(port_register(p, PORT_PACKETS), packets);
+        ahb_read(port_register(p, PORT_OVERFLOWS), value);
+        received = packets - packets_before[p];
+        lost = value - overflows_before[p];
+        if (received + lost >= sent) begin
+          break;
+        end
+        cycles(200);
+      end
+      if (lost == 0) begin
+        fail($sformatf("port %0d lost no whole packet to a full buffer", p));
+      end
+      if (received + lost != sent) begin
+        fail($sformatf("port %0d: %0d short packets sent, PORT_PACKETS rose by %0d and PORT_OVERFLOWS by %0d", p, sent,
+                       received, lost));
+      end
+    end
     overflows = 0;
     for (int p = 0; p < 4; p++) begin
       ahb_read(port_register(p, PORT_OVERFLOWS), value);

@@ -24,7 +24,7 @@ The figures below come from the runs named beside them, built from commit `6512e
 | electrical (signoff) | 0.32 ns slew, port buffers | test_mode's nets up to 5.67 ns at SS (318 pins), scan_en's first level 0.55 ns; 4 scan outputs without a port buffer | runs/route-to-gds.rst |
 | logic (signoff) | equivalence, RTL, gate simulation, crossings, structure | every one passes on the final netlist | runs/route-to-gds.rst |
 | SLVT share | at most 25% of cells | 3.7% (4,047 of 108,475 cells) | runs/route-to-gds.rst |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 98.7% lines, 97.9% branches, 27 of 30 and 19 of 20 (CI on `1b7448b` passed `make function`; signoff's bench, coverage and mutants pass in the run above) | `make function` |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs in 21.4 s, 98.9% lines, 98.4% branches, 29 of 30 and 20 of 20 | `signoff run signoff/csi_capture.toml --only lock,design,bench,coverage,mutants` on 2026-12-26 (doc/verification.rst) |
 | floorplan and scan rules | outline, keep-outs, pin sides, macro orientation and regions, 16 chains | every check passes | `make check`, CI on `1b7448b` |
 | lane skew (E2) | 40 ps a lane, 80 ps a port, from extracted parasitics | at most 6.9 ps a lane and 11.0 ps a port at SS, 7.1 and 11.5 ps at FF, from signoff's extraction | runs/route-to-gds.rst |
 | scan chains | 16 chains flushed | 16 chains, 16,737 flops, every pattern returned, on the final database | runs/route-to-gds.rst |
@@ -35,7 +35,7 @@ The RTL is frozen as of commit `ccb9663`; after freeze an RTL change needs a rea
 
 ## Closed and open
 
-Closed: the specification and interface, the design review table, the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs, coverage in CI (`make function`), constraints for both modes, the PHY's black-box view, the flow from synthesis to GDS with scan, the power grid and reworked clock trees, the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (each spoilt input seen to fail, doc/own_checks.rst), the outline for the limits, a routed GDS of the full design with the whole `signoff run` in both modes and every own check run on it (runs/route-to-gds.rst), and CI, which passed end to end in a fresh clone on `1b7448b` (6 passed, 0 failed). In that run every logic check, placement, macros, the grid, power, static drop, DRC on the drawn windows, LVS, corners, parasitics and the constraint checks pass.
+Closed: the specification and interface, the design review table, the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs, coverage in CI (`make function`), constraints for both modes, the PHY's black-box view, the flow from synthesis to GDS with scan, the power grid and reworked clock trees, the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (each spoilt input seen to fail, doc/own_checks.rst), the outline for the limits, a routed GDS of the full design with the whole `signoff run` in both modes and every own check run on it (runs/route-to-gds.rst), the buffer-clear proof, whose five tasks pass (handshake and control by PDR, the data property in two k-induction tasks resting on the proved facts of the clear, and its reach covers; `sby -f -j 4 buffer_clear.sby` on 2026-12-26, 7 min 8 s, doc/verification.rst), and CI, which passed end to end in a fresh clone on `1b7448b` (6 passed, 0 failed). In that run every logic check, placement, macros, the grid, power, static drop, DRC on the drawn windows, LVS, corners, parasitics and the constraint checks pass.
 
 Open:
 - Hold is not met: -71.4 ps at SS, -81.3 ps at TT and -85.6 ps at FF (3,269 endpoints at FF), in both modes. The clock-tree stage caps its hold buffers at 10% of the instances and global routing repairs setup only; the hold ECO on the routed database is not written yet. Setup misses by 49.1 ps at SS on 98 endpoints (the crossbar's hold registers to bank 0's write data).
@@ -43,8 +43,8 @@ Open:
 - The flow SDC holds `test_mode` and `scan_en` by case analysis, so repair sees them as constants and never buffers them: `test_mode` reaches the 146 clock gates' SE pins and an inverter with about 150 loads with up to 5.67 ns of slew at SS against 0.32 ns, and the `scan_en` tree's first level reads 0.55 ns. Four scan outputs (`scan_out[8]`, `[9]`, `[10]`, `[13]`) leave from chain flops without a port buffer. Both need the flow SDC to leave the test controls free and a placement rerun, or an ECO.
 - One M2 spacing marker stays after detailed routing, between `net8630` and bank 6's SRAM; detailed routing took 3 h 28 min on 14 threads, most of it in the first three iterations, which reroute every net.
 - The cell count (108,475 without taps and fill) is over the requirements' ceiling of 100,000; hold and balance buffers are about 29,000 of them.
-- The buffer-clear proof (`formal/buffer_clear.sby`) proves the handshake and that both sides run again, but its data task, that no stale entry is ever delivered, was undecided, so `make formal` fails there. The queue-order and tile-ownership proofs pass by k-induction with smtbmc and Yices; a run with Z3 was not completed.
-- Mutant survivors, although the bars are met: the clear handshake's acknowledge-after-zeroing bit, which no port shows, queue entry 31, and two nodes of the queue's compare tree that the bench's timestamps never reach. The lost count of an owed end entry is not exercised.
+- The queue-order and tile-ownership proofs pass by k-induction with smtbmc and Yices (all 34 and 35 tasks, `sby -f` on 2026-12-26, 20 min with 2 threads and 11 min with 3). Runs with Z3 were not completed, for these and for the buffer clear's order task, which Z3 had not decided after 40 minutes.
+- One mutant survives in the run of 2026-12-26 above: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, so the bench cannot kill it, and the buffer-clear proof's handshake task fails on it (doc/verification.rst). The queue fills of the backpressure run kill the mutants in queue entry 31 and in the compare tree, and the overflow run counts the packets lost while an end entry is owed.
 - The spoilt inputs of the own checks were last run on the clock-tree database, not on the final one.
 - DRC ran on the 125 of 624 windows that signoff draws by default, not on the whole die.
 - CI takes about 23 to 27 minutes, over its 20-minute aim, because the flow through placement of 77,000 instances takes about 19 minutes on 8 threads.
