@@ -69,7 +69,7 @@ lanes of ports 0 and 1                    notch top edge, y = 118.8, x 0 to 127 
 lanes of ports 2 and 3                    notch right edge, x = 127, y 0 to 119  M4     port 2 then port 3, top to bottom
 output stream                             right edge, y 121 to 236               M4     valid, ready, desc, last, tag, data
 test_mode, scan_en, scan_in, scan_out     top edge, x 2 to 125                   M5     scan_in[i] beside scan_out[i]
-ts_value, clk_core, core_rst_n, AHB-Lite  top edge, x 129 to 252                 M5     timestamp, core clock and reset, AHB
+clk_core, core_rst_n, ts_value, AHB-Lite  top edge, x 129 to 252                 M5     core clock first, above the L's inner corner
 ========================================  =====================================  =====  ====================================
 
 Each camera port takes half of its notch edge and 38 slots in the PHY's order walking clockwise round the notch: lane 0 (``rxN_valid[0]``, ``rxN_data[7]`` down to ``rxN_data[0]``), lane 1, ``rx_byteclkN`` and ``rxN_rst_n``, lane 2, lane 3. A slot is 27 sites (1.458 um) on the top edge and 5 rows (1.35 um) on the right edge.
@@ -84,9 +84,9 @@ Each byte clock pin drives one ``BUFx12f`` root buffer (instance ``rx_byteclkN_r
 Clock trees
 -----------
 
-The clk_core pin drives one ``BUFx24_ASAP7_75t_L`` root buffer (``clk_core_root``) placed at the pin, and the tree builder starts below it. Before the tree is built every clock gate is moved to the centre of the registers it clocks, so that the root of its own tree sits at the gate. The clock inputs of the SRAM wrappers' gates are held off the tree while it is built and then hang on the nearest leaf of the ungated register tree, each with a ``BUFx6f`` between the gate and the macro, because the 25 fF macro clock pin takes an ``ICGx1`` about 150 ps at the slow corner. The builder's own balancing of gated against ungated branches is off (``-no_insertion_delay``), since it stacked delay buffers ahead of the register tree. Instead, every leaf whose earliest sink is more than 55 ps ahead of the latest sink at the slow corner gets a chain of ``BUFx4f`` cells in front of its sinks. Clock nets are routed on M5 to M7.
+The ``clk_core`` tree is built by script (``flow/scripts/core_clock_tree.tcl``) after the tree builder has made the byte-clock and ``hclk`` trees, whose sinks it never sees. The L is three squares of 127 by 119 um, and its inner corner is 123 um from the centre of each, so the ``clk_core`` pin stands on the top edge straight above that corner. A root buffer at the pin drives the trunk down to a junction buffer at the corner, and the junction drives three equal branches, one to each square's centre. In each square a two-level H reaches four quadrant buffers and sixteen tap areas. The leaves under a tap are buffers for free registers and clones of a register's own clock gate for gated ones (with the original's ``ENA`` and ``SE`` inputs), so every register is six cells from the pin. A leaf drives at most 32 registers within 50 um, a tap at most 8 leaves. The leaves of a tap area are split at every bank between them, and a buffer whose point falls on a macro stands at the macro's nearer side, so no tap net crosses a bank. Each SRAM clock gate stands at its macro's clock pin as a leaf of the nearest tap, an ``ICGx8DC`` sized for the 25 fF pin. Every cell of the tree is SLVT. The root and junction nets are 0.16 um wide on M6 and M7 (0.12 um on M5) at double spacing, and the square and quadrant nets, which cross the banks where M6 is the only free horizontal layer, keep the minimum width at double spacing. ``flow/scripts/clock_balance.tcl`` then sizes quadrant buffers, taps and leaves one step at a time toward the median leaf arrival, with no cell added. Clock nets are routed on M5 to M7.
 
-The plan's wide, double-spaced trunk on M6 and M7 to the corner region is not built. The figures of this tree are in ``runs/clock-rework.rst``.
+Each byte clock pin drives one ``BUFx12f`` root buffer at its pin, the tree builder makes the tree of the rest of the domain below it, and the lane capture flops hang directly on the root's output net. The records of the tree are in ``runs/clock-tree-rebuild.rst``.
 
 Power grid
 ----------

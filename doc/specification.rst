@@ -207,6 +207,8 @@ Sizing
 
 The first synthesis, with ``CONTEXTS`` = 16, gave 81,228 instances (18,319 flops, 11,500 um2 of cells before the scan swap), against the 50,000 instances of the requirements' estimate. Most of the flops are in storage that the function needs at its stated size: the tile queue (32 entries of a 64-bit key and a descriptor), the output FIFO, the crossbar's holding registers at the four bank pairs, and the context state. ``CONTEXTS`` is therefore set to 8, the value nearest 50,000 instances, which gives 74,847 instances (16,602 flops, 10,560 um2 of cells before scan). No function was cut or padded to reach a size.
 
+The planned size of the level is therefore about 77,000 synthesized instances at ``CONTEXTS`` = 8 (the frozen RTL gives 76,784 with the macros). Sign-off's size check holds the synthesized netlist, buffers and ties aside, to 1.5 times the ``cells`` figure of the limits (100,000). The cell count of the final database, which adds the clock trees, hold and repair buffers and fill, is reported as a figure and is not a limit.
+
 RTL freeze and outline
 ----------------------
 

@@ -53,8 +53,8 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/synchronizers.txt $(SDC_SOU
 PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS_CORE SCAN_BIN SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT SCAN_OUT_BUFFER SPARE_CELLS SPARE_TIE_CELL
 PLACE_INPUTS = $(STAMPS)/floorplan.key $(addprefix $(FLOW_SCRIPTS)/,post_global_place.tcl scan_stitch.tcl spare_cells.tcl)
 
-CTS_SETTINGS = CTS_ARGS SRAM_CLOCK_BUFFER CORE_CLOCK_ROOT_CELL CLOCK_TRUNK_BUFFER CLOCK_TAP_FANOUT CLOCK_TAP_BUFFERS \
-  CLOCK_LEAF_FANOUT CLOCK_LEAF_SPAN CLOCK_LEAF_BUFFERS CLOCK_LEAF_GATES CLOCK_SRAM_GATE CLOCK_BUFFER_LADDER CLOCK_GATE_LADDER \
+CTS_SETTINGS = CTS_ARGS SRAM_CLOCK_BUFFER TEST_PORT_BUFFER CORE_CLOCK_ROOT_CELL CLOCK_TRUNK_BUFFER CLOCK_TAP_FANOUT CLOCK_TAP_BUFFERS \
+  CLOCK_LEAF_FANOUT CLOCK_LEAF_SPAN CLOCK_LEAF_BUFFERS CLOCK_LEAF_GATES CLOCK_SRAM_GATE CLOCK_MACRO_KEEPOUT CLOCK_BUFFER_LADDER CLOCK_GATE_LADDER \
   CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_ROUNDS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN \
   SETUP_SLACK_MARGIN
 CTS_INPUTS = $(STAMPS)/place.key $(SDC_SOURCES) $(addprefix $(FLOW_SCRIPTS)/,clock_prepare.tcl clock_finish.tcl clock_connect.tcl core_clock_tree.tcl clock_balance.tcl clock_report.tcl)
@@ -66,7 +66,7 @@ ROUTE_SETTINGS = ROUTE_CORES DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION SK
 ROUTE_INPUTS = $(STAMPS)/global_route.key
 
 FINAL_SETTINGS = GDS_ALLOW_EMPTY
-FINAL_INPUTS = $(STAMPS)/route.key $(addprefix $(FLOW_SCRIPTS)/,final_prepare.tcl final_report.tcl clock_report.tcl)
+FINAL_INPUTS = $(STAMPS)/eco.key $(addprefix $(FLOW_SCRIPTS)/,final_prepare.tcl final_report.tcl clock_report.tcl)
 
 $(STAMPS)/synth.key: FORCE
 	$(call update_key,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
@@ -86,7 +86,7 @@ $(STAMPS)/global_route.key: $(CLOCKED) FORCE
 $(STAMPS)/route.key: $(GLOBAL_ROUTED) FORCE
 	$(call update_key,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
 
-$(STAMPS)/final.key: $(ROUTED) FORCE
+$(STAMPS)/final.key: $(ECO) FORCE
 	$(call update_key,$(FINAL_INPUTS),$(FINAL_SETTINGS))
 
 # The SRAMs have one typical view. OpenSTA takes a library name once only, so the fast corner reads a
@@ -95,6 +95,8 @@ FAST_MACRO_VIEWS = $(foreach m,$(MACRO_MASTERS),$(WORK_HOME)/lib/$(m)_fast.lib)
 $(WORK_HOME)/lib/%_fast.lib: $(FLOW_HOME)/platforms/$(PLATFORM)/lib/NLDM/%.lib
 	@mkdir -p $(dir $@)
 	sed 's/^library *( *$* *)/library($*_fast)/' $< > $@
+
+include $(PROJECT_ROOT)/flow/eco.mk
 
 # stages
 # A database session after synthesis swaps the flops for scan flops and rewrites the netlist. The floorplan
@@ -105,7 +107,10 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.key | $(FAST_MACRO_VIEWS)
 	$(ORFS) do-1_synth POST_SYNTH_TCL=$(FLOW_SCRIPTS)/scan_swap.tcl
 	cp $< $(RESULTS)/1_2_yosys.inputs
 
+# Synthesis copies the constraints when it runs, so the floorplan stage takes them afresh, since they can
+# change without a new synthesis.
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key | $(FAST_MACRO_VIEWS)
+	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	cp $< $(RESULTS)/2_floorplan.inputs
 
@@ -127,8 +132,13 @@ $(ROUTED): $(STAMPS)/route.key
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $(RESULTS)/5_route.inputs
 
+# The final stage starts from the hold ECO's database in place of the flow's fill step, which with USE_FILL
+# off only copies the routed database.
 $(FINAL): $(STAMPS)/final.key
-	$(ORFS) do-final do-gds
+	cp $(ECO) $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report elapsed do-gds
 	cp $< $(RESULTS)/6_final.inputs
 
 # checks

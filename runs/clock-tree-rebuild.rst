@@ -10,17 +10,17 @@ Structure
 
 The L is three squares of 127 by 119 um (upper arm, corner region, lower arm), and the inner corner of the L is 123 um (Manhattan) from the centre of each. The ``clk_core`` pin now stands on the top edge straight above that corner (``flow/scripts/pins.tcl``), so the trunk runs 117 um down to a junction buffer at the corner, which drives three equal branches to the squares' centres. In each square a two-level H reaches four quadrant buffers and then sixteen tap points. The leaves below the taps are buffers for free registers and clones of the register's own clock gate for gated ones, so that a gated register and a free one are equally deep. Each SRAM clock gate stands at its macro's clock pin as a leaf.
 
-=======  =============================================  ========  ====================================
-Stage    Cell                                           Count     Placed at
-=======  =============================================  ========  ====================================
-root     ``BUFx24_ASAP7_75t_SL``                        1         the clk_core pin
-junction ``BUFx24_ASAP7_75t_SL``                        1         the inner corner of the L
-square   ``BUFx24_ASAP7_75t_SL``                        3         each square's centre
-quadrant ``BUFx24_ASAP7_75t_SL`` or smaller             12        each quadrant's centre
-tap      ``BUFx12`` to ``BUFx24``                       194       the sixteen tap points of a square
-leaf     ``BUFx4`` to ``BUFx24``, or ``ICGx2`` to       1,119     the centre of its registers
-         ``ICGx8DC``, sized to the load
-=======  =============================================  ========  ====================================
+==========  =============================================  ========  ====================================
+Stage       Cell                                           Count     Placed at
+==========  =============================================  ========  ====================================
+root        ``BUFx24_ASAP7_75t_SL``                        1         the clk_core pin
+junction    ``BUFx24_ASAP7_75t_SL``                        1         the inner corner of the L
+square      ``BUFx24_ASAP7_75t_SL``                        3         each square's centre
+quadrant    ``BUFx24_ASAP7_75t_SL`` or smaller             12        each quadrant's centre
+tap         ``BUFx12`` to ``BUFx24``                       194       the sixteen tap points of a square
+leaf        ``BUFx4`` to ``BUFx24``, or ``ICGx2`` to       1,119     the centre of its registers
+            ``ICGx8DC``, sized to the load
+==========  =============================================  ========  ====================================
 
 A leaf drives at most 32 registers within 50 um (half perimeter), and a tap at most 8 leaves of its area. The 116 register clock gates of synthesis became 959 leaf gates, 843 of them clones with the original's ``ENA`` and ``SE`` inputs. Every stage is SLVT: with LVT the six stages came to about 400 ps at SS in the trials below. The nets from the root down to the quadrants carry a non-default rule of 0.16 um width on M6 and M7 (0.12 um on M5) at double spacing. ``flow/scripts/clock_balance.tcl`` then sizes quadrant buffers, taps and leaves one step at a time toward the median leaf arrival, two rounds, and adds no cell.
 
@@ -73,3 +73,36 @@ balance buffers                     8,088                    none
 ==================================  =======================  =======================
 
 With ``scan_en`` free in the flow's constraints, the shift paths are repaired for hold as well. The worst hold endpoint left after the cap is a scan input in port 1's byte domain, where a capture flop clocked about 35 ps after the pin precedes a flop of the rest of the domain on the chain.
+
+Global route
+------------
+
+The first global route of this tree (``make global-route`` on 14 threads) reserved more of M2 and M3 for the detailed router (adjustments of 0.5 and 0.35 in place of the platform's 0.25), because 20,205 of the 37,739 violations after the first detailed-route iteration of the first route lay on M2 and 9,458 on M3 (end-of-line keep-out 9,639 and shorts 3,285 on M2 alone). Global routing then ran 24 of its 30 extra iterations for overflow in 26 minutes without ending, and was stopped. The reservation was taken out again.
+
+With the platform's adjustments the global route ended after all 30 extra iterations with overflow, in 39 minutes::
+
+    M4                   878745        186417           21.21%             1 /  0 / 29
+    M6                   736170        126340           17.16%             3 /  0 / 13
+    Total               5283265       1286718           24.35%             4 /  0 / 42
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report puts the overflow over bank 3 at y = 162 um, where M6 is the only horizontal layer with free tracks (six a gcell), on a tap net, a gate clone's net and the crossbar's write data to pair 0::
+
+    srcs: net:clock_tap_12_net net:_128066__clone_178_gclk ... net:u_crossbar.corner_write_data\[160\]
+    comment: capacity:6 usage:7 overflow:1
+
+The cause is the tree. Several of the upper arm's tap points lie on a bank (x = 47.6 and 111.1 um fall on banks 0 and 3), so a tap stood at a bank's edge and drove leaves on both sides across it, and the square and quadrant nets, wide at 0.16 um, took about five M6 tracks each where they crossed the banks. The tree now splits the leaves of a tap area at every macro between them, places each tap at its tap point or the nearest point of its leaves' bounding box, moves any tree buffer off a macro to the side of its loads, and keeps the square and quadrant nets at the minimum width with double spacing. Only the root and junction nets, which cross no bank, stay wide.
+
+The same tree at clock tree synthesis, slow corner, flow estimate::
+
+    [INFO FLW-0992] clk_core squares          3 pins, arrival 107.6 to 121.1 ps, median 119.5 ps
+    [INFO FLW-0992] clk_core quadrants       12 pins, arrival 152.4 to 173.9 ps, median 171.9 ps
+    [INFO FLW-0992] clk_core taps           211 pins, arrival 184.3 to 253.5 ps, median 232.3 ps
+    [INFO FLW-0992] clk_core leaf outputs  1119 pins, arrival 215.0 to 337.8 ps, median 299.3 ps
+
+Moving the upper square's buffer off bank 1 widened the spread at the quadrants from 13 to 21 ps, and taps off their points widened it at the taps, so the leaf outputs spread over 123 ps in this estimate, against 75 ps with every tap at its point. Setup after repair was +1.7 ps at SS, hold -66.5 ps at SS (88 endpoints) and -43.4 ps at FF (509), with the hold buffers at their cap.
+
+Test controls
+-------------
+
+That clock-tree database still held ``test_mode`` and ``scan_en`` by case analysis, and ``test_mode`` reached 991 pins through one buffer. The flow's synthesis step copies the constraints into ``1_2_yosys.sdc`` when it runs, and the floorplan stage reads that copy, so the flow's constraints (``flow/csi_capture.flow.sdc``), written after the last synthesis, had never reached the flow. The floorplan stage now takes a fresh copy of the constraints before it starts, and the flow's constraints find the functional file from the results folder. A new floorplan has no case analysis in its constraints, and the design is placed, clocked and routed globally again from it.

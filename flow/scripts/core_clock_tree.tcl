@@ -209,37 +209,87 @@ proc area_of { item } {
   return $key
 }
 
+# macros with their keep-out
+# A tree buffer that falls on a macro moves to the macro's nearer side, and the leaves of a tap area are split
+# at every macro between them, so that no tap net crosses a bank.
+set keepout [expr { round($::env(CLOCK_MACRO_KEEPOUT) * $micron) }]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr { [$box xMin] - $keepout }] [expr { [$box yMin] - $keepout }] \
+      [expr { [$box xMax] + $keepout }] [expr { [$box yMax] + $keepout }]]
+  }
+}
+proc clear_of_macros { location items } {
+  upvar 1 macro_boxes macro_boxes
+  lassign $location x y
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      set left 0
+      foreach item $items {
+        incr left [expr { [lindex $item 0] < ($x0 + $x1) / 2 ? 1 : -1 }]
+      }
+      if { $left > 0 || ($left == 0 && $x - $x0 < $x1 - $x) } {
+        return [list $x0 $y]
+      }
+      return [list $x1 $y]
+    }
+  }
+  return $location
+}
+# the nearest point to LOCATION within the bounding box of the items
+proc clamped { location items } {
+  lassign $location x y
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [list [expr { min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs]) }] \
+    [expr { min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys]) }]]
+}
+proc band_of { item } {
+  upvar 1 macro_boxes macro_boxes
+  lassign $item x y
+  set band {}
+  foreach box $macro_boxes index [lsearch -all $macro_boxes *] {
+    lassign $box x0 y0 x1 y1
+    if { $y > $y0 && $y < $y1 && $x >= $x1 } {
+      lappend band $index
+    }
+  }
+  return [join $band .]
+}
+
 # the leaf pins get their positions again, since their cells were placed after they were listed
 set area_leaves {}
 foreach leaf $leaves {
   set leaf [concat [pin_centre [lindex $leaf 2]] [list [lindex $leaf 2]]]
-  dict lappend area_leaves [area_of $leaf] $leaf
+  dict lappend area_leaves "[area_of $leaf]/[band_of $leaf]" $leaf
 }
 
-# taps at the tap points over the leaves of their areas, quadrant buffers at the quadrants' centres and square
-# buffers at the squares' centres
+# taps over the leaves of each tap area between two macros, each at its tap point or the nearest point of its
+# leaves' bounding box, quadrant buffers at the quadrants' centres and square buffers at the squares' centres
 set root_net [odb::dbNet_create $block clk_core_trunk]
 $root_net setSigType CLOCK
 set junction_net [odb::dbNet_create $block clk_core_junction]
 $junction_net setSigType CLOCK
 set trunk_nets [list $root_net $junction_net]
+set branch_nets {}
 set tap_count 0
 dict for {square box} $squares {
-  set square_inst [drive clock_square_$square $trunk_buffer [box_centre $box] {} $junction_net]
-  lappend trunk_nets [[$square_inst findITerm Y] getNet]
+  set square_inst [drive clock_square_$square $trunk_buffer [clear_of_macros [box_centre $box] {}] {} $junction_net]
+  lappend branch_nets [[$square_inst findITerm Y] getNet]
   foreach quadrant [quarters $box] quadrant_index {0 1 2 3} {
-    set quadrant_inst [drive clock_quadrant_${square}_$quadrant_index $trunk_buffer [box_centre $quadrant] {} \
-      [[$square_inst findITerm Y] getNet]]
-    lappend trunk_nets [[$quadrant_inst findITerm Y] getNet]
+    set quadrant_inst [drive clock_quadrant_${square}_$quadrant_index $trunk_buffer \
+      [clear_of_macros [box_centre $quadrant] {}] {} [[$square_inst findITerm Y] getNet]]
+    lappend branch_nets [[$quadrant_inst findITerm Y] getNet]
     foreach area [quarters $quadrant] area_index {0 1 2 3} {
-      set key ${square}_${quadrant_index}_$area_index
-      if { ![dict exists $area_leaves $key] } {
-        continue
-      }
-      foreach group [bisect [dict get $area_leaves $key] $tap_fanout [expr { 1000 * $micron }]] {
-        set load [expr { 3.0 * [llength $group] + 0.17 * [wire_estimate $group] }]
-        set tap [drive clock_tap_[incr tap_count] [sized $tap_buffers $load] [box_centre $area] $group \
-          [[$quadrant_inst findITerm Y] getNet]]
+      foreach key [dict keys $area_leaves ${square}_${quadrant_index}_$area_index/*] {
+        foreach group [bisect [dict get $area_leaves $key] $tap_fanout [expr { 1000 * $micron }]] {
+          set load [expr { 3.0 * [llength $group] + 0.17 * [wire_estimate $group] }]
+          set tap [drive clock_tap_[incr tap_count] [sized $tap_buffers $load] [clear_of_macros [clamped [box_centre $area] $group] $group] \
+            $group [[$quadrant_inst findITerm Y] getNet]]
+        }
       }
     }
   }
@@ -257,8 +307,14 @@ set junction [odb::dbInst_create $block [$db findMaster $trunk_buffer] clock_jun
 place_driver $junction [list [expr { $notch_x + 2 * $micron }] [expr { $notch_y + 2 * $micron }]]
 utl::info FLW 989 "clk_core tree: root, junction, 3 squares, 12 quadrants, $tap_count taps, [llength $leaves] leaves."
 
-# root, junction, square and quadrant nets: wide, double-spaced wire on the upper clock layers
+# root and junction nets: wide, double-spaced wire on the upper clock layers
+# The square and quadrant nets cross the banks, where M6 is the only horizontal layer, so they keep the
+# minimum width at double spacing.
 create_ndr -name clock_trunk -width $::env(CLOCK_TRUNK_WIDTH) -spacing $::env(CLOCK_TRUNK_SPACING)
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
+}
+create_ndr -name clock_branch -spacing $::env(CLOCK_TRUNK_SPACING)
+foreach net $branch_nets {
+  assign_ndr -ndr clock_branch -net [$net getName]
 }

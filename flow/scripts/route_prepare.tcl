@@ -12,8 +12,3 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 970 "Instances renamed apart from nets: $renamed."
 
-# more of M2 and M3 left to the detailed router
-# After the first detailed-route iteration of the first route, 20,205 of the 37,739 violations lay on M2 and
-# 9,458 on M3 (end-of-line keep-out, shorts and spacing among dense pins), with a quarter of all tracks used.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
