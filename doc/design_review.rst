@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before design work began, by read
      - serious
      - A byte-domain reset zeroes the Gray write pointer in one edge, the core samples a mix of old and new bits and delivers a stale entry into an open packet.
      - Pointers are never reset. A reset raises a held clear request, and both pointers are zeroed only while both sides are stopped.
-     - Proof ``formal/buffer_clear.sby``. Run ``test=port_reset`` resets each port alone mid-packet at random phases.
+     - Proof ``formal/buffer_clear.sby``, whose five tasks pass (doc/verification.rst). Run ``test=port_reset`` resets each port alone mid-packet at random phases.
    * - R3
      - serious
      - With a byte clock stopped, a core reset clears the read pointer, and the core waits forever or restarts against a stale write pointer.
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began, by read
      - serious
      - Liberty charges every SRAM clock edge, so the 12 macros draw 62.9 mW, not the 23.2 mW that the grid was planned for.
      - Each SRAM clock is gated in its wrapper by its enable, and the grid is sized for the signed-off total.
-     - signoff power and ir on the routed design.
+     - signoff power and ir on the routed design of runs/route-to-gds.rst: 54.63 mW at TT, 31.97 mW of it in the SRAMs, and a static drop of 2.94% against 3%. The grid has been strengthened since (M7 straps at half pitch), and the drop is measured again on the next routed design.
    * - R9
      - serious
      - The lower arm left 0.76 um for two port buffers.

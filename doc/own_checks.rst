@@ -3,16 +3,20 @@ Own checks
 
 The sign-off command does not measure every target of ``csi_capture``. Short scripts under ``scripts/`` measure the rest, and ``make signoff`` runs them after the command. Each prints ``PASS`` or ``FAIL`` lines with its figures and exits non-zero on a miss. A missing input, tool, report or parse fails the check, never passes it. Each check also has a spoilt input under ``tests/cases/<check>/``, on which it must fail.
 
-================  =======================================================  ======================================================  ==================
-Check             Command, from the repository's root                      Reads                                                   Spoilt input
-================  =======================================================  ======================================================  ==================
-four-state reset  ``python3 scripts/check_x_after_reset.py``               the RTL of ``design.json``                              ``x_after_reset/``
-scan shift        ``python3 scripts/scan_shift_sim.py``                    ``6_final.odb``, ``scan_chains.txt``                    ``scan_shift/``
-clock trees       ``openroad -no_init -exit scripts/check_clocks.tcl``     ``6_final.odb``, signoff's ``SS.spef`` and ``FF.spef``  ``clock_tree/``
-lane skew         ``openroad -no_init -exit scripts/check_lane_skew.tcl``  ``6_final.odb``, signoff's ``SS.spef`` and ``FF.spef``  ``lane_skew/``
-SLVT share        ``openroad -python -exit scripts/check_slvt.py``         ``6_final.odb``                                         ``slvt_share/``
-utilization       ``openroad -python -exit scripts/check_utilization.py``  ``2_floorplan.odb`` and ``6_final.odb``                 ``utilization/``
-================  =======================================================  ======================================================  ==================
+================  ========================================================  ======================================================  =====================
+Check             Command, from the repository's root                       Reads                                                   Spoilt input
+================  ========================================================  ======================================================  =====================
+four-state reset  ``python3 scripts/check_x_after_reset.py``                the RTL of ``design.json``                              ``x_after_reset/``
+scan shift        ``python3 scripts/scan_shift_sim.py``                     ``6_final.odb``, ``scan_chains.txt``                    ``scan_shift/``
+clock trees       ``openroad -no_init -exit scripts/check_clocks.tcl``      ``6_final.odb``, signoff's ``SS.spef`` and ``FF.spef``  ``clock_tree/``
+lane skew         ``openroad -no_init -exit scripts/check_lane_skew.tcl``   ``6_final.odb``, signoff's ``SS.spef`` and ``FF.spef``  ``lane_skew/``
+lane-skew report  ``openroad -no_init -exit scripts/lane_skew_report.tcl``  ``6_final.odb``, signoff's ``SS.spef`` and ``FF.spef``  ``lane_skew_report/``
+netlist workload  ``python3 scripts/netlist_workload.py``                   ``6_final.v`` and the behavioural SRAM models           ``netlist_workload/``
+SLVT share        ``openroad -python -exit scripts/check_slvt.py``          ``6_final.odb``                                         ``slvt_share/``
+utilization       ``openroad -python -exit scripts/check_utilization.py``   ``2_floorplan.odb`` and ``6_final.odb``                 ``utilization/``
+================  ========================================================  ======================================================  =====================
+
+The lane-skew report is the hand-off document of the lane timing: every capture flop's clock minus data arrival at SS and FF, the spread of each lane and port, the byte clocks' insertion, the run and commit it came from and how it was computed, written to ``build/own_checks/lane_skew_report/lane_skew_report.rst``. It refuses a database that the sign-off run did not extract. The netlist workload runs the bench's ``test=workload`` on the final netlist with zero delay (Verilator, the kit's cell models read from Liberty and an own model of the clock gate in ``scripts/clock_gate_cells.sv``) and fails below 270 words per 1000 cycles. On the first routed build it gave 276.0, the same as the RTL, in 6 minutes 38 seconds.
 
 The databases are the flow's, in ``build/flow/results/asap7/csi_capture/base/``, unless told otherwise (``--odb`` and ``--final`` for the Python scripts, ``CHECK_ODB`` for the Tcl scripts). The parasitics are those that the sign-off command extracted into the ``parasitics`` folder of its output folder, ``build/signoff/csi_capture/`` or ``CHECK_SIGNOFF_OUT``. Working files and reports are under ``build/own_checks/`` or ``CHECK_OUT``.
 

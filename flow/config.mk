@@ -114,7 +114,6 @@ export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export CTS_ARGS         = -sink_clustering_enable -no_insertion_delay -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx16f_ASAP7_75t_L \
                           -distance_between_buffers 100
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
-export TEST_PORT_BUFFER = BUFx16f_ASAP7_75t_L
 
 # clk_core tree, built by script (core_clock_tree.tcl): root, junction, squares, quadrants, taps and leaves
 # A leaf drives up to 32 registers within 50 um (half perimeter) and a tap up to 8 leaves of its area. Cells
@@ -132,18 +131,20 @@ export CLOCK_LEAF_GATES = 6 ICGx3_ASAP7_75t_SL 15 ICGx4_ASAP7_75t_SL 1000 ICGx8D
 export CLOCK_SRAM_GATE  = ICGx8DC_ASAP7_75t_SL
 # tree buffers stay this far (um) outside the macros, beyond their 2 um row keep-out
 export CLOCK_MACRO_KEEPOUT = 2.5
-# balance by sizing: quadrants, taps and leaves one step along these lists a round
+# balance by sizing: quadrants and taps one step along these lists a round
 export CLOCK_BUFFER_LADDER = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
                           BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CLOCK_GATE_LADDER = ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 export CLOCK_BALANCE_TOLERANCE = 8
-export CLOCK_BALANCE_ROUNDS = 3
+export CLOCK_BALANCE_ROUNDS = 5
 export CLOCK_TRUNK_WIDTH = M5 0.12 M6 0.16 M7 0.16
 export CLOCK_TRUNK_SPACING = M5 0.048 M6 0.064 M7 0.064
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/clock_finish.tcl
 export FUNCTIONAL_SDC  := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+# scan chains in clock order after the trees are built, in bands of this many ps of slow-corner arrival
+export SCAN_REORDER_BAND = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl

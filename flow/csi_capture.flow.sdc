@@ -8,3 +8,9 @@ if {![file exists $functional]} {
     set functional [file join $::env(PROJECT_ROOT) constraints csi_capture.func.sdc]
 }
 source $functional
+
+# test controls into the other domains
+# Both controls are static in functional use and change only with the clocks stopped or on the test clock.
+# Their input delays count from clk_core, so their paths into the byte and register domains would be timed as
+# crossings at the functional clocks, which no use of the block has; within clk_core they stay timed.
+set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks {rx_byteclk0 rx_byteclk1 rx_byteclk2 rx_byteclk3 hclk}]

@@ -106,3 +106,39 @@ Test controls
 -------------
 
 That clock-tree database still held ``test_mode`` and ``scan_en`` by case analysis, and ``test_mode`` reached 991 pins through one buffer. The flow's synthesis step copies the constraints into ``1_2_yosys.sdc`` when it runs, and the floorplan stage reads that copy, so the flow's constraints (``flow/csi_capture.flow.sdc``), written after the last synthesis, had never reached the flow. The floorplan stage now takes a fresh copy of the constraints before it starts, and the flow's constraints find the functional file from the results folder. A new floorplan has no case analysis in its constraints, and the design is placed, clocked and routed globally again from it.
+
+Hold buffers by class
+---------------------
+
+The hold buffers of the first clock-tree database of this tree, each followed to the pins that its chain ends on (``hold*`` instances in ``4_cts.odb``, 11,196 in all with those of placement)::
+
+    6859 ('SDFHx1:SI',)
+     430 ('SDFHx1:D',)
+     423 ('INVx1:A', 'SDFHx1:SI')
+     394 ('BUFx2:A',)
+     359 ('OAI21x1:A1', 'SDFHx1:SI')
+     350 ('macro:wd_in',)
+
+About 7,800 of them serve shift paths, from one scan flop's output to the next flop's scan input, which the flow repairs because ``scan_en`` is free in its constraints. Neighbours on a chain, stitched by location before the tree exists, hang on different leaves, whose arrivals differ by up to the tree's spread, and a shift path is a few picoseconds long. The 350 at the banks' write-data pins are the SRAMs' 50 ps hold. Functional register-to-register paths take fewer than a thousand. The shift paths are therefore the class to fix at its cause: a chain order that follows the clock tree, so that each hop goes from a later leaf to an earlier one or stays on one leaf.
+
+Balance points, scan order and the test controls' crossings
+-----------------------------------------------------------
+
+Moving buffers off the macros left the H's branches unequal. Each quadrant buffer, each square buffer and the junction now stands at the point of its box, clear of the macros and the notch, whose Manhattan distances to its loads differ least (``balance_point`` in ``core_clock_tree.tcl``), computed from the taps up. The junction's point is (125.0, 120.8) um, beside the inner corner. Resizing the leaves in the balance moved as many leaves out of the band as into it, so the balance now sizes quadrant buffers and taps only, over five rounds. At clock tree synthesis on the placement with free test controls::
+
+    [INFO FLW-0992] clk_core squares          3 pins, arrival 115.3 to 123.0 ps, median 122.5 ps
+    [INFO FLW-0992] clk_core quadrants       12 pins, arrival 161.5 to 178.7 ps, median 174.4 ps
+    [INFO FLW-0992] clk_core taps           216 pins, arrival 193.9 to 257.0 ps, median 238.4 ps
+    [INFO FLW-0992] clk_core leaf outputs  1158 pins, arrival 250.8 to 337.8 ps, median 302.1 ps
+
+``flow/scripts/scan_reorder.tcl`` then orders each chain's flops by their clock driver, latest arrival first, in bands of 10 ps walked nearest-first, keeping each chain's ends, its flops and every synchronizer's stages together::
+
+    [INFO FLW-0955] Scan chains reordered: 15699 scan inputs moved, 2 buffers without loads removed.
+
+Before repair, hold failed on 467 endpoints at SS and 1,514 at FF, against 686 and 2,826 in the same stage without the reorder. In a scratch run of the whole stage on the first placement of this tree, the reorder halved the hold endpoints (12,871 to 6,123), and hold repair ended complete with 3,937 buffers instead of stopping at its cap of 8,596, with hold met at both corners (+27.9 ps at SS, +10.3 ps at FF) and setup at +3.8 ps.
+
+With the test controls free, setup repair met 11,327 failing endpoints and ended at -932 ps, all at scan enables and clock-gate test inputs in the byte and register domains::
+
+    final |       3 |     377 |       91 |     29 |     0 |    +0.1% | -932.373 |   -26604.9 | -2031640.6 |   7685 | gen_port\[2\].u_capture.valid_q\[2\]$_DFF_P_/SE
+
+The input delays of ``test_mode`` and ``scan_en`` count from ``clk_core``, so their paths into the other domains were timed as crossings between unrelated functional clocks. The controls are static in functional use and change only with the clocks stopped or on the test clock, and sign-off holds them by case analysis in both modes, so the flow's constraints now cut their paths into the byte and register domains and keep them timed within ``clk_core``.

@@ -1,6 +1,7 @@
 # clk_core balance by sizing
-# Each quadrant buffer, tap and leaf is sized one step up or down when the mean arrival at the leaf outputs
-# below it is more than CLOCK_BALANCE_TOLERANCE from the median, a level at a time from the top. The H-tree's
+# Each quadrant buffer and tap is sized one step up or down when the mean arrival at the leaf outputs below
+# it is more than CLOCK_BALANCE_TOLERANCE from the median, a level at a time from the top. Leaves keep the size
+# that their load gives, since resizing them moved as many leaves out of the band as into it. The H-tree's
 # equal branches balance the levels above. Sizing keeps the depth of every path, and no cell is added.
 set block [ord::get_db_block]
 set_propagated_clock [get_clocks clk_core]
@@ -51,11 +52,8 @@ foreach inst [$block getInsts] {
   }
 }
 for { set round 1 } { $round <= $::env(CLOCK_BALANCE_ROUNDS) } { incr round } {
-  foreach pattern {clock_quadrant_* clock_tap_* clock_leaf_*} {
+  foreach pattern {clock_quadrant_* clock_tap_*} {
     set drivers [lmap inst [$block getInsts] {expr { [string match $pattern [$inst getName]] ? $inst : [continue] }}]
-    if { $pattern eq "clock_leaf_*" } {
-      lappend drivers {*}$leaf_gates
-    }
     set all {}
     set means {}
     foreach inst $drivers {

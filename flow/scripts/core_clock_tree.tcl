@@ -267,8 +267,59 @@ foreach leaf $leaves {
   dict lappend area_leaves "[area_of $leaf]/[band_of $leaf]" $leaf
 }
 
+# the point of BOX, clear of the macros, whose Manhattan distances to the points differ least
+# A buffer that stands there drives equal wires to its loads wherever the macros have moved them.
+proc balance_point { points box } {
+  upvar 1 macro_boxes macro_boxes micron micron notch_x notch_x notch_y notch_y
+  lassign $box x0 y0 x1 y1
+  set best {}
+  for { set x $x0 } { $x <= $x1 } { incr x $micron } {
+    for { set y $y0 } { $y <= $y1 } { incr y $micron } {
+      if { [clear_of_macros [list $x $y] {}] ne [list $x $y] || ($x < $notch_x && $y < $notch_y) } {
+        continue
+      }
+      set distances [lmap point $points {expr { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) }}]
+      set cost [list [expr { [tcl::mathfunc::max {*}$distances] - [tcl::mathfunc::min {*}$distances] }] \
+        [tcl::mathfunc::max {*}$distances]]
+      if { $best eq {} || [lindex $cost 0] < [lindex $best 0] ||
+           ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1]) } {
+        set best [concat $cost [list [list $x $y]]]
+      }
+    }
+  }
+  return [lindex $best 2]
+}
+
 # taps over the leaves of each tap area between two macros, each at its tap point or the nearest point of its
-# leaves' bounding box, quadrant buffers at the quadrants' centres and square buffers at the squares' centres
+# leaves' bounding box; then, from the bottom up, each quadrant, square and the junction at the point that
+# balances the wires to its loads
+set taps {}
+dict for {square box} $squares {
+  foreach quadrant [quarters $box] quadrant_index {0 1 2 3} {
+    foreach area [quarters $quadrant] area_index {0 1 2 3} {
+      foreach key [dict keys $area_leaves ${square}_${quadrant_index}_$area_index/*] {
+        foreach group [bisect [dict get $area_leaves $key] $tap_fanout [expr { 1000 * $micron }]] {
+          dict lappend taps ${square}_$quadrant_index [list [clear_of_macros [clamped [box_centre $area] $group] $group] $group]
+        }
+      }
+    }
+  }
+}
+set quadrant_points {}
+set square_points {}
+dict for {square box} $squares {
+  set points {}
+  foreach quadrant [quarters $box] quadrant_index {0 1 2 3} {
+    set point [balance_point [lmap tap [dict get $taps ${square}_$quadrant_index] {lindex $tap 0}] $quadrant]
+    dict set quadrant_points ${square}_$quadrant_index $point
+    lappend points $point
+  }
+  dict set square_points $square [balance_point $points $box]
+}
+set reach [expr { 30 * $micron }]
+set junction_point [balance_point [dict values $square_points] [list [expr { $notch_x - $reach }] [expr { $notch_y - $reach }] \
+  [expr { $notch_x + $reach }] [expr { $notch_y + $reach }]]]
+
 set root_net [odb::dbNet_create $block clk_core_trunk]
 $root_net setSigType CLOCK
 set junction_net [odb::dbNet_create $block clk_core_junction]
@@ -277,25 +328,21 @@ set trunk_nets [list $root_net $junction_net]
 set branch_nets {}
 set tap_count 0
 dict for {square box} $squares {
-  set square_inst [drive clock_square_$square $trunk_buffer [clear_of_macros [box_centre $box] {}] {} $junction_net]
+  set square_inst [drive clock_square_$square $trunk_buffer [dict get $square_points $square] {} $junction_net]
   lappend branch_nets [[$square_inst findITerm Y] getNet]
-  foreach quadrant [quarters $box] quadrant_index {0 1 2 3} {
+  foreach quadrant_index {0 1 2 3} {
     set quadrant_inst [drive clock_quadrant_${square}_$quadrant_index $trunk_buffer \
-      [clear_of_macros [box_centre $quadrant] {}] {} [[$square_inst findITerm Y] getNet]]
+      [dict get $quadrant_points ${square}_$quadrant_index] {} [[$square_inst findITerm Y] getNet]]
     lappend branch_nets [[$quadrant_inst findITerm Y] getNet]
-    foreach area [quarters $quadrant] area_index {0 1 2 3} {
-      foreach key [dict keys $area_leaves ${square}_${quadrant_index}_$area_index/*] {
-        foreach group [bisect [dict get $area_leaves $key] $tap_fanout [expr { 1000 * $micron }]] {
-          set load [expr { 3.0 * [llength $group] + 0.17 * [wire_estimate $group] }]
-          set tap [drive clock_tap_[incr tap_count] [sized $tap_buffers $load] [clear_of_macros [clamped [box_centre $area] $group] $group] \
-            $group [[$quadrant_inst findITerm Y] getNet]]
-        }
-      }
+    foreach tap [dict get $taps ${square}_$quadrant_index] {
+      lassign $tap location group
+      set load [expr { 3.0 * [llength $group] + 0.17 * [wire_estimate $group] }]
+      drive clock_tap_[incr tap_count] [sized $tap_buffers $load] $location $group [[$quadrant_inst findITerm Y] getNet]
     }
   }
 }
 
-# root at the pin, junction at the inner corner of the L
+# root at the pin, junction at its balance point by the inner corner of the L
 set root_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set root [odb::dbInst_create $block [$db findMaster $::env(CORE_CLOCK_ROOT_CELL)] clk_core_root]
 [$root findITerm A] connect [$block findNet clk_core]
@@ -304,8 +351,8 @@ place_driver $root [list [expr { ([$root_box xMin] + [$root_box xMax]) / 2 }] [e
 set junction [odb::dbInst_create $block [$db findMaster $trunk_buffer] clock_junction]
 [$junction findITerm A] connect $root_net
 [$junction findITerm Y] connect $junction_net
-place_driver $junction [list [expr { $notch_x + 2 * $micron }] [expr { $notch_y + 2 * $micron }]]
-utl::info FLW 989 "clk_core tree: root, junction, 3 squares, 12 quadrants, $tap_count taps, [llength $leaves] leaves."
+place_driver $junction $junction_point
+utl::info FLW 989 "clk_core tree: root, junction at [lmap value $junction_point {expr { $value / double($micron) }}], 3 squares, 12 quadrants, $tap_count taps, [llength $leaves] leaves."
 
 # root and junction nets: wide, double-spaced wire on the upper clock layers
 # The square and quadrant nets cross the banks, where M6 is the only horizontal layer, so they keep the
