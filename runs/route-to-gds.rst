@@ -105,3 +105,18 @@ With the pending list rewritten from the run above, a second whole run, ``signof
     SIGNOFF OPEN csi_capture (not signed off): 24 passed; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Nothing failed outside the pending list; the four open checks are those listed above.
+
+First iteration's violations
+----------------------------
+
+The router's report after its first iteration (``5_2_route.log`` of this run), by type and layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    558      0    774      0     41      0     22      0
+    EOL                  0   1659      0    505      0    314      0     42      0      4      0      9
+    Metal Spacing      117    922      0   2575      0    787      0    542      0     35      0     19
+    Recheck             16   4703      0   3395      0   1188      0    380      0     70      0     12
+    Short                0   3285    145   1260     30    598     84    506     10     99      0      8
+    eolKeepOut           0   9639      0   1723      0   1393      0    216      0     27      0     27
+
+20,205 of the 37,739 lie on M2 and 9,458 on M3, mostly end-of-line keep-outs, rechecks and shorts among the cells' pins, where the global route had used 35.1% of M2 and 39.9% of M3. The clock layers M5 to M7 hold 1,994 of them. The cause is the density of pins and short wires in the rows rather than the clock nets' layers or rules: the 8,088 balance buffers and 21,065 hold buffers of this build sat in the rows among the registers they served, and each added two pins and a short net on M2 and M3. The first iteration took 39 minutes and the first three together about 2.5 hours, each rerouting every net. The rebuilt tree has no balance buffers, and with the scan chains in clock order its clock-tree stage inserted 3,937 hold buffers in a trial where the stage without the reorder stopped at its cap of 8,596 (runs/clock-tree-rebuild.rst); a global route that reserved more of M2 and M3 for the detailed router did not converge and was dropped.

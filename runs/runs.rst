@@ -78,3 +78,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0 at global route
      - 1 router marker (M2 spacing at bank 6); signoff: DRC clean on its 125 drawn windows, LVS clean
      - 15,202 + 12,172 um2 cells and macros, 108,475 cells without taps and fill
+   * - clock-tree-rebuild.rst, H-tree from the L's inner corner
+     - as the row above
+     - clock tree synthesis with repair; global route stopped with overflow
+     - +5.7 ps (flow estimate)
+     - 0
+     - -66.5 ps at SS (95 endpoints), -43.4 ps at FF (522), hold buffers at their cap
+     - 42 (M4 29, M6 13) over bank 3, GRT-0116
+     - not run
+     - cells and taps 12,143 um2 at placement (55.0%), 8,596 hold buffers at clock tree synthesis
