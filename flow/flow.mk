@@ -21,7 +21,7 @@ ORFS = cd $(WORK_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts global-route route final check check-bad report-place congestion picture layout-picture clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route final check check-bad report-place congestion picture layout-picture clock-picture clean-flow FORCE
 synth: $(RESULTS)/1_2_yosys.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(PLACED)
@@ -175,6 +175,10 @@ picture: $(PLACED)
 # the final database with the trees' buffers in purple
 layout-picture: $(FINAL)
 	PICTURE_ODB=$(FINAL) PICTURE_PNG=$(PROJECT_ROOT)/runs/layout.png openroad -no_init -exit $(FLOW_SCRIPTS)/picture.tcl
+
+# the clk_core tree of the clock-tree database
+clock-picture: $(CLOCKED)
+	PICTURE_ODB=$(CLOCKED) PICTURE_PNG=$(PROJECT_ROOT)/runs/clock-tree.png openroad -no_init -exit $(FLOW_SCRIPTS)/clock_picture.tcl
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(STAMPS)

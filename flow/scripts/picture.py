@@ -15,7 +15,12 @@ styles = {
     "clock": (7, 0x6a1b9a, 0x6a1b9a, 0),
     "pin": (5, 0xc01010, 0xc01010, 0),
     "die": (6, 0x000000, 0x000000, 1),
+    "trunk": (8, 0xd01010, 0xd01010, 0),
+    "branch": (9, 0xe08000, 0xe08000, 0),
+    "tap": (10, 0x6a1b9a, 0x6a1b9a, 0),
 }
+# wires of a clock tree, drawn as lines between a driver and its load, in nm wide
+line_widths = {"trunk": 1200, "branch": 600, "tap": 150}
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -25,7 +30,11 @@ with open(boxes_file) as listing:
     for line in listing:
         kind, *numbers = line.split()
         numbers = [int(n) for n in numbers]
-        if kind == "die":
+        if kind.startswith("line_"):
+            kind = kind[len("line_"):]
+            path = db.Path([db.Point(numbers[0], numbers[1]), db.Point(numbers[2], numbers[3])], line_widths[kind])
+            top.shapes(layers[kind]).insert(path)
+        elif kind == "die":
             points = [db.Point(numbers[i], numbers[i + 1]) for i in range(0, len(numbers), 2)]
             top.shapes(layers[kind]).insert(db.Polygon(points))
         else:
