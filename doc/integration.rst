@@ -19,6 +19,7 @@ crossings of both modes    ``constraints/csi_capture.crossings.tcl``            
 PHY black-box view         ``views/phy/``                                                    ``views/phy/make_views.py``
 scan chain order           ``build/flow/results/asap7/csi_capture/base/scan_chains.txt``     ``make place``
 lane-skew report           ``build/own_checks/lane_skew_report/lane_skew_report.rst``        ``scripts/lane_skew_report.tcl``
+LEF, Liberty, SDC, hashes  ``views/csi_capture/`` (doc/views.rst)                            ``make views``
 =========================  ================================================================  ===========================
 
 The GDS leaves the two SRAM masters empty (``GDS_ALLOW_EMPTY`` in ``flow/config.mk``), since the kit's ``fakeram`` macros have an abstract only. The chip merges their layout, or replaces them, at its own level. Both constraint files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival`` and find the crossings file in their own folder, or under ``$PROJECT_ROOT/constraints``.
@@ -238,7 +239,6 @@ Other limits of the release:
 
 * DRC was run on the 125 of 624 windows that sign-off draws, not on the whole die. LVS compares metal and vias to the cells' pins, because ASAP7 has no LVS deck, and ASAP7 has no antenna rules.
 * The SRAM macros have typical-only Liberty views and empty GDS. Their timing and power figures are estimates.
-* The Makefile builds no LEF abstract, Liberty model or SPEF of the block yet, so the GDS, the netlist and the constraints above are the whole hand-off.
-* The buffer-clear proof (``formal/buffer_clear.sby``) proves the clear handshake and that both sides run again, but its data task, that no stale entry is delivered, is undecided.
-* The PHY document and ``views/phy/check_views.tcl`` still state the first outline's notch of 116 x 108 um, while the views and the block use 127.008 x 118.8 um. The check therefore fails on the views as they are, and the abutment above was measured with the views' own dimensions.
+* ``make views`` builds the LEF abstract, the Liberty models at SS and FF, the constraints and the hashes of the GDS, the netlist and the SPEF from the final database of a sign-off run (doc/views.rst). None is committed until the design is signed off.
+* Since run route-to-gds the ``clk_core`` tree has been rebuilt as an H-tree, the flow leaves the test controls free and buffers them and every scan output, and the scan chains follow the clock tree, so the scan chain order above changes with the next routed build (runs/clock-tree-rebuild.rst). That design is not yet routed.
 * The spoilt inputs of the own checks were last run on the clock-tree database, not on the final one.

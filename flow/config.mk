@@ -148,9 +148,10 @@ export SCAN_REORDER_BAND = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
-# Hold repair after global routing is left out: on 10,446 endpoints it advanced about 20 iterations a minute.
-# Setup is still repaired there, and the hold misses stand for the ECO on the routed database.
-export ROUTE_HOLD_SLACK_MARGIN = -1000
+# Hold is repaired after global routing without margin. With the first tree it was left out, since on 10,446
+# endpoints it advanced about 20 iterations a minute; with the scan chains in clock order the clock-tree stage
+# leaves few misses, and the ECO on the routed database takes the rest.
+export ROUTE_HOLD_SLACK_MARGIN = 0
 # The technology and cell LEFs of ASAP7 have no ANTENNA statements and the platform has no diode cell,
 # so check_antennas has no rule to apply and antenna repair is left out.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
