@@ -136,6 +136,6 @@ Use in the flow
 
 The crossings between clocks are in ``constraints/csi_capture.crossings.tcl``, which both mode files source from their own folder. A flow that reads a copy of a mode file from elsewhere finds the crossings under ``$PROJECT_ROOT/constraints`` instead. Both files also read ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``.
 
-The flow reads ``flow/csi_capture.flow.sdc``, which sets ``::test_controls_free`` and sources ``csi_capture.func.sdc``. It differs from the functional mode in one point: ``test_mode`` and ``scan_en`` are left free instead of being held at 0 by case analysis. Under case analysis the repair commands treat both nets as constants, so the first routed build left them unbuffered (``test_mode`` drove 146 clock-gate SE pins and an inverter with about 150 loads at 5.67 ns of slew, and the first level of the ``scan_en`` tree read 0.55 ns). Free, they get buffer trees from design repair like any other net, and the shift paths from each scan flop's output to the next flop's scan input are timed at the functional clocks, so hold repair covers them too. Timing the test controls at ``clk_core`` is stricter than either mode of sign-off, which holds them at 0 in ``func`` and at 1 in ``shift``, so a path that meets the flow's constraints also meets those of both modes.
+The flow reads ``flow/csi_capture.flow.sdc``, which sets ``::test_controls_free`` and sources ``csi_capture.func.sdc``. It differs from the functional mode in one point: ``test_mode`` and ``scan_en`` are left free instead of being held at 0 by case analysis. Under case analysis the repair commands treat both nets as constants, so the first routed build left them unbuffered (``test_mode`` drove 146 clock-gate SE pins and an inverter with about 150 loads at 5.67 ns of slew, and the first level of the ``scan_en`` tree read 0.55 ns). Free, they get buffer trees from design repair by the slew, capacitance and fanout rules like any other net. No path from either port is timed in the flow (``set_false_path -from``), because sign-off holds both by case analysis in every mode and they change only with the clocks stopped or on the test clock. Timed from ``clk_core``, their input delays had made functional crossings of their paths into the byte and register domains (-932 ps after repair) and failed the clock gates' SE pins by 78 ps. The shift paths from each scan flop's output to the next flop's scan input keep their hold checks in the flow, since the scan flop checks its scan input whatever the enable, so hold repair covers them.
 
 The flow reads these constraints before the clock tree with ideal clocks, and sources them again after clock tree synthesis with ``::clock_tree_built`` set to 1. The clocks are then propagated and the port delays take their reference pins from the built tree. The exceptions name registers, so the file must be read again after any step that replaces instances, such as the swap to scan flops, or the exceptions lose their registers.

@@ -141,4 +141,15 @@ With the test controls free, setup repair met 11,327 failing endpoints and ended
 
     final |       3 |     377 |       91 |     29 |     0 |    +0.1% | -932.373 |   -26604.9 | -2031640.6 |   7685 | gen_port\[2\].u_capture.valid_q\[2\]$_DFF_P_/SE
 
-The input delays of ``test_mode`` and ``scan_en`` count from ``clk_core``, so their paths into the other domains were timed as crossings between unrelated functional clocks. The controls are static in functional use and change only with the clocks stopped or on the test clock, and sign-off holds them by case analysis in both modes, so the flow's constraints now cut their paths into the byte and register domains and keep them timed within ``clk_core``.
+The input delays of ``test_mode`` and ``scan_en`` count from ``clk_core``, so their paths into the other domains were timed as crossings between unrelated functional clocks. The controls are static in functional use and change only with the clocks stopped or on the test clock, and sign-off holds them by case analysis in both modes, so the flow's constraints cut their paths into the byte and register domains.
+
+The clock-tree stage was run again with that cut and the scan reorder on a new placement. The tree, slow corner, flow estimate::
+
+    [INFO FLW-0992] clk_core squares          3 pins, arrival 114.5 to 121.5 ps, median 121.5 ps
+    [INFO FLW-0992] clk_core quadrants       12 pins, arrival 160.5 to 177.4 ps, median 172.2 ps
+    [INFO FLW-0992] clk_core taps           201 pins, arrival 191.7 to 251.5 ps, median 231.5 ps
+    [INFO FLW-0992] clk_core leaf outputs  1088 pins, arrival 257.3 to 328.1 ps, median 298.2 ps
+
+After repair, hold was met at SS (+12.6 ps) and missed by 15.4 ps on 3 endpoints at FF, with 8,601 hold buffers, the cap. Setup failed by 79.2 ps at SS on 1,294 endpoints, the worst at a clock gate's SE pin (``_128041_/SE``), where ``test_mode`` arrived through its buffer tree against a gate clocked at its tap. Both controls are static wherever sign-off times the block, so the flow's constraints now time no path from them at all and leave their nets to design repair's rules.
+
+At the same time signoff's early check on that placement failed ``constrained`` on the six spare flops, whose clock pins were tied low. The spare flops are now clocked by ``clk_core`` and hang on a leaf of the tree.

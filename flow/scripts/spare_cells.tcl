@@ -1,7 +1,8 @@
 # spare cells for metal-only changes
 # One cluster in each half of the three regions, inputs tied low through a tie cell of their own and outputs
-# left open. They are dont_touch so that repair leaves them alone, except the flop, which the tree builder
-# would stop on.
+# left open. The flop's clock is clk_core, so that it has a clock in every mode and a leaf of the tree. The
+# logic cells are dont_touch so that repair leaves them alone, and the flop is not, because the tree builder
+# would stop on it.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -27,7 +28,12 @@ foreach {region x y} $clusters {
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master spare_${region}_$index]
     foreach mterm [$master getMTerms] {
-      if { [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" } {
+      if { [$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" } {
+        continue
+      }
+      if { [$master isSequential] && [$mterm getName] eq "CLK" } {
+        [$inst findITerm CLK] connect [[$block findBTerm clk_core] getNet]
+      } else {
         [$inst findITerm [$mterm getName]] connect $tie_net
       }
     }
