@@ -106,7 +106,7 @@ The vias between M6 and M7 are laid with a cut pitch of 0.078 um, because the de
 Spare cells
 -----------
 
-Six clusters of spare cells are placed after global placement (``flow/scripts/spare_cells.tcl``) for later metal-only changes, two in each of the L's squares. Each cluster holds two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, one ``AO22x1`` (a multiplexer with an inverter) and one ``SDFHx1``, all with their inputs on a ``TIELOx1`` of their own and their outputs open. The logic spares are dont_touch so that repair leaves them in place, and the flop is not, because a dont_touch flop stops the tree builder. The 48 cells and 6 ties take 6.0 um2, 0.05% of the cell area. The positions below are the clusters' first cells before legalization, which moves each cell by a few sites.
+Six clusters of spare cells are placed after global placement (``flow/scripts/spare_cells.tcl``) for later metal-only changes, two in each of the L's squares. Each cluster holds two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, one ``AO22x1`` (a multiplexer with an inverter) and one ``SDFHx1``, all with their inputs on a ``TIELOx1`` of their own and their outputs open, except the flop's clock, which is ``clk_core``, so that the flop has a clock in every mode and a leaf of the tree. The logic spares are dont_touch so that repair leaves them in place, and the flop is not, because a dont_touch flop stops the tree builder. The 48 cells and 6 ties take 6.0 um2, 0.05% of the cell area. The positions below are the clusters' first cells before legalization, which moves each cell by a few sites.
 
 =============  ============  ====================================
 Cluster        Point (um)    Square

@@ -6,13 +6,13 @@
 
 The design is **not signed off**. The picture is the first full pass's final database (runs/route-to-gds.rst), drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange. That pass reached a routed GDS with one router marker, and the whole `signoff run` on it, in both modes and every corner, ended `SIGNOFF OPEN csi_capture (not signed off): 24 passed; open: routing, slack, clocks, electrical` (`runs/signoff.csv`, written by `signoff run --record`). Its routed figures below come from commit `6512e6d`.
 
-Since then the `clk_core` tree has been rebuilt as an H-tree from the inner corner of the L with the `clk_core` pin above it, the flow reads its constraints with `test_mode` and `scan_en` free, scan chains are reordered by the built tree, every scan output has a buffer, spare cells stand in six clusters, the M7 straps are at half pitch, and a hold ECO stage sits between detailed routing and the final stage (runs/clock-tree-rebuild.rst). Those figures come from the clock-tree stage of this commit, with the flow's estimate, and the design with them is not yet routed.
+Since then the `clk_core` tree has been rebuilt as an H-tree from the inner corner of the L with the `clk_core` pin above it, the flow reads its constraints with `test_mode` and `scan_en` free for design repair and times no path from them, scan chains are reordered by the built tree, every scan output has a buffer, spare cells stand in six clusters, the M7 straps are at half pitch, and a hold ECO stage sits between detailed routing and the final stage (runs/clock-tree-rebuild.rst). The rebuilt tree's figures below come from its clock-tree stage, with the flow's estimate, on the commit before this one's last change to the flow's constraints and the spare flops' clock, and the design with them is not yet routed. This commit's placement is the one the next clock-tree stage starts from.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.9 ps) | first pass, routed: setup -49.1 ps at SS (98 of 34,984 endpoints), signoff's extraction; rebuilt tree at clock tree synthesis: +1.7 ps at SS after repair (flow estimate, the run with taps kept off the banks) | runs/route-to-gds.rst, runs/clock-tree-rebuild.rst |
-| hold at SS, TT and FF | 0 ps | first pass, routed: -71.4 ps at SS (467 endpoints), -81.3 ps at TT (1,329), -85.6 ps at FF (3,269), both modes, no ECO; rebuilt tree at clock tree synthesis: -66.5 ps at SS (88 endpoints) and -43.4 ps at FF (509), hold buffers at their cap, before the scan chains were reordered | runs/route-to-gds.rst, runs/clock-tree-rebuild.rst |
-| clk_core insertion and skew | 350 ps and 80 ps | first pass, routed: 580.2 ps and 129.5 ps at SS, 391.0 and 108.1 ps at FF (own check, signoff's extraction); rebuilt tree at clock tree synthesis, slow corner, flow estimate: late arrival 215.0 to 337.8 ps at the leaf outputs, insertion about 340 ps | runs/route-to-gds.rst, runs/clock-tree-rebuild.rst |
+| core clock | 1.125 GHz (888.9 ps) | first pass, routed: setup -49.1 ps at SS (98 of 34,984 endpoints), signoff's extraction; rebuilt tree at clock tree synthesis, flow estimate: -79.2 ps at SS on 1,294 endpoints, all at clock-gate SE pins fed by `test_mode`, a path that the flow no longer times | runs/route-to-gds.rst, runs/clock-tree-rebuild.rst |
+| hold at SS, TT and FF | 0 ps | first pass, routed: -71.4 ps at SS (467 endpoints), -81.3 ps at TT (1,329), -85.6 ps at FF (3,269), both modes, no ECO; rebuilt tree with the scan chains in clock order, at clock tree synthesis: +12.6 ps at SS and -15.4 ps at FF (3 endpoints), with 8,601 hold buffers, the cap | runs/route-to-gds.rst, runs/clock-tree-rebuild.rst |
+| clk_core insertion and skew | 350 ps and 80 ps | first pass, routed: 580.2 ps and 129.5 ps at SS, 391.0 and 108.1 ps at FF (own check, signoff's extraction); rebuilt tree at clock tree synthesis, slow corner, flow estimate: late arrival 257.3 to 328.1 ps at the leaf outputs (71 ps of spread), insertion about 330 ps | runs/route-to-gds.rst, runs/clock-tree-rebuild.rst |
 | byte-clock insertion, capture flops and rest of domain | 180 ps and 350 ps | 47.7 to 51.7 ps and 267.5 to 315.0 ps at SS (own check, signoff's extraction, first pass) | runs/route-to-gds.rst |
 | clock-pin slew and port skew (signoff) | 60 ps, 44.4 ps | first pass: 138.5 ps at TT on 487 of 16,737 register clock pins behind `ICGx1` gates; clk_core port skew 46.5 ps at SS (3 of 230 port registers). The rebuilt tree drives every register from a leaf of at most 32 registers | runs/route-to-gds.rst |
 | sustained workload (E3) | at least 270 words per 1000 core cycles, no overflow | 276.0 on the RTL; 276.0 on the first pass's final netlist with zero delay (6 min 38 s) | `make function`; `scripts/netlist_workload.py` (doc/own_checks.rst) |
@@ -41,8 +41,8 @@ Closed: the specification and interface, the design review table, the reference 
 
 Open:
 - The design with the rebuilt tree is not routed, so none of its figures rests on extraction. A detailed route of the first pass took 3 h 28 min on 14 threads, so the next route, the hold ECO on it, the final stage and the whole `signoff run` are the next work.
-- Hold is not met in the first pass (above). The rebuilt tree's clock-tree stage reaches -66.5 ps at SS and -43.4 ps at FF with its hold buffers at their cap, before the scan chains were reordered; the hold ECO stage (flow/eco.mk) has run up to its detailed route on the first pass's database, where its first iteration reroutes the whole design and did not fit the run's time, so it is unproven.
-- The clk_core tree: late arrival 215.0 to 337.8 ps at the leaf outputs in the flow's estimate, which prices every clock wire at M6's resistance at minimum width, although the root and junction nets are five times as wide. Whether insertion (350 ps) and skew (80 ps) are met is decided only on the routed design with signoff's extraction.
+- Hold is not met in the first pass (above). With the scan chains in clock order the rebuilt tree's clock-tree stage met hold at SS and missed by 15.4 ps on 3 endpoints at FF, with its hold buffers at their cap; the hold ECO stage (flow/eco.mk) has run up to its detailed route on the first pass's database, where its first iteration reroutes the whole design and did not fit the run's time, so it is unproven.
+- The clk_core tree: late arrival 257.3 to 328.1 ps at the leaf outputs in the flow's estimate, which prices every clock wire at M6's resistance at minimum width, although the root and junction nets are five times as wide. Whether insertion (350 ps) and skew (80 ps) are met is decided only on the routed design with signoff's extraction.
 - Setup misses by 49.1 ps at SS in the first pass (the crossbar's hold registers to bank 0's write data, launched at the latest leaf of the old tree at 580 ps); the rebuilt tree has not yet been routed to show whether equal leaves remove the miss.
 - One M2 spacing marker stayed after the first pass's detailed route, between `net8630` and bank 6's SRAM. Its cause at the macro's pin edge is not yet fixed.
 - The static drop margin (2.94% against 3%) is not yet measured with the strengthened grid.
