@@ -24,6 +24,11 @@ leaf        ``BUFx4`` to ``BUFx24``, or ``ICGx2`` to       1,119     the centre 
 
 A leaf drives at most 32 registers within 50 um (half perimeter), and a tap at most 8 leaves of its area. The 116 register clock gates of synthesis became 959 leaf gates, 843 of them clones with the original's ``ENA`` and ``SE`` inputs. Every stage is SLVT: with LVT the six stages came to about 400 ps at SS in the trials below. The nets from the root down to the quadrants carry a non-default rule of 0.16 um width on M6 and M7 (0.12 um on M5) at double spacing. ``flow/scripts/clock_balance.tcl`` then sizes quadrant buffers, taps and leaves one step at a time toward the median leaf arrival, two rounds, and adds no cell.
 
+.. figure:: clock-tree.png
+   :width: 60%
+
+   The clk_core tree of the last clock-tree stage below, drawn from its database by ``flow/scripts/clock_picture.tcl`` (``make clock-picture``) as lines from each driver to its loads: root, junction and square wires in red, quadrant wires in orange, tap wires in purple, over the banks and buffers in green. The lines show connections, not routes.
+
 Trials
 ------
 

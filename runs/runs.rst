@@ -87,3 +87,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 42 (M4 29, M6 13) over bank 3, GRT-0116
      - not run
      - cells and taps 12,143 um2 at placement (55.0%), 8,596 hold buffers at clock tree synthesis
+   * - clock-tree-rebuild.rst, balance points, scan chains in clock order, test controls free
+     - as the row above
+     - clock tree synthesis with repair
+     - -79.2 ps (flow estimate; clock-gate SE pins fed by test_mode, no longer timed)
+     - -18,659.3 ps
+     - +12.6 ps at SS, -15.4 ps at FF (3 endpoints), 8,601 hold buffers (cap)
+     - not run
+     - not run
+     - leaf outputs 257.3 to 328.1 ps late arrival at SS
