@@ -86,5 +86,5 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts (`$FLOW_H
 | `make own-checks`, `make own-checks-bad` | the own checks alone, and each on its spoilt input |
 | `make views` | the hand-off views from the final database of a sign-off run, into views/csi_capture/ |
 | `make eco` | the hold ECO on the routed database (flow/eco.mk), which `make final` takes |
-| `make layout-picture` | runs/layout.png from the final database |
+| `make layout-picture`, `make clock-picture` | runs/layout.png from the final database, runs/clock-tree.png from the clock-tree database |
 | `bash .ci/run` | what CI runs on every landing: docs, function checks with coverage, the flow through placement, the floorplan check and its bad case, early sign-off |
