@@ -28,12 +28,12 @@ foreach {region x y} $clusters {
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master spare_${region}_$index]
     foreach mterm [$master getMTerms] {
-      if { [$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" } {
+      if { [$mterm getIoType] ne "INPUT" } {
         continue
       }
-      if { [$master isSequential] && [$mterm getName] eq "CLK" } {
-        [$inst findITerm CLK] connect [[$block findBTerm clk_core] getNet]
-      } else {
+      if { [$mterm getSigType] eq "CLOCK" } {
+        [$inst findITerm [$mterm getName]] connect [[$block findBTerm clk_core] getNet]
+      } elseif { [$mterm getSigType] eq "SIGNAL" } {
         [$inst findITerm [$mterm getName]] connect $tie_net
       }
     }
