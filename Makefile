@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all lint bench function formal early check-floorplan ci signoff views
+.PHONY: all lint bench function clear-order formal early check-floorplan ci signoff views
 
 all: lint bench formal place check-floorplan early
 
@@ -18,6 +18,10 @@ bench:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+# the ten runs with the clear order check bound into the buffers, which signoff's bench must not do
+clear-order:
+	python3 tb/clear_order_runs.py --jobs 3
 
 # proofs
 FORMAL := $(wildcard formal/*.sby)

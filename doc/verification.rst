@@ -115,7 +115,28 @@ mutants over all modules           26 of 30        29 of 30 caught, 1 more set a
 mutants in control logic           14 of 20        20 of 20 caught, 1 more proved equivalent
 =================================  ==============  ==================================================
 
-The queue fills of ``backpressure`` catch the mutants in queue entry 31 and in the compare tree (a node of bits 24 to 27 at entry 11 and the equality of bit 48 at entry 18), which the counting timestamps of the other runs never reach. The one survivor makes the core side of port 0 drop its clear request in the cycle in which it zeroes its pointer instead of a cycle later (``rtl/clear_handshake.sv``, the ``zeroed`` term of ``answered``). It is not visible at the ports (see Not covered), and the buffer-clear proof catches it instead.
+The queue fills of ``backpressure`` catch the mutants in queue entry 31 and in the compare tree (a node of bits 24 to 27 at entry 11 and the equality of bit 48 at entry 18), which the counting timestamps of the other runs never reach. The one survivor makes the core side of port 0 drop its clear request in the cycle in which it zeroes its pointer instead of a cycle later (``rtl/clear_handshake.sv``, the ``zeroed`` term of ``answered``). It is not visible at the ports (see Not covered). The buffer-clear proof and the clear order check below catch it, but neither counts in signoff's figures, because signoff's mutant check runs the bench on a flattened netlist of the mutated RTL in which the handshake's signals have no names, so there only a port can catch a mutant.
+
+Clear order check
+~~~~~~~~~~~~~~~~~
+
+The specification requires a side of the buffer clear to change its pointer at least one of its own cycles before the level that tells the peer. ``tb/clear_order_check.svh`` asserts this in the runs of the whole block. It is bound into both sides of every ``port_buffer`` and stops a run with ``$error`` when a side's request falls or its acknowledge rises although its pointer, binary or Gray, was not zero in the cycle before. Checking starts two cycles after the side's first reset. It is the property of the handshake task of the buffer-clear proof, and the mutant above breaks it whenever a side zeroes a nonzero pointer on the peer's acknowledge.
+
+Signoff's design check fails a bench that reaches inside the design (``bench/inside``), and a bind counts as such. The bench therefore includes the check only when ``CLEAR_ORDER_CHECK`` is defined, which no signoff build does, so signoff's bench, gate simulation, coverage and mutant checks and ``scripts/netlist_workload.py`` build the bench without it. ``python3 tb/clear_order_runs.py`` builds the bench with the check on the RTL and models that ``scripts/netlist_workload.py --rtl`` uses, runs the ten runs and fails unless each ends in BENCH PASS with the check bound to all eight sides.
+
+On 2026-12-26 the ten runs passed on the RTL (``python3 tb/clear_order_runs.py --jobs 3``, 319 s to build and 35 s to run). A spoilt copy of the RTL outside the repository, with the ``zeroed`` term removed from ``answered`` in every side, failed three runs with the check's message:
+
+==============  ========================  ==========================================================
+Run             Requests dropped (RTL)    Spoilt copy
+==============  ========================  ==========================================================
+registers       72, 4 after use           fails at 27,815 ns on the core side of port 0
+port_reset      20, 11 after use          fails at 1,394 ns on the byte side of port 3
+core_reset      12, 4 after use           fails at 2,787 ns on the core side of port 2
+all_resets      32, 24 after use          passes
+other six       8, none after use         pass
+==============  ========================  ==========================================================
+
+A request dropped after use is one whose clear zeroed a pointer that had been nonzero. ``all_resets`` passes on the spoilt copy because every side is reset together there, so each side zeroes its pointer on the peer's request before the peer's acknowledge arrives. The first failure of ``registers`` is at the survivor's place, the core side of port 0. With the check in the bench, the command of the table above gave the same figures and the same survivor on 2026-12-26, in 21 min 4 s.
 
 Proofs
 ------
@@ -143,4 +164,4 @@ Not covered
 
 The runs do not reach a 16-bit counter's limit of 0xFFFF, and they do not place a counter increment or a status event in the exact cycle of its clear, because the testbench cannot see the core cycle in which an AHB write lands. The queue's ordering under back-to-back inserts and pops is exercised by the ``frames``, ``pool`` and ``backpressure`` runs, and its proof is in the formal checks.
 
-A side of the buffer clear zeroes its pointer a cycle before it drops its request. In simulation the pointer and the request cross in the same cycle, and the peer waits three more cycles before it runs, so this cycle of margin is invisible at the ports. Without it, a second core reset during an unfinished clear would end the clear inside the reset and repeat it afterwards, which only delays the port's restart by one exchange. The specification sets no limit on that delay, so no run checks it, and the handshake task of the buffer-clear proof asserts the margin instead.
+A side of the buffer clear zeroes its pointer a cycle before it drops its request. In simulation the pointer and the request cross in the same cycle, and the peer waits three more cycles before it runs, so this cycle of margin is invisible at the ports. Without it, a second core reset during an unfinished clear would end the clear inside the reset and repeat it afterwards, which only delays the port's restart by one exchange. The specification sets no limit on that delay, so no run checks it at the ports. The handshake task of the buffer-clear proof and the clear order check assert the margin instead.

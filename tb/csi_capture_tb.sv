@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifdef CLEAR_ORDER_CHECK
+`include "clear_order_check.svh"
+`endif
+
 module csi_capture_tb;
   import csi_tb_pkg::*;
 
@@ -111,6 +115,13 @@ module csi_capture_tb;
 
   task automatic finish_bench();
     $display("FIGURE cycles %0d", core_cycles);
+`ifdef CLEAR_ORDER_CHECK
+    $display("clear order checked on %0d buffer sides, %0d requests dropped, %0d of them after a nonzero pointer",
+             clear_order_pkg::sides, clear_order_pkg::drops, clear_order_pkg::nonzero_drops);
+    if (clear_order_pkg::sides != 8) begin
+      fail($sformatf("the clear order check is bound to %0d buffer sides, not 8", clear_order_pkg::sides));
+    end
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
