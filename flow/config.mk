@@ -148,10 +148,10 @@ export SCAN_REORDER_BAND = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
-# Hold is repaired after global routing without margin. With the first tree it was left out, since on 10,446
-# endpoints it advanced about 20 iterations a minute; with the scan chains in clock order the clock-tree stage
-# leaves few misses, and the ECO on the routed database takes the rest.
-export ROUTE_HOLD_SLACK_MARGIN = 0
+# Hold is repaired after global routing with a margin of 10 ps. The flow times only the slow and fast corners
+# with its own estimate, while sign-off adds the typical corner and its own extraction; the ECO on the routed
+# database takes what is left.
+export ROUTE_HOLD_SLACK_MARGIN = 10
 # The technology and cell LEFs of ASAP7 have no ANTENNA statements and the platform has no diode cell,
 # so check_antennas has no rule to apply and antenna repair is left out.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl

@@ -12,3 +12,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 970 "Instances renamed apart from nets: $renamed."
 
+
+# upper layers
+# Over the SRAMs M6 is the only horizontal layer, and the crossbar's write data to the upper arm's channels crosses
+# bank 3 on it. With the platform's 25% reservation, global routing ended with overflow there (runs/first-closure.rst)
+# while M4 to M7 carried 23, 17, 17 and 3% of their tracks, so these layers keep 10% for the detailed router.
+set_global_routing_layer_adjustment M4-M7 0.10
