@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 CONFIG := signoff/csi_capture.toml
 SIGNOFF_JOBS ?= 8
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 include flow/flow.mk
 
@@ -74,7 +76,7 @@ run_own_checks = mkdir -p $(OWN_OUT); \
 .PHONY: own-checks own-checks-bad
 
 signoff: $(FINAL) $(RESULTS)/2_floorplan.odb
-	@failed=""; signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || failed=" signoff"; \
+	@failed=""; signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=" signoff"; \
 	$(run_own_checks) \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
 

@@ -3,7 +3,7 @@ Integration
 
 ``csi_capture`` is one flat ASAP7 block, an L-shaped outline of 254.016 x 237.6 um whose notch of 127.008 x 118.8 um at the lower left holds the chip's D-PHY receiver. It takes four camera ports on their forwarded byte clocks across the notch edges, writes frame tiles into eight SRAM banks, and streams them to the recording DMA at the right edge. The register port, timestamp, core clock and reset, and the test pins are on the top edge.
 
-The block is not signed off. Figures marked with a run come from that run and are refreshed when the design closes. Run route-to-gds (``runs/route-to-gds.rst``) is the routed database built from commit ``6512e6d`` and the sign-off run made on it.
+The block is not signed off. Figures marked with a run come from that run and are refreshed when the design closes. Run route-to-gds (``runs/route-to-gds.rst``) is the first pass's routed database, built from commit ``6512e6d``, and the sign-off run made on it. Run first-closure (``runs/first-closure.rst``) is the first routed build of the rebuilt ``clk_core`` tree, from commit ``80e1aee``, and the figures that name it replace the first pass's where both exist. Figures that name route-to-gds have not been measured again on it.
 
 Hand-off
 --------
@@ -220,19 +220,17 @@ Banks with even numbers are mirrored (MY) and odd ones are not (R0), so that the
 Known limits and open items
 ---------------------------
 
-The release is the state of run route-to-gds. Its sign-off run ended ``SIGNOFF OPEN csi_capture (not signed off): 24 passed; open: routing, slack, clocks, electrical``. The open items, each in ``signoff/pending`` with its figure:
+The release is the state of run first-closure, the first routed build of the rebuilt ``clk_core`` tree. It has not been through a whole sign-off run to its end. The open items, each in ``signoff/pending`` with its figure:
 
 =======================  ============================================================================================
-Item                     State in run route-to-gds
+Item                     State in run first-closure
 =======================  ============================================================================================
-hold                     -71.4 ps at SS, -81.3 ps at TT and -85.6 ps at FF (3,269 endpoints at FF), in both modes. No hold ECO has been run on the routed database.
-setup                    -49.1 ps at SS on 98 endpoints, from the crossbar's holding registers to bank 0's write data.
-``clk_core`` tree        insertion 580.2 ps and skew 129.5 ps at SS, 391.0 and 108.1 ps at FF, against 350 and 80. The plan's wide trunk on M6 and M7 is not built.
-clock-pin slew           up to 138.5 ps at TT on 487 of 16,737 register clock pins, against sign-off's 60 ps. The ``clk_core`` port skew is 46.5 ps against 44.4 ps.
-test controls            ``test_mode`` reaches the clock gates' SE pins and an inverter with about 150 loads with no buffer, up to 5.67 ns of slew at SS against 0.32 ns, and the first level of the ``scan_en`` tree reads 0.55 ns. Until they are buffered, a change of either pin takes several nanoseconds to settle across the block, so the tester should leave at least one test-clock period after it.
-scan outputs             ``scan_out[8]``, ``[9]``, ``[10]`` and ``[13]`` leave from chain flops with no port buffer.
-routing                  one M2 spacing marker at bank 6 after 8 detailed-route iterations.
-cell count               108,475 standard cells without taps and fill, over the specification's ceiling of 100,000, of which about 21,000 are hold buffers and 8,088 balance buffers.
+hold                     -9.8 ps at FF on 4 of 35,613 endpoints in both modes, among them stream outputs whose registers hang on the earliest branch of the tree. Met at SS and TT.
+setup                    met at SS, TT and FF in both modes with sign-off's extraction.
+``clk_core`` tree        INTEGRATION_CLOCK
+clock-pin slew           117.9 ps at TT on one register clock pin against sign-off's 60 ps. The ``clk_core`` port skew is 46.7 ps at TT and 51.5 ps at FF on one of 230 port registers, against 44.4 ps.
+test controls            26 to 54 pins a corner over 0.32 ns of slew, worst 0.390 ns, on clock-gate ``SE`` pins that ``test_mode`` reaches through one repair buffer. The tester should leave at least one test-clock period after a change of ``test_mode``.
+spare cells              their supply pins are on no net in this build, which the next build ties.
 =======================  ============================================================================================
 
 Other limits of the release:
@@ -240,5 +238,5 @@ Other limits of the release:
 * DRC was run on the 125 of 624 windows that sign-off draws, not on the whole die. LVS compares metal and vias to the cells' pins, because ASAP7 has no LVS deck, and ASAP7 has no antenna rules.
 * The SRAM macros have typical-only Liberty views and empty GDS. Their timing and power figures are estimates.
 * ``make views`` builds the LEF abstract, the Liberty models at SS and FF, the constraints and the hashes of the GDS, the netlist and the SPEF from the final database of a sign-off run (doc/views.rst). None is committed until the design is signed off.
-* Since run route-to-gds the ``clk_core`` tree has been rebuilt as an H-tree, the flow leaves the test controls free and buffers them and every scan output, and the scan chains follow the clock tree, so the scan chain order above changes with the next routed build (runs/clock-tree-rebuild.rst). That design is not yet routed.
+* The scan chain order above is that of the placement stage; the clock-tree stage reorders each chain by clock arrival (runs/clock-tree-rebuild.rst), and ``scan_chains.txt`` of the final database lists the order that was built.
 * The spoilt inputs of the own checks were last run on the clock-tree database, not on the final one.

@@ -84,7 +84,7 @@ Timing ECO
 
 The routed database with the flow's extraction, in both modes at SS, TT and FF (``reports/.../eco_before_timing.txt``) missed setup by 6.3 ps at SS on 12 endpoints and hold by 10.2 ps at FF on 4, and met everything else, the SRAM inputs' hold included (1.7 ps at FF, 19.5 ps at TT).
 
-The buffer ECO of ``b400cd2`` ran first. Hold repair at a margin of 10 ps added 219 buffers (10,410 to 10,629 ``hold*`` instances) and left 443 nets without wires, which incremental global routing guided. Detailed routing of them, in a session of its own on 14 threads, passed pin access in 8 minutes, and its first iteration then counted 1,195,507 violations at 30% of the die, with markers on nets that the repair had not touched (``scan_en_tree_0_696`` and others). The run was stopped. A router that reopens the whole design costs as much as the route itself, so the ECO now changes no wire.
+The buffer ECO of ``b400cd2`` ran first. Hold repair at a margin of 10 ps added 219 buffers (10,410 to 10,629 ``hold*`` instances) and left 443 nets without wires, which incremental global routing guided. Detailed routing of them, in a session of its own on 14 threads, passed pin access in 8 minutes, and its first iteration then counted 1,195,507 violations at 30% of the die, with markers on nets that the repair had not touched (``scan_en_tree_0_696`` and others). The run was stopped. A router that reopens the whole design costs as much as the route itself, so the ECO now changes no wire. The cause of the markers was found later (below): the repair session had extracted the routed database before it wrote it.
 
 ``flow/scripts/eco_swap.tcl`` swaps threshold voltages on the routed database: the kit's RVT, LVT and SLVT cells share their layout and pins. Each endpoint below a margin of 5 ps takes swaps along its worst path, largest stage first, faster cells for setup and slower ones for hold, and a swap that pulls the other check's worst slack below its margin anywhere is taken back. It took 7 min 57 s on 6 threads::
 
@@ -100,3 +100,65 @@ The buffer ECO of ``b400cd2`` ran first. Hold repair at a margin of 10 ps added 
     func_FF   sram_hold         2.2          0.0        0
 
 The four hold misses left are outputs of the stream (``out_data[0]``, ``[33]``, ``[57]``, ``[40]``), whose minimum output delay of 0 counts from the mean ``clk_core`` arrival. Their registers hang on the lower square's branch of the tree, which is the earliest: at FF the register ``u_output.u_fifo.out_data[0]`` is clocked at 167.2 ps against a capturing edge of 248.4 ps, and its path (the register, an RVT inverter and the port buffer, which is kept) has no cell left to slow. The cause is the tree's spread.
+
+A third design of the tree's middle levels
+------------------------------------------
+
+The quadrant imbalance above was taken to a trial of its own on copies of this run's placement, with the clock-tree stage run as the flow runs it at 2 threads and judged with the flow's estimate at SS and FF. Each quadrant's taps are shared among parallel quadrant buffers of at most 8 taps and 40 fF each, all at the quadrant's point, a square buffer drives at most 12 of them, every tap and quadrant buffer is sized once from its load, and balance sizes quadrant buffers either way and taps only down, along a list of buffers ordered by their delay at 10 to 60 fF. Register clock pins of ``clk_core``, late arrival, with the flow's estimate::
+
+    trial                                        SS spread          FF spread          insertion SS / FF
+    this run's tree                              246.4-341.8 (95.4)  170.0-246.9 (76.9)  341.8 / 246.9
+    parallel quadrant buffers, taps down only    256.8-302.6 (45.8)  174.8-220.4 (45.7)  302.6 / 220.4
+    taps per quadrant at their leaves' centre    244.4-284.1 (39.6)  165.0-205.0 (40.0)  284.1 / 205.0
+    the same with the 40 fF limits               252.6-288.1 (35.6)  172.0-204.5 (32.5)  288.1 / 204.5
+
+The own clock check passed on the last of these with the estimate (35.6 ps of skew and 288.1 ps of insertion at SS, 32.5 and 204.5 ps at FF). In the flow (``make cts`` on 3 threads from this run's placement) the leaf outputs spread over 252.1 to 287.3 ps at SS, setup was met at SS (+1.2 ps) and hold at both corners (+31.6 and +10.4 ps). Global routing of that database stopped at once::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (278, 316) usage=65444 limit=3300
+
+A usage of 65,444 on one gcell edge is a count that has wrapped below zero, at the corner region's quadrant point, where up to six parallel quadrant buffers stand together and their nets, each with the double-spacing rule, start from the same gcells. The design is kept on the branch ``clock-tree-parallel-quadrants`` and is not in the flow of ``main``. Its next trial takes the spacing rule off the quadrant nets, or spreads the parallel buffers around their point.
+
+Extraction and the written database
+-----------------------------------
+
+The whole ``signoff run`` on the final database of the first voltage-swap ECO failed its routing check with 21,778 M2 minimum-area and 1,356 M4 corner-spacing markers among others (33,870 lines in ``routing/violations.txt``), its layout check with 14 M2 wires of the database missing from the GDS, its grid check with 96 supply pins of the spare cells on no net, and could not count the drop for the same reason. The router's own check (``drt::check_drc``) over one box of 12 by 20 um at (20, 120) um gave 0 markers on ``5_2_route.odb`` and on ``5_route.odb``, and 24,551 on the ECO's output. The ECO session was the only step between them: it extracted the routed database with OpenRCX and then wrote it, and extraction reorders the wires that it reads. The missing M2 pieces in the GDS were of the same kind, 3 nm wire stubs with no end extension at scan-flop pins (``( 128820 * ) ( 128817 * 0 )`` in the DEF). The buffer ECO above had extracted before its detailed route as well, which explains why its router saw the whole design as broken.
+
+``flow/scripts/eco_extract.tcl`` now extracts in a session of its own that writes no database, and the ECO reads that SPEF. The same ECO also connects the supplies of cells added after the grid (``global_connect``), slows a hold path's launching register where no other cell of the path can be slowed, and swaps the drivers of pins over Liberty's slew limit to faster cells. That run was stopped, with its routing and layout results known to come from the damaged database, before its DRC and its record were written.
+
+Sign-off of the repaired ECO
+----------------------------
+
+The ECO with its extraction apart (``make eco``, 13 min 15 s) gave the same timing as before, and ``make final`` took 11 min. The router's check over the box above then gave 0 markers on ``5_4_eco.odb``. ``signoff run signoff/csi_capture.toml --only lock,placement,size,structure,grid,lvs,routing,parasitics,electrical,slack,corners,power,ir,clocks,macros,constrained,exceptions,sdc --out build/signoff/closure -j 9`` took 20 min 21 s::
+
+    PASS  lvs          7 of 7 items passed
+    FAIL  routing      5 of 6 items passed
+            fail pending/*: nothing fails under the pending row csi_capture:routing: remove the row
+    OPEN  slack        34 of 36 items passed
+            fail hold/func/FF: -0.009798 ns (at least 0), u_output.u_queue.arrive_key[49]$_DFF_P_/QN to u_output.u_queue.place_key[49]$_DFF_P_/D; 4 of 35613 endpoints miss
+    OPEN  clocks       36 of 40 items passed
+            fail slew/func/TT: 117.87 ps (at most 60), gen_port[2].u_buffer.lost[6]$_SDFFE_PP0P_/CLK; 1 of 16743 pins over
+            fail port_skew/func/TT/clk_core: 0.046739 ns (at most 0.044445), u_output.u_queue.place_key[9]$_DFF_P_/CLK at 0.2916, mean 0.2449; 1 of 230 port registers over
+            fail port_skew/func/FF/clk_core: 0.051454 ns (at most 0.044445), u_output.u_queue.place_key[9]$_DFF_P_/CLK at 0.2704, mean 0.219; 1 of 230 port registers over
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/FF: 54 pins over; worst _128032_/SE 0.3903 ns (at most 0.32)
+    FAIL  grid         6 of 7 items passed
+            fail pins: 96 supply pins are on no net of their kind (global_connect ties cells that were added late)
+    ERROR ir           0 of 1 items passed
+            error run: the current of spare_lower_bottom_6, spare_lower_bottom_5, spare_lower_bottom_4 and 45 more cannot be counted
+    figures: synth_cells=76772 cell_area_um2=13336 wire_length_um=6.8135e+05 power_mw=51.793 period_ns=0.8889 setup_slack_ns=0.005398 hold_slack_ns=-0.009798
+    SIGNOFF FAIL csi_capture (not signed off): 12 passed; failed: grid, routing, ir; open: slack, clocks, electrical
+
+The routing check found no marker, and its only failure is the pending row that this commit removes. The grid and drop failures come from the spare cells, whose ECO ``global_connect`` left them unconnected because they are dont_touch. Power is 51.79 mW at TT, against 54.63 mW in the first pass. The logic checks (equivalence, RTL, gate simulation, crossings, bench, coverage, mutants) passed in the stopped whole run on the first ECO's netlist, which differs from this one in 8 threshold-voltage swaps only.
+
+The own clock check on that run's extraction (``make own-checks SIGNOFF_OUT=build/signoff/closure``)::
+
+    FAIL clock_tree: slow clk_core skew 134.4 ps (limit 80 ps), over 15191 sinks, 12 of them SRAM clock pins
+    FAIL clock_tree: slow clk_core insertion 388.4 ps (limit 350 ps), earliest 222.0 ps
+    FAIL clock_tree: fast clk_core skew 132.9 ps (limit 80 ps), over 15191 sinks, 12 of them SRAM clock pins
+    PASS clock_tree: fast clk_core insertion 314.9 ps (limit 350 ps), earliest 157.3 ps
+    PASS clock_tree: slow rx_byteclk0 insertion to its capture flops 51.7 ps (limit 180 ps), 36 flops, earliest 40.7 ps
+    PASS clock_tree: slow rx_byteclk3 insertion to the rest of its domain 300.2 ps (limit 350 ps), 334 sinks, earliest 177.7 ps
+
+Every byte-clock figure passes at both corners. Insertion fell from 580.2 ps at SS in the first pass to 388.4 ps, and skew stayed about where it was (129.5 ps then), as the level arrivals of the clock-tree stage predicted. The scan shift and reset checks pass on the final database (16 chains, 16,737 flops; no unknown control output over 2,000 cycles).
+
+Attempts on the clk_core skew so far: the tree builder's clusters with balance buffers (first pass, 129.5 ps at SS), this H-tree with balance by sizing (134.4 ps), and parallel quadrant buffers with taps sized once (35.6 ps with the flow's estimate, global route stopped). The third is the one to finish.

@@ -96,3 +96,21 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - not run
      - not run
      - leaf outputs 257.3 to 328.1 ps late arrival at SS
+   * - first-closure.rst, rebuilt tree to GDS
+     - as the row above
+     - clock tree synthesis, global route with hold repair, detailed route (7 iterations), voltage-swap ECO, final report and GDS
+     - +5.4 ps after the ECO (flow's extraction; -6.3 ps before it)
+     - 0
+     - -9.8 ps at FF on 4 stream outputs (flow's extraction, both modes, SS, TT and FF); 10,410 hold buffers
+     - 0 after M4 to M7 kept 10% (64 with the platform's 25%)
+     - 0 router markers; 28,699 violations after the first iteration, 85 min to route
+     - 13,575 + 12,172 um2 cells with taps and macros (58.2%), 88,116 cells without taps and fill
+   * - first-closure.rst, repaired ECO, signoff --only
+     - as the row above
+     - final database, signoff run of the physical and timing checks, own checks
+     - +5.4 ps (signoff's extraction, every corner)
+     - 0
+     - -9.8 ps at FF (4 of 35,613 endpoints); met at SS and TT
+     - 0
+     - routing check: no marker; LVS clean; DRC not finished at landing
+     - 13,336 um2 of cells by signoff's count, 12,172 um2 of macros

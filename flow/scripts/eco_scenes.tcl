@@ -29,11 +29,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
 # extracted parasitics in every scene
-# Nets that repair changes are estimated from placement until the wires are extracted again.
-define_process_corner -ext_model_index 0 X
 proc read_extracted { spef } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
   foreach scene $::scenes {
     read_spef -corner $scene $spef
   }

@@ -1,7 +1,7 @@
 set eco_database $::env(RESULTS_DIR)/5_route.odb
 source $::env(FLOW_SCRIPTS)/eco_scenes.tcl
 
-read_extracted $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_extracted $::env(RESULTS_DIR)/5_4_eco.spef
 report_eco_timing eco_before
 
 # threshold voltage swaps on the routed database
@@ -59,7 +59,9 @@ proc endpoint_slack { pin delay } {
   return $worst
 }
 
-# combinational cells of an endpoint's worst path, largest stage delay first
+# cells of an endpoint's worst path, largest stage delay first
+# A hold path may also slow its launching register, since a register that drives the next directly leaves no
+# other cell to swap.
 proc path_cells { pin delay } {
   set paths [find_timing_paths -to $pin -path_delay $delay -scenes $::scenes -group_path_count 1 -endpoint_path_count 1 \
                -sort_by_slack]
@@ -73,10 +75,10 @@ proc path_cells { pin delay } {
     set arrival [get_property $point arrival]
     set inst NULL
     if { [get_property $point_pin direction] eq "output" && ![catch { get_cells -of_objects $point_pin } cell] } {
-      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      set inst [sta::sta_to_db_inst $cell]
     }
-    if { $inst ne "NULL" && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]
-         && $previous ne {} } {
+    if { $inst ne "NULL" && ($delay eq "min" || ![[$inst getMaster] isSequential]) && ![[$inst getMaster] isBlock]
+         && ![$inst isDoNotTouch] && $previous ne {} } {
       lappend stages [list $inst [expr { $arrival - $previous }]]
     }
     set previous $arrival
@@ -124,6 +126,50 @@ proc swap_endpoints { delay step margin other other_margin } {
 
 swap_endpoints max 1 $setup_margin min $hold_margin
 swap_endpoints min -1 $hold_margin max $setup_margin
+
+# slew over Liberty's limit
+# The drivers of pins over the limit take faster cells, up to SLVT. Most are the buffers of the test_mode
+# nets to the clock gates' SE pins, which the repairs before routing left just under the limit.
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if { [regexp {^\s*(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slew_swaps 0
+for { set round 1 } { $round <= 2 } { incr round } {
+  set drivers {}
+  foreach name [slew_pins] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set iterm [expr { $pin eq {} ? "NULL" : [sta::sta_to_db_pin $pin] }]
+    if { $iterm eq "NULL" } {
+      utl::warn FLW 998 "Pin $name over the slew limit is not in the database."
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+      dict set drivers [[[$net getFirstOutput] getInst] getName] 1
+    }
+  }
+  utl::info FLW 996 "Slew round $round: [dict size $drivers] drivers of pins over the limit."
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if { ![$inst isDoNotTouch] && [flavour_master $inst 1] ne "NULL" } {
+      $inst swapMaster [flavour_master $inst 1]
+      incr slew_swaps
+    }
+  }
+}
+utl::info FLW 997 "Slew swaps: $slew_swaps; pins still over the limit: [llength [slew_pins]]."
+
+# supplies of cells added after the grid, the spare cells among them
+global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
