@@ -168,8 +168,16 @@ for { set round 1 } { $round <= 2 } { incr round } {
 }
 utl::info FLW 997 "Slew swaps: $slew_swaps; pins still over the limit: [llength [slew_pins]]."
 
-# supplies of cells added after the grid, the spare cells among them
+# supplies of cells added after the grid
+# global_connect skips dont_touch cells, so that is lifted around it.
+set held [lmap inst [$block getInsts] {expr { [$inst isDoNotTouch] ? $inst : [continue] }}]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -16,10 +16,24 @@ set clusters {
 }
 set kinds [split $::env(SPARE_CELLS)]
 
+# Supplies are tied here, because global_connect skips dont_touch cells.
+proc connect_supplies { inst } {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type eq "POWER" } {
+      $iterm connect [$block findNet VDD]
+    } elseif { $type eq "GROUND" } {
+      $iterm connect [$block findNet VSS]
+    }
+  }
+}
+
 foreach {region x y} $clusters {
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SPARE_TIE_CELL)] spare_${region}_tie]
   set tie_net [odb::dbNet_create $block spare_${region}_low]
   [$tie findITerm L] connect $tie_net
+  connect_supplies $tie
   $tie setLocation [expr { round($x * $micron) }] [expr { round($y * $micron) }]
   $tie setPlacementStatus PLACED
   $tie setDoNotTouch 1
@@ -27,6 +41,7 @@ foreach {region x y} $clusters {
   foreach master_name $kinds {
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master spare_${region}_$index]
+    connect_supplies $inst
     foreach mterm [$master getMTerms] {
       if { [$mterm getIoType] ne "INPUT" } {
         continue

@@ -6,7 +6,7 @@
 
 The design is **not signed off**. The picture is the final database of the first closure run of the rebuilt `clk_core` tree (runs/first-closure.rst), drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange.
 
-That run took the placement of commit `4aefbc4` through clock tree synthesis, global and detailed routing with the flow of commit `80e1aee`, then a timing ECO by threshold-voltage swaps and the final report with the flow of commit ECO_COMMIT. Detailed routing took 85 minutes and left no marker. With signoff's extraction, setup is met at every corner and hold misses by 9.8 ps on 4 endpoints at FF. The first whole `signoff run` on it was stopped once its routing and layout checks were seen to read a database that the ECO had damaged by extracting it before writing it, and the checks that the repaired ECO affects were run again with `signoff run --only` (below). runs/signoff.csv is still the first pass's record (runs/route-to-gds.rst). The figures below come from that run unless a row says otherwise.
+That run took the placement of commit `4aefbc4` through clock tree synthesis, global and detailed routing with the flow of commit `80e1aee`, then a timing ECO by threshold-voltage swaps and the final report with the flow of commit `0b12545`. Detailed routing took 85 minutes and left no marker. With signoff's extraction, setup is met at every corner and hold misses by 9.8 ps on 4 endpoints at FF. The first whole `signoff run` on it was stopped once its routing and layout checks were seen to read a database that the ECO had damaged by extracting it before writing it, and the checks that the repaired ECO affects were run again with `signoff run --only` (below). runs/signoff.csv is still the first pass's record (runs/route-to-gds.rst). The figures below come from that run unless a row says otherwise.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,10 +25,10 @@ That run took the placement of commit `4aefbc4` through clock tree synthesis, gl
 | DRC, LVS, antenna | clean | LVS of metal and vias to the cells' pins clean (ASAP7 has no LVS deck), signoff's routing check without a marker; DRC of this run was not finished at landing (first pass: clean on the 125 of 624 windows that signoff draws); ASAP7 has no antenna rules | runs/first-closure.rst |
 | electrical (signoff) | 0.32 ns slew, port buffers | 26 pins over at SS, 20 at TT and 54 at FF, worst 0.390 ns at FF on the `SE` pins of clock gates that `test_mode` reaches through one repair buffer; every port buffered | runs/first-closure.rst |
 | logic (signoff) | equivalence, RTL, gate simulation, crossings, structure | every one passes on the final netlist of the first voltage-swap ECO, whose cells differ from this one's only in 8 threshold voltages | runs/first-closure.rst |
-| SLVT share | at most 25% of cells | about 4.5% (9,724 SLVT cells, the flow's count with fill), well under the limit; own check figure in runs/first-closure.rst | runs/first-closure.rst |
+| SLVT share | at most 25% of cells | 5.2% (4,598 of 88,116 standard cells; own check on the final database) | runs/first-closure.rst |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 98.9% lines, 98.4% branches, 29 of 30 and 20 of 20; the clear order check (`make clear-order`) fails three runs on the one survivor | `signoff run signoff/csi_capture.toml --only lock,design,bench,coverage,mutants` on 2026-12-26 (doc/verification.rst) |
 | floorplan and scan rules | outline, keep-outs, pin sides, macro orientation and regions, 16 chains | 30 of 30 on the placement of `4aefbc4` | `make check` |
-| lane skew (E2) | 40 ps a lane, 80 ps a port, from extracted parasitics | LANE_ROW | runs/first-closure.rst |
+| lane skew (E2) | 40 ps a lane, 80 ps a port, from extracted parasitics | at most 7.4 ps a lane and 10.9 ps a port at SS, 7.4 and 11.3 ps at FF (own check, signoff's extraction) | runs/first-closure.rst |
 | scan chains | 16 chains flushed | 16 chains, 16,737 flops, every pattern returned (own check on the final database) | runs/first-closure.rst |
 
 ## RTL freeze and outline
