@@ -162,3 +162,11 @@ The own clock check on that run's extraction (``make own-checks SIGNOFF_OUT=buil
 Every byte-clock figure passes at both corners. Insertion fell from 580.2 ps at SS in the first pass to 388.4 ps, and skew stayed about where it was (129.5 ps then), as the level arrivals of the clock-tree stage predicted. The scan shift and reset checks pass on the final database (16 chains, 16,737 flops; no unknown control output over 2,000 cycles).
 
 Attempts on the clk_core skew so far: the tree builder's clusters with balance buffers (first pass, 129.5 ps at SS), this H-tree with balance by sizing (134.4 ps), and parallel quadrant buffers with taps sized once (35.6 ps with the flow's estimate, global route stopped). The third is the one to finish.
+
+DRC of the same database, ``signoff run signoff/csi_capture.toml --only drc --out build/signoff/closure_drc -j 5``, 29 min 27 s::
+
+    FAIL  drc          3 of 4 items passed, 1767 s
+            fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (182.25, 221.57) in csi_capture, (242.89, 34.19) in csi_capture; stock blocks have none
+            note: the deck ran on 125 of the die's 624 windows; --seed draws others
+
+The two markers have not been read yet.

@@ -112,5 +112,5 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0
      - -9.8 ps at FF (4 of 35,613 endpoints); met at SS and TT
      - 0
-     - routing check: no marker; LVS clean; DRC not finished at landing
+     - routing check: no marker; LVS clean; DRC 2 V1.S.2 markers on 125 of 624 windows
      - 13,336 um2 of cells by signoff's count, 12,172 um2 of macros

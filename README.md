@@ -22,7 +22,7 @@ That run took the placement of commit `4aefbc4` through clock tree synthesis, gl
 | global-route overflow, router markers | 0 | 0 overflow once M4 to M7 keep 10% for the detailed router (64 gcells with the platform's 25%); 0 router markers after 7 iterations | runs/first-closure.rst |
 | power | | 51.79 mW at TT (signoff's power check passes; 54.63 mW in the first pass) | runs/first-closure.rst |
 | static IR drop | 3% a rail | not counted in this run: the spare cells' supply pins were on no net; 2.94% in the first pass with the weaker grid | runs/first-closure.rst |
-| DRC, LVS, antenna | clean | LVS of metal and vias to the cells' pins clean (ASAP7 has no LVS deck), signoff's routing check without a marker; DRC of this run was not finished at landing (first pass: clean on the 125 of 624 windows that signoff draws); ASAP7 has no antenna rules | runs/first-closure.rst |
+| DRC, LVS, antenna | clean | LVS of metal and vias to the cells' pins clean (ASAP7 has no LVS deck), signoff's routing check without a marker; DRC on the 125 of 624 windows that signoff draws: 2 V1 corner-to-corner spacing markers (V1.S.2, at (182.25, 221.57) and (242.89, 34.19) um), 29 min 27 s; ASAP7 has no antenna rules | runs/first-closure.rst |
 | electrical (signoff) | 0.32 ns slew, port buffers | 26 pins over at SS, 20 at TT and 54 at FF, worst 0.390 ns at FF on the `SE` pins of clock gates that `test_mode` reaches through one repair buffer; every port buffered | runs/first-closure.rst |
 | logic (signoff) | equivalence, RTL, gate simulation, crossings, structure | every one passes on the final netlist of the first voltage-swap ECO, whose cells differ from this one's only in 8 threshold voltages | runs/first-closure.rst |
 | SLVT share | at most 25% of cells | 5.2% (4,598 of 88,116 standard cells; own check on the final database) | runs/first-closure.rst |
@@ -48,7 +48,7 @@ Open:
 - A third design of the tree's middle levels (parallel quadrant buffers) cut the register clock-pin spread at SS from 95.4 to 35.6 ps with the flow's estimate at clock tree synthesis, but its global route stopped with GRT-0228 at the corner region's quadrant point; it is on the branch `clock-tree-parallel-quadrants`, not in the flow.
 - The whole `make signoff` has not run on this design to its end; runs/signoff.csv is the first pass's. `signoff run`'s `rebuilt` check fails until views built from a signed-off run are committed (`make views`).
 - The spoilt inputs of the own checks were last run on the clock-tree database of the first pass, not on a final database.
-- DRC was not finished on this design at landing; the first pass's DRC ran on the 125 of 624 windows that signoff draws by default, not on the whole die.
+- DRC: 2 V1 corner-to-corner spacing markers (V1.S.2) on the 125 of 624 windows that signoff draws by default (`signoff run --only drc`, 29 min 27 s); their cause is not yet read, and the other windows were not run.
 - One mutant survives signoff's mutants check: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - CI took 1,440 s on the last landing, over its 20-minute aim, because the flow through placement of 77,000 instances takes about 19 minutes on 8 threads; the clear order check now runs beside it.
 - The starting utilization is 54.9% against the requirements' 54%, with the outline frozen.
