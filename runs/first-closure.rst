@@ -170,3 +170,5 @@ DRC of the same database, ``signoff run signoff/csi_capture.toml --only drc --ou
             note: the deck ran on 125 of the die's 624 windows; --seed draws others
 
 The two markers have not been read yet.
+
+The netlist workload first failed on this netlist with ``no model for ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL``, the leaf clock gates of the rebuilt tree. ``scripts/clock_gate_cells.sv`` now models every size of the kit's clock gate in the three threshold voltages, and the workload then passed: ``FIGURE words_per_kcycle 276.0``, no overflow, 6 min 57 s. The lane-skew report passed as well (at most 7.4 ps a lane and 11.3 ps a port, byte-clock insertion within its limits at SS and FF), and ``make clear-order`` still passed its ten runs with the new models (5 min 11 s).

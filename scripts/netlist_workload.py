@@ -66,7 +66,7 @@ def cell_models(netlist, out, flow_home, macros):
 
     clock_gates = ROOT / "scripts/clock_gate_cells.sv"
     defined = set(re.findall(r"^module (\S+?)\s*\(", cells.read_text(), re.M))
-    defined |= set(re.findall(r"^module (\S+?)\s*\(", clock_gates.read_text(), re.M))
+    defined |= set(re.findall(r"^`CLOCK_GATE_CELL\((\S+?)\)", clock_gates.read_text(), re.M))
     defined |= set(macros)
     empty = []
     unmodelled = set()

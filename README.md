@@ -15,7 +15,7 @@ That run took the placement of commit `4aefbc4` through clock tree synthesis, gl
 | clk_core insertion and skew | 350 ps and 80 ps | insertion 388.4 ps at SS and 314.9 ps at FF, skew 134.4 ps and 132.9 ps (own check, signoff's extraction); the first pass had 580.2 and 129.5 ps at SS. The spread is made at the quadrants, whose loads differ from 2 to 39 taps | runs/first-closure.rst |
 | byte-clock insertion, capture flops and rest of domain | 180 ps and 350 ps | 47.7 to 51.7 ps and 265.6 to 300.2 ps at SS, 28.0 to 33.0 ps and 162.3 to 192.5 ps at FF (own check, signoff's extraction) | runs/first-closure.rst |
 | clock-pin slew and port skew (signoff) | 60 ps, 44.4 ps | 117.9 ps at TT on 1 of 16,743 register clock pins (`gen_port[2].u_buffer.lost[6]`); clk_core port skew 46.7 ps at TT and 51.5 ps at FF on 1 of 230 port registers (`u_output.u_queue.place_key[9]`) | runs/first-closure.rst |
-| sustained workload (E3) | at least 270 words per 1000 core cycles, no overflow | 276.0 on the RTL; 276.0 on the first pass's final netlist with zero delay (6 min 38 s) | `make function`; `scripts/netlist_workload.py` (doc/own_checks.rst) |
+| sustained workload (E3) | at least 270 words per 1000 core cycles, no overflow | 276.0 on the RTL; 276.0 on the final netlist of the first closure run with zero delay (6 min 57 s) | `make function`; `scripts/netlist_workload.py` (doc/own_checks.rst), runs/first-closure.rst |
 | instances | planned about 77,000 synthesized (doc/specification.rst, Sizing); signoff's size check allows the synthesized netlist 1.5 times the limits' `cells` (100,000) | 76,784 after synthesis, which the size check passes; 88,116 standard cells without taps and fill in the final database (108,475 in the first pass) | runs/clock-rework.rst, runs/first-closure.rst |
 | starting utilization | 54% of the L | 54.9%, the frozen outline's figure, held within a point by the floorplan check; the outline was frozen at that figure from the measured area, so the 54% of the requirements is not met exactly | runs/clock-rework.rst |
 | final utilization | | 58.2% (cells and taps 13,575 um2, macros 12,172 um2) | runs/first-closure.rst |
