@@ -116,13 +116,21 @@ export CTS_ARGS         = -sink_clustering_enable -no_insertion_delay -root_buf 
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 
 # clk_core tree, built by script (core_clock_tree.tcl): root, junction, squares, quadrants, taps and leaves
-# A leaf drives up to 32 registers within 50 um (half perimeter) and a tap up to 8 leaves of its area. Cells
-# are chosen by the estimated load in fF, the first whose limit covers it. The tree is SLVT throughout: with
-# six stages of LVT the slow corner's insertion came to about 400 ps against the limit of 350.
+# A leaf drives up to 32 registers within 50 um (half perimeter), a tap up to 8 leaves and 40 fF, a quadrant
+# buffer up to 8 taps and 40 fF, and a square buffer up to 12 quadrant buffers. A crowded quadrant or square
+# gets parallel buffers at its point. Cells are chosen by the estimated load in fF, the first whose limit covers
+# it. The tap and quadrant lists leave out BUFx8, BUFx12 and BUFx24, which are slow for their size at those
+# loads. The tree is SLVT throughout: with six stages of LVT the slow corner's insertion came to about 400 ps
+# against the limit of 350.
 export CORE_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_SQUARE_FANOUT = 12
+export CLOCK_QUADRANT_FANOUT = 8
+export CLOCK_QUADRANT_LOAD = 40
+export CLOCK_QUADRANT_BUFFERS = 20 BUFx6f_ASAP7_75t_SL 45 BUFx12f_ASAP7_75t_SL 1000 BUFx16f_ASAP7_75t_SL
 export CLOCK_TAP_FANOUT = 8
-export CLOCK_TAP_BUFFERS = 20 BUFx12_ASAP7_75t_SL 40 BUFx16f_ASAP7_75t_SL 1000 BUFx24_ASAP7_75t_SL
+export CLOCK_TAP_LOAD   = 40
+export CLOCK_TAP_BUFFERS = 12 BUFx4f_ASAP7_75t_SL 20 BUFx6f_ASAP7_75t_SL 45 BUFx12f_ASAP7_75t_SL 1000 BUFx16f_ASAP7_75t_SL
 export CLOCK_LEAF_FANOUT = 32
 export CLOCK_LEAF_SPAN  = 50
 export CLOCK_LEAF_BUFFERS = 5 BUFx4_ASAP7_75t_SL 12 BUFx8_ASAP7_75t_SL 25 BUFx12_ASAP7_75t_SL 45 BUFx16f_ASAP7_75t_SL \
@@ -131,9 +139,11 @@ export CLOCK_LEAF_GATES = 6 ICGx3_ASAP7_75t_SL 15 ICGx4_ASAP7_75t_SL 1000 ICGx8D
 export CLOCK_SRAM_GATE  = ICGx8DC_ASAP7_75t_SL
 # tree buffers stay this far (um) outside the macros, beyond their 2 um row keep-out
 export CLOCK_MACRO_KEEPOUT = 2.5
-# balance by sizing: quadrants and taps one step along these lists a round
-export CLOCK_BUFFER_LADDER = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
-                          BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# balance by sizing: quadrant buffers one step either way and taps one step down a round, along this list
+# The list is ordered by delay at the tree's loads of 10 to 60 fF, where BUFx4, BUFx8 and BUFx12 are slower than
+# BUFx4f, BUFx6f and BUFx12f and BUFx24 is no faster than BUFx16f.
+export CLOCK_BUFFER_LADDER = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                          BUFx16f_ASAP7_75t_SL
 export CLOCK_GATE_LADDER = ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 export CLOCK_BALANCE_TOLERANCE = 8
 export CLOCK_BALANCE_ROUNDS = 5

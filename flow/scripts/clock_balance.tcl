@@ -1,8 +1,8 @@
 # clk_core balance by sizing
-# Each quadrant buffer and tap is sized one step up or down when the mean arrival at the leaf outputs below
-# it is more than CLOCK_BALANCE_TOLERANCE from the median, a level at a time from the top. Leaves keep the size
-# that their load gives, since resizing them moved as many leaves out of the band as into it. The H-tree's
-# equal branches balance the levels above. Sizing keeps the depth of every path, and no cell is added.
+# Each quadrant buffer is sized one step up or down, and each tap one step down, when the mean arrival at the leaf
+# outputs below it is more than CLOCK_BALANCE_TOLERANCE from the median, a level at a time from the top. A tap
+# is never sized up for lateness: that raised its quadrant buffer's load and made every other tap of that buffer
+# later. Leaves keep the size that their load gives. Sizing keeps the depth of every path, and no cell is added.
 set block [ord::get_db_block]
 set_propagated_clock [get_clocks clk_core]
 estimate_parasitics -placement
@@ -73,7 +73,7 @@ for { set round 1 } { $round <= $::env(CLOCK_BALANCE_ROUNDS) } { incr round } {
       }
       if { $mean < $median - $tolerance && $step > 0 } {
         incr step -1
-      } elseif { $mean > $median + $tolerance && $step < [llength $ladder] - 1 } {
+      } elseif { $mean > $median + $tolerance && $step < [llength $ladder] - 1 && $pattern ne "clock_tap_*" } {
         incr step 1
       } else {
         continue

@@ -1,9 +1,10 @@
 # clk_core tree, built by script on the sinks that clock_prepare.tcl held off the tree builder
 # The L is three squares of equal size, and the inner corner of the L is equally far from their centres, so the
 # trunk runs from the pin straight down to a junction at that corner and splits into three equal branches.
-# In each square an H-tree of two levels reaches sixteen tap points. Six cell stages lead from the pin to every
-# register: root, junction, square, quadrant, tap, and a leaf that is a buffer or a clone of the register's
-# clock gate. Balance comes from equal depth, equal branch lengths and sized leaves, with no delay cells.
+# In each square an H reaches four quadrant points, where parallel quadrant buffers share the quadrant's taps.
+# Six cell stages lead from the pin to every register: root, junction, square, quadrant, tap, and a leaf that is
+# a buffer or a clone of the register's clock gate. Balance comes from equal depth, equal branch lengths and
+# drivers sized to their loads, with no delay cells.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -58,6 +59,48 @@ proc sized { sizes load } {
     }
   }
   return [lindex $sizes end]
+}
+
+# COUNT groups of items, as equal in number as can be, split across the longer side
+proc divide { items count } {
+  set count [expr { min($count, [llength $items]) }]
+  if { $count <= 1 } {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $items]
+  set first [expr { $count / 2 }]
+  set cut [expr { round([llength $sorted] * double($first) / $count) }]
+  return [concat [divide [lrange $sorted 0 [expr { $cut - 1 }]] $first] \
+            [divide [lrange $sorted $cut end] [expr { $count - $first }]]]
+}
+
+# load of a net in fF: the input pins of its items and the estimated wire
+# An item of two elements is the driver's own point, which counts for the wire only.
+set ::pin_capacitances {}
+proc net_load { items } {
+  set load [expr { 0.17 * [wire_estimate $items] }]
+  foreach item $items {
+    if { [llength $item] < 3 } {
+      continue
+    }
+    set iterm [lindex $item 2]
+    set name [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if { ![dict exists $::pin_capacitances $name] } {
+      set capacitances [lmap pin [get_lib_pins */$name] {get_property $pin capacitance}]
+      dict set ::pin_capacitances $name [tcl::mathfunc::max {*}$capacitances]
+    }
+    set load [expr { $load + [dict get $::pin_capacitances $name] }]
+  }
+  return $load
+}
+
+# the number of groups that keeps each within FANOUT items and LIMIT fF
+proc group_count { items fanout limit } {
+  return [expr { max(([llength $items] + $fanout - 1) / $fanout, int(ceil([net_load $items] / $limit))) }]
 }
 
 proc place_driver { inst location } {
@@ -174,7 +217,7 @@ foreach gate $sram_gates {
 }
 utl::info FLW 987 "clk_core leaves: $leaf_count buffers, [expr { [dict size $gated_sinks] + $clone_count }] register clock gates ($clone_count of them clones), [llength $sram_gates] SRAM clock gates."
 
-# the three squares and their quadrants and tap points
+# the three squares and their quadrants
 set core [$block getCoreArea]
 set notch_x [expr { round($::env(NOTCH_WIDTH) * $micron) }]
 set notch_y [expr { round($::env(NOTCH_HEIGHT) * $micron) }]
@@ -188,29 +231,18 @@ proc quarters { box } {
   set ym [expr { ($y0 + $y1) / 2 }]
   return [list [list $x0 $y0 $xm $ym] [list $xm $y0 $x1 $ym] [list $x0 $ym $xm $y1] [list $xm $ym $x1 $y1]]
 }
-proc box_centre { box } {
-  lassign $box x0 y0 x1 y1
-  return [list [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
-}
 
-# the tap area of a point: square by the notch's lines, then quadrant and area by each box's midlines
-proc area_of { item } {
+# the quadrant of a point: square by the notch's lines, then quadrant by the square's midlines
+proc quadrant_of { item } {
   upvar 1 squares squares notch_x notch_x notch_y notch_y
   lassign $item x y
   set square [expr { $x < $notch_x ? "upper" : ($y < $notch_y ? "lower" : "corner") }]
-  set key $square
-  set box [dict get $squares $square]
-  foreach level {1 2} {
-    lassign $box x0 y0 x1 y1
-    set index [expr { ($x >= ($x0 + $x1) / 2 ? 1 : 0) + ($y >= ($y0 + $y1) / 2 ? 2 : 0) }]
-    set box [lindex [quarters $box] $index]
-    append key _$index
-  }
-  return $key
+  lassign [dict get $squares $square] x0 y0 x1 y1
+  return ${square}_[expr { ($x >= ($x0 + $x1) / 2 ? 1 : 0) + ($y >= ($y0 + $y1) / 2 ? 2 : 0) }]
 }
 
 # macros with their keep-out
-# A tree buffer that falls on a macro moves to the macro's nearer side, and the leaves of a tap area are split
+# A tree buffer that falls on a macro moves to the macro's nearer side, and the leaves of a quadrant are split
 # at every macro between them, so that no tap net crosses a bank.
 set keepout [expr { round($::env(CLOCK_MACRO_KEEPOUT) * $micron) }]
 set macro_boxes {}
@@ -239,14 +271,6 @@ proc clear_of_macros { location items } {
   }
   return $location
 }
-# the nearest point to LOCATION within the bounding box of the items
-proc clamped { location items } {
-  lassign $location x y
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  return [list [expr { min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs]) }] \
-    [expr { min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys]) }]]
-}
 proc band_of { item } {
   upvar 1 macro_boxes macro_boxes
   lassign $item x y
@@ -261,10 +285,10 @@ proc band_of { item } {
 }
 
 # the leaf pins get their positions again, since their cells were placed after they were listed
-set area_leaves {}
+set quadrant_leaves {}
 foreach leaf $leaves {
   set leaf [concat [pin_centre [lindex $leaf 2]] [list [lindex $leaf 2]]]
-  dict lappend area_leaves "[area_of $leaf]/[band_of $leaf]" $leaf
+  dict lappend quadrant_leaves "[quadrant_of $leaf]/[band_of $leaf]" $leaf
 }
 
 # the point of BOX, clear of the macros, whose Manhattan distances to the points differ least
@@ -290,21 +314,63 @@ proc balance_point { points box } {
   return [lindex $best 2]
 }
 
-# taps over the leaves of each tap area between two macros, each at its tap point or the nearest point of its
-# leaves' bounding box; then, from the bottom up, each quadrant, square and the junction at the point that
-# balances the wires to its loads
+# taps over the leaves of each quadrant between two macros, at most CLOCK_TAP_FANOUT leaves and CLOCK_TAP_LOAD fF
+# a tap, each at the centre of its leaves
 set taps {}
-dict for {square box} $squares {
-  foreach quadrant [quarters $box] quadrant_index {0 1 2 3} {
-    foreach area [quarters $quadrant] area_index {0 1 2 3} {
-      foreach key [dict keys $area_leaves ${square}_${quadrant_index}_$area_index/*] {
-        foreach group [bisect [dict get $area_leaves $key] $tap_fanout [expr { 1000 * $micron }]] {
-          dict lappend taps ${square}_$quadrant_index [list [clear_of_macros [clamped [box_centre $area] $group] $group] $group]
-        }
-      }
-    }
+dict for {key members} $quadrant_leaves {
+  foreach group [divide $members [group_count $members $tap_fanout $::env(CLOCK_TAP_LOAD)]] {
+    dict lappend taps [lindex [split $key /] 0] [list [clear_of_macros [centre $group] $group] $group]
   }
 }
+
+# a tap of one leaf joins the nearest tap of its quadrant whose leaves it reaches clear of the macros
+# Such a tap and its leaf carry almost no load and run about 30 ps ahead of the rest, and no cell of the tree is
+# slow enough to hold them back. The bands also split leaves that no macro separates, such as a spare flop beside
+# a bank's corner and the registers above it.
+proc clear_of_banks { items } {
+  upvar 1 macro_boxes macro_boxes
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $macro_boxes {
+    if { $x0 < [lindex $box 2] && $x1 > [lindex $box 0] && $y0 < [lindex $box 3] && $y1 > [lindex $box 1] } {
+      return 0
+    }
+  }
+  return 1
+}
+set joined {}
+dict for {key quadrant_taps} $taps {
+  set kept [lmap tap $quadrant_taps {expr { [llength [lindex $tap 1]] > 1 ? $tap : [continue] }}]
+  foreach tap $quadrant_taps {
+    if { [llength [lindex $tap 1]] > 1 } {
+      continue
+    }
+    set leaf [lindex $tap 1 0]
+    set best {}
+    foreach other $kept index [lsearch -all $kept *] {
+      lassign $other location group
+      set length [expr { abs([lindex $location 0] - [lindex $leaf 0]) + abs([lindex $location 1] - [lindex $leaf 1]) }]
+      if { [llength $group] < $tap_fanout && [clear_of_banks [concat $group [list $leaf]]] &&
+           ($best eq {} || $length < [lindex $best 0]) } {
+        set best [list $length $index]
+      }
+    }
+    if { $best eq {} } {
+      lappend kept $tap
+      continue
+    }
+    set group [concat [lindex $kept [lindex $best 1] 1] [list $leaf]]
+    lset kept [lindex $best 1] [list [clear_of_macros [centre $group] $group] $group]
+  }
+  dict set joined $key $kept
+}
+set taps $joined
+
+# from the bottom up, each quadrant, square and the junction at the point that balances the wires to its loads
 set quadrant_points {}
 set square_points {}
 dict for {square box} $squares {
@@ -325,20 +391,56 @@ $root_net setSigType CLOCK
 set junction_net [odb::dbNet_create $block clk_core_junction]
 $junction_net setSigType CLOCK
 set trunk_nets [list $root_net $junction_net]
+
+# taps, then quadrant buffers: the taps of a quadrant in groups of at most CLOCK_QUADRANT_FANOUT taps and
+# CLOCK_QUADRANT_LOAD fF, each group on a buffer of its own at the quadrant's point
+# A quadrant of the corner region holds up to forty taps, whose load made a single buffer late by itself. Parallel
+# buffers at one point share that load, and the square's H still reaches each of them equally far.
+set quadrant_fanout $::env(CLOCK_QUADRANT_FANOUT)
+set quadrant_buffers $::env(CLOCK_QUADRANT_BUFFERS)
+set square_fanout $::env(CLOCK_SQUARE_FANOUT)
 set branch_nets {}
 set tap_count 0
+set quadrant_count 0
+set square_count 0
 dict for {square box} $squares {
-  set square_inst [drive clock_square_$square $trunk_buffer [dict get $square_points $square] {} $junction_net]
-  lappend branch_nets [[$square_inst findITerm Y] getNet]
+  set quadrant_drivers {}
   foreach quadrant_index {0 1 2 3} {
-    set quadrant_inst [drive clock_quadrant_${square}_$quadrant_index $trunk_buffer \
-      [dict get $quadrant_points ${square}_$quadrant_index] {} [[$square_inst findITerm Y] getNet]]
-    lappend branch_nets [[$quadrant_inst findITerm Y] getNet]
-    foreach tap [dict get $taps ${square}_$quadrant_index] {
+    set key ${square}_$quadrant_index
+    set point [dict get $quadrant_points $key]
+    set tap_pins {}
+    foreach tap [dict get $taps $key] {
       lassign $tap location group
-      set load [expr { 3.0 * [llength $group] + 0.17 * [wire_estimate $group] }]
-      drive clock_tap_[incr tap_count] [sized $tap_buffers $load] $location $group [[$quadrant_inst findITerm Y] getNet]
+      set inst [drive clock_tap_[incr tap_count] [sized $tap_buffers [net_load $group]] $location $group NULL]
+      lappend tap_pins [concat $location [list [$inst findITerm A]]]
     }
+    set part 0
+    foreach group [divide $tap_pins [group_count $tap_pins $quadrant_fanout $::env(CLOCK_QUADRANT_LOAD)]] {
+      set master [sized $quadrant_buffers [net_load [concat $group [list $point]]]]
+      set inst [drive clock_quadrant_${key}_[incr part] $master $point $group NULL]
+      lappend branch_nets [[$inst findITerm Y] getNet]
+      dict lappend quadrant_drivers $quadrant_index [concat $point [list [$inst findITerm A]]]
+      incr quadrant_count
+    }
+  }
+
+  # square buffers at the square's point, at most CLOCK_SQUARE_FANOUT quadrant buffers each, whole quadrants
+  # to each, the quadrant with most buffers first on the square buffer with fewest
+  set count [expr { ([llength [join [dict values $quadrant_drivers]]] + $square_fanout - 1) / $square_fanout }]
+  set shares [lrepeat $count {}]
+  set order [lmap {index drivers} $quadrant_drivers {list [llength $drivers] $index}]
+  foreach entry [lsort -integer -decreasing -index 0 $order] {
+    set quadrant_index [lindex $entry 1]
+    set sizes [lmap share $shares {llength $share}]
+    set least [lsearch -exact $sizes [tcl::mathfunc::min {*}$sizes]]
+    lset shares $least [concat [lindex $shares $least] [dict get $quadrant_drivers $quadrant_index]]
+  }
+  set part 0
+  foreach share $shares {
+    set point [dict get $square_points $square]
+    set inst [drive clock_square_${square}_[incr part] $trunk_buffer $point $share $junction_net]
+    lappend branch_nets [[$inst findITerm Y] getNet]
+    incr square_count
   }
 }
 
@@ -352,7 +454,8 @@ set junction [odb::dbInst_create $block [$db findMaster $trunk_buffer] clock_jun
 [$junction findITerm A] connect $root_net
 [$junction findITerm Y] connect $junction_net
 place_driver $junction $junction_point
-utl::info FLW 989 "clk_core tree: root, junction at [lmap value $junction_point {expr { $value / double($micron) }}], 3 squares, 12 quadrants, $tap_count taps, [llength $leaves] leaves."
+utl::info FLW 989 "clk_core tree: root, junction at [lmap value $junction_point {expr { $value / double($micron) }}],\
+  $square_count square buffers, $quadrant_count quadrant buffers, $tap_count taps, [llength $leaves] leaves."
 
 # root and junction nets: wide, double-spaced wire on the upper clock layers
 # The square and quadrant nets cross the banks, where M6 is the only horizontal layer, so they keep the
