@@ -116,7 +116,7 @@ The own clock check passed on the last of these with the estimate (35.6 ps of sk
 
     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (278, 316) usage=65444 limit=3300
 
-A usage of 65,444 on one gcell edge is a count that has wrapped below zero, at the corner region's quadrant point, where up to six parallel quadrant buffers stand together and their nets, each with the double-spacing rule, start from the same gcells. The design is kept on the branch ``clock-tree-parallel-quadrants`` and is not in the flow of ``main``. Its next trial takes the spacing rule off the quadrant nets, or spreads the parallel buffers around their point.
+A usage of 65,444 on one gcell edge is a count that has wrapped below zero. The gcell, at (158.5, 180.4) um in the corner region, holds only logic cells and no clock buffer, and global routing of the same tree went through once either the trunk's rule or the square nets' double-spacing rule was taken off (runs/second-closure.rst). The design was first kept on the branch ``clock-tree-parallel-quadrants``.
 
 Extraction and the written database
 -----------------------------------

@@ -18,3 +18,21 @@ utl::info FLW 970 "Instances renamed apart from nets: $renamed."
 # bank 3 on it. With the platform's 25% reservation, global routing ended with overflow there (runs/first-closure.rst)
 # while M4 to M7 carried 23, 17, 17 and 3% of their tracks, so these layers keep 10% for the detailed router.
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# signal nets into dont_touch cells
+# Design repair stops with RSZ-3006 when it would buffer a net in front of a dont_touch load, such as the scan
+# enable of a capture flop, so those nets are held through the repairs and released after them.
+set ::held_nets {}
+foreach inst [$block getInsts] {
+  if { ![$inst isDoNotTouch] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend ::held_nets $net
+    }
+  }
+}
+utl::info FLW 971 "Nets held through the repairs after global routing: [llength $::held_nets]."
