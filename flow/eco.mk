@@ -1,7 +1,6 @@
 # timing ECO on the routed database
 # Threshold voltage swaps only, which change no wire. A repair with buffers needed a detailed route that, on
 # this database, reopened the whole design (runs/first-closure.rst).
-ECO := $(RESULTS)/5_4_eco.odb
 
 export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 5

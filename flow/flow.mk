@@ -15,6 +15,7 @@ PLACED := $(RESULTS)/3_place.odb
 CLOCKED := $(RESULTS)/4_cts.odb
 GLOBAL_ROUTED := $(RESULTS)/5_1_grt.odb
 ROUTED := $(RESULTS)/5_route.odb
+ECO := $(RESULTS)/5_4_eco.odb
 FINAL := $(RESULTS)/6_final.odb
 
 ORFS = cd $(WORK_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
