@@ -258,15 +258,34 @@ proc free_ends { chain synchronizer_stages } {
 }
 set chains [lmap chain $chains {free_ends $chain $in_synchronizer}]
 
+# A scan input has no load in the netlist, so port buffering leaves it bare. It gets a buffer at its pin, since
+# the chain's first flop can stand far from it and sign-off wants a buffer behind every port.
+proc scan_in_net { port_name } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set name [regsub -all {[][]} $port_name _]
+  set port_net [$bterm getNet]
+  if { $port_net eq "NULL" } {
+    set port_net [odb::dbNet_create $block ${name}port]
+    $bterm connect $port_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_IN_BUFFER)] ${name}buffer]
+  set net [odb::dbNet_create $block ${name}buffer_net]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+  set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set index 0
 foreach chain $chains clock $chain_clocks {
-  set scan_in [$block findBTerm scan_in\[$index\]]
-  set net [$scan_in getNet]
-  if { $net eq "NULL" } {
-    set net [odb::dbNet_create $block scan_in_$index]
-    $scan_in connect $net
-  }
+  set net [scan_in_net scan_in\[$index\]]
   foreach inst $chain {
     reconnect [$inst findITerm SI] $net
     set net [[$inst findITerm QN] getNet]
