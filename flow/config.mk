@@ -114,6 +114,8 @@ export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export CTS_ARGS         = -sink_clustering_enable -no_insertion_delay -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx16f_ASAP7_75t_L \
                           -distance_between_buffers 100
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export CLOCK_FAR_SINK   = 45
+export CLOCK_FAR_SINK_BUFFER = BUFx4f_ASAP7_75t_L
 
 # clk_core tree, built by script (core_clock_tree.tcl): root, junction, squares, quadrants, taps and leaves
 # A leaf drives up to 32 registers within 50 um (half perimeter), a tap up to 8 leaves and 40 fF, a quadrant

@@ -1,5 +1,43 @@
 source $::env(FLOW_SCRIPTS)/clock_connect.tcl
 
+# far registers of the built trees' leaves
+# The tree builder's clusters can leave a register far from its leaf buffer: one byte-clock register stood 117 um
+# from it and saw 118 ps of clock slew against sign-off's 60. Registers beyond CLOCK_FAR_SINK um get a buffer of
+# their own at their centre.
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set far_buffers 0
+foreach net [[ord::get_db_block] getNets] {
+  set driver [$net getFirstOutput]
+  if { ![string match clknet_leaf_* [$net getName]] || $driver eq "NULL" } {
+    continue
+  }
+  set origin [[$driver getInst] getBBox]
+  set far {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set length [expr { abs([$box xMin] + [$box xMax] - [$origin xMin] - [$origin xMax]) / 2.0 \
+                     + abs([$box yMin] + [$box yMax] - [$origin yMin] - [$origin yMax]) / 2.0 }]
+    if { [$iterm isInputSignal] && $length > $::env(CLOCK_FAR_SINK) * $micron } {
+      lappend far $iterm
+    }
+  }
+  if { $far eq {} } {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $far {
+    set box [[$iterm getInst] getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 / $micron / [llength $far] }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 / $micron / [llength $far] }]
+  }
+  incr far_buffers
+  insert_buffer -buffer_cell $::env(CLOCK_FAR_SINK_BUFFER) -net [$net getName] \
+    -load_pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+    -location [list $x $y] -buffer_name clock_far_buffer_$far_buffers -net_name clock_far_net_$far_buffers
+}
+utl::info FLW 967 "Buffers for far registers of the built trees: $far_buffers."
+
 # constraints again with the trees built: port budgets now count from the mean clock arrival
 estimate_parasitics -placement
 set ::clock_tree_built 1
