@@ -3,7 +3,7 @@ Integration
 
 ``csi_capture`` is one flat ASAP7 block, an L-shaped outline of 254.016 x 237.6 um whose notch of 127.008 x 118.8 um at the lower left holds the chip's D-PHY receiver. It takes four camera ports on their forwarded byte clocks across the notch edges, writes frame tiles into eight SRAM banks, and streams them to the recording DMA at the right edge. The register port, timestamp, core clock and reset, and the test pins are on the top edge.
 
-The block is not signed off. Figures marked with a run come from that run and are refreshed when the design closes. Run route-to-gds (``runs/route-to-gds.rst``) is the first pass's routed database, built from commit ``6512e6d``, and the sign-off run made on it. Run first-closure (``runs/first-closure.rst``) is the first routed build of the rebuilt ``clk_core`` tree, from commit ``80e1aee``, and the figures that name it replace the first pass's where both exist. Figures that name route-to-gds have not been measured again on it.
+The block is not signed off. Figures marked with a run come from that run and are refreshed when the design closes. Run route-to-gds (``runs/route-to-gds.rst``) is the first pass's routed database, built from commit ``6512e6d``, and the sign-off run made on it. Run second-closure (``runs/second-closure.rst``) is the routed build of the ``clk_core`` tree with parallel quadrant buffers, from the flow of commit ``3d0859f``, with a whole sign-off run, and the figures that name it replace the earlier ones where both exist. Figures that name route-to-gds have not been measured again since.
 
 Hand-off
 --------
@@ -41,15 +41,15 @@ In ``shift`` every clock port must carry the 100 MHz test clock (10,000 ps). The
 
 A byte clock that is stopped during a core reset leaves that port cleared and waiting until the clock returns, and the other ports are not delayed.
 
-Clock-tree figures of run route-to-gds, from signoff's extraction, in ps:
+Clock-tree figures of run second-closure, from signoff's extraction, in ps:
 
 ======================================================  ==============  ==============  ======
 Figure                                                  SS              FF              Limit
 ======================================================  ==============  ==============  ======
-``clk_core`` insertion, earliest to latest sink         383.9 to 580.2  244.6 to 391.0  350
-``clk_core`` skew                                       129.5           108.1           80
-byte-clock insertion to the 36 capture flops, latest    47.7 to 51.7    28.0 to 33.4    180
-byte-clock insertion to the rest of the domain, latest  267.5 to 315.0  163.8 to 208.9  350
+``clk_core`` insertion, earliest to latest sink         211.8 to 296.7  149.4 to 221.1  350
+``clk_core`` skew                                       46.5            46.9            80
+byte-clock insertion to the 36 capture flops, latest    47.5 to 52.1    27.9 to 33.3    180
+byte-clock insertion to the rest of the domain, latest  265.1 to 299.7  159.3 to 192.6  350
 ======================================================  ==============  ==============  ======
 
 The byte-clock rows give the range of the four ports' latest arrivals.
@@ -203,7 +203,7 @@ VSS    24.68, 67.88, 111.08             154.28, 197.48, 240.68
 VSS    154.28, 197.48                   24.68, 67.88, 111.08, 154.28, 197.48, 240.68
 =====  ===============================  ===========================================
 
-That gives 27 VDD and 21 VSS points. With them, the drop in run route-to-gds is 2.94% (20.6 mV) against 3% a rail, for 54.63 mW at TT (31.97 mW in the SRAMs, 13.65 mW in the clock network, 1.70 mW leakage). The analysis adds 2.5 mW for each bank and 0.8 mW for each port buffer to what the SRAMs' Liberty views charge. The SRAM figures rest on typical-only views and are estimates. The 3% is the drop within the block alone, and the chip's own drop to these points adds to it.
+That gives 27 VDD and 21 VSS points. With them, the drop in run second-closure is 1.77% (12.4 mV) on VDD and 1.94% (13.6 mV) on VSS against 3% a rail, for 50.48 mW at TT (31.97 mW in the SRAMs, 9.70 mW in the clock network, 1.73 mW leakage). The analysis adds 2.5 mW for each bank and 0.8 mW for each port buffer to what the SRAMs' Liberty views charge. The SRAM figures rest on typical-only views and are estimates. The 3% is the drop within the block alone, and the chip's own drop to these points adds to it.
 
 Macros
 ------
@@ -220,23 +220,21 @@ Banks with even numbers are mirrored (MY) and odd ones are not (R0), so that the
 Known limits and open items
 ---------------------------
 
-The release is the state of run first-closure, the first routed build of the rebuilt ``clk_core`` tree. It has not been through a whole sign-off run to its end. The open items, each in ``signoff/pending`` with its figure:
+The release is the state of run second-closure, whose whole sign-off run ended ``SIGNOFF FAIL`` with three items open. Each is in ``signoff/pending`` with its figure:
 
 =======================  ============================================================================================
-Item                     State in run first-closure
+Item                     State in run second-closure
 =======================  ============================================================================================
-hold                     -9.8 ps at FF on 4 of 35,613 endpoints in both modes, among them stream outputs whose registers hang on the earliest branch of the tree. Met at SS and TT.
-setup                    met at SS, TT and FF in both modes with sign-off's extraction.
-``clk_core`` tree        INTEGRATION_CLOCK
-clock-pin slew           117.9 ps at TT on one register clock pin against sign-off's 60 ps. The ``clk_core`` port skew is 46.7 ps at TT and 51.5 ps at FF on one of 230 port registers, against 44.4 ps.
-test controls            26 to 54 pins a corner over 0.32 ns of slew, worst 0.390 ns, on clock-gate ``SE`` pins that ``test_mode`` reaches through one repair buffer. The tester should leave at least one test-clock period after a change of ``test_mode``.
-spare cells              their supply pins are on no net in this build, which the next build ties.
+hold                     -0.6 ps at FF on 1 of 35,613 endpoints in both modes, an input of port 2's buffer SRAM. Met at SS and TT.
+setup                    met at SS, TT and FF in both modes with sign-off's extraction, +6.8 ps at SS.
+clock-pin slew           105.1 ps at TT on a byte-clock register 117 um from its leaf buffer, and 65.7 to 67.9 ps on five crossbar registers at the far end of one clock gate's net, against sign-off's 60 ps. Port skew passes.
+scan inputs              ``scan_in[8]`` reaches its chain's first flop with no buffer between.
 =======================  ============================================================================================
 
 Other limits of the release:
 
 * DRC was run on the 125 of 624 windows that sign-off draws, not on the whole die. LVS compares metal and vias to the cells' pins, because ASAP7 has no LVS deck, and ASAP7 has no antenna rules.
 * The SRAM macros have typical-only Liberty views and empty GDS. Their timing and power figures are estimates.
-* ``make views`` builds the LEF abstract, the Liberty models at SS and FF, the constraints and the hashes of the GDS, the netlist and the SPEF from the final database of a sign-off run (doc/views.rst). None is committed until the design is signed off.
+* ``make views`` builds the LEF abstract, the Liberty models at SS and FF, the constraints and the hashes of the GDS, the netlist and the SPEF from the final database of a sign-off run (doc/views.rst). Those committed are run second-closure's, which is not signed off.
 * The scan chain order above is that of the placement stage; the clock-tree stage reorders each chain by clock arrival (runs/clock-tree-rebuild.rst), and ``scan_chains.txt`` of the final database lists the order that was built.
-* The spoilt inputs of the own checks were last run on the clock-tree database, not on the final one.
+* DRC was judged on the windows that sign-off draws. A probe of run second-closure found 15 router V1 cuts under 23 nm, corner to corner, from a cell's own V1 cut (the kit's V1.S.2), which the router cannot see.

@@ -114,3 +114,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0
      - routing check: no marker; LVS clean; DRC 2 V1.S.2 markers on 125 of 624 windows
      - 13,336 um2 of cells by signoff's count, 12,172 um2 of macros
+   * - second-closure.rst, parallel quadrant buffers to GDS, whole signoff
+     - as the row above
+     - clock tree synthesis, global route with slew margin and hold repair, detailed route (7 iterations), voltage-swap ECO, final report and GDS, ``make signoff --record``
+     - +6.8 ps (signoff's extraction, SS; every corner met)
+     - 0
+     - -0.6 ps at FF on 1 of 35,613 endpoints (an SRAM input); met at SS and TT; 6,601 hold buffers
+     - 0
+     - 0 router markers; 28,473 violations after the first iteration, 71 min to route; DRC clean on 125 of 624 windows; LVS clean
+     - 13,504 + 12,172 um2 cells with taps and macros (58.1%), 87,111 cells without taps and fill
