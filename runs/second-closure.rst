@@ -152,6 +152,8 @@ SLVT share             5.2% (4,492 of 87,111 standard cells)
 utilization            54.9% at the start, 58.1% final (cells and taps 13,504 um2, macros 12,172 um2)
 =====================  ===========================================================================================
 
+``make own-checks-bad`` on the same final database then took each own check's spoilt input, and every check failed on it with the expected lines. The spoilt inputs had last run on the first pass's clock-tree database.
+
 What is left
 ------------
 
