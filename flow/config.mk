@@ -119,7 +119,7 @@ export CLOCK_FAR_SINK   = 45
 export CLOCK_FAR_SINK_BUFFER = BUFx4f_ASAP7_75t_L
 
 # clk_core tree, built by script (core_clock_tree.tcl): root, junction, squares, quadrants, taps and leaves
-# A leaf drives up to 32 registers within 50 um (half perimeter), a tap up to 8 leaves and 40 fF, a quadrant
+# A leaf drives up to 32 registers within 35 um (half perimeter), a tap up to 8 leaves and 40 fF, a quadrant
 # buffer up to 8 taps and 40 fF, and a square buffer up to 12 quadrant buffers. A crowded quadrant or square
 # gets parallel buffers at its point. Cells are chosen by the estimated load in fF, the first whose limit covers
 # it. The tap and quadrant lists leave out BUFx8, BUFx12 and BUFx24, which are slow for their size at those
@@ -135,7 +135,9 @@ export CLOCK_TAP_FANOUT = 8
 export CLOCK_TAP_LOAD   = 40
 export CLOCK_TAP_BUFFERS = 12 BUFx4f_ASAP7_75t_SL 20 BUFx6f_ASAP7_75t_SL 45 BUFx12f_ASAP7_75t_SL 1000 BUFx16f_ASAP7_75t_SL
 export CLOCK_LEAF_FANOUT = 32
-export CLOCK_LEAF_SPAN  = 50
+# With 50 um, one leaf gate drove 17 registers over 30 by 11 um from one end, and the far ones saw up to 67.9 ps
+# of clock slew at TT against sign-off's 60 (runs/second-closure.rst).
+export CLOCK_LEAF_SPAN  = 35
 export CLOCK_LEAF_BUFFERS = 5 BUFx4_ASAP7_75t_SL 12 BUFx8_ASAP7_75t_SL 25 BUFx12_ASAP7_75t_SL 45 BUFx16f_ASAP7_75t_SL \
                           1000 BUFx24_ASAP7_75t_SL
 export CLOCK_LEAF_GATES = 6 ICGx3_ASAP7_75t_SL 15 ICGx4_ASAP7_75t_SL 1000 ICGx8DC_ASAP7_75t_SL
