@@ -161,7 +161,7 @@ Three items keep the run from SIGNOFF PASS.
 
 The hold miss of 0.6 ps at FF is on an SRAM input of port 2's buffer, on a path of an LVT flop, a ``BUFx2`` and a ``NOR2x1``, both RVT. Only the flop had a slower flavour, and the ECO left it as it was.
 
-Of the six register clock pins over 60 ps at TT (read again from signoff's SPEF in an OpenSTA session of our own, which gave the same 105.1 ps), one is ``gen_port[2].u_buffer.lost[6]``, 117 um from the leaf buffer of the byte-clock tree that the tree builder gave it, and five are crossbar registers (``u_crossbar.gen_pair[0].u_pair.hold_data[283]`` and four more) at 65.7 to 67.9 ps, at the far end of the net of clock gate ``_128060__clone_199``, which drives 17 registers over 30 by 11 um from its left end. The branch ``byte-clock-far-sinks`` gives every register more than 45 um from its leaf buffer a buffer of its own at its centre. On this run's clock-tree database it added two, and the pin's slew fell from 99.7 to 12.8 ps with the placement estimate. Its global route on 3 threads ended with no overflow, setup +0.1 ps and hold +2.2 ps (flow's estimate). The leaf gates' span (``CLOCK_LEAF_SPAN``, 50 um) and their place at the centre of their registers are the next change for the other five.
+Of the six register clock pins over 60 ps at TT (read again from signoff's SPEF in an OpenSTA session of our own, which gave the same 105.1 ps), one is ``gen_port[2].u_buffer.lost[6]``, 117 um from the leaf buffer of the byte-clock tree that the tree builder gave it, and five are crossbar registers (``u_crossbar.gen_pair[0].u_pair.hold_data[283]`` and four more) at 65.7 to 67.9 ps, at the far end of the net of clock gate ``_128060__clone_199``, which drives 17 registers over 30 by 11 um from its left end. The branch ``byte-clock-far-sinks``, merged into ``next-run``, gives every register more than 45 um from its leaf buffer a buffer of its own at its centre. On this run's clock-tree database it added two, and the pin's slew fell from 99.7 to 12.8 ps with the placement estimate. Its global route on 3 threads ended with no overflow, setup +0.1 ps and hold +2.2 ps (flow's estimate). The leaf gates' span (``CLOCK_LEAF_SPAN``, 50 um) and their place at the centre of their registers are the next change for the other five.
 
 ``scan_in[8]`` meets the first flop of its chain directly. The scan stitch connects each scan input's port to the chain without a buffer, since port buffering skips the scan inputs, which have no load in the netlist, and the other fifteen inputs had a repair or hold buffer there by chance. The branch ``next-run`` buffers each scan input at its pin in the stitch; that changes the placement.
 

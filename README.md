@@ -41,7 +41,7 @@ Closed: the specification and interface, the design review table, the reference 
 
 Open:
 - Hold misses by 0.6 ps at FF on one SRAM input (`gen_port[2].u_decoder.entry[14]` to `wdata_in[14]` of port 2's buffer SRAM), which the timing ECO did not repair.
-- Clock-pin slew: `gen_port[2].u_buffer.lost[6]` stands 117 um from its byte-clock leaf buffer (105.1 ps at TT), and five crossbar registers at the far end of one leaf gate's net, whose gate stands at one end of its 30 um by 11 um group, see 65.7 to 67.9 ps, against 60. A buffer for each register more than 45 um from its leaf buffer is on the branch `byte-clock-far-sinks`, which global routing passed (no overflow, setup +0.1 ps and hold +2.2 ps with the flow's estimate) but which has not been routed. The leaf gates' span and place are not yet changed.
+- Clock-pin slew: `gen_port[2].u_buffer.lost[6]` stands 117 um from its byte-clock leaf buffer (105.1 ps at TT), and five crossbar registers at the far end of one leaf gate's net, whose gate stands at one end of its 30 um by 11 um group, see 65.7 to 67.9 ps, against 60. A buffer for each register more than 45 um from its leaf buffer is on the branch `next-run` (from `byte-clock-far-sinks`), whose global route passed (no overflow, setup +0.1 ps and hold +2.2 ps with the flow's estimate) but which has not been routed. The leaf gates' span and place are not yet changed.
 - `scan_in[8]` meets its chain's first flop with no buffer between, since the scan stitch leaves the unread scan inputs bare; the other fifteen had a repair or hold buffer there by chance. A buffer at each scan input's pin is on the branch `next-run`, not yet run; it changes the placement.
 - DRC ran on the 125 of 624 windows that signoff draws. A probe of the routed database found 15 router V1 cuts that stand under 23 nm corner to corner from a cell's own V1 cut (the kit's V1.S.2), mostly tap nets at the clock gates' `CLK` pins, because the technology LEF gives the router only V1's edge spacing. The first closure run had 2 such markers in its drawn windows. A repair that rerouted the nets needed a detailed route of the whole die (pin access alone took 31 min on 3 threads) and was not finished.
 - One mutant survives signoff's mutants check: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
