@@ -166,3 +166,16 @@ Of the six register clock pins over 60 ps at TT (read again from signoff's SPEF 
 ``scan_in[8]`` meets the first flop of its chain directly. The scan stitch connects each scan input's port to the chain without a buffer, since port buffering skips the scan inputs, which have no load in the netlist, and the other fifteen inputs had a repair or hold buffer there by chance. The branch ``next-run`` buffers each scan input at its pin in the stitch; that changes the placement.
 
 DRC passed on the 125 windows drawn. A probe of the routed database (not part of the flow) found 15 router V1 cuts within 23 nm, corner to corner, of a cell's own V1 cut, the case of the kit's V1.S.2 that the first closure run showed twice in its drawn windows; 13 of them are tap nets at clock gates' ``CLK`` pins. The technology LEF gives the router only the edge spacing of V1. Rerouting those nets on the routed database (cut blockages 5 nm wider than the cells' cuts, the nets' wires destroyed, ``detailed_route``) swept the whole die, and was stopped after 52 minutes on 3 threads at 30 GB, still in its first iteration.
+
+Trial of the next flow to global route
+--------------------------------------
+
+The branch ``next-run`` at commit ``b119c79`` holds three flow changes that no routed run has used yet: a buffer at each scan input's pin, a buffer for each register more than 45 um from its leaf buffer on the built trees, and leaves of at most 35 um (``CLOCK_LEAF_SPAN``, 50 before). Its ``make global-route`` (placement, clock tree synthesis and global route from the floorplan of this run, 42 min) gave:
+
+* a ``BUFx4f`` at the pin of every scan input, in front of any hold buffer;
+* 1,316 leaves (1,150 of them clock gates) where this run has 1,052, and 30 gated leaf nets with a register more than 25 um from its gate where this run has 107; the leaf outputs arrive within 249.0 to 287.8 ps at SS with the flow's estimate (252.1 to 287.3 ps here);
+* two far-register buffers, as on this run's clock-tree database;
+* no global-route overflow, and with the flow's estimate after repair setup +0.1 ps and hold +17.8 ps at SS, setup +205.3 ps and hold +6.9 ps at FF.
+* the own clock check with the placement estimate on a copy of its global-route database: ``clk_core`` skew 40.2 ps at SS and 35.4 ps at FF, insertion 289.2 ps and 207.0 ps (35.5 and 288.1 ps at SS with the same estimate on this run's).
+
+It has not been routed, so whether the six clock pins come under 60 ps and the scan input passes the port-buffer check is not yet known.

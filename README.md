@@ -47,6 +47,7 @@ Open:
 - One mutant survives signoff's mutants check: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - CI took 1,203 s on the last landing, at its 20-minute aim, because the flow through placement of 77,000 instances takes about 19 minutes on 8 threads.
 - The starting utilization is 54.9% against the requirements' 54%, with the outline frozen.
+- The three flow changes for the clock-pin slew and the scan input are on the branch `next-run`, whose placement, clock tree and global route passed without overflow (runs/second-closure.rst, Trial of the next flow to global route); it has not been routed.
 - Release 1.0 has not been made: the design is not signed off.
 - No limit in the locked limits file was found to misstate the requirements.
 
