@@ -103,6 +103,7 @@ export SCAN_BIN         = 10
 export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_OUT_BUFFER = BUFx4f_ASAP7_75t_L
+export SCAN_IN_BUFFER = BUFx4f_ASAP7_75t_L
 export SPARE_CELLS      = NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
                           INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
 export SPARE_TIE_CELL   = TIELOx1_ASAP7_75t_L
@@ -114,9 +115,11 @@ export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export CTS_ARGS         = -sink_clustering_enable -no_insertion_delay -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx16f_ASAP7_75t_L \
                           -distance_between_buffers 100
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export CLOCK_FAR_SINK   = 45
+export CLOCK_FAR_SINK_BUFFER = BUFx4f_ASAP7_75t_L
 
 # clk_core tree, built by script (core_clock_tree.tcl): root, junction, squares, quadrants, taps and leaves
-# A leaf drives up to 32 registers within 50 um (half perimeter), a tap up to 8 leaves and 40 fF, a quadrant
+# A leaf drives up to 32 registers within 35 um (half perimeter), a tap up to 8 leaves and 40 fF, a quadrant
 # buffer up to 8 taps and 40 fF, and a square buffer up to 12 quadrant buffers. A crowded quadrant or square
 # gets parallel buffers at its point. Cells are chosen by the estimated load in fF, the first whose limit covers
 # it. The tap and quadrant lists leave out BUFx8, BUFx12 and BUFx24, which are slow for their size at those
@@ -132,7 +135,9 @@ export CLOCK_TAP_FANOUT = 8
 export CLOCK_TAP_LOAD   = 40
 export CLOCK_TAP_BUFFERS = 12 BUFx4f_ASAP7_75t_SL 20 BUFx6f_ASAP7_75t_SL 45 BUFx12f_ASAP7_75t_SL 1000 BUFx16f_ASAP7_75t_SL
 export CLOCK_LEAF_FANOUT = 32
-export CLOCK_LEAF_SPAN  = 50
+# With 50 um, one leaf gate drove 17 registers over 30 by 11 um from one end, and the far ones saw up to 67.9 ps
+# of clock slew at TT against sign-off's 60 (runs/second-closure.rst).
+export CLOCK_LEAF_SPAN  = 35
 export CLOCK_LEAF_BUFFERS = 5 BUFx4_ASAP7_75t_SL 12 BUFx8_ASAP7_75t_SL 25 BUFx12_ASAP7_75t_SL 45 BUFx16f_ASAP7_75t_SL \
                           1000 BUFx24_ASAP7_75t_SL
 export CLOCK_LEAF_GATES = 6 ICGx3_ASAP7_75t_SL 15 ICGx4_ASAP7_75t_SL 1000 ICGx8DC_ASAP7_75t_SL
