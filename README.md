@@ -6,7 +6,7 @@
 
 The design is **not signed off**. The picture is the final database of the second closure run (runs/second-closure.rst), drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange.
 
-That run took the placement of commit `4aefbc4` through the `clk_core` tree with parallel quadrant buffers, global and detailed routing, the timing ECO by threshold-voltage swaps, the final report and the whole `make signoff SIGNOFF_ARGS=--record`, with the flow of commit `3d0859f`. Its verdict was `SIGNOFF FAIL csi_capture (not signed off): 23 passed; failed: grid, ir; open: slack, clocks, electrical, rebuilt`. Grid and drop failed only on pending rows with no miss left under them, which were then removed, and `rebuilt` passed once the run's views were committed (`signoff run --only lock,rebuilt`). Three items stay open: a hold miss of 0.6 ps at FF on one SRAM input, the clock slew at 6 register clock pins, and one scan input without a port buffer. runs/signoff.csv is this run's record. The figures below come from that run unless a row says otherwise.
+That run took the placement of commit `4aefbc4` through the `clk_core` tree with parallel quadrant buffers, global and detailed routing, the timing ECO by threshold-voltage swaps, the final report and the whole `make signoff SIGNOFF_ARGS=--record`, with the flow of commit `3d0859f`. Its verdict was `SIGNOFF FAIL csi_capture (not signed off): 23 passed; failed: grid, ir; open: slack, clocks, electrical, rebuilt`. Grid and drop failed only on pending rows with no miss left under them, which were then removed, and `rebuilt` passed once the run's views were committed (`signoff run --only lock,rebuilt`). Three items stay open: a hold miss of 0.6 ps at FF on one SRAM input, the clock slew at 6 register clock pins, and one scan input without a port buffer. runs/signoff.csv is this run's record. The figures below come from that run unless a row says otherwise. Main's flow now also holds the scan-input port buffers, the far-register clock buffers and leaves of at most 35 um (merged from the branch `next-run`), which that run did not have; the third closure run takes them to GDS.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,7 +47,7 @@ Open:
 - One mutant survives signoff's mutants check: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - CI took 1,203 s on the last landing, at its 20-minute aim, because the flow through placement of 77,000 instances takes about 19 minutes on 8 threads.
 - The starting utilization is 54.9% against the requirements' 54%, with the outline frozen.
-- The three flow changes for the clock-pin slew and the scan input are on the branch `next-run`, whose placement, clock tree and global route passed without overflow (runs/second-closure.rst, Trial of the next flow to global route); it has not been routed.
+- The three flow changes for the clock-pin slew and the scan input are merged into main; their placement, clock tree and global route passed without overflow (runs/second-closure.rst, Trial of the next flow to global route), and the third closure run routes them.
 - Release 1.0 has not been made: the design is not signed off.
 - No limit in the locked limits file was found to misstate the requirements.
 
