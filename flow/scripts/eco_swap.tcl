@@ -70,6 +70,7 @@ proc path_cells { pin delay } {
   }
   set stages {}
   set previous {}
+  set launch {}
   foreach point [get_property [lindex $paths 0] points] {
     set point_pin [get_property $point pin]
     set arrival [get_property $point arrival]
@@ -81,9 +82,19 @@ proc path_cells { pin delay } {
          && ![$inst isDoNotTouch] && $previous ne {} } {
       lappend stages [list $inst [expr { $arrival - $previous }]]
     }
+    # The path's first point is the launching register's output, with no stage before it in the list; on a
+    # hold path that register is tried after the cells between.
+    if { $previous eq {} && $delay eq "min" && $inst ne "NULL" && [[$inst getMaster] isSequential]
+         && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch] } {
+      set launch $inst
+    }
     set previous $arrival
   }
-  return [lmap stage [lsort -real -decreasing -index 1 $stages] {lindex $stage 0}]
+  set cells [lmap stage [lsort -real -decreasing -index 1 $stages] {lindex $stage 0}]
+  if { $launch ne {} } {
+    lappend cells $launch
+  }
+  return $cells
 }
 
 # Each endpoint below its margin takes swaps along its worst path until it meets the margin, the path has no
