@@ -123,3 +123,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0
      - 0 router markers; 28,473 violations after the first iteration, 71 min to route; DRC clean on 125 of 624 windows; LVS clean
      - 13,504 + 12,172 um2 cells with taps and macros (58.1%), 87,111 cells without taps and fill
+   * - third-closure.rst, scan-input buffers, far-register clock buffers, 35 um leaves, launching-flop ECO; whole signoff
+     - as the row above
+     - placement, clock tree synthesis and global route of the ``next-run`` trial, detailed route (7 iterations), voltage-swap ECO, final report and GDS, ``make signoff --record``
+     - +6.2 ps (signoff's extraction, SS; every corner met)
+     - 0
+     - met at SS, TT and FF in both modes, +4.6 ps at FF; 6,805 hold buffers
+     - 0
+     - 0 router markers; 28,308 violations after the first iteration, 65 min to route; DRC 1 V1.S.2 marker on 125 of 624 windows; LVS clean
+     - 13,514 + 12,172 um2 cells with taps and macros (58.1%), 87,147 cells without taps and fill

@@ -6,30 +6,30 @@
 
 The design is **not signed off**. The picture is the final database of the second closure run (runs/second-closure.rst), drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange.
 
-That run took the placement of commit `4aefbc4` through the `clk_core` tree with parallel quadrant buffers, global and detailed routing, the timing ECO by threshold-voltage swaps, the final report and the whole `make signoff SIGNOFF_ARGS=--record`, with the flow of commit `3d0859f`. Its verdict was `SIGNOFF FAIL csi_capture (not signed off): 23 passed; failed: grid, ir; open: slack, clocks, electrical, rebuilt`. Grid and drop failed only on pending rows with no miss left under them, which were then removed, and `rebuilt` passed once the run's views were committed (`signoff run --only lock,rebuilt`). Three items stay open: a hold miss of 0.6 ps at FF on one SRAM input, the clock slew at 6 register clock pins, and one scan input without a port buffer. runs/signoff.csv is this run's record. The figures below come from that run unless a row says otherwise. Main's flow now also holds the scan-input port buffers, the far-register clock buffers and leaves of at most 35 um (merged from the branch `next-run`), which that run did not have; the third closure run takes them to GDS.
+The figures below come from the third closure run (runs/third-closure.rst) unless a row says otherwise. That run took the placement, clock trees and global route of the flow with scan inputs buffered at their pins, far-register clock buffers and leaves of at most 35 um (merged at commit `f9102b0`) through detailed routing, the timing ECO with the launching-register fix of commit `b363815`, the final report and the whole `make signoff SIGNOFF_ARGS=--record`. Its verdict was `SIGNOFF FAIL csi_capture (not signed off): 25 passed; failed: drc, slack, clocks, electrical`. Slack, clocks and electrical failed only on pending rows with no miss left under them, which were then removed: setup and hold are met at every corner in both modes, no register clock pin is over 60 ps of slew, and every port meets a buffer. One item stays open: a DRC marker of the kit's V1.S.2 in a drawn window. runs/signoff.csv is this run's record. The committed views, the lane-skew report and the layout picture are still those of the second closure run.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.9 ps) | setup met at SS, TT and FF in both modes with signoff's extraction, +6.8 ps at SS | runs/second-closure.rst |
-| hold at SS, TT and FF | 0 ps | -0.6 ps at FF on 1 of 35,613 endpoints in both modes (`gen_port[2].u_decoder.entry[14]` to `wdata_in[14]` of port 2's buffer SRAM); met at SS (+24.1 ps) and TT (+14.1 ps) | runs/second-closure.rst |
-| clk_core insertion and skew | 350 ps and 80 ps | insertion 296.7 ps at SS and 221.1 ps at FF, skew 46.5 ps and 46.9 ps (own check, signoff's extraction); the first closure run had 388.4 ps and 134.4 ps at SS | runs/second-closure.rst |
-| byte-clock insertion, capture flops and rest of domain | 180 ps and 350 ps | within both limits at SS and FF for all four byte clocks (own check, signoff's extraction) | runs/second-closure.rst |
-| clock-pin slew and port skew (signoff) | 60 ps, 44.4 ps | port skew passes; 105.1 ps at TT on `gen_port[2].u_buffer.lost[6]`, 117 um from its byte-clock leaf buffer, and 65.7 to 67.9 ps on five crossbar registers at the far end of one clock gate's leaf, against 60 | runs/second-closure.rst |
-| sustained workload (E3) | at least 270 words per 1000 core cycles, no overflow | 276.0 on the RTL; 276.0 on this run's final netlist with zero delay (build 6 min 51 s, run 3 s) | `make function`; `make signoff` (doc/own_checks.rst), runs/second-closure.rst |
-| instances | planned about 77,000 synthesized (doc/specification.rst, Sizing); signoff's size check allows the synthesized netlist 1.5 times the limits' `cells` (100,000) | 70,078 cells after synthesis by signoff's count with buffers and ties aside, which the size check passes; 87,111 standard cells without taps and fill in the final database | runs/clock-rework.rst, runs/second-closure.rst |
+| core clock | 1.125 GHz (888.9 ps) | setup met at SS, TT and FF in both modes with signoff's extraction, +6.2 ps at SS | runs/third-closure.rst |
+| hold at SS, TT and FF | 0 ps | met at every corner in both modes: +8.4 ps at SS, +7.0 ps at TT, +4.6 ps at FF (the second closure run missed by 0.6 ps at FF on one SRAM input) | runs/third-closure.rst |
+| clk_core insertion and skew | 350 ps and 80 ps | insertion 308.2 ps at SS and 219.5 ps at FF, skew 65.4 ps and 52.5 ps (own check, signoff's extraction); the first closure run had 388.4 ps and 134.4 ps at SS | runs/third-closure.rst |
+| byte-clock insertion, capture flops and rest of domain | 180 ps and 350 ps | at most 51.9 ps and 303.0 ps at SS for the four byte clocks (own check, signoff's extraction) | runs/third-closure.rst |
+| clock-pin slew and port skew (signoff) | 60 ps, 44.4 ps | every item passes: clock-pin slew at most 46.8 ps at TT (105.1 ps in the second closure run), `clk_core` port skew 22.3 ps | runs/third-closure.rst |
+| sustained workload (E3) | at least 270 words per 1000 core cycles, no overflow | 276.0 on the RTL; 276.0 on this run's final netlist with zero delay (build 7 min, run 5 s) | `make function`; `make signoff` (doc/own_checks.rst), runs/third-closure.rst |
+| instances | planned about 77,000 synthesized (doc/specification.rst, Sizing); signoff's size check allows the synthesized netlist 1.5 times the limits' `cells` (100,000) | 70,078 cells after synthesis by signoff's count with buffers and ties aside, which the size check passes; 87,147 standard cells without taps and fill in the final database | runs/clock-rework.rst, runs/third-closure.rst |
 | starting utilization | 54% of the L | 54.9%, the frozen outline's figure, held within a point by the floorplan check; the outline was frozen at that figure from the measured area, so the 54% of the requirements is not met exactly | runs/clock-rework.rst |
-| final utilization | | 58.1% (cells and taps 13,504 um2, macros 12,172 um2) | runs/second-closure.rst |
-| global-route overflow, router markers | 0 | 0 overflow; 0 router markers after 7 iterations (71 min on 14 threads) | runs/second-closure.rst |
-| power | | 50.48 mW at TT on the workload, 9.70 mW of it in the clock network (54.63 and 13.65 mW in the first pass) | runs/second-closure.rst |
-| static IR drop | 3% a rail | 1.77% on VDD, 1.94% on VSS | runs/second-closure.rst |
-| DRC, LVS, antenna | clean | DRC clean on the 125 of 624 windows that signoff draws; LVS of metal and vias to the cells' pins clean (ASAP7 has no LVS deck); signoff's routing check without a marker; ASAP7 has no antenna rules. A probe found 15 router V1 cuts under 23 nm corner to corner from a cell's own V1 cut, which the deck's V1.S.2 can flag in windows not drawn | runs/second-closure.rst |
-| electrical (signoff) | 0.32 ns slew, port buffers | no pin over 0.32 ns (54 in the first closure run); `scan_in[8]` meets its chain's first flop with no buffer between | runs/second-closure.rst |
-| logic (signoff) | equivalence, RTL, gate simulation, crossings, structure | every one passes on this run's final netlist | runs/second-closure.rst |
-| SLVT share | at most 25% of cells | 5.2% (4,492 of 87,111 standard cells; own check) | runs/second-closure.rst |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 98.9% lines, 98.4% branches, 29 of 30 and 20 of 20 mutants in this run's `make signoff`; the clear order check (`make clear-order`) fails three runs on the one survivor | runs/second-closure.rst, doc/verification.rst |
+| final utilization | | 58.1% (cells and taps 13,514 um2, macros 12,172 um2) | runs/third-closure.rst |
+| global-route overflow, router markers | 0 | 0 overflow; 0 router markers after 7 iterations (65 min on 14 threads) | runs/third-closure.rst |
+| power | | 50.89 mW at TT on the workload, 10.12 mW of it in the clock network (54.63 and 13.65 mW in the first pass) | runs/third-closure.rst |
+| static IR drop | 3% a rail | 1.79% on VDD, 1.95% on VSS | runs/third-closure.rst |
+| DRC, LVS, antenna | clean | DRC: 1 V1.S.2 marker on the 125 of 624 windows that signoff draws, a router VIA12 18 nm from a clock gate's own CLK-pin V1 cut (12 such pairs on the whole die by `flow/scripts/cut_spacing.tcl`); LVS of metal and vias to the cells' pins clean (ASAP7 has no LVS deck); signoff's routing check without a marker; ASAP7 has no antenna rules | runs/third-closure.rst |
+| electrical (signoff) | 0.32 ns slew, port buffers | no pin over 0.32 ns (worst 0.306 ns); every port meets a buffer | runs/third-closure.rst |
+| logic (signoff) | equivalence, RTL, gate simulation, crossings, structure | every one passes on this run's final netlist | runs/third-closure.rst |
+| SLVT share | at most 25% of cells | 5.5% (4,785 of 87,147 standard cells; own check) | runs/third-closure.rst |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 98.9% lines, 98.4% branches, 29 of 30 and 20 of 20 mutants in this run's `make signoff`; the clear order check (`make clear-order`) fails three runs on the one survivor | runs/third-closure.rst, doc/verification.rst |
 | floorplan and scan rules | outline, keep-outs, pin sides, macro orientation and regions, 16 chains | 30 of 30 on the placement of `4aefbc4` | `make check` |
-| lane skew (E2) | 40 ps a lane, 80 ps a port, from extracted parasitics | at most 7.3 ps a lane and 11.0 ps a port at SS and FF (own check and the lane-skew report, runs/lane-skew-report.rst) | runs/second-closure.rst |
-| scan chains | 16 chains flushed | 16 chains, 16,737 flops, every pattern returned (own check on the final database) | runs/second-closure.rst |
+| lane skew (E2) | 40 ps a lane, 80 ps a port, from extracted parasitics | at most 7.2 ps a lane and 10.6 ps a port at SS and FF (own check and the lane-skew report) | runs/third-closure.rst |
+| scan chains | 16 chains flushed | 16 chains, 16,737 flops, every pattern returned (own check on the final database) | runs/third-closure.rst |
 
 ## RTL freeze and outline
 
@@ -37,17 +37,14 @@ The RTL is frozen as of commit `ccb9663`; after freeze an RTL change needs a rea
 
 ## Closed and open
 
-Closed: the specification and interface, the design review table, the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs and the clear order check, coverage in CI (`make function`), constraints for both modes and the flow's own constraints with the test controls free (doc/timing.rst), the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO by threshold-voltage swaps, the hand-off views (`make views`, doc/views.rst; the committed ones are the second closure run's and pass signoff's `rebuilt` check), the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (doc/own_checks.rst), the lane-skew report (runs/lane-skew-report.rst) and the netlist workload, the integration notes (doc/integration.rst), the outline for the limits, and the proofs: buffer clear (five tasks, `sby -f -j 4 buffer_clear.sby` on 2026-12-26, 7 min 8 s), queue order (34 tasks) and tile ownership (35 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). In the second closure run (runs/second-closure.rst) the `clk_core` tree meets its skew and insertion limits with signoff's extraction (46.5 and 296.7 ps at SS), setup is met at every corner, no pin is over the slew limit, the spare cells are on the supplies, the drop is under 2%, and routing, LVS and DRC on the drawn windows are clean. CI passed end to end in a fresh clone on the last landing, `aa75271`, in 1,203 s.
+Closed: the specification and interface, the design review table, the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs and the clear order check, coverage in CI (`make function`), constraints for both modes and the flow's own constraints with the test controls free (doc/timing.rst), the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO by threshold-voltage swaps, the hand-off views (`make views`, doc/views.rst; the committed ones are the second closure run's and pass signoff's `rebuilt` check), the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (doc/own_checks.rst), the lane-skew report (runs/lane-skew-report.rst) and the netlist workload, the integration notes (doc/integration.rst), the outline for the limits, and the proofs: buffer clear (five tasks, `sby -f -j 4 buffer_clear.sby` on 2026-12-26, 7 min 8 s), queue order (34 tasks) and tile ownership (35 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). In the third closure run (runs/third-closure.rst) setup and hold are met at every corner in both modes with signoff's extraction, the `clk_core` tree meets its skew and insertion limits (65.4 and 308.2 ps at SS), no register clock pin is over 60 ps of slew, no pin is over the slew limit and every port meets a buffer, the drop is under 2%, and routing and LVS are clean. CI passed end to end in a fresh clone on the last landing, `aa75271`, in 1,203 s.
 
 Open:
-- Hold misses by 0.6 ps at FF on one SRAM input (`gen_port[2].u_decoder.entry[14]` to `wdata_in[14]` of port 2's buffer SRAM), which the timing ECO did not repair.
-- Clock-pin slew: `gen_port[2].u_buffer.lost[6]` stands 117 um from its byte-clock leaf buffer (105.1 ps at TT), and five crossbar registers at the far end of one leaf gate's net, whose gate stands at one end of its 30 um by 11 um group, see 65.7 to 67.9 ps, against 60. A buffer for each register more than 45 um from its leaf buffer is on the branch `next-run` (from `byte-clock-far-sinks`), whose global route passed (no overflow, setup +0.1 ps and hold +2.2 ps with the flow's estimate) but which has not been routed. The leaf gates' span and place are not yet changed.
-- `scan_in[8]` meets its chain's first flop with no buffer between, since the scan stitch leaves the unread scan inputs bare; the other fifteen had a repair or hold buffer there by chance. A buffer at each scan input's pin is on the branch `next-run`, not yet run; it changes the placement.
-- DRC ran on the 125 of 624 windows that signoff draws. A probe of the routed database found 15 router V1 cuts that stand under 23 nm corner to corner from a cell's own V1 cut (the kit's V1.S.2), mostly tap nets at the clock gates' `CLK` pins, because the technology LEF gives the router only V1's edge spacing. The first closure run had 2 such markers in its drawn windows. A repair that rerouted the nets needed a detailed route of the whole die (pin access alone took 31 min on 3 threads) and was not finished.
+- DRC: 1 marker of the kit's V1.S.2 (23 nm corner to corner between V1 cuts) in the 125 of 624 windows that signoff draws, at (222.65, 165.41): the router put a VIA12 on the M1 part of a clock gate's `CLK` pin 18 nm from that pin's own V1 cut, since the technology LEF gives V1 only its 18 nm spacing. `flow/scripts/cut_spacing.tcl` finds 12 such pairs on the whole die (15 in the second closure run). V1 obstructions 5 nm wider than the cells' own cuts, placed in the route stage before detailed routing, are on the branch `v1-spacing`; they change the route.
 - One mutant survives signoff's mutants check: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - CI took 1,203 s on the last landing, at its 20-minute aim, because the flow through placement of 77,000 instances takes about 19 minutes on 8 threads.
 - The starting utilization is 54.9% against the requirements' 54%, with the outline frozen.
-- The three flow changes for the clock-pin slew and the scan input are merged into main; their placement, clock tree and global route passed without overflow (runs/second-closure.rst, Trial of the next flow to global route), and the third closure run routes them.
+- The committed views (views/csi_capture), the lane-skew report (runs/lane-skew-report.rst) and the layout picture are those of the second closure run; `make views` has not run on the third closure run's final database.
 - Release 1.0 has not been made: the design is not signed off.
 - No limit in the locked limits file was found to misstate the requirements.
 
