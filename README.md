@@ -4,9 +4,9 @@
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The picture is the final database of the second closure run (runs/second-closure.rst), drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange.
+The design is **not signed off**. The picture is the final database of the third closure run (runs/third-closure.rst), drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange.
 
-The figures below come from the third closure run (runs/third-closure.rst) unless a row says otherwise. That run took the placement, clock trees and global route of the flow with scan inputs buffered at their pins, far-register clock buffers and leaves of at most 35 um (merged at commit `f9102b0`) through detailed routing, the timing ECO with the launching-register fix of commit `b363815`, the final report and the whole `make signoff SIGNOFF_ARGS=--record`. Its verdict was `SIGNOFF FAIL csi_capture (not signed off): 25 passed; failed: drc, slack, clocks, electrical`. Slack, clocks and electrical failed only on pending rows with no miss left under them, which were then removed: setup and hold are met at every corner in both modes, no register clock pin is over 60 ps of slew, and every port meets a buffer. One item stays open: a DRC marker of the kit's V1.S.2 in a drawn window. runs/signoff.csv is this run's record. The committed views, the lane-skew report and the layout picture are still those of the second closure run.
+The figures below come from the third closure run (runs/third-closure.rst) unless a row says otherwise. That run took the placement, clock trees and global route of the flow with scan inputs buffered at their pins, far-register clock buffers and leaves of at most 35 um (merged at commit `f9102b0`) through detailed routing, the timing ECO with the launching-register fix of commit `b363815`, the final report and the whole `make signoff SIGNOFF_ARGS=--record`. Its verdict was `SIGNOFF FAIL csi_capture (not signed off): 25 passed; failed: drc, slack, clocks, electrical`. Slack, clocks and electrical failed only on pending rows with no miss left under them, which were then removed: setup and hold are met at every corner in both modes, no register clock pin is over 60 ps of slew, and every port meets a buffer. One item stays open: a DRC marker of the kit's V1.S.2 in a drawn window. runs/signoff.csv is this run's record.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,7 +28,7 @@ The figures below come from the third closure run (runs/third-closure.rst) unles
 | SLVT share | at most 25% of cells | 5.5% (4,785 of 87,147 standard cells; own check) | runs/third-closure.rst |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 98.9% lines, 98.4% branches, 29 of 30 and 20 of 20 mutants in this run's `make signoff`; the clear order check (`make clear-order`) fails three runs on the one survivor | runs/third-closure.rst, doc/verification.rst |
 | floorplan and scan rules | outline, keep-outs, pin sides, macro orientation and regions, 16 chains | 30 of 30 on the placement of `4aefbc4` | `make check` |
-| lane skew (E2) | 40 ps a lane, 80 ps a port, from extracted parasitics | at most 7.2 ps a lane and 10.6 ps a port at SS and FF (own check and the lane-skew report) | runs/third-closure.rst |
+| lane skew (E2) | 40 ps a lane, 80 ps a port, from extracted parasitics | at most 7.2 ps a lane and 10.6 ps a port at SS and FF (own check and the lane-skew report, runs/lane-skew-report.rst) | runs/third-closure.rst |
 | scan chains | 16 chains flushed | 16 chains, 16,737 flops, every pattern returned (own check on the final database) | runs/third-closure.rst |
 
 ## RTL freeze and outline
@@ -37,14 +37,13 @@ The RTL is frozen as of commit `ccb9663`; after freeze an RTL change needs a rea
 
 ## Closed and open
 
-Closed: the specification and interface, the design review table, the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs and the clear order check, coverage in CI (`make function`), constraints for both modes and the flow's own constraints with the test controls free (doc/timing.rst), the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO by threshold-voltage swaps, the hand-off views (`make views`, doc/views.rst; the committed ones are the second closure run's and pass signoff's `rebuilt` check), the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (doc/own_checks.rst), the lane-skew report (runs/lane-skew-report.rst) and the netlist workload, the integration notes (doc/integration.rst), the outline for the limits, and the proofs: buffer clear (five tasks, `sby -f -j 4 buffer_clear.sby` on 2026-12-26, 7 min 8 s), queue order (34 tasks) and tile ownership (35 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). In the third closure run (runs/third-closure.rst) setup and hold are met at every corner in both modes with signoff's extraction, the `clk_core` tree meets its skew and insertion limits (65.4 and 308.2 ps at SS), no register clock pin is over 60 ps of slew, no pin is over the slew limit and every port meets a buffer, the drop is under 2%, and routing and LVS are clean. CI passed end to end in a fresh clone on the last landing, `aa75271`, in 1,203 s.
+Closed: the specification and interface, the design review table, the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs and the clear order check, coverage in CI (`make function`), constraints for both modes and the flow's own constraints with the test controls free (doc/timing.rst), the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO by threshold-voltage swaps, the hand-off views (`make views`, doc/views.rst; the committed ones are the third closure run's and pass signoff's `rebuilt` check), the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (doc/own_checks.rst), the lane-skew report (runs/lane-skew-report.rst) and the netlist workload, the integration notes (doc/integration.rst), the outline for the limits, and the proofs: buffer clear (five tasks, `sby -f -j 4 buffer_clear.sby` on 2026-12-26, 7 min 8 s), queue order (34 tasks) and tile ownership (35 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). In the third closure run (runs/third-closure.rst) setup and hold are met at every corner in both modes with signoff's extraction, the `clk_core` tree meets its skew and insertion limits (65.4 and 308.2 ps at SS), no register clock pin is over 60 ps of slew, no pin is over the slew limit and every port meets a buffer, the drop is under 2%, and routing and LVS are clean. CI passed end to end in a fresh clone on the last landing, `aa75271`, in 1,203 s.
 
 Open:
 - DRC: 1 marker of the kit's V1.S.2 (23 nm corner to corner between V1 cuts) in the 125 of 624 windows that signoff draws, at (222.65, 165.41): the router put a VIA12 on the M1 part of a clock gate's `CLK` pin 18 nm from that pin's own V1 cut, since the technology LEF gives V1 only its 18 nm spacing. `flow/scripts/cut_spacing.tcl` finds 12 such pairs on the whole die (15 in the second closure run). V1 obstructions 5 nm wider than the cells' own cuts, placed in the route stage before detailed routing, are on the branch `v1-spacing`; they change the route.
 - One mutant survives signoff's mutants check: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - CI took 1,203 s on the last landing, at its 20-minute aim, because the flow through placement of 77,000 instances takes about 19 minutes on 8 threads.
 - The starting utilization is 54.9% against the requirements' 54%, with the outline frozen.
-- The committed views (views/csi_capture), the lane-skew report (runs/lane-skew-report.rst) and the layout picture are those of the second closure run; `make views` has not run on the third closure run's final database.
 - Release 1.0 has not been made: the design is not signed off.
 - No limit in the locked limits file was found to misstate the requirements.
 
