@@ -180,6 +180,12 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # 40 and 63 minutes on 14 threads (runs/first-route.rst), and the remaining markers are left for the
 # ECO stage and the report.
 export DETAILED_ROUTE_END_ITERATION = 8
+# The router keeps its V1 cuts 23 nm, corner to corner, from the cells' own V1 cuts (the kit's V1.S.2), which
+# the technology LEF does not say, by V1 obstructions around those cuts (flow/scripts/route_cut_spacing.tcl);
+# the pairs left are counted on the whole die after routing (reports/route_cut_spacing.txt).
+export ROUTE_CUT_CORNER_SPACING = 0.023
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_cut_spacing.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_cut_report.tcl
 
 # final report
 # The notch's obstructions are the database's own and stay, and the SPEF is read for each corner.
