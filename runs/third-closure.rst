@@ -83,7 +83,7 @@ utilization            54.9% at the start, 58.1% final (cells and taps 13,514 um
 What is left
 ------------
 
-The DRC marker is a router VIA12 on the M1 part of the ``CLK`` pin of clock gate ``_128000__clone_1002`` (an ``ICGx8DC``), dropped from the tap net ``clock_tap_72_net`` 18 nm, corner to corner, from one of that pin's own V1 cuts. The deck's V1.S.2 asks 23 nm; the technology LEF gives V1 only its 18 nm spacing, so neither pin access nor the router sees the rule. The probe of runs/second-closure.rst, now ``flow/scripts/cut_spacing.tcl``, finds 12 such pairs on the whole die of this run (15 in the second closure run), 10 of them at clock gates' ``CLK`` pins and 2 at flops' scan-enable pins; only this one lies in a drawn window. In the second closure run every such router cut was the lower via of a VIA12 and VIA23 stack onto the pin's M1, beside the pin's own V1 to its M2 bar.
+The DRC marker is a router VIA12 on the M1 part of the ``CLK`` pin of clock gate ``_128000__clone_1002`` (an ``ICGx8DC``), dropped from the tap net ``clock_tap_72_net`` 18 nm, corner to corner, from one of that pin's own V1 cuts. The deck's V1.S.2 asks 23 nm; the technology LEF gives V1 only its 18 nm spacing, so neither pin access nor the router sees the rule. The probe of runs/second-closure.rst, now ``flow/scripts/cut_spacing.tcl``, finds 12 such pairs on the whole die of this run (15 in the second closure run), 10 of them on clock tap nets at clock gates and 2 on scan-enable nets at flops; only this one lies in a drawn window. In the second closure run every such router cut was the lower via of a VIA12 and VIA23 stack onto the pin's M1, beside the pin's own V1 to its M2 bar.
 
 The fix is in the route stage: before detailed routing, ``flow/scripts/route_cut_spacing.tcl`` gives every V1 cut of every master, pin or obstruction, a V1 obstruction 5 nm wider on each side (1,167 in 114 masters), so that a router cut at the edge spacing from it is at 23 nm from the cut; after routing, ``flow/scripts/route_cut_report.tcl`` counts the pairs left on the whole die. On the second closure run's routed database the report counts its 15 pairs. The fix changes the route's inputs, so it needs a new detailed route of this run's global route.
 
