@@ -3,7 +3,7 @@ Integration
 
 ``csi_capture`` is one flat ASAP7 block, an L-shaped outline of 254.016 x 237.6 um whose notch of 127.008 x 118.8 um at the lower left holds the chip's D-PHY receiver. It takes four camera ports on their forwarded byte clocks across the notch edges, writes frame tiles into eight SRAM banks, and streams them to the recording DMA at the right edge. The register port, timestamp, core clock and reset, and the test pins are on the top edge.
 
-The block is not signed off. Figures marked with a run come from that run and are refreshed when the design closes. Run route-to-gds (``runs/route-to-gds.rst``) is the first pass's routed database, built from commit ``6512e6d``, and the sign-off run made on it. Run second-closure (``runs/second-closure.rst``) is the routed build of the ``clk_core`` tree with parallel quadrant buffers, from the flow of commit ``3d0859f``, with a whole sign-off run. Run third-closure (``runs/third-closure.rst``) adds scan-input port buffers, far-register clock buffers, leaves of at most 35 um and the launching-register ECO (flow of commit ``b363815``), with a whole sign-off run, and the figures that name it replace the earlier ones where both exist. Figures that name route-to-gds have not been measured again since.
+The block passed the project's sign-off in run fourth-closure; release 1.0 has not been made. Figures marked with a run come from that run and are refreshed when the design closes. Run route-to-gds (``runs/route-to-gds.rst``) is the first pass's routed database, built from commit ``6512e6d``, and the sign-off run made on it. Run second-closure (``runs/second-closure.rst``) is the routed build of the ``clk_core`` tree with parallel quadrant buffers, from the flow of commit ``3d0859f``, with a whole sign-off run. Run third-closure (``runs/third-closure.rst``) adds scan-input port buffers, far-register clock buffers, leaves of at most 35 um and the launching-register ECO (flow of commit ``b363815``). Run fourth-closure (``runs/fourth-closure.rst``) routes the third's global route again with V1 obstructions around the cells' own cuts and passed the whole sign-off (``SIGNOFF PASS``, every own check passing); the figures that name it replace the earlier ones where both exist. Figures that name route-to-gds have not been measured again since.
 
 Hand-off
 --------
@@ -41,15 +41,15 @@ In ``shift`` every clock port must carry the 100 MHz test clock (10,000 ps). The
 
 A byte clock that is stopped during a core reset leaves that port cleared and waiting until the clock returns, and the other ports are not delayed.
 
-Clock-tree figures of run third-closure, from signoff's extraction, in ps:
+Clock-tree figures of run fourth-closure, from signoff's extraction, in ps:
 
 ======================================================  ==============  ==============  ======
 Figure                                                  SS              FF              Limit
 ======================================================  ==============  ==============  ======
-``clk_core`` insertion, earliest to latest sink         205.1 to 308.2  143.0 to 219.5  350
-``clk_core`` skew                                       65.4            52.5            80
-byte-clock insertion to the 36 capture flops, latest    47.7 to 51.9    28.1 to 32.9    180
-byte-clock insertion to the rest of the domain, latest  265.1 to 303.0  157.7 to 193.3  350
+``clk_core`` insertion, earliest to latest sink         205.4 to 307.7  143.0 to 218.9  350
+``clk_core`` skew                                       64.7            51.8            80
+byte-clock insertion to the 36 capture flops, latest    47.6 to 52.1    28.0 to 33.1    180
+byte-clock insertion to the rest of the domain, latest  264.6 to 303.6  157.7 to 193.8  350
 ======================================================  ==============  ==============  ======
 
 The byte-clock rows give the range of the four ports' latest arrivals.
@@ -203,7 +203,7 @@ VSS    24.68, 67.88, 111.08             154.28, 197.48, 240.68
 VSS    154.28, 197.48                   24.68, 67.88, 111.08, 154.28, 197.48, 240.68
 =====  ===============================  ===========================================
 
-That gives 27 VDD and 21 VSS points. With them, the drop in run third-closure is 1.79% (12.6 mV) on VDD and 1.95% (13.6 mV) on VSS against 3% a rail, for 50.89 mW at TT (31.97 mW in the SRAMs, 10.12 mW in the clock network, 1.73 mW leakage). The analysis adds 2.5 mW for each bank and 0.8 mW for each port buffer to what the SRAMs' Liberty views charge. The SRAM figures rest on typical-only views and are estimates. The 3% is the drop within the block alone, and the chip's own drop to these points adds to it.
+That gives 27 VDD and 21 VSS points. With them, the drop in run fourth-closure is 1.79% (12.5 mV) on VDD and 1.95% (13.6 mV) on VSS against 3% a rail, for 50.88 mW at TT (31.97 mW in the SRAMs, 10.11 mW in the clock network, 1.73 mW leakage). The analysis adds 2.5 mW for each bank and 0.8 mW for each port buffer to what the SRAMs' Liberty views charge. The SRAM figures rest on typical-only views and are estimates. The 3% is the drop within the block alone, and the chip's own drop to these points adds to it.
 
 Macros
 ------
@@ -220,22 +220,24 @@ Banks with even numbers are mirrored (MY) and odd ones are not (R0), so that the
 Known limits and open items
 ---------------------------
 
-The release is the state of run third-closure, whose whole sign-off run ended ``SIGNOFF FAIL``. Setup, hold, clocks and electrical failed there only on pending rows with nothing left under them, which were removed; one item is open and in ``signoff/pending`` with its figure:
+The state described is that of run fourth-closure, whose whole ``make signoff`` ended ``SIGNOFF PASS`` with every own check passing and nothing in ``signoff/pending``:
 
 =======================  ============================================================================================
-Item                     State in run third-closure
+Item                     State in run fourth-closure
 =======================  ============================================================================================
-DRC                      1 marker of the kit's V1.S.2 on the 125 of 624 windows drawn: a router VIA12 18 nm, corner to corner, from a clock gate's own ``CLK``-pin V1 cut, which the technology LEF's V1 spacing does not forbid. The whole die holds 12 such pairs.
-setup                    met at SS, TT and FF in both modes with sign-off's extraction, +6.2 ps at SS.
-hold                     met at SS, TT and FF in both modes, +4.6 ps at FF.
-clock-pin slew           at most 46.8 ps at TT against 60; port skew passes.
-scan inputs              every port, each scan input too, meets a buffer.
+setup                    met at SS, TT and FF in both modes with sign-off's extraction, +5.7 ps at SS.
+hold                     met at SS, TT and FF in both modes, +2.0 ps at FF and +3.9 ps at TT, worst on ``scan_in[7]`` to its chain's first flop.
+clock-pin slew           at most 47.4 ps at TT against 60; port skew passes.
+DRC                      clean on the 125 of 624 windows drawn; no router V1 cut under 23 nm from a cell's own cut on the whole die.
 =======================  ============================================================================================
+
+That run reused the stages up to global routing of run third-closure; a ``make signoff`` from a clean checkout has not been run.
 
 Other limits of the release:
 
 * DRC was run on the 125 of 624 windows that sign-off draws, not on the whole die. LVS compares metal and vias to the cells' pins, because ASAP7 has no LVS deck, and ASAP7 has no antenna rules.
 * The SRAM macros have typical-only Liberty views and empty GDS. Their timing and power figures are estimates.
-* ``make views`` builds the LEF abstract, the Liberty models at SS and FF, the constraints and the hashes of the GDS, the netlist and the SPEF from the final database of a sign-off run (doc/views.rst). Those committed are run third-closure's, which is not signed off.
+* ``make views`` builds the LEF abstract, the Liberty models at SS and FF, the constraints and the hashes of the GDS, the netlist and the SPEF from the final database of a sign-off run (doc/views.rst). Those committed are run fourth-closure's.
 * The scan chain order above is that of the placement stage; the clock-tree stage reorders each chain by clock arrival (runs/clock-tree-rebuild.rst), and ``scan_chains.txt`` of the final database lists the order that was built.
-* DRC was judged on the windows that sign-off draws. ``flow/scripts/cut_spacing.tcl`` finds 12 router V1 cuts in run third-closure under 23 nm, corner to corner, from a cell's own V1 cut (the kit's V1.S.2), which the router cannot see; one of them lies in a drawn window.
+* DRC was judged on the windows that sign-off draws. The route stage keeps router V1 cuts 23 nm from the cells' own V1 cuts (the kit's V1.S.2, which the technology LEF does not carry) and counts such pairs on the whole die: none in run fourth-closure. Other rules are not known outside the drawn windows.
+* Hold at FF has 2.0 ps of margin in the block alone; flat timing at the top can read hold inside a block a few ps worse.

@@ -132,3 +132,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0
      - 0 router markers; 28,308 violations after the first iteration, 65 min to route; DRC 1 V1.S.2 marker on 125 of 624 windows; LVS clean
      - 13,514 + 12,172 um2 cells with taps and macros (58.1%), 87,147 cells without taps and fill
+   * - fourth-closure.rst, V1 obstructions in the route stage; whole signoff
+     - as the row above
+     - detailed route of the third closure run's global route (7 iterations), voltage-swap ECO, final report and GDS, ``make signoff --record``: SIGNOFF PASS
+     - +5.7 ps (signoff's extraction, SS; every corner met)
+     - 0
+     - met at SS, TT and FF in both modes, +2.0 ps at FF
+     - 0
+     - 0 router markers; 27,961 violations after the first iteration, 75 min to route; 0 V1 pairs under 23 nm on the whole die; DRC clean on 125 of 624 windows; LVS clean
+     - 13,514 + 12,172 um2 cells with taps and macros (58.1%), 87,147 cells without taps and fill

@@ -4,32 +4,32 @@
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The picture is the final database of the third closure run (runs/third-closure.rst), drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange.
+The design passes the project's sign-off: in the fourth closure run (runs/fourth-closure.rst) `make signoff SIGNOFF_ARGS=--record` ended `SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and every own check passed (`make signoff passed`). That run was made in the working tree of commit `8c36ab2` on a build whose stages up to global routing came from the third closure run with unchanged inputs; a `make signoff` from a clean checkout has not yet been run, and release 1.0 has not been made. The picture is that run's final database, drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange. runs/clock-tree.png shows its `clk_core` tree (`make clock-picture`).
 
-The figures below come from the third closure run (runs/third-closure.rst) unless a row says otherwise. That run took the placement, clock trees and global route of the flow with scan inputs buffered at their pins, far-register clock buffers and leaves of at most 35 um (merged at commit `f9102b0`) through detailed routing, the timing ECO with the launching-register fix of commit `b363815`, the final report and the whole `make signoff SIGNOFF_ARGS=--record`. Its verdict was `SIGNOFF FAIL csi_capture (not signed off): 25 passed; failed: drc, slack, clocks, electrical`. Slack, clocks and electrical failed only on pending rows with no miss left under them, which were then removed: setup and hold are met at every corner in both modes, no register clock pin is over 60 ps of slew, and every port meets a buffer. One item stays open: a DRC marker of the kit's V1.S.2 in a drawn window. runs/signoff.csv is this run's record.
+The figures below come from the fourth closure run unless a row says otherwise. It took the third closure run's global route (scan inputs buffered at their pins, far-register clock buffers, leaves of at most 35 um) through a detailed route with V1 obstructions around the cells' own V1 cuts (merged at commit `12445c7`), the timing ECO with the launching-register fix of commit `b363815`, the final report and the whole sign-off. runs/signoff.csv is its record, and the committed views, runs/lane-skew-report.rst and the pictures are its own.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.9 ps) | setup met at SS, TT and FF in both modes with signoff's extraction, +6.2 ps at SS | runs/third-closure.rst |
-| hold at SS, TT and FF | 0 ps | met at every corner in both modes: +8.4 ps at SS, +7.0 ps at TT, +4.6 ps at FF (the second closure run missed by 0.6 ps at FF on one SRAM input) | runs/third-closure.rst |
-| clk_core insertion and skew | 350 ps and 80 ps | insertion 308.2 ps at SS and 219.5 ps at FF, skew 65.4 ps and 52.5 ps (own check, signoff's extraction); the first closure run had 388.4 ps and 134.4 ps at SS | runs/third-closure.rst |
-| byte-clock insertion, capture flops and rest of domain | 180 ps and 350 ps | at most 51.9 ps and 303.0 ps at SS for the four byte clocks (own check, signoff's extraction) | runs/third-closure.rst |
-| clock-pin slew and port skew (signoff) | 60 ps, 44.4 ps | every item passes: clock-pin slew at most 46.8 ps at TT (105.1 ps in the second closure run), `clk_core` port skew 22.3 ps | runs/third-closure.rst |
-| sustained workload (E3) | at least 270 words per 1000 core cycles, no overflow | 276.0 on the RTL; 276.0 on this run's final netlist with zero delay (build 7 min, run 5 s) | `make function`; `make signoff` (doc/own_checks.rst), runs/third-closure.rst |
-| instances | planned about 77,000 synthesized (doc/specification.rst, Sizing); signoff's size check allows the synthesized netlist 1.5 times the limits' `cells` (100,000) | 70,078 cells after synthesis by signoff's count with buffers and ties aside, which the size check passes; 87,147 standard cells without taps and fill in the final database | runs/clock-rework.rst, runs/third-closure.rst |
+| core clock | 1.125 GHz (888.9 ps) | setup met at SS, TT and FF in both modes with signoff's extraction, +5.7 ps at SS | runs/fourth-closure.rst |
+| hold at SS, TT and FF | 0 ps | met at every corner in both modes: +5.2 ps at SS, +3.9 ps at TT, +2.0 ps at FF | runs/fourth-closure.rst |
+| clk_core insertion and skew | 350 ps and 80 ps | insertion 307.7 ps at SS and 218.9 ps at FF, skew 64.7 ps and 51.8 ps (own check, signoff's extraction); the first closure run had 388.4 ps and 134.4 ps at SS | runs/fourth-closure.rst |
+| byte-clock insertion, capture flops and rest of domain | 180 ps and 350 ps | at most 52.1 ps and 303.6 ps at SS for the four byte clocks (own check, signoff's extraction) | runs/fourth-closure.rst |
+| clock-pin slew and port skew (signoff) | 60 ps, 44.4 ps | every item passes: clock-pin slew at most 47.4 ps at TT (105.1 ps in the second closure run), `clk_core` port skew 21.7 ps | runs/fourth-closure.rst |
+| sustained workload (E3) | at least 270 words per 1000 core cycles, no overflow | 276.0 on the RTL; 276.0 on this run's final netlist with zero delay (build 8 min 22 s, run 4 s) | `make function`; `make signoff` (doc/own_checks.rst), runs/fourth-closure.rst |
+| instances | planned about 77,000 synthesized (doc/specification.rst, Sizing); signoff's size check allows the synthesized netlist 1.5 times the limits' `cells` (100,000) | 70,078 cells after synthesis by signoff's count with buffers and ties aside, which the size check passes; 87,147 standard cells without taps and fill in the final database | runs/clock-rework.rst, runs/fourth-closure.rst |
 | starting utilization | 54% of the L | 54.9%, the frozen outline's figure, held within a point by the floorplan check; the outline was frozen at that figure from the measured area, so the 54% of the requirements is not met exactly | runs/clock-rework.rst |
-| final utilization | | 58.1% (cells and taps 13,514 um2, macros 12,172 um2) | runs/third-closure.rst |
-| global-route overflow, router markers | 0 | 0 overflow; 0 router markers after 7 iterations (65 min on 14 threads) | runs/third-closure.rst |
-| power | | 50.89 mW at TT on the workload, 10.12 mW of it in the clock network (54.63 and 13.65 mW in the first pass) | runs/third-closure.rst |
-| static IR drop | 3% a rail | 1.79% on VDD, 1.95% on VSS | runs/third-closure.rst |
-| DRC, LVS, antenna | clean | DRC: 1 V1.S.2 marker on the 125 of 624 windows that signoff draws, a router VIA12 18 nm from a clock gate's own CLK-pin V1 cut (12 such pairs on the whole die by `flow/scripts/cut_spacing.tcl`); LVS of metal and vias to the cells' pins clean (ASAP7 has no LVS deck); signoff's routing check without a marker; ASAP7 has no antenna rules | runs/third-closure.rst |
-| electrical (signoff) | 0.32 ns slew, port buffers | no pin over 0.32 ns (worst 0.306 ns); every port meets a buffer | runs/third-closure.rst |
-| logic (signoff) | equivalence, RTL, gate simulation, crossings, structure | every one passes on this run's final netlist | runs/third-closure.rst |
-| SLVT share | at most 25% of cells | 5.5% (4,785 of 87,147 standard cells; own check) | runs/third-closure.rst |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 98.9% lines, 98.4% branches, 29 of 30 and 20 of 20 mutants in this run's `make signoff`; the clear order check (`make clear-order`) fails three runs on the one survivor | runs/third-closure.rst, doc/verification.rst |
+| final utilization | | 58.1% (cells and taps 13,514 um2, macros 12,172 um2) | runs/fourth-closure.rst |
+| global-route overflow, router markers | 0 | 0 overflow; 0 router markers after 7 iterations (75 min on 14 threads) | runs/third-closure.rst, runs/fourth-closure.rst |
+| power | | 50.88 mW at TT on the workload, 10.11 mW of it in the clock network (54.63 and 13.65 mW in the first pass) | runs/fourth-closure.rst |
+| static IR drop | 3% a rail | 1.79% on VDD, 1.95% on VSS | runs/fourth-closure.rst |
+| DRC, LVS, antenna | clean | DRC clean on the 125 of 624 windows that signoff draws; no router V1 cut under 23 nm, corner to corner, from a cell's own V1 cut on the whole die (the route stage's count; the third closure run had 12 and one V1.S.2 marker); LVS of metal and vias to the cells' pins clean (ASAP7 has no LVS deck); signoff's routing check without a marker; ASAP7 has no antenna rules | runs/fourth-closure.rst |
+| electrical (signoff) | 0.32 ns slew, port buffers | no pin over 0.32 ns (worst 0.310 ns); every port meets a buffer | runs/fourth-closure.rst |
+| logic (signoff) | equivalence, RTL, gate simulation, crossings, structure | every one passes on this run's final netlist | runs/fourth-closure.rst |
+| SLVT share | at most 25% of cells | 5.5% (4,786 of 87,147 standard cells; own check) | runs/fourth-closure.rst |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 10 of 10 runs, 98.9% lines, 98.4% branches, 29 of 30 and 20 of 20 mutants in this run's `make signoff`; the clear order check (`make clear-order`) fails three runs on the one survivor | runs/fourth-closure.rst, doc/verification.rst |
 | floorplan and scan rules | outline, keep-outs, pin sides, macro orientation and regions, 16 chains | 30 of 30 on the placement of `4aefbc4` | `make check` |
-| lane skew (E2) | 40 ps a lane, 80 ps a port, from extracted parasitics | at most 7.2 ps a lane and 10.6 ps a port at SS and FF (own check and the lane-skew report, runs/lane-skew-report.rst) | runs/third-closure.rst |
-| scan chains | 16 chains flushed | 16 chains, 16,737 flops, every pattern returned (own check on the final database) | runs/third-closure.rst |
+| lane skew (E2) | 40 ps a lane, 80 ps a port, from extracted parasitics | at most 7.2 ps a lane and 10.6 ps a port at SS and FF (own check and the lane-skew report, runs/lane-skew-report.rst) | runs/fourth-closure.rst |
+| scan chains | 16 chains flushed | 16 chains, 16,737 flops, every pattern returned (own check on the final database) | runs/fourth-closure.rst |
 
 ## RTL freeze and outline
 
@@ -37,14 +37,16 @@ The RTL is frozen as of commit `ccb9663`; after freeze an RTL change needs a rea
 
 ## Closed and open
 
-Closed: the specification and interface, the design review table, the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs and the clear order check, coverage in CI (`make function`), constraints for both modes and the flow's own constraints with the test controls free (doc/timing.rst), the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO by threshold-voltage swaps, the hand-off views (`make views`, doc/views.rst; the committed ones are the third closure run's and pass signoff's `rebuilt` check), the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (doc/own_checks.rst), the lane-skew report (runs/lane-skew-report.rst) and the netlist workload, the integration notes (doc/integration.rst), the outline for the limits, and the proofs: buffer clear (five tasks, `sby -f -j 4 buffer_clear.sby` on 2026-12-26, 7 min 8 s), queue order (34 tasks) and tile ownership (35 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). In the third closure run (runs/third-closure.rst) setup and hold are met at every corner in both modes with signoff's extraction, the `clk_core` tree meets its skew and insertion limits (65.4 and 308.2 ps at SS), no register clock pin is over 60 ps of slew, no pin is over the slew limit and every port meets a buffer, the drop is under 2%, and routing and LVS are clean. CI passed end to end in a fresh clone on the last landing, `aa75271`, in 1,203 s.
+Closed: the specification and interface, the design review table, the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs and the clear order check, coverage in CI (`make function`), constraints for both modes and the flow's own constraints with the test controls free (doc/timing.rst), the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO by threshold-voltage swaps, the hand-off views (`make views`, doc/views.rst; the committed ones are the fourth closure run's and pass signoff's `rebuilt` check), the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (doc/own_checks.rst), the lane-skew report (runs/lane-skew-report.rst) and the netlist workload, the integration notes (doc/integration.rst), the outline for the limits, and the proofs: buffer clear (five tasks, `sby -f -j 4 buffer_clear.sby` on 2026-12-26, 7 min 8 s), queue order (34 tasks) and tile ownership (35 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Closure (runs/first-closure.rst to runs/fourth-closure.rst): in the fourth closure run the whole `make signoff` passed, `SIGNOFF PASS` with every check of both modes at SS, TT and FF, and every own check, including the `clk_core` tree's skew and insertion (64.7 and 307.7 ps at SS), the byte clocks, lane skew, SLVT share, utilization, scan shift and the four-state reset. CI passed end to end in a fresh clone on the last landing, `02bddf8`, in 1,165 s.
 
 Open:
-- DRC: 1 marker of the kit's V1.S.2 (23 nm corner to corner between V1 cuts) in the 125 of 624 windows that signoff draws, at (222.65, 165.41): the router put a VIA12 on the M1 part of a clock gate's `CLK` pin 18 nm from that pin's own V1 cut, since the technology LEF gives V1 only its 18 nm spacing. `flow/scripts/cut_spacing.tcl` finds 12 such pairs on the whole die (15 in the second closure run). V1 obstructions 5 nm wider than the cells' own cuts, placed in the route stage before detailed routing, are on the branch `v1-spacing`; they change the route.
+- `make signoff` has not been run from a clean checkout. The passing run reused the stages up to global routing of the third closure run, whose inputs had not changed; the stage times measured in these runs add up to 3 h 14 min without synthesis and floorplan (placement 18 min on 8 threads, clock trees 13 min, global route 14 min and detailed route 65 to 75 min on 14 threads, ECO and final stage 17 min, `make signoff` 57 min with the own checks).
+- DRC is judged by signoff on 125 of the die's 624 windows. The V1 corner rule (V1.S.2) is counted on the whole die by the route stage (0 pairs); the other rules are not known outside the drawn windows.
+- Hold at FF is met by 2.0 ps (`scan_in[7]` to its chain's first flop) and at TT by 3.9 ps. The flow's hold margin left little: in flat timing at a chip's top, hold inside a block can read a few ps worse than in the block alone, and this block leaves less than that.
 - One mutant survives signoff's mutants check: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
-- CI took 1,203 s on the last landing, at its 20-minute aim, because the flow through placement of 77,000 instances takes about 19 minutes on 8 threads.
+- CI took 1,165 s on the last landing, near its 20-minute aim, because the flow through placement of 77,000 instances takes about 19 minutes on 8 threads.
 - The starting utilization is 54.9% against the requirements' 54%, with the outline frozen.
-- Release 1.0 has not been made: the design is not signed off.
+- Release 1.0 has not been made: it needs the verdict of a `make signoff` from a clean checkout of the release commit and `signoff run --release` on that build.
 - No limit in the locked limits file was found to misstate the requirements.
 
 ## Documents
