@@ -146,43 +146,45 @@ The constraints set no ``set_max_transition -clock_path``, so the design has no 
 Results
 -------
 
-The results below come from ``make signoff`` on the final database of the run in ``runs/route-to-gds.rst`` (``6_final.odb``, after detailed routing and fill), with the floorplan database (``2_floorplan.odb``) as the start and the parasitics that the sign-off run of the same command extracted (``SS.spef`` and ``FF.spef``). The SRAM timing rests on its typical view.
+The results below come from ``make signoff`` on the final database of the run in ``runs/fourth-closure.rst`` (``6_final.odb``, after detailed routing, the timing ECO and fill), with the floorplan database (``2_floorplan.odb``) as the start and the parasitics that the sign-off run of the same command extracted (``SS.spef`` and ``FF.spef``). The SRAM timing rests on its typical view.
 
 ================  ======  ===========================================================================================
 Check             Result  Figures
 ================  ======  ===========================================================================================
 four-state reset  PASS    0 of 22 control outputs and 0 of 24 SRAM control pins unknown over 2,000 core cycles
 scan shift        PASS    16 chains of 88 to 1,380 flops (16,737 in all) returned their 96-bit patterns
-clock trees       FAIL    ``clk_core`` skew and insertion at both corners (table below)
-lane skew         PASS    at most 6.9 ps in a lane and 11.0 ps in a port at SS, 7.1 ps and 11.5 ps at FF
-SLVT share        PASS    4,047 of 108,475 standard cells, 3.7%
-utilization       PASS    starting 54.9% (cells and taps 12,097 um2, macros 12,172 um2, core 44,208 um2); final 62.5% (cells and taps 15,441 um2)
+clock trees       PASS    every figure within its limit at both corners (table below)
+lane skew         PASS    at most 7.2 ps in a lane and 10.4 ps in a port at SS, 7.2 ps and 10.6 ps at FF
+lane-skew report  PASS    the same figures, written to runs/lane-skew-report.rst
+netlist workload  PASS    276.0 words per 1000 core cycles on the final netlist, no overflow
+SLVT share        PASS    4,786 of 87,147 standard cells, 5.5%
+utilization       PASS    starting 54.9% (cells and taps 12,097 um2, macros 12,172 um2, core 44,208 um2); final 58.1% (cells and taps 13,514 um2)
 ================  ======  ===========================================================================================
 
 ==================================================  ==================  ==================  ======
 Clock-tree figure                                   SS                  FF                  Limit
 ==================================================  ==================  ==================  ======
-``clk_core`` skew, 15,185 sinks with 12 SRAM pins   129.5 ps            108.1 ps            80 ps
-``clk_core`` insertion                              580.2 ps            391.0 ps            350 ps
-``rx_byteclkN`` insertion to the capture flops      47.7 to 51.7 ps     28.0 to 33.4 ps     180 ps
-``rx_byteclkN`` insertion to the rest, 334 sinks    267.5 to 315.0 ps   163.8 to 208.9 ps   350 ps
+``clk_core`` skew, 15,191 sinks with 12 SRAM pins   64.7 ps             51.8 ps             80 ps
+``clk_core`` insertion                              307.7 ps            218.9 ps            350 ps
+``rx_byteclkN`` insertion to the capture flops      47.6 to 52.1 ps     28.0 to 33.1 ps     180 ps
+``rx_byteclkN`` insertion to the rest, 334 sinks    264.6 to 303.6 ps   157.7 to 193.8 ps   350 ps
 ==================================================  ==================  ==================  ======
 
-The ``clk_core`` tree misses both limits at both corners; ``runs/clock-rework.rst`` and ``runs/route-to-gds.rst`` record why. The byte-clock domains are now inside their limits at both corners, with the SRAM write clocks hung on register leaves after the tree.
+The first pass (``runs/route-to-gds.rst``) had 129.5 ps of skew and 580.2 ps of insertion at SS; ``runs/clock-tree-rebuild.rst`` to ``runs/second-closure.rst`` record the tree's rebuild.
 
-The spoilt inputs were last run on the clock-tree database of ``runs/clock-trees.rst`` (``4_cts.odb`` as ``OWN_FINAL``, ``2_4_floorplan_pdn.odb`` as ``OWN_START``, the placement estimate), not yet on the final database.
-
-Every spoilt input failed its check, with every expected line:
+``make own-checks-bad`` ran on the same final database, and every spoilt input failed its check with every expected line (``every own check failed its spoilt input as expected``):
 
 ================  ===================================================================================================
 Spoilt input      Failure
 ================  ===================================================================================================
-x_after_reset     3 of 22 control outputs (``out_desc``, ``out_last``, ``irq``) and 20 of 24 SRAM control pins unknown
-scan_shift        chain 12 alone, 52 of 96 bits wrong
-clock_tree        ``rx_byteclk2`` capture insertion 351.8 ps at SS (51.4 ps unspoilt), ``clk_core`` skew 340.9 ps (193.4 ps)
-lane_skew         port 1 lane 1 209.5 ps at SS and 106.4 ps at FF, port 1 209.7 ps and 106.7 ps, every other lane as unspoilt
-slvt_share        93,258 of 93,566 cells SLVT, 99.7%
+x_after_reset     3 of 22 control outputs and 20 of 24 SRAM control pins unknown
+scan_shift        chain 12 alone (``rx_byteclk1``, 369 flops), 96 of 96 bits wrong
+clock_tree        ``clk_core`` skew 316.4 ps at SS and 168.9 ps at FF, insertion 565.4 ps at SS, ``rx_byteclk2`` capture insertion 353.7 ps at SS and 180.8 ps at FF
+lane_skew         port 1 lane 1 spread 208.9 ps at SS and 105.7 ps at FF, port 1 the same
+lane_skew_report  refused the floorplan database, which the sign-off run did not extract
+netlist_workload  the workload on the netlist with two lane bits swapped did not pass (``BENCH FAIL``)
+slvt_share        86,833 of 87,147 cells SLVT, 99.6%
 utilization       starting 28.1% with the logic removed, and the missing final database
 ================  ===================================================================================================
 
-On the clock-tree database the ``clk_core`` skew already fails unspoilt, so there only the ``rx_byteclk2`` capture figure tells the spoilt clock case apart. At FF that figure rose from 31.0 ps to 179.7 ps, just inside its limit. Without the extraction, the lane check with its default parasitics failed at both corners on the missing ``SS.spef`` and ``FF.spef``.
+The clock and lane cases are judged with the placement estimate, since signoff's extraction is of the unspoilt layout.
