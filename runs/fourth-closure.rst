@@ -102,3 +102,9 @@ utilization            54.9% at the start, 58.1% final (cells and taps 13,514 um
 The whole ``make signoff`` took 56 min 35 s with the own checks, at a peak of 11.2 GB, and ended ``make signoff passed``. It ran in the working tree of commit ``8c36ab2``, on a build whose stages up to global routing were those of the third closure run, kept because their inputs' content had not changed; a ``make signoff`` from a clean checkout, which builds every stage, has not been run. ``signoff run`` draws 125 of the die's 624 DRC windows; the V1 corner rule is counted on the whole die by the route stage, the other rules only in the drawn windows.
 
 ``make own-checks-bad`` on the same final database then took each own check's spoilt input, and every check failed on it with the expected lines (doc/own_checks.rst). ``make check-floorplan`` (30 of 30 rules, and its spoilt database failed) and ``make early`` (5 passed) ran on this build's placement, as CI runs them.
+
+``signoff run signoff/csi_capture.toml --release --out build/signoff/release -j 8`` on the same build, from 02:49 (beside the own checks and their spoilt inputs) to 03:38, 49 min::
+
+    SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its ``record`` check, which compares runs/signoff.csv with the run's figures, passed too. It drew the same 125 DRC windows. This build is not a clean checkout's, so it is not yet the release build.

@@ -4,7 +4,7 @@
 
 ![layout](runs/layout.png)
 
-The design passes the project's sign-off: in the fourth closure run (runs/fourth-closure.rst) `make signoff SIGNOFF_ARGS=--record` ended `SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and every own check passed (`make signoff passed`). That run was made in the working tree of commit `8c36ab2` on a build whose stages up to global routing came from the third closure run with unchanged inputs; a `make signoff` from a clean checkout has not yet been run, and release 1.0 has not been made. The picture is that run's final database, drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange. runs/clock-tree.png shows its `clk_core` tree (`make clock-picture`).
+The design passes the project's sign-off: in the fourth closure run (runs/fourth-closure.rst) `make signoff SIGNOFF_ARGS=--record` ended `SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and every own check passed (`make signoff passed`); `signoff run --release` on the same build ended `SIGNOFF PASS csi_capture: 30 passed`. That run was made in the working tree of commit `8c36ab2` on a build whose stages up to global routing came from the third closure run with unchanged inputs; a `make signoff` from a clean checkout has not yet been run, and release 1.0 has not been made. The picture is that run's final database, drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange. runs/clock-tree.png shows its `clk_core` tree (`make clock-picture`).
 
 The figures below come from the fourth closure run unless a row says otherwise. It took the third closure run's global route (scan inputs buffered at their pins, far-register clock buffers, leaves of at most 35 um) through a detailed route with V1 obstructions around the cells' own V1 cuts (merged at commit `12445c7`), the timing ECO with the launching-register fix of commit `b363815`, the final report and the whole sign-off. runs/signoff.csv is its record, and the committed views, runs/lane-skew-report.rst and the pictures are its own.
 
@@ -46,7 +46,7 @@ Open:
 - One mutant survives signoff's mutants check: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - CI took 1,165 s on the last landing, near its 20-minute aim, because the flow through placement of 77,000 instances takes about 19 minutes on 8 threads.
 - The starting utilization is 54.9% against the requirements' 54%, with the outline frozen.
-- Release 1.0 has not been made: it needs the verdict of a `make signoff` from a clean checkout of the release commit and `signoff run --release` on that build.
+- Release 1.0 has not been made: it needs the verdict of a `make signoff` from a clean checkout of the release commit, and `signoff run --release` on that build (on the fourth closure run's build it passed).
 - No limit in the locked limits file was found to misstate the requirements.
 
 ## Documents
