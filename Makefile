@@ -75,7 +75,13 @@ run_own_checks = mkdir -p $(OWN_OUT); \
 
 .PHONY: own-checks own-checks-bad
 
+# signoff's rebuilt check, which runs first, compares the committed views with those built from this final
+# database, and a clean build has none yet: a partial run extracts the final database and reads its GDS and
+# constraints (which scripts/view_sources.py requires), make views builds the views from it, and the whole run,
+# which empties its folder first, then judges everything.
 signoff: $(FINAL) $(RESULTS)/2_floorplan.odb
+	signoff run $(CONFIG) --only lock,parasitics,lvs,sdc --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	$(MAKE) views
 	@failed=""; signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=" signoff"; \
 	$(run_own_checks) \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
