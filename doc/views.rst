@@ -9,7 +9,7 @@ Views
 =================================================  =====================  ==========================================================================
 File                                               View                   Made from
 =================================================  =====================  ==========================================================================
-``csi_capture.gds.gz``                             layout                 the flow's ``6_final.gds``, compressed with ``gzip -n``
+``csi_capture.gds.gz``                             layout                 the flow's ``6_final.gds`` with its dates zeroed, compressed with ``gzip -n``
 ``csi_capture.v.gz``                               netlist                ``layout/final.v`` of the sign-off run, without physical cells
 ``csi_capture.SS.spef.gz``, ``.FF.spef.gz``        parasitics             ``parasitics/SS.spef`` and ``FF.spef`` of the sign-off run
 ``csi_capture.lef``                                abstract               ``scripts/write_abstract.tcl`` on ``6_final.odb``
@@ -21,7 +21,7 @@ File                                               View                   Made f
 
 Before any view is written, ``scripts/view_sources.py`` compares the SHA-256 of ``6_final.odb``, ``6_final.gds`` and both SDC files with the inputs that the sign-off run lists in its ``report.json``. A difference or a missing file stops ``make views``, and the run's verdict is printed. The command does not list the crossings file among its inputs, so that file is taken from the checkout. Each view is rebuilt only when the content of its sources or its script changes. The committed views are those of the fourth closure run (runs/fourth-closure.rst), which passed the whole sign-off; they serve the ``rebuilt`` check and integration, and become the hand-off views with release 1.0, which needs a sign-off run from a clean checkout.
 
-No compressed view is committed (``VIEWS_COMMIT_LIMIT`` is 0): a routed layout, its netlist and its parasitics are rebuilt from the repository, and ``csi_capture.sha256`` keeps the hash of each with a comment that names it. The GDS line of the record equals the hash of ``6_final.gds`` in the sign-off report. ASAP7 has one set of extraction rules, so the SS and FF parasitics are equal. In the GDS both SRAM masters are empty cells, because the kit's ``fakeram`` macros have an abstract only.
+No compressed view is committed (``VIEWS_COMMIT_LIMIT`` is 0): a routed layout, its netlist and its parasitics are rebuilt from the repository, and ``csi_capture.sha256`` keeps the hash of each with a comment that names it. The GDS line of the record is the hash of ``6_final.gds`` with the dates of its library and structures zeroed (``scripts/gds_zero_times.py``); every other byte is the flow's. ASAP7 has one set of extraction rules, so the SS and FF parasitics are equal. In the GDS both SRAM masters are empty cells, because the kit's ``fakeram`` macros have an abstract only.
 
 Abstract
 --------
@@ -60,7 +60,7 @@ PHY pins
 Rebuilt views
 -------------
 
-``signoff/csi_capture.toml`` names every committed view under ``[[rebuilt]]``, against the one in ``$work/views/csi_capture/``. The sign-off run then fails where a committed view differs from the one built from the run's database. The views are byte-reproducible for the same sources: ``gzip -n`` leaves out the file name and time, the SPEF's date line is blanked, and the abstract and the models carry no date. Two builds from the route-to-GDS run gave equal bytes for every view. The record holds hashes of the uncompressed content, which do not depend on the version of gzip. The GDS is the flow's file as written, with the time of writing in its headers, so its hash holds for that run's GDS only and a new flow run gives a new one.
+``signoff/csi_capture.toml`` names every committed view under ``[[rebuilt]]``, against the one in ``$work/views/csi_capture/``. The sign-off run then fails where a committed view differs from the one built from the run's database. The views are byte-reproducible for the same sources: ``gzip -n`` leaves out the file name and time, the SPEF's date line is blanked, and the abstract and the models carry no date. Two builds from the route-to-GDS run gave equal bytes for every view. The record holds hashes of the uncompressed content, which do not depend on the version of gzip. KLayout writes the time of writing into the stream's library and structure records, and nothing else in it changes between runs: on the fourth closure run's final database, a second ``def2stream.py`` run gave a stream that differed from ``6_final.gds`` in 1,530 bytes, all of them in those dates, and after ``scripts/gds_zero_times.py`` both had the same SHA-256. The view is therefore the stream with those dates zeroed, and a new flow run of the same layout gives the same hash. The script fails on a stream that is cut off or does not start with HEADER and end with ENDLIB; it was seen to fail on the first 100,000 bytes of the GDS and on a text file.
 
 =======================  ===========================================  ==========================================
 Variable                 Meaning                                      Default
@@ -71,6 +71,6 @@ Variable                 Meaning                                      Default
 ``VIEWS_CONSTRAINTS``    folder of the SDC and crossings files        ``constraints``
 ``VIEWS_BUILD``          built views                                  ``build/flow/views/csi_capture``
 ``VIEWS_DIR``            committed views                              ``views/csi_capture``
-``VIEWS_COMMIT_LIMIT``   largest compressed view committed, bytes     20000000
+``VIEWS_COMMIT_LIMIT``   largest compressed view committed, bytes     0
 ``VIEWS_THREADS``        threads of each timing-model session         1
 =======================  ===========================================  ==========================================

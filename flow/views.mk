@@ -28,9 +28,11 @@ $(VIEW_KEY): FORCE
 
 # layout, netlist and parasitics
 # The SPEF's date line is blanked, so that a new extraction of the same layout gives the same view.
-$(VIEWS_BUILD)/csi_capture.gds.gz: $(VIEW_KEY)
+# The GDS's library and structure dates, the time of writing, are zeroed, so that a new flow run of the same
+# layout gives the same view.
+$(VIEWS_BUILD)/csi_capture.gds.gz: $(VIEW_KEY) scripts/gds_zero_times.py
 	@mkdir -p $(dir $@)
-	gzip -n -c $(VIEWS_GDS) > $@.part && mv $@.part $@
+	set -o pipefail; python3 scripts/gds_zero_times.py $(VIEWS_GDS) | gzip -n -c > $@.part && mv $@.part $@
 
 $(VIEWS_BUILD)/csi_capture.v.gz: $(VIEW_KEY)
 	@mkdir -p $(dir $@)
