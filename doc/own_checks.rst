@@ -26,7 +26,7 @@ Make targets
 =========================  ===========================================================================================
 Target                     Action
 =========================  ===========================================================================================
-``make signoff``           builds the flow to ``6_final.odb`` and its GDS (the ``final`` target of ``flow/flow.mk``), runs ``signoff run signoff/csi_capture.toml --out build/signoff/csi_capture``, then every own check on the final database with signoff's extracted parasitics
+``make signoff``           builds the flow to ``6_final.odb`` and its GDS (the ``final`` target of ``flow/flow.mk``), extracts it with a partial ``signoff run`` (``lock``, ``parasitics``, ``lvs``, ``sdc``), builds the views from that (``make views``), runs the whole ``signoff run signoff/csi_capture.toml --out build/signoff/csi_capture``, then every own check on the final database with signoff's extracted parasitics
 ``make own-checks``        every own check on the existing databases and extraction
 ``make own-checks-bad``    every spoilt input, each followed by its check
 =========================  ===========================================================================================

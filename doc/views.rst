@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-Chip integration receives ``csi_capture`` as views of the final database of one sign-off run: the layout, the netlist and its parasitics, an abstract for placement and routing, timing models at the slow and fast corners, and the constraints of both modes. ``make views`` builds them into ``build/flow/views/csi_capture/`` and copies those that are committed into ``views/csi_capture/``. It runs after ``make signoff``, because the netlist and the parasitics are taken from the sign-off command's output folder, which every sign-off run empties and writes again.
+Chip integration receives ``csi_capture`` as views of the final database of one sign-off run: the layout, the netlist and its parasitics, an abstract for placement and routing, timing models at the slow and fast corners, and the constraints of both modes. ``make views`` builds them into ``build/flow/views/csi_capture/`` and copies those that are committed into ``views/csi_capture/``. The netlist and the parasitics are taken from the sign-off command's output folder, which every sign-off run empties and writes again, and signoff's ``rebuilt`` check, which runs first, compares the committed views with the built ones. ``make signoff`` therefore extracts the final database with a partial run (``--only lock,parasitics,lvs,sdc``), runs ``make views`` on it, and only then starts the whole run, which extracts the same database again.
 
 Views
 -----
