@@ -86,11 +86,11 @@ Clock trees
 
 The ``clk_core`` tree is built by script (``flow/scripts/core_clock_tree.tcl``) after the tree builder has made the byte-clock and ``hclk`` trees, whose sinks it never sees. The L is three squares of 127 by 119 um, and its inner corner is 123 um from the centre of each, so the ``clk_core`` pin stands on the top edge straight above that corner. A root buffer at the pin drives the trunk down to a junction buffer at the corner, and the junction drives three equal branches, one to each square's centre. In each square an H reaches the four quadrant points. The leaves under a tap are buffers for free registers and clones of a register's own clock gate for gated ones (with the original's ``ENA`` and ``SE`` inputs), so every register is six cells from the pin.
 
-Every driver of the tree has a bounded load, because the registers are far from evenly spread: the corner region holds about two thirds of the leaves. A leaf drives at most 32 registers within 50 um, and a tap at most 8 leaves and 40 fF, standing at the centre of its leaves. The taps of a quadrant are shared among quadrant buffers of at most 8 taps and 40 fF each, all standing at the quadrant's point, so a crowded quadrant of the corner region has several buffers in parallel and a quadrant with two taps has one small buffer. A square buffer drives at most 12 quadrant buffers, which gives the corner region two. Each cell is sized once by its estimated load. The leaves of a quadrant are split at every bank between them, and a buffer whose point falls on a macro stands at the macro's nearer side, so no tap net crosses a bank. A tap left with a single leaf joins the nearest tap that it reaches clear of the banks, because such a tap and its leaf carry almost no load and run ahead of the rest. Each SRAM clock gate stands at its macro's clock pin as a leaf of the nearest tap, an ``ICGx8DC`` sized for the 25 fF pin. Every cell of the tree is SLVT. The root and junction nets are 0.16 um wide on M6 and M7 (0.12 um on M5) at double spacing. The square and quadrant nets, which cross the banks where M6 is the only free horizontal layer, keep the default rule, since global routing stopped with GRT-0228 (an edge count wrapped below zero) whenever they carried a double-spacing rule beside the trunk's. Clock nets are routed on M5 to M7.
+Every driver of the tree has a bounded load, because the registers are far from evenly spread: the corner region holds about two thirds of the leaves. A leaf drives at most 32 registers within 35 um (half perimeter), and a tap at most 8 leaves and 40 fF, standing at the centre of its leaves. The taps of a quadrant are shared among quadrant buffers of at most 8 taps and 40 fF each, all standing at the quadrant's point, so a crowded quadrant of the corner region has several buffers in parallel and a quadrant with two taps has one small buffer. A square buffer drives at most 12 quadrant buffers, which gives the corner region two. Each cell is sized once by its estimated load. The leaves of a quadrant are split at every bank between them, and a buffer whose point falls on a macro stands at the macro's nearer side, so no tap net crosses a bank. A tap left with a single leaf joins the nearest tap that it reaches clear of the banks, because such a tap and its leaf carry almost no load and run ahead of the rest. Each SRAM clock gate stands at its macro's clock pin as a leaf of the nearest tap, an ``ICGx8DC`` sized for the 25 fF pin. Every cell of the tree is SLVT. The root and junction nets are 0.16 um wide on M6 and M7 (0.12 um on M5) at double spacing. The square and quadrant nets, which cross the banks where M6 is the only free horizontal layer, keep the default rule, since global routing stopped with GRT-0228 (an edge count wrapped below zero) whenever they carried a double-spacing rule beside the trunk's. Clock nets are routed on M5 to M7.
 
 ``flow/scripts/clock_balance.tcl`` then sizes quadrant buffers one step either way and taps one step down, toward the median leaf arrival, with no cell added. A tap is never sized up, since that would raise its quadrant buffer's load and make every other tap of that buffer later.
 
-Each byte clock pin drives one ``BUFx12f`` root buffer at its pin, the tree builder makes the tree of the rest of the domain below it, and the lane capture flops hang directly on the root's output net. The records of the tree are in ``runs/clock-tree-rebuild.rst``.
+Each byte clock pin drives one ``BUFx12f`` root buffer at its pin, the tree builder makes the tree of the rest of the domain below it, and the lane capture flops hang directly on the root's output net. The tree builder's clusters can leave a register far from its leaf buffer, so after the trees are built the registers of a byte-clock or ``hclk`` leaf net that stand more than 45 um (``CLOCK_FAR_SINK``, centre to centre in x plus y) from its buffer get a ``BUFx4f`` of their own at their centre (``flow/scripts/clock_finish.tcl``). The records of the trees are in ``runs/clock-tree-rebuild.rst``, and the leaf span and far-register buffers of the release in ``runs/third-closure.rst``.
 
 Power grid
 ----------
@@ -126,7 +126,7 @@ lower_bottom   (245, 20)     lower arm, right of bank 7
 Scan
 ----
 
-After synthesis every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of the same drive and threshold voltage, and the netlist is written again. Both flops have only a QN output, so a chain inverts at every flop. Every clock gate, whether from the RTL's ``clock_gate`` or from synthesis, has its SE pin on ``test_mode``. The scan inputs and enables stay open through global placement, because a single ``scan_en`` net to every flop stalls the placer's buffering. After global placement the flops are stitched into 16 chains by location, and ``scan_en`` reaches them through a tree of ``BUFx4f`` cells, each driving 24 flops or buffers that lie next to each other on the chain's serpentine. Each ``scan_out`` pin is driven through a ``BUFx4f`` at the pin (``SCAN_OUT_BUFFER``), since port buffering passes over outputs that the netlist ties low. The flow's constraints leave ``test_mode`` and ``scan_en`` free (doc/timing.rst), so design repair completes both nets' buffer trees.
+After synthesis every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of the same drive and threshold voltage, and the netlist is written again. Both flops have only a QN output, so a chain inverts at every flop. Every clock gate, whether from the RTL's ``clock_gate`` or from synthesis, has its SE pin on ``test_mode``. The scan inputs and enables stay open through global placement, because a single ``scan_en`` net to every flop stalls the placer's buffering. After global placement the flops are stitched into 16 chains by location, and ``scan_en`` reaches them through a tree of ``BUFx4f`` cells, each driving 24 flops or buffers that lie next to each other on the chain's serpentine. Each ``scan_out`` pin is driven through a ``BUFx4f`` at the pin (``SCAN_OUT_BUFFER``), since port buffering passes over outputs that the netlist ties low, and each ``scan_in`` pin drives a ``BUFx4f`` at the pin (``SCAN_IN_BUFFER``), since a scan input has no load in the netlist and the chain's first flop can stand far from it. The flow's constraints leave ``test_mode`` and ``scan_en`` free (doc/timing.rst), so design repair completes both nets' buffer trees.
 
 ========  ==========================  ===========================================================
 Chains    Clock                       Order
