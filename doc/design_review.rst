@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began, by read
      - serious
      - Liberty charges every SRAM clock edge, so the 12 macros draw 62.9 mW, not the 23.2 mW that the grid was planned for.
      - Each SRAM clock is gated in its wrapper by its enable, and the grid is sized for the signed-off total.
-     - signoff power and ir on the routed design of runs/route-to-gds.rst: 54.63 mW at TT, 31.97 mW of it in the SRAMs, and a static drop of 2.94% against 3%. The grid has been strengthened since (M7 straps at half pitch). On the routed design of runs/second-closure.rst signoff's power and drop checks pass: 50.48 mW at TT, 31.97 mW of it in the SRAMs, and a drop of 1.77% on VDD and 1.94% on VSS. On that of runs/third-closure.rst they pass again: 50.89 mW at TT and a drop of 1.79% on VDD and 1.95% on VSS, and on the signed-off design of runs/fourth-closure.rst: 50.88 mW at TT, 1.79% on VDD and 1.95% on VSS.
+     - signoff power and ir on the routed design of runs/route-to-gds.rst: 54.63 mW at TT, 31.97 mW of it in the SRAMs, and a static drop of 2.94% against 3%. The grid has been strengthened since (M7 straps at half pitch). On the routed design of runs/second-closure.rst signoff's power and drop checks pass: 50.48 mW at TT, 31.97 mW of it in the SRAMs, and a drop of 1.77% on VDD and 1.94% on VSS. On that of runs/third-closure.rst they pass again: 50.89 mW at TT and a drop of 1.79% on VDD and 1.95% on VSS, and on the signed-off design of runs/fourth-closure.rst: 50.88 mW at TT, 1.79% on VDD and 1.95% on VSS. Release 1.0 (runs/release.rst), built from a clean checkout into the same final database, gave the same figures.
    * - R9
      - serious
      - The lower arm left 0.76 um for two port buffers.

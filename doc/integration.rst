@@ -3,7 +3,7 @@ Integration
 
 ``csi_capture`` is one flat ASAP7 block, an L-shaped outline of 254.016 x 237.6 um whose notch of 127.008 x 118.8 um at the lower left holds the chip's D-PHY receiver. It takes four camera ports on their forwarded byte clocks across the notch edges, writes frame tiles into eight SRAM banks, and streams them to the recording DMA at the right edge. The register port, timestamp, core clock and reset, and the test pins are on the top edge.
 
-The block passed the project's sign-off in run fourth-closure; release 1.0 has not been made. Figures marked with a run come from that run and are refreshed when the design closes. Run route-to-gds (``runs/route-to-gds.rst``) is the first pass's routed database, built from commit ``6512e6d``, and the sign-off run made on it. Run second-closure (``runs/second-closure.rst``) is the routed build of the ``clk_core`` tree with parallel quadrant buffers, from the flow of commit ``3d0859f``, with a whole sign-off run. Run third-closure (``runs/third-closure.rst``) adds scan-input port buffers, far-register clock buffers, leaves of at most 35 um and the launching-register ECO (flow of commit ``b363815``). Run fourth-closure (``runs/fourth-closure.rst``) routes the third's global route again with V1 obstructions around the cells' own cuts and passed the whole sign-off (``SIGNOFF PASS``, every own check passing); the figures that name it replace the earlier ones where both exist. Figures that name route-to-gds have not been measured again since.
+This is release 1.0, commit ``3537699`` (doc/release_notes.rst). Its ``make signoff`` from a clean checkout (run release, ``runs/release.rst``) passed the whole sign-off and every own check, and rebuilt every database of run fourth-closure byte for byte, so the figures that name fourth-closure hold for the release. Run route-to-gds (``runs/route-to-gds.rst``) is the first pass's routed database, built from commit ``6512e6d``, and the sign-off run made on it. Run second-closure (``runs/second-closure.rst``) is the routed build of the ``clk_core`` tree with parallel quadrant buffers, from the flow of commit ``3d0859f``, with a whole sign-off run. Run third-closure (``runs/third-closure.rst``) adds scan-input port buffers, far-register clock buffers, leaves of at most 35 um and the launching-register ECO (flow of commit ``b363815``). Run fourth-closure (``runs/fourth-closure.rst``) routes the third's global route again with V1 obstructions around the cells' own cuts and passed the whole sign-off (``SIGNOFF PASS``, every own check passing); the figures that name it replace the earlier ones where both exist. Figures that name route-to-gds have not been measured again since.
 
 Hand-off
 --------
@@ -18,7 +18,7 @@ constraints, scan shift    ``constraints/csi_capture.shift.sdc``                
 crossings of both modes    ``constraints/csi_capture.crossings.tcl``                         (source)
 PHY black-box view         ``views/phy/``                                                    ``views/phy/make_views.py``
 scan chain order           ``build/flow/results/asap7/csi_capture/base/scan_chains.txt``     ``make place``
-lane-skew report           ``build/own_checks/lane_skew_report/lane_skew_report.rst``        ``scripts/lane_skew_report.tcl``
+lane-skew report           ``runs/lane-skew-report.rst``, rebuilt in ``build/own_checks/``   ``scripts/lane_skew_report.tcl``
 LEF, Liberty, SDC, hashes  ``views/csi_capture/`` (doc/views.rst)                            ``make views``
 =========================  ================================================================  ===========================
 
@@ -220,10 +220,10 @@ Banks with even numbers are mirrored (MY) and odd ones are not (R0), so that the
 Known limits and open items
 ---------------------------
 
-The state described is that of run fourth-closure, whose whole ``make signoff`` ended ``SIGNOFF PASS`` with every own check passing and nothing in ``signoff/pending``:
+The state described is that of release 1.0, whose ``make signoff`` from a clean checkout (run release) ended ``SIGNOFF PASS`` with every own check passing and nothing in ``signoff/pending``, on the databases of run fourth-closure:
 
 =======================  ============================================================================================
-Item                     State in run fourth-closure
+Item                     State in release 1.0
 =======================  ============================================================================================
 setup                    met at SS, TT and FF in both modes with sign-off's extraction, +5.7 ps at SS.
 hold                     met at SS, TT and FF in both modes, +2.0 ps at FF and +3.9 ps at TT, worst on ``scan_in[7]`` to its chain's first flop.
@@ -231,13 +231,11 @@ clock-pin slew           at most 47.4 ps at TT against 60; port skew passes.
 DRC                      clean on the 125 of 624 windows drawn; no router V1 cut under 23 nm from a cell's own cut on the whole die.
 =======================  ============================================================================================
 
-That run reused the stages up to global routing of run third-closure; a ``make signoff`` from a clean checkout has not been run.
-
 Other limits of the release:
 
 * DRC was run on the 125 of 624 windows that sign-off draws, not on the whole die. LVS compares metal and vias to the cells' pins, because ASAP7 has no LVS deck, and ASAP7 has no antenna rules.
 * The SRAM macros have typical-only Liberty views and empty GDS. Their timing and power figures are estimates.
-* ``make views`` builds the LEF abstract, the Liberty models at SS and FF, the constraints and the hashes of the GDS, the netlist and the SPEF from the final database of a sign-off run (doc/views.rst). Those committed are run fourth-closure's.
+* ``make views`` builds the LEF abstract, the Liberty models at SS and FF, the constraints and the hashes of the GDS, the netlist and the SPEF from the final database of a sign-off run (doc/views.rst). Those committed are release 1.0's, equal to run fourth-closure's, and the GDS's record is of the stream with its dates zeroed.
 * The scan chain order above is that of the placement stage; the clock-tree stage reorders each chain by clock arrival (runs/clock-tree-rebuild.rst), and ``scan_chains.txt`` of the final database lists the order that was built.
-* DRC was judged on the windows that sign-off draws. The route stage keeps router V1 cuts 23 nm from the cells' own V1 cuts (the kit's V1.S.2, which the technology LEF does not carry) and counts such pairs on the whole die: none in run fourth-closure. Other rules are not known outside the drawn windows.
+* DRC was judged on the windows that sign-off draws. The route stage keeps router V1 cuts 23 nm from the cells' own V1 cuts (the kit's V1.S.2, which the technology LEF does not carry) and counts such pairs on the whole die: none in release 1.0. Other rules are not known outside the drawn windows.
 * Hold at FF has 2.0 ps of margin in the block alone; flat timing at the top can read hold inside a block a few ps worse.

@@ -139,3 +139,22 @@ The crossings between clocks are in ``constraints/csi_capture.crossings.tcl``, w
 The flow reads ``flow/csi_capture.flow.sdc``, which sets ``::test_controls_free`` and sources ``csi_capture.func.sdc``. It differs from the functional mode in one point: ``test_mode`` and ``scan_en`` are left free instead of being held at 0 by case analysis. Under case analysis the repair commands treat both nets as constants, so the first routed build left them unbuffered (``test_mode`` drove 146 clock-gate SE pins and an inverter with about 150 loads at 5.67 ns of slew, and the first level of the ``scan_en`` tree read 0.55 ns). Free, they get buffer trees from design repair by the slew, capacitance and fanout rules like any other net. No path from either port is timed in the flow (``set_false_path -from``), because sign-off holds both by case analysis in every mode and they change only with the clocks stopped or on the test clock. Timed from ``clk_core``, their input delays had made functional crossings of their paths into the byte and register domains (-932 ps after repair) and failed the clock gates' SE pins by 78 ps. The shift paths from each scan flop's output to the next flop's scan input keep their hold checks in the flow, since the scan flop checks its scan input whatever the enable, so hold repair covers them.
 
 The flow reads these constraints before the clock tree with ideal clocks, and sources them again after clock tree synthesis with ``::clock_tree_built`` set to 1. The clocks are then propagated and the port delays take their reference pins from the built tree. The exceptions name registers, so the file must be read again after any step that replaces instances, such as the swap to scan flops, or the exceptions lose their registers.
+
+Results of release 1.0
+----------------------
+
+The sign-off run of release 1.0 (``runs/release.rst``) timed the final database with its own extraction, one corner a session, with these constraints:
+
+======  ======  ==========  =========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  =========
+func    SS      +5.7        +5.2
+func    TT      +127.4      +3.9
+func    FF      +190.5      +2.0
+shift   SS      +499.1      +5.2
+shift   TT      +629.7      +3.9
+shift   FF      +701.8      +2.0
+======  ======  ==========  =========
+
+At SS the worst setup path in ``func`` runs from ``u_crossbar.gen_pair[2].u_pair.hold_valid[2]`` to ``wd_in[8]`` of bank 5, and at TT and FF from ``out_ready`` to the enable of a clock gate. At every corner the worst hold path in both modes runs from ``scan_in[7]`` to the ``SI`` pin of its chain's first flop (``u_output.u_queue.entry_desc[1252]``), because a scan flop keeps the hold check of its scan input whatever ``scan_en`` holds.
+

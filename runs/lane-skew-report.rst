@@ -8,19 +8,19 @@ All sixteen lanes and all four ports are within their limits at SS and FF. The l
 Source
 ------
 
-This report is written by ``scripts/lane_skew_report.tcl`` from the final database and the parasitics that the sign-off command extracted from it. Regenerate it rather than edit it. This copy, from the fourth closure run (runs/fourth-closure.rst), has its build paths shortened.
+This report is written by ``scripts/lane_skew_report.tcl`` from the final database and the parasitics that the sign-off command extracted from it. Regenerate it rather than edit it. This copy, from the release run (runs/release.rst), has its build paths shortened.
 
-=============  ==================================================================================================================================================================================================
-Item           Value                                                                                                                                                                                             
-=============  ==================================================================================================================================================================================================
-Checkout       commit ``8c36ab2`` with uncommitted changes in ``runs/fourth-closure.rst``, ``runs/signoff.csv``
-Database       ``build/flow/results/asap7/csi_capture/base/6_final.odb`` of 2026-12-27 01:37 UTC, sha256 ``3cfcd8bd0e68f448``
+=============  =====================================================================================================================================================================================================
+Item           Value                                                                                                                                                                                                
+=============  =====================================================================================================================================================================================================
+Checkout       commit ``3537699``, no uncommitted changes
+Database       ``build/flow/results/asap7/csi_capture/base/6_final.odb`` of 2026-12-27 06:52 UTC, sha256 ``3cfcd8bd0e68f448``
 Flow records   8 stage records hash 67 repository files, all as in the checkout
 Constraints    ``constraints/csi_capture.func.sdc``, sha256 ``ada3a6945031bef9``, as read by the sign-off run
-Sign-off run   ``build/signoff/csi_capture`` of 2026-12-27 02:44 UTC, signoff 1.6d, verdict PASS, extracted from this database (same sha256)
-SS parasitics  ``build/signoff/csi_capture/parasitics/SS.spef``, sha256 ``fe4a015bc4b718e2``, 204 drivers without parasitics (0 on the lane and capture-clock nets), 0 partly annotated
-FF parasitics  ``build/signoff/csi_capture/parasitics/FF.spef``, sha256 ``fe4a015bc4b718e2``, 204 drivers without parasitics (0 on the lane and capture-clock nets), 0 partly annotated
-=============  ==================================================================================================================================================================================================
+Sign-off run   ``build/signoff/csi_capture`` of 2026-12-27 08:00 UTC, signoff 1.6d, verdict PASS, extracted from this database (same sha256)
+SS parasitics  ``build/signoff/csi_capture/parasitics/SS.spef``, sha256 ``026fa65a37b68302``, 204 drivers without parasitics (0 on the lane and capture-clock nets), 0 partly annotated
+FF parasitics  ``build/signoff/csi_capture/parasitics/FF.spef``, sha256 ``026fa65a37b68302``, 204 drivers without parasitics (0 on the lane and capture-clock nets), 0 partly annotated
+=============  =====================================================================================================================================================================================================
 
 The SS and FF parasitics are the same file, because the kit's extraction rules have one corner, so the corners differ in their cell views alone.
 

@@ -141,3 +141,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0
      - 0 router markers; 27,961 violations after the first iteration, 75 min to route; 0 V1 pairs under 23 nm on the whole die; DRC clean on 125 of 624 windows; LVS clean
      - 13,514 + 12,172 um2 cells with taps and macros (58.1%), 87,147 cells without taps and fill
+   * - release.rst, release 1.0, ``make signoff`` from a clean checkout of ``3537699``
+     - as the row above
+     - every stage from synthesis (each database equal to the fourth closure run's), voltage-swap ECO, final report and GDS, views, ``make signoff --record``: SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record
+     - +5.7 ps (signoff's extraction, SS; every corner met)
+     - 0
+     - met at SS, TT and FF in both modes, +2.0 ps at FF
+     - 0
+     - 0 router markers after 7 iterations, 74 min to route; 0 V1 pairs under 23 nm on the whole die; DRC clean on 125 of 624 windows; LVS clean
+     - 13,514 + 12,172 um2 cells with taps and macros (58.1%), 87,147 cells without taps and fill
