@@ -1,0 +1,67 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of ``csi_capture`` is commit ``3537699`` of 2026-12-27. It is the design of the fourth closure run (runs/fourth-closure.rst) with two changes to how its views are made: ``make signoff`` builds the views before the whole sign-off run, and the GDS view has the stream's dates zeroed. Neither change touches an input of a flow stage. Later commits add only the records and documents of the release.
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` ran once in a fresh clone of that commit with an empty build folder, from synthesis to GDS and through every check (runs/release.rst)::
+
+    SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It took 3 h 49 min 12 s at a peak of 35.7 GB, in detailed routing, and every own check passed. Every stage's database up to the final one equals, byte for byte, that of the fourth closure run, so the figures of that run hold for the release. ``signoff run signoff/csi_capture.toml --release`` on the same build ended::
+
+    SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Figures
+-------
+
+=================================  ====================  ==========================================================
+Target                             Limit                 Release 1.0
+=================================  ====================  ==========================================================
+setup at SS, 5% OCV                888.9 ps period       +5.7 ps in func (TT +127.4 ps, FF +190.5 ps), shift +499.1 ps or more
+hold at SS, TT and FF              0 ps                  +5.2, +3.9 and +2.0 ps, both modes
+clk_core insertion and skew        350 ps, 80 ps         307.7 and 64.7 ps at SS, 218.9 and 51.8 ps at FF
+byte-clock insertion               180 ps, 350 ps        at most 52.1 ps to the capture flops, 303.6 ps to the rest
+lane skew (E2)                     40 ps, 80 ps          at most 7.2 ps a lane and 10.6 ps a port at SS and FF
+sustained workload (E3)            270 words a kcycle    276.0 on the RTL and on the final netlist, no overflow
+clock-pin slew, port skew          60 ps, 44.4 ps        47.4 ps at TT, 21.7 ps
+electrical slew                    0.32 ns               0.310 ns worst
+static IR drop                     3% a rail             1.79% VDD, 1.95% VSS
+power at TT on the workload                              50.88 mW, 10.11 mW of it in the clock network
+SLVT share                         25% of cells          5.5%
+utilization                        54% at the start      54.9% at the start, 58.1% final
+DRC, LVS, routing                  clean                 clean on the 125 of 624 windows drawn, LVS clean, no router marker
+=================================  ====================  ==========================================================
+
+Hand-off views
+--------------
+
+=================================  ==========================================================================================
+View                               Path
+=================================  ==========================================================================================
+GDS                                ``build/flow/views/csi_capture/csi_capture.gds.gz``, SHA-256 in ``views/csi_capture/csi_capture.sha256``
+netlist                            ``build/flow/views/csi_capture/csi_capture.v.gz``, SHA-256 in the same record
+SPEF at SS and FF                  ``build/flow/views/csi_capture/csi_capture.SS.spef.gz`` and ``.FF.spef.gz``, SHA-256 in the same record
+LEF abstract                       ``views/csi_capture/csi_capture.lef``
+Liberty at SS and FF               ``views/csi_capture/csi_capture_SS.lib`` and ``csi_capture_FF.lib``
+SDC, func and shift                ``views/csi_capture/csi_capture.func.sdc``, ``csi_capture.shift.sdc`` and ``csi_capture.crossings.tcl``
+PHY black-box view                 ``views/phy/`` and its pin order in doc/phy_interface.rst
+lane-skew report                   runs/lane-skew-report.rst
+scan chain order                   ``build/flow/results/asap7/csi_capture/base/scan_chains.txt``
+=================================  ==========================================================================================
+
+The GDS, the netlist and the SPEF are not committed. ``make signoff`` rebuilds them from the release commit, and the record's hashes identify them. The SRAM masters are empty cells in the GDS, because the kit's ``fakeram`` macros have an abstract only.
+
+Known limits and open items
+---------------------------
+
+Nothing is in ``signoff/pending``, and no check of the sign-off or of the project's own was left open. The release has these known limits:
+
+* DRC is judged on the 125 of the die's 624 windows that signoff draws. A second draw of 125 windows (``--seed 1``) on the release build also passed; the two draws cover about 194 distinct windows (runs/release.rst). The route stage counts the V1 corner rule on the whole die (no pair under 23 nm); the other rules are not known outside the drawn windows.
+* Hold at FF has 2.0 ps of margin in the block alone (``scan_in[7]`` to its chain's first flop). Flat timing at the chip's top can read hold inside a block a few ps worse.
+* The SRAM macros have typical-only Liberty views and empty layouts, so the timing and power figures through them are estimates, and the chip merges or replaces their layout.
+* One mutant survives signoff's mutants check, the ``zeroed`` term of the clear handshake's ``answered``. No port shows it; the buffer-clear proof and the clear order check catch it (doc/verification.rst).
+* The starting utilization is 54.9% against the requirements' 54%, with the outline frozen at that figure.
+* LVS traces metal and vias to the cells' pins, because ASAP7 has no LVS deck, and ASAP7 has no antenna rules.
