@@ -233,7 +233,7 @@ DRC                      clean on the 125 of 624 windows drawn; no router V1 cut
 
 Other limits of the release:
 
-* DRC was run on the 125 of 624 windows that sign-off draws, not on the whole die. A second draw of 125 windows (``--seed 1``) on the release build also passed; the two draws cover about 194 distinct windows (runs/release.rst). LVS compares metal and vias to the cells' pins, because ASAP7 has no LVS deck, and ASAP7 has no antenna rules.
+* DRC was run on the 125 of 624 windows that sign-off draws, not on the whole die. Two more draws of 125 windows (``--seed 1`` and ``--seed 2``) on the release build also passed; the three draws cover about 233 distinct windows (runs/release.rst). LVS compares metal and vias to the cells' pins, because ASAP7 has no LVS deck, and ASAP7 has no antenna rules.
 * The SRAM macros have typical-only Liberty views and empty GDS. Their timing and power figures are estimates.
 * ``make views`` builds the LEF abstract, the Liberty models at SS and FF, the constraints and the hashes of the GDS, the netlist and the SPEF from the final database of a sign-off run (doc/views.rst). Those committed are release 1.0's, equal to run fourth-closure's, and the GDS's record is of the stream with its dates zeroed.
 * The scan chain order above is that of the placement stage; the clock-tree stage reorders each chain by clock arrival (runs/clock-tree-rebuild.rst), and ``scan_chains.txt`` of the final database lists the order that was built.

@@ -59,7 +59,7 @@ Known limits and open items
 
 Nothing is in ``signoff/pending``, and no check of the sign-off or of the project's own was left open. The release has these known limits:
 
-* DRC is judged on the 125 of the die's 624 windows that signoff draws. A second draw of 125 windows (``--seed 1``) on the release build also passed; the two draws cover about 194 distinct windows (runs/release.rst). The route stage counts the V1 corner rule on the whole die (no pair under 23 nm); the other rules are not known outside the drawn windows.
+* DRC is judged on the 125 of the die's 624 windows that signoff draws. Two more draws of 125 windows (``--seed 1`` and ``--seed 2``) on the release build also passed; the three draws cover about 233 distinct windows (runs/release.rst). The route stage counts the V1 corner rule on the whole die (no pair under 23 nm); the other rules are not known outside the drawn windows.
 * Hold at FF has 2.0 ps of margin in the block alone (``scan_in[7]`` to its chain's first flop). Flat timing at the chip's top can read hold inside a block a few ps worse.
 * The SRAM macros have typical-only Liberty views and empty layouts, so the timing and power figures through them are estimates, and the chip merges or replaces their layout.
 * One mutant survives signoff's mutants check, the ``zeroed`` term of the clear handshake's ``answered``. No port shows it; the buffer-clear proof and the clear order check catch it (doc/verification.rst).

@@ -89,4 +89,9 @@ It took 57 min 18 s at a peak of 11.2 GB. Its ``record`` check passed 17 of 17 i
 More DRC windows
 ----------------
 
-signoff draws 125 of the die's 624 DRC windows, and ``--seed`` draws others. ``signoff run signoff/csi_capture.toml --only lock,drc --seed 1 --out build/signoff/drc_seed1 -j 5`` ran on the same build from 08:12 to 08:46 and ended with ``drc`` passing, 3 of 3 items, on another 125 windows (71,739 markers in the 18 rules that stock blocks break too, not judged). Read by the centre of each window's layout, the two draws together cover about 194 distinct windows of the 624, so about two thirds of the die has still not been checked for the rules other than V1.S.2.
+signoff draws 125 of the die's 624 DRC windows, and ``--seed`` draws others. ``signoff run signoff/csi_capture.toml --only lock,drc --seed 1 --out build/signoff/drc_seed1 -j 5`` ran on the same build from 08:12 to 08:46 and ended with ``drc`` passing, 3 of 3 items, on another 125 windows (71,739 markers in the 18 rules that stock blocks break too, not judged). ``--seed 2`` (``-j 6``, 08:51 to 09:16) passed as well, on another 125 windows (74,742 markers in those 18 rules). Read by the centre of each window's layout, the three draws together cover about 233 distinct windows of the 624, so more than half of the die has not been checked for the rules other than V1.S.2.
+
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit ``e5c9d38``, with an empty ``HOME``, passed all 7 steps in 1,367 s, beside the ``--seed 2`` draw.

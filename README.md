@@ -57,11 +57,11 @@ The RTL is frozen as of commit `ccb9663`; after freeze an RTL change needs a rea
 Closed: the specification and interface, the design review table, the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs and the clear order check, coverage in CI (`make function`), constraints for both modes and the flow's own constraints with the test controls free (doc/timing.rst), the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO by threshold-voltage swaps, the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (doc/own_checks.rst), the lane-skew report and the netlist workload, the hand-off views (`make views`, doc/views.rst), the integration notes (doc/integration.rst), the outline for the limits, and the proofs: buffer clear (five tasks, `sby -f -j 4 buffer_clear.sby` on 2026-12-26, 7 min 8 s), queue order (34 tasks) and tile ownership (35 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Closure (runs/first-closure.rst to runs/fourth-closure.rst) and release 1.0 (runs/release.rst, doc/release_notes.rst): `make signoff` from a clean checkout of `3537699` passed, `SIGNOFF PASS` with every check of both modes at SS, TT and FF and every own check, and `signoff run --release` passed on the same build. signoff/pending is empty, and no limit in the locked limits file was found to misstate the requirements.
 
 Open, and the known limits of release 1.0:
-- DRC is judged by signoff on 125 of the die's 624 windows. A second draw of 125 windows (`--seed 1`) on the release build also passed; the two draws cover about 194 distinct windows (runs/release.rst). The V1 corner rule (V1.S.2) is counted on the whole die by the route stage (0 pairs); the other rules are not known outside the drawn windows.
+- DRC is judged by signoff on 125 of the die's 624 windows. Two more draws of 125 windows (`--seed 1` and `--seed 2`) on the release build also passed; the three draws cover about 233 distinct windows (runs/release.rst). The V1 corner rule (V1.S.2) is counted on the whole die by the route stage (0 pairs); the other rules are not known outside the drawn windows.
 - Hold at FF is met by 2.0 ps (`scan_in[7]` to its chain's first flop) and at TT by 3.9 ps. In flat timing at a chip's top, hold inside a block can read a few ps worse than in the block alone, and this block leaves less than that.
 - One mutant survives signoff's mutants check: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - The SRAM macros have typical-only Liberty views and empty layouts, so every timing and power figure through them is an estimate.
-- CI took 1,376 s on the landing of `78253eb`, over its 20-minute aim, because the flow through placement of 77,000 instances takes about 19 minutes on 8 threads.
+- CI took 1,376 s on the landing of `78253eb`, and 1,367 s in a fresh clone of `e5c9d38` with an empty `HOME` (runs/release.rst), over its 20-minute aim, because the flow through placement of 77,000 instances takes about 19 minutes on 8 threads.
 - The starting utilization is 54.9% against the requirements' 54%, with the outline frozen.
 
 ## Documents
