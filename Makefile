@@ -55,7 +55,7 @@ OWN_OUT ?= build/own_checks
 OWN_START ?= $(RESULTS)/2_floorplan.odb
 OWN_FINAL ?= $(FINAL)
 OWN_CHAINS = $(dir $(OWN_FINAL))scan_chains.txt
-OWN_CHECKS = x_after_reset scan_shift clock_tree lane_skew lane_skew_report netlist_workload slvt_share utilization
+OWN_CHECKS = x_after_reset scan_shift clock_tree lane_skew lane_skew_report port_hold netlist_workload slvt_share utilization
 
 OWN_PARASITICS ?= extracted
 OWN_TIMING = CHECK_ODB=$(OWN_FINAL) CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_PARASITICS=$(OWN_PARASITICS)
@@ -64,6 +64,7 @@ own_scan_shift = python3 scripts/scan_shift_sim.py --odb $(OWN_FINAL) --chains $
 own_clock_tree = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/clock_tree openroad -no_init -exit scripts/check_clocks.tcl
 own_lane_skew = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/lane_skew openroad -no_init -exit scripts/check_lane_skew.tcl
 own_lane_skew_report = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/lane_skew_report openroad -no_init -exit scripts/lane_skew_report.tcl
+own_port_hold = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/port_hold openroad -no_init -exit scripts/check_port_hold.tcl
 own_netlist_workload = python3 scripts/netlist_workload.py $(OWN_FINAL:.odb=.v) --out $(OWN_OUT)/netlist_workload
 own_slvt_share = openroad -python -exit scripts/check_slvt.py --odb $(OWN_FINAL)
 own_utilization = openroad -python -exit scripts/check_utilization.py --odb $(OWN_START) --final $(OWN_FINAL)
@@ -104,6 +105,8 @@ bad_clock_tree = $(call spoil,clock_tree,$(OWN_FINAL),delayed_sinks.tcl) && CHEC
   CHECK_PARASITICS=estimate CHECK_OUT=$(OWN_BAD)/clock_tree openroad -no_init -exit scripts/check_clocks.tcl
 bad_lane_skew = $(call spoil,lane_skew,$(OWN_FINAL),delayed_flop.tcl) && CHECK_ODB=$(OWN_BAD)/lane_skew.odb \
   CHECK_PARASITICS=estimate CHECK_OUT=$(OWN_BAD)/lane_skew openroad -no_init -exit scripts/check_lane_skew.tcl
+bad_port_hold = $(call spoil,port_hold,$(OWN_FINAL),buffers_bypassed.tcl) && CHECK_ODB=$(OWN_BAD)/port_hold.odb \
+  CHECK_PARASITICS=estimate CHECK_OUT=$(OWN_BAD)/port_hold openroad -no_init -exit scripts/check_port_hold.tcl
 # the report must refuse a database that signoff did not extract, and the workload a netlist with two lane bits swapped
 bad_lane_skew_report = CHECK_ODB=$(OWN_START) CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_OUT=$(OWN_BAD)/lane_skew_report \
   openroad -no_init -exit scripts/lane_skew_report.tcl

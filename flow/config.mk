@@ -45,10 +45,15 @@ export CLOCK_GATE_MIN_FLOPS = 16
 
 # outline: an L with the notch for the PHY at the lower left
 # The core stands back from the die edge so that the outer rails keep their vias.
-export OUTLINE_WIDTH   = 254.016
-export OUTLINE_HEIGHT  = 237.6
-export NOTCH_WIDTH     = 127.008
-export NOTCH_HEIGHT    = 118.8
+# The outline gives the frozen netlist's cell and macro area (scripts/core_utilization.py, taps counted) the
+# specification's 54.0% starting utilization of the L core (doc/specification.rst, RTL freeze and outline).
+# The notch is the lower-left quarter of the bounding box. The height is a multiple of 1.08 um, so that each
+# half of the notch's right edge is whole rows, and the width of 0.216 um, so that each half of its top edge
+# is whole sites; a height step moves the figure by about 0.12 point, a width step by about 0.046.
+export OUTLINE_WIDTH   = 255.96
+export OUTLINE_HEIGHT  = 239.76
+export NOTCH_WIDTH     = 127.98
+export NOTCH_HEIGHT    = 119.88
 export CORE_MARGIN     = 1.08
 OUTLINE_POLYGON        = $(NOTCH_WIDTH) 0 $(OUTLINE_WIDTH) 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT) \
                          0 $(OUTLINE_HEIGHT) 0 $(NOTCH_HEIGHT) $(NOTCH_WIDTH) $(NOTCH_HEIGHT)
@@ -158,6 +163,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/clock_finish.tcl
 export FUNCTIONAL_SDC  := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+# Paths from input ports to their first register are repaired for hold to this much more than the rest, at
+# the clock-tree and global-route stages, so that sign-off finds at least 10 ps on them at every corner
+# (doc/timing.rst, hold at the ports; flow/scripts/port_hold_margin.tcl).
+export PORT_HOLD_MARGIN = 10
 # scan chains in clock order after the trees are built, in bands of this many ps of slow-corner arrival
 export SCAN_REORDER_BAND = 10
 

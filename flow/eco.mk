@@ -6,7 +6,7 @@ export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 5
 ECO_CORES ?= 6
 
-ECO_SETTINGS = ECO_CORES ECO_SETUP_MARGIN ECO_HOLD_MARGIN MACRO_MASTERS FLOW_DONT_USE
+ECO_SETTINGS = ECO_CORES ECO_SETUP_MARGIN ECO_HOLD_MARGIN PORT_HOLD_MARGIN MACRO_MASTERS FLOW_DONT_USE
 ECO_INPUTS = $(STAMPS)/route.key $(addprefix $(FLOW_SCRIPTS)/,eco_extract.tcl eco_scenes.tcl eco_swap.tcl set_rc.tcl) \
   $(addprefix $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).,func.sdc shift.sdc crossings.tcl)
 

@@ -58,8 +58,8 @@ CTS_SETTINGS = CTS_ARGS SRAM_CLOCK_BUFFER CLOCK_FAR_SINK CLOCK_FAR_SINK_BUFFER C
   CLOCK_QUADRANT_LOAD CLOCK_QUADRANT_BUFFERS CLOCK_TAP_FANOUT CLOCK_TAP_LOAD CLOCK_TAP_BUFFERS \
   CLOCK_LEAF_FANOUT CLOCK_LEAF_SPAN CLOCK_LEAF_BUFFERS CLOCK_LEAF_GATES CLOCK_SRAM_GATE CLOCK_MACRO_KEEPOUT CLOCK_BUFFER_LADDER CLOCK_GATE_LADDER \
   CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_ROUNDS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN \
-  SETUP_SLACK_MARGIN SCAN_REORDER_BAND
-CTS_INPUTS = $(STAMPS)/place.key $(SDC_SOURCES) $(addprefix $(FLOW_SCRIPTS)/,clock_prepare.tcl clock_finish.tcl clock_connect.tcl core_clock_tree.tcl clock_balance.tcl clock_report.tcl scan_reorder.tcl)
+  SETUP_SLACK_MARGIN SCAN_REORDER_BAND PORT_HOLD_MARGIN
+CTS_INPUTS = $(STAMPS)/place.key $(SDC_SOURCES) $(addprefix $(FLOW_SCRIPTS)/,clock_prepare.tcl clock_finish.tcl port_hold_margin.tcl clock_connect.tcl core_clock_tree.tcl clock_balance.tcl clock_report.tcl scan_reorder.tcl)
 
 GLOBAL_ROUTE_SETTINGS = ROUTE_CORES ROUTE_HOLD_SLACK_MARGIN ROUTE_SLEW_MARGIN GLOBAL_ROUTE_ARGS MIN_CLK_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR
 GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.key $(FLOW_SCRIPTS)/route_prepare.tcl $(FLOW_SCRIPTS)/route_report.tcl $(FLOW_SCRIPTS)/clock_report.tcl
@@ -155,7 +155,10 @@ check-bad: $(PLACED)
 	@mkdir -p $(WORK_HOME)/bad
 	GOOD_ODB=$(PLACED) GOOD_CHAINS=$(RESULTS)/scan_chains.txt BAD_ODB=$(WORK_HOME)/bad/3_place.odb \
 	  openroad -no_init -exit $(BAD_CASE)/bad_floorplan.tcl > $(WORK_HOME)/bad/spoil.log 2>&1
-	@if $(CHECK) --placed $(WORK_HOME)/bad/3_place.odb > $(WORK_HOME)/bad/check.txt 2>&1; then \
+	openroad -python -exit $(BAD_CASE)/release_outline.py $(RESULTS)/2_floorplan.odb $(WORK_HOME)/bad/2_floorplan.odb \
+	  >> $(WORK_HOME)/bad/spoil.log 2>&1
+	@if $(CHECK) --floorplan $(WORK_HOME)/bad/2_floorplan.odb --placed $(WORK_HOME)/bad/3_place.odb \
+	  > $(WORK_HOME)/bad/check.txt 2>&1; then \
 	  echo "check_floorplan.py passed the spoilt database"; exit 1; fi
 	@while read -r line; do grep -qF "$$line" $(WORK_HOME)/bad/check.txt || \
 	  { echo "check_floorplan.py missed: $$line"; exit 1; }; done < $(BAD_CASE)/expected_failures.txt

@@ -7,9 +7,9 @@ from pathlib import Path
 
 import odb
 
-# the frozen outline was sized for 54.9% of the L core at the start, and is held to it within a point
-UTILIZATION_TARGET = 54.9
-UTILIZATION_BAND = 1.0
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from core_utilization import BAND_PCT, TARGET_PCT, describe, measure_block, within_band  # noqa: E402
+
 ROUTING_LAYERS = ("M2", "M7")
 BANK_ORIENTATIONS = {"R0", "MY"}
 LANE_EDGE = {0: "notch_top", 1: "notch_top", 2: "notch_right", 3: "notch_right"}
@@ -154,14 +154,6 @@ def check_outline(block, settings):
     return notch
 
 
-def utilization(block):
-    units = block.getDbUnitsPerMicron()
-    cells = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts()
-                if not i.getMaster().isBlock() and not i.getMaster().getName().startswith("TAPCELL"))
-    macros = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts() if i.getMaster().isBlock())
-    return cells / units / units, macros / units / units
-
-
 # the core polygon: the L less its margin
 def l_area(settings):
     margin = float(settings.get("CORE_MARGIN", 0))
@@ -171,16 +163,20 @@ def l_area(settings):
     return width * height - notch
 
 
+# The starting utilization is measured as the utilization own check measures it (scripts/core_utilization.py),
+# over the database's core polygon, which must be the planned L less its margin.
 def check_utilization(block, settings, stage):
-    cells, macros = utilization(block)
-    area = l_area(settings)
-    value = 100.0 * (cells + macros) / area
+    result = measure_block(block)
+    if isinstance(result, str):
+        check(f"{stage} utilization measured", False, result)
+        return
+    planned = l_area(settings)
     if stage == "start":
-        passed = abs(value - UTILIZATION_TARGET) <= UTILIZATION_BAND
-        check(f"starting utilization {UTILIZATION_TARGET:.1f} +- {UTILIZATION_BAND:.0f}%", passed,
-              f"{value:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, L core {area:.0f} um2)")
+        check("core polygon is the planned L less its margin", abs(result[3] - planned) < 0.01,
+              f"{result[3]:.3f} um2 against {planned:.3f} um2")
+        check(f"starting utilization {TARGET_PCT:.1f} +- {BAND_PCT:.1f}%", within_band(result[0]), describe(result))
     else:
-        print(f"INFO placed utilization {value:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2)")
+        print(f"INFO placed utilization {describe(result)}")
 
 
 def check_pins(block, settings):

@@ -114,8 +114,12 @@ proc load_corner {} {
     read_liberty $liberty
   }
 
+  # The constraints' port budgets count from the mean clock arrival, which the constraints measure when they are
+  # read; a check that sets sdc_after_parasitics reads them after the parasitics, as sign-off does.
   set ::clock_tree_built 1
-  read_sdc $sdc
+  if {![info exists ::sdc_after_parasitics] || !$::sdc_after_parasitics} {
+    read_sdc $sdc
+  }
 
   # Parasitics: signoff's extraction of this corner (OUT/parasitics/SS.spef or FF.spef of its --out folder), or
   # the flow's estimate from placement. The check names the default (extracted, or any for the extraction where
@@ -134,6 +138,9 @@ proc load_corner {} {
     set ::parasitics [expr {$mode eq "estimate" ? "estimated from placement (CHECK_PARASITICS=estimate)" : "estimated from placement, since $spef does not exist"}]
   } else {
     fail "no extracted parasitics for $corner: missing $spef"
+  }
+  if {[info exists ::sdc_after_parasitics] && $::sdc_after_parasitics} {
+    read_sdc $sdc
   }
   sta::worst_slack_cmd max
   puts "INFO $::check: $corner ($tag), $odb, parasitics $::parasitics"

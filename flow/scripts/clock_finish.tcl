@@ -41,7 +41,7 @@ utl::info FLW 967 "Buffers for far registers of the built trees: $far_buffers."
 # constraints again with the trees built: port budgets now count from the mean clock arrival
 estimate_parasitics -placement
 set ::clock_tree_built 1
-source $::env(FUNCTIONAL_SDC)
+source $::env(FLOW_SCRIPTS)/port_hold_margin.tcl
 estimate_parasitics -placement
 
 # scan chains in the clock tree's order, so that few shift paths need hold buffers

@@ -57,14 +57,14 @@ foreach master $::env(MACRO_MASTERS) {
   lappend sram_cells {*}[get_cells -quiet -filter "ref_name == $master" *]
 }
 
-# setup and hold at every scene, with the SRAM inputs' hold apart
+# setup and hold at every scene, with the SRAM inputs' hold and the hold of paths from input ports apart
 proc report_eco_timing { name } {
   set file_name $::env(REPORTS_DIR)/${name}_timing.txt
   set report [open $file_name w]
   puts $report [format "%-9s %-10s %10s %12s %8s" scene check "WNS (ps)" "TNS (ps)" failing]
   foreach scene $::scenes {
-    foreach {check delay to} [list setup max {} hold min {} sram_hold min $::sram_cells] {
-      set selection [expr { $to eq {} ? {} : [list -to $to] }]
+    foreach {check delay selection} [list setup max {} hold min {} sram_hold min [list -to $::sram_cells] \
+                                       port_hold min [list -from [all_inputs -no_clocks]]] {
       set worst {}
       foreach path [find_timing_paths -path_delay $delay -scenes $scene {*}$selection -sort_by_slack \
                       -group_path_count 1 -endpoint_path_count 1] {

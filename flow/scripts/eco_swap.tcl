@@ -47,9 +47,9 @@ proc worst_slack { delay } {
   return $worst
 }
 
-proc endpoint_slack { pin delay } {
+proc endpoint_slack { pin delay {from {}} } {
   set worst {}
-  foreach path [find_timing_paths -to $pin -path_delay $delay -scenes $::scenes -group_path_count 1 \
+  foreach path [find_timing_paths {*}$from -to $pin -path_delay $delay -scenes $::scenes -group_path_count 1 \
                   -endpoint_path_count 1] {
     set slack [get_property $path slack]
     if { $worst eq {} || $slack < $worst } {
@@ -62,8 +62,8 @@ proc endpoint_slack { pin delay } {
 # cells of an endpoint's worst path, largest stage delay first
 # A hold path may also slow its launching register, since a register that drives the next directly leaves no
 # other cell to swap.
-proc path_cells { pin delay } {
-  set paths [find_timing_paths -to $pin -path_delay $delay -scenes $::scenes -group_path_count 1 -endpoint_path_count 1 \
+proc path_cells { pin delay {from {}} } {
+  set paths [find_timing_paths {*}$from -to $pin -path_delay $delay -scenes $::scenes -group_path_count 1 -endpoint_path_count 1 \
                -sort_by_slack]
   if { $paths eq {} } {
     return {}
@@ -98,11 +98,12 @@ proc path_cells { pin delay } {
 }
 
 # Each endpoint below its margin takes swaps along its worst path until it meets the margin, the path has no
-# candidate left, or the other check's worst slack would fall below its own margin.
-proc swap_endpoints { delay step margin other other_margin } {
+# candidate left, or the other check's worst slack would fall below its own margin. With from, only paths from
+# those startpoints count.
+proc swap_endpoints { delay step margin other other_margin {from {}} } {
   set swapped 0
   set undone 0
-  set ends [find_timing_paths -path_delay $delay -scenes $::scenes -slack_max $margin -group_path_count 100000 \
+  set ends [find_timing_paths {*}$from -path_delay $delay -scenes $::scenes -slack_max $margin -group_path_count 100000 \
               -endpoint_path_count 1]
   set pins [lsort -unique [lmap path $ends {get_full_name [get_property $path endpoint]}]]
   utl::info FLW 993 "Endpoints below the $delay margin of $margin ps: [llength $pins]."
@@ -110,9 +111,9 @@ proc swap_endpoints { delay step margin other other_margin } {
   foreach name $pins {
     set pin [get_pins $name]
     set tried {}
-    while { [endpoint_slack $pin $delay] < $margin } {
+    while { [endpoint_slack $pin $delay $from] < $margin } {
       set candidate {}
-      foreach inst [path_cells $pin $delay] {
+      foreach inst [path_cells $pin $delay $from] {
         if { [lsearch -exact $tried [$inst getName]] < 0 && [flavour_master $inst $step] ne "NULL" } {
           set candidate $inst
           break
@@ -137,6 +138,9 @@ proc swap_endpoints { delay step margin other other_margin } {
 
 swap_endpoints max 1 $setup_margin min $hold_margin
 swap_endpoints min -1 $hold_margin max $setup_margin
+# hold at the ports: paths from input ports to their first register are held to PORT_HOLD_MARGIN more than the
+# rest (doc/timing.rst, hold at the ports)
+swap_endpoints min -1 [expr { $hold_margin + $::env(PORT_HOLD_MARGIN) }] max $setup_margin [list -from [all_inputs -no_clocks]]
 
 # slew over Liberty's limit
 # The drivers of pins over the limit take faster cells, up to SLVT. Most are the buffers of the test_mode

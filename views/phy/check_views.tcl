@@ -13,8 +13,26 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $views/dphy_receiver.lef
 set master [[ord::get_db] findMaster dphy_receiver]
-if {[$master getWidth] != 127008 || [$master getHeight] != 118800} {
-    fail "outline is not 127.008 x 118.8 um"
+
+# the PHY fills the block's notch, NOTCH_WIDTH by NOTCH_HEIGHT of the flow's settings
+set notch {}
+set config [open [file join $views .. .. flow config.mk]]
+while {[gets $config line] >= 0} {
+    if {[regexp {^\s*export\s+(NOTCH_WIDTH|NOTCH_HEIGHT)\s*=\s*([0-9.]+)\s*$} $line -> name value]} {
+        dict set notch $name [expr {round($value * 1000)}]
+    }
+}
+close $config
+if {[dict size $notch] != 2} {
+    fail "NOTCH_WIDTH and NOTCH_HEIGHT not found in flow/config.mk"
+    set width -1
+    set height -1
+} else {
+    set width [dict get $notch NOTCH_WIDTH]
+    set height [dict get $notch NOTCH_HEIGHT]
+}
+if {[$master getWidth] != $width || [$master getHeight] != $height} {
+    fail "outline is not [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um"
 }
 
 # pin order, walking clockwise: x rises along the top edge, then y falls along the right edge
@@ -22,9 +40,9 @@ set walk {}
 foreach term [$master getMTerms] {
     set box [lindex [[lindex [$term getMPins] 0] getGeometry] 0]
     set layer [[$box getTechLayer] getName]
-    if {[$box yMax] == 118800 && $layer eq "M5"} {
+    if {[$box yMax] == $height && $layer eq "M5"} {
         lappend walk [list [expr {[$box xMin] + [$box xMax]}] [$term getName]]
-    } elseif {[$box xMax] == 127008 && $layer eq "M4"} {
+    } elseif {[$box xMax] == $width && $layer eq "M4"} {
         lappend walk [list [expr {1000000 - [$box yMin] - [$box yMax]}] [$term getName]]
     } else {
         fail "[$term getName] is not on the top edge in M5 or the right edge in M4"
@@ -65,11 +83,11 @@ if {[info exists ::env(BLOCK_ODB)]} {
         }
         set block_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
         set same_layer [expr {[[$block_box getTechLayer] getName] eq [[$phy_box getTechLayer] getName]}]
-        if {[$phy_box yMax] == 118800} {
-            set abuts [expr {[$block_box yMin] == 118800}]
+        if {[$phy_box yMax] == $height} {
+            set abuts [expr {[$block_box yMin] == $height}]
             set centred [expr {[$block_box xMin] + [$block_box xMax] == [$phy_box xMin] + [$phy_box xMax]}]
         } else {
-            set abuts [expr {[$block_box xMin] == 127008}]
+            set abuts [expr {[$block_box xMin] == $width}]
             set centred [expr {[$block_box yMin] + [$block_box yMax] == [$phy_box yMin] + [$phy_box yMax]}]
         }
         if {!($same_layer && $abuts && $centred)} {

@@ -2,11 +2,26 @@
 """Write the LEF, Liberty and Verilog views of the D-PHY receiver black box."""
 
 import argparse
+import re
 from pathlib import Path
 
 MACRO = "dphy_receiver"
-WIDTH = 127.008
-HEIGHT = 118.8
+CONFIG = Path(__file__).resolve().parents[2] / "flow" / "config.mk"
+
+
+def notch_size(config=CONFIG):
+    """The PHY fills the block's notch: NOTCH_WIDTH by NOTCH_HEIGHT of the flow's settings, in um."""
+    settings = {}
+    for line in config.read_text().splitlines():
+        match = re.match(r"\s*export\s+(NOTCH_WIDTH|NOTCH_HEIGHT)\s*=\s*([0-9.]+)\s*$", line)
+        if match:
+            settings[match.group(1)] = float(match.group(2))
+    if sorted(settings) != ["NOTCH_HEIGHT", "NOTCH_WIDTH"]:
+        raise SystemExit(f"NOTCH_WIDTH and NOTCH_HEIGHT not found in {config}")
+    return settings["NOTCH_WIDTH"], settings["NOTCH_HEIGHT"]
+
+
+WIDTH, HEIGHT = notch_size()
 PORTS = 4
 LANES = 4
 
@@ -270,10 +285,32 @@ def write_verilog(path):
     path.write_text("\n".join(lines))
 
 
+def print_table():
+    """Each port's first and last slot and the centre of its span, as doc/phy_interface.rst tables them."""
+    rule = "=====  =====  =====  ==================  ==================  ==================  ============="
+    print(rule)
+    print("Port   Edge   Layer  Slot 0              Slot 37             Centre of span      Slot order")
+    print(rule)
+    for port in range(PORTS):
+        pins = [pin for pin in placed_pins() if pin[0] in port_pins(port)]
+        edge = pins[0][1]
+        axis = "x" if edge == "top" else "y"
+        first, last = pins[0][2] / 1000, pins[-1][2] / 1000
+        order = "left to right" if edge == "top" else "top to bottom"
+        layer = "M5" if edge == "top" else "M4"
+        print(f"{port:<5}  {edge:<5}  {layer:<5}  {axis} = {first:<14.3f}  {axis} = {last:<14.3f}  "
+              f"{axis} = {(first + last) / 2:<14.3f}  {order}")
+    print(rule)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent)
+    parser.add_argument("--table", action="store_true", help="print the lane pin table of doc/phy_interface.rst")
     arguments = parser.parse_args()
+    if arguments.table:
+        print_table()
+        return
     write_lef(arguments.out / f"{MACRO}.lef")
 
     # OpenSTA keeps one arc of a kind between two pins, so each edge of the window has its own view

@@ -1,4 +1,5 @@
-# A placed database spoilt four ways, each of which check_floorplan.py must report.
+# A placed database spoilt four ways, each of which check_floorplan.py must report; release_outline.py gives
+# the floorplan database release 1.0's outline.
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 
