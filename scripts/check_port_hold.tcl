@@ -7,6 +7,7 @@
 set check port_hold
 set parasitics_default extracted
 set sdc_after_parasitics 1
+set liberty_from_signoff 1
 source [file join [file dirname [info script]] timing_corner.tcl]
 set corner_tags {slow SS typical TT fast FF}
 set modes {func shift}

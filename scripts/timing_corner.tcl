@@ -95,6 +95,17 @@ proc load_corner {} {
       if {![file exists $liberty]} {
         fail "missing $liberty"
       }
+      # A check that sets liberty_from_signoff reads signoff's own copy of a view where signoff made one (it
+      # drops the clock gates' conditions on their timing arcs), so that it times as signoff does.
+      set copy $::signoff_out/liberty[file rootname $liberty]
+      if {[info exists ::liberty_from_signoff] && $::liberty_from_signoff} {
+        foreach candidate [list $::signoff_out/liberty$liberty $copy] {
+          if {[file exists $candidate]} {
+            set liberty $candidate
+            break
+          }
+        }
+      }
       read_liberty $liberty
     }
   }

@@ -35,10 +35,14 @@ proc read_extracted { spef } {
   }
 }
 
-# constraints of both modes, as sign-off reads them
+# extracted parasitics, then the constraints of both modes, as sign-off reads them
+# The port delays take as reference the register at the mean clock arrival, which the constraints measure when
+# they are read, so they are read after the parasitics as sign-off reads them; read before, they chose their
+# reference registers without wires, and the ECO's hold at the ports read up to a few ps off sign-off's.
 # read_sdc -mode puts the constraints in the mode of the current scene, not in the one named, so each file is
 # read with a scene of its own mode made current. The port helper keeps one record of referenced ports for the
 # session: it is cleared between modes, whose clocks are distinct objects.
+read_extracted $::env(RESULTS_DIR)/5_4_eco.spef
 set ::clock_tree_built 1
 foreach mode {func shift} {
   sta::set_cmd_scene [sta::find_scene ${mode}_SS]

@@ -1,7 +1,7 @@
 set eco_database $::env(RESULTS_DIR)/5_route.odb
+# The scenes read the ECO's extraction before the constraints (flow/scripts/eco_scenes.tcl).
 source $::env(FLOW_SCRIPTS)/eco_scenes.tcl
 
-read_extracted $::env(RESULTS_DIR)/5_4_eco.spef
 report_eco_timing eco_before
 
 # threshold voltage swaps on the routed database
