@@ -17,14 +17,16 @@ The die is a polygon, so the notch has neither rows nor cells. The core is the s
 =========================  ===============  ==================
 Item                       Variable         Value
 =========================  ===============  ==================
-bounding box               OUTLINE_WIDTH,   254.016 x 237.6 um
+bounding box               OUTLINE_WIDTH,   255.96 x 239.76 um
                            OUTLINE_HEIGHT
-notch at the lower left    NOTCH_WIDTH,     127.008 x 118.8 um
+notch at the lower left    NOTCH_WIDTH,     127.98 x 119.88 um
                            NOTCH_HEIGHT
-die area                                    45,266 um2
+die area                                    46,027 um2
 core margin                CORE_MARGIN      1.08 um (4 rows)
-core area                                   44,208 um2
+core area                                   44,961 um2
 =========================  ===============  ==================
+
+The outline of release 1.1 gives the frozen netlist the specification's starting utilization of 54.0% (53.99% measured on the floorplan database); its derivation is in doc/specification.rst (RTL freeze and outline). Release 1.0 had a 254.016 x 237.6 um bounding box with a 127.008 x 118.8 um notch, a 44,208 um2 core and 54.9%. Everything placed from the outline moves with it: the region bounds, the macro columns and pairs, the lane bands and pin spreads, and the PHY's view.
 
 OpenROAD turns the polygon into a hard placement blockage and an obstruction on every layer over the notch, so that no later step (legalisation, buffering, routing) can use it even where a tool reads the bounding box in place of the polygon.
 
@@ -34,9 +36,9 @@ Regions and macros
 =========  ==========================  =================================================================
 Region     Bounds (um)                 Contents
 =========  ==========================  =================================================================
-upper arm  x 0 to 127, y 119 to 238    lane band of ports 0 and 1 (y 119 to 133), banks 0 to 3 above it
-lower arm  x 127 to 254, y 0 to 119    lane band of ports 2 and 3 (x 127 to 141), banks 4 to 7 beside it
-corner     x 127 to 254, y 119 to 238  port buffers 0 to 3 in a row at the notch corner, core logic
+upper arm  x 0 to 128, y 120 to 240    lane band of ports 0 and 1 (y 120 to 134), banks 0 to 3 above it
+lower arm  x 128 to 256, y 0 to 120    lane band of ports 2 and 3 (x 128 to 142), banks 4 to 7 beside it
+corner     x 128 to 256, y 120 to 240  port buffers 0 to 3 in a row at the notch corner, core logic
 =========  ==========================  =================================================================
 
 The macros are found by master name (``fakeram_256x128`` for the banks, ``fakeregfile_64x64`` for the buffers), and each takes its number from the index in its wrapper's instance name, which is the tile-bank number or the camera port of the RTL. Their pins are all on M4 on one edge, so they stand upright. In each bank pair the lower-numbered bank is mirrored (MY) and the higher-numbered one is not (R0), so that both face the 12 um channel between them, which holds the pair's arbiters, selects and read capture registers. The backs of neighbouring pairs are 2 um apart.
@@ -44,33 +46,34 @@ The macros are found by master name (``fakeram_256x128`` for the banks, ``fakere
 =============  ============================  ===========  ==================================
 Macro          Lower left (um)               Orientation  Note
 =============  ============================  ===========  ==================================
-bank 0         32.130, 132.816               MY           pair 0, far from the corner
-bank 1         60.858, 132.816               R0           pair 0
-bank 2         79.596, 132.816               MY           pair 1
-bank 3         108.324, 132.816              R0           pair 1, 2 um short of the corner
-bank 4         141.048, 32.784               MY           pair 2, beside the lane band
-bank 5         169.776, 32.784               R0           pair 2
-bank 6         188.460, 32.784               MY           pair 3
-bank 7         217.188, 32.784               R0           pair 3
-buffer 0 to 3  133.056 to 176.094, 120.816   R0           6 um apart, pins to the left
+bank 0         33.102, 133.920               MY           pair 0, far from the corner
+bank 1         61.830, 133.920               R0           pair 0
+bank 2         80.568, 133.920               MY           pair 1
+bank 3         109.296, 133.920              R0           pair 1, 2 um short of the corner
+bank 4         142.020, 33.840               MY           pair 2, beside the lane band
+bank 5         170.748, 33.840               R0           pair 2
+bank 6         189.432, 33.840               MY           pair 3
+bank 7         218.160, 33.840               R0           pair 3
+buffer 0 to 3  134.028 to 177.066, 121.920   R0           6 um apart, pins to the left
 =============  ============================  ===========  ==================================
 
-Each macro's position is snapped so that its pins sit on the M4 tracks. Rows are cut 2 um around every macro (``MACRO_ROWS_HALO_X`` and ``_Y``), which is its keep-out. The upper arm keeps about 32 um of width at its outer end and 21 um of height above the banks, and the lower arm about 20 um of width at the right edge and 33 um of height below the banks.
+The banks are placed from the notch corner, so the distances from the corner to the pairs are those of release 1.0 and only the paths from the pairs to the right edge and the ``clk_core`` branches are about 1 um longer. Each macro's position is snapped so that its pins sit on the M4 tracks, and each coordinate is rounded toward the inside of the macro's region (``flow/scripts/macro_place.tcl``): x up to the site grid, y up for the upper banks and the buffers and down for the lower banks. The upper banks' lower edge at the notch height plus the 14 um lane band, 133.88 um, falls between the grid points 133.872 and 133.920, and the nearer one would put them 8 nm into the lane band; the floorplan check's macro region rule covers it. Rows are cut 2 um around every macro (``MACRO_ROWS_HALO_X`` and ``_Y``), which is its keep-out. The upper arm keeps about 32 um of width at its outer end and 21 um of height above the banks, and the lower arm about 20 um of width at the right edge and 33 um of height below the banks.
 
 Pins
 ----
 
 Pins are placed by script on the tracks of their layer, each as a 0.24 um shape reaching into the core from the die edge.
 
-========================================  =====================================  =====  ====================================
-Interface                                 Edge                                   Layer  Order
-========================================  =====================================  =====  ====================================
-lanes of ports 0 and 1                    notch top edge, y = 118.8, x 0 to 127  M5     port 0 then port 1, left to right
-lanes of ports 2 and 3                    notch right edge, x = 127, y 0 to 119  M4     port 2 then port 3, top to bottom
-output stream                             right edge, y 121 to 236               M4     valid, ready, desc, last, tag, data
-test_mode, scan_en, scan_in, scan_out     top edge, x 2 to 125                   M5     scan_in[i] beside scan_out[i]
-clk_core, core_rst_n, ts_value, AHB-Lite  top edge, x 129 to 252                 M5     core clock first, above the L's inner corner
-========================================  =====================================  =====  ====================================
+========================================  ======================================  =====  ====================================
+Interface                                 Edge                                    Layer  Order
+========================================  ======================================  =====  ====================================
+lanes of ports 0 and 1                    notch top edge, y = 119.88, x 0 to 128  M5     port 0 then port 1, left to right
+lanes of ports 2 and 3                    notch right edge, x = 127.98, y 0 to    M4     port 2 then port 3, top to bottom
+                                          120
+output stream                             right edge, y 122 to 238                M4     valid, ready, desc, last, tag, data
+test_mode, scan_en, scan_in, scan_out     top edge, x 2 to 126                    M5     scan_in[i] beside scan_out[i]
+clk_core, core_rst_n, ts_value, AHB-Lite  top edge, x 130 to 254                  M5     core clock first, above the L's inner corner
+========================================  ======================================  =====  ====================================
 
 Each camera port takes half of its notch edge and 38 slots in the PHY's order walking clockwise round the notch: lane 0 (``rxN_valid[0]``, ``rxN_data[7]`` down to ``rxN_data[0]``), lane 1, ``rx_byteclkN`` and ``rxN_rst_n``, lane 2, lane 3. A slot is 27 sites (1.458 um) on the top edge and 5 rows (1.35 um) on the right edge.
 
@@ -104,6 +107,8 @@ M6          horizontal   0.288 um  5.4 um     straps
 M7          vertical     0.544 um  10.8 um    straps
 M8          horizontal   1.6 um    21.6 um    straps and the block's supply pins
 ==========  ===========  ========  =========  ==========================================
+
+The grid is tied to the core's origin, which the derivative outline did not move. The sign-off configuration's feed points (``signoff/csi_capture.toml``, ``[power]``) stand in for the chip's bumps: one point of each net every 43.2 um along every second M8 strap of its own, over a crossing M7 strap, VDD from (3.848, 5.48) and VSS from (24.68, 24.68) um, with none in the notch. In the grown outline that rule gives the same 48 points: the next column and row of each net (x 263.048 and 283.88, y 264.68 and 240.68 um) fall outside the 255.96 x 239.76 um box, and the points that the grown notch (127.98 x 119.88 um) could take, such as VSS at (111.08, 111.08), were already in the old notch. The points were therefore kept as they are; signoff's grid and drop checks on the final database cover them.
 
 The vias between M6 and M7 are laid with a cut pitch of 0.078 um, because the default array puts cuts 34 nm apart where the rules ask for 45 nm. The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 for them, which the drop analysis needs.
 

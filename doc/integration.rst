@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``csi_capture`` is one flat ASAP7 block, an L-shaped outline of 254.016 x 237.6 um whose notch of 127.008 x 118.8 um at the lower left holds the chip's D-PHY receiver. It takes four camera ports on their forwarded byte clocks across the notch edges, writes frame tiles into eight SRAM banks, and streams them to the recording DMA at the right edge. The register port, timestamp, core clock and reset, and the test pins are on the top edge.
+``csi_capture`` is one flat ASAP7 block, an L-shaped outline of 255.96 x 239.76 um whose notch of 127.98 x 119.88 um at the lower left holds the chip's D-PHY receiver. It takes four camera ports on their forwarded byte clocks across the notch edges, writes frame tiles into eight SRAM banks, and streams them to the recording DMA at the right edge. The register port, timestamp, core clock and reset, and the test pins are on the top edge.
 
 This is release 1.0, commit ``3537699`` (doc/release_notes.rst). Its ``make signoff`` from a clean checkout (run release, ``runs/release.rst``) passed the whole sign-off and every own check, and rebuilt every database of run fourth-closure byte for byte, so the figures that name fourth-closure hold for the release. Run route-to-gds (``runs/route-to-gds.rst``) is the first pass's routed database, built from commit ``6512e6d``, and the sign-off run made on it. Run second-closure (``runs/second-closure.rst``) is the routed build of the ``clk_core`` tree with parallel quadrant buffers, from the flow of commit ``3d0859f``, with a whole sign-off run. Run third-closure (``runs/third-closure.rst``) adds scan-input port buffers, far-register clock buffers, leaves of at most 35 um and the launching-register ECO (flow of commit ``b363815``). Run fourth-closure (``runs/fourth-closure.rst``) routes the third's global route again with V1 obstructions around the cells' own cuts and passed the whole sign-off (``SIGNOFF PASS``, every own check passing); the figures that name it replace the earlier ones where both exist. Figures that name route-to-gds have not been measured again since.
 
@@ -86,7 +86,7 @@ In ``shift`` ``test_mode`` holds every synchronized reset inactive, so the reset
 PHY abutment and pin order
 --------------------------
 
-The PHY macro ``dphy_receiver`` is 127.008 x 118.8 um and is placed in the notch without rotation, its lower-left corner at the origin of the block's bounding box. Its lane pins are on its top edge (M5) and right edge (M4) and face the block's pins on the same layer and centre. Ports 0 and 1 run left to right along the top edge, and ports 2 and 3 top to bottom along the right edge, each in the order below, walking clockwise round the notch.
+The PHY macro ``dphy_receiver`` is 127.98 x 119.88 um (release 1.0: 127.008 x 118.8 um) and is placed in the notch without rotation, its lower-left corner at the origin of the block's bounding box. Its lane pins are on its top edge (M5) and right edge (M4) and face the block's pins on the same layer and centre. Ports 0 and 1 run left to right along the top edge, and ports 2 and 3 top to bottom along the right edge, each in the order below, walking clockwise round the notch.
 
 =====  ======================================  =====  ======================================
 Slot   Pin                                     Slot   Pin
@@ -103,10 +103,10 @@ Pin centres, in um from the block's origin, from ``views/phy/dphy_receiver.lef``
 =====  ============  =====  ==============  ==============  ==============
 Port   Edge          Layer  Slot 0          Slot 18         Slot 37
 =====  ============  =====  ==============  ==============  ==============
-0      y = 118.8     M5     x = 4.764       x = 31.020      x = 58.716
-1      y = 118.8     M5     x = 68.268      x = 94.524      x = 122.220
-2      x = 127.008   M4     y = 114.060     y = 89.772      y = 64.140
-3      x = 127.008   M4     y = 54.684      y = 30.396      y = 4.716
+0      y = 119.88    M5     x = 5.004       x = 31.260      x = 58.956
+1      y = 119.88    M5     x = 68.988      x = 95.244      x = 122.940
+2      x = 127.98    M4     y = 114.876     y = 90.588      y = 64.956
+3      x = 127.98    M4     y = 54.924      y = 30.636      y = 5.004
 =====  ============  =====  ==============  ==============  ==============
 
 Each pin is 0.024 um wide and reaches 0.24 um from the edge, the PHY's into the notch and the block's into the core. All 152 PHY-facing pins of the final database of run route-to-gds abut their PHY pins on the same layer and centre. Each lane pin drives one ``BUFx2_ASAP7_75t_L`` and that buffer the lane's capture flop, placed square to the pin, so a lane pin loads the PHY with one buffer input.

@@ -11,6 +11,8 @@ scan shift        ``python3 scripts/scan_shift_sim.py``                     ``6_
 clock trees       ``openroad -no_init -exit scripts/check_clocks.tcl``      ``6_final.odb``, signoff's ``SS.spef`` and ``FF.spef``  ``clock_tree/``
 lane skew         ``openroad -no_init -exit scripts/check_lane_skew.tcl``   ``6_final.odb``, signoff's ``SS.spef`` and ``FF.spef``  ``lane_skew/``
 lane-skew report  ``openroad -no_init -exit scripts/lane_skew_report.tcl``  ``6_final.odb``, signoff's ``SS.spef`` and ``FF.spef``  ``lane_skew_report/``
+port hold         ``openroad -no_init -exit scripts/check_port_hold.tcl``   ``6_final.odb``, signoff's SPEF and Liberty at SS,      ``port_hold/``
+                                                                            TT and FF
 netlist workload  ``python3 scripts/netlist_workload.py``                   ``6_final.v`` and the behavioural SRAM models           ``netlist_workload/``
 SLVT share        ``openroad -python -exit scripts/check_slvt.py``          ``6_final.odb``                                         ``slvt_share/``
 utilization       ``openroad -python -exit scripts/check_utilization.py``   ``2_floorplan.odb`` and ``6_final.odb``                 ``utilization/``
@@ -124,15 +126,22 @@ SLVT share
 
 The share of standard cells of the final database whose master ends in ``_SL``, at most 25%. Fill and decap cells (LEF class ``CORE SPACER``), tap cells (``CORE WELLTAP``) and macros are left out, as the sign-off command leaves them out of its cell count. The spoilt input ``all_slvt.tcl`` swaps every cell that has an SLVT twin to it.
 
+Hold at the ports
+-----------------
+
+Every path from an input port (clock ports aside) to its first register must have at least ``PORT_HOLD_MARGIN`` (10 ps, read from ``flow/config.mk``) of hold slack, in both modes at SS, TT and FF; doc/timing.rst (hold at the ports) gives the margin's reason. The parent session starts one session for each mode and corner. Each reads the final database, the kit's views of that corner with signoff's own copies where signoff made one (it drops the clock gates' conditions on their timing arcs), the typical views of the SRAMs, signoff's extraction of that corner and then the mode's constraints, in the order in which sign-off reads them, since the port delays choose their reference register from the clock arrivals when they are read. It times every endpoint that an input port reaches and fails each below the margin. The table is written to ``build/own_checks/port_hold/port_hold.rpt``. A session that ends without its result, a mode and corner without a timed path, or a missing file fails the check.
+
+The spoilt input ``buffers_bypassed.tcl`` takes the scan-in buffer and any hold buffers out between each ``scan_in`` pin and its chain's first flop, which is then judged with the estimate. The check must fail a scan input at FF. It also fails release 1.0's final database with that release's extraction (doc/timing.rst).
+
 Utilization
 -----------
 
-Utilization is the area of the standard cells, taps included and fill and decap left out, plus the area of the macros, over the area of the L-shaped core polygon. The check measures it twice:
+Utilization is the area of the standard cells, taps included and fill and decap left out, plus the area of the macros, over the area of the L-shaped core polygon. ``scripts/core_utilization.py`` measures it, and the floorplan check uses the same function, so the two cannot disagree on the taps. The check measures it twice:
 
 ========  ====================  ===================================================
 Figure    Database              Judged
 ========  ====================  ===================================================
-starting  ``2_floorplan.odb``   within 5 points of the starting target of 54%
+starting  ``2_floorplan.odb``   within 0.1 point of the specification's 54.0%
 final     ``6_final.odb``       reported, since the specification sets no limit
 ========  ====================  ===================================================
 

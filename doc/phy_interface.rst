@@ -1,7 +1,7 @@
 PHY interface
 =============
 
-The D-PHY receiver ``dphy_receiver`` is a hard macro outside ``csi_capture``. It fills the 127.008 by 118.8 um notch at the lower left of the block's bounding box, and for each of the four camera ports it drives four lanes of byte data with a valid per lane, a forwarded byte clock and the port's reset. The block's lane pins face the PHY's pins across the notch edges, in the same order, so that every lane wire is short and of the same length.
+The D-PHY receiver ``dphy_receiver`` is a hard macro outside ``csi_capture``. It fills the 127.98 by 119.88 um notch at the lower left of the block's bounding box, and for each of the four camera ports it drives four lanes of byte data with a valid per lane, a forwarded byte clock and the port's reset. The block's lane pins face the PHY's pins across the notch edges, in the same order, so that every lane wire is short and of the same length.
 
 The PHY is delivered as a black box. Its views describe only the side that faces the block: the serial lanes, the supplies and the PHY's configuration belong to the chip and are not in them.
 
@@ -16,7 +16,7 @@ View                                      Contents
 ``views/phy/check_views.tcl``             a check of the LEF and Liberty views
 ========================================  ==========================================================
 
-The views are regenerated with ``python3 views/phy/make_views.py``. ``openroad -no_init -exit views/phy/check_views.tcl`` reads the LEF, checks its outline and pin order, and times one lane bit of each port through both Liberty views into a flop, where it must arrive at exactly 200 and 900 ps.
+The views are regenerated with ``python3 views/phy/make_views.py``, which takes the PHY's size from the notch of ``flow/config.mk`` (``NOTCH_WIDTH`` and ``NOTCH_HEIGHT``), so that the PHY grows with the block's notch and keeps its pin edges and order. ``openroad -no_init -exit views/phy/check_views.tcl`` reads the LEF, checks its outline and pin order, and times one lane bit of each port through both Liberty views into a flop, where it must arrive at exactly 200 and 900 ps.
 
 Pins
 ----
@@ -33,18 +33,20 @@ Slot   Pin                                     Slot   Pin
 18     ``rx_byteclkN``                         30-37  ``rxN_data[31]`` to ``rxN_data[24]``
 =====  ======================================  =====  ======================================
 
-Ports 0 and 1 sit on the PHY's top edge from left to right, and ports 2 and 3 on its right edge from top to bottom, each port centred in its half of the edge. A slot is 27 placement sites (1.458 um) on the top edge and five rows (1.35 um) on the right edge, so that the block can place each capture flop square to its pin, and each pin centre is moved to the nearest routing track of the block (M5 at x = 0.012 + 0.048k, M4 at y = 0.012 + 0.048k). Neighbouring pins are therefore 1.440 or 1.488 um apart on the top edge and 1.344 or 1.392 um apart on the right edge. Coordinates are in um from the PHY's lower-left corner, which is also the origin of the block's bounding box when the PHY is placed in the notch without rotation.
+One rule places the lane pins of the PHY and of the block: ports 0 and 1 sit on the PHY's top edge from left to right, and ports 2 and 3 on its right edge from top to bottom, each port's 38 slots centred in its half of the edge, with the margin before the first slot rounded down to whole sites. A slot is 27 placement sites (1.458 um) on the top edge and five rows (1.35 um) on the right edge, so that the block can place each capture flop square to its pin, and each pin centre is moved to the nearest routing track of the block (M5 at x = 0.012 + 0.048k, M4 at y = 0.012 + 0.048k). The rule is written twice, in ``views/phy/make_views.py`` for the PHY's view and in ``flow/scripts/plan.tcl`` (``lane_slots``) for the block, and ``make views`` checks that every lane pin of the block faces its PHY pin (``scripts/check_phy_pins.tcl``). Neighbouring pins are therefore 1.440 or 1.488 um apart on the top edge and 1.344 or 1.392 um apart on the right edge, and the centre of a port's span lies within 0.02 um of the centre of its half edge (31.995, 95.985, 89.91 and 29.97 um). Coordinates are in um from the PHY's lower-left corner, which is also the origin of the block's bounding box when the PHY is placed in the notch without rotation. The table is printed by ``python3 views/phy/make_views.py --table``:
 
-=====  =====  =====  =================  ==================  ===================
-Port   Edge   Layer  Slot 0             Slot 37             Slot order
-=====  =====  =====  =================  ==================  ===================
-0      top    M5     x = 2.028          x = 55.980          left to right
-1      top    M5     x = 60.012         x = 113.964         left to right
-2      right  M4     y = 105.996        y = 56.028          top to bottom
-3      right  M4     y = 51.996         y = 2.028           top to bottom
-=====  =====  =====  =================  ==================  ===================
+=====  =====  =====  ==================  ==================  ==================  =============
+Port   Edge   Layer  Slot 0              Slot 37             Centre of span      Slot order
+=====  =====  =====  ==================  ==================  ==================  =============
+0      top    M5     x = 5.004           x = 58.956          x = 31.980          left to right
+1      top    M5     x = 68.988          x = 122.940         x = 95.964          left to right
+2      right  M4     y = 114.876         y = 64.956          y = 89.916          top to bottom
+3      right  M4     y = 54.924          y = 5.004           y = 29.964          top to bottom
+=====  =====  =====  ==================  ==================  ==================  =============
 
-A top-edge pin is 0.024 um wide and reaches 0.24 um down from y = 118.8, and a right-edge pin is 0.024 um tall and reaches 0.24 um in from x = 127.008. The block's lane pins follow the same rule on the other side of each edge, on the same layer and at the same centre. With ``BLOCK_ODB`` set to a placed database of the block, ``check_views.tcl`` also checks that every lane pin of the block abuts its PHY pin.
+Release 1.0's text gave the same rule, but its table was left from an earlier rule (port 0 from x = 2.028 to 55.980, a centre of 29.0 um against the half-edge centre of 31.75 um), while its views and block placed port 0 from x = 4.764 to 58.716.
+
+A top-edge pin is 0.024 um wide and reaches 0.24 um down from y = 119.88, and a right-edge pin is 0.024 um tall and reaches 0.24 um in from x = 127.98. The block's lane pins follow the same rule on the other side of each edge, on the same layer and at the same centre. With ``BLOCK_ODB`` set to a placed database of the block, ``check_views.tcl`` also checks that every lane pin of the block abuts its PHY pin.
 
 The obstructions cover the whole outline on M1 to M3, M6 and M7, and on M4 and M5 all but a 0.5 um strip along the top and right edges, where the pins are.
 

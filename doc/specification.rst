@@ -214,15 +214,45 @@ RTL freeze and outline
 
 The RTL under ``rtl/`` is frozen as of commit ``ccb9663``, whose last change was the clear handshake of the port buffer after the buffer-clear proof found a stale acknowledge. From freeze on, an RTL change needs a reason from a report, a review or a failing test, and the change names it.
 
-The frozen RTL synthesizes to 76,784 cells with the macros, and after the scan swap the standard cells and taps take 12,097 um2 and the twelve macros 12,172 um2. At the starting utilization of 54% they need 44,942 um2 of core. The outline is fixed at that figure, rounded to the site and row grid:
+The frozen RTL synthesizes to 76,784 cells with the macros. The outline is sized so that the frozen netlist fills 54% of the L-shaped core at the start of placement, the requirements' starting utilization.
+
+Release 1.0 (commit ``3537699``) got this wrong: it made the L-shaped die, not the core, about 44,942 um2, and the 1.08 um core margin then left a core of 44,208 um2, which the netlist filled to 54.9%. Its floorplan check held the figure to 54.9% within a point, the frozen outline's own figure, so it could not see the miss; and that check left the tap cells out while the utilization own check counted them. Release 1.1 corrects the outline as follows.
+
+The cell area is measured once, by ``scripts/core_utilization.py``, which the floorplan check and the utilization own check both use: every standard cell with the tap cells counted (they take sites in the rows like any other cell), fill and decap (LEF class CORE SPACER) left out, and the macros, over the area of the database's core polygon. On the floorplan database of the frozen netlist (``2_floorplan.odb`` of the release 1.1 run, runs/derivative-outline.rst) it gives:
+
+======================  ========================================
+Part                    Area
+======================  ========================================
+standard cells          11,858.1 um2 (77,242 instances, tie cells included)
+tap cells               242.0 um2 (8,300 instances)
+macros                  12,172.2 um2 (8 banks and 4 port buffers)
+total                   24,272.3 um2
+======================  ========================================
+
+For a bounding box W by H whose notch is its lower-left quarter, W/2 by H/2, and a core margin m of 1.08 um, the L-shaped core is
+
+   core = (W - 2m)(H - 2m) - WH/4
+
+and the starting utilization is 24,272.3 um2 over that. At 54.0% the core must be 44,949 um2. The notch corner and both halves of each notch edge lie on the placement grid, so that the lane slots of each port start on a site and a row: H is a multiple of 1.08 um (two rows for each half of the notch's right edge) and W of 0.216 um (two sites for each half of its top edge). A step of H moves the figure by about 0.12 point and a step of W by about 0.046 point, so H is chosen first and W then brings the figure to 54.0%:
+
+=====================  ============  ============  ============
+H \ W (um)             255.744       255.960       256.176
+=====================  ============  ============  ============
+239.22                 54.16%        54.11%        54.06%
+239.76                 54.03%        **53.99%**    53.94%
+240.30                 53.91%        53.86%        53.82%
+=====================  ============  ============  ============
+
+The outline of release 1.1 (``OUTLINE_WIDTH``, ``OUTLINE_HEIGHT``, ``NOTCH_WIDTH`` and ``NOTCH_HEIGHT`` in ``flow/config.mk``):
 
 ======================  ========================================
 Figure                  Value
 ======================  ========================================
-bounding box            254.016 x 237.6 um
-notch (lower left)      127.008 x 118.8 um
-L-shaped die            45,266 um2
-L-shaped core           44,208 um2, 1.08 um inside the die edge
-starting utilization    54.9%
+bounding box            255.96 x 239.76 um, 61,369 um2
+notch (lower left)      127.98 x 119.88 um
+L-shaped die            46,027 um2
+L-shaped core           44,961 um2, 1.08 um inside the die edge
+starting utilization    53.99%, measured on the floorplan database
 ======================  ========================================
 
+The floorplan check holds the measured figure to 54.0% within 0.1 point and fails release 1.0's outline (54.9%, ``make check-bad``). The bounding box lies in the locked band of 61,200 to 61,500 um2. Release 1.0's outline was 254.016 x 237.6 um with a 127.008 x 118.8 um notch, a 44,208 um2 core and 54.9%.
