@@ -140,6 +140,34 @@ The flow reads ``flow/csi_capture.flow.sdc``, which sets ``::test_controls_free`
 
 The flow reads these constraints before the clock tree with ideal clocks, and sources them again after clock tree synthesis with ``::clock_tree_built`` set to 1. The clocks are then propagated and the port delays take their reference pins from the built tree. The exceptions name registers, so the file must be read again after any step that replaces instances, such as the swap to scan flops, or the exceptions lose their registers.
 
+Hold at the ports
+-----------------
+
+Every path from an input port (clock ports aside) to its first register must have at least 10 ps of hold slack at the slow, typical and fast corners of both modes, on the final database with sign-off's extraction. This margin is the project's own, on top of the 10 ps of hold uncertainty that the constraints give every clock.
+
+The reason: the minimum input delays count from a register of the block at the mean clock arrival (port budgets above), so the block's hold slack at a port assumes that the chip's launching register sees its clock edge when that reference register does. Flat timing at the chip's top replaces the reference register by the real launching register, whose clock arrives by the chip's tree, not this block's, and the top's extraction of the port wire differs from the block's. Release 1.0 left 2.0 ps at FF from ``scan_in[7]``, which leaves nothing for either difference. A register-to-register path inside the block has no such unknown and keeps the common margin. The margin is the same 10 ps as the hold uncertainty because that is the smallest figure the project already takes for an unmodelled clock difference at hold; it is not derived from a chip's tree, which is not known.
+
+How the flow meets it (``PORT_HOLD_MARGIN`` = 10 in ``flow/config.mk``):
+
+* After the clock trees are built, the flow reads the constraints again with every minimum input delay 10 ps earlier (``flow/scripts/port_hold_margin.tcl``). The clock-tree stage's hold repair (15 ps margin) and the global-route stage's hold repair (10 ps margin) therefore leave port paths 10 ps more than the rest in the flow's estimate. The stage SDC files that the later flow stages read carry the earlier minimum delays; the maximum delays, the output delays and the exceptions are the constraints' own. Sign-off, the timing ECO and the own checks read ``constraints/`` itself.
+* The timing ECO on the routed database (``flow/scripts/eco_swap.tcl``) takes a third pass after setup and hold: endpoints of paths from input ports whose hold slack, in its own extraction and all six scenes, is under 15 ps (the ECO's hold margin of 5 ps plus the port margin) take slower threshold-voltage cells along the path, and a swap that would take the worst setup slack below its margin is taken back. Its report has a ``port_hold`` row for each scene.
+* The own check ``port_hold`` (``scripts/check_port_hold.tcl``) times every mode and corner on the final database with sign-off's extraction and the constraints, and fails any path from an input port under 10 ps. It is seen to fail on a final database whose scan inputs drive their first flop straight (``tests/cases/port_hold``), and it fails release 1.0's final database (below).
+
+Release 1.0's final database, timed by the ``port_hold`` check with the parasitics of its release sign-off run:
+
+======  ======  ===============  ==================================================================
+Mode    Corner  Worst (ps)       Path
+======  ======  ===============  ==================================================================
+func    SS      +5.2             ``scan_in[7]`` to ``u_output.u_queue.entry_desc[1252]``/SI
+func    TT      +3.9             the same
+func    FF      +2.0             the same; 7 endpoints under 10 ps (``out_ready`` +3.7, ``ts_value[38]`` +6.6, ``scan_in[9]`` +7.3)
+shift   SS      +5.2             the same as func
+shift   TT      +3.9             the same as func
+shift   FF      +2.0             the same as func
+======  ======  ===============  ==================================================================
+
+The check failed with 18 paths under the margin in the six modes and corners (``port_hold.rpt`` of the check run on release 1.0's ``6_final.odb`` with the ``SS``, ``TT`` and ``FF`` extraction of runs/release.rst). The figures equal sign-off's own hold figures of that run at each corner.
+
 Results of release 1.0
 ----------------------
 
