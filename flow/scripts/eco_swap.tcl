@@ -94,6 +94,19 @@ proc path_cells { pin delay {from {}} } {
   if { $launch ne {} } {
     lappend cells $launch
   }
+  # A hold path from an input port has no launching register; its capturing register is tried last, since a
+  # slower register can have a lower hold time (the kit's SDFHx1 at FF has a lower scan-input hold for RVT than
+  # for LVT over part of its tables and a higher one over the rest); swap_endpoints takes that swap back where
+  # the endpoint's slack falls.
+  if { $delay eq "min" && $from ne {} } {
+    set capture [get_cells -quiet -of_objects $pin]
+    if { $capture ne {} } {
+      set inst [sta::sta_to_db_inst $capture]
+      if { [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch] } {
+        lappend cells $inst
+      }
+    }
+  }
   return $cells
 }
 
@@ -124,8 +137,10 @@ proc swap_endpoints { delay step margin other other_margin {from {}} } {
       }
       lappend tried [$candidate getName]
       set master [$candidate getMaster]
+      set capture [expr { $from ne {} && [sta::sta_to_db_inst [get_cells -of_objects $pin]] eq $candidate }]
+      set before [expr { $capture ? [endpoint_slack $pin $delay $from] : 0 }]
       $candidate swapMaster [flavour_master $candidate $step]
-      if { [worst_slack $other] < $floor } {
+      if { [worst_slack $other] < $floor || ($capture && [endpoint_slack $pin $delay $from] <= $before) } {
         $candidate swapMaster $master
         incr undone
       } else {
