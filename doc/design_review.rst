@@ -82,3 +82,43 @@ The plan was reviewed against the requirements before design work began, by read
      - After a truncated or odd-length line the descriptor cannot locate lines, because tiles mix lines and padding is invisible.
      - A tile closes at the end of each long packet, and its descriptor gives the line, the word offset within it and the valid bytes of the last word.
      - Runs ``test=frames`` and ``test=packet_errors`` with truncated and odd-length lines.
+
+Derivative outline
+------------------
+
+Release 1.1 changes only the outline, so that the starting utilization is the specification's 54%. Its plan (doc/specification.rst, RTL freeze and outline) was reviewed against the requirements, the plan and release 1.0's floorplan settings, checks and records before any flow was run; cases D1 to D5 came from that reading. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run that covers it
+   * - D1
+     - serious
+     - The core was to be sized from the area of standard cells and taps, but the floorplan check's utilization left out the tap cells while the utilization own check counted them. With about 240 um2 of taps the floorplan check would read about 0.5 point low on an outline sized for 54.0% and fail a 0.1-point band.
+     - One function, ``scripts/core_utilization.py``, measures the area that sizes the core, tap cells counted, on the frozen netlist's floorplan database, and both checks use it.
+     - The floorplan check (31 of 31 on the derivative's placement, ``make check``) and the utilization own check both read 53.99% on the derivative's floorplan database: cells and taps 12,100 um2, macros 12,172 um2, core 44,961 um2 (runs/derivative-outline.rst). ``make check-bad`` fails release 1.0's outline at 54.90%.
+   * - D2
+     - minor
+     - A height step of 0.54 um moves the figure by 0.123 point, so neighbouring grid points need not both fall within 0.1 point of 54.0%, though both lie in the locked area band.
+     - H is chosen first and W then tunes the figure; the floorplan check, not the area band, holds 54.0% within 0.1 point.
+     - The derivation in doc/specification.rst (RTL freeze and outline) gives the chosen W and H with the measured figure: 255.96 x 239.76 um and 53.99%.
+   * - D3
+     - minor
+     - The sign-off configuration's feed points are typed, not derived, and might have needed to move with the outline.
+     - Their rule gives the same 48 points in the grown outline and none in the grown notch, so they stay (doc/floorplan.rst, power grid).
+     - signoff's grid (7 of 7) and ir (2 of 2, 1.80% on the worst rail) checks passed on the derivative's final database (runs/derivative-outline.rst).
+   * - D4
+     - minor
+     - The upper banks' lower edge at the notch height plus the 14 um lane band (133.88 um) falls between two grid points (133.872 and 133.920), and rounding to the nearest puts the banks 8 nm into the lane band.
+     - Each macro coordinate is rounded toward the inside of its region (``flow/scripts/macro_place.tcl``).
+     - The floorplan check's macro region rule passes on the derivative's placement, with banks 0 to 3 at y = 133.920 um; signoff's macros check passed 11 of 11 (runs/derivative-outline.rst).
+   * - D5
+     - minor
+     - doc/phy_interface.rst said each port's lanes are centred in its half of the notch edge, but its table put port 0's centre at 29.0 um against a half-edge centre of 31.75 um.
+     - The PHY's views take their size from the notch of ``flow/config.mk``; the document's table is printed by the views' generator from the one rule that the block's pins follow.
+     - ``make views`` on the derivative's build: ``phy_pins`` passed, all 152 lane pins facing the PHY's pins on the same layer and centre in the PHY's order; ``views/phy/check_views.tcl`` passes on the regenerated views.

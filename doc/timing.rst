@@ -168,6 +168,24 @@ shift   FF      +2.0             the same as func
 
 The check failed with 18 paths under the margin in the six modes and corners (``port_hold.rpt`` of the check run on release 1.0's ``6_final.odb`` with the ``SS``, ``TT`` and ``FF`` extraction of runs/release.rst). The figures equal sign-off's own hold figures of that run at each corner.
 
+Results of release 1.1's first build
+------------------------------------
+
+The sign-off run of release 1.1's first build (runs/derivative-outline.rst, commit ``7627f96``) timed its final database with its own extraction, one corner a session:
+
+======  ======  ==========  =========  ======================
+Mode    Corner  Setup (ps)  Hold (ps)  Hold from ports (ps)
+======  ======  ==========  =========  ======================
+func    SS      +5.6        +21.4      +21.4
+func    TT      +136.9      +14.8      +14.8
+func    FF      +201.6      +4.9       +8.0
+shift   SS      +463.5      +21.4      +21.4
+shift   TT      +613.5      +14.8      +14.8
+shift   FF      +691.3      +4.9       +8.0
+======  ======  ==========  =========  ======================
+
+The hold from ports is the ``port_hold`` own check's, with the same extraction. At FF it misses the 10 ps margin on one path, ``scan_in[7]`` through a hold buffer and the scan-in buffer, both RVT after the ECO, and a 20 fF wire to ``u_scheduler.context_ts[177]``/SI, whose clock arrives 35 ps after the reference register's. After global routing the flow's estimate had given every port path at least 20 ps there. The ECO change of commit ``04a3a2d``, which also tries the capturing register with a slower cell, reached 12.5 ps in the ECO's own extraction of the same routed database; sign-off has not timed it. Setup, hold and the other ports are met at every corner. The same build fails sign-off's slew limit at FF on two clock-gate SE pins (runs/derivative-outline.rst).
+
 Results of release 1.0
 ----------------------
 

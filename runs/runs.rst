@@ -150,3 +150,21 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0
      - 0 router markers after 7 iterations, 74 min to route; 0 V1 pairs under 23 nm on the whole die; DRC clean on 125 of 624 windows; LVS clean
      - 13,514 + 12,172 um2 cells with taps and macros (58.1%), 87,147 cells without taps and fill
+   * - derivative-outline.rst, release 1.1's first build, ``make signoff`` from a clean checkout of ``7627f96``; outline 255.96 x 239.76 um
+     - as the row above
+     - every stage from synthesis (synthesis equal to release 1.0's), voltage-swap ECO with the port pass, final report and GDS, views, ``make signoff --record``: SIGNOFF FAIL csi_capture: 28 passed; failed: electrical (2 SE pins at 0.3206 and 0.3204 ns against 0.32 at FF)
+     - +5.6 ps (signoff's extraction, SS; every corner met)
+     - 0
+     - met at SS, TT and FF in both modes, +4.9 ps at FF; from input ports +8.0 ps at FF against the project's 10 ps
+     - 0
+     - 0 router markers after 7 iterations, 66 min to route; 0 V1 pairs under 23 nm on the whole die; DRC clean on 125 of 624 windows; LVS clean
+     - 13,514 + 12,172 um2 cells with taps and macros (57.1%), 87,104 cells without taps and fill
+   * - derivative-outline.rst, fanout limit of 64 in the repair after global routing (branch ``route-fanout``)
+     - as the row above
+     - global route only, from the first build's clock-tree database; not routed
+     - +1.0 ps (flow's estimate after global routing)
+     - 0
+     - +10.0 ps at the fast corner (flow's estimate)
+     - 0
+     - not run; worst clock-gate SE slew 333 ps at FF in a global-routing estimate (first build: 259.5 ps)
+     - 116 repair buffers in 83 nets
