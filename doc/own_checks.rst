@@ -155,6 +155,8 @@ The constraints set no ``set_max_transition -clock_path``, so the design has no 
 Results
 -------
 
+Release 1.1's first build (runs/derivative-outline.rst, commit ``7627f96``) ran every own check from ``make signoff``: all passed but ``port_hold``, which failed with 8.0 ps at FF against its 10 ps margin (21.4 ps at SS, 14.8 ps at TT); its table of every check's figures is in that record. ``make own-checks-bad OWN_CHECKS=port_hold`` on that build: with the scan-in and hold buffers of the 16 scan inputs taken out, the check failed 18 paths, worst -7.6 ps at FF from ``scan_in[9]``, and matched its expected line (``every own check failed its spoilt input as expected``).
+
 The results below come from ``make signoff`` on the final database of the run in ``runs/fourth-closure.rst`` (``6_final.odb``, after detailed routing, the timing ECO and fill), with the floorplan database (``2_floorplan.odb``) as the start and the parasitics that the sign-off run of the same command extracted (``SS.spef`` and ``FF.spef``). The SRAM timing rests on its typical view.
 
 ================  ======  ===========================================================================================
