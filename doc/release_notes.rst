@@ -1,6 +1,26 @@
 Release notes
 =============
 
+Release 1.1 (not signed off)
+----------------------------
+
+Release 1.1 is release 1.0's design in a new outline, so that the frozen netlist fills 54% of the L-shaped core at the start of placement, the requirements' figure, where release 1.0 had 54.9%. The RTL, the synthesized netlist, the units, modes, clocks, constraints, region plan and closure stages are release 1.0's; synthesis is byte for byte the same. What changed:
+
+* Outline 255.96 x 239.76 um with a 127.98 x 119.88 um notch (release 1.0: 254.016 x 237.6 um and 127.008 x 118.8 um), derived from the measured cell area in doc/specification.rst (RTL freeze and outline): 53.99% at the start.
+* One utilization measure, tap cells counted, for the floorplan check and the utilization own check (``scripts/core_utilization.py``), held to 54.0% within 0.1 point; the floorplan check's bad case fails release 1.0's outline.
+* Macro coordinates rounded toward the inside of their regions; the PHY's black-box view sized from the notch, with its pin edges and order kept and its document's pin table printed from the one rule that places both sides' lane pins.
+* A hold margin of 10 ps on every path from an input port to its first register (doc/timing.rst, hold at the ports), with the flow's hold repairs reading the minimum input delays 10 ps earlier, an ECO pass for those paths, the ECO reading its extraction before the constraints as sign-off does, and a new own check, ``port_hold``.
+
+Its first build, ``make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` from a clean checkout of commit ``7627f96`` (runs/derivative-outline.rst), ended::
+
+    SIGNOFF FAIL csi_capture (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Two SE pins of leaf clock gates on one ``test_mode`` net of 112 loads reached 0.3206 and 0.3204 ns of slew at FF against 0.32 ns. The own check ``port_hold`` failed with 8.0 ps at FF against its 10 ps margin (release 1.0 had 2.0 ps there); every other own check passed. ``signoff run signoff/csi_capture.toml --release`` on the same build ended::
+
+    SIGNOFF FAIL csi_capture (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults
+
+Release 1.1 is therefore not signed off, and release 1.0 remains the signed-off release. The ECO change of commit ``04a3a2d`` raises the port hold at FF to 12.5 ps in the ECO's own extraction of the first build's routed database; the slew needs a new route (runs/derivative-outline.rst lists the three tries).
+
 Release 1.0
 -----------
 

@@ -62,6 +62,17 @@ whole ``signoff run``         15:49     about 35 min     ``SIGNOFF FAIL``, elect
 
 The flow took 2 h 7 min against release 1.0's 2 h 24 min on the same thread counts. The detailed router ended with no marker after seven iterations of its cap of eight, with counts of 27,009, 3,248, 2,187, 67, 10, 10 and 0 (release 1.0: 27,961, 3,264, 2,216, 72, 9, 9, 0). The route stage counted no router V1 cut under 23 nm from a cell's own V1 cut on the whole die.
 
+Release check
+-------------
+
+``signoff run signoff/csi_capture.toml --release --out build/signoff/release -j 8`` ran on the same build from 15:50, beside the own checks, and ended::
+
+    SIGNOFF FAIL csi_capture (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults
+
+with the same two pins over the slew limit at FF. It took 50 min 29 s at a peak of 12.2 GB, and its ``record`` check passed 17 of 17 items against the runs/signoff.csv that this run's ``--record`` wrote.
+
+DRC_SECTION
+
 Judged at global route
 ----------------------
 
@@ -128,7 +139,7 @@ Each was run on a copy of this build's ``5_route.odb`` with its ``5_4_eco.spef``
    * - a hold path from an input port also tries its capturing register with a slower cell, kept only where the endpoint's slack rises
      - port hold at FF from 8.8 to 12.5 ps in the ECO's extraction; kept (commit ``04a3a2d``)
 
-A slew over the limit on a net of 112 loads is not a swap's to fix: the net must be split or driven harder before detailed routing. A third try did that at global routing, on branch ``route-fanout`` (commit ``3d87074``): the design repair after global routing was given a fanout limit of 64 loads (``ROUTE_MAX_FANOUT``). The global-route stage was rerun from this build's clock-tree database in the working build and judged there before any detailed routing:
+A slew over the limit on a net of 112 loads is not a swap's to fix: the net must be split or driven harder before detailed routing. A third try did that at global routing: the design repair after global routing was given a fanout limit of 64 loads (``set_max_fanout 64`` in ``flow/scripts/route_prepare.tcl``, with a setting ``ROUTE_MAX_FANOUT``), which is not kept. The global-route stage was rerun from this build's clock-tree database in the working build and judged there before any detailed routing:
 
 =====================================  ======================  ======================
 Figure                                 This run                Fanout limit of 64

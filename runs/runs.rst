@@ -159,7 +159,7 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0
      - 0 router markers after 7 iterations, 66 min to route; 0 V1 pairs under 23 nm on the whole die; DRC clean on 125 of 624 windows; LVS clean
      - 13,514 + 12,172 um2 cells with taps and macros (57.1%), 87,104 cells without taps and fill
-   * - derivative-outline.rst, fanout limit of 64 in the repair after global routing (branch ``route-fanout``)
+   * - derivative-outline.rst, fanout limit of 64 in the repair after global routing (not kept)
      - as the row above
      - global route only, from the first build's clock-tree database; not routed
      - +1.0 ps (flow's estimate after global routing)
