@@ -19,7 +19,7 @@ Two SE pins of leaf clock gates on one ``test_mode`` net of 112 loads reached 0.
 
     SIGNOFF FAIL csi_capture (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults
 
-Release 1.1 is therefore not signed off, and release 1.0 remains the signed-off release. The ECO change of commit ``04a3a2d`` raises the port hold at FF to 12.5 ps in the ECO's own extraction of the first build's routed database; the slew needs a new route (runs/derivative-outline.rst lists the three tries).
+Release 1.1 is therefore not signed off, and release 1.0 remains the signed-off release. The slew miss stands in ``signoff/pending`` with its figures and the tries that left it open. The ECO change of commit ``04a3a2d`` raises the port hold at FF to 12.5 ps in the ECO's own extraction of the first build's routed database; the slew needs a new route (runs/derivative-outline.rst lists the three tries).
 
 Release 1.0
 -----------

@@ -16,7 +16,7 @@ The picture is release 1.1's first build's final database, drawn by `flow/script
 | `make signoff` | `SIGNOFF FAIL csi_capture (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record`; own checks: every one passed but `port_hold` (8.0 ps at FF against its 10 ps margin), so `make signoff` ended `make signoff failed: signoff port_hold` after 3 h 33 min 50 s at a peak of 35.4 GB; flow 2 h 7 min, detailed routing 66 min 31 s at 35.4 GB |
 | `signoff run --release` on the same build | `SIGNOFF FAIL csi_capture (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults` (50 min 29 s, 12.2 GB); `record` 17 of 17 |
 | synthesis | `1_2_yosys.v`, `1_synth.odb` and `1_synth.sdc` byte for byte release 1.0's |
-| signoff/pending | empty; the project's own `port_hold` margin is not a check of the sign-off command, so it cannot stand there and is listed below |
+| signoff/pending | one row, `csi_capture:electrical:slew/*/FF`, with the two pins' figures and the three tries that left it open, so that a new run of this build reads `SIGNOFF OPEN`, never `PASS`; the project's own `port_hold` margin is not a check of the sign-off command, so it cannot stand there and is listed below |
 | views | `views/csi_capture/` and the SHA-256 record rebuilt from this build by `make views` (signoff's `rebuilt` passed 7 of 7); `views/phy/` sized from the notch, its pins checked against the block's (`phy_pins` passed) |
 
 Targets of the requirements, measured on this build (runs/derivative-outline.rst, which also compares every figure with release 1.0):
@@ -61,7 +61,7 @@ The RTL is frozen as of commit `ccb9663`; after freeze an RTL change needs a rea
 Closed: the specification and interface, the design review table (R, S and D cases), the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs and the clear order check, coverage in CI (`make function`), constraints for both modes and the flow's own constraints with the test controls free (doc/timing.rst), the PHY's black-box view sized from the notch and its pin check, the flow from synthesis to GDS with scan, the timing ECO by threshold-voltage swaps, the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (doc/own_checks.rst), the lane-skew report and the netlist workload, the hand-off views (`make views`, doc/views.rst), the integration notes (doc/integration.rst), the derivative outline at 54% with its shared utilization measure, and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (35 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Release 1.0 (`3537699`) is signed off. No limit in the locked limits file was found to misstate the requirements.
 
 Open:
-- Release 1.1 is not signed off: sign-off's `electrical` fails at FF on two clock-gate SE pins (0.3206 and 0.3204 ns against 0.32), and a new global and detailed route that splits or strengthens that `test_mode` net, then a clean-checkout `make signoff` and `signoff run --release`, are still to run. The three tries so far are listed above.
+- Release 1.1 is not signed off: sign-off's `electrical` fails at FF on two clock-gate SE pins (0.3206 and 0.3204 ns against 0.32), which stands in signoff/pending, and a new global and detailed route that splits or strengthens that `test_mode` net, then a clean-checkout `make signoff` and `signoff run --release`, are still to run. The three tries so far are listed above.
 - The project's 10 ps hold margin on paths from input ports is not met at FF in the first build (8.0 ps, `scan_in[7]`); the ECO change of `04a3a2d` reaches 12.5 ps in the ECO's own extraction but has not been judged by sign-off.
 - DRC is judged by signoff on 125 of the die's 624 windows of each build. DRC_SEEDS The V1 corner rule (V1.S.2) is counted on the whole die by the route stage (0 pairs); the other rules are not known outside the drawn windows.
 - One mutant survives signoff's mutants check: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
