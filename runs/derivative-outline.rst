@@ -71,7 +71,10 @@ Release check
 
 with the same two pins over the slew limit at FF. It took 50 min 29 s at a peak of 12.2 GB, and its ``record`` check passed 17 of 17 items against the runs/signoff.csv that this run's ``--record`` wrote.
 
-DRC_SECTION
+More DRC windows
+----------------
+
+``signoff run signoff/csi_capture.toml --only lock,drc --seed 3 --out build/signoff/drc_seed3 -j 4`` ran on the same build from 16:25 (35 min 22 s) and ended with ``drc`` passing, 3 of 3 items, on another 125 windows (71,375 markers in the 17 rules that stock blocks break too, not judged). ``--seed 4`` (``-j 5``, from 16:44, 30 min 17 s) passed as well (72,427 markers in those rules). Read by the centre of each window's layout, the whole run's draw and the two seeds cover about 226 distinct windows of the 624 (124, 121 and 124 each), so most of the die has not been checked for the rules other than V1.S.2.
 
 Judged at global route
 ----------------------

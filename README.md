@@ -63,7 +63,7 @@ Closed: the specification and interface, the design review table (R, S and D cas
 Open:
 - Release 1.1 is not signed off: sign-off's `electrical` fails at FF on two clock-gate SE pins (0.3206 and 0.3204 ns against 0.32), which stands in signoff/pending, and a new global and detailed route that splits or strengthens that `test_mode` net, then a clean-checkout `make signoff` and `signoff run --release`, are still to run. The three tries so far are listed above.
 - The project's 10 ps hold margin on paths from input ports is not met at FF in the first build (8.0 ps, `scan_in[7]`); the ECO change of `04a3a2d` reaches 12.5 ps in the ECO's own extraction but has not been judged by sign-off.
-- DRC is judged by signoff on 125 of the die's 624 windows of each build. DRC_SEEDS The V1 corner rule (V1.S.2) is counted on the whole die by the route stage (0 pairs); the other rules are not known outside the drawn windows.
+- DRC is judged by signoff on 125 of the die's 624 windows of each build. On release 1.1's first build two more draws (`--seed 3` and `--seed 4`) also passed; read by the centre of each window's layout, the three draws cover about 226 distinct windows (runs/derivative-outline.rst). Release 1.0's three draws covered about 233. The V1 corner rule (V1.S.2) is counted on the whole die by the route stage (0 pairs); the other rules are not known outside the drawn windows.
 - One mutant survives signoff's mutants check: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - The SRAM macros have typical-only Liberty views and empty layouts, so every timing and power figure through them is an estimate.
 - CI took 1,215 s in a fresh clone of `7627f96` with its own `HOME`, run at low priority beside the first build's placement, just over its 20-minute aim, because the flow through placement of 77,000 instances takes about 17 minutes on 8 threads.
