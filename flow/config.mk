@@ -161,6 +161,10 @@ export CLOCK_TRUNK_WIDTH = M5 0.12 M6 0.16 M7 0.16
 export CLOCK_TRUNK_SPACING = M5 0.048 M6 0.064 M7 0.064
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(FLOW_SCRIPTS)/clock_finish.tcl
+# test_mode's tree to the clock gates and their clones, built after the clock trees in groups of this many loads
+# (flow/scripts/clock_finish.tcl), as scan_en's is at placement
+export TEST_MODE_BUFFER = BUFx4f_ASAP7_75t_L
+export TEST_MODE_FANOUT = 24
 export FUNCTIONAL_SDC  := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 # Paths from input ports to their first register are repaired for hold to this much more than the rest, at

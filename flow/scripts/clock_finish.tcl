@@ -65,6 +65,62 @@ foreach flop $capture_flops {
   $flop setDoNotTouch 0
 }
 
+# test_mode tree to the clock gates
+# The tree builder's clones join their gate's SE net, so test_mode reaches about eight times the clock gates that
+# placement buffered it for. Left to design repair, it became a chain of large buffers whose last, a BUFx24, drove
+# 112 SE pins over 27 x 66 um, and sign-off measured 0.3206 ns of slew at FF against its 0.32 ns limit on release
+# 1.1's first build (runs/derivative-outline.rst). test_mode is static in both modes, so the buffers behind its
+# port buffer are taken out and its loads get a tree of their own, built as the placement stage builds scan_en's.
+source $::env(FLOW_SCRIPTS)/fanout_tree.tcl
+proc is_buffer { inst } {
+  set master [$inst getMaster]
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [$mterm getIoType] eq "INPUT" } { incr inputs }
+    if { [$mterm getIoType] eq "OUTPUT" } { incr outputs }
+  }
+  return [expr { [string match BUF* [$master getName]] && $inputs == 1 && $outputs == 1 && ![$inst isDoNotTouch] }]
+}
+set block [ord::get_db_block]
+set test_mode [[$block findBTerm test_mode] getNet]
+set port_loads [lmap iterm [$test_mode getITerms] {expr { [$iterm isInputSignal] ? $iterm : [continue] }}]
+if { [llength $port_loads] == 1 && [is_buffer [[lindex $port_loads 0] getInst]] } {
+  set test_mode [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+set pending [list $test_mode]
+set sinks {}
+set removed {}
+while { $pending ne {} } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_buffer $inst] } {
+      lappend removed $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+foreach iterm $sinks {
+  reconnect $iterm $test_mode
+}
+foreach inst $removed {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+set levels [fanout_tree $test_mode [[ord::get_db] findMaster $::env(TEST_MODE_BUFFER)] $::env(TEST_MODE_FANOUT)]
+utl::info FLW 964 "test_mode reaches [llength $sinks] loads through a tree of $levels levels, in place of [llength $removed] buffers."
+
 # design repair for the clock-gate clones' new loads on the enable and test_mode nets, setup repair, then
 # hold repair
 # Hold buffers are capped at 10% of the instances, since past that the repair slows to a crawl. A repair that

@@ -1,14 +1,6 @@
 set block [ord::get_db_block]
 
-# capture flops are dont_touch against resizing, not against stitching
-proc reconnect { iterm net } {
-  set inst [$iterm getInst]
-  set touch [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $inst setDoNotTouch $touch
-}
+source $::env(FLOW_SCRIPTS)/fanout_tree.tcl
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -304,48 +296,7 @@ foreach chain $chains clock $chain_clocks {
 }
 close $report
 
-# scan_en tree: loads in serpentine order, cut into groups of SCAN_ENABLE_FANOUT, one buffer at the centre of
-# each group, level by level up to the port
-proc fanout_tree { net master fanout } {
-  set block [ord::get_db_block]
-  set level 0
-  while { 1 } {
-    set loads [lmap iterm [$net getITerms] {expr { [$iterm isInputSignal] ? $iterm : [continue] }}]
-    if { [llength $loads] <= $fanout } {
-      return $level
-    }
-    set keyed {}
-    set bin [expr { round($::env(SCAN_BIN) * [$block getDbUnitsPerMicron]) }]
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      set row [expr { $y / $bin }]
-      lappend keyed [list [expr { $row * 100000000 + ($row % 2 ? -$x : $x) }] $iterm]
-    }
-    set ordered [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-    set index 0
-    for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
-      set group [lrange $ordered $first [expr { $first + $fanout - 1 }]]
-      set name [$net getName]_tree_${level}_$index
-      set branch [odb::dbNet_create $block $name]
-      set buffer [odb::dbInst_create $block $master $name]
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $group {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        reconnect $iterm $branch
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $branch
-      $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
-      $buffer setPlacementStatus PLACED
-      incr index
-    }
-    incr level
-  }
-}
-
+# scan_en tree (flow/scripts/fanout_tree.tcl)
 set scan_enable [[$block findBTerm scan_en] getNet]
 if { $scan_enable eq "NULL" } {
   set scan_enable [odb::dbNet_create $block scan_en]
