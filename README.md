@@ -6,6 +6,8 @@
 
 **Release 1.1 is not signed off.** It is release 1.0's design in the outline that gives the requirements' 54% starting utilization (255.96 x 239.76 um with a 127.98 x 119.88 um notch, 53.99% measured on the floorplan database). Its first build, `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` from a clean checkout of commit `7627f96` (runs/derivative-outline.rst), ended `SIGNOFF FAIL csi_capture (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record`: two SE pins of leaf clock gates on one `test_mode` net of 112 loads reached 0.3206 and 0.3204 ns of slew at FF against 0.32 ns. The project's own `port_hold` check failed too, with 8.0 ps at FF against its 10 ps margin. `signoff run --release` on that build ended `SIGNOFF FAIL csi_capture (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults`, with the same two pins; its `record` check passed 17 of 17 items against runs/signoff.csv. Release 1.0 stays the signed-off release: commit `3537699`, tag `release-1.0` (below).
 
+A fourth try at the slew, a planned `test_mode` tree built after the clock-gate clones (commit `563b2e9`, flow/scripts/clock_finish.tcl), read 116.3 ps at FF and 185.2 ps at SS on the worst clock-gate SE pin at global route in the working build, against 259.5 ps and 255.4 ps for the first build (runs/derivative-outline.rst). A second build of release 1.1 from a clean checkout of the commit that removes the pending row is the run that judges it; until its record lands, the figures below are the first build's.
+
 The picture is release 1.1's first build's final database, drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange. runs/clock-tree.png shows its `clk_core` tree (`make clock-picture`).
 
 ## Release 1.1, first build
@@ -16,7 +18,7 @@ The picture is release 1.1's first build's final database, drawn by `flow/script
 | `make signoff` | `SIGNOFF FAIL csi_capture (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record`; own checks: every one passed but `port_hold` (8.0 ps at FF against its 10 ps margin), so `make signoff` ended `make signoff failed: signoff port_hold` after 3 h 33 min 50 s at a peak of 35.4 GB; flow 2 h 7 min, detailed routing 66 min 31 s at 35.4 GB |
 | `signoff run --release` on the same build | `SIGNOFF FAIL csi_capture (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults` (50 min 29 s, 12.2 GB); `record` 17 of 17 |
 | synthesis | `1_2_yosys.v`, `1_synth.odb` and `1_synth.sdc` byte for byte release 1.0's |
-| signoff/pending | one row, `csi_capture:electrical:slew/*/FF`, with the two pins' figures and the three tries that left it open, so that a new run of this build reads `SIGNOFF OPEN`, never `PASS`; the project's own `port_hold` margin is not a check of the sign-off command, so it cannot stand there and is listed below |
+| signoff/pending | had one row, `csi_capture:electrical:slew/*/FF`, with the two pins' figures and the three tries that left it open; it is removed with the fourth try (below), because sign-off fails a row under which nothing fails, so that build's run reads `SIGNOFF PASS` only if the slew is met; the project's own `port_hold` margin is not a check of the sign-off command, so it cannot stand there and is listed below |
 | views | `views/csi_capture/` and the SHA-256 record rebuilt from this build by `make views` (signoff's `rebuilt` passed 7 of 7); `views/phy/` sized from the notch, its pins checked against the block's (`phy_pins` passed) |
 
 Targets of the requirements, measured on this build (runs/derivative-outline.rst, which also compares every figure with release 1.0):
