@@ -168,3 +168,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0
      - not run; worst clock-gate SE slew 333 ps at FF in a global-routing estimate (first build: 259.5 ps)
      - 116 repair buffers in 83 nets
+   * - derivative-outline.rst, ``test_mode`` tree after the clock-gate clones (commit ``563b2e9``)
+     - as the row above
+     - placement, clock trees and global route in the working build; ``3_place.odb`` MD5-identical to the first build's
+     - +1.1 ps (flow's estimate after global routing)
+     - 0
+     - +10.0 ps at the fast corner (flow's estimate)
+     - 0
+     - not routed in the working build; worst clock-gate SE slew 116.3 ps at FF and 185.2 ps at SS in a global-routing estimate (first build: 259.5 and 255.4 ps)
+     - 59 repair buffers in 37 nets after global routing (first build: 68 in 46)
