@@ -170,7 +170,7 @@ Figure                                 First build             test_mode tree
 =====================================  ======================  ======================
 test_mode buffers after placement      8                       8, then 52 + 3 of the tree
 repair at the clock-tree stage         287 buffers in 97 nets  272 buffers in 94 nets
-clock-tree stage timing report        reference               first 40 lines equal
+clock-tree stage timing report         reference               first 40 lines equal
 repair after global routing            68 buffers in 46 nets   59 buffers in 37 nets
 overflow                               0                       0
 global-route wire length               826,014 um              827,689 um
