@@ -149,7 +149,7 @@ Mode       test_mode    scan_en  Effect
 ``shift``  1            1        clock gates are transparent, synchronized resets are held inactive, every scan flop takes SI
 =========  ===========  =======  ==============================================================
 
-Both pins must be held at 0 in mission mode, which the functional constraints assume by case analysis. ``test_mode`` drives the SE pin of every clock gate (146 in run route-to-gds) and the reset synchronizers. The functional D paths are also timed in ``shift`` on the test clocks, because OpenSTA times a scan flop's D input while ``scan_en`` holds it on SI.
+Both pins must be held at 0 in mission mode, which the functional constraints assume by case analysis. ``test_mode`` drives the SE pin of every clock gate (146 after synthesis; the clock-tree stage splits them into 1,234 gates and clones in release 1.1, runs/derivative-outline.rst) and the reset synchronizers. The functional D paths are also timed in ``shift`` on the test clocks, because OpenSTA times a scan flop's D input while ``scan_en`` holds it on SI.
 
 The flops are ``SDFH`` scan flops, which have only a ``QN`` output, so each chain inverts once per flop. The scan shift check found no other inversion on any chain of run route-to-gds. ``scan_out[i]`` returns ``scan_in[i]`` after exactly the chain's length in shift cycles, inverted when that length is odd. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a clock domain. The test pins are on the top edge over the upper arm: ``test_mode`` at x = 3.804 um, ``scan_en`` at 7.404 um, then the chains in pairs with ``scan_in[i]`` about 3.6 um left of ``scan_out[i]``, from 11.052 um (``scan_in[0]``) to 123.180 um (``scan_out[15]``) in run route-to-gds.
 

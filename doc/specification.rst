@@ -193,7 +193,7 @@ resets                      pins             each domain      ``reset_sync``
 Modes and test
 --------------
 
-``func`` runs the clocks above with ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1, so clock gates are transparent and the synchronized resets are inactive. Synthesis gates the clock of every group of at least 16 registers with a common enable (Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R``, its SE pin on ``test_mode``), which gives 130 gates, and the SRAM wrappers gate the macro clocks. Smaller groups keep an enable multiplexer, because each small gate adds a shallow branch that the clock tree must balance against the deep ones. The flow swaps every flop for an SDFH scan flop after synthesis and stitches 16 chains by location: chains 0 to 10 in ``clk_core``, 11 to 14 in ``rx_byteclk0`` to ``rx_byteclk3``, and 15 in ``hclk``. No chain crosses a domain, and none ends on the first stage of a synchronizer.
+``func`` runs the clocks above with ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1, so clock gates are transparent and the synchronized resets are inactive. Synthesis gates the clock of every group of at least 16 registers with a common enable (Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R``, its SE pin on ``test_mode``), which gives 130 gates, and the SRAM wrappers gate the macro clocks. Smaller groups keep an enable multiplexer, because each small gate adds a shallow branch that the clock tree must balance against the deep ones. The flow swaps every flop for an SDFH scan flop after synthesis and stitches 16 chains by location: chains 0 to 10 in ``clk_core``, 11 to 14 in ``rx_byteclk0`` to ``rx_byteclk3``, and 15 in ``hclk``. No chain crosses a domain, and none ends on the first stage of a synchronizer. The two static test signals get planned buffer trees of ``BUFx4f`` cells, each driving at most 24 loads that lie together in a band of rows (flow/scripts/fanout_tree.tcl): ``scan_en``'s at placement, and ``test_mode``'s at the clock-tree stage, after the tree builder has split the clock gates into clones beside their registers (1,234 gates in the derivative outline's build), since a tree built before that would gain the clones' loads.
 
 Timing levels
 -------------
