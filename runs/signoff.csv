@@ -1,16 +1,16 @@
 name,figure,value
 csi_capture,bench_cycles,36664
 csi_capture,bench_words_per_kcycle,276
-csi_capture,cell_area_um2,13271.7
+csi_capture,cell_area_um2,13268.4
 csi_capture,core_area_um2,60302.9
 csi_capture,die_area_um2,61369
 csi_capture,excepted_endpoints,1064
 csi_capture,exceptions,30
-csi_capture,hold_slack_ns,0.00494
+csi_capture,hold_slack_ns,0.005031
 csi_capture,max_delays_ns,16.5889
 csi_capture,period_ns,0.8889
-csi_capture,power_mw,51.1737
-csi_capture,setup_slack_ns,0.005604
+csi_capture,power_mw,51.1806
+csi_capture,setup_slack_ns,0.005145
 csi_capture,synth_cells,76772
 csi_capture,timed_endpoints,72518
-csi_capture,wire_length_um,661935
+csi_capture,wire_length_um,663673
