@@ -3,7 +3,7 @@ Integration
 
 ``csi_capture`` is one flat ASAP7 block, an L-shaped outline of 255.96 x 239.76 um whose notch of 127.98 x 119.88 um at the lower left holds the chip's D-PHY receiver. It takes four camera ports on their forwarded byte clocks across the notch edges, writes frame tiles into eight SRAM banks, and streams them to the recording DMA at the right edge. The register port, timestamp, core clock and reset, and the test pins are on the top edge.
 
-Release 1.1 puts this design in a new outline (255.96 x 239.76 um, 53.99% starting utilization) and is not signed off: its first build, from a clean checkout of commit ``7627f96`` (runs/derivative-outline.rst), failed sign-off's slew limit at FF on two clock-gate SE pins (0.3206 ns against 0.32) and the project's port hold margin at FF (8.0 ps against 10). The pin coordinates and the PHY's size below are release 1.1's; the rest of this document describes release 1.0, commit ``3537699`` (doc/release_notes.rst), the signed-off release. Its ``make signoff`` from a clean checkout (run release, ``runs/release.rst``) passed the whole sign-off and every own check, and rebuilt every database of run fourth-closure byte for byte, so the figures that name fourth-closure hold for the release. Run route-to-gds (``runs/route-to-gds.rst``) is the first pass's routed database, built from commit ``6512e6d``, and the sign-off run made on it. Run second-closure (``runs/second-closure.rst``) is the routed build of the ``clk_core`` tree with parallel quadrant buffers, from the flow of commit ``3d0859f``, with a whole sign-off run. Run third-closure (``runs/third-closure.rst``) adds scan-input port buffers, far-register clock buffers, leaves of at most 35 um and the launching-register ECO (flow of commit ``b363815``). Run fourth-closure (``runs/fourth-closure.rst``) routes the third's global route again with V1 obstructions around the cells' own cuts and passed the whole sign-off (``SIGNOFF PASS``, every own check passing); the figures that name it replace the earlier ones where both exist. Figures that name route-to-gds have not been measured again since.
+Release 1.1 puts this design in a new outline (255.96 x 239.76 um, 53.99% starting utilization) and is signed off: commit ``fe83bed``, whose ``make signoff`` from a clean checkout (runs/derivative-second-build.rst) ended ``SIGNOFF PASS`` with every own check passing. Besides the outline it adds a 10 ps hold margin on paths from input ports (doc/timing.rst) and a planned ``test_mode`` tree. The pin coordinates and the PHY's size below are release 1.1's; the rest of this document describes release 1.0, commit ``3537699`` (doc/release_notes.rst), whose design and closure release 1.1 keeps, and its figures where they name release 1.0's runs. Its ``make signoff`` from a clean checkout (run release, ``runs/release.rst``) passed the whole sign-off and every own check, and rebuilt every database of run fourth-closure byte for byte, so the figures that name fourth-closure hold for the release. Run route-to-gds (``runs/route-to-gds.rst``) is the first pass's routed database, built from commit ``6512e6d``, and the sign-off run made on it. Run second-closure (``runs/second-closure.rst``) is the routed build of the ``clk_core`` tree with parallel quadrant buffers, from the flow of commit ``3d0859f``, with a whole sign-off run. Run third-closure (``runs/third-closure.rst``) adds scan-input port buffers, far-register clock buffers, leaves of at most 35 um and the launching-register ECO (flow of commit ``b363815``). Run fourth-closure (``runs/fourth-closure.rst``) routes the third's global route again with V1 obstructions around the cells' own cuts and passed the whole sign-off (``SIGNOFF PASS``, every own check passing); the figures that name it replace the earlier ones where both exist. Figures that name route-to-gds have not been measured again since.
 
 Hand-off
 --------

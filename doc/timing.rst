@@ -168,6 +168,24 @@ shift   FF      +2.0             the same as func
 
 The check failed with 18 paths under the margin in the six modes and corners (``port_hold.rpt`` of the check run on release 1.0's ``6_final.odb`` with the ``SS``, ``TT`` and ``FF`` extraction of runs/release.rst). The figures equal sign-off's own hold figures of that run at each corner.
 
+Results of release 1.1
+----------------------
+
+The sign-off run of release 1.1 (runs/derivative-second-build.rst, a clean checkout of commit ``fe83bed``) timed its final database with its own extraction, one corner a session:
+
+======  ======  ==========  =========  ======================
+Mode    Corner  Setup (ps)  Hold (ps)  Hold from ports (ps)
+======  ======  ==========  =========  ======================
+func    SS      +5.1        +18.9      +18.9
+func    TT      +133.9      +17.4      +19.3
+func    FF      +199.8      +5.0       +16.5
+shift   SS      +461.7      +18.9      +18.9
+shift   TT      +612.1      +17.4      +19.3
+shift   FF      +690.2      +5.0       +16.5
+======  ======  ==========  =========  ======================
+
+The hold from ports is the ``port_hold`` own check's, with the same extraction; it meets the 10 ps margin at every corner of both modes, worst at FF from ``ts_value[60]`` to ``u_scheduler.timestamp[60]``. The ECO's port pass, with its margin of 15 ps and the capturing register's slower cell (commit ``04a3a2d``), kept three swaps. Setup at SS is 0.5 ps lower than in the first build.
+
 Results of release 1.1's first build
 ------------------------------------
 

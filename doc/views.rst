@@ -19,7 +19,7 @@ File                                               View                   Made f
 ``csi_capture.sha256``                             record                 SHA-256 of the uncompressed content of every compressed view
 =================================================  =====================  ==========================================================================
 
-Before any view is written, ``scripts/view_sources.py`` compares the SHA-256 of ``6_final.odb``, ``6_final.gds`` and both SDC files with the inputs that the sign-off run lists in its ``report.json``. A difference or a missing file stops ``make views``, and the run's verdict is printed. The command does not list the crossings file among its inputs, so that file is taken from the checkout. Each view is rebuilt only when the content of its sources or its script changes. The committed views are those of release 1.1's first build (runs/derivative-outline.rst), a ``make signoff`` from a clean checkout of ``7627f96`` whose ``rebuilt`` check passed on them; that build is not signed off (its sign-off failed the slew limit at FF), so they are not hand-off views. Release 1.0's hand-off views, rebuilt equal by its release run (runs/release.rst), are those of commit ``3537699``.
+Before any view is written, ``scripts/view_sources.py`` compares the SHA-256 of ``6_final.odb``, ``6_final.gds`` and both SDC files with the inputs that the sign-off run lists in its ``report.json``. A difference or a missing file stops ``make views``, and the run's verdict is printed. The command does not list the crossings file among its inputs, so that file is taken from the checkout. Each view is rebuilt only when the content of its sources or its script changes. The committed views are release 1.1's hand-off views, those of its second build (runs/derivative-second-build.rst), a ``make signoff`` from a clean checkout of ``fe83bed`` that ended ``SIGNOFF PASS`` with its ``rebuilt`` check passing on them; they were committed after that run. Release 1.0's hand-off views, rebuilt equal by its release run (runs/release.rst), are those of commit ``3537699``.
 
 No compressed view is committed (``VIEWS_COMMIT_LIMIT`` is 0): a routed layout, its netlist and its parasitics are rebuilt from the repository, and ``csi_capture.sha256`` keeps the hash of each with a comment that names it. The GDS line of the record is the hash of ``6_final.gds`` with the dates of its library and structures zeroed (``scripts/gds_zero_times.py``); every other byte is the flow's. ASAP7 has one set of extraction rules, so the SS and FF parasitics are equal. In the GDS both SRAM masters are empty cells, because the kit's ``fakeram`` macros have an abstract only.
 

@@ -186,6 +186,8 @@ The slews were read as in the third try. Every figure was as good as the first b
 Open after this run
 -------------------
 
+The three items below were open when this record was written; release 1.1's second build (runs/derivative-second-build.rst, from a clean checkout of ``fe83bed``) closed all three: ``SIGNOFF PASS``, port hold +16.5 ps at FF, and ``signoff run --release`` on it.
+
 * Sign-off's ``electrical`` fails at FF on two clock-gate SE pins of ``net12831``, 0.6 ps of slew over the limit.
 * The port hold margin of 10 ps is not met at FF (8.0 ps); the ECO change of ``04a3a2d`` reached 12.5 ps in the ECO's own extraction of this routed database and has not been judged by sign-off.
 * A new global and detailed route with a fix for the first item, then a clean-checkout ``make signoff`` and ``signoff run --release``, are needed before release 1.1 can be signed off.

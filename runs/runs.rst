@@ -177,3 +177,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0
      - not routed in the working build; worst clock-gate SE slew 116.3 ps at FF and 185.2 ps at SS in a global-routing estimate (first build: 259.5 and 255.4 ps)
      - 59 repair buffers in 37 nets after global routing (first build: 68 in 46)
+   * - derivative-second-build.rst, release 1.1's second build, ``make signoff`` from a clean checkout of ``fe83bed``
+     - as the row above
+     - every stage from synthesis (databases to placement equal to the first build's, to global route to the working build's), voltage-swap ECO with the port pass, final report and GDS, views, ``make signoff --record``: SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record
+     - +5.1 ps (signoff's extraction, SS; every corner met)
+     - 0
+     - met at SS, TT and FF in both modes, +5.0 ps at FF; from input ports +16.5 ps at FF against the project's 10 ps
+     - 0
+     - 0 router markers after 7 iterations, 71 min to route; 0 V1 pairs under 23 nm on the whole die; DRC clean on 125 of 624 windows; LVS clean
+     - 13,510 + 12,172 um2 cells with taps and macros (57.1%), 87,131 cells without taps and fill
