@@ -1,25 +1,50 @@
 Release notes
 =============
 
-Release 1.1 (not signed off)
-----------------------------
+Release 1.1
+-----------
 
-Release 1.1 is release 1.0's design in a new outline, so that the frozen netlist fills 54% of the L-shaped core at the start of placement, the requirements' figure, where release 1.0 had 54.9%. The RTL, the synthesized netlist, the units, modes, clocks, constraints, region plan and closure stages are release 1.0's; synthesis is byte for byte the same. What changed:
+Release 1.1 of ``csi_capture`` is commit ``fe83bed`` of 2026-12-27 (local tag ``release-1.1``). It is release 1.0's design in a new outline, so that the frozen netlist fills 54% of the L-shaped core at the start of placement, the requirements' figure, where release 1.0 had 54.9%. The RTL, the synthesized netlist, the units, modes, clocks, constraints, region plan and closure stages are release 1.0's; synthesis is byte for byte the same. What changed:
 
 * Outline 255.96 x 239.76 um with a 127.98 x 119.88 um notch (release 1.0: 254.016 x 237.6 um and 127.008 x 118.8 um), derived from the measured cell area in doc/specification.rst (RTL freeze and outline): 53.99% at the start.
 * One utilization measure, tap cells counted, for the floorplan check and the utilization own check (``scripts/core_utilization.py``), held to 54.0% within 0.1 point; the floorplan check's bad case fails release 1.0's outline.
 * Macro coordinates rounded toward the inside of their regions; the PHY's black-box view sized from the notch, with its pin edges and order kept and its document's pin table printed from the one rule that places both sides' lane pins.
-* A hold margin of 10 ps on every path from an input port to its first register (doc/timing.rst, hold at the ports), with the flow's hold repairs reading the minimum input delays 10 ps earlier, an ECO pass for those paths, the ECO reading its extraction before the constraints as sign-off does, and a new own check, ``port_hold``.
+* A hold margin of 10 ps on every path from an input port to its first register (doc/timing.rst, hold at the ports), with the flow's hold repairs reading the minimum input delays 10 ps earlier, an ECO pass for those paths that also tries the capturing register with a slower cell, the ECO reading its extraction before the constraints as sign-off does, and a new own check, ``port_hold``.
+* A planned buffer tree for ``test_mode``, built at the clock-tree stage after the clock gates are split into clones (``BUFx4f`` cells, at most 24 loads each), in place of the chain of large buffers that design repair had made.
 
-Its first build, ``make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` from a clean checkout of commit ``7627f96`` (runs/derivative-outline.rst), ended::
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` ran once in a fresh clone of that commit with an empty build folder, from synthesis to GDS and through every check (runs/derivative-second-build.rst)::
 
-    SIGNOFF FAIL csi_capture (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Two SE pins of leaf clock gates on one ``test_mode`` net of 112 loads reached 0.3206 and 0.3204 ns of slew at FF against 0.32 ns. The own check ``port_hold`` failed with 8.0 ps at FF against its 10 ps margin (release 1.0 had 2.0 ps there); every other own check passed. ``signoff run signoff/csi_capture.toml --release`` on the same build ended::
+It took 3 h 48 min 38 s at a peak of 37.3 GB, in detailed routing, and every own check passed. ``signoff run signoff/csi_capture.toml --release`` on the same build ended::
 
-    SIGNOFF FAIL csi_capture (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Release 1.1 is therefore not signed off, and release 1.0 remains the signed-off release. The slew miss stands in ``signoff/pending`` with its figures and the tries that left it open. The ECO change of commit ``04a3a2d`` raises the port hold at FF to 12.5 ps in the ECO's own extraction of the first build's routed database; the slew needs a new route (runs/derivative-outline.rst lists the three tries).
+in 52 min 44 s, its ``record`` check passing 17 of 17 items against the runs/signoff.csv that the build's ``--record`` wrote.
+
+Later commits add the build's views, ``runs/signoff.csv``, pictures, records and documents only.
+
+Release 1.1's first build, from a clean checkout of ``7627f96`` (runs/derivative-outline.rst), had ended ``SIGNOFF FAIL csi_capture (not signed off): 28 passed; failed: electrical``: two SE pins of leaf clock gates on one ``test_mode`` net of 112 loads reached 0.3206 and 0.3204 ns of slew at FF against 0.32 ns, and ``port_hold`` failed with 8.0 ps at FF. The last two items of the list above are the fixes; runs/derivative-outline.rst records the three tries before them that left the slew open.
+
+=================================  ====================  ==========================================================
+Target                             Limit                 Release 1.1
+=================================  ====================  ==========================================================
+setup at SS, 5% OCV                888.9 ps period       +5.1 ps in func (TT +133.9 ps, FF +199.8 ps), shift +461.7 ps or more
+hold at SS, TT and FF              0 ps                  +18.9, +17.4 and +5.0 ps, both modes
+hold from input ports              10 ps, own margin     +18.9, +19.3 and +16.5 ps, both modes
+clk_core insertion and skew        350 ps, 80 ps         305.8 and 56.3 ps at SS, 229.3 and 57.8 ps at FF
+byte-clock insertion               180 ps, 350 ps        at most 51.7 ps to the capture flops, 296.3 ps to the rest
+lane skew (E2)                     40 ps, 80 ps          at most 6.4 ps a lane and 10.1 ps a port at SS and FF
+sustained workload (E3)            270 words a kcycle    276.0 on the RTL and on the final netlist, no overflow
+clock-pin slew, port skew          60 ps, 44.4 ps        46.3 ps at TT, 29.0 ps (clk_core at FF)
+electrical slew                    0.32 ns               0.2886 ns worst
+static IR drop                     3% a rail             1.81% VDD, 1.79% VSS
+power at TT on the workload                              51.18 mW, 10.42 mW of it in the clock network
+SLVT share                         25% of cells          5.6%
+utilization                        54% at the start      53.99% at the start, 57.1% final
+die area                           61,200 to 61,500 um2  61,369 um2 of bounding box
+DRC, LVS, routing                  clean                 clean on the 125 of 624 windows drawn, LVS clean, no router marker
+=================================  ====================  ==========================================================
 
 Release 1.0
 -----------
