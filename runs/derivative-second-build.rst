@@ -97,3 +97,8 @@ Release check
     SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults
 
 It took 52 min 44 s at a peak of 12.3 GB, and its ``record`` check passed 17 of 17 items against the runs/signoff.csv that this run's ``--record`` wrote. Release 1.1 is therefore signed off, as commit ``fe83bed``.
+
+More DRC windows
+----------------
+
+``signoff run signoff/csi_capture.toml --only lock,drc --seed 5 --out build/signoff/drc_seed5 -j 3`` ran on the same build from 23:01, beside the release run, and ended with ``drc`` passing, 3 of 3 items, in 55 min 42 s (77,248 markers in the 19 rules that stock blocks break too, not judged). Read by the centre of each window's layout, the whole run's draw and this one cover about 188 distinct windows of the 624 (124 each); the release run's draw repeats the whole run's. With the first build's three draws, on a layout that differs only in the ``test_mode`` tree, about 245 window positions have been drawn.

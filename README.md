@@ -65,7 +65,7 @@ The RTL is frozen as of commit `ccb9663`; after freeze an RTL change needs a rea
 Closed: the specification and interface, the design review table (R, S and D cases), the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs and the clear order check, coverage in CI (`make function`), constraints for both modes and the flow's own constraints with the test controls free (doc/timing.rst), the PHY's black-box view sized from the notch and its pin check, the flow from synthesis to GDS with scan, the timing ECO by threshold-voltage swaps, the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (doc/own_checks.rst), the lane-skew report and the netlist workload, the hand-off views (`make views`, doc/views.rst), the integration notes (doc/integration.rst), the derivative outline at 54% with its shared utilization measure, the 10 ps hold margin at the ports, the planned `test_mode` tree, and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (35 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Release 1.1 (`fe83bed`) and release 1.0 (`3537699`) are signed off. No limit in the locked limits file was found to misstate the requirements.
 
 Open:
-- DRC is judged by signoff on 125 of the die's 624 windows of each build. On release 1.1's first build two more draws (`--seed 3` and `--seed 4`) also passed; read by the centre of each window's layout, the three draws cover about 226 distinct windows (runs/derivative-outline.rst). Release 1.0's three draws covered about 233. The V1 corner rule (V1.S.2) is counted on the whole die by the route stage (0 pairs); the other rules are not known outside the drawn windows.
+- DRC is judged by signoff on 125 of the die's 624 windows of each build. On release 1.1's build a further draw, `--seed 5`, passed as well (55 min 42 s on 3 threads, beside the release run); read by the centre of each window's layout, it and the whole run's draw cover about 188 distinct windows of that build (the release run's draw repeats the whole run's). The first build's draws (the whole run's, `--seed 3` and `--seed 4`, runs/derivative-outline.rst) passed on a layout that differs only in the `test_mode` tree; with them about 245 window positions have been drawn. Release 1.0's three draws covered about 233. The V1 corner rule (V1.S.2) is counted on the whole die by the route stage (0 pairs); the other rules are not known outside the drawn windows.
 - One mutant survives signoff's mutants check: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - The SRAM macros have typical-only Liberty views and empty layouts, so every timing and power figure through them is an estimate.
 - CI took 1,387 s in a fresh clone of `d52e508` with its own `HOME` (7 passed), run beside the second build's synthesis and placement, over its 20-minute aim, because the flow through placement of 77,000 instances takes about 17 minutes on 8 threads; later commits change records, views and documents only. The first build's CI, in a fresh clone of `7627f96`, took 1,215 s.
