@@ -3,7 +3,7 @@ Integration
 
 ``csi_capture`` is one flat ASAP7 block, an L-shaped outline of 255.96 x 239.76 um whose notch of 127.98 x 119.88 um at the lower left holds the chip's D-PHY receiver. It takes four camera ports on their forwarded byte clocks across the notch edges, writes frame tiles into eight SRAM banks, and streams them to the recording DMA at the right edge. The register port, timestamp, core clock and reset, and the test pins are on the top edge.
 
-Release 1.1 puts this design in a new outline (255.96 x 239.76 um, 53.99% starting utilization) and is signed off: commit ``fe83bed``, whose ``make signoff`` from a clean checkout (runs/derivative-second-build.rst) ended ``SIGNOFF PASS`` with every own check passing. Besides the outline it adds a 10 ps hold margin on paths from input ports (doc/timing.rst) and a planned ``test_mode`` tree. The pin coordinates and the PHY's size below are release 1.1's; the rest of this document describes release 1.0, commit ``3537699`` (doc/release_notes.rst), whose design and closure release 1.1 keeps, and its figures where they name release 1.0's runs. Its ``make signoff`` from a clean checkout (run release, ``runs/release.rst``) passed the whole sign-off and every own check, and rebuilt every database of run fourth-closure byte for byte, so the figures that name fourth-closure hold for the release. Run route-to-gds (``runs/route-to-gds.rst``) is the first pass's routed database, built from commit ``6512e6d``, and the sign-off run made on it. Run second-closure (``runs/second-closure.rst``) is the routed build of the ``clk_core`` tree with parallel quadrant buffers, from the flow of commit ``3d0859f``, with a whole sign-off run. Run third-closure (``runs/third-closure.rst``) adds scan-input port buffers, far-register clock buffers, leaves of at most 35 um and the launching-register ECO (flow of commit ``b363815``). Run fourth-closure (``runs/fourth-closure.rst``) routes the third's global route again with V1 obstructions around the cells' own cuts and passed the whole sign-off (``SIGNOFF PASS``, every own check passing); the figures that name it replace the earlier ones where both exist. Figures that name route-to-gds have not been measured again since.
+Release 1.1 is commit ``fe83bed`` (doc/release_notes.rst). It is the design of release 1.0 (commit ``3537699``) in a new outline at 53.99% starting utilization, with a 10 ps hold margin on paths from input ports (doc/timing.rst) and a planned ``test_mode`` tree. Its ``make signoff`` from a clean checkout, run derivative-second-build (runs/derivative-second-build.rst), ended ``SIGNOFF PASS`` with every own check passing, and ``signoff run --release`` on the same build passed as well. The figures below are those of that build. They were read from its sign-off run's reports (``report.json``, ``timing/``) and the own checks' logs, or measured on its final database (``6_final.odb`` and ``scan_chains.txt``). Figures of release 1.0 (runs/release.rst) are given only where they are compared, and are marked as such.
 
 Hand-off
 --------
@@ -37,19 +37,19 @@ rx_byteclk0-3  forwarded by the D-PHY, one a port  312.5 MHz   3,200 ps      PHY
 hclk           fabric                              400 MHz     2,500 ps      top edge, M5
 =============  ==================================  ==========  ============  =======================================
 
-In ``shift`` every clock port must carry the 100 MHz test clock (10,000 ps). The ``clk_core`` and ``hclk`` pins sit beside ``core_rst_n`` and ``hresetn`` at x = 180.204 and 181.788 um on the top edge (run route-to-gds).
+In ``shift`` every clock port must carry the 100 MHz test clock (10,000 ps). The ``clk_core`` pin is at x = 130.380 um on the top edge, above the inner corner of the L, beside ``core_rst_n`` at 131.196 um. The ``hclk`` pin is at x = 183.180 um, beside ``hresetn`` at 183.948 um. Both are M5 pins on the final database of run derivative-second-build.
 
 A byte clock that is stopped during a core reset leaves that port cleared and waiting until the clock returns, and the other ports are not delayed.
 
-Clock-tree figures of run fourth-closure, from signoff's extraction, in ps:
+Clock-tree figures of run derivative-second-build, from the ``clock_tree`` own check (``clock_tree.log``) with sign-off's extraction, in ps:
 
 ======================================================  ==============  ==============  ======
 Figure                                                  SS              FF              Limit
 ======================================================  ==============  ==============  ======
-``clk_core`` insertion, earliest to latest sink         205.4 to 307.7  143.0 to 218.9  350
-``clk_core`` skew                                       64.7            51.8            80
-byte-clock insertion to the 36 capture flops, latest    47.6 to 52.1    28.0 to 33.1    180
-byte-clock insertion to the rest of the domain, latest  264.6 to 303.6  157.7 to 193.8  350
+``clk_core`` insertion, earliest to latest sink         212.0 to 305.8  147.5 to 229.3  350
+``clk_core`` skew                                       56.3            57.8            80
+byte-clock insertion to the 36 capture flops, latest    47.3 to 51.7    27.8 to 32.7    180
+byte-clock insertion to the rest of the domain, latest  256.9 to 296.3  153.8 to 187.0  350
 ======================================================  ==============  ==============  ======
 
 The byte-clock rows give the range of the four ports' latest arrivals.
@@ -109,7 +109,7 @@ Port   Edge          Layer  Slot 0          Slot 18         Slot 37
 3      x = 127.98    M4     y = 54.924      y = 30.636      y = 5.004
 =====  ============  =====  ==============  ==============  ==============
 
-Each pin is 0.024 um wide and reaches 0.24 um from the edge, the PHY's into the notch and the block's into the core. All 152 PHY-facing pins of the final database of run route-to-gds abut their PHY pins on the same layer and centre. Each lane pin drives one ``BUFx2_ASAP7_75t_L`` and that buffer the lane's capture flop, placed square to the pin, so a lane pin loads the PHY with one buffer input.
+Each pin is 0.024 um wide and reaches 0.24 um from the edge, the PHY's into the notch and the block's into the core. On the final database of run derivative-second-build, all 152 PHY-facing pins abut the pins of ``views/phy/dphy_receiver.lef`` on the same layer and centre, and the PHY pin check of ``make views`` passed. Each of the 144 lane pins drives one ``BUFx2_ASAP7_75t_L``, whose centre is within 0.13 um of the pin's along the edge, and that buffer drives only the lane's capture flop. A lane pin therefore loads the PHY with one buffer input.
 
 Boundary budgets
 ----------------
@@ -135,7 +135,7 @@ scan_in, scan_out of chain 15                         hclk          750 / 0     
 
 In the limits file the lanes are the entry with ``against = "pin"``, the stream, timestamp and AHB entries give ``input_ns`` and ``output_ns``, and the resets, clocks and test ports take 30% of their clock's period (``input_pct`` and ``output_pct``). Every input is driven by a ``BUFx2_ASAP7_75t_R``. Outputs are loaded with 5 fF, and ``hrdata``, ``hreadyout``, ``hresp`` and ``irq`` with 10 fF. In ``shift`` every port has 3,000 ps maximum and 0 minimum on its functional domain's clock (``constraints/csi_capture.shift.sdc``).
 
-Data and valid from the PHY may change only between 200 and 900 ps after the rising edge of the byte clock at its pin, at every corner, since the PHY has no trims. The block is responsible for the rest of the capture. The spread of clock minus data arrival over the capture flops must be at most 40 ps in a lane and 80 ps in a port, and the lane-skew report gives it for every flop at SS and FF. In run route-to-gds it is at most 6.9 ps in a lane and 11.0 ps in a port at SS, and 7.1 ps and 11.5 ps at FF.
+Data and valid from the PHY may change only between 200 and 900 ps after the rising edge of the byte clock at its pin, at every corner, since the PHY has no trims. The block is responsible for the rest of the capture. The spread of clock minus data arrival over the capture flops must be at most 40 ps in a lane and 80 ps in a port, and the lane-skew report gives it for every flop at SS and FF. In run derivative-second-build it is at most 6.4 ps in a lane and 10.1 ps in a port at SS, and 6.1 ps and 10.1 ps at FF (``lane_skew.log`` of the own checks, with sign-off's extraction).
 
 The reset pins are asynchronous. ``set_max_delay -ignore_clock_latency`` bounds each one to its first synchronizer stage at one period of its domain's clock (888.9, 2,500 and 3,200 ps), and hold is not checked there.
 
@@ -149,11 +149,11 @@ Mode       test_mode    scan_en  Effect
 ``shift``  1            1        clock gates are transparent, synchronized resets are held inactive, every scan flop takes SI
 =========  ===========  =======  ==============================================================
 
-Both pins must be held at 0 in mission mode, which the functional constraints assume by case analysis. ``test_mode`` drives the SE pin of every clock gate (146 after synthesis; the clock-tree stage splits them into 1,234 gates and clones in release 1.1, runs/derivative-outline.rst) and the reset synchronizers. The functional D paths are also timed in ``shift`` on the test clocks, because OpenSTA times a scan flop's D input while ``scan_en`` holds it on SI.
+Both pins must be held at 0 in mission mode, which the functional constraints assume by case analysis. ``test_mode`` drives the SE pin of every clock gate (146 after synthesis; the clock-tree stage splits them into 1,234 gates and clones, counted on the final database of run derivative-second-build) and the reset synchronizers. The functional D paths are also timed in ``shift`` on the test clocks, because OpenSTA times a scan flop's D input while ``scan_en`` holds it on SI.
 
-The flops are ``SDFH`` scan flops, which have only a ``QN`` output, so each chain inverts once per flop. The scan shift check found no other inversion on any chain of run route-to-gds. ``scan_out[i]`` returns ``scan_in[i]`` after exactly the chain's length in shift cycles, inverted when that length is odd. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a clock domain. The test pins are on the top edge over the upper arm: ``test_mode`` at x = 3.804 um, ``scan_en`` at 7.404 um, then the chains in pairs with ``scan_in[i]`` about 3.6 um left of ``scan_out[i]``, from 11.052 um (``scan_in[0]``) to 123.180 um (``scan_out[15]``) in run route-to-gds.
+The flops are ``SDFH`` scan flops, which have only a ``QN`` output, so each chain inverts once per flop. On the final database of run derivative-second-build, the shift path between every two neighbours of every chain, and from the ports to the first and last flops, holds buffers only and no inverter. ``scan_out[i]`` returns ``scan_in[i]`` after the chain's length in shift cycles, inverted when that length is odd, and the scan shift check of that run (``scan_shift.log``) passed on every chain. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a clock domain. The test pins are M5 pins on the top edge over the upper arm: ``test_mode`` at x = 3.804 um, ``scan_en`` at 7.452 um, then the chains in pairs with ``scan_in[i]`` 3.648 um left of ``scan_out[i]``, from 11.100 um (``scan_in[0]``) to 124.140 um (``scan_out[15]``) in run derivative-second-build.
 
-Chains of run route-to-gds (``scan_chains.txt`` of its placed database), which the scan shift check traced through the final database:
+The clock-tree stage reorders each chain by clock arrival and rewrites ``scan_chains.txt``, so the list beside the final database gives the order that was built. Chains of run derivative-second-build, from that list, with the inversion traced through the final database:
 
 =====  ===========  ======  ========  ===========  ==============
 Chain  Clock        Length  Inverts   scan_in      scan_out
@@ -176,20 +176,20 @@ Chain  Clock        Length  Inverts   scan_in      scan_out
 15     hclk         88      no        scan_in[15]  scan_out[15]
 =====  ===========  ======  ========  ===========  ==============
 
-The 16 chains hold 16,737 flops. Their lengths follow the placement and change with every placement run, so the list beside the database in use is the one to load into the tester.
+The 16 chains hold 16,737 flops. Their lengths and order follow the placement and the clock tree and can change with every build, so the list beside the database in use is the one to load into the tester.
 
 Supplies
 --------
 
-The block has one supply pair, ``VDD`` and ``VSS``, for its cells and its macros. Both are pins on M8 straps 1.6 um wide, each net at a pitch of 21.6 um and a VSS strap 0.8 um below each VDD strap, and the chip grid connects to them from above. The straps run horizontally, from x = 1.08 to 252.936 um over the upper arm and from x = 128.008 to 252.936 um over the lower arm. There is no strap over the notch.
+The block has one supply pair, ``VDD`` and ``VSS``, for its cells and its macros. Both are pins on M8 straps 1.6 um wide, each net at a pitch of 21.6 um, with each VSS strap 2.4 um (centre to centre) below a VDD strap, and the chip grid connects to them from above. The straps run horizontally, from x = 1.08 to 254.88 um over the upper arm and from x = 128.98 to 254.88 um over the lower arm, and each strap is one pin of its net (11 a net). There is no strap over the notch. Centres and extents were measured on the final database of run derivative-second-build (release 1.0, 254.016 um wide, had them end at 252.936 um).
 
 ==========  ====================================================================  =================================
 Net         Strap centres (y, um)                                                 Extent (x, um)
 ==========  ====================================================================  =================================
-VDD         5.48, 27.08, 48.68, 70.28, 91.88, 113.48                              128.008 to 252.936
-VDD         135.08, 156.68, 178.28, 199.88, 221.48                                1.08 to 252.936
-VSS         3.08, 24.68, 46.28, 67.88, 89.48, 111.08                              128.008 to 252.936
-VSS         132.68, 154.28, 175.88, 197.48, 219.08                                1.08 to 252.936
+VDD         5.48, 27.08, 48.68, 70.28, 91.88, 113.48                              128.98 to 254.88
+VDD         135.08, 156.68, 178.28, 199.88, 221.48                                1.08 to 254.88
+VSS         3.08, 24.68, 46.28, 67.88, 89.48, 111.08                              128.98 to 254.88
+VSS         132.68, 154.28, 175.88, 197.48, 219.08                                1.08 to 254.88
 ==========  ====================================================================  =================================
 
 The static drop was analysed with the chip's feed points taken as the points below, in the ``[power]`` table of ``signoff/csi_capture.toml``. Each net has one every 43.2 um along every second M8 strap of its own, over a crossing M7 strap of the same net, and VDD and VSS points alternate in both directions. The chip must connect each of these points, or a denser set, to its grid.
@@ -203,7 +203,7 @@ VSS    24.68, 67.88, 111.08             154.28, 197.48, 240.68
 VSS    154.28, 197.48                   24.68, 67.88, 111.08, 154.28, 197.48, 240.68
 =====  ===============================  ===========================================
 
-That gives 27 VDD and 21 VSS points. With them, the drop in run fourth-closure is 1.79% (12.5 mV) on VDD and 1.95% (13.6 mV) on VSS against 3% a rail, for 50.88 mW at TT (31.97 mW in the SRAMs, 10.11 mW in the clock network, 1.73 mW leakage). The analysis adds 2.5 mW for each bank and 0.8 mW for each port buffer to what the SRAMs' Liberty views charge. The SRAM figures rest on typical-only views and are estimates. The 3% is the drop within the block alone, and the chip's own drop to these points adds to it.
+That gives 27 VDD and 21 VSS points. On the final database of run derivative-second-build each of them lies on an M8 strap of its net over an M7 strap of the same net. With them, sign-off's drop in that run is 1.81% (12.6 mV) on VDD and 1.79% (12.5 mV) on VSS against 3% a rail, for 51.18 mW at TT on the workload (31.97 mW in the SRAMs, 10.42 mW in the clock network, 1.73 mW leakage), from the ``ir`` and ``power`` checks of its ``report.json``. The analysis adds 2.5 mW for each bank and 0.8 mW for each port buffer to what the SRAMs' Liberty views charge. The SRAM figures rest on typical-only views and are estimates. The 3% is the drop within the block alone, and the chip's own drop to these points adds to it.
 
 Macros
 ------
@@ -217,25 +217,24 @@ Instance                                        Master              Size (um)   
 
 Banks with even numbers are mirrored (MY) and odd ones are not (R0), so that the two banks of a pair face each other across their channel. Banks 0 to 3 stand in the upper arm and 4 to 7 in the lower arm, and the port buffers stand in a row at the inner corner of the L. Their positions are in the floorplan document. Each SRAM clock is gated in its wrapper by its enable. Both masters have one typical Liberty view, which the block's timing reads at every corner with a 10% derate on its cell delays.
 
-Known limits and open items
+Known limits of release 1.1
 ---------------------------
 
-The state described is that of release 1.0, whose ``make signoff`` from a clean checkout (run release) ended ``SIGNOFF PASS`` with every own check passing and nothing in ``signoff/pending``, on the databases of run fourth-closure:
+Release 1.1 was signed off with nothing in ``signoff/pending``. The state below is that of run derivative-second-build, from its sign-off run's ``report.json`` and timing reports and from the own checks' logs.
 
-=======================  ============================================================================================
-Item                     State in release 1.0
-=======================  ============================================================================================
-setup                    met at SS, TT and FF in both modes with sign-off's extraction, +5.7 ps at SS.
-hold                     met at SS, TT and FF in both modes, +2.0 ps at FF and +3.9 ps at TT, worst on ``scan_in[7]`` to its chain's first flop.
-clock-pin slew           at most 47.4 ps at TT against 60; port skew passes.
-DRC                      clean on the 125 of 624 windows drawn; no router V1 cut under 23 nm from a cell's own cut on the whole die.
-=======================  ============================================================================================
+==============  ==============================================================================================================
+Item            State in release 1.1
+==============  ==============================================================================================================
+setup           met at SS, TT and FF in both modes with sign-off's extraction, worst +5.1 ps at SS in ``func`` on the enable of a clock gate of ``u_output.u_fifo`` (doc/timing.rst).
+hold            met at SS, TT and FF in both modes, worst +5.0 ps at FF between two registers on ``rx_byteclk2``, ``gen_port[2].u_buffer.u_write_clear.settle[0]`` to ``settle[1]``. Paths from input ports have at least +16.5 ps, worst at FF from ``ts_value[60]`` (release 1.0: +2.0 ps from ``scan_in[7]``).
+clock-pin slew  at most 46.3 ps at TT against 60, on ``gen_port[3].u_capture.valid_q[0]``. Port skew passes.
+DRC             clean on the 125 of 624 windows of the whole run's draw and on the 125 of a draw with ``--seed 5``, about 188 distinct windows together. No router V1 cut is under 23 nm from a cell's own cut on the whole die.
+==============  ==============================================================================================================
 
 Other limits of the release:
 
-* DRC was run on the 125 of 624 windows that sign-off draws, not on the whole die. Two more draws of 125 windows (``--seed 1`` and ``--seed 2``) on the release build also passed; the three draws cover about 233 distinct windows (runs/release.rst). LVS compares metal and vias to the cells' pins, because ASAP7 has no LVS deck, and ASAP7 has no antenna rules.
+* DRC was run on windows, not on the whole die. Sign-off draws 125 of the die's 624 windows, and on release 1.1's build the whole run's draw and a draw with ``--seed 5`` passed. Read by the centre of each window's layout, the two cover about 188 distinct windows, and the release run's draw repeats the whole run's (runs/derivative-second-build.rst). The first build of release 1.1, whose layout differs only in the ``test_mode`` tree, passed three more draws, and with them about 245 window positions have been drawn.
+* The route stage keeps router V1 cuts 23 nm from the cells' own V1 cuts (the kit's V1.S.2, which the technology LEF does not carry) and counts such pairs on the whole die: none in run derivative-second-build. Other rules are not known outside the drawn windows. LVS compares metal and vias to the cells' pins, because ASAP7 has no LVS deck, and ASAP7 has no antenna rules.
 * The SRAM macros have typical-only Liberty views and empty GDS. Their timing and power figures are estimates.
-* ``make views`` builds the LEF abstract, the Liberty models at SS and FF, the constraints and the hashes of the GDS, the netlist and the SPEF from the final database of a sign-off run (doc/views.rst). Those committed are release 1.0's, equal to run fourth-closure's, and the GDS's record is of the stream with its dates zeroed.
-* The scan chain order above is that of the placement stage; the clock-tree stage reorders each chain by clock arrival (runs/clock-tree-rebuild.rst), and ``scan_chains.txt`` of the final database lists the order that was built.
-* DRC was judged on the windows that sign-off draws. The route stage keeps router V1 cuts 23 nm from the cells' own V1 cuts (the kit's V1.S.2, which the technology LEF does not carry) and counts such pairs on the whole die: none in release 1.0. Other rules are not known outside the drawn windows.
-* Hold at FF has 2.0 ps of margin in the block alone; flat timing at the top can read hold inside a block a few ps worse.
+* ``make views`` builds the LEF abstract, the Liberty models at SS and FF, the constraints and the hashes of the GDS, the netlist and the SPEF from the final database of a sign-off run (doc/views.rst). Those committed were rebuilt from run derivative-second-build, and the GDS's record is of the stream with its dates zeroed.
+* Every path from an input port keeps at least 10 ps of hold slack at every corner (16.5 ps at FF in run derivative-second-build), which is the margin left for the chip's clock arrival and extraction at the ports (doc/timing.rst, hold at the ports). Paths between registers inside the block have at least 5.0 ps at FF, with the 10 ps hold uncertainty of every clock.

@@ -184,7 +184,22 @@ shift   TT      +612.1      +17.4      +19.3
 shift   FF      +690.2      +5.0       +16.5
 ======  ======  ==========  =========  ======================
 
-The hold from ports is the ``port_hold`` own check's, with the same extraction; it meets the 10 ps margin at every corner of both modes, worst at FF from ``ts_value[60]`` to ``u_scheduler.timestamp[60]``. The ECO's port pass, with its margin of 15 ps and the capturing register's slower cell (commit ``04a3a2d``), kept three swaps. Setup at SS is 0.5 ps lower than in the first build.
+The hold from ports is the ``port_hold`` own check's, with the same extraction, and meets the 10 ps margin at every corner of both modes. The ECO's port pass, with its margin of 15 ps and the capturing register's slower cell (commit ``04a3a2d``), kept three swaps. Setup at SS is 0.5 ps lower than in the first build.
+
+The worst paths of ``func`` in that run, from the timing reports in its sign-off output folder and from the ``port_hold`` own check, are these:
+
+================  ================================================  =====================================================  ===========  ==========  ===================================
+Path              Start point                                       End point                                              Clock        Slack (ps)  Report
+================  ================================================  =====================================================  ===========  ==========  ===================================
+setup at SS       ``u_output.u_reader.credit_available``            ``_128046_/ENA``, a clock gate of ``u_output.u_fifo``  clk_core     +5.1        ``timing/func/SS/setup.rpt``
+hold at FF        ``gen_port[2].u_buffer.u_write_clear.settle[0]``  ``gen_port[2].u_buffer.u_write_clear.settle[1]``       rx_byteclk2  +5.0        ``timing/func/FF/hold.rpt``
+hold at FF, port  ``ts_value[60]``                                  ``u_scheduler.timestamp[60]``                          clk_core     +16.5       ``port_hold.log`` of the own checks
+hold at SS, port  ``scan_in[4]``                                    ``SI`` of ``gen_port[0].u_unpacker.command[6]``        clk_core     +18.9       ``timing/func/SS/hold.rpt``
+================  ================================================  =====================================================  ===========  ==========  ===================================
+
+Each path starts and ends on the one clock given. The worst setup path runs from the output reader's credit flag through its fanout buffers to the enable of the clock gate of 16 flops of ``u_output.u_fifo.store``. The next one, +5.3 ps, is the first cycle of the sorted queue's insert compare (``u_output.u_queue.arrive_key[2]`` to ``place_ahead[3]``). No crossbar path is among the five worst of ``clk_core`` in that report, where release 1.0's worst ran to bank 5 (below). At TT and FF the worst setup runs from ``out_ready`` to the enable of a clock gate of ``u_output.u_fifo.out_data``, as in release 1.0 (``report.json`` of the run).
+
+The worst hold at FF, +5.0 ps, is a path between two registers, in both modes (``timing/shift/FF/hold.rpt`` has the same path). It runs from bit 0 to bit 1 of the settle counter in the write side of port 2's clear handshake, through two hold buffers and an ``AOI21``. The worst on ``clk_core`` at FF is +5.2 ps, a shift path from ``u_output.u_queue.entry_desc[118]`` to the ``SI`` pin of ``entry_key[408]``. No path from an input port is among the five worst of any clock in the FF reports, and the worst of those paths, +16.5 ps, is given by the ``port_hold`` check. At SS the worst hold is a path from an input port, so the two hold columns of the table above agree there. The setup slack at SS and the hold slack at FF equal those of the table above and of runs/derivative-second-build.rst, and the sign-off run's ``report.json`` gives them as 5.145 ps and 5.031 ps.
 
 Results of release 1.1's first build
 ------------------------------------

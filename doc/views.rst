@@ -26,7 +26,7 @@ No compressed view is committed (``VIEWS_COMMIT_LIMIT`` is 0): a routed layout, 
 Abstract
 --------
 
-LEF gives a macro's size as a rectangle only, and the ASAP7 technology LEF defines no overlap layer that could carry the outline as a polygon. The abstract therefore has the bounding box (254.016 x 237.6 um) as its size and shows the L by its obstructions. On every layer up to M7 the obstruction is the upper arm (y from 118.8 um) and the lower right arm (x from 127.008 um), and the notch (127.008 x 118.8 um at the lower left) has no obstruction on any layer. M8 carries only the VDD and VSS straps, which are the supply pins. A placer that reads only the size sees the PHY overlap the block, so the PHY's overlap with the block's box must be allowed at the top.
+LEF gives a macro's size as a rectangle only, and the ASAP7 technology LEF defines no overlap layer that could carry the outline as a polygon. The abstract therefore has the bounding box (255.96 x 239.76 um since release 1.1, 254.016 x 237.6 um in release 1.0) as its size and shows the L by its obstructions. On every layer up to M7 the obstruction is the upper arm (y from 119.88 um) and the lower right arm (x from 127.98 um), and the notch (127.98 x 119.88 um at the lower left) has no obstruction on any layer. M8 carries only the VDD and VSS straps, which are the supply pins. A placer that reads only the size sees the PHY overlap the block, so the PHY's overlap with the block's box must be allowed at the top.
 
 The pins are those that OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` writes, and the script replaces its obstructions, which cover the whole box. The script then reads the abstract back and fails unless:
 
