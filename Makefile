@@ -5,6 +5,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
 include flow/flow.mk
+include eco/revision.mk
 
 .PHONY: all lint bench function clear-order formal early check-floorplan ci signoff views
 
@@ -54,18 +55,19 @@ SIGNOFF_OUT ?= build/signoff/csi_capture
 OWN_OUT ?= build/own_checks
 OWN_START ?= $(RESULTS)/2_floorplan.odb
 OWN_FINAL ?= $(FINAL)
-OWN_CHAINS = $(dir $(OWN_FINAL))scan_chains.txt
+OWN_CHAINS ?= $(dir $(OWN_FINAL))scan_chains.txt
+OWN_DESIGN ?= design.json
 OWN_CHECKS = x_after_reset scan_shift clock_tree lane_skew lane_skew_report port_hold netlist_workload slvt_share utilization
 
 OWN_PARASITICS ?= extracted
 OWN_TIMING = CHECK_ODB=$(OWN_FINAL) CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_PARASITICS=$(OWN_PARASITICS)
-own_x_after_reset = python3 scripts/check_x_after_reset.py --out $(OWN_OUT)/x_after_reset
+own_x_after_reset = python3 scripts/check_x_after_reset.py --design $(OWN_DESIGN) --out $(OWN_OUT)/x_after_reset
 own_scan_shift = python3 scripts/scan_shift_sim.py --odb $(OWN_FINAL) --chains $(OWN_CHAINS) --out $(OWN_OUT)/scan_shift
 own_clock_tree = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/clock_tree openroad -no_init -exit scripts/check_clocks.tcl
 own_lane_skew = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/lane_skew openroad -no_init -exit scripts/check_lane_skew.tcl
 own_lane_skew_report = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/lane_skew_report openroad -no_init -exit scripts/lane_skew_report.tcl
 own_port_hold = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/port_hold openroad -no_init -exit scripts/check_port_hold.tcl
-own_netlist_workload = python3 scripts/netlist_workload.py $(OWN_FINAL:.odb=.v) --out $(OWN_OUT)/netlist_workload
+own_netlist_workload = python3 scripts/netlist_workload.py $(OWN_FINAL:.odb=.v) --design $(OWN_DESIGN) --out $(OWN_OUT)/netlist_workload
 own_slvt_share = openroad -python -exit scripts/check_slvt.py --odb $(OWN_FINAL)
 own_utilization = openroad -python -exit scripts/check_utilization.py --odb $(OWN_START) --final $(OWN_FINAL)
 
@@ -80,12 +82,31 @@ run_own_checks = mkdir -p $(OWN_OUT); \
 # database, and a clean build has none yet: a partial run extracts the final database and reads its GDS and
 # constraints (which scripts/view_sources.py requires), make views builds the views from it, and the whole run,
 # which empties its folder first, then judges everything.
-signoff: $(FINAL) $(RESULTS)/2_floorplan.odb
+# The base (release 1.1) and the ECO (release 1.2, eco/revision.mk) are signed off side by side, each to its own log,
+# once the ECO's final database is built.
+REV_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+signoff: $(FINAL) $(RESULTS)/2_floorplan.odb $(REV_FINAL) $(REV_SYNTH)
+	@mkdir -p build/signoff; failed=""; \
+	$(MAKE) --no-print-directory signoff-one > build/signoff/csi_capture.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-one $(REV_SIGNOFF_VARS) SIGNOFF_ARGS='$(REV_SIGNOFF_ARGS)' \
+	  > build/signoff/csi_capture-rev1.log 2>&1 & eco=$$!; \
+	wait $$base || failed="$$failed csi_capture"; wait $$eco || failed="$$failed csi_capture-rev1"; \
+	for name in csi_capture csi_capture-rev1; do echo "$$name:"; \
+	  grep -E '^SIGNOFF |^(PASS|FAIL) |^make signoff' build/signoff/$$name.log || echo "no result, see build/signoff/$$name.log"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
+
+# one configuration's sign-off, the base's unless the ECO's variables are given
+.PHONY: signoff-one signoff-revision
+signoff-one:
 	signoff run $(CONFIG) --only lock,parasitics,lvs,sdc --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 	$(MAKE) views
 	@failed=""; signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=" signoff"; \
 	$(run_own_checks) \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
+
+# the ECO's sign-off alone, on an ECO already built
+signoff-revision: $(REV_FINAL) $(REV_SYNTH)
+	$(MAKE) --no-print-directory signoff-one $(REV_SIGNOFF_VARS) SIGNOFF_ARGS='$(REV_SIGNOFF_ARGS)'
 
 own-checks: $(OWN_FINAL) $(OWN_START)
 	@failed=""; $(run_own_checks) \

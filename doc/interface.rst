@@ -104,7 +104,7 @@ Addresses are byte offsets in ``haddr[11:0]``. Unlisted addresses read 0 and ign
 Offset         Name             Access  Contents
 =============  ===============  ======  =========================================================
 0x000          ID               RO      0x43534932
-0x004          PARAMS           RO      bits 7:0 CONTEXTS, bits 15:8 tiles (32), bits 19:16 ports (4)
+0x004          PARAMS           RO      bits 7:0 CONTEXTS, bits 15:8 tiles (32), bits 19:16 ports (4), bits 23:20 revision
 0x008          IRQ_STATUS       W1C     event bits, below
 0x00C          IRQ_ENABLE       RW      one enable for each IRQ_STATUS bit
 0x010          POOL             RO      bits 5:0 free tiles, bits 13:8 tiles waiting in the queue
@@ -122,6 +122,16 @@ Offset         Name             Access  Contents
 =============  ===============  ======  =========================================================
 
 RC means read-only, and any write clears the counter. C runs from 0 to CONTEXTS-1; addresses of higher contexts read 0.
+
+The revision field of PARAMS tells software which release of the block it runs on. Releases 1.0 and 1.1 had no such field, so a part with a later metal change could not be told from the base. Bits 31:24 read 0.
+
+=======  ========  =====================================================
+Release  Revision  Change
+=======  ========  =====================================================
+1.0      0         first release
+1.1      0         new outline at 54% starting utilization
+1.2      1         revision field, a metal-only change on release 1.1
+=======  ========  =====================================================
 
 IRQ_STATUS bits (W1C: writing 1 clears the bit):
 

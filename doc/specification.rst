@@ -156,6 +156,8 @@ Register access
 
 ``reg_file`` holds the registers of the interface document. The interrupt level passes through a ``sync_bit`` into ``hclk``, and an ``hclk`` flop reset by ``hresetn`` drives ``irq``.
 
+The read data is decoded from a registered select, one flop a global register (``u_regs.global_select``), and the bridge's 32 held read-data flops (``u_bridge.u_core_side.held_rdata``) share one clock gate, so the D pin of each is its read-data bit. PARAMS bits 23:20 hold the revision, 0 in releases 1.0 and 1.1 and 1 in release 1.2. Release 1.1 had no revision field, found at its review, and release 1.2 adds it as a metal-only change: ``rtl/`` stays as release 1.1 has it, the RTL change is the patch ``eco/revision_rtl.patch`` (a ``REVISION`` constant of 1 in bits 23:20 of ``PARAMS_VALUE``), and in the layout bit 20 becomes ``NAND2(INV(access_rdata[20]), select_n)`` of two spare cells, where ``select_n`` is the QN output of PARAMS' select flop. That is the OR of the read-data bit and the select, which sets bit 20 only when PARAMS is read.
+
 Clocks and resets
 -----------------
 
@@ -214,6 +216,8 @@ RTL freeze and outline
 
 The RTL under ``rtl/`` is frozen as of commit ``ccb9663``, whose last change was the clear handshake of the port buffer after the buffer-clear proof found a stale acknowledge. From freeze on, an RTL change needs a reason from a report, a review or a failing test, and the change names it.
 
+Release 1.2 changes the function after release 1.1 was signed off, and does it as an ECO: ``rtl/``, ``tb/``, the flow and ``signoff/csi_capture.toml`` stay as at ``fe83bed``, so that ``make`` still builds release 1.1's final database, and the RTL and testbench changes are patches in ``eco/`` that ``make`` applies to copies under ``build/eco/src``. Editing ``rtl/`` in place would change even the base synthesis, whose netlist carries each flop's source line.
+
 The frozen RTL synthesizes to 76,784 cells with the macros. The outline is sized so that the frozen netlist fills 54% of the L-shaped core at the start of placement, the requirements' starting utilization.
 
 Release 1.0 (commit ``3537699``) got this wrong: it made the L-shaped die, not the core, about 44,942 um2, and the 1.08 um core margin then left a core of 44,208 um2, which the netlist filled to 54.9%. Its floorplan check held the figure to 54.9% within a point, the frozen outline's own figure, so it could not see the miss; and that check left the tap cells out while the utilization own check counted them. Release 1.1 corrects the outline as follows.
@@ -233,15 +237,17 @@ For a bounding box W by H whose notch is its lower-left quarter, W/2 by H/2, and
 
    core = (W - 2m)(H - 2m) - WH/4
 
-and the starting utilization is 24,272.3 um2 over that. At 54.0% the core must be 44,949 um2. The notch corner and both halves of each notch edge lie on the placement grid, so that the lane slots of each port start on a site and a row: H is a multiple of 1.08 um (two rows for each half of the notch's right edge) and W of 0.216 um (two sites for each half of its top edge). A step of H moves the figure by about 0.12 point and a step of W by about 0.046 point, so H is chosen first and W then brings the figure to 54.0%:
+and the starting utilization is 24,272.3 um2 over that. At 54.0% the core must be 44,949 um2. The notch corner and both halves of each notch edge lie on the placement grid, so that the lane slots of each port start on a site and a row: H is a multiple of 1.08 um (two rows for each half of the notch's right edge) and W of 0.216 um (two sites for each half of its top edge). A step of H moves the figure by about 0.24 point and a step of W by about 0.046 point, so H is chosen first and W then brings the figure to 54.0%. The table gives the neighbours on that grid:
 
 =====================  ============  ============  ============
 H \ W (um)             255.744       255.960       256.176
 =====================  ============  ============  ============
-239.22                 54.16%        54.11%        54.06%
+238.68                 54.28%        54.23%        54.19%
 239.76                 54.03%        **53.99%**    53.94%
-240.30                 53.91%        53.86%        53.82%
+240.84                 53.79%        53.74%        53.69%
 =====================  ============  ============  ============
+
+Release 1.1's documents gave 239.22 and 240.30 um as the neighbouring heights, which are half-grid steps of 0.54 um, and a step of 0.12 point for them. The comment on the outline in ``flow/config.mk`` has the same 0.12 figure and is left as release 1.1 froze it.
 
 The outline of release 1.1 (``OUTLINE_WIDTH``, ``OUTLINE_HEIGHT``, ``NOTCH_WIDTH`` and ``NOTCH_HEIGHT`` in ``flow/config.mk``):
 

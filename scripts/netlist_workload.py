@@ -89,6 +89,7 @@ def main():
     parser.add_argument("netlist", nargs="?", help="gate-level netlist of csi_capture, for example the flow's 6_final.v")
     parser.add_argument("--odb", help="a database whose netlist is written with write_verilog and run")
     parser.add_argument("--rtl", action="store_true", help="run the RTL of design.json in place of a netlist")
+    parser.add_argument("--design", default="design.json", help="design file whose bench is run")
     parser.add_argument("--test", default="workload")
     parser.add_argument("--start", choices=("zeros", "ones", "random"), default="zeros",
                         help="the value of every variable at time 0, zeros as in signoff's bench runs")
@@ -103,7 +104,7 @@ def main():
     for tool in ("verilator", "yosys") + (("openroad",) if args.odb else ()):
         if shutil.which(tool) is None:
             fail(f"{tool} is not on PATH")
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     bench = design["bench"]
     limits = tomllib.loads((ROOT / "signoff/csi_capture.limits.toml").read_text())
     goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "bench_words_per_kcycle"]
@@ -120,7 +121,7 @@ def main():
     # design under test
     if args.rtl:
         design_files = [ROOT / "scripts/clock_gate_cells.sv", *[ROOT / path for path in design["files"]]]
-        source = "RTL of design.json"
+        source = f"RTL of {args.design}"
     else:
         if args.odb:
             odb = Path(args.odb).resolve()
@@ -151,7 +152,7 @@ def main():
     # test_mode, scan_en and scan_in are tied to 0 by the bench itself.
     plusargs = next((entry.split() for entry in bench["plusargs"] if entry.split()[0] == f"+test={args.test}"), None)
     if plusargs is None:
-        fail(f"design.json has no bench run +test={args.test}")
+        fail(f"{args.design} has no bench run +test={args.test}")
     plusargs.append(f"+period_ns={design['clocks'][0]['period_ns']}")
 
     obj = out / "obj"
