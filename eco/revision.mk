@@ -118,3 +118,8 @@ revision-bench-bad:
 	@grep -E '^(FAIL|SIGNOFF) ' build/rev1/bench_bad.log
 	@grep -q -E 'PARAMS' build/signoff/bench-rev1-bad/bench/*.log || { echo "the bench failed, but not on PARAMS"; exit 1; }
 	@echo "the revised bench failed release 1.1's RTL on PARAMS"
+
+# runs/layout.png from the ECO's final database
+.PHONY: revision-picture
+revision-picture: $(REV_FINAL)
+	PICTURE_ODB=$(REV_FINAL) PICTURE_PNG=$(PROJECT_ROOT)/runs/layout.png openroad -no_init -exit $(FLOW_SCRIPTS)/picture.tcl
