@@ -164,6 +164,11 @@ if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
 }
 detailed_route {*}$route_args
 
+# V1 corner pairs on the whole die
+# The masters keep the V1 obstructions that the base's route stage added around the cells' own cuts
+# (flow/scripts/route_cut_spacing.tcl), so the router sees them here too, and the pairs are counted again.
+source $::env(FLOW_SCRIPTS)/route_cut_report.tcl
+
 foreach inst [list $inverter $nand] {
   $inst setDoNotTouch 1
 }
