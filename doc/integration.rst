@@ -217,6 +217,28 @@ Instance                                        Master              Size (um)   
 
 Banks with even numbers are mirrored (MY) and odd ones are not (R0), so that the two banks of a pair face each other across their channel. Banks 0 to 3 stand in the upper arm and 4 to 7 in the lower arm, and the port buffers stand in a row at the inner corner of the L. Their positions are in the floorplan document. Each SRAM clock is gated in its wrapper by its enable. Both masters have one typical Liberty view, which the block's timing reads at every corner with a 10% derate on its cell delays.
 
+Spare cells and metal changes
+-----------------------------
+
+The floorplan holds 48 spare cells for metal-only changes, in six clusters of eight (doc/floorplan.rst, spare cells): two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, one ``AO22x1`` and one ``SDFHx1`` flop each, with the inputs on the cluster's own ``TIELOx1`` and the outputs open. Every spare flop is clocked by ``clk_core`` from a leaf of its tree, and none is in a byte-clock or ``hclk`` domain. The 48 cells and 6 ties take 6.0 um2, 0.05% of the cell area.
+
+Release 1.2 uses two of them, the inverter ``spare_corner_right_5`` and the NAND2 ``spare_corner_right_1`` of cluster corner_right, for the revision field (doc/specification.rst, register access). The ECO stage chose that cluster because its path from the read-data bit's driver through both cells to the held read-data flop is the shortest, 132.6 um by Manhattan distance between the cells, against 214.3 um for the next cluster (upper_right).
+
+=============  ======================================  ======================================
+Cluster        Release 1.1                             Release 1.2
+=============  ======================================  ======================================
+upper_left     2 NAND2, 2 NOR2, 2 INV, AO22, flop      unchanged
+upper_right    2 NAND2, 2 NOR2, 2 INV, AO22, flop      unchanged
+corner_left    2 NAND2, 2 NOR2, 2 INV, AO22, flop      unchanged
+corner_right   2 NAND2, 2 NOR2, 2 INV, AO22, flop      1 NAND2, 2 NOR2, 1 INV, AO22, flop
+lower_top      2 NAND2, 2 NOR2, 2 INV, AO22, flop      unchanged
+lower_bottom   2 NAND2, 2 NOR2, 2 INV, AO22, flop      unchanged
+=============  ======================================  ======================================
+
+With the 46 cells left, a later metal change can build small logic fixes of up to about seven gates in a cluster (a missing term, an inverted condition, a changed constant, a multiplexer from the ``AO22``), and a register on ``clk_core`` at each cluster, outside the scan chains unless a chain is rewired through it. It cannot build a register in a byte-clock or ``hclk`` domain, since no spare flop sits on those trees, nor a change that needs more than one flop or eight gates in one place, a wider datapath, or a new port. Logic far from every cluster pays for the wire: at 888.9 ps a path of about 130 um through two spares fits, and every change must be timed again at every corner.
+
+The ECO stage is ``make revision`` (``eco/revision.mk``). It builds release 1.1's final database if it is missing, copies it into ``build/rev1/flow``, runs ``eco/revision.tcl`` there and then only the final report and the GDS, and writes nothing into the base's results. ``make signoff`` signs off the base and the ECO side by side (``signoff/csi_capture.toml`` and ``signoff/csi_capture_rev1.toml``), and ``make signoff-revision`` signs off the ECO alone. A later change follows the same pattern: its RTL and testbench changes as patches in ``eco/``, a script that finds its registers by RTL name and its spares by query, and a configuration with a ``[frozen]`` table.
+
 Known limits of release 1.1
 ---------------------------
 

@@ -69,7 +69,7 @@ $(REV_EDITED): $(REV_STAMPS)/edit.key | $(REV_FAST_VIEWS)
 	cp $(RESULTS)/6_final.sdc $(REV_RESULTS)/6_0_base.sdc
 	$(REV_ORFS) NUM_CORES=$(REV_ROUTE_CORES) RUN_SCRIPT=$(PROJECT_ROOT)/eco/revision.tcl RUN_LOG_NAME_STEM=6_0_revision run
 	test -s $@ && test -s $(REV_RESULTS)/6_1_fill.sdc
-	@grep -E 'FLW-095[2689]' $(REV_LOGS)/6_0_revision.log
+	@grep -E 'FLW-0(95[2689]|978)' $(REV_LOGS)/6_0_revision.log
 
 # Only the final report and the GDS follow the edit: the flow's final stage would rebuild the timing ECO,
 # whose threshold-voltage swaps are base-layer changes.
