@@ -60,7 +60,7 @@ $(REV_SYNTH): $(REV_STAMPS)/synth.key | $(REV_FAST_VIEWS)
 
 # the edit and its routing, on a copy of the base's final database
 $(REV_STAMPS)/edit.key: $(FINAL) FORCE
-	$(call rev_key,$(FINAL) $(RESULTS)/6_final.sdc eco/revision.tcl,REV_ROUTE_CORES DETAILED_ROUTE_END_ITERATION)
+	$(call rev_key,$(FINAL) $(RESULTS)/6_final.sdc eco/revision.tcl eco/revision_nets.py,REV_ROUTE_CORES DETAILED_ROUTE_END_ITERATION)
 
 $(REV_EDITED): $(REV_STAMPS)/edit.key | $(REV_FAST_VIEWS)
 	@mkdir -p $(REV_RESULTS)
@@ -69,7 +69,8 @@ $(REV_EDITED): $(REV_STAMPS)/edit.key | $(REV_FAST_VIEWS)
 	cp $(RESULTS)/6_final.sdc $(REV_RESULTS)/6_0_base.sdc
 	$(REV_ORFS) NUM_CORES=$(REV_ROUTE_CORES) RUN_SCRIPT=$(PROJECT_ROOT)/eco/revision.tcl RUN_LOG_NAME_STEM=6_0_revision run
 	test -s $@ && test -s $(REV_RESULTS)/6_1_fill.sdc
-	@grep -E 'FLW-0(95[2689]|978)' $(REV_LOGS)/6_0_revision.log
+	@grep -E 'FLW-0(95[268]|978)' $(REV_LOGS)/6_0_revision.log
+	openroad -python -no_init eco/revision_nets.py $(REV_LOGS)/6_0_revision.log $@ | tee $(REV_REPORTS)/revision_nets.txt
 
 # Only the final report and the GDS follow the edit: the flow's final stage would rebuild the timing ECO,
 # whose threshold-voltage swaps are base-layer changes.

@@ -173,12 +173,5 @@ foreach inst [list $inverter $nand] {
   $inst setDoNotTouch 1
 }
 
-# routed lengths of the changed nets
-foreach net $touched_nets {
-  set wire [$net getWire]
-  set length [expr { $wire eq "NULL" ? 0 : [$wire getLength] / double($micron) }]
-  utl::info FLW 959 [format "Net %s routed: %.2f um." [$net getName] $length]
-}
-
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_0_base.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
