@@ -155,7 +155,7 @@ The constraints set no ``set_max_transition -clock_path``, so the design has no 
 Results
 -------
 
-Release 1.1 (runs/derivative-second-build.rst, a clean checkout of commit ``fe83bed``) ran every own check from ``make signoff``, on its final database with the sign-off run's extraction, and every one passed: four-state reset, scan shift (16 chains, 16,737 flops), clock trees (``clk_core`` skew 56.3 ps at SS and 57.8 ps at FF, insertion 305.8 and 229.3 ps), lane skew (at most 6.4 ps a lane, 10.1 ps a port), the lane-skew report, port hold (+18.9 ps at SS, +19.3 ps at TT, +16.5 ps at FF in both modes against 10 ps), netlist workload (276.0), SLVT share (5.6%) and utilization (53.99% at the start, 57.12% final). The spoilt inputs were not run again on that build; their last runs are those below.
+Release 1.1 (runs/derivative-second-build.rst, a clean checkout of commit ``fe83bed``) ran every own check from ``make signoff``, on its final database with the sign-off run's extraction, and every one passed: four-state reset, scan shift (16 chains, 16,737 flops), clock trees (``clk_core`` skew 56.3 ps at SS and 57.8 ps at FF, insertion 305.8 and 229.3 ps), lane skew (at most 6.4 ps a lane, 10.1 ps a port), the lane-skew report, port hold (+18.9 ps at SS, +19.3 ps at TT, +16.5 ps at FF in both modes against 10 ps), netlist workload (276.0), SLVT share (5.6%) and utilization (53.99% at the start, 57.12% final). ``make own-checks-bad`` then ran on that build's final and floorplan databases (a checkout of ``fe83bed`` with the build folder of that run, ``OWN_FINAL`` and ``OWN_START`` given as the files, 24 min on one thread beside release 1.2's base route), and every spoilt input failed its check with every expected line (``every own check failed its spoilt input as expected``). With the scan-in and hold buffers taken out, ``port_hold`` failed 18 paths, worst -7.6 ps at FF from ``scan_in[9]``.
 
 Release 1.1's first build (runs/derivative-outline.rst, commit ``7627f96``) ran every own check from ``make signoff``: all passed but ``port_hold``, which failed with 8.0 ps at FF against its 10 ps margin (21.4 ps at SS, 14.8 ps at TT); its table of every check's figures is in that record. ``make own-checks-bad OWN_CHECKS=port_hold`` on that build: with the scan-in and hold buffers of the 16 scan inputs taken out, the check failed 18 paths, worst -7.6 ps at FF from ``scan_in[9]``, and matched its expected line (``every own check failed its spoilt input as expected``).
 

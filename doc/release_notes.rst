@@ -1,6 +1,20 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``csi_capture`` is commit ``@REL12@`` of 2026-12-28 (local tag ``release-1.2``). It adds the revision field to PARAMS (bits 23:20, 1 in this release and 0 in releases 1.0 and 1.1) as a metal-only change on release 1.1's final database, so that software can tell a part with a metal change from the base (doc/interface.rst, registers). Release 1.1's base layers stay: every cell keeps its master and place, fill included, and only metal and vias change. What changed:
+
+* The RTL and testbench changes are patches in ``eco/`` (``revision_rtl.patch``, ``revision_tb.patch``) that ``make`` applies to copies under ``build/rev1/src``. ``rtl/``, ``tb/``, the flow and ``signoff/csi_capture.toml`` stay as at ``fe83bed``, so that ``make`` still builds release 1.1's final database byte for byte.
+* In the layout, bit 20 of the read data becomes ``NAND2(INV(access_rdata[20]), select_n)``, built from the spare inverter ``spare_corner_right_5`` and the spare NAND2 ``spare_corner_right_1`` (``eco/revision.tcl``), which the ECO stage finds by query from the registers' RTL names.
+* The ECO has its own work folder and stamps (``build/rev1/``), its own sign-off configuration (``signoff/csi_capture_rev1.toml``, with the same locked limits, a ``[frozen]`` table and goals of zero cells added, removed, moved and resized), its own own-check run with the base's scan chains and a check of the new paths' timing (``eco/revision_timing.tcl``), and its own committed views (``views/csi_capture_rev1/``). ``make signoff`` signs off the base and the ECO side by side.
+* CI runs the ECO configuration's bench on the patched copies.
+
+@REL12_RUN@
+
+Release 1.1 is commit ``fe83bed`` and release 1.0 commit ``3537699``. Each is rebuilt from its own commit with an empty build folder and ``make signoff``, and the current commit's ``make signoff`` rebuilds release 1.1's database as the base of release 1.2.
+
 Release 1.1
 -----------
 

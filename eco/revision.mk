@@ -70,7 +70,7 @@ $(REV_EDITED): $(REV_STAMPS)/edit.key | $(REV_FAST_VIEWS)
 	$(REV_ORFS) NUM_CORES=$(REV_ROUTE_CORES) RUN_SCRIPT=$(PROJECT_ROOT)/eco/revision.tcl RUN_LOG_NAME_STEM=6_0_revision run
 	test -s $@ && test -s $(REV_RESULTS)/6_1_fill.sdc
 	@grep -E 'FLW-0(95[268]|978)' $(REV_LOGS)/6_0_revision.log
-	openroad -python -no_init eco/revision_nets.py $(REV_LOGS)/6_0_revision.log $@ | tee $(REV_REPORTS)/revision_nets.txt
+	openroad -python -exit eco/revision_nets.py $(REV_LOGS)/6_0_revision.log $@ | tee $(REV_REPORTS)/revision_nets.txt
 
 # Only the final report and the GDS follow the edit: the flow's final stage would rebuild the timing ECO,
 # whose threshold-voltage swaps are base-layer changes.

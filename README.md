@@ -100,9 +100,14 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts (`$FLOW_H
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | the flow stage by stage to GDS, each stage redone when its inputs' content changes |
 | `make check`, `make check-bad` | the floorplan and scan check on the placed design, and its bad case |
 | `make early` | signoff's constraint and tap checks on the placed database |
-| `make signoff` | the flow to GDS, a partial `signoff run` that extracts it, `make views`, the whole `signoff run` and every own check; fails where one fails; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
+| `make signoff` | the base's flow to GDS and release 1.2's ECO stage, then for each of the two configurations side by side a partial `signoff run` that extracts it, `make views`, the whole `signoff run` and every own check, each to build/signoff/NAME.log; fails where one fails; `SIGNOFF_ARGS=--record` (base) and `REV_SIGNOFF_ARGS=--record` (ECO) write runs/signoff.csv |
 | `make own-checks`, `make own-checks-bad` | the own checks alone, and each on its spoilt input |
 | `make views` | the hand-off views from the final database of a sign-off run, into build/flow/views/csi_capture/, and the committed ones into views/csi_capture/ |
 | `make eco` | the timing ECO on the routed database by threshold-voltage swaps (flow/eco.mk), which `make final` takes |
+| `make revision` | release 1.2's metal-only change on a copy of the base's final database (eco/revision.mk): patched copies of `rtl/` and `tb/` under build/rev1/src, the edit and its route (eco/revision.tcl), then the final report and GDS in build/rev1/flow |
+| `make revision-synth` | synthesis of the patched copy, the ECO's `files.synth`, never laid out |
+| `make signoff-revision`, `make own-checks-revision`, `make own-checks-revision-bad` | the ECO's sign-off, own checks and spoilt inputs alone |
+| `make revision-bench`, `make revision-bench-bad` | the ECO configuration's bench on the patched copies, and the revised bench against release 1.1's RTL, which must fail |
+| `make revision-picture` | runs/layout.png from the ECO's final database |
 | `make layout-picture`, `make clock-picture` | runs/layout.png from the final database, runs/clock-tree.png from the clock-tree database |
-| `bash .ci/run` | what CI runs on every landing: docs, function checks with coverage, the clear order check, the flow through placement, the floorplan check and its bad case, early sign-off |
+| `bash .ci/run` | what CI runs on every landing: docs, function checks with coverage, the clear order check, release 1.2's bench on the patched copies, the flow through placement, the floorplan check and its bad case, early sign-off |
