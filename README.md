@@ -4,13 +4,23 @@
 
 ![layout](runs/layout.png)
 
-**Release 1.1 is signed off.** It is release 1.0's design in the outline that gives the requirements' 54% starting utilization (255.96 x 239.76 um with a 127.98 x 119.88 um notch, 53.99% measured on the floorplan database). Release 1.1 is commit `fe83bed` (local tag `release-1.1`). `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`, run once from a clean checkout of that commit with an empty build folder (runs/derivative-second-build.rst), ended `SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record` with every own check passing, and `make signoff passed` after 3 h 48 min 38 s. `signoff run --release` on that build ended `SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults` (52 min 44 s), its `record` check passing 17 of 17 items against runs/signoff.csv. Release 1.0 is commit `3537699`, tag `release-1.0` (below).
+@LEAD@
 
-The figures below are that build's. Later commits add its records, views and documents only.
+The picture is release 1.2's final database, drawn by `flow/scripts/picture.tcl` (`make revision-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange. runs/clock-tree.png shows the `clk_core` tree of release 1.1, which release 1.2 keeps (`make clock-picture`).
 
-The picture is release 1.1's final database, drawn by `flow/scripts/picture.tcl` (`make layout-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange. runs/clock-tree.png shows its `clk_core` tree (`make clock-picture`).
+## Release 1.2
+
+Release 1.2 adds the revision field to PARAMS (bits 23:20 read 1; 0 in releases 1.0 and 1.1) as a metal-only change on release 1.1's final database: every cell keeps its master and place, fill included, and two spare cells of cluster corner_right, an inverter and a NAND2, make bit 20 the OR of the read-data bit and PARAMS' select. `rtl/`, `tb/`, the flow and `signoff/csi_capture.toml` are release 1.1's, and the change is a pair of patches in `eco/` that make applies to copies, the ECO stage `eco/revision.tcl` and its configuration `signoff/csi_capture_rev1.toml` (doc/specification.rst, register access; runs/revision-eco.rst).
+
+@ITEMS@
+
+Targets of the requirements, measured on that build (runs/revision-eco.rst, which also compares every figure with release 1.1):
+
+@TARGETS@
 
 ## Release 1.1
+
+Release 1.1 is release 1.0's design in the outline that gives the requirements' 54% starting utilization (255.96 x 239.76 um with a 127.98 x 119.88 um notch, 53.99% measured on the floorplan database).
 
 | Item | State |
 |---|---|
@@ -21,29 +31,7 @@ The picture is release 1.1's final database, drawn by `flow/scripts/picture.tcl`
 | signoff/pending | empty |
 | views | `views/csi_capture/` and the SHA-256 record rebuilt from this build by `make views` (signoff's `rebuilt` passed 7 of 7), committed after the run; `views/phy/` sized from the notch, its pins checked against the block's (`phy_pins` passed) |
 
-Targets of the requirements, measured on this build (runs/derivative-second-build.rst, which also compares every figure with release 1.0 and with release 1.1's first build):
-
-| Target (requirements) | Limit | Measured | Run |
-|---|---|---|---|
-| core clock, setup with 5% OCV | 888.9 ps, 3% setup uncertainty | met at SS, TT and FF in both modes: +5.1 ps at SS, +133.9 ps at TT, +199.8 ps at FF in `func` | runs/derivative-second-build.rst |
-| hold | 0 ps with 10 ps hold uncertainty | met at every corner in both modes: +18.9 ps at SS, +17.4 ps at TT, +5.0 ps at FF | runs/derivative-second-build.rst |
-| hold from input ports (the project's margin, doc/timing.rst) | 10 ps at every corner | met: +18.9 ps at SS, +19.3 ps at TT, +16.5 ps at FF (`ts_value[60]`); release 1.0 had +2.0 ps | runs/derivative-second-build.rst |
-| clk_core insertion and skew | 350 ps and 80 ps | insertion 305.8 ps at SS and 229.3 ps at FF, skew 56.3 ps and 57.8 ps (own check, signoff's extraction); release 1.0 had 307.7 ps and 64.7 ps at SS | runs/derivative-second-build.rst |
-| byte-clock insertion, capture flops and rest of domain | 180 ps and 350 ps | at most 51.7 ps and 296.3 ps at SS for the four byte clocks (own check, signoff's extraction) | runs/derivative-second-build.rst |
-| lane skew (E2) | 40 ps a lane, 80 ps a port | at most 6.4 ps a lane and 10.1 ps a port (own check and the lane-skew report) | runs/derivative-second-build.rst, runs/lane-skew-report.rst |
-| electrical (signoff) | 0.32 ns slew, port buffers | met: worst 0.2886 ns at SS and 0.2843 ns at FF; every port meets a buffer | runs/derivative-second-build.rst |
-| clock-pin slew and port skew (signoff) | 60 ps, 44.4 ps | every item passes, clock-pin slew at most 46.3 ps | runs/derivative-second-build.rst |
-| sustained workload (E3) | 270 words per 1000 core cycles | 276.0 on the RTL (signoff's bench); 276.0 on the final netlist with zero delay (build 529 s, run 3 s) | runs/derivative-second-build.rst |
-| starting utilization | 54% of the L | 53.99%, by the one measure of the floorplan check and the own check, held to 54.0 +- 0.1 points | runs/derivative-second-build.rst |
-| die area (locked band) | 61,200 to 61,500 um2 of bounding box | 61,369 um2 | runs/derivative-second-build.rst |
-| final utilization | | 57.1% (cells and taps 13,510 um2, macros 12,172 um2) | runs/derivative-second-build.rst |
-| SLVT share | at most 25% of cells | 5.6% (4,871 of 87,131 standard cells; own check) | runs/derivative-second-build.rst |
-| global-route overflow, router markers | 0 | 0 overflow; 0 router markers after 7 iterations (71 min on 14 threads) | runs/derivative-second-build.rst |
-| power | | 51.18 mW at TT on the workload, 10.42 mW of it in the clock network, 31.97 mW in the SRAMs (an estimate on their typical views) | runs/derivative-second-build.rst |
-| static IR drop | 3% a rail | 1.81% worst rail | runs/derivative-second-build.rst |
-| DRC, LVS, antenna | clean | DRC clean on the 125 of 624 windows that signoff draws; no router V1 cut under 23 nm from a cell's own V1 cut on the whole die; LVS of metal and vias to the cells' pins clean; ASAP7 has no antenna rules | runs/derivative-second-build.rst |
-| logic, bench, coverage, mutants | equivalence, RTL, gate simulation, crossings, structure; 90% lines and branches | every one passes; 10 of 10 runs, 98.9% lines, 98.4% branches, 29 of 30 and 20 of 20 mutants | runs/derivative-second-build.rst |
-| floorplan and scan rules | outline, keep-outs, pin sides, macro orientation and regions, 16 chains | 31 of 31, with the starting utilization and the macros' regions after rounding toward the inside | `make check` on the placed database (CI of `d52e508`) |
+Release 1.1 is rebuilt from its own commit: `git clone` this repository, `git checkout fe83bed` (or the tag), link `build/` to an empty folder and run `make signoff`. The current commit's `make signoff` also builds its final database, byte for byte, as the base of release 1.2. Its targets table is in runs/derivative-second-build.rst and its notes in doc/release_notes.rst; release 1.2's table below gives its figures beside release 1.2's.
 
 ## Release 1.1's first build and the fixes since
 
