@@ -122,3 +122,38 @@ Release 1.1 changes only the outline, so that the starting utilization is the sp
      - doc/phy_interface.rst said each port's lanes are centred in its half of the notch edge, but its table put port 0's centre at 29.0 um against a half-edge centre of 31.75 um.
      - The PHY's views take their size from the notch of ``flow/config.mk``; the document's table is printed by the views' generator from the one rule that the block's pins follow.
      - ``make views`` on the derivative's build: ``phy_pins`` passed, all 152 lane pins facing the PHY's pins on the same layer and centre in the PHY's order; ``views/phy/check_views.tcl`` passes on the regenerated views.
+
+Metal-only change
+-----------------
+
+Release 1.2 adds the revision field to PARAMS in metal only, on release 1.1's base layers (doc/specification.rst, register access). Its plan was reviewed against the requirements, the plan and release 1.1's RTL, flow, spare cells and sign-off configuration before any flow was run. The reading confirmed the patch's logic (the select flop's QN is the inverted select, and the held read-data flops share one clock gate, so each D pin is its read-data bit) and found no timing miss on the new path. Cases E1 to E4 came from it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run that covers it
+   * - E1
+     - serious
+     - The spare logic cells are dont_touch, so the database refuses to disconnect their inputs and the first edit stops the session. Run after the edits, ``global_route -start_incremental`` only registers its callback, so no changed net is marked, the two new nets get no guides and stay open, and ``routing`` fails.
+     - ``eco/revision.tcl`` starts the incremental global route first, lifts dont_touch on the two chosen spares only, makes the edits, destroys the wires of the changed nets, ends the incremental global route, runs ``detailed_route`` and sets dont_touch again.
+     - The ECO stage's log in run revision-eco: the incremental global route started before the edits, the two spares' dont_touch lifted and set again, and the router ended with 0 violations after seven iterations (runs/revision-eco.rst). In a trial with the detailed route left out the new nets had guides (10 and 3). Signoff's ``routing`` on the ECO's final database: passed 5 of 5 items, 0 of 88,570 signal nets open, 0 shorts, 0 violations.
+   * - E2
+     - serious
+     - The plan edited ``rtl/`` in place with a ``REVISION`` parameter. The requirements keep an ECO's frozen RTL and scripts as they are, and the base synthesis could no longer equal release 1.1's byte for byte, since its netlist carries each flop's source line.
+     - ``rtl/``, ``tb/``, the flow and ``signoff/csi_capture.toml`` stay as at ``fe83bed``. The RTL and testbench changes are patches in ``eco/`` that ``make`` applies to copies under ``build/rev1/src``, whose synthesis is the ECO's ``files.synth`` and whose design file the ECO's configuration names.
+     - In run revision-eco every base database, ``1_2_yosys.v`` to ``6_final.odb``, is byte for byte release 1.1's, and ``1_2_yosys_plain.v`` differs only in its source paths. The ECO's sign-off: ``equiv`` 6 of 6 (16,753 registers' next states and 171 outputs proved equal to the patched copy's synthesis), ``rtl`` 7 of 7, ``bench`` 18 of 18 with the revised PARAMS read, ``gatesim`` 20 of 20 and ``mutants`` 2 of 2 (29 of 30, the survivor of release 1.1) passed; ``make revision-bench-bad`` fails the revised bench on release 1.1's RTL.
+   * - E3
+     - serious
+     - The flow's final stage copies the timing ECO's database to ``6_1_fill.odb``, and that stage's rule runs threshold-voltage swaps. Reused for the ECO, it either overwrites the patched database in the base folder or, in a new folder, rebuilds the timing ECO, whose swaps break the base layers.
+     - The ECO script writes the variant's ``6_1_fill.odb`` and SDC itself, and only the final report and the GDS run after it (``eco/revision.mk``).
+     - The ECO's sign-off in run revision-eco: ``frozen`` (base_layers 0 changes, no cell added, removed, resized or moved) and ``equiv`` against the patched copy's synthesis: ``frozen`` passed 10 of 10 items (base_layers 0 changes, 0 cells added, removed, moved or resized), and ``equiv`` 6 of 6. The base's own results folder was not written by the ECO: its databases stayed byte for byte release 1.1's.
+   * - E4
+     - medium
+     - Results and stamps shared with the base would let a synthesis of the revised RTL rewrite the base netlist, and the next stage would lay out the wrong design. The view and own-check targets take their scan-chain list and views from the base folder and would fail or judge the base.
+     - The revised synthesis and the ECO have their own work folder and stamps (``build/rev1/``). The views and own checks are given the variant's final database and the base's scan-chain list.
+     - ``make signoff`` of run revision-eco: both configurations' whole runs ended SIGNOFF PASS (``csi_capture``: 30 passed; ``csi_capture-rev1``: 30 passed). The own checks of the ECO ran on ``build/rev1/flow/results/asap7/csi_capture/rev1/6_final.odb`` with the base's ``scan_chains.txt`` and wrote to ``build/own_checks_rev1/``.

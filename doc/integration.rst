@@ -3,24 +3,24 @@ Integration
 
 ``csi_capture`` is one flat ASAP7 block, an L-shaped outline of 255.96 x 239.76 um whose notch of 127.98 x 119.88 um at the lower left holds the chip's D-PHY receiver. It takes four camera ports on their forwarded byte clocks across the notch edges, writes frame tiles into eight SRAM banks, and streams them to the recording DMA at the right edge. The register port, timestamp, core clock and reset, and the test pins are on the top edge.
 
-Release 1.1 is commit ``fe83bed`` (doc/release_notes.rst). It is the design of release 1.0 (commit ``3537699``) in a new outline at 53.99% starting utilization, with a 10 ps hold margin on paths from input ports (doc/timing.rst) and a planned ``test_mode`` tree. Its ``make signoff`` from a clean checkout, run derivative-second-build (runs/derivative-second-build.rst), ended ``SIGNOFF PASS`` with every own check passing, and ``signoff run --release`` on the same build passed as well. The figures below are those of that build. They were read from its sign-off run's reports (``report.json``, ``timing/``) and the own checks' logs, or measured on its final database (``6_final.odb`` and ``scan_chains.txt``). Figures of release 1.0 (runs/release.rst) are given only where they are compared, and are marked as such.
+Release 1.2 is commit ``31c6323`` (doc/release_notes.rst), and this document hands it off. It is release 1.1 (commit ``fe83bed``) with the revision field of PARAMS added in metal only: every cell keeps its master and place, and the pins, outline, chains and clock-tree cells are unchanged (the ECO's ``frozen`` check). Figures that only those set, such as pin positions, chain lengths and strap extents, come from release 1.1's build, run derivative-second-build (runs/derivative-second-build.rst), a clean-checkout ``make signoff`` that ended ``SIGNOFF PASS``. Figures that a metal change can move, timing, clock arrivals, lane skew, drop and power, are release 1.2's, from run revision-eco (runs/revision-eco.rst), read from its sign-off run's reports and its own checks' logs. Figures of release 1.0 (runs/release.rst) are given only where they are compared, and are marked as such.
 
 Hand-off
 --------
 
-=========================  ================================================================  ===========================
-Item                       File                                                              Built by
-=========================  ================================================================  ===========================
-layout                     ``build/flow/results/asap7/csi_capture/base/6_final.gds``         ``make final``
-netlist, with scan         ``build/flow/results/asap7/csi_capture/base/6_final.v``           ``make final``
-constraints, functional    ``constraints/csi_capture.func.sdc``                              (source)
-constraints, scan shift    ``constraints/csi_capture.shift.sdc``                             (source)
-crossings of both modes    ``constraints/csi_capture.crossings.tcl``                         (source)
-PHY black-box view         ``views/phy/``                                                    ``views/phy/make_views.py``
-scan chain order           ``build/flow/results/asap7/csi_capture/base/scan_chains.txt``     ``make place``
-lane-skew report           ``runs/lane-skew-report.rst``, rebuilt in ``build/own_checks/``   ``scripts/lane_skew_report.tcl``
-LEF, Liberty, SDC, hashes  ``views/csi_capture/`` (doc/views.rst)                            ``make views``
-=========================  ================================================================  ===========================
+=========================  ====================================================================  ================================
+Item                       File                                                                  Built by
+=========================  ====================================================================  ================================
+layout                     ``build/rev1/flow/results/asap7/csi_capture/rev1/6_final.gds``        ``make revision``
+netlist, with scan         ``build/rev1/flow/results/asap7/csi_capture/rev1/6_final.v``          ``make revision``
+constraints, functional    ``constraints/csi_capture.func.sdc``                                  (source)
+constraints, scan shift    ``constraints/csi_capture.shift.sdc``                                 (source)
+crossings of both modes    ``constraints/csi_capture.crossings.tcl``                             (source)
+PHY black-box view         ``views/phy/``                                                        ``views/phy/make_views.py``
+scan chain order           ``build/flow/results/asap7/csi_capture/base/scan_chains.txt``         ``make place``
+lane-skew report           ``runs/lane-skew-report.rst``, rebuilt in ``build/own_checks_rev1/``  ``scripts/lane_skew_report.tcl``
+LEF, Liberty, SDC, hashes  ``views/csi_capture_rev1/`` (doc/views.rst)                           ``make signoff``
+=========================  ====================================================================  ================================
 
 The GDS leaves the two SRAM masters empty (``GDS_ALLOW_EMPTY`` in ``flow/config.mk``), since the kit's ``fakeram`` macros have an abstract only. The chip merges their layout, or replaces them, at its own level. Both constraint files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival`` and find the crossings file in their own folder, or under ``$PROJECT_ROOT/constraints``.
 
@@ -41,15 +41,15 @@ In ``shift`` every clock port must carry the 100 MHz test clock (10,000 ps). The
 
 A byte clock that is stopped during a core reset leaves that port cleared and waiting until the clock returns, and the other ports are not delayed.
 
-Clock-tree figures of run derivative-second-build, from the ``clock_tree`` own check (``clock_tree.log``) with sign-off's extraction, in ps:
+Clock-tree figures of release 1.2, run revision-eco, from the ``clock_tree`` own check (``clock_tree.log``) with sign-off's extraction, in ps. ``clk_core`` is release 1.1's to the 0.1 ps, and the byte clocks arrive up to 0.8 ps later, since the ECO's route moved some of their wires:
 
 ======================================================  ==============  ==============  ======
 Figure                                                  SS              FF              Limit
 ======================================================  ==============  ==============  ======
 ``clk_core`` insertion, earliest to latest sink         212.0 to 305.8  147.5 to 229.3  350
 ``clk_core`` skew                                       56.3            57.8            80
-byte-clock insertion to the 36 capture flops, latest    47.3 to 51.7    27.8 to 32.7    180
-byte-clock insertion to the rest of the domain, latest  256.9 to 296.3  153.8 to 187.0  350
+byte-clock insertion to the 36 capture flops, latest    47.3 to 52.1    27.7 to 33.1    180
+byte-clock insertion to the rest of the domain, latest  257.7 to 297.1  154.2 to 187.7  350
 ======================================================  ==============  ==============  ======
 
 The byte-clock rows give the range of the four ports' latest arrivals.
@@ -135,7 +135,7 @@ scan_in, scan_out of chain 15                         hclk          750 / 0     
 
 In the limits file the lanes are the entry with ``against = "pin"``, the stream, timestamp and AHB entries give ``input_ns`` and ``output_ns``, and the resets, clocks and test ports take 30% of their clock's period (``input_pct`` and ``output_pct``). Every input is driven by a ``BUFx2_ASAP7_75t_R``. Outputs are loaded with 5 fF, and ``hrdata``, ``hreadyout``, ``hresp`` and ``irq`` with 10 fF. In ``shift`` every port has 3,000 ps maximum and 0 minimum on its functional domain's clock (``constraints/csi_capture.shift.sdc``).
 
-Data and valid from the PHY may change only between 200 and 900 ps after the rising edge of the byte clock at its pin, at every corner, since the PHY has no trims. The block is responsible for the rest of the capture. The spread of clock minus data arrival over the capture flops must be at most 40 ps in a lane and 80 ps in a port, and the lane-skew report gives it for every flop at SS and FF. In run derivative-second-build it is at most 6.4 ps in a lane and 10.1 ps in a port at SS, and 6.1 ps and 10.1 ps at FF (``lane_skew.log`` of the own checks, with sign-off's extraction).
+Data and valid from the PHY may change only between 200 and 900 ps after the rising edge of the byte clock at its pin, at every corner, since the PHY has no trims. The block is responsible for the rest of the capture. The spread of clock minus data arrival over the capture flops must be at most 40 ps in a lane and 80 ps in a port, and the lane-skew report gives it for every flop at SS and FF. In release 1.2 (run revision-eco) it is at most 7.2 ps in a lane and 10.7 ps in a port at SS, and 7.1 ps and 10.9 ps at FF (``lane_skew.log`` of the ECO's own checks, with sign-off's extraction), against 6.4 and 10.1 ps in release 1.1, since the ECO's route moved some byte-clock wires.
 
 The reset pins are asynchronous. ``set_max_delay -ignore_clock_latency`` bounds each one to its first synchronizer stage at one period of its domain's clock (888.9, 2,500 and 3,200 ps), and hold is not checked there.
 
@@ -203,7 +203,7 @@ VSS    24.68, 67.88, 111.08             154.28, 197.48, 240.68
 VSS    154.28, 197.48                   24.68, 67.88, 111.08, 154.28, 197.48, 240.68
 =====  ===============================  ===========================================
 
-That gives 27 VDD and 21 VSS points. On the final database of run derivative-second-build each of them lies on an M8 strap of its net over an M7 strap of the same net. With them, sign-off's drop in that run is 1.81% (12.6 mV) on VDD and 1.79% (12.5 mV) on VSS against 3% a rail, for 51.18 mW at TT on the workload (31.97 mW in the SRAMs, 10.42 mW in the clock network, 1.73 mW leakage), from the ``ir`` and ``power`` checks of its ``report.json``. The analysis adds 2.5 mW for each bank and 0.8 mW for each port buffer to what the SRAMs' Liberty views charge. The SRAM figures rest on typical-only views and are estimates. The 3% is the drop within the block alone, and the chip's own drop to these points adds to it.
+That gives 27 VDD and 21 VSS points. On the final database of run derivative-second-build each of them lies on an M8 strap of its net over an M7 strap of the same net. With them, sign-off's drop in release 1.2 (run revision-eco) is 1.81% (12.6 mV) on VDD and 1.79% (12.5 mV) on VSS against 3% a rail, for 51.18 mW at TT on the workload (31.97 mW in the SRAMs, 10.42 mW in the clock network, 1.73 mW leakage), from the ``ir`` and ``power`` checks of its ``report.json``, the same as release 1.1's to the reported digits. The analysis adds 2.5 mW for each bank and 0.8 mW for each port buffer to what the SRAMs' Liberty views charge. The SRAM figures rest on typical-only views and are estimates. The 3% is the drop within the block alone, and the chip's own drop to these points adds to it.
 
 Macros
 ------
@@ -238,6 +238,26 @@ lower_bottom   2 NAND2, 2 NOR2, 2 INV, AO22, flop      unchanged
 With the 46 cells left, a later metal change can build small logic fixes of up to about seven gates in a cluster (a missing term, an inverted condition, a changed constant, a multiplexer from the ``AO22``), and a register on ``clk_core`` at each cluster, outside the scan chains unless a chain is rewired through it. It cannot build a register in a byte-clock or ``hclk`` domain, since no spare flop sits on those trees, nor a change that needs more than one flop or eight gates in one place, a wider datapath, or a new port. Logic far from every cluster pays for the wire: at 888.9 ps a path of about 130 um through two spares fits, and every change must be timed again at every corner.
 
 The ECO stage is ``make revision`` (``eco/revision.mk``). It builds release 1.1's final database if it is missing, copies it into ``build/rev1/flow``, runs ``eco/revision.tcl`` there and then only the final report and the GDS, and writes nothing into the base's results. ``make signoff`` signs off the base and the ECO side by side (``signoff/csi_capture.toml`` and ``signoff/csi_capture_rev1.toml``), and ``make signoff-revision`` signs off the ECO alone. A later change follows the same pattern: its RTL and testbench changes as patches in ``eco/``, a script that finds its registers by RTL name and its spares by query, and a configuration with a ``[frozen]`` table.
+
+Known limits of release 1.2
+---------------------------
+
+Release 1.2 was signed off with nothing in ``signoff/pending`` (run revision-eco). Its state, from the ECO's sign-off run and own checks:
+
+==============  ==============================================================================================================
+Item            State in release 1.2
+==============  ==============================================================================================================
+setup           met at SS, TT and FF in both modes, worst +5.1 ps at SS on release 1.1's path (doc/timing.rst, results of release 1.2).
+hold            met at SS, TT and FF in both modes, worst +4.7 ps at FF on release 1.1's path in port 2's clear handshake (release 1.1: +5.0 ps). Paths from input ports have at least +16.5 ps, worst at FF from ``ts_value[60]`` (``port_hold``).
+new paths       the paths through the two spare cells meet setup with +82.3 ps at SS on the read-data path and hold with at least +118.9 ps at FF on the select path (``revision_timing``).
+slew            met, worst 0.3199 ns at SS against 0.32 ns on ``spare_corner_right_1/B``, the NAND2's select input.
+clock-pin slew  at most 47.4 ps at TT against 60. Port skew passes.
+DRC             clean on the 125 of 624 windows of the sign-off run's draw and of the release run's. No router V1 cut is under 23 nm from a cell's own cut on the whole die.
+==============  ==============================================================================================================
+
+* The select net now runs 138 um from its ``SDFHx1`` flop to the NAND2, and the slew at the NAND2 is 0.1 ps inside the limit at SS. A chip-level change of the library's slew limit or of the corner would fail there first.
+* The ECO's detailed route rerouted 145 nets over the die, so release 1.2 changes the masks of M1 to M7 and V1 to V6, and only the supply layers V7 to M9 are release 1.1's. Timing moved by at most 0.3 ps outside the new paths.
+* The views of release 1.2 are in ``views/csi_capture_rev1/``. Its LEF equals release 1.1's. Its Liberty models differ from release 1.1's by up to 1.1 ps in an arc (the setup of an ``rx0`` lane input to ``rx_byteclk0`` at SS), where the route moved byte-clock wires, so the chip must read release 1.2's models.
 
 Known limits of release 1.1
 ---------------------------

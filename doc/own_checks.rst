@@ -16,6 +16,8 @@ port hold         ``openroad -no_init -exit scripts/check_port_hold.tcl``   ``6_
 netlist workload  ``python3 scripts/netlist_workload.py``                   ``6_final.v`` and the behavioural SRAM models           ``netlist_workload/``
 SLVT share        ``openroad -python -exit scripts/check_slvt.py``          ``6_final.odb``                                         ``slvt_share/``
 utilization       ``openroad -python -exit scripts/check_utilization.py``   ``2_floorplan.odb`` and ``6_final.odb``                 ``utilization/``
+revision timing   ``openroad -no_init -exit eco/revision_timing.tcl``       the ECO's ``6_final.odb``, signoff's SPEF and Liberty   ``revision_timing/``
+                                                                            at SS, TT and FF
 ================  ========================================================  ======================================================  =====================
 
 The lane-skew report is the hand-off document of the lane timing: every capture flop's clock minus data arrival at SS and FF, the spread of each lane and port, the byte clocks' insertion, the run and commit it came from and how it was computed, written to ``build/own_checks/lane_skew_report/lane_skew_report.rst``. It refuses a database that the sign-off run did not extract. The netlist workload runs the bench's ``test=workload`` on the final netlist with zero delay (Verilator, the kit's cell models read from Liberty and an own model of the clock gate in ``scripts/clock_gate_cells.sv``) and fails below 270 words per 1000 cycles. On the first routed build it gave 276.0, the same as the RTL, in 6 minutes 38 seconds.
@@ -146,6 +148,11 @@ final     ``6_final.odb``       reported, since the specification sets no limit
 ========  ====================  ===================================================
 
 The final figure fails only if the database is missing, has no L-shaped core, or holds no cells or no macros. The spoilt input ``logic_removed.tcl`` removes the logic from the floorplan database and keeps the macros and taps, and ``make own-checks-bad`` gives the check a final database that does not exist. Both figures must fail.
+
+Revision timing
+---------------
+
+Release 1.2's ECO adds two spare cells on the read path of PARAMS bit 20 (doc/specification.rst, register access). The check finds the held read-data flop ``u_bridge.u_core_side.held_rdata[20]`` by its RTL name, the spare NAND2 that drives its D pin and the spare inverter on the NAND2's other input, and times the paths through the inverter (the read-data bit) and through the NAND2's select input at SS, TT and FF in both modes, one OpenROAD session each, with signoff's extraction of that corner and each mode's constraints. It writes the worst setup and hold slack of each path into ``revision_timing.rpt`` and fails where either is negative, where a session ends without its result, or where the cells are not found. The ECO's sign-off runs it after the other checks (``eco/revision.mk``). Its spoilt input is release 1.1's final database, whose D pin is driven by the read logic itself: the check must fail with the line of ``tests/cases/revision_timing/expected_failures.txt``. On that database, with release 1.1's extraction, every session failed so (2026-12-28, by hand before the target existed).
 
 Clock-pin slew
 --------------

@@ -168,6 +168,24 @@ shift   FF      +2.0             the same as func
 
 The check failed with 18 paths under the margin in the six modes and corners (``port_hold.rpt`` of the check run on release 1.0's ``6_final.odb`` with the ``SS``, ``TT`` and ``FF`` extraction of runs/release.rst). The figures equal sign-off's own hold figures of that run at each corner.
 
+Results of release 1.2
+----------------------
+
+The sign-off run of release 1.2's ECO (runs/revision-eco.rst, configuration ``signoff/csi_capture_rev1.toml``) timed the ECO's final database with its own extraction, one corner a session:
+
+======  ======  ==========  =========  ======================
+Mode    Corner  Setup (ps)  Hold (ps)  Release 1.1 (setup, hold)
+======  ======  ==========  =========  ======================
+func    SS      +5.1        +18.9      +5.1, +18.9
+func    TT      +133.6      +17.4      +133.9, +17.4
+func    FF      +199.8      +4.7       +199.8, +5.0
+shift   SS      +461.8      +18.9      +461.7, +18.9
+shift   TT      +612.2      +17.4      +612.1, +17.4
+shift   FF      +690.2      +4.7       +690.2, +5.0
+======  ======  ==========  =========  ======================
+
+The worst setup path at SS is release 1.1's, ``u_output.u_reader.credit_available`` to the enable of the clock gate ``_128046_`` of 16 flops of ``u_output.u_fifo.store``, +5.1 ps (``timing/func/SS/setup.rpt``). The worst hold at FF is also release 1.1's path, ``gen_port[2].u_buffer.u_write_clear.settle[0]`` to ``settle[1]`` on ``rx_byteclk2``, now +4.7 ps against +5.0 ps (``timing/func/FF/hold.rpt``, the same in ``shift``). The edit does not touch that path, and the 0.3 ps come from the ECO's detailed route, which rerouted 145 nets over the die. The paths through the two spare cells are timed by the ``revision_timing`` own check: the read-data path through the inverter has +82.3 ps of setup at SS (from ``u_regs.context_register[0]``), +313.4 ps at TT and +443.5 ps at FF, and the select path +444.2 ps. Hold is at least +118.9 ps on the select path at FF (``revision_timing.rpt`` of the ECO's own checks).
+
 Results of release 1.1
 ----------------------
 
