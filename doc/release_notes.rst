@@ -4,14 +4,37 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of ``csi_capture`` is commit ``@REL12@`` of 2026-12-28 (local tag ``release-1.2``). It adds the revision field to PARAMS (bits 23:20, 1 in this release and 0 in releases 1.0 and 1.1) as a metal-only change on release 1.1's final database, so that software can tell a part with a metal change from the base (doc/interface.rst, registers). Release 1.1's base layers stay: every cell keeps its master and place, fill included, and only metal and vias change. What changed:
+Release 1.2 of ``csi_capture`` is commit ``31c6323`` of 2026-12-28 (local tag ``release-1.2``). It adds the revision field to PARAMS (bits 23:20, 1 in this release and 0 in releases 1.0 and 1.1) as a metal-only change on release 1.1's final database, so that software can tell a part with a metal change from the base (doc/interface.rst, registers). Release 1.1's base layers stay: every cell keeps its master and place, fill included, and only metal and vias change. What changed:
 
 * The RTL and testbench changes are patches in ``eco/`` (``revision_rtl.patch``, ``revision_tb.patch``) that ``make`` applies to copies under ``build/rev1/src``. ``rtl/``, ``tb/``, the flow and ``signoff/csi_capture.toml`` stay as at ``fe83bed``, so that ``make`` still builds release 1.1's final database byte for byte.
 * In the layout, bit 20 of the read data becomes ``NAND2(INV(access_rdata[20]), select_n)``, built from the spare inverter ``spare_corner_right_5`` and the spare NAND2 ``spare_corner_right_1`` (``eco/revision.tcl``), which the ECO stage finds by query from the registers' RTL names.
 * The ECO has its own work folder and stamps (``build/rev1/``), its own sign-off configuration (``signoff/csi_capture_rev1.toml``, with the same locked limits, a ``[frozen]`` table and goals of zero cells added, removed, moved and resized), its own own-check run with the base's scan chains and a check of the new paths' timing (``eco/revision_timing.tcl``), and its own committed views (``views/csi_capture_rev1/``). ``make signoff`` signs off the base and the ECO side by side.
 * CI runs the ECO configuration's bench on the patched copies.
 
-@REL12_RUN@
+A fresh clone with an empty build folder built the base with ``make final`` at ``1634e5a``, whose base inputs are ``fe83bed``'s, was brought forward step by step, ran ``make revision`` (routed at ``37ba147``, final report and GDS at ``032960c``) and, at ``31c6323``, ``make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record``, which found every stage up to date and signed off both configurations side by side (runs/revision-eco.rst). Every base database, ``1_2_yosys.v`` to ``6_final.odb``, is byte for byte release 1.1's. The two whole runs ended::
+
+    SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS csi_capture-rev1: 30 passed; not applicable: antenna, levels, faults, record
+
+Every own check passed on the ECO's final database, with the base's scan chains, and on the base's, and ``make signoff passed`` after 2 h 9 min 53 s at a peak of 12.3 GB for one process. ``signoff run signoff/csi_capture_rev1.toml --release`` on the same build ended::
+
+    SIGNOFF PASS csi_capture-rev1: 31 passed; not applicable: antenna, levels, faults
+
+The ECO's ``frozen`` check passed with no cell added, removed, moved or resized, the base layers, ports, pins, pin order, outline and clock-tree cells unchanged, and 145 nets rerouted. The detailed router, which walks the whole die, moved wires on M1 to M7 and V1 to V6, so those masks change. The select net's new load has the worst slew at SS, 0.3199 ns against 0.32 ns.
+
+=================================  ====================  ==========================================================
+Target                             Limit                 Release 1.2
+=================================  ====================  ==========================================================
+setup at SS, 5% OCV                888.9 ps period       +5.1 ps in func (TT +133.6 ps, FF +199.8 ps), shift +461.8 ps or more
+hold at SS, TT and FF              0 ps                  +18.9, +17.4 and +4.7 ps, both modes
+paths through the spare cells      0 ps                  setup +82.3 ps at SS, hold +118.9 ps at FF
+clock-pin slew, port skew          60 ps, 44.4 ps        47.4 ps at TT, port skew passes
+electrical slew                    0.32 ns               0.3199 ns worst (``spare_corner_right_1/B`` at SS)
+cells added, removed, moved        0                     0, and 0 resized
+static IR drop                     3%                    1.81%
+power at TT                                              51.18 mW, 10.42 mW of it in the clock network
+=================================  ====================  ==========================================================
+
 
 Release 1.1 is commit ``fe83bed`` and release 1.0 commit ``3537699``. Each is rebuilt from its own commit with an empty build folder and ``make signoff``, and the current commit's ``make signoff`` rebuilds release 1.1's database as the base of release 1.2.
 

@@ -186,3 +186,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0
      - 0 router markers after 7 iterations, 71 min to route; 0 V1 pairs under 23 nm on the whole die; DRC clean on 125 of 624 windows; LVS clean
      - 13,510 + 12,172 um2 cells with taps and macros (57.1%), 87,131 cells without taps and fill
+   * - revision-eco.rst, release 1.2, the revision field in metal only (``make signoff`` of a clean checkout at ``31c6323``)
+     - release 1.1's RTL for the base; the patched copy (``eco/revision_rtl.patch``) for the ECO's ``files.synth``
+     - base rebuilt byte for byte release 1.1's and signed off (SIGNOFF PASS csi_capture: 30 passed); ECO stage on a copy of its final database, final report and GDS; SIGNOFF PASS csi_capture-rev1: 30 passed; every own check passed; ``signoff run --release`` on the ECO: SIGNOFF PASS csi_capture-rev1: 31 passed
+     - +5.1 ps (signoff's extraction, SS; every corner met)
+     - 0
+     - met at SS, TT and FF in both modes, +4.7 ps at FF (release 1.1: +5.0 ps)
+     - not reported (the incremental global route printed no overflow line)
+     - 0 router markers after 7 iterations, 32 min to route; 145 nets rerouted; 0 V1 pairs under 23 nm; DRC clean on 125 of 624 windows; LVS clean
+     - 0 cells added, removed, moved or resized; 87,131 cells, as release 1.1
