@@ -1,4 +1,4 @@
-# release 1.2: the revision field as a metal-only change on release 1.1's final database
+# release 1.3: the revision field as a metal-only change on release 1.1's final database, confined to its nets
 # The ECO has its own work folder and stamps, so that no rule of it writes into the base's results. rtl/ and tb/
 # stay as release 1.1 has them, and the change is a pair of patches applied to copies.
 REV_VARIANT := rev1
@@ -17,9 +17,13 @@ REV_FINAL := $(REV_RESULTS)/6_final.odb
 REV_CONFIG := signoff/csi_capture_rev1.toml
 REV_SIGNOFF_OUT := build/signoff/csi_capture-rev1
 REV_OWN_OUT := build/own_checks_rev1
-# The router reroutes every worker of the die even for two cells, so it runs alone on the machine, on as many
-# threads as the base's route.
-REV_ROUTE_CORES ?= $(ROUTE_CORES)
+# The scratch session's router walks every worker of the die for six nets; its result is repeated at a fixed
+# thread count and round limit.
+REV_ROUTE_CORES ?= 8
+REV_END_ITERATION ?= 10
+REV_STAGE_SCRIPTS = eco/revision.tcl eco/revision_stage.py eco/revision_edit.py eco/revision_scratch.py \
+  eco/revision_splice.py eco/revision_wires.py eco/revision_nets.py flow/scripts/route_cut_spacing.tcl \
+  flow/scripts/cut_spacing.tcl flow/scripts/route_cut_report.tcl
 
 REV_ORFS = cd $(REV_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(REV_WORK) FLOW_VARIANT=$(REV_VARIANT) \
@@ -60,17 +64,19 @@ $(REV_SYNTH): $(REV_STAMPS)/synth.key | $(REV_FAST_VIEWS)
 
 # the edit and its routing, on a copy of the base's final database
 $(REV_STAMPS)/edit.key: $(FINAL) FORCE
-	$(call rev_key,$(FINAL) $(RESULTS)/6_final.sdc eco/revision.tcl eco/revision_nets.py,REV_ROUTE_CORES DETAILED_ROUTE_END_ITERATION)
+	$(call rev_key,$(FINAL) $(RESULTS)/6_final.sdc $(REV_STAGE_SCRIPTS),REV_ROUTE_CORES REV_END_ITERATION)
 
 $(REV_EDITED): $(REV_STAMPS)/edit.key | $(REV_FAST_VIEWS)
 	@mkdir -p $(REV_RESULTS)
-	rm -f $@ $(REV_RESULTS)/6_1_fill.sdc
+	rm -rf $@ $(REV_RESULTS)/6_1_fill.sdc $(REV_RESULTS)/6_0_work
 	cp $(FINAL) $(REV_RESULTS)/6_0_base.odb
 	cp $(RESULTS)/6_final.sdc $(REV_RESULTS)/6_0_base.sdc
-	$(REV_ORFS) NUM_CORES=$(REV_ROUTE_CORES) RUN_SCRIPT=$(PROJECT_ROOT)/eco/revision.tcl RUN_LOG_NAME_STEM=6_0_revision run
+	$(REV_ORFS) NUM_CORES=$(REV_ROUTE_CORES) REV_END_ITERATION=$(REV_END_ITERATION) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/revision.tcl RUN_LOG_NAME_STEM=6_0_revision run
 	test -s $@ && test -s $(REV_RESULTS)/6_1_fill.sdc
-	@grep -E 'FLW-0(95[268]|978)' $(REV_LOGS)/6_0_revision.log
-	openroad -python -exit eco/revision_nets.py $(REV_LOGS)/6_0_revision.log $@ | tee $(REV_REPORTS)/revision_nets.txt
+	@grep -E 'FLW-(0956|0967|1005|1008|1017)' $(REV_LOGS)/6_0_revision.log
+	openroad -python -exit eco/revision_nets.py $(REV_RESULTS)/6_0_work/6_0_plan.json $(FINAL) $@ \
+	  | tee $(REV_REPORTS)/revision_nets.txt
 
 # Only the final report and the GDS follow the edit: the flow's final stage would rebuild the timing ECO,
 # whose threshold-voltage swaps are base-layer changes.

@@ -2,9 +2,9 @@ include = "signoff/csi_capture.limits.toml"
 name = "csi_capture-rev1"
 design = "$sources/design.json"
 
-# release 1.2: the metal-only change that adds the revision field to PARAMS, on release 1.1's final database
-# (eco/revision.tcl). The design file names the patched copies of rtl/ and tb/ that make eco-sources writes;
-# -D sources=FOLDER takes other copies.
+# release 1.3: the metal-only change that adds the revision field to PARAMS, on release 1.1's final database,
+# confined to its nets (eco/revision_stage.py). The design file names the patched copies of rtl/ and tb/ that make
+# revision-sources writes; -D sources=FOLDER takes other copies.
 [vars]
 sources = "build/rev1/src"
 base = "build/flow/results/asap7/csi_capture/base"
@@ -17,12 +17,14 @@ odb = "$work/results/asap7/csi_capture/rev1/6_final.odb"
 gds = "$work/results/asap7/csi_capture/rev1/6_final.gds"
 
 # Only metal and vias may change: every cell keeps its master and place, fill included. The layers named are held
-# unchanged. The new wires and the neighbours that the router moves for them take M1 to M7 and V1 to V6 (145 nets,
-# five of them with new V6 vias, runs/revision-eco.rst), so only the supply layers above are held.
+# unchanged. Eight nets change: the read-data bit, the select's QN net, the two clusters' tie nets and the four new
+# nets of the OR and the select's buffer. Their shapes in the base and the ECO (eco/revision_nets.py, in
+# runs/confined-eco.rst) change M1 (V1 landings on cell pins), V1, M2, V2, M3, V3 and M4 only: the select net keeps
+# its base wiring up to M6 and gains a branch on M2 to M4, and every other net keeps its wiring.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 [[goal]]
 figure = "cells_added"
@@ -40,7 +42,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# hand-off views of release 1.2 against those that make views built from the ECO's final database
+# the eight changed nets and no other
+[[goal]]
+figure = "nets_rerouted"
+max = 8
+
+# hand-off views of release 1.3 against those that make views built from the ECO's final database
 [[rebuilt]]
 committed = "$views/csi_capture.lef"
 built = "$work/views/csi_capture/csi_capture.lef"

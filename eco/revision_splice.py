@@ -1,0 +1,96 @@
+"""Release 1.3, third step of the confined metal-only change: the scratch session's wiring spliced into the edited
+database.
+
+The nets that the plan routes take the scratch session's wiring whole; the select net keeps its base wiring and
+gains the branch, which is all the regular wiring it has in the scratch session. Every changed net must then
+join all its pins in one piece. The V1 corner pairs are counted on the whole die (flow/scripts/
+route_cut_report.tcl), and any pair fails the stage.
+
+openroad -python -exit eco/revision_splice.py EDITED.odb EDITED.def ROUTED.odb ROUTED.def PLAN.json OUT.odb
+Needs FLOW_SCRIPTS, REPORTS_DIR and ROUTE_CUT_CORNER_SPACING in the environment.
+"""
+
+import json
+import os
+import sys
+
+import odb
+import openroad
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import revision_wires as rw  # noqa: E402
+
+
+def info(number, text):
+    print(f"[INFO FLW-{number:04d}] {text}", flush=True)
+
+
+def fail(number, text):
+    print(f"[ERROR FLW-{number:04d}] {text}", flush=True)
+    sys.exit(1)
+
+
+def main():
+    if len(sys.argv) != 7:
+        fail(1000, "give EDITED.odb EDITED.def ROUTED.odb ROUTED.def PLAN.json OUT.odb")
+    edited, edited_def, routed, routed_def, plan_path, out = sys.argv[1:]
+    plan = json.load(open(plan_path))
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+    design.readDb(edited)
+    block = design.getBlock()
+    dbtech = block.getDb().getTech()
+    scratch = odb.dbDatabase.create()
+    odb.read_db(scratch, routed)
+    sblock = scratch.getChip().getBlock()
+    base_rects = rw.def_rects(edited_def)
+    scratch_rects = rw.def_rects(routed_def)
+
+    for name in plan["route"] + [plan["branch"]]:
+        net = block.findNet(name)
+        new = rw.decode(sblock.findNet(name), scratch_rects)
+        if not new:
+            fail(1001, f"Net {name} has no wiring in the scratch session.")
+        if name == plan["branch"]:
+            base = rw.decode(net, base_rects)
+            rw.encode(net, base + new)
+            info(1002, f"Net {name}: {len(base)} base paths kept, {len(new)} paths of the branch added.")
+        else:
+            if net.getWire() is not None:
+                fail(1003, f"Net {name} still has wiring in the edited database.")
+            rw.encode(net, new)
+            info(1002, f"Net {name}: {len(new)} paths from the scratch session.")
+
+    # every changed net joins all its pins in one piece; the patches are read from the spliced database's DEF
+    spliced_def = os.path.splitext(out)[0] + ".def"
+    odb.write_def(block, spliced_def)
+    rects = rw.def_rects(spliced_def)
+    for name in plan["changed"]:
+        net = block.findNet(name)
+        paths = rw.decode(net, rects)
+        iterms = list(net.getITerms())
+        groups, pins = rw.components(paths, dbtech, iterms)
+        if len(set(pins.values())) != 1 or set(groups) - set(pins.values()):
+            fail(1004, f"Net {name}: its wiring does not join its {len(iterms)} pins in one piece "
+                       f"({len(set(groups) | set(pins.values()))} pieces).")
+        layers = {}
+        for e in rw.elements(paths, dbtech):
+            layers[e[1]] = layers.get(e[1], 0) + 1
+        info(1005, f"Net {name}: {len(iterms)} pins joined; "
+                   f"{', '.join(f'{k} {v}' for k, v in sorted(layers.items()))}.")
+
+    # V1 corner pairs on the whole die
+    design.evalTclString(f"source {os.environ['FLOW_SCRIPTS']}/route_cut_report.tcl")
+    count = design.evalTclString("llength $pairs")
+    if not count.isdigit():
+        fail(1006, f"The V1 pair count did not run: {count}")
+    if int(count) != 0:
+        fail(1007, f"{count} router V1 cuts lie under the corner or edge spacing from a cell's cut; see "
+                   f"{os.environ['REPORTS_DIR']}/route_cut_spacing.txt.")
+    info(1008, "V1 pairs under the corner spacing on the whole die after the splice: 0.")
+    design.writeDb(out)
+    info(1009, f"Spliced database {out}.")
+
+
+if __name__ == "__main__":
+    main()
