@@ -82,7 +82,7 @@ run_own_checks = mkdir -p $(OWN_OUT); \
 # database, and a clean build has none yet: a partial run extracts the final database and reads its GDS and
 # constraints (which scripts/view_sources.py requires), make views builds the views from it, and the whole run,
 # which empties its folder first, then judges everything.
-# The base (release 1.1) and the ECO (release 1.2, eco/revision.mk) are signed off side by side, each to its own log,
+# The base (release 1.1) and the ECO (release 1.3, eco/revision.mk) are signed off side by side, each to its own log,
 # once the ECO's final database is built.
 REV_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 signoff: $(FINAL) $(RESULTS)/2_floorplan.odb $(REV_FINAL) $(REV_SYNTH)

@@ -157,3 +157,48 @@ Release 1.2 adds the revision field to PARAMS in metal only, on release 1.1's ba
      - Results and stamps shared with the base would let a synthesis of the revised RTL rewrite the base netlist, and the next stage would lay out the wrong design. The view and own-check targets take their scan-chain list and views from the base folder and would fail or judge the base.
      - The revised synthesis and the ECO have their own work folder and stamps (``build/rev1/``). The views and own checks are given the variant's final database and the base's scan-chain list.
      - ``make signoff`` of run revision-eco: both configurations' whole runs ended SIGNOFF PASS (``csi_capture``: 30 passed; ``csi_capture-rev1``: 30 passed). The own checks of the ECO ran on ``build/rev1/flow/results/asap7/csi_capture/rev1/6_final.odb`` with the base's ``scan_chains.txt`` and wrote to ``build/own_checks_rev1/``.
+
+Metal-only change confined to its nets
+--------------------------------------
+
+Release 1.3 makes release 1.2's change again on release 1.1's base, with the select buffered by two spare inverters and every wire outside the changed nets left as it is (doc/specification.rst, register access; runs/confined-eco.rst). Its plan was reviewed against the requirements, the plan, release 1.2's ECO scripts, sign-off configuration and run record, and the sign-off command's rules for the frozen check, routing and ECOs, before any flow was run. The reading confirmed the edit's function (``NAND2(INV(rdata20), INV(INV(select_n)))`` is ``rdata20 | select``), the count of eight changed nets and, by hand from the SS Liberty, about 0.24 ns of slew at the NAND2's select input. Cases F1 to F6 came from it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run that covers it
+   * - F1
+     - serious
+     - The edit's own nets reach M6: release 1.2's trial without a route changed M2 to M6 and V1 to V5 on them alone. Routing the select net anew on M2 to M4 removes its base shapes on V4 to M6, and a frozen table holding V4 to M9 then fails.
+     - The select net keeps its base wiring and gains only the branch to the buffer (``eco/revision_scratch.py``, ``eco/revision_splice.py``); the read-data bit and the two tie nets lose only the paths that led to the pins they give up (``eco/revision_edit.py``). The layers that change are read from the eight nets' base and ECO shapes (``eco/revision_nets.py``) before the table is written.
+     - RUN_F1
+   * - F2
+     - serious
+     - Marking other nets' wires fixed changes nothing: the router still moves neighbours and clock trunks, and a route along the flow's guides lands on M5.
+     - A scratch session read from the DEF of the edited database holds every other net as special wiring, shape for shape, routes the changed nets on M2 to M4, and their wiring is spliced back into the edited database.
+     - RUN_F2
+   * - F3
+     - medium
+     - The spares' outputs were never routed in release 1.1, so with the neighbours held a spare pin can have no clean access, and destroying the blocking nets' wires would break the net goal.
+     - A router marker on a chosen spare makes the stage's next attempt leave that spare out and take the cluster's other spare of that kind, or the next cluster's (``eco/revision_stage.py``); a marker on no spare fails the stage. Routing layers are never raised.
+     - RUN_F3
+   * - F4
+     - medium
+     - The base's route stage adds V1 obstructions to the masters for the corner rule V1.S.2; a scratch session from the DEF loads the kit's LEFs without them, and its router could place cuts 18 to 23 nm from a cell's cut.
+     - The scratch session widens the cells' cuts as the base's route stage does (``flow/scripts/route_cut_spacing.tcl``), and the splice counts the V1 pairs on the whole die and fails on any.
+     - RUN_F4
+   * - F5
+     - medium
+     - A bare ``check_drc`` on the whole die reports false markers at its tiles' edges, so a gate of no markers fails on release 1.1's own wires.
+     - The stage is gated on the scratch router's own markers, each placed against the chosen spares, and the sign-off on ``routing``.
+     - RUN_F5
+   * - F6
+     - medium
+     - Drawing every DRC window that holds a changed wire could take about ten draws of 30 to 56 minutes.
+     - The record names the windows that hold changed wires and which draw covered each, from the whole run's draw and the release run's; those not drawn are listed.
+     - RUN_F6

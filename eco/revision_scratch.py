@@ -92,17 +92,37 @@ def main():
             net.setSpecial()
             held += 1
         odb.dbWire_destroy(net.getWire())
-    # The select net keeps its base wiring as fixed shapes of its own and, for the router, only the two pins that
-    # the branch joins: the flop's QN and the first buffer inverter's input. The global router skips a net with
-    # special wiring, so the base wiring goes on as special wiring of the net itself after the global route.
+    # The select net keeps its base wiring as fixed shapes of its own and, for the router, only the first buffer
+    # inverter's input and an anchor on its base wire. The global router skips a net with special wiring, so the
+    # base wiring goes on as special wiring of the net itself after the global route.
     select = block.findNet(branch)
     first_pin = plan["branch_pin"]
-    keep_pins = {first_pin, plan["branch_from"]}
+    # The branch starts on the base wiring: an anchor pin on the select net's base wire nearest the first buffer
+    # inverter's input stands for the flop's QN, so the new wiring joins the base wiring in metal and puts no second
+    # cut on the QN pin beside the base's.
+    target = next(i for i in select.getITerms()
+                  if f"{i.getInst().getName()}/{i.getMTerm().getName()}" == first_pin)
+    tb = target.getBBox()
+    tx, ty = (tb.xMin() + tb.xMax()) // 2, (tb.yMin() + tb.yMax()) // 2
+    candidates = [e for e in rw.elements(branch_paths, dbtech) if e[0] == "wire" and e[1] in ("M2", "M3", "M4")]
+    if not candidates:
+        fail(995, f"Net {branch} has no base wire on M2 to M4.")
+    anchor = min(candidates, key=lambda e: (max(e[2] - tx, 0, tx - e[4]) + max(e[3] - ty, 0, ty - e[5]), e[1:6]))
+    bterm = odb.dbBTerm_create(select, "revision_branch_anchor")
+    bterm.setIoType("INOUT")
+    bpin = odb.dbBPin_create(bterm)
+    odb.dbBox_create(bpin, dbtech.findLayer(anchor[1]), anchor[2], anchor[3], anchor[4], anchor[5])
+    bpin.setPlacementStatus("FIRM")
     for iterm in list(select.getITerms()):
-        if f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" not in keep_pins:
+        if iterm.getId() != target.getId():
             iterm.disconnect()
-    if len(list(select.getITerms())) != 2:
-        fail(989, f"Net {branch}: the branch's pins {sorted(keep_pins)} were not both found.")
+    info(996, f"Net {branch}: the branch runs from {first_pin} to the base wire on {anchor[1]} at "
+              f"({anchor[2]}, {anchor[3]}) - ({anchor[4]}, {anchor[5]}).")
+    # blockages where an earlier round's check found a marker that this router does not see
+    for layer, x1, y1, x2, y2 in plan.get("blockages", []):
+        odb.dbObstruction_create(block, dbtech.findLayer(layer), x1, y1, x2, y2)
+    if plan.get("blockages"):
+        info(997, f"{len(plan['blockages'])} blockages from earlier rounds' markers.")
     regular = [n.getName() for n in block.getNets() if not n.isSpecial() and n.getWire() is not None]
     info(982, f"Held {held} nets as special wiring ({shapes} shapes); regular wiring left "
               f"on {len(regular)} net(s){': ' + ', '.join(regular) if regular else ''}.")
@@ -114,7 +134,7 @@ def main():
         info(984, f"To route: {name} ({pins}).")
 
     # route the plan's nets on M2 to M4
-    drc = os.path.join(reports, "6_0_revision_scratch_drc.rpt")
+    drc = os.path.splitext(out_path)[0] + "_drc.rpt"
     tcl(design, f"set_thread_count {threads}")
     tcl(design, "set_routing_layers -signal M2-M4")
     tcl(design, "global_route -allow_congestion -verbose")
@@ -134,24 +154,20 @@ def main():
             info(986, f"Access of {iterm.getInst().getName()}/{iterm.getMTerm().getName()} on {name}, offset "
                       f"from the cell's origin in database units: {where or 'none'}.")
     # the router's markers, each with the chosen spares that it lies on
-    markers = []
-    if os.path.exists(drc):
-        for kind, sources, x1, y1, x2, y2, layer in re.findall(
-                r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) "
-                r"on Layer (\S+)", open(drc).read()):
-            micron = block.getDbUnitsPerMicron()
-            box = [round(float(v) * micron) for v in (x1, y1, x2, y2)]
-            on = []
-            for name in plan["spares"]:
-                b = block.findInst(name).getBBox()
-                if box[0] <= b.xMax() and b.xMin() <= box[2] and box[1] <= b.yMax() and b.yMin() <= box[3]:
-                    on.append(name)
-            markers.append({"type": kind, "sources": sources.split(), "layer": layer, "box_um": [float(v) for v in
-                            (x1, y1, x2, y2)], "spares": on})
-            info(987, f"Marker {kind} on {layer} at ({x1}, {y1}) - ({x2}, {y2}): {sources}; spares under it: "
-                      f"{', '.join(on) or 'none'}.")
-    elif not os.path.exists(drc):
+    if not os.path.exists(drc):
         fail(991, f"The router wrote no marker report {drc}.")
+    markers = []
+    micron = block.getDbUnitsPerMicron()
+    for m in rw.markers(drc, micron):
+        on = []
+        for name in plan["spares"]:
+            b = block.findInst(name).getBBox()
+            if m["box"][0] <= b.xMax() and b.xMin() <= m["box"][2] and m["box"][1] <= b.yMax() and b.yMin() <= m["box"][3]:
+                on.append(name)
+        m["spares"] = on
+        markers.append(m)
+        info(987, f"Marker {m['type']} on {m['layer']} at {m['box']}: {' '.join(m['sources'])}; spares under it: "
+                  f"{', '.join(on) or 'none'}.")
     info(992, f"Router markers in the scratch session: {len(markers)}.")
     design.writeDb(out_path)
     design.writeDef(out_def)

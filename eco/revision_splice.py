@@ -91,6 +91,36 @@ def main():
     design.writeDb(out)
     info(1009, f"Spliced database {out}.")
 
+    # The scratch session's router does not hold its routed wires to every rule against special wiring (corner
+    # spacing, for one). The router's checker is run again here on the spliced database, where every net is regular,
+    # over the changed nets' new wiring and 3 um beyond, and a marker that names a changed net fails this round; the
+    # stage then blocks its place and routes again. Markers that name no changed net lie at the box's edges.
+    box = None
+    for name in plan["route"] + [plan["branch"]]:
+        for e in rw.elements(rw.decode(block.findNet(name), rects), dbtech):
+            x1, y1, x2, y2 = (e[2], e[3], e[2], e[3]) if e[0] == "via" else e[2:6]
+            box = [x1, y1, x2, y2] if box is None else [min(box[0], x1), min(box[1], y1), max(box[2], x2), max(box[3], y2)]
+    micron = block.getDbUnitsPerMicron()
+    margin = 3 * micron
+    box = [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
+    report = os.path.splitext(out)[0] + "_drc.rpt"
+    if block.getGCellGrid() is None:
+        odb.dbGCellGrid_create(block)
+    status = design.evalTclString(f"catch {{drt::check_drc -box {{{' '.join(map(str, box))}}} -output_file {report} "
+                                  f"-marker_name revision}} ::eco_message")
+    if status != "0" or not os.path.exists(report):
+        fail(1020, f"The router's check did not run: {design.evalTclString('set ::eco_message')}")
+    names = set(plan["changed"]) | {n.replace("\\", "") for n in plan["changed"]}
+    found = rw.markers(report, micron)
+    ours = [m for m in found if any(s.split(":", 1)[-1] in names for s in m["sources"])]
+    for m in ours:
+        info(1021, f"Marker {m['type']} on {m['layer']} at {m['box']}: {' '.join(m['sources'])}.")
+    info(1022, f"Router's check over {[round(v / micron, 3) for v in box]} um: {len(found)} markers, {len(ours)} on "
+               f"changed nets (report {report}).")
+    with open(os.path.splitext(out)[0] + "_drc.json", "w") as f:
+        json.dump({"box": box, "markers": found, "on_changed_nets": ours}, f, indent=1)
+    sys.exit(4 if ours else 0)
+
 
 if __name__ == "__main__":
     main()

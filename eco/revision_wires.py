@@ -231,3 +231,18 @@ def pins_on_paths(paths, tech, iterm):
         if any(touches(s, b) for b in boxes):
             found.add(s[6])
     return found
+
+
+def markers(path, micron):
+    """The router's markers in a report of detailed_route -output_drc or check_drc -output_file: dicts of type,
+    sources (net:NAME, inst:NAME and the like), layer and box in database units."""
+    out = []
+    text = open(path).read()
+    for kind, sources, x1, y1, x2, y2, layer in re.findall(
+            r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([\d.-]+), ([\d.-]+)\) - \(([\d.-]+), ([\d.-]+)\) "
+            r"on Layer (\S+)", text):
+        out.append({"type": kind.strip(), "sources": sources.split(), "layer": layer,
+                    "box": [round(float(v) * micron) for v in (x1, y1, x2, y2)]})
+    if text.count("violation type") != len(out):
+        raise WireError(f"{path}: {text.count('violation type')} markers, {len(out)} read")
+    return out
