@@ -6,7 +6,7 @@ gains the branch, which is all the regular wiring it has in the scratch session.
 join all its pins in one piece. The V1 corner pairs are counted on the whole die (flow/scripts/
 route_cut_report.tcl), and any pair fails the stage.
 
-openroad -python -exit eco/revision_splice.py EDITED.odb EDITED.def ROUTED.odb ROUTED.def PLAN.json OUT.odb
+openroad -python -exit eco/revision_splice.py EDITED.odb EDITED.def ROUTED.odb ROUTED.def PLAN.json OUT.odb THREADS
 Needs FLOW_SCRIPTS, REPORTS_DIR and ROUTE_CUT_CORNER_SPACING in the environment.
 """
 
@@ -31,9 +31,9 @@ def fail(number, text):
 
 
 def main():
-    if len(sys.argv) != 7:
-        fail(1000, "give EDITED.odb EDITED.def ROUTED.odb ROUTED.def PLAN.json OUT.odb")
-    edited, edited_def, routed, routed_def, plan_path, out = sys.argv[1:]
+    if len(sys.argv) != 8:
+        fail(1000, "give EDITED.odb EDITED.def ROUTED.odb ROUTED.def PLAN.json OUT.odb THREADS")
+    edited, edited_def, routed, routed_def, plan_path, out, threads = sys.argv[1:]
     plan = json.load(open(plan_path))
     tech = openroad.Tech()
     design = openroad.Design(tech)
@@ -104,6 +104,7 @@ def main():
     margin = 3 * micron
     box = [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
     report = os.path.splitext(out)[0] + "_drc.rpt"
+    design.evalTclString(f"set_thread_count {threads}")
     if block.getGCellGrid() is None:
         odb.dbGCellGrid_create(block)
     status = design.evalTclString(f"catch {{drt::check_drc -box {{{' '.join(map(str, box))}}} -output_file {report} "

@@ -70,7 +70,7 @@ def main():
                 print("[ERROR FLW-1015] The scratch session failed.")
                 sys.exit(1)
             status = run(["openroad", "-python", "-exit", os.path.join(HERE, "revision_splice.py"), edit[0], edit[1]]
-                         + routed[:2] + [plan_path, out])
+                         + routed[:2] + [plan_path, out, threads])
             if status == 4:
                 found = json.load(open(os.path.splitext(out)[0] + "_drc.json"))["on_changed_nets"]
                 for m in found:
