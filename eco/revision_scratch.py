@@ -4,7 +4,8 @@ with every other wire held.
 The detailed router moves neighbours and clock trunks whatever their wire type or dont_touch says. Here it
 cannot: the session reads the DEF of the edited database (reading the .odb crashes in this use), makes every
 net that keeps its wiring special, with each of its segments, vias and patches as a special wire, and routes
-only the nets that the plan names, on M2 to M4. The cells' V1 cuts are widened first as the base's route stage
+only the nets that the plan names, on M2 to M4, with M2 given no capacity between gcells in the global route so
+that long runs lie on M3 and M4 and M2 serves only the pins' own gcells. The cells' V1 cuts are widened first as the base's route stage
 does (flow/scripts/route_cut_spacing.tcl), since the kit's LEFs read here do not have those obstructions.
 
 The select net keeps its base wiring as regular wiring and gains one pin (the first buffer inverter's input);
@@ -14,6 +15,7 @@ openroad -python -exit eco/revision_scratch.py EDITED.def PLAN.json ROUTED.odb R
   THREADS END_ITERATION
 Exits 3 when the router leaves markers, with RESULT.json naming the chosen spares under each.
 Needs TECH_LEF, SC_LEF, ADDITIONAL_LEFS, FLOW_SCRIPTS and ROUTE_CUT_CORNER_SPACING in the environment.
+With REV_SCRATCH_GUIDES_ONLY=1 it stops after the global route and logs each net's guides by layer (a trial).
 """
 
 import json
@@ -28,6 +30,9 @@ import openroad
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import revision_wires as rw  # noqa: E402
 
+
+# capacity adjustment of M2 in the scratch session's global route (1.0: no M2 edge between gcells)
+M2_ADJUSTMENT = 1.0
 
 def info(number, text):
     print(f"[INFO FLW-{number:04d}] {text}", flush=True)
@@ -137,7 +142,22 @@ def main():
     drc = os.path.splitext(out_path)[0] + "_drc.rpt"
     tcl(design, f"set_thread_count {threads}")
     tcl(design, "set_routing_layers -signal M2-M4")
+    # M2 is the most resistive of the three layers and, between the held wires, leaves only jogs: a long run on it
+    # zigzags through M2 and M3 (release 1.3's first clean run: revision_select_n 83.6 um of M2, 100 V2 cuts,
+    # 0.309 ns of slew at SS). With no M2 capacity between gcells, every run leaves its pin's gcell on M3 or M4.
+    tcl(design, f"set_global_routing_layer_adjustment M2 {M2_ADJUSTMENT}")
     tcl(design, "global_route -allow_congestion -verbose")
+    for name in sorted(route | {branch}):
+        lengths = {}
+        for guide in block.findNet(name).getGuides():
+            box = guide.getBox()
+            layer = guide.getLayer().getName()
+            lengths[layer] = lengths.get(layer, 0) + max(box.dx(), box.dy())
+        info(998, f"Net {name}: guides " + ", ".join(f"{k} {v / block.getDbUnitsPerMicron():.1f} um"
+                                                      for k, v in sorted(lengths.items())) + ".")
+    if os.environ.get("REV_SCRATCH_GUIDES_ONLY") == "1":
+        info(999, "REV_SCRATCH_GUIDES_ONLY=1: stopped after the global route, nothing written.")
+        sys.exit(0)
     if not list(select.getGuides()):
         fail(993, f"Net {branch} has no global route guides.")
     count = to_special_wiring(select, branch_paths, dbtech)
