@@ -1,11 +1,11 @@
-"""Nets whose extracted capacitance the confined metal-only change moved, and how far each lies from the new wiring.
+"""Nets whose extracted capacitance the confined metal-only change moved, and how far each lies from the changed wiring.
 
-The change adds wires on M2 to M4 only, but extraction counts the coupling of every wire to its neighbours, so a
-net beside a new wire gains capacitance while its own wires stay as they are. This reads the total capacitance of
-every net from the base's and the ECO's SPEF of one corner, and for each net that differs, the distance from its
-wiring in the ECO database to the nearest new shape of a changed net (SHAPES.json of scripts/revision_windows.py):
-on the same metal, and on any metal. The last lines count the nets by that distance; a net farther than
---near um from every new shape on every layer is listed, and the script fails (exit 1) where there is one, where
+The change adds and takes off wires on M1 to M4 only, but extraction counts the coupling of every wire to its
+neighbours, so a net beside a changed wire gains or loses capacitance while its own wires stay as they are. This
+reads the total capacitance of every net from the base's and the ECO's SPEF of one corner, and for each net that
+differs, the distance from its wiring in the ECO database to the nearest shape that a changed net gained or lost
+(SHAPES.json of scripts/revision_windows.py), on the same metal and on any metal. The last lines count the nets by that distance; a net farther than
+--near um from every changed shape on every layer is listed, and the script fails (exit 1) where there is one, where
 a SPEF has no nets, or where a net with changed capacitance has no wiring.
 
 openroad -python -exit scripts/revision_neighbours.py ECO.odb SHAPES.json BASE.spef ECO.spef [--near UM]
@@ -78,7 +78,7 @@ def main():
     changed = set(new)
     new_boxes = []
     for items in new.values():
-        for layer, x1, y1, x2, y2 in items:
+        for layer, x1, y1, x2, y2, _ in items:
             if layer.startswith("M"):
                 new_boxes.append((layer, [x1, y1, x2, y2]))
     before, after = spef_caps(base_spef), spef_caps(eco_spef)
@@ -106,20 +106,20 @@ def main():
         rows.append((name, (after[name] - before[name]) * 1000.0, same, anywhere))
     print(f"nets with changed capacitance, the eight changed nets left out: {len(moved)}")
     for name, delta, same, anywhere in rows[:40]:
-        print(f"  {name}: {delta:+.3f} fF, {same:.3f} um from a new shape on its metal, {anywhere:.3f} um on any")
+        print(f"  {name}: {delta:+.3f} fF, {same:.3f} um from a changed shape on its metal, {anywhere:.3f} um on any")
     if len(rows) > 40:
         print(f"  ... and {len(rows) - 40} more")
     for bound in (0.1, 0.5, 1.0, near):
         count = sum(1 for r in rows if min(r[2], r[3]) <= bound)
-        print(f"within {bound} um of a new shape: {count} of {len(rows)}")
+        print(f"within {bound} um of a changed shape: {count} of {len(rows)}")
     far = [r for r in rows if r[3] > near]
     for name, delta, same, anywhere in far:
-        print(f"FAIL revision neighbours: {name} changed by {delta:+.3f} fF and lies {anywhere:.3f} um from every new shape")
+        print(f"FAIL revision neighbours: {name} changed by {delta:+.3f} fF and lies {anywhere:.3f} um from every changed shape")
     if far:
         failed = True
     if not failed:
         print(f"PASS revision neighbours: every one of {len(rows)} nets with changed capacitance lies within {near} um of"
-              " a new shape")
+              " a changed shape")
     sys.exit(1 if failed else 0)
 
 

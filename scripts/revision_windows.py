@@ -3,15 +3,16 @@
 Two steps, since the database needs OpenROAD's Python and the windows KLayout's:
 
   openroad -python -exit scripts/revision_windows.py shapes PLAN.json BASE.odb ECO.odb SHAPES.json
-      every shape of a changed net that the ECO has and the base has not, by layer, in um
+      every shape of a changed net that the ECO has and the base has not ("new"), and every one that the base has
+      and the ECO has not ("gone"), by layer, in um
   $PYTHON_EXE scripts/revision_windows.py windows SHAPES.json NAME=DRC_FOLDER [NAME=DRC_FOLDER ...]
-      for each draw (a sign-off run's drc folder with its window*.gds), the windows whose box meets a new shape;
-      then each changed net's new shapes, the draws that covered them and the shapes no draw covered
+      for each draw (a sign-off run's drc folder with its window*.gds), the windows whose box meets a changed
+      shape; then each changed net's shapes, the draws that covered them and the shapes no draw covered
 
 A window's box is read from its own GDS: the box of the small layer (under 16 um a side) with the most shapes,
 since the clip keeps whole shapes that cross its edge. A shape counts as drawn where its box meets a window's
 box. The step fails (exit 1) on a folder without windows, a window whose box cannot be read, or a plan net
-without new shapes.
+without a changed shape.
 """
 
 import glob
@@ -36,18 +37,20 @@ def shapes_step(plan_path, base_path, eco_path, out_path):
         _, before = rn.by_layer(base, base_rects, name)
         _, after = rn.by_layer(eco, eco_rects, name)
         boxes = []
-        for layer in rn.ORDER:
-            for shape in sorted(after.get(layer, set()) - before.get(layer, set())):
-                if layer.startswith("VIA"):
-                    _, x, y = shape
-                    x, y = x / micron, y / micron
-                    boxes.append([layer, x - half_cut, y - half_cut, x + half_cut, y + half_cut])
-                elif shape[0] in ("wire", "patch"):
-                    boxes.append([layer] + [v / micron for v in shape[2:6]])
-        print(f"revision windows: {name} has {len(boxes)} new shapes")
-        # every plan net gains or loses wiring; a tie net that only loses stubs has no new shape
-        if not boxes and not name.endswith("_low"):
-            print(f"FAIL revision windows: {name} has no new shape in the ECO")
+        for kind, one, other in (("new", after, before), ("gone", before, after)):
+            for layer in rn.ORDER:
+                for shape in sorted(one.get(layer, set()) - other.get(layer, set())):
+                    if layer.startswith("VIA"):
+                        _, x, y = shape
+                        x, y = x / micron, y / micron
+                        boxes.append([layer, x - half_cut, y - half_cut, x + half_cut, y + half_cut, kind])
+                    elif shape[0] in ("wire", "patch"):
+                        boxes.append([layer] + [v / micron for v in shape[2:6]] + [kind])
+        added = sum(1 for b in boxes if b[5] == "new")
+        print(f"revision windows: {name} has {added} new shapes and {len(boxes) - added} shapes taken off")
+        # every plan net gains or loses wiring
+        if not boxes:
+            print(f"FAIL revision windows: {name} has no new shape and none taken off in the ECO")
             failed = True
         out[name] = boxes
     json.dump(out, open(out_path, "w"), indent=1)
@@ -103,21 +106,22 @@ def windows_step(shapes_path, draws):
     undrawn = 0
     for net, items in shapes.items():
         hit = {}
-        for layer, x1, y1, x2, y2 in items:
+        for layer, x1, y1, x2, y2, _ in items:
             for draw, wins in boxes.items():
                 for window, box in wins:
                     if meets([x1, y1, x2, y2], box):
                         hit.setdefault((draw, window, tuple(round(v, 2) for v in box)), []).append(layer)
-        covered = [s for s in items if any(meets(s[1:], box) for wins in boxes.values() for _, box in wins)]
+        covered = [s for s in items if any(meets(s[1:5], box) for wins in boxes.values() for _, box in wins)]
         left = [s for s in items if s not in covered]
         undrawn += len(left)
         if items:
             lo = [min(s[i] for s in items) for i in (1, 2)]
             hi = [max(s[i] for s in items) for i in (3, 4)]
-            span = f"new shapes in [{lo[0]:.2f}, {lo[1]:.2f}, {hi[0]:.2f}, {hi[1]:.2f}] um"
+            span = f"changed shapes in [{lo[0]:.2f}, {lo[1]:.2f}, {hi[0]:.2f}, {hi[1]:.2f}] um"
         else:
-            span = "no new shape"
-        print(f"net {net}: {len(items)} new shapes, {span}; {len(covered)} in a drawn window, {len(left)} in none")
+            span = "no changed shape"
+        print(f"net {net}: {len(items)} shapes added or taken off, {span}; {len(covered)} in a drawn window, "
+              f"{len(left)} in none")
         for (draw, window, box), layers in sorted(hit.items()):
             print(f"  {draw} {window} [{box[0]:.2f}, {box[1]:.2f}, {box[2]:.2f}, {box[3]:.2f}]: "
                   f"{len(layers)} shapes on {', '.join(sorted(set(layers)))}")
@@ -125,7 +129,7 @@ def windows_step(shapes_path, draws):
             lo = [min(s[i] for s in left) for i in (1, 2)]
             hi = [max(s[i] for s in left) for i in (3, 4)]
             print(f"  undrawn: {len(left)} shapes in [{lo[0]:.2f}, {lo[1]:.2f}, {hi[0]:.2f}, {hi[1]:.2f}] um")
-    print(f"new shapes in no drawn window: {undrawn}")
+    print(f"changed shapes in no drawn window: {undrawn}")
     sys.exit(1 if failed else 0)
 
 
