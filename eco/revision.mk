@@ -130,3 +130,21 @@ revision-bench-bad:
 .PHONY: revision-picture
 revision-picture: $(REV_FINAL)
 	PICTURE_ODB=$(REV_FINAL) PICTURE_PNG=$(PROJECT_ROOT)/runs/layout.png openroad -no_init -exit $(FLOW_SCRIPTS)/picture.tcl
+
+# The changed wiring: each changed net's shapes added and taken off against the base (revision_shapes.json),
+# drawn over the die into runs/revision-wiring.png; the DRC windows of sign-off draws that hold them
+# (REV_DRAWS, NAME=FOLDER of a run's drc/ each); and the nets whose extracted capacitance they moved, against the
+# base's extraction of the same corner.
+REV_SHAPES := $(REV_REPORTS)/revision_shapes.json
+REV_DRAWS ?= whole=$(REV_SIGNOFF_OUT)/drc
+.PHONY: revision-shapes revision-wiring revision-windows revision-neighbours
+revision-shapes: $(REV_FINAL)
+	openroad -python -exit scripts/revision_windows.py shapes $(REV_RESULTS)/6_0_work/6_0_plan.json $(FINAL) \
+	  $(REV_FINAL) $(REV_SHAPES)
+revision-wiring: revision-shapes
+	$(PYTHON_EXE) scripts/revision_windows.py picture $(REV_SHAPES) $(PROJECT_ROOT)/runs/revision-wiring.png
+revision-windows: revision-shapes
+	$(PYTHON_EXE) scripts/revision_windows.py windows $(REV_SHAPES) $(REV_DRAWS)
+revision-neighbours: revision-shapes
+	openroad -python -exit scripts/revision_neighbours.py $(REV_FINAL) $(REV_SHAPES) $(SIGNOFF_OUT)/parasitics/SS.spef \
+	  $(REV_SIGNOFF_OUT)/parasitics/SS.spef

@@ -54,6 +54,22 @@ def shapes_step(plan_path, base_path, eco_path, out_path):
             failed = True
         out[name] = boxes
     json.dump(out, open(out_path, "w"), indent=1)
+    # the die and the cells that the change connects, for the picture step
+    points = eco.getDieAreaPolygon().getPoints()
+    cells = {"die": [[p.getX() / micron, p.getY() / micron] for p in points]}
+    names = list(plan["spares"]) + [plan["branch_from"].rsplit("/", 1)[0]]
+    held = eco.findNet(plan["route"][2]) if len(plan["route"]) > 2 else None
+    if held is not None:
+        names += [i.getInst().getName() for i in held.getITerms() if i.isInputSignal()]
+    for name in names:
+        inst = eco.findInst(name)
+        if inst is None:
+            print(f"FAIL revision windows: no instance {name}")
+            failed = True
+            continue
+        box = inst.getBBox()
+        cells[name] = [box.xMin() / micron, box.yMin() / micron, box.xMax() / micron, box.yMax() / micron]
+    json.dump(cells, open(os.path.splitext(out_path)[0] + ".cells.json", "w"), indent=1)
     sys.exit(1 if failed else 0)
 
 
@@ -133,9 +149,54 @@ def windows_step(shapes_path, draws):
     sys.exit(1 if failed else 0)
 
 
+def picture_step(shapes_path, png_path):
+    """The changed wiring over the die: shapes added on M2, M3 and M4 in three colours, shapes taken off in
+    grey, the connected cells as black boxes, each cell and shape enlarged so that it shows at this scale."""
+    import klayout.db as db
+    import klayout.lay as lay
+    shapes = json.load(open(shapes_path))
+    cells = json.load(open(os.path.splitext(shapes_path)[0] + ".cells.json"))
+    styles = {"die": (1, 0x000000, 1), "cell": (2, 0x000000, 0), "gone": (3, 0x909090, 0),
+              "M1": (4, 0x6a1b9a, 0), "M2": (5, 0x1565c0, 0), "M3": (6, 0x2e7d32, 0), "M4": (7, 0xd84315, 0)}
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("revision")
+    layers = {k: layout.layer(v[0], 0) for k, v in styles.items()}
+    top.shapes(layers["die"]).insert(db.DPolygon([db.DPoint(x, y) for x, y in cells.pop("die")]))
+    for box in cells.values():
+        top.shapes(layers["cell"]).insert(db.DBox(*box).enlarged(0.6, 0.6))
+    for items in shapes.values():
+        for layer, x1, y1, x2, y2, kind in items:
+            if not layer.startswith("M"):
+                continue
+            key = "gone" if kind == "gone" else layer
+            top.shapes(layers[key]).insert(db.DBox(x1, y1, x2, y2).enlarged(0.25, 0.25))
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    index = view.create_layout(False)
+    view.cellview(index).layout().assign(layout)
+    view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
+    for key, (number, colour, pattern) in styles.items():
+        properties = lay.LayerProperties()
+        properties.source = f"{number}/0@1"
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = pattern
+        properties.width = 2 if key == "die" else 1
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier_levels = 1
+    view.zoom_fit()
+    box = top.bbox()
+    view.save_image(png_path, 800, int(800 * box.height() / box.width()))
+    print(f"revision windows: picture {png_path}")
+
+
 def main():
     if len(sys.argv) == 6 and sys.argv[1] == "shapes":
         shapes_step(*sys.argv[2:6])
+    elif len(sys.argv) == 4 and sys.argv[1] == "picture":
+        picture_step(sys.argv[2], sys.argv[3])
     elif len(sys.argv) >= 4 and sys.argv[1] == "windows":
         windows_step(sys.argv[2], sys.argv[3:])
     else:
