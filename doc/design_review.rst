@@ -176,29 +176,29 @@ Release 1.3 makes release 1.2's change again on release 1.1's base, with the sel
      - serious
      - The edit's own nets reach M6: release 1.2's trial without a route changed M2 to M6 and V1 to V5 on them alone. Routing the select net anew on M2 to M4 removes its base shapes on V4 to M6, and a frozen table holding V4 to M9 then fails.
      - The select net keeps its base wiring and gains only the branch to the buffer (``eco/revision_scratch.py``, ``eco/revision_splice.py``); the read-data bit and the two tie nets lose only the paths that led to the pins they give up (``eco/revision_edit.py``). The layers that change are read from the eight nets' base and ECO shapes (``eco/revision_nets.py``) before the table is written.
-     - RUN_F1
+     - runs/confined-eco.rst, the eight nets' shapes layer by layer, base against ECO: the select net keeps its 69 base paths and its V4, M5, V5 and M6 shapes unchanged, and the read-data bit and the tie nets lose only shapes on M1 to M3 and V1 and V2; the changed layers are M1 to M4 and V1 to V3, and the ECO sign-off's ``frozen`` check passed with V4 to M9 in its table (run confined-eco: 16 of 16 items, every layer from V4 to M9 with 0 changes).
    * - F2
      - serious
      - Marking other nets' wires fixed changes nothing: the router still moves neighbours and clock trunks, and a route along the flow's guides lands on M5.
      - A scratch session read from the DEF of the edited database holds every other net as special wiring, shape for shape, routes the changed nets on M2 to M4, and their wiring is spliced back into the edited database.
-     - RUN_F2
+     - The trial's ``--only frozen,goals`` on a copy of release 1.1's database and the same on this release's database, each with ``nets_rerouted`` 8 of at most 8; the whole run's ``frozen`` and ``routing`` checks (run confined-eco: ``frozen`` 16 of 16, ``nets_rerouted`` 8 of at most 8, ``routing`` with 0 opens, 0 shorts and 0 rule violations). The first trial's ``routing`` check failed on corner spacing against held wires, which the scratch router does not see; the stage's check on the spliced database and its rounds were added for it (runs/confined-eco.rst, the trials).
    * - F3
      - medium
      - The spares' outputs were never routed in release 1.1, so with the neighbours held a spare pin can have no clean access, and destroying the blocking nets' wires would break the net goal.
      - A router marker on a chosen spare makes the stage's next attempt leave that spare out and take the cluster's other spare of that kind, or the next cluster's (``eco/revision_stage.py``); a marker on no spare fails the stage. Routing layers are never raised.
-     - RUN_F3
+     - The trials' and the stage's logs name each chosen pin's access point on M1. No pin was without access; attempt 1 of every run met a short at ``spare_corner_right_1/Y`` with the neighbours held, and attempt 2 took the cluster's other NAND2, ``spare_corner_right_0`` (runs/confined-eco.rst).
    * - F4
      - medium
      - The base's route stage adds V1 obstructions to the masters for the corner rule V1.S.2; a scratch session from the DEF loads the kit's LEFs without them, and its router could place cuts 18 to 23 nm from a cell's cut.
      - The scratch session widens the cells' cuts as the base's route stage does (``flow/scripts/route_cut_spacing.tcl``), and the splice counts the V1 pairs on the whole die and fails on any.
-     - RUN_F4
+     - The stage's V1 pair count on the whole die after every splice: 0 under 23 nm in every round of every run; signoff's ``drc`` passed on the whole run's 125 windows and on three more draws, run confined-eco.
    * - F5
      - medium
      - A bare ``check_drc`` on the whole die reports false markers at its tiles' edges, so a gate of no markers fails on release 1.1's own wires.
-     - The stage is gated on the scratch router's own markers, each placed against the chosen spares, and the sign-off on ``routing``.
-     - RUN_F5
+     - The stage is gated on the scratch router's own markers, each placed against the chosen spares, and on the markers that the router's checker finds on the eight nets in the spliced database, over the box of the new wiring; the sign-off judges ``routing``.
+     - The trials' and the stage's logs give the scratch router's markers and the check's markers on the eight nets only; the whole run's ``routing`` check (run confined-eco: 0 rule violations, 0 opens, 0 shorts).
    * - F6
      - medium
      - Drawing every DRC window that holds a changed wire could take about ten draws of 30 to 56 minutes.
-     - The record names the windows that hold changed wires and which draw covered each, from the whole run's draw and the release run's; those not drawn are listed.
-     - RUN_F6
+     - The record names the windows that hold changed wires and which draw covered each, from the whole run's draw and up to three further seeds; those not drawn are listed.
+     - runs/confined-eco.rst, DRC windows of the new wiring: the windows that hold shapes added or taken off, against the whole run's draw, the release run's and three further seeds (run confined-eco: the whole run's draw holds 412 of the 539 changed shapes, the three seeds bring it to 531; eight shapes, one of ``access_rdata[20]`` and seven of ``revision_select_n``, were not drawn).

@@ -3,7 +3,7 @@ Integration
 
 ``csi_capture`` is one flat ASAP7 block, an L-shaped outline of 255.96 x 239.76 um whose notch of 127.98 x 119.88 um at the lower left holds the chip's D-PHY receiver. It takes four camera ports on their forwarded byte clocks across the notch edges, writes frame tiles into eight SRAM banks, and streams them to the recording DMA at the right edge. The register port, timestamp, core clock and reset, and the test pins are on the top edge.
 
-Release 1.2 is commit ``31c6323`` (doc/release_notes.rst), and this document hands it off. It is release 1.1 (commit ``fe83bed``) with the revision field of PARAMS added in metal only: every cell keeps its master and place, and the pins, outline, chains and clock-tree cells are unchanged (the ECO's ``frozen`` check). Figures that only those set, such as pin positions, chain lengths and strap extents, come from release 1.1's build, run derivative-second-build (runs/derivative-second-build.rst), a clean-checkout ``make signoff`` that ended ``SIGNOFF PASS``. Figures that a metal change can move, timing, clock arrivals, lane skew, drop and power, are release 1.2's, from run revision-eco (runs/revision-eco.rst), read from its sign-off run's reports and its own checks' logs. Figures of release 1.0 (runs/release.rst) are given only where they are compared, and are marked as such.
+Release 1.3 is commit ``9823926`` (doc/release_notes.rst), and this document hands it off; it replaces release 1.2 (commit ``31c6323``). It is release 1.1 (commit ``fe83bed``) with the revision field of PARAMS added in metal only, routed on its own nets: every cell keeps its master and place, the pins, outline, chains and clock-tree cells are unchanged, and V4 to M9 are release 1.1's (the ECO's ``frozen`` check). Figures that only those set, such as pin positions, chain lengths and strap extents, come from release 1.1's build, run derivative-second-build (runs/derivative-second-build.rst), a clean-checkout ``make signoff`` that ended ``SIGNOFF PASS``. Figures that a metal change can move, timing, clock arrivals, lane skew, drop and power, are release 1.3's, from run confined-eco (runs/confined-eco.rst), read from its sign-off run's reports and its own checks' logs. Figures of release 1.0 (runs/release.rst) are given only where they are compared, and are marked as such.
 
 Hand-off
 --------
@@ -41,15 +41,15 @@ In ``shift`` every clock port must carry the 100 MHz test clock (10,000 ps). The
 
 A byte clock that is stopped during a core reset leaves that port cleared and waiting until the clock returns, and the other ports are not delayed.
 
-Clock-tree figures of release 1.2, run revision-eco, from the ``clock_tree`` own check (``clock_tree.log``) with sign-off's extraction, in ps. ``clk_core`` is release 1.1's to the 0.1 ps, and the byte clocks arrive up to 0.8 ps later, since the ECO's route moved some of their wires:
+Clock-tree figures of release 1.3, run confined-eco, from the ``clock_tree`` own check (``clock_tree.log``) with sign-off's extraction, in ps. They are release 1.1's to the 0.1 ps:
 
 ======================================================  ==============  ==============  ======
 Figure                                                  SS              FF              Limit
 ======================================================  ==============  ==============  ======
 ``clk_core`` insertion, earliest to latest sink         212.0 to 305.8  147.5 to 229.3  350
 ``clk_core`` skew                                       56.3            57.8            80
-byte-clock insertion to the 36 capture flops, latest    47.3 to 52.1    27.7 to 33.1    180
-byte-clock insertion to the rest of the domain, latest  257.7 to 297.1  154.2 to 187.7  350
+byte-clock insertion to the 36 capture flops, latest    47.3 to 51.7    27.8 to 32.7    180
+byte-clock insertion to the rest of the domain, latest  256.9 to 296.3  153.8 to 187.0  350
 ======================================================  ==============  ==============  ======
 
 The byte-clock rows give the range of the four ports' latest arrivals.
@@ -203,7 +203,7 @@ VSS    24.68, 67.88, 111.08             154.28, 197.48, 240.68
 VSS    154.28, 197.48                   24.68, 67.88, 111.08, 154.28, 197.48, 240.68
 =====  ===============================  ===========================================
 
-That gives 27 VDD and 21 VSS points. On the final database of run derivative-second-build each of them lies on an M8 strap of its net over an M7 strap of the same net. With them, sign-off's drop in release 1.2 (run revision-eco) is 1.81% (12.6 mV) on VDD and 1.79% (12.5 mV) on VSS against 3% a rail, for 51.18 mW at TT on the workload (31.97 mW in the SRAMs, 10.42 mW in the clock network, 1.73 mW leakage), from the ``ir`` and ``power`` checks of its ``report.json``, the same as release 1.1's to the reported digits. The analysis adds 2.5 mW for each bank and 0.8 mW for each port buffer to what the SRAMs' Liberty views charge. The SRAM figures rest on typical-only views and are estimates. The 3% is the drop within the block alone, and the chip's own drop to these points adds to it.
+That gives 27 VDD and 21 VSS points. On the final database of run derivative-second-build each of them lies on an M8 strap of its net over an M7 strap of the same net. With them, sign-off's drop in release 1.3 (run confined-eco) is 1.81% (12.6 mV) on VDD and 1.79% (12.5 mV) on VSS against 3% a rail, for 51.18 mW at TT on the workload (31.97 mW in the SRAMs, 10.42 mW in the clock network, 1.73 mW leakage), from the ``ir`` and ``power`` checks of its ``report.json``, the same as release 1.1's to the reported digits. The analysis adds 2.5 mW for each bank and 0.8 mW for each port buffer to what the SRAMs' Liberty views charge. The SRAM figures rest on typical-only views and are estimates. The 3% is the drop within the block alone, and the chip's own drop to these points adds to it.
 
 Macros
 ------
@@ -222,42 +222,47 @@ Spare cells and metal changes
 
 The floorplan holds 48 spare cells for metal-only changes, in six clusters of eight (doc/floorplan.rst, spare cells): two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, one ``AO22x1`` and one ``SDFHx1`` flop each, with the inputs on the cluster's own ``TIELOx1`` and the outputs open. Every spare flop is clocked by ``clk_core`` from a leaf of its tree, and none is in a byte-clock or ``hclk`` domain. The 48 cells and 6 ties take 6.0 um2, 0.05% of the cell area.
 
-Release 1.2 uses two of them, the inverter ``spare_corner_right_5`` and the NAND2 ``spare_corner_right_1`` of cluster corner_right, for the revision field (doc/specification.rst, register access). The ECO stage chose that cluster because its path from the read-data bit's driver through both cells to the held read-data flop is the shortest, 132.6 um by Manhattan distance between the cells, against 214.3 um for the next cluster (upper_right).
+Release 1.3 uses four of them for the revision field (doc/specification.rst, register access), found by query from the registers' RTL names: the inverter ``spare_corner_right_5`` and the NAND2 ``spare_corner_right_0`` of cluster corner_right, whose path from the read-data bit's driver through both cells to the held read-data flop is the shortest (130.8 um between cell centres, against 214.3 um for upper_right), and the inverters ``spare_upper_right_5`` and ``spare_upper_right_4`` of cluster upper_right, the cluster with two free inverters nearest the select flop (44.4 um), which buffer the select. The stage first chose ``spare_corner_right_1``, the cluster's other NAND2, whose output had no clean route with its neighbours held (a short on M2 at its Y pin), and took ``spare_corner_right_0`` instead. Release 1.2 had used ``spare_corner_right_5`` and ``spare_corner_right_1``; release 1.3 starts from release 1.1's layout, where all 48 are free.
 
-=============  ======================================  ======================================
-Cluster        Release 1.1                             Release 1.2
-=============  ======================================  ======================================
+=============  ======================================  ==========================================================
+Cluster        Release 1.1                             Release 1.3
+=============  ======================================  ==========================================================
 upper_left     2 NAND2, 2 NOR2, 2 INV, AO22, flop      unchanged
-upper_right    2 NAND2, 2 NOR2, 2 INV, AO22, flop      unchanged
+upper_right    2 NAND2, 2 NOR2, 2 INV, AO22, flop      2 NAND2, 2 NOR2, AO22, flop (both INV used)
 corner_left    2 NAND2, 2 NOR2, 2 INV, AO22, flop      unchanged
-corner_right   2 NAND2, 2 NOR2, 2 INV, AO22, flop      1 NAND2, 2 NOR2, 1 INV, AO22, flop
+corner_right   2 NAND2, 2 NOR2, 2 INV, AO22, flop      1 NAND2 (``_1``, no clean output access), 2 NOR2, 1 INV, AO22, flop
 lower_top      2 NAND2, 2 NOR2, 2 INV, AO22, flop      unchanged
 lower_bottom   2 NAND2, 2 NOR2, 2 INV, AO22, flop      unchanged
-=============  ======================================  ======================================
+=============  ======================================  ==========================================================
 
-With the 46 cells left, a later metal change can build small logic fixes of up to about seven gates in a cluster (a missing term, an inverted condition, a changed constant, a multiplexer from the ``AO22``), and a register on ``clk_core`` at each cluster, outside the scan chains unless a chain is rewired through it. It cannot build a register in a byte-clock or ``hclk`` domain, since no spare flop sits on those trees, nor a change that needs more than one flop or eight gates in one place, a wider datapath, or a new port. Logic far from every cluster pays for the wire: at 888.9 ps a path of about 130 um through two spares fits, and every change must be timed again at every corner.
+With the 44 cells left, a later metal change can build small logic fixes of up to about seven gates in a cluster (a missing term, an inverted condition, a changed constant, a multiplexer from the ``AO22``), and a register on ``clk_core`` at each cluster, outside the scan chains unless a chain is rewired through it. It cannot build a register in a byte-clock or ``hclk`` domain, since no spare flop sits on those trees, nor a change that needs more than one flop or eight gates in one place, a wider datapath, or a new port. Logic far from every cluster pays for the wire: at 888.9 ps a path of about 130 um through two spares fits, and every change must be timed again at every corner.
 
-The ECO stage is ``make revision`` (``eco/revision.mk``). It builds release 1.1's final database if it is missing, copies it into ``build/rev1/flow``, runs ``eco/revision.tcl`` there and then only the final report and the GDS, and writes nothing into the base's results. ``make signoff`` signs off the base and the ECO side by side (``signoff/csi_capture.toml`` and ``signoff/csi_capture_rev1.toml``), and ``make signoff-revision`` signs off the ECO alone. A later change follows the same pattern: its RTL and testbench changes as patches in ``eco/``, a script that finds its registers by RTL name and its spares by query, and a configuration with a ``[frozen]`` table.
+The ECO stage is ``make revision`` (``eco/revision.mk``). It builds release 1.1's final database if it is missing, copies it into ``build/rev1/flow``, runs ``eco/revision_stage.py`` there (through ``eco/revision.tcl``) and then only the final report and the GDS, and writes nothing into the base's results. The stage edits the netlist, routes the changed nets alone on M2 to M4 in a scratch session read from the DEF with every other net held as special wiring, splices their wiring back, and checks the result with the router's checker over the new wiring; a spare without a clean route is replaced by the cluster's other spare of its kind (runs/confined-eco.rst). ``make signoff`` signs off the base and the ECO side by side (``signoff/csi_capture.toml`` and ``signoff/csi_capture_rev1.toml``), and ``make signoff-revision`` signs off the ECO alone. A later change follows the same pattern: its RTL and testbench changes as patches in ``eco/``, a script that finds its registers by RTL name and its spares by query, a route of its own nets only, and a configuration whose ``[frozen]`` table holds every layer that its nets leave alone.
 
-Known limits of release 1.2
+Masks
+-----
+
+Release 1.3 changes seven masks against release 1.1: M1 (the enclosures of new and removed V1 cuts), V1, M2, V2, M3, V3 and M4. V4, M5, V5, M6, V6, M7, V7, M8, V8 and M9 are release 1.1's, which the ECO's ``frozen`` check holds shape for shape. Only the eight changed nets have new or removed shapes (``nets_rerouted`` 8; runs/confined-eco.rst lists each net's shapes by layer). Release 1.2 changed thirteen masks, M1 to M7 and V1 to V6.
+
+Known limits of release 1.3
 ---------------------------
 
-Release 1.2 was signed off with nothing in ``signoff/pending`` (run revision-eco). Its state, from the ECO's sign-off run and own checks:
+Release 1.3 was signed off with nothing in ``signoff/pending`` (run confined-eco). Its state, from the ECO's sign-off run and own checks:
 
 ==============  ==============================================================================================================
-Item            State in release 1.2
+Item            State in release 1.3
 ==============  ==============================================================================================================
-setup           met at SS, TT and FF in both modes, worst +5.1 ps at SS on release 1.1's path (doc/timing.rst, results of release 1.2).
-hold            met at SS, TT and FF in both modes, worst +4.7 ps at FF on release 1.1's path in port 2's clear handshake (release 1.1: +5.0 ps). Paths from input ports have at least +16.5 ps, worst at FF from ``ts_value[60]`` (``port_hold``).
-new paths       the paths through the two spare cells meet setup with +82.3 ps at SS on the read-data path and hold with at least +118.9 ps at FF on the select path (``revision_timing``).
-slew            met, worst 0.3199 ns at SS against 0.32 ns on ``spare_corner_right_1/B``, the NAND2's select input.
-clock-pin slew  at most 47.4 ps at TT against 60. Port skew passes.
-DRC             clean on the 125 of 624 windows of the sign-off run's draw and of the release run's. No router V1 cut is under 23 nm from a cell's own cut on the whole die.
+setup           met at SS, TT and FF in both modes, worst +5.1 ps at SS on release 1.1's path (doc/timing.rst, results of release 1.3).
+hold            met at SS, TT and FF in both modes, worst +5.0 ps at FF on release 1.1's path in port 2's clear handshake, as in release 1.1. Paths from input ports have at least +16.5 ps, worst at FF from ``ts_value[60]`` (``port_hold``).
+new paths       the paths through the four spare cells meet setup with +107.3 ps at SS on the read-data path and hold with at least +118.9 ps at FF (``revision_timing``).
+slew            met, worst 0.2886 ns at SS on release 1.1's ``place11434/A``. The changed nets have at most 287.6 ps, on the select's long run at ``spare_corner_right_0/B`` at SS, 32.4 ps under the limit.
+clock-pin slew  at most 46.3 ps at TT against 60, as in release 1.1. Port skew passes.
+DRC             clean on the 125 of 624 windows of the sign-off run's draw and of three more draws; 531 of the 539 shapes that the change adds or takes off lie in a drawn window. No router V1 cut is under 23 nm from a cell's own cut on the whole die.
 ==============  ==============================================================================================================
 
-* The select net now runs 138 um from its ``SDFHx1`` flop to the NAND2, and the slew at the NAND2 is 0.1 ps inside the limit at SS. A chip-level change of the library's slew limit or of the corner would fail there first.
-* The ECO's detailed route rerouted 145 nets over the die, so release 1.2 changes the masks of M1 to M7 and V1 to V6, and only the supply layers V7 to M9 are release 1.1's. Timing moved by at most 0.3 ps outside the new paths.
-* The views of release 1.2 are in ``views/csi_capture_rev1/``. Its LEF equals release 1.1's. Its Liberty models differ from release 1.1's by up to 1.1 ps in an arc (the setup of an ``rx0`` lane input to ``rx_byteclk0`` at SS), where the route moved byte-clock wires, so the chip must read release 1.2's models.
+* Figures outside the new paths are release 1.1's except beside the new wiring, where extraction adds coupling: some register paths moved by up to 5.5 ps (the output ``hrdata[23]`` the most) and the ``clk_core`` port budgets moved by +1.7 ps at SS and -0.3 ps at TT, because sign-off's mean-arrival reference register changed (runs/confined-eco.rst, before and after).
+* The views of release 1.3 are in ``views/csi_capture_rev1/``. Its LEF equals release 1.1's. Its Liberty models differ from release 1.1's in 731 lines at SS and 729 at FF, by at most 5.7 ps at SS and 2.7 ps at FF, on the output ``hrdata[23]``, whose launching net runs beside the new wiring; most other values move by a few thousandths of a ps. The chip must read release 1.3's models.
+* Eight of the changed shapes lie in no drawn DRC window (runs/confined-eco.rst).
 
 Known limits of release 1.1
 ---------------------------

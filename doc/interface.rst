@@ -131,6 +131,7 @@ Release  Revision  Change
 1.0      0         first release
 1.1      0         new outline at 54% starting utilization
 1.2      1         revision field, a metal-only change on release 1.1
+1.3      1         the same change on release 1.1, confined to its nets
 =======  ========  =====================================================
 
 IRQ_STATUS bits (W1C: writing 1 clears the bit):

@@ -152,7 +152,7 @@ The final figure fails only if the database is missing, has no L-shaped core, or
 Revision timing
 ---------------
 
-Release 1.2's ECO adds two spare cells on the read path of PARAMS bit 20 (doc/specification.rst, register access). The check finds the held read-data flop ``u_bridge.u_core_side.held_rdata[20]`` by its RTL name, the spare NAND2 that drives its D pin and the spare inverter on the NAND2's other input, and times the paths through the inverter (the read-data bit) and through the NAND2's select input at SS, TT and FF in both modes, one OpenROAD session each, with signoff's extraction of that corner and each mode's constraints. It writes the worst setup and hold slack of each path into ``revision_timing.rpt`` and fails where either is negative, where a session ends without its result, or where the cells are not found. The ECO's sign-off runs it after the other checks (``eco/revision.mk``). Its spoilt input is release 1.1's final database, whose D pin is driven by the read logic itself: the check must fail with the line of ``tests/cases/revision_timing/expected_failures.txt``. On that database, with release 1.1's extraction, every session failed so (2026-12-28, by hand before the target existed).
+The revision ECO of releases 1.2 and 1.3 puts spare cells on the read path of PARAMS bit 20 (doc/specification.rst, register access); release 1.3, which this check serves, uses four: an inverter and a NAND2 on the read-data bit and two inverters in series that buffer the select. The check finds the held read-data flop ``u_bridge.u_core_side.held_rdata[20]`` by its RTL name, the spare NAND2 that drives its D pin, the spare inverter on the NAND2's input A, and the two spare inverters behind its input B, and times the paths through the first inverter (the read-data bit) and through the first inverter of the select's buffer at SS, TT and FF in both modes, one OpenROAD session each, with signoff's extraction of that corner and each mode's constraints. In each session it also reads the worst slew at the pins of the six changed signal nets (the read-data bit, the select's QN net and the four new nets; the two tie nets carry no transition). It writes the worst setup and hold slack of each path and each net's worst slew into ``revision_timing.rpt`` and fails where a slack is negative, where a slew exceeds 300 ps (the 0.32 ns limit less the 20 ps that the change must keep), where a session ends without its result or a table has fewer rows than its modes and corners need, or where the cells are not found. The ECO's sign-off runs it after the other checks (``eco/revision.mk``). Its spoilt input is release 1.1's final database, whose D pin is driven by the read logic itself: the check must fail with the line of ``tests/cases/revision_timing/expected_failures.txt`` (``make own-checks-revision-bad``; on release 1.3's build, run confined-eco, every one of the six sessions failed with that line, and ``make own-checks-revision-bad`` ended ``every own check failed its spoilt input as expected``).
 
 Clock-pin slew
 --------------
@@ -161,6 +161,8 @@ The constraints set no ``set_max_transition -clock_path``, so the design has no 
 
 Results
 -------
+
+Release 1.3 (runs/confined-eco.rst, a clean checkout at ``9823926``) ran every own check from ``make signoff-revision`` on the ECO's final database with the base's scan chains and the sign-off run's extraction, and every one passed: four-state reset, scan shift, clock trees (``clk_core`` 305.8 and 56.3 ps at SS), lane skew and the lane-skew report (6.4 ps a lane, 10.1 ps a port), port hold (+20.6 ps at SS, +19.1 ps at TT, +16.5 ps at FF), netlist workload (276.0), SLVT share (5.6%), utilization (53.99% and 57.12%) and revision timing (setup +107.3 ps, hold +118.9 ps, changed nets' slew at most 287.6 ps). ``make own-checks-revision-bad`` then ran on the same build (50 min 36 s on one thread beside the release run), and every spoilt input, ``revision_timing``'s among them, failed its check with every expected line (``every own check failed its spoilt input as expected``). The base's own checks passed in the same checkout's ``make signoff``.
 
 Release 1.1 (runs/derivative-second-build.rst, a clean checkout of commit ``fe83bed``) ran every own check from ``make signoff``, on its final database with the sign-off run's extraction, and every one passed: four-state reset, scan shift (16 chains, 16,737 flops), clock trees (``clk_core`` skew 56.3 ps at SS and 57.8 ps at FF, insertion 305.8 and 229.3 ps), lane skew (at most 6.4 ps a lane, 10.1 ps a port), the lane-skew report, port hold (+18.9 ps at SS, +19.3 ps at TT, +16.5 ps at FF in both modes against 10 ps), netlist workload (276.0), SLVT share (5.6%) and utilization (53.99% at the start, 57.12% final). ``make own-checks-bad`` then ran on that build's final and floorplan databases (a checkout of ``fe83bed`` with the build folder of that run, ``OWN_FINAL`` and ``OWN_START`` given as the files, 24 min on one thread beside release 1.2's base route), and every spoilt input failed its check with every expected line (``every own check failed its spoilt input as expected``). With the scan-in and hold buffers taken out, ``port_hold`` failed 18 paths, worst -7.6 ps at FF from ``scan_in[9]``.
 

@@ -1,8 +1,51 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``csi_capture`` is commit ``9823926`` of 2026-12-28 (local tag ``release-1.3``). It replaces release 1.2 as the hand-off of the metal-only change that adds the revision field to PARAMS (bits 23:20, 1 as in release 1.2; software reads the same PARAMS). It makes the same change, with the same patches in ``eco/``, on release 1.1's final database, and routes only the nets that the change needs, so that every other wire and via stays as release 1.1 has it. Why it replaces release 1.2:
+
+* Release 1.2's ECO ran the detailed router on the whole die, which rerouted 145 nets, 99 of them with new V1 landings far from the edit and five with new V6 vias (one on the trunk of ``rx_byteclk1``). Its masks M1 to M7 and V1 to V6 change, thirteen in all. Release 1.3 changes seven: M1, V1, M2, V2, M3, V3 and M4. V4 to M9 are release 1.1's, which the ECO's ``frozen`` check holds.
+* In release 1.2 the select flop's ``SDFHx1`` drove 138 um to the NAND2, whose input read 0.3199 ns of slew at SS against 0.32 ns. Release 1.3 buffers the select with two spare ``INVx2`` of cluster upper_right, 44.4 um from the flop: the flop's QN keeps a short branch, and the second inverter drives the long run, routed on M3 and M4. The worst slew of a changed net is 287.6 ps at SS.
+* Release 1.2 moved hold at FF from +5.0 to +4.7 ps and the lane skew from 6.4/10.1 to 7.2/10.9 ps on paths that its edit does not touch; release 1.3 keeps release 1.1's figures except beside the new wires (hold at FF +5.0 ps, lane skew 6.4/10.1 ps, byte-clock arrivals, clock-pin slew and drop equal release 1.1's; runs/confined-eco.rst names each figure that moved and why).
+
+What changed against release 1.1, as in release 1.2 unless said:
+
+* The RTL and testbench changes are the patches ``eco/revision_rtl.patch`` and ``eco/revision_tb.patch``, applied to copies under ``build/rev1/src``; ``rtl/``, ``tb/``, the flow and ``signoff/csi_capture.toml`` stay as at ``fe83bed``.
+* In the layout bit 20 of the read data becomes ``NAND2(INV(access_rdata[20]), INV(INV(select_n)))``, which is ``access_rdata[20] | select``: the inverter ``spare_corner_right_5`` and the NAND2 ``spare_corner_right_0`` of cluster corner_right, and the inverters ``spare_upper_right_5`` and ``spare_upper_right_4`` of cluster upper_right, all found by query. Eight nets change: the read-data bit, the select's QN net, the four new nets and the two clusters' tie nets.
+* The ECO stage (``make revision``, ``eco/revision_stage.py``) edits the netlist, routes the changed nets alone on M2 to M4 in a scratch session read from the DEF with every other net held as special wiring, splices their wiring back, counts the V1 pairs on the whole die and runs the router's checker over the new wiring; a marker on a chosen spare takes the cluster's other spare of that kind, and a marker against a held wire routes again with that place blocked. Release 1.2's stage (``eco/revision.tcl`` with a whole-die route) has left main and is rebuilt from its tag.
+* The ECO's configuration ``signoff/csi_capture_rev1.toml`` holds V4 to M9 under ``[frozen]`` and has the goals of zero cells added, removed, moved and resized and at most eight rerouted nets. The own check ``revision_timing`` times the paths through all four spare cells and holds every changed net's slew 20 ps under the limit.
+
+A fresh clone with an empty build folder ran the ECO stage on release 1.1's final database (run confined-eco, runs/confined-eco.rst): the base's databases are byte for byte release 1.1's, and the base's half of ``make signoff`` in that checkout ended ``SIGNOFF PASS csi_capture: 30 passed``. ``make signoff-revision SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record`` at ``9823926`` ended::
+
+    SIGNOFF PASS csi_capture-rev1: 30 passed; not applicable: antenna, levels, faults, record
+
+with every own check passing on the ECO's final database (2 h 3 min 44 s), and ``signoff run signoff/csi_capture_rev1.toml --release`` on the same build ended::
+
+    SIGNOFF PASS csi_capture-rev1: 31 passed; not applicable: antenna, levels, faults
+
+The first route of this release put the select's long run on M2, where it zigzagged and read 0.3093 ns of slew at SS; that sign-off was stopped, and the scratch session's global route now gives M2 no capacity between gcells.
+
+=============================  ========================  =============================================================  ========================
+Target                         Limit                     Release 1.3                                                    Release 1.2
+=============================  ========================  =============================================================  ========================
+setup at SS, 5% OCV            888.9 ps period           +5.1 ps in func (TT +133.6 ps, FF +199.8 ps), shift +461.7 ps  +5.1 ps
+hold at SS, TT and FF          0 ps                      +20.6, +17.4 and +5.0 ps, both modes                           +18.9, +17.4, +4.7 ps
+paths through the spare cells  0 ps                      setup +107.3 ps at SS, hold +118.9 ps at FF                    +82.3 ps, +118.9 ps
+slew of every changed net      300 ps (0.32 ns less 20)  287.6 ps (``revision_select_n`` at SS)                         319.9 ps
+electrical slew                0.32 ns                   0.2886 ns worst (release 1.1's ``place11434/A`` at SS)         0.3199 ns
+clock-pin slew, lane skew      60 ps; 40 and 80 ps       46.3 ps at TT; 6.4 and 10.1 ps                                 47.4 ps; 7.2 and 10.9 ps
+cells added, removed, moved    0                         0, and 0 resized                                               0
+nets rerouted, masks changed   8 at most                 8; M1 to M4 and V1 to V3                                       145; M1 to M7, V1 to V6
+static IR drop                 3%                        1.81%                                                          1.81%
+power at TT                                              51.18 mW, 10.42 mW of it in the clock network                  51.18 mW
+=============================  ========================  =============================================================  ========================
+
 Release 1.2
 -----------
+
+Release 1.2 is rebuilt from its own commit: ``git clone`` this repository, ``git checkout 31c6323`` (or the tag ``release-1.2``), link ``build/`` to an empty folder and run ``make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record``, which builds release 1.1's base, the ECO stage of that commit and both sign-offs (runs/revision-eco.rst).
 
 Release 1.2 of ``csi_capture`` is commit ``31c6323`` of 2026-12-28 (local tag ``release-1.2``). It adds the revision field to PARAMS (bits 23:20, 1 in this release and 0 in releases 1.0 and 1.1) as a metal-only change on release 1.1's final database, so that software can tell a part with a metal change from the base (doc/interface.rst, registers). Release 1.1's base layers stay: every cell keeps its master and place, fill included, and only metal and vias change. What changed:
 

@@ -156,7 +156,7 @@ Register access
 
 ``reg_file`` holds the registers of the interface document. The interrupt level passes through a ``sync_bit`` into ``hclk``, and an ``hclk`` flop reset by ``hresetn`` drives ``irq``.
 
-The read data is decoded from a registered select, one flop a global register (``u_regs.global_select``), and the bridge's 32 held read-data flops (``u_bridge.u_core_side.held_rdata``) share one clock gate, so the D pin of each is its read-data bit. PARAMS bits 23:20 hold the revision, 0 in releases 1.0 and 1.1 and 1 in release 1.2. Release 1.1 had no revision field, found at its review, and release 1.2 adds it as a metal-only change: ``rtl/`` stays as release 1.1 has it, the RTL change is the patch ``eco/revision_rtl.patch`` (a ``REVISION`` constant of 1 in bits 23:20 of ``PARAMS_VALUE``), and in the layout bit 20 becomes ``NAND2(INV(access_rdata[20]), select_n)`` of two spare cells, where ``select_n`` is the QN output of PARAMS' select flop. That is the OR of the read-data bit and the select, which sets bit 20 only when PARAMS is read.
+The read data is decoded from a registered select, one flop a global register (``u_regs.global_select``), and the bridge's 32 held read-data flops (``u_bridge.u_core_side.held_rdata``) share one clock gate, so the D pin of each is its read-data bit. PARAMS bits 23:20 hold the revision, 0 in releases 1.0 and 1.1 and 1 in releases 1.2 and 1.3. Release 1.1 had no revision field, found at its review, and release 1.2 adds it as a metal-only change: ``rtl/`` stays as release 1.1 has it, the RTL change is the patch ``eco/revision_rtl.patch`` (a ``REVISION`` constant of 1 in bits 23:20 of ``PARAMS_VALUE``), and in the layout bit 20 becomes ``NAND2(INV(access_rdata[20]), select_n)`` of two spare cells, where ``select_n`` is the QN output of PARAMS' select flop. That is the OR of the read-data bit and the select, which sets bit 20 only when PARAMS is read. Release 1.3 makes the same change on release 1.1's layout with the select buffered by two spare inverters in series, so that the NAND2 reads ``INV(INV(select_n))`` and the flop's QN keeps a short load, and with only the changed nets routed (runs/confined-eco.rst).
 
 Clocks and resets
 -----------------
@@ -216,7 +216,7 @@ RTL freeze and outline
 
 The RTL under ``rtl/`` is frozen as of commit ``ccb9663``, whose last change was the clear handshake of the port buffer after the buffer-clear proof found a stale acknowledge. From freeze on, an RTL change needs a reason from a report, a review or a failing test, and the change names it.
 
-Release 1.2 changes the function after release 1.1 was signed off, and does it as an ECO: ``rtl/``, ``tb/``, the flow and ``signoff/csi_capture.toml`` stay as at ``fe83bed``, so that ``make`` still builds release 1.1's final database, and the RTL and testbench changes are patches in ``eco/`` that ``make`` applies to copies under ``build/eco/src``. Editing ``rtl/`` in place would change even the base synthesis, whose netlist carries each flop's source line.
+Releases 1.2 and 1.3 change the function after release 1.1 was signed off, and do it as an ECO: ``rtl/``, ``tb/``, the flow and ``signoff/csi_capture.toml`` stay as at ``fe83bed``, so that ``make`` still builds release 1.1's final database, and the RTL and testbench changes are patches in ``eco/`` that ``make`` applies to copies under ``build/rev1/src``. Editing ``rtl/`` in place would change even the base synthesis, whose netlist carries each flop's source line.
 
 The frozen RTL synthesizes to 76,784 cells with the macros. The outline is sized so that the frozen netlist fills 54% of the L-shaped core at the start of placement, the requirements' starting utilization.
 

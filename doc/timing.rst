@@ -168,10 +168,28 @@ shift   FF      +2.0             the same as func
 
 The check failed with 18 paths under the margin in the six modes and corners (``port_hold.rpt`` of the check run on release 1.0's ``6_final.odb`` with the ``SS``, ``TT`` and ``FF`` extraction of runs/release.rst). The figures equal sign-off's own hold figures of that run at each corner.
 
+Results of release 1.3
+----------------------
+
+The sign-off run of release 1.3's ECO (runs/confined-eco.rst, configuration ``signoff/csi_capture_rev1.toml``) timed the ECO's final database with its own extraction, one corner a session:
+
+======  ======  ==========  =========  ==========================  ======================
+Mode    Corner  Setup (ps)  Hold (ps)  Release 1.1 (setup, hold)   Hold from ports (ps)
+======  ======  ==========  =========  ==========================  ======================
+func    SS      +5.1        +20.6      +5.1, +18.9                 +20.6
+func    TT      +133.6      +17.4      +133.9, +17.4               +19.1
+func    FF      +199.8      +5.0       +199.8, +5.0                +16.5
+shift   SS      +461.7      +20.6      +461.7, +18.9               +20.6
+shift   TT      +612.1      +17.4      +612.1, +17.4               +19.1
+shift   FF      +690.2      +5.0       +690.2, +5.0                +16.5
+======  ======  ==========  =========  ==========================  ======================
+
+The worst setup path at SS is release 1.1's, ``u_output.u_reader.credit_available`` to the enable of the clock gate ``_128046_``, +5.1 ps (5.144 against 5.145 ps), and the worst hold at FF is release 1.1's path in port 2's clear handshake, +5.031 ps as in release 1.1. The worst hold at SS (``scan_in[4]``) and the worst setup at TT (``out_ready``) are port paths, whose budgets count from the register whose clock arrives nearest the domain's mean (``at_mean_arrival``): the new wiring's coupling moved the mean ``clk_core`` arrival by 0.004 ps at SS, another register became the reference at SS and TT, and every ``clk_core`` port budget moved by +1.7 ps of hold at SS and -0.3 ps at TT (runs/confined-eco.rst, before and after). The paths through the four spare cells are timed by the ``revision_timing`` own check: the read-data path has +107.3 ps of setup at SS (from ``u_regs.context_register[0]``), +328.2 ps at TT and +453.4 ps at FF, and the select path +348.2 ps at SS; hold is at least +118.9 ps at FF, on the read-data path. The changed nets' slew is at most 287.6 ps, at the NAND2's select input at SS.
+
 Results of release 1.2
 ----------------------
 
-The sign-off run of release 1.2's ECO (runs/revision-eco.rst, configuration ``signoff/csi_capture_rev1.toml``) timed the ECO's final database with its own extraction, one corner a session:
+Release 1.3 replaces release 1.2. The sign-off run of release 1.2's ECO (runs/revision-eco.rst, configuration ``signoff/csi_capture_rev1.toml``) timed the ECO's final database with its own extraction, one corner a session:
 
 ======  ======  ==========  =========  ======================
 Mode    Corner  Setup (ps)  Hold (ps)  Release 1.1 (setup, hold)

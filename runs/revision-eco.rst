@@ -54,7 +54,7 @@ Net                         Pins after the change                               
 ``revision_rdata_n``        ``spare_corner_right_5/Y``, ``spare_corner_right_1/A``       2                       0.88
 ``revision_rdata``          ``spare_corner_right_1/Y``, held flop's ``D``                2                       67.66
 ``_012347_`` (select_n)     select flop's ``QN``, ``spare_corner_right_1/B`` and 4 more  6     29.95             138.11
-``spare_corner_right_low``  the tie cell and the 13 inputs still tied                    15    6.37              6.45
+``spare_corner_right_low``  the tie cell and the 14 inputs still tied                    15    6.37              6.45
 ==========================  ===========================================================  ====  ================  ================
 
 The read-data bit now travels about 135 um to the cluster and back, and the select about 108 um more than before.

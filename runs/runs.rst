@@ -195,3 +195,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - not reported (the incremental global route printed no overflow line)
      - 0 router markers after 7 iterations, 32 min to route; 145 nets rerouted; 0 V1 pairs under 23 nm; DRC clean on 125 of 624 windows; LVS clean
      - 0 cells added, removed, moved or resized; 87,131 cells, as release 1.1
+   * - confined-eco.rst, release 1.3, the revision field in metal only on its own nets (clean checkout; ``make revision`` at ``9823926``, ``make signoff-revision``; base half of ``make signoff`` at ``eaa9e62``)
+     - release 1.1's RTL for the base; the patched copy for the ECO's ``files.synth``
+     - ECO stage on a copy of release 1.1's final database: 8 nets routed on M2 to M4 in a scratch session with every other net held and spliced back, final report and GDS; SIGNOFF PASS csi_capture: 30 passed (base); SIGNOFF PASS csi_capture-rev1: 30 passed; every own check passed; ``signoff run --release`` on the ECO: SIGNOFF PASS csi_capture-rev1: 31 passed
+     - +5.1 ps (signoff's extraction, SS; every corner met)
+     - 0
+     - met at SS, TT and FF in both modes, +5.0 ps at FF as in release 1.1; new paths +118.9 ps at FF; changed nets' slew at most 287.6 ps
+     - not reported (the scratch session's global route of 6 nets had no overflow)
+     - scratch router 0 markers in attempt 2; router's check 0 markers on changed nets after 3 rounds; 8 nets rerouted, V4 to M9 unchanged; 0 V1 pairs under 23 nm; DRC clean on the whole run's 125 windows and 3 more draws; LVS clean
+     - 0 cells added, removed, moved or resized; 87,131 cells, as release 1.1

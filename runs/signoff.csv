@@ -21,11 +21,11 @@ csi_capture-rev1,core_area_um2,60302.9
 csi_capture-rev1,die_area_um2,61369
 csi_capture-rev1,excepted_endpoints,1064
 csi_capture-rev1,exceptions,30
-csi_capture-rev1,hold_slack_ns,0.004692
+csi_capture-rev1,hold_slack_ns,0.005031
 csi_capture-rev1,max_delays_ns,16.5889
 csi_capture-rev1,period_ns,0.8889
-csi_capture-rev1,power_mw,51.181
-csi_capture-rev1,setup_slack_ns,0.005134
+csi_capture-rev1,power_mw,51.1808
+csi_capture-rev1,setup_slack_ns,0.005144
 csi_capture-rev1,synth_cells,76626
 csi_capture-rev1,timed_endpoints,72518
-csi_capture-rev1,wire_length_um,663930
+csi_capture-rev1,wire_length_um,664022

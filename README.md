@@ -4,48 +4,55 @@
 
 ![layout](runs/layout.png)
 
-**Release 1.2 is signed off.** It adds the revision field to PARAMS in metal only on release 1.1's layout. Release 1.2 is commit `31c6323` (local tag `release-1.2`). A clean checkout's `make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` (runs/revision-eco.rst) built release 1.1's base, signed it off as release 1.1 was (`SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`), ran the ECO stage, and signed the ECO off on its own configuration (`SIGNOFF PASS csi_capture-rev1: 30 passed; not applicable: antenna, levels, faults, record`), every own check passing on the ECO's final database, `revision_timing` among them, and `make signoff passed` after 2 h 9 min 53 s. `signoff run signoff/csi_capture_rev1.toml --release` on that build ended `SIGNOFF PASS csi_capture-rev1: 31 passed; not applicable: antenna, levels, faults` (1 h 4 min 13 s, started once the ECO's whole run had ended), its `record` check passing 17 of 17 items. Release 1.1 is commit `fe83bed` (tag `release-1.1`) and release 1.0 commit `3537699` (tag `release-1.0`), both below.
+**Release 1.3 is signed off.** It adds the revision field to PARAMS (bits 23:20 read 1) in metal only on release 1.1's layout, routing only the eight nets that the change needs, and it replaces release 1.2, which made the same change with a whole-die route. Release 1.3 is commit `9823926` (local tag `release-1.3`); its figures come from the build of run confined-eco (runs/confined-eco.rst), a clean checkout at `9823926`; later commits add records, views, documents, and scripts and make targets that read the changed wiring (`scripts/revision_windows.py`, `scripts/revision_neighbours.py`), none of which the build or sign-off runs. In that checkout `make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the base (`SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`, every database byte for byte release 1.1's, every own check passing), and after its ECO half was stopped for a slew 10.7 ps under the limit, a new ECO route and `make signoff-revision SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the ECO (`SIGNOFF PASS csi_capture-rev1: 30 passed; not applicable: antenna, levels, faults, record`, every own check passing, `revision_timing` among them). `signoff run signoff/csi_capture_rev1.toml --release` on that build ended `SIGNOFF PASS csi_capture-rev1: 31 passed; not applicable: antenna, levels, faults` (1 h 14 min 39 s, its `record` check passing 17 of 17 items).
 
-The figures below are that build's. Later commits add its records, views and documents only.
+Release 1.2 is commit `31c6323` (tag `release-1.2`), release 1.1 commit `fe83bed` (tag `release-1.1`) and release 1.0 commit `3537699` (tag `release-1.0`); how to rebuild each is below.
 
-The picture is release 1.2's final database, drawn by `flow/scripts/picture.tcl` (`make revision-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange. It equals release 1.1's picture byte for byte, since it draws cells and macros, which the ECO keeps. runs/clock-tree.png shows the `clk_core` tree of release 1.1, which release 1.2 keeps (`make clock-picture`).
+The picture is release 1.3's final database, drawn by `flow/scripts/picture.tcl` (`make revision-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange. It equals release 1.1's picture byte for byte, since it draws cells and macros, which the ECO keeps. runs/revision-wiring.png draws the wiring that release 1.3 adds (M2 blue, M3 green, M4 orange) and takes off (grey), with the six cells that it connects (`make revision-wiring`). runs/clock-tree.png shows the `clk_core` tree of release 1.1, which release 1.3 keeps (`make clock-picture`).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds the revision field to PARAMS (bits 23:20 read 1; 0 in releases 1.0 and 1.1) as a metal-only change on release 1.1's final database: every cell keeps its master and place, fill included, and two spare cells of cluster corner_right, an inverter and a NAND2, make bit 20 the OR of the read-data bit and PARAMS' select. `rtl/`, `tb/`, the flow and `signoff/csi_capture.toml` are release 1.1's, and the change is a pair of patches in `eco/` that make applies to copies, the ECO stage `eco/revision.tcl` and its configuration `signoff/csi_capture_rev1.toml` (doc/specification.rst, register access; runs/revision-eco.rst).
+Release 1.3 makes bit 20 of the read data `NAND2(INV(access_rdata[20]), INV(INV(select_n)))`, the OR of the read-data bit and PARAMS' select, from four spare cells found by query: the inverter `spare_corner_right_5` and the NAND2 `spare_corner_right_0` of cluster corner_right, and the inverters `spare_upper_right_5` and `spare_upper_right_4` of cluster upper_right, 44.4 um from the select flop, which buffer the select. Every cell keeps its master and place. Eight nets change; they are routed alone on M2 to M4 in a scratch session with every other net held as special wiring and spliced back (`eco/revision_stage.py`), so that only M1 to M4 and V1 to V3 change. `rtl/`, `tb/`, the flow and `signoff/csi_capture.toml` are release 1.1's; the change is the patches in `eco/`, the ECO stage and its configuration `signoff/csi_capture_rev1.toml` (doc/specification.rst, register access; doc/release_notes.rst).
 
 | Item | State |
 |---|---|
-| commit | `31c6323` (2026-12-28); the clean checkout built the base with `make final` at `1634e5a`, whose base inputs are `fe83bed`'s, and was then brought forward; `make revision` routed at `37ba147` and finished at `032960c`; `make signoff` at `31c6323`, which found every stage up to date (runs/revision-eco.rst) |
-| base | every database byte for byte release 1.1's, `1_2_yosys.v` to `6_final.odb`; `1_2_yosys_plain.v` differs in its source paths only; base sign-off `SIGNOFF PASS csi_capture: 30 passed`, `record` passing against release 1.1's rows; `views/csi_capture/` rebuilt equal |
-| the edit | `spare_corner_right_5` (`INVx2`) and `spare_corner_right_1` (`NAND2x1`), found by query; five nets changed, `access_rdata[20]` 67.0 um, `revision_rdata` 67.7 um and the select 138.1 um routed |
-| frozen | base layers, ports, pins, pin order, outline and clock-tree cells unchanged; 0 cells added, removed, moved or resized; 145 nets rerouted, on M1 to M7 and V1 to V6; V7 to M9 unchanged |
-| ECO route | `detailed_route` on the whole die, 425 to 0 violations in 7 iterations, 31 min 51 s on 14 threads, 36.7 GB; no V1 pair under 23 nm |
-| ECO sign-off | `SIGNOFF PASS csi_capture-rev1: 30 passed`; `equiv`, `rtl`, `bench`, `gatesim`, `coverage` and `mutants` on the patched copies; `rebuilt` 8 of 8, the LEF equal to release 1.1's |
+| commit | `9823926` (2026-12-28); the build is a clean checkout at `9823926` (runs/confined-eco.rst) |
+| base | every database byte for byte release 1.1's; the checkout's own rebuild reached global route byte for byte and was killed for memory in detailed route, and its build folder is then a copy of release 1.2's clean build (byte for byte release 1.1's), which `make final` found up to date; base sign-off `SIGNOFF PASS csi_capture: 30 passed`, `record` passing against release 1.1's rows |
+| the edit | eight nets: `access_rdata[20]` 67.05 um, `_012347_` (select_n, base wires kept, branch added) 79.71 um, `revision_rdata` 67.45 um, `revision_select_n` 170.48 um (126.8 um on M4), the two short nets and the two tie nets, which lose only their stubs |
+| ECO route | scratch sessions on 8 threads: attempt 1 met a short at `spare_corner_right_1/Y`, attempt 2 with `spare_corner_right_0` routed in three rounds of the router's check on the spliced database (5, 1, 0 markers on changed nets); 0 V1 pairs under 23 nm on the whole die; `make revision` 47 min 38 s |
+| frozen | base layers, ports, pins, pin order, outline, clock-tree cells and V4 to M9 unchanged; 0 cells added, removed, moved or resized; 8 nets rerouted |
+| masks | M1, V1, M2, V2, M3, V3, M4 (release 1.2: thirteen, M1 to M7 and V1 to V6) |
+| ECO sign-off | `SIGNOFF PASS csi_capture-rev1: 30 passed`; `equiv`, `rtl`, `bench`, `gatesim`, `coverage` and `mutants` on the patched copies; `rebuilt` 8 of 8, the LEF equal to release 1.1's; release run `SIGNOFF PASS csi_capture-rev1: 31 passed` |
 | signoff/pending | empty |
-| views | `views/csi_capture_rev1/`, rebuilt by the ECO's `make views`; LEF and `views/phy/` equal to release 1.1's, netlist, SPEF and GDS records changed |
+| views | `views/csi_capture_rev1/`, rebuilt by the ECO's `make views`; LEF and `views/phy/` equal to release 1.1's |
 
-Targets of the requirements, measured on that build (runs/revision-eco.rst, which also compares every figure with release 1.1):
+Targets of the requirements, measured on that build (runs/confined-eco.rst compares every figure):
 
-| Target (requirements) | Limit | Release 1.2 | Release 1.1 |
-|---|---|---|---|
-| core clock, setup with 5% OCV | 888.9 ps, 3% setup uncertainty | +5.1 ps at SS, +133.6 ps at TT, +199.8 ps at FF in `func`; `shift` +461.8 ps or more | +5.1, +133.9, +199.8 ps |
-| hold | 0 ps with 10 ps hold uncertainty | +18.9 ps at SS, +17.4 ps at TT, +4.7 ps at FF, both modes | +18.9, +17.4, +5.0 ps |
-| new path through the spares | setup and hold at every corner | setup +82.3 ps at SS on the read-data path, hold at least +118.9 ps at FF on the select path, in both modes (own check `revision_timing`) | (no such path) |
-| hold from input ports (the project's margin) | 10 ps at every corner | met: +18.9 ps at SS, +19.0 ps at TT, +16.5 ps at FF (`ts_value[60]`) | +18.9, +19.3, +16.5 ps |
-| clk_core insertion and skew | 350 ps and 80 ps | insertion 305.8 ps at SS and 229.3 ps at FF, skew 56.3 ps and 57.8 ps (own check, signoff's extraction); byte clocks at most 52.1 ps to the capture flops and 297.1 ps to the rest at SS | 305.8 and 56.3 ps at SS, 229.3 and 57.8 ps at FF |
-| lane skew (E2) | 40 ps a lane, 80 ps a port | at most 7.2 ps a lane and 10.9 ps a port (own check and the lane-skew report) | 6.4 and 10.1 ps |
-| electrical (signoff) | 0.32 ns slew, port buffers | met: worst 0.3199 ns at SS on `spare_corner_right_1/B`, the select's new load, and 0.2843 ns at FF | 0.2886 and 0.2843 ns |
-| clock-pin slew and port skew (signoff) | 60 ps, 44.4 ps | clock-pin slew at most 47.4 ps at TT; port skew passes | 46.3 ps |
-| sustained workload (E3) | 270 words per 1000 core cycles | 276.0 on the patched RTL (signoff's bench) and on the ECO's final netlist with zero delay and the revised bench (build 596 s, run 5 s) | 276.0 and 276.0 |
-| starting and final utilization | 54% of the L | 53.99% and 57.12%, the base's cells unchanged | 53.99% and 57.12% |
-| die area (locked band) | 61,200 to 61,500 um2 | 61,369 um2 | 61,369 um2 |
-| cells | | 87,131 placed, 0 added, removed, moved or resized | 87,131 |
-| router markers | 0 | 0 after 7 iterations of the ECO's route | 0 after 7 iterations |
-| power | | 51.18 mW at TT on the workload, 10.42 mW in the clock network (an estimate through the SRAMs' typical views) | 51.18 and 10.42 mW |
-| static IR drop | 3% a rail | 1.81% worst rail | 1.81% |
-| DRC, LVS, antenna | clean | DRC clean on the 125 of 624 windows that signoff draws; no V1 pair under 23 nm on the whole die; LVS of metal and vias to the cells' pins clean; ASAP7 has no antenna rules | the same |
-| logic, bench, coverage, mutants | equivalence, RTL, gate simulation, crossings, structure; 90% lines and branches | every one passes on the patched copies: 10 of 10 runs, 98.9% lines, 98.4% branches, 29 of 30 and 20 of 20 mutants | the same on release 1.1's RTL |
+| Target (requirements) | Limit | Release 1.3 | Release 1.2 | Release 1.1 |
+|---|---|---|---|---|
+| core clock, setup with 5% OCV | 888.9 ps, 3% setup uncertainty | +5.1 ps at SS, +133.6 ps at TT, +199.8 ps at FF in `func`; `shift` +461.7 ps or more | +5.1, +133.6, +199.8 ps | +5.1, +133.9, +199.8 ps |
+| hold | 0 ps with 10 ps hold uncertainty | +20.6 ps at SS, +17.4 ps at TT, +5.0 ps at FF, both modes | +18.9, +17.4, +4.7 ps | +18.9, +17.4, +5.0 ps |
+| paths through the spares | setup and hold at every corner | setup +107.3 ps at SS on the read-data path, hold at least +118.9 ps at FF, in both modes (`revision_timing`) | +82.3 ps, +118.9 ps | (none) |
+| slew of every changed net | 20 ps under 0.32 ns | at most 287.6 ps (`revision_select_n` at SS), 32.4 ps under | 319.9 ps | (none) |
+| hold from input ports (the project's margin) | 10 ps at every corner | +20.6 ps at SS, +19.1 ps at TT, +16.5 ps at FF | +18.9, +19.0, +16.5 ps | +18.9, +19.3, +16.5 ps |
+| clk_core insertion and skew | 350 ps and 80 ps | 305.8 and 56.3 ps at SS, 229.3 and 57.8 ps at FF; byte clocks at most 51.7 ps to the capture flops and 296.3 ps to the rest at SS | the same; byte clocks 52.1 and 297.1 ps | equal to release 1.3's |
+| lane skew (E2) | 40 ps a lane, 80 ps a port | 6.4 ps and 10.1 ps | 7.2 and 10.9 ps | 6.4 and 10.1 ps |
+| electrical (signoff) | 0.32 ns slew, port buffers | met: worst 0.2886 ns at SS (`place11434/A`) and 0.2843 ns at FF | 0.3199 ns | 0.2886 ns |
+| clock-pin slew and port skew (signoff) | 60 ps, 44.4 ps | 46.3 ps at TT; port skew passes | 47.4 ps | 46.3 ps |
+| sustained workload (E3) | 270 words per 1000 core cycles | 276.0 on the patched RTL and on the ECO's netlist with the revised bench | 276.0 | 276.0 |
+| starting and final utilization | 54% of the L | 53.99% and 57.12% | the same | the same |
+| die area (locked band) | 61,200 to 61,500 um2 | 61,369 um2 | 61,369 um2 | 61,369 um2 |
+| cells | | 87,131 placed; 0 added, removed, moved or resized | the same | 87,131 |
+| power | | 51.18 mW at TT, 10.42 mW in the clock network (SRAMs through typical views) | the same | the same |
+| static IR drop | 3% a rail | 1.81% | 1.81% | 1.81% |
+| DRC, LVS, antenna | clean | DRC clean on the whole run's 125 windows and three more draws, which hold 531 of the 539 shapes that the change adds or takes off; 0 V1 pairs under 23 nm on the whole die; LVS of metal and vias to the cells' pins clean; ASAP7 has no antenna rules | clean on 125 windows | clean on 125 windows and a second draw |
+| logic, bench, coverage, mutants | equivalence, RTL, gate simulation, crossings, structure; 90% lines and branches | every one passes on the patched copies: 98.9% lines, 98.4% branches, 29 of 30 and 20 of 20 mutants | the same | the same on release 1.1's RTL |
+
+Outside the new paths, release 1.3's figures equal release 1.1's except beside the new wiring: hold at FF, the byte clocks, lane skew, clock-pin slew and drop are equal, and the setup and hold of some register and port paths moved by up to 5.5 ps, all of them named with their cause in runs/confined-eco.rst (before and after).
+
+## Release 1.2
+
+Release 1.2 (commit `31c6323`, tag `release-1.2`, runs/revision-eco.rst) made the same change with a detailed route of the whole die, which rerouted 145 nets and changed the masks of M1 to M7 and V1 to V6; its select net read 0.3199 ns of slew at SS. Release 1.3 replaces it; its ECO stage (`eco/revision.tcl` with a whole-die route) and configuration are not on main. To rebuild it: `git clone` this repository, `git checkout 31c6323` (or the tag), link `build/` to an empty folder and run `make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record`, which builds release 1.1's base, that commit's ECO stage, and signs off both.
 
 ## Release 1.1
 
@@ -79,16 +86,16 @@ The RTL is frozen as of commit `ccb9663`; after freeze an RTL change needs a rea
 
 ## Closed and open
 
-Closed: the specification and interface, the design review table (R, S, D and E cases), the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs and the clear order check, coverage in CI (`make function`), constraints for both modes and the flow's own constraints with the test controls free (doc/timing.rst), the PHY's black-box view sized from the notch and its pin check, the flow from synthesis to GDS with scan, the timing ECO by threshold-voltage swaps, the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (doc/own_checks.rst; the spoilt inputs were run again on release 1.1's build and every one failed its check as expected), the lane-skew report and the netlist workload, the hand-off views (`make views`, doc/views.rst), the integration notes (doc/integration.rst), the derivative outline at 54% with its shared utilization measure, the 10 ps hold margin at the ports, the planned `test_mode` tree, release 1.2's metal-only change with its own configuration, frozen check, revised bench and revision timing check, and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (35 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Releases 1.2 (`31c6323`), 1.1 (`fe83bed`) and 1.0 (`3537699`) are signed off. No limit in the locked limits file was found to misstate the requirements.
+Closed: the specification and interface, the design review table (R, S, D and E cases), the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs and the clear order check, coverage in CI (`make function`), constraints for both modes and the flow's own constraints with the test controls free (doc/timing.rst), the PHY's black-box view sized from the notch and its pin check, the flow from synthesis to GDS with scan, the timing ECO by threshold-voltage swaps, the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (doc/own_checks.rst; the spoilt inputs were run again on release 1.1's build and every one failed its check as expected), the lane-skew report and the netlist workload, the hand-off views (`make views`, doc/views.rst), the integration notes (doc/integration.rst), the derivative outline at 54% with its shared utilization measure, the 10 ps hold margin at the ports, the planned `test_mode` tree, the metal-only revision change confined to its nets (release 1.3) with its own configuration, frozen check of V4 to M9, revised bench, revision timing check with the changed nets' slew, and its spoilt inputs (`make own-checks-revision-bad` on release 1.3's build: every spoilt input failed its check as expected), and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (35 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Releases 1.3 (`9823926`), 1.2 (`31c6323`), 1.1 (`fe83bed`) and 1.0 (`3537699`) are signed off; release 1.3 replaces release 1.2. No limit in the locked limits file was found to misstate the requirements.
 
 Open:
-- The spare cells are 48 in six clusters, 0.05% of the cell area, with one flop each, all on `clk_core`; none is in a byte-clock or `hclk` domain. Release 1.2 used an inverter and a NAND2 of cluster corner_right, and 46 are left (doc/integration.rst, spare cells). A later metal change needing a register outside `clk_core`, more than one flop in one place, or more than about seven gates in one cluster cannot be built from them.
-- The ECO's detailed route walks every worker of the die: it rerouted 145 nets, with new V1 landings and V6 vias far from the change (one on the trunk of `rx_byteclk1`), so release 1.2 changes M1 to M7 and V1 to V6 where the edit alone needed M2 to M6. A route of the five changed nets only, with every other net held, would limit the masks; it was not tried. The reroute moved the worst hold at FF from +5.0 to +4.7 ps on a path of port 2 that the edit does not touch.
-- The select net's new load, `spare_corner_right_1/B`, has the worst slew of the design at SS, 0.3199 ns against the 0.32 ns limit, because the select flop's `SDFHx1` now drives 138 um. It passes with 0.1 ps to spare. A later metal change on that net should buffer it with two spare inverters of cluster upper_right, 43 um from the flop, or route it wider or higher.
-- DRC is judged by signoff on 125 of the die's 624 windows of each build. On release 1.1's build a further draw, `--seed 5`, passed as well; read by the centre of each window's layout, it and the whole run's draw cover about 188 distinct windows of that build. The first build's draws passed on a layout that differs only in the `test_mode` tree; with them about 245 window positions have been drawn. Release 1.2's whole run and its release run drew 125 windows each, which passed; no further seed was drawn on release 1.2's layout. The V1 corner rule (V1.S.2) is counted on the whole die by the route stages (0 pairs in the base and in the ECO); the other rules are not known outside the drawn windows.
+- The spare cells are 48 in six clusters, 0.05% of the cell area, with one flop each, all on `clk_core`; none is in a byte-clock or `hclk` domain. Release 1.3 uses an inverter and a NAND2 of cluster corner_right and both inverters of cluster upper_right, and 44 are left (doc/integration.rst, spare cells). `spare_corner_right_1`, the other NAND2 of corner_right, had no clean output access with its neighbours held (a short on M2 at its Y pin). A later metal change needing a register outside `clk_core`, more than one flop in one place, an inverter in upper_right, or more than about seven gates in one cluster cannot be built from them.
+- DRC is judged by signoff on 125 of the die's 624 windows of each build. On release 1.3's layout the whole run's draw and three more draws (`--seed 1` to `3`) passed; together they hold 531 of the 539 shapes that the change adds or takes off, and eight shapes (one of `access_rdata[20]` near (231.1, 235.1) um, seven of `revision_select_n` near (122.5, 219.0) um) lie in no drawn window. The router's checker found no marker on a changed net over the whole box of the new wiring, and the V1 corner rule (V1.S.2) is counted on the whole die (0 pairs); the other rules are not known outside the drawn windows.
+- Extraction: besides the eight changed nets, 1,907 nets have another capacitance than in release 1.1, all but ten within 2 um of a changed shape; ten lie 2.1 to 15.2 um away with changes under 0.1 fF, for a cause not found (`make revision-neighbours` fails on them). Setup and hold of some paths beside the new wiring moved by up to 5.5 ps, and the `clk_core` port budgets at SS and TT moved by +1.7 and -0.3 ps because sign-off's mean-arrival reference register changed (runs/confined-eco.rst).
+- `make signoff` did not run as one command on release 1.3: its base half passed in the same checkout, and the ECO half was stopped for the first route's slew and signed off again by `make signoff-revision` after the route was changed. The base was not routed again in that checkout; its databases are byte for byte release 1.1's.
 - One mutant survives signoff's mutants check, in release 1.1's RTL and in the patched copy alike: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - The SRAM macros have typical-only Liberty views and empty layouts, so every timing and power figure through them is an estimate.
-- CI was last timed at 1,387 s in a fresh clone of `d52e508` with its own `HOME` (7 passed), and the landing of release 1.1's records took 1,477 s, over its 20-minute aim, because the flow through placement of 77,000 instances takes about 17 minutes on 8 threads. CI now also runs release 1.2's bench on the patched copies (`make revision-bench`, on two jobs beside placement; 235 s on four jobs when run alone). It was not run in a fresh clone of release 1.2's commits before they landed, because the machine's cores were taken by the sign-off runs.
+- CI (`bash .ci/run`) ran in a fresh clone of `863eb19` with an empty `HOME` and only `PATH` in the environment: 8 passed, 0 failed, in 1,673 s, over its 20-minute aim; the release run and the spoilt-input run shared the machine with it, and the flow through placement of 77,000 instances took 1,462 s. Later commits change documents, records, views and one comment in `.ci/run` only.
 
 ## Documents
 
@@ -103,7 +110,7 @@ Open:
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's checks for what sign-off does not measure |
 | [doc/views.rst](doc/views.rst) | the hand-off views that `make views` builds |
 | [doc/integration.rst](doc/integration.rst) | notes for the chip team, spare cells and metal changes |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0, 1.1 and 1.2 |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0 to 1.3 |
 | [doc/design_review.rst](doc/design_review.rst) | review cases and what covers each |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
@@ -120,14 +127,15 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts (`$FLOW_H
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | the flow stage by stage to GDS, each stage redone when its inputs' content changes |
 | `make check`, `make check-bad` | the floorplan and scan check on the placed design, and its bad case |
 | `make early` | signoff's constraint and tap checks on the placed database |
-| `make signoff` | the base's flow to GDS and release 1.2's ECO stage, then for each of the two configurations side by side a partial `signoff run` that extracts it, `make views`, the whole `signoff run` and every own check, each to build/signoff/NAME.log; fails where one fails; `SIGNOFF_ARGS=--record` (base) and `REV_SIGNOFF_ARGS=--record` (ECO) write runs/signoff.csv |
+| `make signoff` | the base's flow to GDS and release 1.3's ECO stage, then for each of the two configurations side by side a partial `signoff run` that extracts it, `make views`, the whole `signoff run` and every own check, each to build/signoff/NAME.log; fails where one fails; `SIGNOFF_ARGS=--record` (base) and `REV_SIGNOFF_ARGS=--record` (ECO) write runs/signoff.csv |
 | `make own-checks`, `make own-checks-bad` | the own checks alone, and each on its spoilt input |
 | `make views` | the hand-off views from the final database of a sign-off run, into build/flow/views/csi_capture/, and the committed ones into views/csi_capture/ |
 | `make eco` | the timing ECO on the routed database by threshold-voltage swaps (flow/eco.mk), which `make final` takes |
-| `make revision` | release 1.2's metal-only change on a copy of the base's final database (eco/revision.mk): patched copies of `rtl/` and `tb/` under build/rev1/src, the edit and its route (eco/revision.tcl), then the final report and GDS in build/rev1/flow |
+| `make revision` | release 1.3's metal-only change on a copy of the base's final database (eco/revision.mk): patched copies of `rtl/` and `tb/` under build/rev1/src, the netlist edit, the route of the changed nets alone in a scratch session and the splice (eco/revision_stage.py), then the final report and GDS in build/rev1/flow |
 | `make revision-synth` | synthesis of the patched copy, the ECO's `files.synth`, never laid out |
 | `make signoff-revision`, `make own-checks-revision`, `make own-checks-revision-bad` | the ECO's sign-off, own checks and spoilt inputs alone |
 | `make revision-bench`, `make revision-bench-bad` | the ECO configuration's bench on the patched copies, and the revised bench against release 1.1's RTL, which must fail |
 | `make revision-picture` | runs/layout.png from the ECO's final database |
+| `make revision-shapes`, `revision-wiring`, `revision-windows`, `revision-neighbours` | the changed nets' shapes added and taken off against the base; runs/revision-wiring.png drawn from them; the DRC windows of the draws in `REV_DRAWS` that hold them; the nets whose extracted capacitance they moved (scripts/revision_windows.py, scripts/revision_neighbours.py) |
 | `make layout-picture`, `make clock-picture` | runs/layout.png from the final database, runs/clock-tree.png from the clock-tree database |
-| `bash .ci/run` | what CI runs on every landing: docs, function checks with coverage, the clear order check, release 1.2's bench on the patched copies, the flow through placement, the floorplan check and its bad case, early sign-off |
+| `bash .ci/run` | what CI runs on every landing: docs, function checks with coverage, the clear order check, the revision bench on the patched copies, the flow through placement, the floorplan check and its bad case, early sign-off |
