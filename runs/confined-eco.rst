@@ -3,7 +3,7 @@ Run confined-eco: release 1.3, the revision field in metal only, confined to its
 
 Release 1.3 makes release 1.2's change again, with the same patches in ``eco/`` (revision 1 in PARAMS bits 23:20), on release 1.1's final database, with the select buffered by two spare inverters and every wire outside the changed nets left as it is. The ECO stage (``make revision``, ``eco/revision.mk``) runs ``eco/revision_stage.py``: the netlist edit (``eco/revision_edit.py``), a route of the changed nets alone in a scratch session read from the DEF (``eco/revision_scratch.py``), and the splice of their wiring into the edited database (``eco/revision_splice.py``).
 
-A fresh ``git clone`` of the repository at ``/work/clean5`` ran it. Its first ``make signoff`` began from an empty build folder at ``cd669eb`` and rebuilt release 1.1's base: ``1_2_yosys.v``, ``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb`` and ``5_1_grt.odb`` came out byte for byte release 1.1's (SHA-256 against run derivative-second-build's build), and the detailed route was then killed by the kernel for want of memory, 60 min in, at 35.4 GB, while a 12 GB routing check of the trial ran beside it. The checkout's ``build/`` was then linked to a copy of the flow folder of run revision-eco's clean build, whose every database from ``1_2_yosys.v`` to ``6_final.odb`` is byte for byte release 1.1's, and ``make final`` found every stage's input key equal and rebuilt nothing. So the base of this run was not routed again in this checkout; its final database, ``6_final.odb`` and ``6_final.def`` are byte for byte release 1.1's (SHA-256 ``076f3bd4...`` and ``759dba00...``), and its sign-off below ran on it.
+A fresh ``git clone`` of the repository at ``/work/clean5`` ran it. Its first ``make final`` began from an empty build folder at ``cd669eb`` and rebuilt release 1.1's base: ``1_2_yosys.v``, ``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb`` and ``5_1_grt.odb`` came out byte for byte release 1.1's (SHA-256 against run derivative-second-build's build), and the detailed route was then killed by the kernel for want of memory, 60 min in, at 35.4 GB, while a 12 GB routing check of the trial ran beside it. The checkout's ``build/`` was then linked to a copy of the flow folder of run revision-eco's clean build, whose every database from ``1_2_yosys.v`` to ``6_final.odb`` is byte for byte release 1.1's, and ``make final`` found every stage's input key equal and rebuilt nothing. So the base of this run was not routed again in this checkout; its final database, ``6_final.odb`` and ``6_final.def`` are byte for byte release 1.1's (SHA-256 ``076f3bd4...`` and ``759dba00...``), and its sign-off below ran on it.
 
 The ECO's synthesis (``make revision-synth``) ran in this checkout. ``make revision`` ran three times, each redone because the stage's scripts had changed (their content is in the stage's key): at ``43f8efe`` with the stage's first method, 21 min 25 s; at ``eaa9e62`` with the select's branch anchored on its base wire and the router's check on the spliced database, 46 min 43 s; and at ``9823926`` with no M2 capacity between gcells in the scratch session's global route, 47 min 38 s, whose database this release is. The second run's database passed ``--only frozen,goals`` and went into ``make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record`` (started 14:29 at ``eaa9e62``); its ECO half read 0.3093 ns of slew at SS on the select's new run, 10.7 ps under the limit where the change must keep 20 ps, and was stopped by hand at 15:05 while the base half ran on to the end (below). The third run's database passed the trial checks, and ``make signoff-revision SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record`` at ``9823926`` signed off the ECO alone; ``signoff run signoff/csi_capture_rev1.toml --release`` followed once its whole run had ended. The scratch sessions and the splice's check ran on 8 threads (``REV_ROUTE_CORES``).
 
