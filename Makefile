@@ -5,9 +5,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
 include flow/flow.mk
-include eco/revision.mk
 
-.PHONY: all lint bench function clear-order formal early check-floorplan ci signoff views
+.PHONY: all lint bench function clear-order formal early check-floorplan check-bad-utilization ci signoff views
 
 all: lint bench formal place check-floorplan early
 
@@ -43,7 +42,24 @@ build/formal/%.status: formal/%.sby $(wildcard formal/*.sv) $(wildcard rtl/*.sv)
 early: $(PLACED)
 	signoff run $(CONFIG) --early $(PLACED) --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-check-floorplan: check check-bad
+check-floorplan: check check-bad check-bad-utilization
+
+# The floorplan check's starting utilization on the two spoilt floorplan databases of the utilization own check,
+# below and above the band, each with the placed database as it is.
+FLOORPLAN_BAD = $(WORK_HOME)/bad
+floorplan_spoil = GOOD_ODB=$(RESULTS)/2_floorplan.odb BAD_ODB=$(FLOORPLAN_BAD)/2_floorplan_$(1).odb \
+  openroad -no_init -exit tests/cases/utilization/$(2) > $(FLOORPLAN_BAD)/spoil_$(1).log 2>&1
+check-bad-utilization: $(PLACED)
+	@mkdir -p $(FLOORPLAN_BAD)
+	$(call floorplan_spoil,below,flops_before_scan_swap.tcl)
+	$(call floorplan_spoil,above,largest_scan_flops.tcl)
+	@for side in below above; do \
+	  if $(CHECK) --floorplan $(FLOORPLAN_BAD)/2_floorplan_$$side.odb --placed $(PLACED) > $(FLOORPLAN_BAD)/check_$$side.txt 2>&1; then \
+	    echo "check_floorplan.py passed the floorplan database $$side the band"; exit 1; fi; \
+	  grep -F "FAIL starting utilization 53.5 to 54.5%" $(FLOORPLAN_BAD)/check_$$side.txt || \
+	    { echo "check_floorplan.py missed the starting utilization $$side the band"; exit 1; }; \
+	done
+	@echo "check_floorplan.py failed the starting utilization below and above the band"
 
 # what CI runs on every landing
 ci: function place check-floorplan early
@@ -57,7 +73,8 @@ OWN_START ?= $(RESULTS)/2_floorplan.odb
 OWN_FINAL ?= $(FINAL)
 OWN_CHAINS ?= $(dir $(OWN_FINAL))scan_chains.txt
 OWN_DESIGN ?= design.json
-OWN_CHECKS = x_after_reset scan_shift clock_tree lane_skew lane_skew_report port_hold netlist_workload slvt_share utilization
+OWN_CHECKS = x_after_reset scan_shift clock_tree lane_skew lane_skew_report port_hold netlist_workload revision slvt_share \
+  utilization
 
 OWN_PARASITICS ?= extracted
 OWN_TIMING = CHECK_ODB=$(OWN_FINAL) CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_PARASITICS=$(OWN_PARASITICS)
@@ -68,6 +85,7 @@ own_lane_skew = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/lane_skew openroad -no_init -
 own_lane_skew_report = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/lane_skew_report openroad -no_init -exit scripts/lane_skew_report.tcl
 own_port_hold = $(OWN_TIMING) CHECK_OUT=$(OWN_OUT)/port_hold openroad -no_init -exit scripts/check_port_hold.tcl
 own_netlist_workload = python3 scripts/netlist_workload.py $(OWN_FINAL:.odb=.v) --design $(OWN_DESIGN) --out $(OWN_OUT)/netlist_workload
+own_revision = python3 scripts/check_revision.py $(OWN_FINAL:.odb=.v) --out $(OWN_OUT)/revision
 own_slvt_share = openroad -python -exit scripts/check_slvt.py --odb $(OWN_FINAL)
 own_utilization = openroad -python -exit scripts/check_utilization.py --odb $(OWN_START) --final $(OWN_FINAL)
 
@@ -82,31 +100,13 @@ run_own_checks = mkdir -p $(OWN_OUT); \
 # database, and a clean build has none yet: a partial run extracts the final database and reads its GDS and
 # constraints (which scripts/view_sources.py requires), make views builds the views from it, and the whole run,
 # which empties its folder first, then judges everything.
-# The base (release 1.1) and the ECO (release 1.3, eco/revision.mk) are signed off side by side, each to its own log,
-# once the ECO's final database is built.
-REV_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-signoff: $(FINAL) $(RESULTS)/2_floorplan.odb $(REV_FINAL) $(REV_SYNTH)
-	@mkdir -p build/signoff; failed=""; \
-	$(MAKE) --no-print-directory signoff-one > build/signoff/csi_capture.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-one $(REV_SIGNOFF_VARS) SIGNOFF_ARGS='$(REV_SIGNOFF_ARGS)' \
-	  > build/signoff/csi_capture-rev1.log 2>&1 & eco=$$!; \
-	wait $$base || failed="$$failed csi_capture"; wait $$eco || failed="$$failed csi_capture-rev1"; \
-	for name in csi_capture csi_capture-rev1; do echo "$$name:"; \
-	  grep -E '^SIGNOFF |^(PASS|FAIL) |^make signoff' build/signoff/$$name.log || echo "no result, see build/signoff/$$name.log"; done; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
-
-# one configuration's sign-off, the base's unless the ECO's variables are given
-.PHONY: signoff-one signoff-revision
-signoff-one:
-	signoff run $(CONFIG) --only lock,parasitics,lvs,sdc --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
-	$(MAKE) views
+signoff: $(FINAL) $(RESULTS)/2_floorplan.odb
+	@signoff run $(CONFIG) --only lock,parasitics,lvs,sdc --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || \
+	  { echo "make signoff failed: extraction"; exit 1; }
+	@$(MAKE) --no-print-directory views || { echo "make signoff failed: views"; exit 1; }
 	@failed=""; signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=" signoff"; \
 	$(run_own_checks) \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
-
-# the ECO's sign-off alone, on an ECO already built
-signoff-revision: $(REV_FINAL) $(REV_SYNTH)
-	$(MAKE) --no-print-directory signoff-one $(REV_SIGNOFF_VARS) SIGNOFF_ARGS='$(REV_SIGNOFF_ARGS)'
 
 own-checks: $(OWN_FINAL) $(OWN_START)
 	@failed=""; $(run_own_checks) \
@@ -135,9 +135,17 @@ bad_netlist_workload = $(call spoil,netlist_workload,$(OWN_FINAL),lane_bits_swap
   python3 scripts/netlist_workload.py --odb $(OWN_BAD)/netlist_workload.odb --out $(OWN_BAD)/netlist_workload
 bad_slvt_share = $(call spoil,slvt_share,$(OWN_FINAL),all_slvt.tcl) && \
   openroad -python -exit scripts/check_slvt.py --odb $(OWN_BAD)/slvt_share.odb
-# the final database is left missing, which the final measurement must fail
-bad_utilization = $(call spoil,utilization,$(OWN_START),logic_removed.tcl) && \
-  openroad -python -exit scripts/check_utilization.py --odb $(OWN_BAD)/utilization.odb --final $(OWN_BAD)/missing.odb
+# The starting utilization is spoilt below the band, with the flops as before the scan swap, and above it, with
+# every scan flop at drive 4. The final database is left missing, which the final measurement must fail.
+spoil_utilization = GOOD_ODB=$(OWN_START) BAD_ODB=$(OWN_BAD)/utilization_$(1).odb \
+  openroad -no_init -exit tests/cases/utilization/$(2) > $(OWN_BAD)/utilization_$(1).spoil.log 2>&1
+bad_utilization = $(call spoil_utilization,below,flops_before_scan_swap.tcl) && \
+  $(call spoil_utilization,above,largest_scan_flops.tcl) && \
+  { openroad -python -exit scripts/check_utilization.py --odb $(OWN_BAD)/utilization_below.odb --final $(OWN_BAD)/missing.odb; \
+  openroad -python -exit scripts/check_utilization.py --odb $(OWN_BAD)/utilization_above.odb --final $(OWN_BAD)/missing.odb; }
+# release 1.3's RTL, which reads revision 1, under the same revised bench
+bad_revision = bash tests/cases/revision/release_1_3_rtl.sh $(OWN_BAD)/release_1_3 && \
+  python3 scripts/check_revision.py --rtl $(OWN_BAD)/release_1_3 --out $(OWN_BAD)/revision
 
 own-checks-bad: $(OWN_FINAL) $(OWN_START)
 	@mkdir -p $(OWN_BAD); missed=""; \

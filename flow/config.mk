@@ -42,6 +42,11 @@ export ABC_AREA         = 0
 export SYNTH_PERIOD_PS  = 888.9
 export CLOCK_GATE_CELL  = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 16
+# The read queues of the bank pairs load an entry of 9 registers at a time and hold still between reads, so
+# they are gated from 8 registers. Other small groups would take the starting utilization below 53.5%
+# (runs/power-recovery.rst).
+export CLOCK_GATE_SMALL_MIN_FLOPS = 8
+export CLOCK_GATE_SMALL_GROUPS = u_crossbar.gen_pair*.u_pair.queue
 
 # outline: an L with the notch for the PHY at the lower left
 # The core stands back from the die edge so that the outer rails keep their vias.
@@ -145,7 +150,10 @@ export CLOCK_LEAF_FANOUT = 32
 export CLOCK_LEAF_SPAN  = 35
 export CLOCK_LEAF_BUFFERS = 5 BUFx4_ASAP7_75t_SL 12 BUFx8_ASAP7_75t_SL 25 BUFx12_ASAP7_75t_SL 45 BUFx16f_ASAP7_75t_SL \
                           1000 BUFx24_ASAP7_75t_SL
-export CLOCK_LEAF_GATES = 6 ICGx3_ASAP7_75t_SL 15 ICGx4_ASAP7_75t_SL 1000 ICGx8DC_ASAP7_75t_SL
+# ICGx8DC, which release 1.3 gave to gates of more than 15 registers, has almost three times the clock pin
+# capacitance of ICGx5 and twice its internal power, so those 433 clones drew more than half of the gates' and
+# their taps' clock power (runs/power-recovery.rst). ICGx5 keeps their registers' clock slew under 46 ps at TT.
+export CLOCK_LEAF_GATES = 6 ICGx3_ASAP7_75t_SL 15 ICGx4_ASAP7_75t_SL 1000 ICGx5_ASAP7_75t_SL
 export CLOCK_SRAM_GATE  = ICGx8DC_ASAP7_75t_SL
 # tree buffers stay this far (um) outside the macros, beyond their 2 um row keep-out
 export CLOCK_MACRO_KEEPOUT = 2.5

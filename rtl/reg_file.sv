@@ -37,7 +37,9 @@ module reg_file
   localparam int POOL = 4;
 
   localparam logic [31:0] ID_VALUE = 32'h4353_4932;
-  localparam logic [31:0] PARAMS_VALUE = {12'd0, 4'(PORTS), 8'(TILES), 8'(CONTEXTS)};
+  // revision 1 was the metal change of release 1.3, revision 2 the mask set of the power recovery
+  localparam logic [3:0] REVISION = 4'd2;
+  localparam logic [31:0] PARAMS_VALUE = {8'd0, REVISION, 4'(PORTS), 8'(TILES), 8'(CONTEXTS)};
 
   // port counters by word offset within the port
   localparam int PORT_REGISTERS = 7;

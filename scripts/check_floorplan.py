@@ -8,7 +8,8 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from core_utilization import BAND_PCT, TARGET_PCT, describe, measure_block, within_band  # noqa: E402
+from check_utilization import BAND, in_band  # noqa: E402
+from core_utilization import describe, measure_block  # noqa: E402
 
 ROUTING_LAYERS = ("M2", "M7")
 BANK_ORIENTATIONS = {"R0", "MY"}
@@ -163,8 +164,10 @@ def l_area(settings):
     return width * height - notch
 
 
-# The starting utilization is measured as the utilization own check measures it (scripts/core_utilization.py),
-# over the database's core polygon, which must be the planned L less its margin.
+# The starting utilization is measured and judged as the utilization own check does it (scripts/core_utilization.py,
+# scripts/check_utilization.py), over the database's core polygon, which must be the planned L less its margin. The
+# outline is release 1.1's and no longer sized from the cell area, so the band is the requirements' 54%, not the
+# tenth of a point that the sizing kept.
 def check_utilization(block, settings, stage):
     result = measure_block(block)
     if isinstance(result, str):
@@ -174,7 +177,7 @@ def check_utilization(block, settings, stage):
     if stage == "start":
         check("core polygon is the planned L less its margin", abs(result[3] - planned) < 0.01,
               f"{result[3]:.3f} um2 against {planned:.3f} um2")
-        check(f"starting utilization {TARGET_PCT:.1f} +- {BAND_PCT:.1f}%", within_band(result[0]), describe(result))
+        check(f"starting utilization {BAND}", in_band(result[0]), describe(result))
     else:
         print(f"INFO placed utilization {describe(result)}")
 

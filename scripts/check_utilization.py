@@ -10,10 +10,20 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from core_utilization import BAND_PCT, TARGET_PCT, describe, measure, within_band  # noqa: E402
+from core_utilization import describe, measure  # noqa: E402
 
 RESULTS = "build/flow/results/asap7/csi_capture/base"
 NAME = "utilization"
+
+# Release 1.4 keeps release 1.1's outline, pins, LEF and PHY view, so the outline is no longer sized from the cell
+# area, and the starting utilization is held to the requirements' 54% as stated: 53.5 to 54.5%.
+LOW_PCT = 53.5
+HIGH_PCT = 54.5
+BAND = f"{LOW_PCT:.1f} to {HIGH_PCT:.1f}%"
+
+
+def in_band(value):
+    return LOW_PCT - 1e-9 <= value <= HIGH_PCT + 1e-9
 
 
 def main():
@@ -23,16 +33,16 @@ def main():
     args = parser.parse_args()
     failures = 0
 
-    # starting utilization, held to the target
+    # starting utilization, after the scan swap
     result = measure(args.odb)
     if isinstance(result, str):
         print(f"FAIL {NAME}: starting, {result}")
         failures += 1
-    elif not within_band(result[0]):
-        print(f"FAIL {NAME}: starting {describe(result)} in {args.odb}, target {TARGET_PCT:.1f} +- {BAND_PCT:.1f}%")
+    elif not in_band(result[0]):
+        print(f"FAIL {NAME}: starting {describe(result)} in {args.odb}, outside {BAND}")
         failures += 1
     else:
-        print(f"PASS {NAME}: starting {describe(result)} in {args.odb}, target {TARGET_PCT:.1f} +- {BAND_PCT:.1f}%")
+        print(f"PASS {NAME}: starting {describe(result)} in {args.odb}, within {BAND}")
 
     # The final utilization has no limit of its own, so it is reported and fails only where it can't be measured.
     result = measure(args.final)

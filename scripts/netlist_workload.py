@@ -24,9 +24,12 @@ ROOT = Path(__file__).resolve().parent.parent
 NAME = "netlist_workload"
 
 
+class Failure(Exception):
+    pass
+
+
 def fail(reason):
-    print(f"FAIL {NAME}: {reason}")
-    sys.exit(1)
+    raise Failure(reason)
 
 
 # Verilator's code for a large netlist can need more than the usual 8 MB of stack, so each tool gets up to 1 GB.
@@ -84,6 +87,86 @@ def cell_models(netlist, out, flow_home, macros):
     return [cells, clock_gates, out / "empty_cells.v"]
 
 
+def netlist_files(netlist, out, odb=None):
+    """The netlist, renamed for Verilator, and its cell models; with odb, the netlist is first written from it."""
+    if odb is not None:
+        odb = Path(odb).resolve()
+        if not odb.is_file():
+            fail(f"missing {odb}")
+        netlist = out / "written.v"
+        script = out / "write_netlist.tcl"
+        script.write_text(f"read_db {odb}\nwrite_verilog {netlist}\n")
+        run(["openroad", "-no_init", "-exit", str(script)], out / "write_netlist.log", 900)
+    netlist = Path(netlist).resolve()
+    if not netlist.is_file():
+        fail(f"missing {netlist}")
+    header = re.search(r"^module csi_capture\s*\((.*?)\);", netlist.read_text(), re.M | re.S)
+    if not header:
+        fail(f"{netlist} has no module csi_capture")
+    for port in ("test_mode", "scan_en"):
+        if not re.search(rf"\b{port}\b", header.group(1)):
+            fail(f"csi_capture in {netlist} has no port {port}")
+    flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    macros = json.loads((ROOT / "design.json").read_text())["macros"]
+    renamed = unique_instance_names(netlist, out / "netlist.v")
+    return [renamed, *cell_models(renamed, out, flow_home, macros)]
+
+
+def rtl_files(folder, design_file="design.json"):
+    """The RTL of a design file, with paths from folder, and the clock-gate model that its wrapper needs."""
+    folder = Path(folder).resolve()
+    design = json.loads((folder / design_file).read_text())
+    return [ROOT / "scripts/clock_gate_cells.sv", *[folder / path for path in design["files"]]]
+
+
+def simulate(design_file, test, dut, out, jobs=4, timeout=3600, start="zeros", seed=1, models=ROOT):
+    """Builds the bench of design_file around the files of dut, with the SRAM models of models/rtl/models, and runs
+    its run +test=test. Returns the run's output and exit code, and the build and run times."""
+    if shutil.which("verilator") is None:
+        fail("verilator is not on PATH")
+    design = json.loads((ROOT / design_file).read_text())
+    bench = design["bench"]
+    macros = [Path(models).resolve() / "rtl/models" / f"{macro}.sv" for macro in design["macros"]]
+    missing = [str(path) for path in dut + macros if not Path(path).is_file()]
+    if missing:
+        fail(f"missing {' '.join(missing)}")
+
+    # The bench and its plusargs stay as signoff runs them, with the first clock's period added last.
+    # test_mode, scan_en and scan_in are tied to 0 by the bench itself.
+    plusargs = next((entry.split() for entry in bench["plusargs"] if entry.split()[0] == f"+test={test}"), None)
+    if plusargs is None:
+        fail(f"{design_file} has no bench run +test={test}")
+    plusargs.append(f"+period_ns={design['clocks'][0]['period_ns']}")
+
+    obj = out / "obj"
+    shutil.rmtree(obj, ignore_errors=True)
+    command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
+               "--x-assign", "unique", "--x-initial", "unique", "-j", str(jobs),
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", "--output-split", "20000", "--output-split-cfuncs", "2000",
+               "--Mdir", str(obj), "--top-module", bench["top"], "-o", "bench",
+               *[f"-I{ROOT / path}" for path in bench["inc"]],
+               *map(str, dut + macros), *[str(ROOT / path) for path in bench["files"]]]
+    (out / "build.cmd").write_text(" ".join(command) + "\n")
+    _, build_seconds = run(command, out / "build.log", timeout)
+
+    start_value = {"zeros": 0, "ones": 1, "random": 2}[start]
+    command = [str(obj / "bench"), *plusargs, f"+verilator+rand+reset+{start_value}", f"+verilator+seed+{seed}"]
+    (out / "run.cmd").write_text(f"cd {ROOT} && " + " ".join(command) + "\n")
+    result, run_seconds = run(command, out / "run.log", timeout, check=False)
+    return result.stdout, result.returncode, f"build {build_seconds:.0f} s, run {run_seconds:.0f} s"
+
+
+def bench_failures(output, code):
+    """The lines that fail a bench run, and whether it passed."""
+    lines = output.splitlines()
+    failed = [line for line in lines if "BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line]
+    if code != 0:
+        failed.append(f"exit code {code}")
+    passed = any(line.strip() == "BENCH PASS" for line in lines)
+    return failed, passed and not failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", nargs="?", help="gate-level netlist of csi_capture, for example the flow's 6_final.v")
@@ -104,15 +187,11 @@ def main():
     for tool in ("verilator", "yosys") + (("openroad",) if args.odb else ()):
         if shutil.which(tool) is None:
             fail(f"{tool} is not on PATH")
-    design = json.loads((ROOT / args.design).read_text())
-    bench = design["bench"]
     limits = tomllib.loads((ROOT / "signoff/csi_capture.limits.toml").read_text())
     goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "bench_words_per_kcycle"]
     if len(goals) != 1 or "min" not in goals[0]:
         fail("signoff/csi_capture.limits.toml gives no minimum for bench_words_per_kcycle")
     minimum = goals[0]["min"]
-    flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-    macros = [ROOT / "rtl/models" / f"{macro}.sv" for macro in design["macros"]]
 
     label = "rtl" if args.rtl else Path(args.odb or args.netlist).stem
     out = (ROOT / (args.out or f"build/netlist_workload/{label}")).resolve()
@@ -120,67 +199,16 @@ def main():
 
     # design under test
     if args.rtl:
-        design_files = [ROOT / "scripts/clock_gate_cells.sv", *[ROOT / path for path in design["files"]]]
+        dut = rtl_files(ROOT, args.design)
         source = f"RTL of {args.design}"
     else:
-        if args.odb:
-            odb = Path(args.odb).resolve()
-            if not odb.is_file():
-                fail(f"missing {odb}")
-            netlist = out / "written.v"
-            script = out / "write_netlist.tcl"
-            script.write_text(f"read_db {odb}\nwrite_verilog {netlist}\n")
-            run(["openroad", "-no_init", "-exit", str(script)], out / "write_netlist.log", 900)
-        else:
-            netlist = Path(args.netlist).resolve()
-        if not netlist.is_file():
-            fail(f"missing {netlist}")
-        header = re.search(r"^module csi_capture\s*\((.*?)\);", netlist.read_text(), re.M | re.S)
-        if not header:
-            fail(f"{netlist} has no module csi_capture")
-        for port in ("test_mode", "scan_en"):
-            if not re.search(rf"\b{port}\b", header.group(1)):
-                fail(f"csi_capture in {netlist} has no port {port}")
-        renamed = unique_instance_names(netlist, out / "netlist.v")
-        design_files = [renamed, *cell_models(renamed, out, flow_home, design["macros"])]
-        source = f"netlist of {Path(args.odb).resolve()}" if args.odb else f"netlist {netlist}"
-    missing = [str(path) for path in design_files + macros if not path.is_file()]
-    if missing:
-        fail(f"missing {' '.join(missing)}")
+        dut = netlist_files(args.netlist, out, args.odb)
+        source = f"netlist of {Path(args.odb).resolve()}" if args.odb else f"netlist {Path(args.netlist).resolve()}"
 
-    # The bench and its plusargs stay as signoff runs them, with the first clock's period added last.
-    # test_mode, scan_en and scan_in are tied to 0 by the bench itself.
-    plusargs = next((entry.split() for entry in bench["plusargs"] if entry.split()[0] == f"+test={args.test}"), None)
-    if plusargs is None:
-        fail(f"{args.design} has no bench run +test={args.test}")
-    plusargs.append(f"+period_ns={design['clocks'][0]['period_ns']}")
-
-    obj = out / "obj"
-    shutil.rmtree(obj, ignore_errors=True)
-    command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
-               "--x-assign", "unique", "--x-initial", "unique", "-j", str(args.jobs),
-               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", "--output-split", "20000", "--output-split-cfuncs", "2000",
-               "--Mdir", str(obj), "--top-module", bench["top"], "-o", "bench",
-               *[f"-I{ROOT / path}" for path in bench["inc"]],
-               *map(str, design_files + macros), *[str(ROOT / path) for path in bench["files"]]]
-    (out / "build.cmd").write_text(" ".join(command) + "\n")
-    _, build_seconds = run(command, out / "build.log", args.timeout)
-
-    start = {"zeros": 0, "ones": 1, "random": 2}[args.start]
-    command = [str(obj / "bench"), *plusargs, f"+verilator+rand+reset+{start}", f"+verilator+seed+{args.seed}"]
-    (out / "run.cmd").write_text(f"cd {ROOT} && " + " ".join(command) + "\n")
-    result, run_seconds = run(command, out / "run.log", args.timeout, check=False)
-
-    output = result.stdout
-    lines = output.splitlines()
+    output, code, times = simulate(args.design, args.test, dut, out, args.jobs, args.timeout, args.start, args.seed)
+    failed, passed = bench_failures(output, code)
     figures = re.findall(r"^FIGURE words_per_kcycle (\S+)$", output, re.M)
-    passed = [line for line in lines if line.strip() == "BENCH PASS"]
-    failed = [line for line in lines if "BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line]
-    if result.returncode != 0:
-        failed.append(f"exit code {result.returncode}")
-    times = f"build {build_seconds:.0f} s, run {run_seconds:.0f} s"
-    if failed or not passed:
+    if not passed:
         fail(f"the {args.test} run on the {source} did not pass ({times}): "
              f"{failed[0] if failed else 'no BENCH PASS line'}, see {out / 'run.log'}")
     if len(figures) != 1:
@@ -196,7 +224,9 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except SystemExit:
-        raise
+    except Failure as error:
+        print(f"FAIL {NAME}: {error}")
+        sys.exit(1)
     except Exception as error:
-        fail(f"{type(error).__name__}: {error}")
+        print(f"FAIL {NAME}: {type(error).__name__}: {error}")
+        sys.exit(1)

@@ -34,6 +34,11 @@ built = "$work/views/csi_capture/csi_capture.crossings.tcl"
 committed = "$views/csi_capture.sha256"
 built = "$work/views/csi_capture/csi_capture.sha256"
 
+# the workload's power at TT, release 1.3's 51.18 mW less 4.2 mW of the standard cells' share
+[[goal]]
+figure = "power_mw"
+max = 47.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/csi_capture.func.sdc"]

@@ -198,6 +198,8 @@ for { set round 1 } { $round <= 2 } { incr round } {
 }
 utl::info FLW 997 "Slew swaps: $slew_swaps; pins still over the limit: [llength [slew_pins]]."
 
+source $::env(FLOW_SCRIPTS)/leakage_recovery.tcl
+
 # supplies of cells added after the grid
 # global_connect skips dont_touch cells, so that is lifted around it.
 set held [lmap inst [$block getInsts] {expr { [$inst isDoNotTouch] ? $inst : [continue] }}]

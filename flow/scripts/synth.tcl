@@ -52,9 +52,33 @@ synth -top $design -run fine: {*}$::env(SYNTH_ARGS)
 chformal -remove
 delete t:\$print
 
+# enables widened to cover the reset
+# A flop whose synchronous reset takes priority over its enable cannot be gated, since its reset must act in
+# cycles without the enable. Its enable becomes enable or reset, so that the reset reaches it through the gate.
+dfflegalize -cell {$_SDFFCE_????_} 01 {t:$_SDFFE_*}
+opt
+
 # clock gates ahead of flop mapping
 # SE is tied low here and moved to test_mode by the scan swap
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# smaller groups only for the registers listed
+# A small group's gate costs about as much clock power as ten free-running flops, and removing its enable
+# multiplexers lowers the starting utilization, so only the listed registers are gated below the main size.
+set small_groups {}
+foreach pattern $::env(CLOCK_GATE_SMALL_GROUPS) {
+  lappend small_groups w:$pattern
+  if { [llength $small_groups] > 1 } {
+    lappend small_groups %u
+  }
+}
+if { $small_groups ne {} } {
+  dffunmap -ce-only {t:$_DFFE_*} {t:$_SDFFCE_*} %u {*}$small_groups {%ci1:+[Q]} %d
+  opt_clean
+  clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_SMALL_MIN_FLOPS)
+  # the enables of the other registers go back into their flops, which also gives them their names again
+  opt_dff
+}
 
 # flop names from their registers
 splitnets

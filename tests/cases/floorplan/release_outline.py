@@ -1,6 +1,6 @@
 """The floorplan database with release 1.0's outline, 254.016 x 237.6 um with a 127.008 x 118.8 um notch, and
-its core 1.08 um inside: the frozen netlist then fills 54.9% of the core, and check_floorplan.py must fail its
-starting utilization.
+its core 1.08 um inside, which check_floorplan.py must fail as a core other than the planned L. The starting
+utilization rises by only about 0.9 point, so the band is tested by make check-bad-utilization.
 
     openroad -python -exit tests/cases/floorplan/release_outline.py GOOD_FLOORPLAN_ODB BAD_FLOORPLAN_ODB
 """

@@ -1,8 +1,9 @@
-"""Copies rtl/ and tb/ into a build folder, applies the ECO's patches to the copies, and writes a design file
-that names them, so that the frozen sources stay as they are."""
+"""Copies rtl/ and tb/ into a build folder, applies patches to the copies, and writes a design file that names
+them, so that the sources and the locked bench stay as they are."""
 
 import argparse
 import json
+import os
 import shutil
 import subprocess
 import sys
@@ -22,10 +23,11 @@ def main():
     parser.add_argument("patches", nargs="+", help="patches for patch -p1, applied in this order")
     args = parser.parse_args()
 
-    prefix = Path(args.out)
-    if prefix.is_absolute() or prefix.parts[0] != "build" or ".." in prefix.parts:
+    # build/ may be a link, so the path is not resolved
+    out = Path(os.path.normpath(ROOT / args.out))
+    if not out.is_relative_to(ROOT / "build") or out == ROOT / "build":
         fail(f"{args.out} is not a folder under build/")
-    out = ROOT / prefix
+    prefix = out.relative_to(ROOT)
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
     for folder in ("rtl", "tb"):
