@@ -141,8 +141,11 @@ export CLOCK_SQUARE_FANOUT = 12
 export CLOCK_QUADRANT_FANOUT = 8
 export CLOCK_QUADRANT_LOAD = 40
 export CLOCK_QUADRANT_BUFFERS = 20 BUFx6f_ASAP7_75t_SL 45 BUFx12f_ASAP7_75t_SL 1000 BUFx16f_ASAP7_75t_SL
-export CLOCK_TAP_FANOUT = 8
-export CLOCK_TAP_LOAD   = 40
+# A tap drives up to 12 leaves and 60 fF. Release 1.3's 8 leaves and 40 fF took 200 taps and 4.6 mW; with 12,
+# 137 taps carry the same leaves for about 0.5 mW less, and the flow's estimate of clk_core skew after the tree
+# rose from 75.0 to 88.6 ps at SS (runs/power-recovery.rst).
+export CLOCK_TAP_FANOUT = 12
+export CLOCK_TAP_LOAD   = 60
 export CLOCK_TAP_BUFFERS = 12 BUFx4f_ASAP7_75t_SL 20 BUFx6f_ASAP7_75t_SL 45 BUFx12f_ASAP7_75t_SL 1000 BUFx16f_ASAP7_75t_SL
 export CLOCK_LEAF_FANOUT = 32
 # With 50 um, one leaf gate drove 17 registers over 30 by 11 um from one end, and the far ones saw up to 67.9 ps
