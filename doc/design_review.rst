@@ -202,3 +202,48 @@ Release 1.3 makes release 1.2's change again on release 1.1's base, with the sel
      - Drawing every DRC window that holds a changed wire could take about ten draws of 30 to 56 minutes.
      - The record names the windows that hold changed wires and which draw covered each, from the whole run's draw and up to three further seeds; those not drawn are listed.
      - runs/confined-eco.rst, DRC windows of the new wiring: the windows that hold shapes added or taken off, against the whole run's draw, the release run's and three further seeds (run confined-eco: the whole run's draw holds 412 of the 539 changed shapes, the three seeds bring it to 531; eight shapes, one of ``access_rdata[20]`` and seven of ``revision_select_n``, were not drawn).
+
+Power recovery
+--------------
+
+Release 1.4 lowers the block's power on the workload with enables, gating and the clock tree's leaf and tap levels, in release 1.1's outline and pins (doc/specification.rst, modes and test; runs/power-recovery.rst). Its plan was reviewed against the requirements, the plan, release 1.3's sign-off configuration, RTL, flow scripts and run records, and the sign-off command's rules for the workload, power, lock and mutants, before any flow was run. The reading confirmed the target's arithmetic (4.18 mW is 22% of the standard cells' 19.21 mW) and that gates stay transparent in ``shift``. Cases P1 to P6 came from it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run that covers it
+   * - P1
+     - serious
+     - A gate above a whole branch adds a stage of 55 to 117 ps to an insertion of 305.8 ps against 350, and the tree builder stops on a gate that drives anything but registers or one SRAM. Leakage recovery's slack rule passes every tree buffer and gate, since no data path runs through them, and a swap on one branch moves hold at FF, skew and lane skew.
+     - Idle units stop through their leaf gates' enables only. The tree's cells change only as whole levels (leaf gates of more than 15 registers as ``ICGx5``, taps of 12 leaves), judged on insertion and skew. Leakage recovery leaves out every cell that drives or reads a clock net other than as a register's clock pin, and every gate.
+     - The clock-tree own check at SS and FF, sign-off's hold at FF, the lane-skew report, and the leakage stage's log of its swaps and of the clock nets it left out (run power-recovery).
+   * - P2
+     - serious
+     - The floorplan check and the utilization own check held 54.0% within 0.1 point, so the first measure that removes enable multiplexers fails both, and the plan counted the area at synthesis rather than on the floorplan database.
+     - Both checks hold the requirements' 53.5 to 54.5%, with the reason written in them. Each measure's area is counted on the floorplan database after the scan swap, and measures whose area leaves the band were cut (the unpackers' words and the other small groups).
+     - The floorplan check and the utilization own check on release 1.4's floorplan database, and their spoilt inputs below and above the band (``make check-bad-utilization``, ``make own-checks-bad``).
+   * - P3
+     - serious
+     - Synthesis's gating moves a flop's enable to the gated clock, so a register written with its reset ahead of its enable would be cleared only in a cycle with its enable.
+     - Synthesis widens the enable of every reset-first register to enable or reset before gating (``dfflegalize`` to the enable-first form), so a gated group has no reset or an enable that covers it. ``synth_clock_gates.txt`` lists each gate with its enable and registers.
+     - The four-state reset own check and sign-off's gate simulation from random starts on the final netlist, and the bench's reset runs (each reset alone in mid-traffic and all together at the minimum length) at RTL and on the final netlist.
+   * - P4
+     - serious
+     - Deriving a new outline when the area left the band changes the pins and the PHY's notch and leaves the locked die band.
+     - No fallback: the outline, the LEF and the PHY view stay release 1.1's, and the band is held by cutting measures.
+     - The LEF and PHY view of release 1.4 compared with release 1.1's in the record; the ``die_area_um2`` goal.
+   * - P5
+     - medium
+     - Isolating the queue insert's compares saves nothing, since their operands are registers that load only with an insert, and would lengthen the one-cycle compare.
+     - No isolation is added: the power table shows no wide logic toggling without use.
+     - The power table by unit before and after (run power-recovery).
+   * - P6
+     - medium
+     - The locked bench masks PARAMS bits 23:20, so a wrong revision passes.
+     - The own check ``revision`` runs the bench's ``registers`` test with the revision patched in (2) on a copy, on the final netlist.
+     - The check on release 1.4's final netlist; it failed on release 1.3's final netlist and on release 1.3's RTL, which read 1 (its spoilt input).

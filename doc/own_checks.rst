@@ -16,8 +16,7 @@ port hold         ``openroad -no_init -exit scripts/check_port_hold.tcl``   ``6_
 netlist workload  ``python3 scripts/netlist_workload.py``                   ``6_final.v`` and the behavioural SRAM models           ``netlist_workload/``
 SLVT share        ``openroad -python -exit scripts/check_slvt.py``          ``6_final.odb``                                         ``slvt_share/``
 utilization       ``openroad -python -exit scripts/check_utilization.py``   ``2_floorplan.odb`` and ``6_final.odb``                 ``utilization/``
-revision timing   ``openroad -no_init -exit eco/revision_timing.tcl``       the ECO's ``6_final.odb``, signoff's SPEF and Liberty   ``revision_timing/``
-                                                                            at SS, TT and FF
+revision          ``python3 scripts/check_revision.py``                     ``6_final.v``, the bench with the revision patched in   ``revision/``
 ================  ========================================================  ======================================================  =====================
 
 The lane-skew report is the hand-off document of the lane timing: every capture flop's clock minus data arrival at SS and FF, the spread of each lane and port, the byte clocks' insertion, the run and commit it came from and how it was computed, written to ``build/own_checks/lane_skew_report/lane_skew_report.rst``. It refuses a database that the sign-off run did not extract. The netlist workload runs the bench's ``test=workload`` on the final netlist with zero delay (Verilator, the kit's cell models read from Liberty and an own model of the clock gate in ``scripts/clock_gate_cells.sv``) and fails below 270 words per 1000 cycles. On the first routed build it gave 276.0, the same as the RTL, in 6 minutes 38 seconds.
@@ -143,16 +142,22 @@ Utilization is the area of the standard cells, taps included and fill and decap 
 ========  ====================  ===================================================
 Figure    Database              Judged
 ========  ====================  ===================================================
-starting  ``2_floorplan.odb``   within 0.1 point of the specification's 54.0%
+starting  ``2_floorplan.odb``   within the specification's 54%, 53.5 to 54.5%
 final     ``6_final.odb``       reported, since the specification sets no limit
 ========  ====================  ===================================================
 
-The final figure fails only if the database is missing, has no L-shaped core, or holds no cells or no macros. The spoilt input ``logic_removed.tcl`` removes the logic from the floorplan database and keeps the macros and taps, and ``make own-checks-bad`` gives the check a final database that does not exist. Both figures must fail.
+The final figure fails only if the database is missing, has no L-shaped core, or holds no cells or no macros. Release 1.1 sized the outline from the area and held the starting figure to 54.0% within 0.1 point. From release 1.4 on the outline, pins and views are fixed, so the figure moves with the cell area, and the check holds the requirements' band. Two spoilt inputs fall outside it: ``flops_before_scan_swap.tcl`` puts the plain flops back in place of the scan flops (about 51.3%), and ``largest_scan_flops.tcl`` gives every scan flop drive 4 (about 57.2%). ``make own-checks-bad`` runs both with a missing final database, and ``make check-bad-utilization`` runs the floorplan check on both.
 
-Revision timing
----------------
+Revision
+--------
 
-The revision ECO of releases 1.2 and 1.3 puts spare cells on the read path of PARAMS bit 20 (doc/specification.rst, register access); release 1.3, which this check serves, uses four: an inverter and a NAND2 on the read-data bit and two inverters in series that buffer the select. The check finds the held read-data flop ``u_bridge.u_core_side.held_rdata[20]`` by its RTL name, the spare NAND2 that drives its D pin, the spare inverter on the NAND2's input A, and the two spare inverters behind its input B, and times the paths through the first inverter (the read-data bit) and through the first inverter of the select's buffer at SS, TT and FF in both modes, one OpenROAD session each, with signoff's extraction of that corner and each mode's constraints. In each session it also reads the worst slew at the pins of the six changed signal nets (the read-data bit, the select's QN net and the four new nets; the two tie nets carry no transition). It writes the worst setup and hold slack of each path and each net's worst slew into ``revision_timing.rpt`` and fails where a slack is negative, where a slew exceeds 300 ps (the 0.32 ns limit less the 20 ps that the change must keep), where a session ends without its result or a table has fewer rows than its modes and corners need, or where the cells are not found. The ECO's sign-off runs it after the other checks (``eco/revision.mk``). Its spoilt input is release 1.1's final database, whose D pin is driven by the read logic itself: the check must fail with the line of ``tests/cases/revision_timing/expected_failures.txt`` (``make own-checks-revision-bad``; on release 1.3's build, run confined-eco, every one of the six sessions failed with that line, and ``make own-checks-revision-bad`` ended ``every own check failed its spoilt input as expected``).
+PARAMS bits 23:20 read the revision, 2 in release 1.4 (doc/specification.rst, register access). The locked bench masks
+those bits, so the check applies ``tests/cases/revision/revised_bench.patch`` to a copy of the bench under
+``build/own_checks/revision`` and runs its ``registers`` test on the final netlist (``6_final.v``) with the behavioural
+SRAM models. The patched bench prints what PARAMS read and fails unless bits 23:20 are 2. The netlist takes about 8.5
+minutes to build. The spoilt input is release 1.3's RTL (commit ``9823926`` with its revision patch, which reads 1),
+taken from the repository's history by ``tests/cases/revision/release_1_3_rtl.sh``, and the check must fail it with
+``PARAMS reads revision 1``.
 
 Clock-pin slew
 --------------

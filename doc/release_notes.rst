@@ -1,6 +1,21 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of ``csi_capture`` lowers the block's power on the workload (``test=workload``, all four ports at line rate) and is a new mask set. Its function, register map, cycle behaviour, modes, constraints, outline, pins, LEF and PHY view are release 1.1's, so it drops into the chip's floorplan as release 1.1 did. PARAMS bits 23:20 read 2. The power table, the measures and the build are in runs/power-recovery.rst.
+
+What changed against release 1.3:
+
+* Synthesis widens the enable of every register whose synchronous reset comes before its enable to enable or reset, and then gates it: 900 more registers behind clock gates (the register file's counters and configuration, the scheduler's line counts, the decoders' CRC registers). A gated group therefore has no reset or an enable that covers it.
+* The bank pairs' read queues are gated from 8 registers, one gate for each 9-register entry (576 registers). Other groups below 16 registers keep their enable multiplexers, because gating them would take the starting utilization below 53.5%.
+* The ``clk_core`` tree's leaf gates of more than 15 registers are ``ICGx5`` in place of ``ICGx8DC``, and a tap drives up to 12 leaves and 60 fF in place of 8 and 40 fF.
+* After the timing ECO, leakage recovery moves cells to a higher threshold voltage where every path through them keeps 25 ps of setup in every scene and its hold margin, clock-network cells and gates left out (``flow/scripts/leakage_recovery.tcl``).
+* PARAMS bits 23:20 read 2, set in ``rtl/reg_file.sv``. The own check ``revision`` runs the bench with that revision patched into a copy on the final netlist.
+* The floorplan check and the utilization own check hold the requirements' 53.5 to 54.5%, since the outline is fixed.
+* ``signoff/csi_capture.toml`` has a goal of at most 47.0 mW on ``power_mw``. Release 1.3's ECO stage and configuration are no longer on main.
+
 Release 1.3
 -----------
 

@@ -156,7 +156,7 @@ Register access
 
 ``reg_file`` holds the registers of the interface document. The interrupt level passes through a ``sync_bit`` into ``hclk``, and an ``hclk`` flop reset by ``hresetn`` drives ``irq``.
 
-The read data is decoded from a registered select, one flop a global register (``u_regs.global_select``), and the bridge's 32 held read-data flops (``u_bridge.u_core_side.held_rdata``) share one clock gate, so the D pin of each is its read-data bit. PARAMS bits 23:20 hold the revision, 0 in releases 1.0 and 1.1 and 1 in releases 1.2 and 1.3. Release 1.1 had no revision field, found at its review, and release 1.2 adds it as a metal-only change: ``rtl/`` stays as release 1.1 has it, the RTL change is the patch ``eco/revision_rtl.patch`` (a ``REVISION`` constant of 1 in bits 23:20 of ``PARAMS_VALUE``), and in the layout bit 20 becomes ``NAND2(INV(access_rdata[20]), select_n)`` of two spare cells, where ``select_n`` is the QN output of PARAMS' select flop. That is the OR of the read-data bit and the select, which sets bit 20 only when PARAMS is read. Release 1.3 makes the same change on release 1.1's layout with the select buffered by two spare inverters in series, so that the NAND2 reads ``INV(INV(select_n))`` and the flop's QN keeps a short load, and with only the changed nets routed (runs/confined-eco.rst).
+The read data is decoded from a registered select, one flop a global register (``u_regs.global_select``), and the bridge's 32 held read-data flops (``u_bridge.u_core_side.held_rdata``) share one clock gate, so the D pin of each is its read-data bit. PARAMS bits 23:20 hold the revision, 0 in releases 1.0 and 1.1, 1 in releases 1.2 and 1.3 (a metal change) and 2 in release 1.4 (a new mask set), where ``REVISION`` in ``rtl/reg_file.sv`` sets it. Release 1.1 had no revision field, found at its review, and release 1.2 adds it as a metal-only change: ``rtl/`` stays as release 1.1 has it, the RTL change is the patch ``eco/revision_rtl.patch`` (a ``REVISION`` constant of 1 in bits 23:20 of ``PARAMS_VALUE``), and in the layout bit 20 becomes ``NAND2(INV(access_rdata[20]), select_n)`` of two spare cells, where ``select_n`` is the QN output of PARAMS' select flop. That is the OR of the read-data bit and the select, which sets bit 20 only when PARAMS is read. Release 1.3 makes the same change on release 1.1's layout with the select buffered by two spare inverters in series, so that the NAND2 reads ``INV(INV(select_n))`` and the flop's QN keeps a short load, and with only the changed nets routed (runs/confined-eco.rst).
 
 Clocks and resets
 -----------------
@@ -195,7 +195,7 @@ resets                      pins             each domain      ``reset_sync``
 Modes and test
 --------------
 
-``func`` runs the clocks above with ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1, so clock gates are transparent and the synchronized resets are inactive. Synthesis gates the clock of every group of at least 16 registers with a common enable (Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R``, its SE pin on ``test_mode``), which gives 130 gates, and the SRAM wrappers gate the macro clocks. Smaller groups keep an enable multiplexer, because each small gate adds a shallow branch that the clock tree must balance against the deep ones. The flow swaps every flop for an SDFH scan flop after synthesis and stitches 16 chains by location: chains 0 to 10 in ``clk_core``, 11 to 14 in ``rx_byteclk0`` to ``rx_byteclk3``, and 15 in ``hclk``. No chain crosses a domain, and none ends on the first stage of a synchronizer. The two static test signals get planned buffer trees of ``BUFx4f`` cells, each driving at most 24 loads that lie together in a band of rows (flow/scripts/fanout_tree.tcl): ``scan_en``'s at placement, and ``test_mode``'s at the clock-tree stage, after the tree builder has split the clock gates into clones beside their registers (1,234 gates in the derivative outline's build), since a tree built before that would gain the clones' loads.
+``func`` runs the clocks above with ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1, so clock gates are transparent and the synchronized resets are inactive. Synthesis gates the clock of every group of at least 16 registers with a common enable (Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R``, its SE pin on ``test_mode``), and the SRAM wrappers gate the macro clocks. A register whose synchronous reset comes before its enable has its enable widened to cover the reset first (enable or reset, ``dfflegalize`` to the enable-first form), so that its group can be gated and the reset still reaches it through the gate, also while its enable is low. The bank pairs' read queues, whose entries load 9 registers at a time, are gated from 8 registers (``CLOCK_GATE_SMALL_GROUPS``). Other groups below 16 keep an enable multiplexer, since gating them lowers the starting utilization below 53.5%. In release 1.4 synthesis gives 262 gates and lists each with its enable and registers in ``synth_clock_gates.txt`` of the synthesis reports. A gated group therefore has either no reset or an enable that covers its reset. Idle units stop through the enables of their leaf gates, and no gate is placed above a branch of the tree. The flow swaps every flop for an SDFH scan flop after synthesis and stitches 16 chains by location: chains 0 to 10 in ``clk_core``, 11 to 14 in ``rx_byteclk0`` to ``rx_byteclk3``, and 15 in ``hclk``. No chain crosses a domain, and none ends on the first stage of a synchronizer. The two static test signals get planned buffer trees of ``BUFx4f`` cells, each driving at most 24 loads that lie together in a band of rows (flow/scripts/fanout_tree.tcl): ``scan_en``'s at placement, and ``test_mode``'s at the clock-tree stage, after the tree builder has split the clock gates into clones beside their registers (1,234 gates in the derivative outline's build), since a tree built before that would gain the clones' loads.
 
 Timing levels
 -------------
@@ -216,7 +216,9 @@ RTL freeze and outline
 
 The RTL under ``rtl/`` is frozen as of commit ``ccb9663``, whose last change was the clear handshake of the port buffer after the buffer-clear proof found a stale acknowledge. From freeze on, an RTL change needs a reason from a report, a review or a failing test, and the change names it.
 
-Releases 1.2 and 1.3 change the function after release 1.1 was signed off, and do it as an ECO: ``rtl/``, ``tb/``, the flow and ``signoff/csi_capture.toml`` stay as at ``fe83bed``, so that ``make`` still builds release 1.1's final database, and the RTL and testbench changes are patches in ``eco/`` that ``make`` applies to copies under ``build/rev1/src``. Editing ``rtl/`` in place would change even the base synthesis, whose netlist carries each flop's source line.
+Release 1.4 changes the RTL again for power, and its freeze is declared on the commit that ends those changes, ``1876367``. Only enables, gating and isolation may change, and the register map, every port's cycle behaviour, ``CONTEXTS`` and the sizes stay release 1.3's. The RTL change is the revision field (PARAMS reads 2); the gating changes are synthesis settings (``flow/scripts/synth.tcl``, ``flow/config.mk``), each named by its row of the power table in runs/power-recovery.rst.
+
+Releases 1.2 and 1.3 changed the function after release 1.1 was signed off, and did it as an ECO: ``rtl/``, ``tb/``, the flow and ``signoff/csi_capture.toml`` stay as at ``fe83bed``, so that ``make`` still builds release 1.1's final database, and the RTL and testbench changes were patches that ``make`` applied to copies under the build folder. Their ECO stage and sign-off configuration are no longer on main, and release 1.3 is rebuilt from its own commit, ``9823926``.
 
 The frozen RTL synthesizes to 76,784 cells with the macros. The outline is sized so that the frozen netlist fills 54% of the L-shaped core at the start of placement, the requirements' starting utilization.
 
@@ -261,4 +263,4 @@ L-shaped core           44,961 um2, 1.08 um inside the die edge
 starting utilization    53.99%, measured on the floorplan database
 ======================  ========================================
 
-The floorplan check holds the measured figure to 54.0% within 0.1 point and fails release 1.0's outline (54.9%, ``make check-bad``). The bounding box lies in the locked band of 61,200 to 61,500 um2. Release 1.0's outline was 254.016 x 237.6 um with a 127.008 x 118.8 um notch, a 44,208 um2 core and 54.9%.
+Release 1.1's floorplan check held the measured figure to 54.0% within 0.1 point. From release 1.4 on the outline is fixed, no longer sized from the area, so the floorplan check and the utilization own check hold the requirements' band of 53.5 to 54.5%, and their spoilt inputs fall below and above it. The bounding box lies in the locked band of 61,200 to 61,500 um2. Release 1.0's outline was 254.016 x 237.6 um with a 127.008 x 118.8 um notch, a 44,208 um2 core and 54.9%.

@@ -95,10 +95,10 @@ Runs
      - Three times from random traffic and random ``out_ready``: all six resets together, each for exactly 4 cycles of its own clock, an AHB read in the first cycle after ``hresetn`` and a burst on each port in the first cycle after its reset, then reconfiguration and exact traffic with every counter checked.
      - resets together
 
-The revision bench
+The revision check
 ------------------
 
-Releases 1.2 and 1.3 add the revision field to PARAMS as a metal-only change, with the same patches, and its testbench change is a patch, ``eco/revision_tb.patch``, that ``make`` applies to a copy of ``tb/`` together with the RTL patch (``make revision-sources``, into ``build/rev1/src``). The copy's package gives ``REVISION`` = 1, the start of every run stops unless PARAMS bits 31:20 read exactly that, and the ``registers`` run reads PARAMS twice, after reset and after a write, with every bit compared where release 1.1's bench compared bits 19:0. The reference model has no PARAMS, so it needs no patch. The ECO's configuration (``signoff/csi_capture_rev1.toml``) names the copy's design file, so its ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``equiv`` and ``rtl`` judge the changed layout against the changed RTL and bench. CI runs that bench (``make revision-bench``). ``make revision-bench-bad`` runs the revised bench on release 1.1's RTL and fails unless the bench fails on PARAMS: on 2026-12-28 every one of the ten runs stopped with ``PARAMS reads 00042008`` (277 s on three jobs, run as ``eco-bench-bad``, the recipe's name before ``eco/revision.mk`` took its present names).
+PARAMS bits 23:20 read 2 in release 1.4 (1 in releases 1.2 and 1.3). The bench in ``tb/`` is locked and compares PARAMS with bits 23:20 masked, so the own check ``revision`` (``scripts/check_revision.py``) applies ``tests/cases/revision/revised_bench.patch`` to a copy of the bench under the build folder. The copy's package gives ``REVISION`` = 2, the start of every run stops unless PARAMS bits 31:20 read exactly that, and the ``registers`` run reads PARAMS after reset and after a write with every bit compared. ``make signoff`` runs it on the final netlist, and CI on the RTL. Its spoilt input is release 1.3's RTL, which reads 1, taken from the repository's history (``tests/cases/revision/release_1_3_rtl.sh``). Release 1.3's ECO stage, its patches and its configuration are no longer on main; release 1.3 is rebuilt from commit ``9823926``.
 
 Workload figure
 ---------------

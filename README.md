@@ -4,7 +4,9 @@
 
 ![layout](runs/layout.png)
 
-**Release 1.3 is signed off.** It adds the revision field to PARAMS (bits 23:20 read 1) in metal only on release 1.1's layout, routing only the eight nets that the change needs, and it replaces release 1.2, which made the same change with a whole-die route. Release 1.3 is commit `9823926` (local tag `release-1.3`); its figures come from the build of run confined-eco (runs/confined-eco.rst), a clean checkout at `9823926`; later commits add records, views, documents, and scripts and make targets that read the changed wiring (`scripts/revision_windows.py`, `scripts/revision_neighbours.py`), none of which the build or sign-off runs. In that checkout `make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the base (`SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`, every database byte for byte release 1.1's, every own check passing), and after its ECO half was stopped for a slew 10.7 ps under the limit, a new ECO route and `make signoff-revision SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the ECO (`SIGNOFF PASS csi_capture-rev1: 30 passed; not applicable: antenna, levels, faults, record`, every own check passing, `revision_timing` among them). `signoff run signoff/csi_capture_rev1.toml --release` on that build ended `SIGNOFF PASS csi_capture-rev1: 31 passed; not applicable: antenna, levels, faults` (1 h 14 min 39 s, its `record` check passing 17 of 17 items).
+**Release 1.4 (power recovery) is built but not yet signed off.** A clean checkout of `194248a` ran `make signoff` as one command (runs/power-recovery.rst): the workload's power at TT is 45.80 mW against the 47.0 mW goal (release 1.3: 51.18 mW; clock network 10.42 to 7.28 mW, registers 6.43 to 4.27 mW), with the outline, pins and views of release 1.1. The whole sign-off run ended `SIGNOFF FAIL csi_capture: 29 passed; failed: record`, because the run was not made with `--record` and the figures moved more than 2% from release 1.1's rows (listed in signoff/pending). Two own checks failed: `port_hold` (7.2 ps at FF on `scan_in[4]` against the 10 ps margin) and `scan_shift` (its simulation lacks a model of `ICGx8DC_ASAP7_75t_SL`). `signoff run --release` was not run on it. The figures in this section come from that run; the sections below are release 1.3's.
+
+**Release 1.3 is signed off** and is the current hand-off. It adds the revision field to PARAMS (bits 23:20 read 1) in metal only on release 1.1's layout, routing only the eight nets that the change needs, and it replaces release 1.2, which made the same change with a whole-die route. Release 1.3 is commit `9823926` (local tag `release-1.3`); its figures come from the build of run confined-eco (runs/confined-eco.rst), a clean checkout at `9823926`; later commits add records, views, documents, and scripts and make targets that read the changed wiring (`scripts/revision_windows.py`, `scripts/revision_neighbours.py`), none of which the build or sign-off runs. In that checkout `make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the base (`SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`, every database byte for byte release 1.1's, every own check passing), and after its ECO half was stopped for a slew 10.7 ps under the limit, a new ECO route and `make signoff-revision SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the ECO (`SIGNOFF PASS csi_capture-rev1: 30 passed; not applicable: antenna, levels, faults, record`, every own check passing, `revision_timing` among them). `signoff run signoff/csi_capture_rev1.toml --release` on that build ended `SIGNOFF PASS csi_capture-rev1: 31 passed; not applicable: antenna, levels, faults` (1 h 14 min 39 s, its `record` check passing 17 of 17 items).
 
 Release 1.2 is commit `31c6323` (tag `release-1.2`), release 1.1 commit `fe83bed` (tag `release-1.1`) and release 1.0 commit `3537699` (tag `release-1.0`); how to rebuild each is below.
 
@@ -110,7 +112,7 @@ Open:
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's checks for what sign-off does not measure |
 | [doc/views.rst](doc/views.rst) | the hand-off views that `make views` builds |
 | [doc/integration.rst](doc/integration.rst) | notes for the chip team, spare cells and metal changes |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0 to 1.3 |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0 to 1.4 |
 | [doc/design_review.rst](doc/design_review.rst) | review cases and what covers each |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
@@ -127,15 +129,12 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts (`$FLOW_H
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | the flow stage by stage to GDS, each stage redone when its inputs' content changes |
 | `make check`, `make check-bad` | the floorplan and scan check on the placed design, and its bad case |
 | `make early` | signoff's constraint and tap checks on the placed database |
-| `make signoff` | the base's flow to GDS and release 1.3's ECO stage, then for each of the two configurations side by side a partial `signoff run` that extracts it, `make views`, the whole `signoff run` and every own check, each to build/signoff/NAME.log; fails where one fails; `SIGNOFF_ARGS=--record` (base) and `REV_SIGNOFF_ARGS=--record` (ECO) write runs/signoff.csv |
+| `make signoff` | the flow to GDS, a partial `signoff run` that extracts the final database, `make views`, the whole `signoff run` and every own check; fails where one fails; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make own-checks`, `make own-checks-bad` | the own checks alone, and each on its spoilt input |
+| `make check-bad-utilization` | the floorplan check on two spoilt floorplan databases, below and above the 53.5 to 54.5% band |
 | `make views` | the hand-off views from the final database of a sign-off run, into build/flow/views/csi_capture/, and the committed ones into views/csi_capture/ |
-| `make eco` | the timing ECO on the routed database by threshold-voltage swaps (flow/eco.mk), which `make final` takes |
-| `make revision` | release 1.3's metal-only change on a copy of the base's final database (eco/revision.mk): patched copies of `rtl/` and `tb/` under build/rev1/src, the netlist edit, the route of the changed nets alone in a scratch session and the splice (eco/revision_stage.py), then the final report and GDS in build/rev1/flow |
-| `make revision-synth` | synthesis of the patched copy, the ECO's `files.synth`, never laid out |
-| `make signoff-revision`, `make own-checks-revision`, `make own-checks-revision-bad` | the ECO's sign-off, own checks and spoilt inputs alone |
-| `make revision-bench`, `make revision-bench-bad` | the ECO configuration's bench on the patched copies, and the revised bench against release 1.1's RTL, which must fail |
-| `make revision-picture` | runs/layout.png from the ECO's final database |
-| `make revision-shapes`, `revision-wiring`, `revision-windows`, `revision-neighbours` | the changed nets' shapes added and taken off against the base; runs/revision-wiring.png drawn from them; the DRC windows of the draws in `REV_DRAWS` that hold them; the nets whose extracted capacitance they moved (scripts/revision_windows.py, scripts/revision_neighbours.py) |
+| `make eco` | the timing ECO on the routed database by threshold-voltage swaps, then leakage recovery (flow/eco.mk), which `make final` takes |
 | `make layout-picture`, `make clock-picture` | runs/layout.png from the final database, runs/clock-tree.png from the clock-tree database |
-| `bash .ci/run` | what CI runs on every landing: docs, function checks with coverage, the clear order check, the revision bench on the patched copies, the flow through placement, the floorplan check and its bad case, early sign-off |
+| `python3 scripts/power_table.py RUN OUT` | the power table of a sign-off run by group, unit, threshold voltage, clock gate, ungated register group and SRAM access |
+| `POWER_ODB=... POWER_ACTIVITY=... POWER_OUT=... openroad -no_init -exit scripts/power_estimate.tcl` | the project's power estimate at TT of a database at any stage, with a sign-off run's activity carried over by register name |
+| `bash .ci/run` | what CI runs on every landing: docs, function checks with coverage, the clear order check, the revision check on the RTL, the flow through placement, the floorplan check and its bad case, early sign-off |
