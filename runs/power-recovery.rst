@@ -201,6 +201,9 @@ The standard cells drop from 19.21 to 13.84 mW, 5.38 mW or 28%, against the esti
 with leakage recovery. The estimate overstated the logic, as expected above: sign-off's simulated logic fell
 slightly where the estimate had it rise by 0.6 mW.
 
+The leakage stage made 23,128 swaps (SLVT to LVT 2,304, LVT to RVT 20,824) in 631 s, and OpenSTA's standard-cell
+leakage at TT fell from 0.149 to 0.086 mW.
+
 Other figures of the run: setup +6.4 ps at SS (``u_output.u_queue.arrive_key[41]`` to ``place_ahead[31]``), hold
 +7.2 ps (FF, ``scan_in[4]`` to ``gen_port[1].u_unpacker.carry[7]/SI``), ``clk_core`` latency 274.0 ps and
 clock-pin slew 49.7 ps at TT (limit 60), drop 1.83% on VDD and 1.68% on VSS, DRC, LVS, routing, equivalence,
@@ -212,8 +215,11 @@ netlist), SLVT share (2.4%) and utilization passed. Two failed, so ``make signof
 signoff scan_shift port_hold``:
 
 * ``port_hold``: ``scan_in[4]`` to ``gen_port[1].u_unpacker.carry[7]/SI`` has 7.2 ps of hold at FF in both
-  modes, against the project's 10 ps margin (sign-off's own hold check passes it). The leakage stage and the ECO
-  keep hold above 5 ps, not 10 ps, on port paths; this path was not looked at yet.
+  modes, against the project's 10 ps margin (sign-off's own hold check passes it). The timing ECO's report
+  read 1.1 ps of port hold at FF before its port pass and 7.7 ps after it (release 1.1's build: 16.5 ps), so the
+  route left the path short of the margin that the clock-tree and global-route stages repair to, and the ECO's
+  port pass stopped under it. The leakage stage kept it (its floor is the ECO's 5 ps). A fix in the ECO's port
+  pass needs a new build.
 * ``scan_shift``: the check's simulation stopped in elaboration, ``Unknown module type: ICGx8DC_ASAP7_75t_SL``
   (the twelve SRAM clock gates, now the only ``ICGx8DC`` cells); the check's model list was not read yet. A check
   that cannot run fails, so the chains are not shown to shift on this build.

@@ -136,7 +136,7 @@ def main():
     defined |= set(design["macros"])
     extra = []
     unmodelled = set()
-    for master, connections in re.findall(r"^\s*(\w+) \\?\S+ \((.*?)\);", netlist.read_text(), re.M | re.S):
+    for master, connections in re.findall(r"^\s*(\w+) \\?\S+\s+\((.*?)\);", netlist.read_text(), re.M | re.S):
         if master in defined or master in ("module", "input", "output", "wire", "assign"):
             continue
         if master.startswith("ICG"):
