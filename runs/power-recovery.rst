@@ -197,6 +197,29 @@ SRAMs, fixed share in      31.97 mW    31.96 mW    -0.01 mW
 leakage, macros in         1.73 mW     1.64 mW     -0.09 mW
 ========================== =========== =========== ==========
 
+By unit (``scripts/power_table.py`` on both sign-off runs; the SRAMs are in their units, gates with their
+registers' unit, the tree above the gates under the clock network):
+
+=================== =========== =========== ==========
+Unit                Release 1.3 Release 1.4 Change
+=================== =========== =========== ==========
+clock network       8.707 mW    5.871 mW    -2.836 mW
+port buffers        7.071 mW    7.006 mW    -0.065 mW
+bank crossbar       4.337 mW    3.535 mW    -0.802 mW
+logic, no unit      2.372 mW    2.295 mW    -0.077 mW
+output merger       1.391 mW    1.053 mW    -0.338 mW
+write scheduler     1.215 mW    0.982 mW    -0.233 mW
+register file       1.164 mW    0.208 mW    -0.956 mW
+port unpackers      1.018 mW    0.969 mW    -0.049 mW
+lane mergers        0.371 mW    0.362 mW    -0.009 mW
+header decoders     0.201 mW    0.187 mW    -0.014 mW
+lane capture        0.095 mW    0.092 mW    -0.003 mW
+=================== =========== =========== ==========
+
+Registers on a free-running clock fell from 5.27 to 3.18 mW (3,301 of them left, from 4,709), the clock tree
+from 8.65 to 5.81 mW and the gates and clones from 1.77 to 1.48 mW. By threshold voltage the standard cells now
+hold 7,130 SLVT, 64,695 LVT and 142,442 RVT instances (fill and taps included), and their leakage is 0.093 mW.
+
 The standard cells drop from 19.21 to 13.84 mW, 5.38 mW or 28%, against the estimate's 4.35 mW at global route
 with leakage recovery. The estimate overstated the logic, as expected above: sign-off's simulated logic fell
 slightly where the estimate had it rise by 0.6 mW.
@@ -218,7 +241,8 @@ signoff scan_shift port_hold``:
   modes, against the project's 10 ps margin (sign-off's own hold check passes it). The timing ECO's report
   read 1.1 ps of port hold at FF before its port pass and 7.7 ps after it (release 1.1's build: 16.5 ps), so the
   route left the path short of the margin that the clock-tree and global-route stages repair to, and the ECO's
-  port pass stopped under it. The leakage stage kept it (its floor is the ECO's 5 ps). A fix in the ECO's port
+  port pass, which only swaps threshold voltages along the path, stopped at 7.7 ps under its target of 15 ps
+  (``ECO_HOLD_MARGIN`` plus ``PORT_HOLD_MARGIN``). The leakage stage kept it (its floor is the ECO's 5 ps). A fix in the ECO's port
   pass needs a new build.
 * ``scan_shift``: the check's simulation stopped in elaboration, ``Unknown module type: ICGx8DC_ASAP7_75t_SL``
   (the twelve SRAM clock gates, now the only ``ICGx8DC`` cells); the check's model list was not read yet. A check
