@@ -204,3 +204,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - not reported (the scratch session's global route of 6 nets had no overflow)
      - scratch router 0 markers in attempt 2; router's check 0 markers on changed nets after 3 rounds; 8 nets rerouted, V4 to M9 unchanged; 0 V1 pairs under 23 nm; DRC clean on the whole run's 125 windows and 3 more draws; LVS clean
      - 0 cells added, removed, moved or resized; 87,131 cells, as release 1.1
+   * - power-recovery.rst, release 1.4, power recovery (``make signoff`` of a clean checkout at ``194248a``)
+     - release 1.3's RTL with PARAMS revision 2; reset-first enables widened and gated, the pairs' read queues gated from 8 registers
+     - flow to GDS with ``ICGx5`` leaf gates, taps of 12 leaves and leakage recovery; SIGNOFF FAIL csi_capture: 29 passed, failed: record (run without ``--record``); power 45.80 mW at TT on the workload (goal 47.0); own checks ``port_hold`` and ``scan_shift`` failed, ``scan_shift`` passed again with its netlist reader fixed
+     - +6.4 ps (signoff's extraction, SS; every corner met)
+     - 0
+     - met in both modes, +7.2 ps at FF; from input ports +7.2 ps at FF against the project's 10 ps
+     - 0 on every layer at global route
+     - 0 router markers at the end of detailed route; DRC clean on the run's windows; LVS clean
+     - 11,889 + 12,172 um2 at the start (53.52%), 12,892 um2 of cells at the end (56.29% with taps)
