@@ -250,3 +250,13 @@ signoff scan_shift port_hold``:
 
 Not run yet on this build: ``signoff run --release``, a run with ``--record``, ``make own-checks-bad``, the
 pictures and the views' comparison with release 1.1's LEF and PHY view beyond the ``rebuilt`` check.
+
+Pictures
+--------
+
+``runs/layout-1.4.png`` (the final database, ``flow/scripts/picture.tcl``) and ``runs/clock-tree-1.4.png`` (the
+clock-tree database, ``flow/scripts/clock_picture.tcl``) are drawn from this build, with ``PICTURE_ODB`` set to
+the build's databases, since the README's pictures stay release 1.3's until release 1.4 is signed off. The taps
+(orange) now reach up to 12 leaves each.
+
+.. image:: clock-tree-1.4.png
