@@ -248,8 +248,13 @@ signoff scan_shift port_hold``:
   (the twelve SRAM clock gates, now the only ``ICGx8DC`` cells); the check's model list was not read yet. A check
   that cannot run fails, so the chains are not shown to shift on this build.
 
-Not run yet on this build: ``signoff run --release``, a run with ``--record``, ``make own-checks-bad``, the
-pictures and the views' comparison with release 1.1's LEF and PHY view beyond the ``rebuilt`` check.
+``make views`` in the checkout rebuilt the hand-off views from this build: the LEF, both SDC files and the
+crossings file are byte for byte release 1.1's, so the block's abstract and pins are unchanged, and the two timing
+views and the SHA-256 record (GDS, netlist, SPEF) are new. They are committed in ``views/csi_capture/``.
+``views/phy/`` is not built by the flow and is unchanged.
+
+Not run yet on this build: ``signoff run --release`` and ``make own-checks-bad`` as a whole (the spoilt input of
+``scan_shift`` was run after its reader was fixed, and failed as it must: chain 12, 96 of 96 bits wrong).
 
 Pictures
 --------
