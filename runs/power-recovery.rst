@@ -253,6 +253,10 @@ crossings file are byte for byte release 1.1's, so the block's abstract and pins
 views and the SHA-256 record (GDS, netlist, SPEF) are new. They are committed in ``views/csi_capture/``.
 ``views/phy/`` is not built by the flow and is unchanged.
 
+``signoff run signoff/csi_capture.toml --record --out build/signoff/record14 -j 8`` on the same build (02:00 to
+02:40) ended ``SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record`` and
+wrote release 1.4's rows of runs/signoff.csv (power 45.80 mW, cell area 12,892 um2, setup +6.4 ps, hold +7.2 ps).
+
 Not run yet on this build: ``signoff run --release`` and ``make own-checks-bad`` as a whole (the spoilt input of
 ``scan_shift`` was run after its reader was fixed, and failed as it must: chain 12, 96 of 96 bits wrong).
 

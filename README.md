@@ -4,7 +4,7 @@
 
 ![layout](runs/layout.png)
 
-**Release 1.4 (power recovery) is built but not yet signed off.** A clean checkout of `194248a` ran `make signoff` as one command (runs/power-recovery.rst): the workload's power at TT is 45.80 mW against the 47.0 mW goal (release 1.3: 51.18 mW; clock network 10.42 to 7.28 mW, registers 6.43 to 4.27 mW), with the outline, pins and views of release 1.1. The whole sign-off run ended `SIGNOFF FAIL csi_capture: 29 passed; failed: record`, because the run was not made with `--record` and the figures moved more than 2% from release 1.1's rows (listed in signoff/pending). Two own checks failed: `port_hold` (7.2 ps at FF on `scan_in[4]` against the 10 ps margin) and `scan_shift` (its simulation lacks a model of `ICGx8DC_ASAP7_75t_SL`). `signoff run --release` was not run on it. The figures in this section come from that run; the sections below are release 1.3's.
+**Release 1.4 (power recovery) is built but not yet signed off.** A clean checkout of `194248a` ran `make signoff` as one command (runs/power-recovery.rst): the workload's power at TT is 45.80 mW against the 47.0 mW goal (release 1.3: 51.18 mW; clock network 10.42 to 7.28 mW, registers 6.43 to 4.27 mW), with the outline, pins and views of release 1.1. The whole sign-off run ended `SIGNOFF FAIL csi_capture: 29 passed; failed: record`, because it was not made with `--record` and the figures moved more than 2% from release 1.1's rows; `signoff run --record` on the same build then ended `SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record` and wrote runs/signoff.csv, and signoff/pending is empty again. Two own checks failed: `port_hold` (7.2 ps at FF on `scan_in[4]` against the 10 ps margin) and `scan_shift` (its simulation lacks a model of `ICGx8DC_ASAP7_75t_SL`). `signoff run --release` was not run on it. The figures in this section come from that run; the sections below are release 1.3's.
 
 **Release 1.3 is signed off** and is the current hand-off. It adds the revision field to PARAMS (bits 23:20 read 1) in metal only on release 1.1's layout, routing only the eight nets that the change needs, and it replaces release 1.2, which made the same change with a whole-die route. Release 1.3 is commit `9823926` (local tag `release-1.3`); its figures come from the build of run confined-eco (runs/confined-eco.rst), a clean checkout at `9823926`; later commits add records, views, documents, and scripts and make targets that read the changed wiring (`scripts/revision_windows.py`, `scripts/revision_neighbours.py`), none of which the build or sign-off runs. In that checkout `make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the base (`SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`, every database byte for byte release 1.1's, every own check passing), and after its ECO half was stopped for a slew 10.7 ps under the limit, a new ECO route and `make signoff-revision SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the ECO (`SIGNOFF PASS csi_capture-rev1: 30 passed; not applicable: antenna, levels, faults, record`, every own check passing, `revision_timing` among them). `signoff run signoff/csi_capture_rev1.toml --release` on that build ended `SIGNOFF PASS csi_capture-rev1: 31 passed; not applicable: antenna, levels, faults` (1 h 14 min 39 s, its `record` check passing 17 of 17 items).
 
@@ -91,7 +91,7 @@ The RTL is frozen as of commit `ccb9663`; after freeze an RTL change needs a rea
 Closed: the specification and interface, the design review table (R, S, D and E cases), the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs and the clear order check, coverage in CI (`make function`), constraints for both modes and the flow's own constraints with the test controls free (doc/timing.rst), the PHY's black-box view sized from the notch and its pin check, the flow from synthesis to GDS with scan, the timing ECO by threshold-voltage swaps, the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (doc/own_checks.rst; the spoilt inputs were run again on release 1.1's build and every one failed its check as expected), the lane-skew report and the netlist workload, the hand-off views (`make views`, doc/views.rst), the integration notes (doc/integration.rst), the derivative outline at 54% with its shared utilization measure, the 10 ps hold margin at the ports, the planned `test_mode` tree, the metal-only revision change confined to its nets (release 1.3) with its own configuration, frozen check of V4 to M9, revised bench, revision timing check with the changed nets' slew, and its spoilt inputs (`make own-checks-revision-bad` on release 1.3's build: every spoilt input failed its check as expected), and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (35 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Releases 1.3 (`9823926`), 1.2 (`31c6323`), 1.1 (`fe83bed`) and 1.0 (`3537699`) are signed off; release 1.3 replaces release 1.2. No limit in the locked limits file was found to misstate the requirements.
 
 Open:
-- Release 1.4 (runs/power-recovery.rst): the power goal is met (45.80 mW against 47.0 mW), but the build is not signed off. `record` failed because the run was not made with `--record` (signoff/pending); a `signoff run --record` on the same build is the fix. The own check `port_hold` fails with 7.2 ps at FF on `scan_in[4]` to `gen_port[1].u_unpacker.carry[7]/SI` against the 10 ps margin: the timing ECO's port pass left it at 7.7 ps, which needs a change in that pass and a new build. `scan_shift` failed in `make signoff` because its netlist reader missed masters that only escaped instance names use (the SRAM gates' `ICGx8DC`); with the reader fixed (this commit) the check passed on the same build. `signoff run --release`, `make own-checks-bad`, the pictures, the views' hand-off, doc/integration.rst and doc/timing.rst for release 1.4 are not done. The starting utilization is 53.52%, 0.02 point inside the band.
+- Release 1.4 (runs/power-recovery.rst): the power goal is met (45.80 mW against 47.0 mW), but the build is not signed off. `record` failed in `make signoff` because the run was not made with `--record`; `signoff run --record` on the same build passed and wrote runs/signoff.csv, but `make signoff` has not yet passed as one command. The own check `port_hold` fails with 7.2 ps at FF on `scan_in[4]` to `gen_port[1].u_unpacker.carry[7]/SI` against the 10 ps margin: the timing ECO's port pass left it at 7.7 ps, which needs a change in that pass and a new build. `scan_shift` failed in `make signoff` because its netlist reader missed masters that only escaped instance names use (the SRAM gates' `ICGx8DC`); with the reader fixed (this commit) the check passed on the same build. `signoff run --release`, `make own-checks-bad`, the pictures, the views' hand-off, doc/integration.rst and doc/timing.rst for release 1.4 are not done. The starting utilization is 53.52%, 0.02 point inside the band.
 - `make lint` fails at Verilator's MODMISSING on the ICG and SRAM macro cells, which the lint command does not read; this was so before release 1.4 and was not looked into.
 - The spare cells are 48 in six clusters, 0.05% of the cell area, with one flop each, all on `clk_core`; none is in a byte-clock or `hclk` domain. Release 1.3 uses an inverter and a NAND2 of cluster corner_right and both inverters of cluster upper_right, and 44 are left (doc/integration.rst, spare cells). `spare_corner_right_1`, the other NAND2 of corner_right, had no clean output access with its neighbours held (a short on M2 at its Y pin). A later metal change needing a register outside `clk_core`, more than one flop in one place, an inverter in upper_right, or more than about seven gates in one cluster cannot be built from them.
 - DRC is judged by signoff on 125 of the die's 624 windows of each build. On release 1.3's layout the whole run's draw and three more draws (`--seed 1` to `3`) passed; together they hold 531 of the 539 shapes that the change adds or takes off, and eight shapes (one of `access_rdata[20]` near (231.1, 235.1) um, seven of `revision_select_n` near (122.5, 219.0) um) lie in no drawn window. The router's checker found no marker on a changed net over the whole box of the new wiring, and the V1 corner rule (V1.S.2) is counted on the whole die (0 pairs); the other rules are not known outside the drawn windows.
