@@ -182,6 +182,10 @@ export HOLD_SLACK_MARGIN = 15
 # the clock-tree and global-route stages, so that sign-off finds at least 10 ps on them at every corner
 # (doc/timing.rst, hold at the ports; flow/scripts/port_hold_margin.tcl).
 export PORT_HOLD_MARGIN = 10
+# The scan inputs' first flops were the worst port hold paths of every build (scan_in[7] at 2.0 and 8.0 ps,
+# scan_in[4] at 7.2 ps at FF), since the stitch leaves them a buffer at the pin and a short wire, so their
+# repair aims this much further.
+export SCAN_IN_HOLD_MARGIN = 15
 # scan chains in clock order after the trees are built, in bands of this many ps of slow-corner arrival
 export SCAN_REORDER_BAND = 10
 

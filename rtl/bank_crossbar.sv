@@ -88,6 +88,45 @@ module bank_crossbar
     end
   end
 
+  // read order, head at entry 0
+  // A pair's head read is granted only when the pair heads this queue, so reads are granted in the
+  // order they were issued. A read held at its bank by writes is never overtaken, and the pairs'
+  // returns never meet in the merge below.
+  localparam int ORDER_DEPTH = OUTPUT_DEPTH;
+
+  logic [ORDER_DEPTH-1:0][PAIRS-1:0] read_order;
+  logic [ORDER_DEPTH-1:0][PAIRS-1:0] order_shifted;
+  logic [ORDER_DEPTH-1:0]            order_taken;
+  logic                              read_granted;
+  logic [PAIRS-1:0]                  read_turn;
+
+  always_comb begin
+    for (int entry = 0; entry < ORDER_DEPTH; entry++) begin
+      if (read_granted) begin
+        order_shifted[entry] = entry == ORDER_DEPTH - 1 ? '0 : read_order[entry + 1];
+      end else begin
+        order_shifted[entry] = read_order[entry];
+      end
+      order_taken[entry] = |order_shifted[entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_order <= '0;
+    end else if (read_granted || |corner_read_valid) begin
+      for (int entry = 0; entry < ORDER_DEPTH; entry++) begin
+        if (!order_taken[entry] && (entry == 0 || order_taken[entry == 0 ? 0 : entry - 1])) begin
+          read_order[entry] <= corner_read_valid;
+        end else begin
+          read_order[entry] <= order_shifted[entry];
+        end
+      end
+    end
+  end
+
+  assign read_turn = read_order[0];
+
   // bank pairs and banks
   logic [PAIRS-1:0][PORTS-1:0]  pair_write_done;
   logic [PAIRS-1:0][1:0]        pair_read_grant;
@@ -112,6 +151,7 @@ module bank_crossbar
       .read_valid   (corner_read_valid[pair]),
       .read_bank    (corner_read_bank),
       .read_row     (corner_read_row),
+      .read_turn    (read_turn[pair]),
       .read_grant   (pair_read_grant[pair]),
       .return_valid (pair_return_valid[pair]),
       .return_data  (pair_return_data[pair]),
@@ -156,6 +196,8 @@ module bank_crossbar
   // read return
   logic [127:0] merged_return;
 
+  assign read_granted = |pair_read_grant;
+
   always_comb begin
     merged_return = '0;
     for (int pair = 0; pair < PAIRS; pair++) begin
@@ -178,7 +220,8 @@ module bank_crossbar
   end
 
   // The return merge ORs the pairs, so it needs at most one read grant per cycle.
-  // The reader keeps to one bank by finishing a tile before it starts the next.
   assert property (@(posedge clk) disable iff (rst) $countones(pair_read_grant) <= 1);
+  assert property (@(posedge clk) disable iff (rst) read_granted -> |read_turn);
+  assert property (@(posedge clk) disable iff (rst) !(|corner_read_valid && order_taken[ORDER_DEPTH-1]));
 
 endmodule

@@ -14,6 +14,7 @@ module bank_pair
   input  logic                     read_valid,
   input  logic                     read_bank,
   input  logic [7:0]               read_row,
+  input  logic                     read_turn,
   output logic [1:0]               read_grant,
   output logic                     return_valid,
   output logic [127:0]             return_data,
@@ -126,7 +127,7 @@ module bank_pair
     logic             read_request;
 
     assign write_request = hold_valid & (bank == 1 ? hold_bank : ~hold_bank);
-    assign read_request = queue_valid[0] && queue[0].bank == 1'(bank);
+    assign read_request = read_turn && queue_valid[0] && queue[0].bank == 1'(bank);
 
     bank_arbiter u_arbiter (
       .clk           (clk),

@@ -5,6 +5,7 @@ package csi_pkg;
   localparam int TILES = 32;
   localparam int TILE_WORDS = 64;
   localparam int OUTPUT_DEPTH = 16;
+  localparam int OUTPUT_SLOTS = OUTPUT_DEPTH - 1;
 
   // buffer entry kinds, side[1:0]
   localparam logic [1:0] ENTRY_PAYLOAD = 2'd0;

@@ -103,8 +103,10 @@ module lane_merger (
     end
   end
 
+  // A bad tail is found with every valid already low, so it drops nothing. A one-byte burst ends
+  // in the fourth idle cycle, and a drop set there would take the next burst.
   always_ff @(posedge clk) begin
-    if (rst || error) begin
+    if (rst || (error && |lane_valid)) begin
       dropping <= 1'b1;
     end else if (lane_valid == 4'b0000) begin
       dropping <= 1'b0;

@@ -4,12 +4,20 @@ module output_fifo
   input  logic         clk,
   input  logic         rst,
 
-  input  logic         beat_valid,
-  input  logic [127:0] beat_data,
-  input  logic [4:0]   beat_tag,
-  input  logic         beat_desc,
-  input  logic         beat_last,
-  output logic         beat_taken,
+  input  logic         reserve_valid,
+  input  logic         reserve_desc,
+  input  logic [127:0] reserve_data,
+  input  logic [4:0]   reserve_tag,
+  input  logic         reserve_last,
+  input  logic [3:0]   reserve_bytes,
+  input  logic [4:0]   reserve_tile,
+  output logic         slot_freed,
+
+  input  logic         return_valid,
+  input  logic [127:0] return_data,
+
+  output logic         release_valid,
+  output logic [4:0]   release_tile,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -19,61 +27,139 @@ module output_fifo
   output logic         out_last
 );
 
-  // the output register is the last of the OUTPUT_DEPTH slots
-  localparam int STORE_DEPTH = OUTPUT_DEPTH - 1;
-
+  // The store holds OUTPUT_SLOTS slots ahead of the output register. A slot is reserved in order by a
+  // descriptor, which fills it at once, or by a read, whose data fills it when it returns.
   typedef struct packed {
-    logic [127:0] data;
-    logic [4:0]   tag;
-    logic         desc;
-    logic         last;
-  } beat_t;
+    logic [4:0] tag;
+    logic       desc;
+    logic       last;
+    logic [3:0] bytes;
+    logic [4:0] tile;
+  } slot_t;
 
-  beat_t [STORE_DEPTH-1:0] store;
-  logic [3:0]              write_pointer;
-  logic [3:0]              read_pointer;
-  logic [3:0]              stored;
-  logic                    stored_any;
-  logic                    fill;
+  logic [127:0]             data [OUTPUT_SLOTS];
+  slot_t [OUTPUT_SLOTS-1:0] slot;
+  logic [OUTPUT_SLOTS-1:0]  reserved;
+  logic [OUTPUT_SLOTS-1:0]  filled;
+  logic [3:0]               reserve_pointer;
+  logic [3:0]               return_pointer;
+  logic [3:0]               read_pointer;
 
-  // beats enter the store and never the output register directly, which keeps out_ready off the store enables
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      store[write_pointer] <= {beat_data, beat_tag, beat_desc, beat_last};
-    end
-  end
+  function automatic logic [3:0] next_slot(logic [3:0] index);
+    return index == 4'(OUTPUT_SLOTS - 1) ? '0 : index + 4'd1;
+  endfunction
+
+  // return target
+  // Reads return in the order they were reserved. A descriptor slot between two tiles' reads is
+  // already full, so the pointer steps over it.
+  logic       skip;
+  logic [3:0] return_slot;
+
+  assign skip = reserved[return_pointer] && slot[return_pointer].desc;
+  assign return_slot = skip ? next_slot(return_pointer) : return_pointer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-    end else if (beat_valid) begin
-      write_pointer <= write_pointer == 4'(STORE_DEPTH - 1) ? '0 : write_pointer + 4'd1;
+      return_pointer <= '0;
+    end else if (return_valid) begin
+      return_pointer <= next_slot(return_slot);
+    end else if (skip) begin
+      return_pointer <= return_slot;
     end
   end
 
-  // refill the output register
-  assign stored_any = stored != '0;
-  assign fill = stored_any && (!out_valid || out_ready);
+  // reservations
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserve_pointer <= '0;
+    end else if (reserve_valid) begin
+      reserve_pointer <= next_slot(reserve_pointer);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reserve_valid) begin
+      slot[reserve_pointer] <= {reserve_tag, reserve_desc, reserve_last, reserve_bytes, reserve_tile};
+    end
+  end
+
+  // slot data, from a descriptor or a read return
+  for (genvar index = 0; index < OUTPUT_SLOTS; index++) begin : gen_slot
+    logic descriptor_write;
+    logic return_write;
+
+    assign descriptor_write = reserve_valid && reserve_desc && reserve_pointer == 4'(index);
+    assign return_write = return_valid && return_slot == 4'(index);
+
+    always_ff @(posedge clk) begin
+      if (return_write) begin
+        data[index] <= return_data;
+      end else if (descriptor_write) begin
+        data[index] <= reserve_data;
+      end
+    end
+  end
+
+  // slot state
+  logic fill;
+
+  assign fill = reserved[read_pointer] && filled[read_pointer] && (!out_valid || out_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved <= '0;
+      filled <= '0;
+    end else begin
+      for (int index = 0; index < OUTPUT_SLOTS; index++) begin
+        if (fill && read_pointer == 4'(index)) begin
+          reserved[index] <= 1'b0;
+          filled[index] <= 1'b0;
+        end else if (reserve_valid && reserve_pointer == 4'(index)) begin
+          reserved[index] <= 1'b1;
+          filled[index] <= reserve_desc;
+        end else if (return_valid && return_slot == 4'(index)) begin
+          filled[index] <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer <= '0;
     end else if (fill) begin
-      read_pointer <= read_pointer == 4'(STORE_DEPTH - 1) ? '0 : read_pointer + 4'd1;
+      read_pointer <= next_slot(read_pointer);
+    end
+  end
+
+  // tile release on its last return
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= return_valid && slot[return_slot].last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stored <= '0;
-    end else if (beat_valid && !fill) begin
-      stored <= stored + 4'd1;
-    end else if (fill && !beat_valid) begin
-      stored <= stored - 4'd1;
+    if (return_valid) begin
+      release_tile <= slot[return_slot].tile;
     end
   end
 
   // output register
+  // Bytes past a tile's last byte count are cleared here, on the way out of the store.
+  slot_t        head;
+  logic [127:0] head_keep;
+
+  assign head = slot[read_pointer];
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      head_keep[8*k +: 8] = {8{!head.last || head.bytes == 4'd0 || k < head.bytes}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
@@ -86,7 +172,7 @@ module output_fifo
 
   always_ff @(posedge clk) begin
     if (fill) begin
-      out_data <= store[read_pointer].data;
+      out_data <= data[read_pointer] & head_keep;
     end
   end
 
@@ -96,23 +182,26 @@ module output_fifo
       out_desc <= 1'b0;
       out_last <= 1'b0;
     end else if (fill) begin
-      out_tag <= store[read_pointer].tag;
-      out_desc <= store[read_pointer].desc;
-      out_last <= store[read_pointer].last;
+      out_tag <= head.tag;
+      out_desc <= head.desc;
+      out_last <= head.last;
     end
   end
 
   // credit back to the reader
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_taken <= 1'b0;
+      slot_freed <= 1'b0;
     end else begin
-      beat_taken <= out_valid && out_ready;
+      slot_freed <= fill;
     end
   end
 
   // hazards
-  assert property (@(posedge clk) disable iff (rst) beat_valid -> stored < 4'(STORE_DEPTH) || fill);
-  assert property (@(posedge clk) disable iff (rst) stored <= 4'(STORE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) reserve_valid -> !reserved[reserve_pointer]);
+  assert property (@(posedge clk) disable iff (rst) return_valid -> reserved[return_slot] && !filled[return_slot]);
+  assert property (@(posedge clk) disable iff (rst) return_valid -> !slot[return_slot].desc);
+  assert property (@(posedge clk) disable iff (rst)
+    !(return_valid && reserve_valid && !reserve_desc && return_slot == reserve_pointer));
 
 endmodule

@@ -25,22 +25,25 @@ module output_merger
   output logic         out_last
 );
 
-  // A bank read returns 5 cycles after read_valid when no write holds its bank, and its credit comes
-  // back 5 cycles later, through the store, the output register, the registered take and the credit register.
-  // The depth covers that loop, and the spare slots absorb reads held at the bank by writes.
+  // A bank read returns 5 cycles after read_valid when no write holds its bank. Its slot is reserved
+  // one cycle before read_valid, and the credit comes back 3 cycles after the return, through the slot,
+  // its move to the output register and the registered free. The slots cover that loop, and the spare
+  // ones absorb reads held at the bank by writes.
   localparam int READ_ROUND_TRIP = 5;
-  localparam int CREDIT_LOOP = READ_ROUND_TRIP + 5;
+  localparam int CREDIT_LOOP = READ_ROUND_TRIP + 4;
 
   logic         pop;
   logic         head_valid;
   logic [63:0]  head_key;
   tile_desc_t   head_desc;
-  logic         beat_valid;
-  logic [127:0] beat_data;
-  logic [4:0]   beat_tag;
-  logic         beat_desc;
-  logic         beat_last;
-  logic         beat_taken;
+  logic         reserve_valid;
+  logic         reserve_desc;
+  logic [127:0] reserve_data;
+  logic [4:0]   reserve_tag;
+  logic         reserve_last;
+  logic [3:0]   reserve_bytes;
+  logic [4:0]   reserve_tile;
+  logic         slot_freed;
 
   tile_queue u_queue (
     .clk          (clk),
@@ -65,35 +68,39 @@ module output_merger
     .read_valid        (read_valid),
     .read_bank         (read_bank),
     .read_row          (read_row),
-    .read_return_valid (read_return_valid),
-    .read_return_data  (read_return_data),
-    .beat_valid        (beat_valid),
-    .beat_data         (beat_data),
-    .beat_tag          (beat_tag),
-    .beat_desc         (beat_desc),
-    .beat_last         (beat_last),
-    .beat_taken        (beat_taken),
-    .release_valid     (release_valid),
-    .release_tile      (release_tile)
+    .reserve_valid     (reserve_valid),
+    .reserve_desc      (reserve_desc),
+    .reserve_data      (reserve_data),
+    .reserve_tag       (reserve_tag),
+    .reserve_last      (reserve_last),
+    .reserve_bytes     (reserve_bytes),
+    .reserve_tile      (reserve_tile),
+    .slot_freed        (slot_freed)
   );
 
   output_fifo u_fifo (
-    .clk        (clk),
-    .rst        (rst),
-    .beat_valid (beat_valid),
-    .beat_data  (beat_data),
-    .beat_tag   (beat_tag),
-    .beat_desc  (beat_desc),
-    .beat_last  (beat_last),
-    .beat_taken (beat_taken),
-    .out_valid  (out_valid),
-    .out_ready  (out_ready),
-    .out_data   (out_data),
-    .out_tag    (out_tag),
-    .out_desc   (out_desc),
-    .out_last   (out_last)
+    .clk           (clk),
+    .rst           (rst),
+    .reserve_valid (reserve_valid),
+    .reserve_desc  (reserve_desc),
+    .reserve_data  (reserve_data),
+    .reserve_tag   (reserve_tag),
+    .reserve_last  (reserve_last),
+    .reserve_bytes (reserve_bytes),
+    .reserve_tile  (reserve_tile),
+    .slot_freed    (slot_freed),
+    .return_valid  (read_return_valid),
+    .return_data   (read_return_data),
+    .release_valid (release_valid),
+    .release_tile  (release_tile),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .out_tag       (out_tag),
+    .out_desc      (out_desc),
+    .out_last      (out_last)
   );
 
-  assert property (@(posedge clk) disable iff (rst) CREDIT_LOOP <= OUTPUT_DEPTH);
+  assert property (@(posedge clk) disable iff (rst) CREDIT_LOOP <= OUTPUT_SLOTS);
 
 endmodule

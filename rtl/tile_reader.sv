@@ -12,55 +12,50 @@ module tile_reader
   output logic         read_valid,
   output logic [2:0]   read_bank,
   output logic [7:0]   read_row,
-  input  logic         read_return_valid,
-  input  logic [127:0] read_return_data,
 
-  output logic         beat_valid,
-  output logic [127:0] beat_data,
-  output logic [4:0]   beat_tag,
-  output logic         beat_desc,
-  output logic         beat_last,
-  input  logic         beat_taken,
-
-  output logic         release_valid,
-  output logic [4:0]   release_tile
+  output logic         reserve_valid,
+  output logic         reserve_desc,
+  output logic [127:0] reserve_data,
+  output logic [4:0]   reserve_tag,
+  output logic         reserve_last,
+  output logic [3:0]   reserve_bytes,
+  output logic [4:0]   reserve_tile,
+  input  logic         slot_freed
 );
 
-  // tile being read
-  logic       busy;
+  // tile being issued
   logic       issuing;
   logic [4:0] tile;
   logic [4:0] context_id;
   logic [5:0] last_word;
   logic [3:0] last_bytes;
   logic [5:0] next_word;
-  logic [5:0] returned;
   logic       issue;
-  logic       last_return;
 
-  // credits, one per output slot not yet promised
+  // credits, one per fifo slot not yet reserved
   logic [4:0] credits;
   logic       credit_available;
   logic       spend;
   logic [4:0] credits_next;
 
-  assign pop = !busy && head_valid && credit_available;
+  // The next tile is popped once every read of the current one has been issued, while its reads
+  // are still in flight. Its slots are reserved behind theirs, so the fifo keeps the order.
+  assign pop = !issuing && head_valid && credit_available;
   assign issue = issuing && credit_available;
   assign spend = pop || issue;
-  assign last_return = read_return_valid && returned == last_word;
 
   always_comb begin
     credits_next = credits;
-    if (spend && !beat_taken) begin
+    if (spend && !slot_freed) begin
       credits_next = credits - 5'd1;
-    end else if (beat_taken && !spend) begin
+    end else if (slot_freed && !spend) begin
       credits_next = credits + 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      credits <= 5'(OUTPUT_DEPTH);
+      credits <= 5'(OUTPUT_SLOTS);
       credit_available <= 1'b1;
     end else begin
       credits <= credits_next;
@@ -71,18 +66,11 @@ module tile_reader
   // tile state
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= 1'b0;
       issuing <= 1'b0;
     end else if (pop) begin
-      busy <= 1'b1;
       issuing <= 1'b1;
-    end else begin
-      if (last_return) begin
-        busy <= 1'b0;
-      end
-      if (issue && next_word == last_word) begin
-        issuing <= 1'b0;
-      end
+    end else if (issue && next_word == last_word) begin
+      issuing <= 1'b0;
     end
   end
 
@@ -103,14 +91,6 @@ module tile_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      returned <= '0;
-    end else if (read_return_valid) begin
-      returned <= returned + 6'd1;
-    end
-  end
-
   // bank reads
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,46 +107,24 @@ module tile_reader
     end
   end
 
-  // beats into the output fifo
-  logic [127:0] descriptor;
-  logic [15:0]  byte_keep;
-  logic [127:0] data_keep;
+  // slot reservations
+  // A tile without a frame start is queued by the time it closed, and its descriptor shows ts 0.
+  logic [63:0] descriptor_ts;
 
-  assign descriptor = {2'b00, head_desc.flags, head_desc.bytes, head_desc.words, head_desc.offset, head_desc.line, head_desc.frame, head_key};
+  assign descriptor_ts = head_desc.flags.nofs ? '0 : head_key;
 
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      byte_keep[k] = !last_return || last_bytes == 4'd0 || k < last_bytes;
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      data_keep[8*k +: 8] = {8{byte_keep[k]}};
-    end
-  end
-
-  assign beat_valid = pop || read_return_valid;
-  assign beat_desc = pop;
-  assign beat_last = last_return;
-  assign beat_tag = pop ? head_desc.context_id : context_id;
-  assign beat_data = pop ? descriptor : read_return_data & data_keep;
-
-  // release after the last read returned
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      release_valid <= 1'b0;
-    end else begin
-      release_valid <= last_return;
-    end
-  end
-
-  assign release_tile = tile;
+  assign reserve_valid = spend;
+  assign reserve_desc = pop;
+  assign reserve_data = {2'b00, head_desc.flags, head_desc.bytes, head_desc.words, head_desc.offset, head_desc.line,
+                         head_desc.frame, descriptor_ts};
+  assign reserve_tag = pop ? head_desc.context_id : context_id;
+  assign reserve_last = issue && next_word == last_word;
+  assign reserve_bytes = last_bytes;
+  assign reserve_tile = tile;
 
   // hazards
-  assert property (@(posedge clk) disable iff (rst) read_return_valid -> busy);
   assert property (@(posedge clk) disable iff (rst) pop -> head_desc.words != '0 && head_desc.words <= 7'(TILE_WORDS));
-  assert property (@(posedge clk) disable iff (rst) credits <= 5'(OUTPUT_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) beat_taken -> credits != 5'(OUTPUT_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) credits <= 5'(OUTPUT_SLOTS));
+  assert property (@(posedge clk) disable iff (rst) slot_freed -> credits != 5'(OUTPUT_SLOTS));
 
 endmodule

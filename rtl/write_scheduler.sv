@@ -636,10 +636,11 @@ module write_scheduler
   end
 
   // The descriptor follows every request and insert_valid marks the closes, because the close
-  // decision is too late in the cycle to enable 130 flops.
+  // decision is too late in the cycle to enable 130 flops. A tile without a frame start is keyed
+  // with the time it closes, so it queues behind its own context's earlier tiles.
   always_ff @(posedge clk) begin
     if (c_valid) begin
-      insert_key <= selected_seen ? selected_ts : '0;
+      insert_key <= selected_seen ? selected_ts : timestamp;
       insert_desc.context_id <= selected_context;
       insert_desc.tile <= selected_tile.tile;
       insert_desc.frame <= selected_seen ? selected_number : '0;
