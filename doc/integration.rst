@@ -69,7 +69,7 @@ hresetn     hclk            4 cycles, 10 ns    top edge
 rxN_rst_n   rx_byteclkN     4 cycles, 12.8 ns  PHY slot 19 of port N
 ==========  ==============  =================  =========================
 
-At power-up every reset is asserted together, with every clock running, for at least 12.8 ns, the minimum of the slowest domain. Until the logic behind a port has left reset, that port accepts nothing: an AHB transfer gets the two-cycle ERROR response, a burst on a camera port is dropped, and ``out_valid`` stays low. The first transfer after that is handled normally.
+At power-up every reset is asserted together, with every clock running, for at least 12.8 ns, the minimum of the slowest domain. Until the logic behind a port has left reset, that port accepts nothing: an AHB transfer gets the two-cycle ERROR response, a burst on a camera port is dropped, and ``out_valid`` stays low. The interface document (Resets) gives, for each reset, the time from its release after which AHB transfers get OKAY and a burst is taken whole.
 
 A reset of one domain alone has these effects.
 

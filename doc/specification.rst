@@ -6,7 +6,7 @@ Kagoshima-CSI is the capture front end of an automotive data recorder. It receiv
 Data flow
 ---------
 
-Each camera port has its own byte-clock domain. Its lane bytes are captured at the block pins, merged into 32-bit words, decoded and written as entries into the port's two-clock buffer. Everything after the buffer runs on ``clk_core``. An unpacker per port reads entries and packs payload into 16-byte words. The write scheduler maps each packet to a channel context, allocates tiles and returns a write address, and the port then writes its word into a tile bank through the crossbar. A tile closes when it is full or when its line ends. Closed tiles wait in a queue sorted by frame-start timestamp, and the output merger reads them out of the banks and streams them.
+Each camera port has its own byte-clock domain. Its lane bytes are captured at the block pins, merged into 32-bit words, decoded and written as entries into the port's two-clock buffer. Everything after the buffer runs on ``clk_core``. An unpacker per port reads entries and packs payload into 16-byte words. The write scheduler maps each packet to a channel context, allocates tiles and returns a write address, and the port then writes its word into a tile bank through the crossbar. A tile closes when it is full or when its line ends. Closed tiles wait in a queue sorted by timestamp, and the output merger reads them out of the banks and streams them.
 
 =================  ==============  ======  ================================================================
 Unit               Clock           Count   Function
@@ -29,7 +29,7 @@ Wrappers hold every SRAM (``sram_256x128``, ``sram_2clk_64x64``), clock gate (``
 Rates
 ~~~~~
 
-At line rate a port delivers 32 bits each byte clock, which is one 16-byte word every 14.4 core cycles, 277.8 words per 1000 core cycles for the four ports. A 1920-pixel RAW12 line is a long packet of 2,880 payload bytes (180 words), which with header, CRC and the minimum gap of 4 byte cycles takes 726 byte cycles, so the four ports offer 275.5 words per 1000 core cycles. The output drains one beat per cycle, and a line costs 180 data beats and 3 descriptor beats. The sustained workload must deliver at least 270 payload words per 1000 core cycles.
+At line rate a port delivers 32 bits each byte clock, which is one 16-byte word every 14.4 core cycles, 277.8 words per 1000 core cycles for the four ports. A 1920-pixel RAW12 line is a long packet of 2,880 payload bytes (180 words), which with header, CRC and the minimum gap of 4 byte cycles takes 726 byte cycles, so the four ports offer 275.5 words per 1000 core cycles. While tiles wait and ``out_ready`` is high, the output drains one beat per cycle, across tile boundaries as well, and a line costs 180 data beats and 3 descriptor beats. The sustained workload must deliver at least 270 payload words per 1000 core cycles.
 
 Each port is served one 16-byte word at a time: the scheduler answers in a few cycles and the crossbar write is acknowledged in a few more, well inside the 14.4 cycles that a word takes to arrive. A buffer of 64 entries holds 64 byte cycles, about 230 core cycles of stall.
 
@@ -40,7 +40,9 @@ Lane capture and merging
 
 ``lane_merger`` gives each lane a FIFO of four bytes. A burst starts when any lane's valid rises while the merger is idle. From then on each lane pushes its valid bytes, and a word is popped when all four FIFOs hold a byte, with lane L's byte in bits 8L+7 to 8L. A lane has ended once its valid has fallen. When every lane has ended, the remaining bytes form a last, partial word (lanes 0 upward, 1 to 3 bytes), and the burst ends. The merger marks the first word of a burst and gives every word its byte count.
 
-When every lane's valid falls before the packet is complete, the burst has ended and the packet ends as truncated. A lane that has not started 4 cycles into a burst counts as ended, so that bursts of 1 to 3 bytes end. A last partial word that is not one byte per lane from lane 0 upward is an alignment error, a header shorter than 4 bytes gives an ECC-error end entry, and an alignment error inside an open long packet also marks it truncated. A lane whose FIFO would take a fifth byte, or whose valid rises again before the burst ends, stops the burst: the merger reports an alignment error and drops everything up to the point where all four valids have been low for a cycle.
+When every lane's valid falls before the packet is complete, the burst has ended and the packet ends as truncated. A lane that has not started 4 cycles into a burst counts as ended, so that bursts of 1 to 3 bytes end. A header shorter than 4 bytes gives an ECC-error end entry. A last partial word that is not one byte per lane from lane 0 upward is an alignment error, and a burst that is one partial word not from lane 0 upward is an alignment error only. An alignment error inside an open long packet also marks it truncated. A bad last partial word is found after every valid has fallen, so the merger counts one alignment error and drops nothing, and the next burst, after the gap of 4 cycles, is taken whole.
+
+A lane whose FIFO would take a fifth byte, or whose valid rises again before the burst ends, stops the burst. The merger then reports an alignment error and drops every byte until all four valids have been low for a cycle.
 
 Header decoding
 ---------------
@@ -59,7 +61,7 @@ D4    0x13    D9    0x1C    D14   0x2A    D19   0x38    D24   0x3D
 
 The syndrome is the received parity XOR the parity computed from the received bits. A zero syndrome is a good header. A syndrome equal to one data bit's column flips that bit, and a syndrome with exactly one bit set is an error in the parity itself; both count as corrected. Any other syndrome is an uncorrectable error: the decoder writes an ECC-error end entry and drops the rest of the burst. Every column has odd weight, so a double error always gives a syndrome of even weight that matches no column, and every double error is detected.
 
-After the header, a long packet's payload bytes enter the CRC and leave as payload entries until WC bytes have passed. The next two bytes are the received CRC, low byte first. The CRC-16 has the polynomial x^16 + x^12 + x^5 + 1, takes each byte least significant bit first, starts from 0xFFFF and is not inverted at the end. In the reflected form, for each byte b: crc ^= b, then eight times crc = (crc >> 1) ^ (0x8408 if crc & 1 else 0). A zero-length payload has the CRC 0xFFFF. Bytes after the CRC in the burst are ignored. A burst that ends before WC + 2 bytes ends the packet as truncated, and its CRC is not judged.
+After the header, a long packet's payload bytes enter the CRC and leave as payload entries until WC bytes have passed. The next two bytes are the received CRC, low byte first. The CRC-16 has the polynomial x^16 + x^12 + x^5 + 1, takes each byte least significant bit first, starts from 0xFFFF and is not inverted at the end. In the reflected form, for each byte b: crc ^= b, then eight times crc = (crc >> 1) ^ (0x8408 if crc & 1 else 0). A zero-length payload has the CRC 0xFFFF. Bytes after the CRC in the burst are ignored. Bytes after a short packet's header in its burst are ignored too. A bad partial word among them counts in PORT_ALIGN, and the short packet still acts. A burst that ends before WC + 2 bytes ends the packet as truncated, and its CRC is not judged.
 
 Buffer entries
 ~~~~~~~~~~~~~~
@@ -78,7 +80,7 @@ end          3            side[6] crc error, side[7] truncated, side[8] overflow
 
 Every long packet whose header entry was written is followed by exactly one end entry. An end entry also reports a burst dropped for ECC or alignment, with no header before it. A short packet is one entry.
 
-When the buffer is full, the entry is dropped and so is the rest of its packet. The write side then owes an end entry with ``overflow`` set (and ``truncated`` where the packet's header was written), which it writes as soon as there is room; packets that start while it is owed are dropped whole and counted in its lost field, which stops at 255. The core adds one to PORT_OVERFLOWS for the owed end's own packet, if its header was written, and the lost count.
+When the buffer is full, the entry is dropped and so is the rest of its packet. The write side then owes an end entry with ``overflow`` set (and ``truncated`` where the packet's header was written), which it writes as soon as there is room; packets that start while it is owed, or whose header entry finds the buffer full, are dropped whole and counted in its lost field, which stops at 255. The core adds one to PORT_OVERFLOWS for the owed end's own packet, if its header was written, and the lost count.
 
 Port buffer
 -----------
@@ -123,7 +125,7 @@ Requests are handled as follows.
 
 A frame end closes tiles without ``forced``. When a short packet closes tiles of several contexts, it closes one tile per pass through the pipeline, and all of them take the timestamp of its last pass. The line count wraps at 16 bits.
 
-A full tile closes only on the next request of its context, and a port sends that request only after its last write was acknowledged, so every word of a tile is written before the tile enters the queue. Each closed tile goes to the output merger's queue with its timestamp as key and its descriptor fields, and CTX_TILES counts it.
+A full tile closes only on the next request of its context, and a port sends that request only after its last write was acknowledged, so every word of a tile is written before the tile enters the queue. Each closed tile goes to the output merger's queue with a key and its descriptor fields, and CTX_TILES counts it. A tile of a context that has seen a frame start is keyed with that frame start's timestamp. A tile with ``nofs`` is keyed with ``ts_value`` as registered in the cycle that the tile closes, so it goes behind every queued tile of its own context while ``ts_value`` does not decrease, and its descriptor's ``ts`` field stays 0.
 
 Tiles and banks
 ~~~~~~~~~~~~~~~
@@ -140,14 +142,16 @@ A bank read returns data on ``rd_out`` after the next edge, so read data is capt
 Bank crossbar
 ~~~~~~~~~~~~~
 
-Each port's write (valid, bank, row, 128-bit data) and the reader's read (valid, bank, row) travel from the corner to every bank pair through the same number of pipeline stages for every pair, data stage for stage with its request, and wait in a holding register at the pair. Each bank's arbiter grants one access per cycle: writes first, round-robin between ports, then the oldest waiting read. The grant and the address and data select fit in one core cycle, and the selected request drives the SRAM pins directly. A granted write is acknowledged back to its port through the same number of stages for every pair. A granted read's data is captured at the pair and returns to the reader through a fixed number of stages, the same from every bank, so reads return in grant order.
+Each port's write (valid, bank, row, 128-bit data) and the reader's read (valid, bank, row) travel from the corner to every bank pair through the same number of pipeline stages for every pair, data stage for stage with its request, and wait in a holding register at the pair. Each bank's arbiter grants one access per cycle: writes first, round-robin between ports, then the oldest waiting read. The grant and the address and data select fit in one core cycle, and the selected request drives the SRAM pins directly. The crossbar keeps an order queue of the pair that each read went to, and a pair's read can be granted only while that pair is at the head of the queue. Reads are therefore granted one at a time, in the order they were issued. A read held at its bank by writes is never overtaken by a later read, and two returns never meet on the return path. A granted write is acknowledged back to its port through the same number of stages for every pair. A granted read's data is captured at the pair and returns to the reader through a fixed number of stages, the same from every bank, so reads return in grant order.
 
 Output merger
 -------------
 
-The queue holds up to 32 closed tiles sorted by timestamp. An insert arrives through a register at the queue, so that the long wire from the scheduler stays out of the compare, and then takes two cycles: the first compares the new key with all entries in parallel, and also with the key being placed by the previous insert; the second shifts the entries behind the insertion point. A new key goes behind every equal key. A pop in either cycle moves the insertion point. Inserts can come in consecutive cycles.
+The queue holds up to 32 closed tiles sorted by key. An insert arrives through a register at the queue, so that the long wire from the scheduler stays out of the compare, and then takes two cycles: the first compares the new key with all entries in parallel, and also with the key being placed by the previous insert; the second shifts the entries behind the insertion point. A new key goes behind every equal key. A pop in either cycle moves the insertion point. Inserts can come in consecutive cycles.
 
-The reader pops the head when it is idle, writes the descriptor beat into the output FIFO, and then issues the tile's reads in order. It issues a read only with a credit, that is, a free output FIFO slot not already promised to a read in flight. The FIFO is at least as deep as the read round trip, and the credits cover every read in flight, so no beat is ever dropped when ``out_ready`` falls. The reader starts the next tile only after the last read of the current tile has returned, so the beats of two tiles never mix, and a read held at its bank by writes can never be overtaken. When the last read has returned, the tile goes back to the free pool.
+The reader pops the head as soon as every read of the current tile has been issued, without waiting for their data, and then issues the new tile's reads in order. Each pop and each read reserves the next output FIFO slot in order, one reservation per cycle, and each needs a credit, that is, a slot not yet reserved. The FIFO holds 15 slots ahead of the output register, each with a 128-bit beat, the beat's context tag, a descriptor flag, a last flag, the byte count of a tile's last word and the tile number. The descriptor beat is written into its slot at the pop, and each read's data is written into its own slot when it returns, so beats leave in the order of reservation. The slots share one write port, so a descriptor that meets a read return is held for a cycle and written in the next cycle without a return, and the reader pops no tile while a descriptor is held.
+
+A slot moves to the output register once it has been filled and the register is empty or its beat is being taken, and the bytes past the count of a tile's last word are cleared on the way. The slot's credit then returns to the reader. A read returns 5 cycles after it leaves the reader when no write holds its bank, and the loop from a reservation to its credit is 9 cycles, which the 15 slots cover with room for reads held by writes. No beat is dropped when ``out_ready`` falls, and the output drains one beat per cycle while tiles wait and ``out_ready`` is high. The tile goes back to the free pool when its last read returns.
 
 Register access
 ---------------
@@ -156,7 +160,7 @@ Register access
 
 ``reg_file`` holds the registers of the interface document. The interrupt level passes through a ``sync_bit`` into ``hclk``, and an ``hclk`` flop reset by ``hresetn`` drives ``irq``.
 
-The read data is decoded from a registered select, one flop a global register (``u_regs.global_select``), and the bridge's 32 held read-data flops (``u_bridge.u_core_side.held_rdata``) share one clock gate, so the D pin of each is its read-data bit. PARAMS bits 23:20 hold the revision, 0 in releases 1.0 and 1.1, 1 in releases 1.2 and 1.3 (a metal change) and 2 in release 1.4 (a new mask set), where ``REVISION`` in ``rtl/reg_file.sv`` sets it. Release 1.1 had no revision field, found at its review, and release 1.2 adds it as a metal-only change: ``rtl/`` stays as release 1.1 has it, the RTL change is the patch ``eco/revision_rtl.patch`` (a ``REVISION`` constant of 1 in bits 23:20 of ``PARAMS_VALUE``), and in the layout bit 20 becomes ``NAND2(INV(access_rdata[20]), select_n)`` of two spare cells, where ``select_n`` is the QN output of PARAMS' select flop. That is the OR of the read-data bit and the select, which sets bit 20 only when PARAMS is read. Release 1.3 makes the same change on release 1.1's layout with the select buffered by two spare inverters in series, so that the NAND2 reads ``INV(INV(select_n))`` and the flop's QN keeps a short load, and with only the changed nets routed (runs/confined-eco.rst).
+The read data is decoded from a registered select, one flop a global register (``u_regs.global_select``), and the bridge's 32 held read-data flops (``u_bridge.u_core_side.held_rdata``) share one clock gate, so the D pin of each is its read-data bit. PARAMS bits 23:20 hold the revision, which ``REVISION`` in ``rtl/reg_file.sv`` sets: 0 in releases 1.0 and 1.1, 1 in releases 1.2 and 1.3, 2 in release 1.4 and 3 in release 1.5. Releases 1.0 and 1.1 have no revision field and read 0 there. Release 1.2 adds the field as a metal-only change on release 1.1's layout, in which bit 20 becomes the OR of the read-data bit and PARAMS' select, built from two spare cells as ``NAND2(INV(access_rdata[20]), select_n)`` with ``select_n`` the QN output of the select flop. Release 1.3 makes the same change with the select buffered by two spare inverters and only the changed nets routed. Release 1.4, a new mask set for lower power, writes the field in ``rtl/``. Release 1.5, a new mask set, changes the lane merger's drop after a bad last word, the key of a tile with ``nofs`` and the output merger's reader.
 
 Clocks and resets
 -----------------
