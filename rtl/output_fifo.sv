@@ -12,6 +12,7 @@ module output_fifo
   input  logic [3:0]   reserve_bytes,
   input  logic [4:0]   reserve_tile,
   output logic         slot_freed,
+  output logic         descriptor_busy,
 
   input  logic         return_valid,
   input  logic [127:0] return_data,
@@ -50,21 +51,25 @@ module output_fifo
   endfunction
 
   // return target
-  // Reads return in the order they were reserved. A descriptor slot between two tiles' reads is
-  // already full, so the pointer steps over it.
-  logic       skip;
-  logic [3:0] return_slot;
+  // Reads return in the order they were reserved, to the first slot that waits for data at or after
+  // the pointer. A descriptor slot between two tiles' reads is stepped over, and so is a descriptor
+  // slot of the previous lap that is still held, since the next read then goes to the slot after it.
+  logic [OUTPUT_SLOTS-1:0] waiting;
+  logic [3:0]              return_slot;
 
-  assign skip = reserved[return_pointer] && slot[return_pointer].desc;
-  assign return_slot = skip ? next_slot(return_pointer) : return_pointer;
+  always_comb begin
+    for (int index = 0; index < OUTPUT_SLOTS; index++) begin
+      waiting[index] = reserved[index] && !filled[index] && !slot[index].desc;
+    end
+  end
+
+  assign return_slot = waiting[return_pointer] ? return_pointer : next_slot(return_pointer);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       return_pointer <= '0;
     end else if (return_valid) begin
       return_pointer <= next_slot(return_slot);
-    end else if (skip) begin
-      return_pointer <= return_slot;
     end
   end
 
@@ -83,19 +88,51 @@ module output_fifo
     end
   end
 
-  // slot data, from a descriptor or a read return
+  // slot data
+  // One write bus serves the returns and the descriptors. A descriptor that meets a return waits in
+  // the hold register for the next cycle without one, and the reader pops no tile while it waits.
+  logic         hold_valid;
+  logic [127:0] hold_data;
+  logic [3:0]   hold_slot;
+  logic         descriptor_write;
+  logic [3:0]   descriptor_slot;
+  logic [127:0] write_data;
+
+  assign descriptor_write = !return_valid && (hold_valid || (reserve_valid && reserve_desc));
+  assign descriptor_slot = hold_valid ? hold_slot : reserve_pointer;
+  assign descriptor_busy = hold_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+    end else if (return_valid && reserve_valid && reserve_desc) begin
+      hold_valid <= 1'b1;
+    end else if (!return_valid) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_valid && reserve_valid && reserve_desc) begin
+      hold_data <= reserve_data;
+      hold_slot <= reserve_pointer;
+    end
+  end
+
+  always_comb begin
+    if (return_valid) begin
+      write_data = return_data;
+    end else if (hold_valid) begin
+      write_data = hold_data;
+    end else begin
+      write_data = reserve_data;
+    end
+  end
+
   for (genvar index = 0; index < OUTPUT_SLOTS; index++) begin : gen_slot
-    logic descriptor_write;
-    logic return_write;
-
-    assign descriptor_write = reserve_valid && reserve_desc && reserve_pointer == 4'(index);
-    assign return_write = return_valid && return_slot == 4'(index);
-
     always_ff @(posedge clk) begin
-      if (return_write) begin
-        data[index] <= return_data;
-      end else if (descriptor_write) begin
-        data[index] <= reserve_data;
+      if ((return_valid && return_slot == 4'(index)) || (descriptor_write && descriptor_slot == 4'(index))) begin
+        data[index] <= write_data;
       end
     end
   end
@@ -114,11 +151,15 @@ module output_fifo
         if (fill && read_pointer == 4'(index)) begin
           reserved[index] <= 1'b0;
           filled[index] <= 1'b0;
-        end else if (reserve_valid && reserve_pointer == 4'(index)) begin
-          reserved[index] <= 1'b1;
-          filled[index] <= reserve_desc;
-        end else if (return_valid && return_slot == 4'(index)) begin
-          filled[index] <= 1'b1;
+        end else begin
+          if (reserve_valid && reserve_pointer == 4'(index)) begin
+            reserved[index] <= 1'b1;
+          end
+          if ((return_valid && return_slot == 4'(index)) || (descriptor_write && descriptor_slot == 4'(index))) begin
+            filled[index] <= 1'b1;
+          end else if (reserve_valid && reserve_pointer == 4'(index)) begin
+            filled[index] <= 1'b0;
+          end
         end
       end
     end
@@ -199,8 +240,8 @@ module output_fifo
 
   // hazards
   assert property (@(posedge clk) disable iff (rst) reserve_valid -> !reserved[reserve_pointer]);
-  assert property (@(posedge clk) disable iff (rst) return_valid -> reserved[return_slot] && !filled[return_slot]);
-  assert property (@(posedge clk) disable iff (rst) return_valid -> !slot[return_slot].desc);
+  assert property (@(posedge clk) disable iff (rst) !(hold_valid && reserve_valid && reserve_desc));
+  assert property (@(posedge clk) disable iff (rst) return_valid -> waiting[return_slot]);
   assert property (@(posedge clk) disable iff (rst)
     !(return_valid && reserve_valid && !reserve_desc && return_slot == reserve_pointer));
 

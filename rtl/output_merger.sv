@@ -44,6 +44,7 @@ module output_merger
   logic [3:0]   reserve_bytes;
   logic [4:0]   reserve_tile;
   logic         slot_freed;
+  logic         descriptor_busy;
 
   tile_queue u_queue (
     .clk          (clk),
@@ -75,30 +76,32 @@ module output_merger
     .reserve_last      (reserve_last),
     .reserve_bytes     (reserve_bytes),
     .reserve_tile      (reserve_tile),
-    .slot_freed        (slot_freed)
+    .slot_freed        (slot_freed),
+    .descriptor_busy   (descriptor_busy)
   );
 
   output_fifo u_fifo (
-    .clk           (clk),
-    .rst           (rst),
-    .reserve_valid (reserve_valid),
-    .reserve_desc  (reserve_desc),
-    .reserve_data  (reserve_data),
-    .reserve_tag   (reserve_tag),
-    .reserve_last  (reserve_last),
-    .reserve_bytes (reserve_bytes),
-    .reserve_tile  (reserve_tile),
-    .slot_freed    (slot_freed),
-    .return_valid  (read_return_valid),
-    .return_data   (read_return_data),
-    .release_valid (release_valid),
-    .release_tile  (release_tile),
-    .out_valid     (out_valid),
-    .out_ready     (out_ready),
-    .out_data      (out_data),
-    .out_tag       (out_tag),
-    .out_desc      (out_desc),
-    .out_last      (out_last)
+    .clk             (clk),
+    .rst             (rst),
+    .reserve_valid   (reserve_valid),
+    .reserve_desc    (reserve_desc),
+    .reserve_data    (reserve_data),
+    .reserve_tag     (reserve_tag),
+    .reserve_last    (reserve_last),
+    .reserve_bytes   (reserve_bytes),
+    .reserve_tile    (reserve_tile),
+    .slot_freed      (slot_freed),
+    .descriptor_busy (descriptor_busy),
+    .return_valid    (read_return_valid),
+    .return_data     (read_return_data),
+    .release_valid   (release_valid),
+    .release_tile    (release_tile),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_data        (out_data),
+    .out_tag         (out_tag),
+    .out_desc        (out_desc),
+    .out_last        (out_last)
   );
 
   assert property (@(posedge clk) disable iff (rst) CREDIT_LOOP <= OUTPUT_SLOTS);

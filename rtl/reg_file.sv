@@ -37,8 +37,8 @@ module reg_file
   localparam int POOL = 4;
 
   localparam logic [31:0] ID_VALUE = 32'h4353_4932;
-  // revision 1 was the metal change of release 1.3, revision 2 the mask set of the power recovery
-  localparam logic [3:0] REVISION = 4'd2;
+  // revision 1 was the metal change of release 1.3, 2 the mask set of release 1.4, 3 that of release 1.5
+  localparam logic [3:0] REVISION = 4'd3;
   localparam logic [31:0] PARAMS_VALUE = {8'd0, REVISION, 4'(PORTS), 8'(TILES), 8'(CONTEXTS)};
 
   // port counters by word offset within the port

@@ -20,7 +20,8 @@ module tile_reader
   output logic         reserve_last,
   output logic [3:0]   reserve_bytes,
   output logic [4:0]   reserve_tile,
-  input  logic         slot_freed
+  input  logic         slot_freed,
+  input  logic         descriptor_busy
 );
 
   // tile being issued
@@ -40,7 +41,7 @@ module tile_reader
 
   // The next tile is popped once every read of the current one has been issued, while its reads
   // are still in flight. Its slots are reserved behind theirs, so the fifo keeps the order.
-  assign pop = !issuing && head_valid && credit_available;
+  assign pop = !issuing && head_valid && credit_available && !descriptor_busy;
   assign issue = issuing && credit_available;
   assign spend = pop || issue;
 
