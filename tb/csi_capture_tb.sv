@@ -11,6 +11,7 @@ module csi_capture_tb;
   string test_name = "workload";
   int seed = 1;
   int errors = 0;
+  int test_errors = 0;
   real deadline_ns = 200000.0;
   int contexts = 16;
   bit verbose = 0;
@@ -108,7 +109,8 @@ module csi_capture_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40) begin
+    test_errors++;
+    if (test_errors <= 40) begin
       $display("ERROR %0.3f ns test=%s: %s", $realtime, test_name, message);
     end
   endfunction
@@ -323,6 +325,13 @@ module csi_capture_tb;
     int length;
     p = packet.port;
     length = sent;
+
+    // a one-cycle burst on lanes that cannot start a header is an alignment error, and no packet
+    if (packet.stray_lanes != 0) begin
+      expected_port[p][PORT_ALIGN]++;
+      expected_irq |= IRQ_ALIGN;
+      return -1;
+    end
     sent_packets[p]++;
     if (packet.align != ALIGN_NONE) begin
       expected_port[p][PORT_ALIGN]++;
@@ -504,6 +513,7 @@ module csi_capture_tb;
     packet.align = ALIGN_NONE;
     packet.fs_id = 0;
     packet.mode = MODE_EXACT;
+    packet.stray_lanes = 0;
     if (dt == 0) begin
       packet.fs_id = next_fs_id;
       next_fs_id++;
@@ -539,6 +549,10 @@ module csi_capture_tb;
           for (int lane = 0; lane < 4; lane++) begin
             start[lane] = packet.skew[lane];
             count[lane] = (length - lane + 3) / 4;
+            if (packet.stray_lanes != 0) begin
+              start[lane] = 0;
+              count[lane] = (packet.stray_lanes >> lane) & 1;
+            end
           end
           fault_kind = packet.align & 3;
           fault_lane = packet.align >> 2;

@@ -182,6 +182,7 @@
           packet.align = case_words[word + 11];
           packet.fs_id = s;
           packet.mode = MODE_EXACT;
+          packet.stray_lanes = 0;
           port_queue[packet.port].push_back(packet);
         end
         3: wait_ports_idle(case_words[word + 1]);
@@ -1182,23 +1183,356 @@
   endtask
 
 
+  // a one-cycle burst that cannot start a header, then a packet after exactly the minimum gap
+
+  localparam int STRAY_GAP = 4;
+
+  function automatic packet_t stray_burst(int p, int lanes);
+    packet_t packet;
+    packet = new_packet(p, 0, 'h08, 0);
+    packet.stray_lanes = lanes;
+    return packet;
+  endfunction
+
+  // the predictor forgets a line that was reported lost, so that the lines after it are judged alone
+  function automatic void forget_line(int c, int record);
+    foreach (pending[c][k]) begin
+      if (pending[c][k] == record) begin
+        pending[c].delete(k);
+        break;
+      end
+    end
+    line_low[c]--;
+    line_high[c]--;
+    expected_tiles[c] -= (lines[record].words + TILE_WORDS - 1) / TILE_WORDS;
+  endfunction
+
+  task automatic send_after_stray(int lanes, packet_t packet);
+    int record;
+    int p;
+    int align_before;
+    int packets_before;
+    int align_after;
+    int packets_after;
+    p = packet.port;
+    ahb_read(port_register(p, PORT_ALIGN), align_before);
+    ahb_read(port_register(p, PORT_PACKETS), packets_before);
+    port_queue[p].push_back(stray_burst(p, lanes));
+    packet.gap = STRAY_GAP;
+    port_queue[p].push_back(packet);
+    wait_ports_idle(1 << p);
+    record = port_record[p];
+    drain(1500);
+    ahb_read(port_register(p, PORT_ALIGN), align_after);
+    ahb_read(port_register(p, PORT_PACKETS), packets_after);
+    if (align_after - align_before != 1) begin
+      fail($sformatf("lanes %b: PORT_ALIGN rose by %0d for one burst", 4'(lanes), align_after - align_before));
+      expected_port[p][PORT_ALIGN] += align_after - align_before - 1;
+    end
+    if (packets_after - packets_before != 1) begin
+      fail($sformatf("lanes %b: PORT_PACKETS rose by %0d for the packet after the burst", 4'(lanes), packets_after - packets_before));
+      expected_port[p][PORT_PACKETS] += packets_after - packets_before - 1;
+    end
+    if (packet.dt >= 'h10 && (!lines[record].ended || lines[record].next_word != lines[record].words)) begin
+      fail($sformatf("lanes %b: the packet of %0d bytes after a one-cycle burst did not leave whole", 4'(lanes), packet.wc));
+      forget_line(0, record);
+    end
+  endtask
+
+  task automatic test_stray_burst();
+    int masks [$] = '{'h2, 'h4, 'h5, 'h6, 'h8, 'h9, 'hA, 'hB, 'hC, 'hD, 'hE};
+    int frame;
+    write_config(0, config_word(0, 0, 'h2A));
+
+    // lines with no frame start yet
+    foreach (masks[i]) begin
+      send_after_stray(masks[i], new_packet(0, 0, 'h2A, 2 + $urandom_range(98)));
+    end
+
+    // a frame start behind a burst on lane 1 and on lane 2
+    for (int lane = 1; lane <= 2; lane++) begin
+      frame = 900 + lane;
+      send_after_stray(1 << lane, new_packet(0, 0, 'h00, frame));
+      expect_register('h404, frame, -1, $sformatf("CTX_FRAME after a frame start behind lane %0d alone", lane));
+      send_and_wait(new_packet(0, 0, 'h2A, 2 + $urandom_range(98)));
+      drain(1500);
+      expect_register('h404, frame | (1 << 16), -1, $sformatf("CTX_FRAME after a line behind lane %0d alone", lane));
+    end
+
+    // the same inside the frame
+    foreach (masks[i]) begin
+      send_after_stray(masks[i], new_packet(0, 0, 'h2A, 2 + $urandom_range(98)));
+    end
+    drain(3000);
+    check_lines_done();
+    check_counters("after one-cycle bursts");
+  endtask
+
+  // a context write between two lines of the context, with the older line still queued
+
+  localparam int ORDER_ROUNDS = 6;
+
+  bit order_watch = 0;
+  int order_flags [$];
+  logic [63:0] order_stamps [$];
+
+  task automatic watch_context_zero();
+    forever begin
+      @(posedge clk_core);
+      if (order_watch && out_valid === 1'b1 && out_ready && out_desc && out_tag == 0) begin
+        order_flags.push_back(int'(out_data[125:119]));
+        order_stamps.push_back(out_data[63:0]);
+      end
+    end
+  endtask
+
+  // the write closes the open tile, drops the rest of the line and clears the line count and the frame start
+  task automatic rewrite_context(int c);
+    ahb_write('h400 + 16 * c, config_value[c]);
+    fs_seen[c] = 0;
+    frame_number[c] = 0;
+    frame_id[c] = -1;
+    line_low[c] = 0;
+    line_high[c] = 0;
+  endtask
+
+  task automatic test_context_write_order();
+    packet_t first;
+    packet_t second;
+    int first_record;
+    bit cut;
+    bit later;
+    string write_kind;
+    write_config(0, config_word(0, 0, 'h2A));
+    write_config(1, config_word(1, 0, 'h2B));
+    context_exact = 0;
+    fork
+      watch_context_zero();
+    join_none
+
+    for (int round = 0; round < ORDER_ROUNDS; round++) begin
+      cut = round % 2 == 1;
+      write_kind = cut ? "a context write that cut line A" : "a context write";
+      order_flags.delete();
+      order_stamps.delete();
+      order_watch = 1;
+      set_out(OUT_HOLD);
+      cycles(4);
+      port_queue[0].push_back(new_packet(0, 0, 'h00, 600 + round));
+      port_queue[1].push_back(new_packet(1, 0, 'h00, 700 + round));
+      wait_ports_idle('b0011);
+
+      // two tiles on port 1: the reader holds the first, the second waits in the queue
+      send_and_wait(new_packet(1, 0, 'h2B, 2048));
+
+      // line A closes behind it, or is cut by the write
+      if (!cut) begin
+        first = new_packet(0, 0, 'h2A, 1 + $urandom_range(499));
+        send_and_wait(first);
+        first_record = port_record[0];
+        cycles(200);
+        rewrite_context(0);
+      end else begin
+        first = new_packet(0, 0, 'h2A, 300 + $urandom_range(200));
+        port_queue[0].push_back(first);
+        while (!(port_active[0] && port_long[0] && port_cycle[0] >= 20)) begin
+          @(posedge rx_byteclk[0]);
+        end
+        first_record = port_record[0];
+        lines[first_record].mode = MODE_PREFIX;
+        rewrite_context(0);
+        wait_ports_idle('b0001);
+      end
+
+      // line B carries nofs and ts 0
+      second = new_packet(0, 0, 'h2A, 1 + $urandom_range(499));
+      send_and_wait(second);
+      cycles(200);
+      set_out(OUT_READY);
+      drain(8000);
+      order_watch = 0;
+      check_lines_done();
+      if (cut && lines[first_record].ended && lines[first_record].next_word >= lines[first_record].words) begin
+        fail($sformatf("round %0d: the context write did not cut line A (%0d of %0d words)", round,
+                       lines[first_record].next_word, lines[first_record].words));
+      end
+
+      // the tiles of context 0 in the order they left
+      later = 0;
+      foreach (order_flags[i]) begin
+        if ((order_flags[i] & FLAG_NOFS) != 0) begin
+          later = 1;
+          if (order_stamps[i] != 0) begin
+            fail($sformatf("round %0d: ctx 0 tile with nofs has ts %h", round, order_stamps[i]));
+          end
+        end else if (later) begin
+          fail($sformatf("round %0d: ctx 0 tile %0d of line A (flags %02h) left after line B, which followed %s",
+                         round, i, order_flags[i], write_kind));
+        end
+      end
+      if (order_flags.size() != 2) begin
+        fail($sformatf("round %0d: %0d tiles of ctx 0 left, expected A and B", round, order_flags.size()));
+      end
+      purge_all();
+
+      check_counters($sformatf("after round %0d", round));
+      for (int c = 0; c < 2; c++) begin
+        expect_register('h408 + 16 * c, expected_tiles[c], 'hFFFF, $sformatf("CTX_TILES %0d after round %0d", c, round));
+        expect_register('h40C + 16 * c, 0, 'hFFFF, $sformatf("CTX_DROPS %0d after round %0d", c, round));
+      end
+      expect_register('h404, line_low[0] << 16, 'hFFFF0000, $sformatf("CTX_FRAME 0 line count after round %0d", round));
+      expect_register('h414, (700 + round) | (1 << 16), -1, $sformatf("CTX_FRAME 1 after round %0d", round));
+    end
+  endtask
+
+  // output rate with tiles waiting, and with short lines on every port
+
+  localparam int RATE_LINES = 5;
+  localparam int RATE_TILES = 4 * RATE_LINES;
+  localparam int RATE_BEATS = RATE_TILES * (TILE_WORDS + 1);
+  localparam int SHORT_LINES = 100;
+
+  task automatic test_output_rate();
+    int value;
+    int beats;
+    longint ready_cycle;
+    longint first_cycle;
+    longint last_cycle;
+    int sizes [3] = '{1, 4, 8};
+    for (int p = 0; p < 4; p++) begin
+      write_config(p, config_word(p, 0, 'h2A));
+    end
+
+    // twenty full tiles wait behind a held output
+    set_out(OUT_HOLD);
+    cycles(4);
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < RATE_LINES; n++) begin
+        port_queue[p].push_back(new_packet(p, 0, 'h2A, 16 * TILE_WORDS));
+      end
+    end
+    wait_ports_idle('hF);
+    cycles(300);
+    ahb_read('h010, value);
+    if ((value & 'h3F) != TILES - RATE_TILES) begin
+      fail($sformatf("POOL reads %h with %0d tiles closed behind a held output", value, RATE_TILES));
+    end
+
+    // one beat per cycle from the first to the last
+    set_out(OUT_READY);
+    @(posedge clk_core);
+    ready_cycle = longint'(core_cycles);
+    beats = 0;
+    first_cycle = -1;
+    last_cycle = -1;
+    for (int cycle = 0; cycle < 4 * RATE_BEATS && beats < RATE_BEATS; cycle++) begin
+      @(posedge clk_core);
+      if (out_valid === 1'b1 && out_ready) begin
+        beats++;
+        last_cycle = longint'(core_cycles);
+        if (first_cycle < 0) begin
+          first_cycle = last_cycle;
+        end
+      end
+    end
+    $display("output rate: %0d beats in %0d cycles, first beat %0d cycles after out_ready", beats,
+             last_cycle - first_cycle + 1, first_cycle - ready_cycle);
+    if (beats != RATE_BEATS) begin
+      fail($sformatf("%0d of %0d beats left", beats, RATE_BEATS));
+    end else if (last_cycle - first_cycle + 1 != RATE_BEATS) begin
+      fail($sformatf("%0d beats of %0d waiting tiles took %0d cycles from the first to the last", RATE_BEATS, RATE_TILES,
+                     last_cycle - first_cycle + 1));
+    end
+    if (first_cycle - ready_cycle > 4) begin
+      fail($sformatf("first beat %0d cycles after out_ready rose", first_cycle - ready_cycle));
+    end
+    drain(3000);
+    check_lines_done();
+    check_counters("after the held tiles");
+
+    // short lines back to back on every port with out_ready high
+    foreach (sizes[i]) begin
+      for (int p = 0; p < 4; p++) begin
+        port_queue[p].push_back(new_packet(p, 0, 'h00, 800 + i));
+        for (int n = 0; n < SHORT_LINES; n++) begin
+          port_queue[p].push_back(new_packet(p, 0, 'h2A, sizes[i]));
+        end
+      end
+      wait_ports_idle('hF);
+      drain(3000);
+      check_lines_done();
+      for (int p = 0; p < 4; p++) begin
+        ahb_read('h40C + 16 * p, value);
+        $display("lines of %0d bytes: ctx %0d dropped %0d of %0d", sizes[i], p, value & 'hFFFF, SHORT_LINES);
+        if ((value & 'hFFFF) != 0) begin
+          fail($sformatf("ctx %0d dropped %0d of %0d lines of %0d bytes", p, value & 'hFFFF, SHORT_LINES, sizes[i]));
+        end
+      end
+      check_counters($sformatf("after lines of %0d bytes", sizes[i]));
+    end
+  endtask
+
   function automatic void prepare_test();
     deadline_ns = 120000.0;
+    foreach (test_name[i]) begin
+      if (test_name[i] == ",") begin
+        deadline_ns += 120000.0;
+      end
+    end
     if (test_name == "overflow") begin
       core_period = core_period * 5.0;
       deadline_ns = 200000.0;
     end
   endfunction
 
-  task automatic run_test();
-    case (test_name)
-      "workload", "packet_errors", "frames", "pool": run_case(test_name);
+  task automatic run_one_test(string name);
+    case (name)
+      "workload", "packet_errors", "frames", "pool": run_case(name);
       "backpressure": test_backpressure();
       "registers": test_registers();
       "overflow": test_overflow();
       "port_reset": test_port_reset();
       "core_reset": test_core_reset();
       "all_resets": test_all_resets();
-      default: fail($sformatf("no test named %s", test_name));
+      "stray_burst": test_stray_burst();
+      "context_write_order": test_context_write_order();
+      "output_rate": test_output_rate();
+      default: fail($sformatf("no test named %s", name));
     endcase
+  endtask
+
+  // a run can name several tests, separated by commas; a core reset between them clears the
+  // design and the predictor, so that a failure in one does not spill into the next.
+  task automatic run_test();
+    string names [$];
+    string list;
+    int start;
+    list = test_name;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        cycles(20);
+        start_core_reset();
+        end_core_reset(4);
+        while (reset_quiet > 0) begin
+          @(posedge clk_core);
+        end
+        purge_all();
+        set_out(OUT_READY);
+        context_exact = 1;
+        ahb_until_ready('h000, 'h43534932, 100);
+      end
+      test_name = names[i];
+      test_errors = 0;
+      run_one_test(names[i]);
+      if (names.size() > 1) begin
+        $display("test %s: %0d errors", names[i], test_errors);
+      end
+    end
   endtask

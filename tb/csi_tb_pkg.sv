@@ -53,6 +53,7 @@ package csi_tb_pkg;
     int align;
     int fs_id;
     int mode;
+    int stray_lanes;
   } packet_t;
 
   typedef struct {
