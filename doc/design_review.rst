@@ -247,3 +247,43 @@ Release 1.4 lowers the block's power on the workload with enables, gating and th
      - The locked bench masks PARAMS bits 23:20, so a wrong revision passes.
      - The own check ``revision`` runs the bench's ``registers`` test with the revision patched in (2) on a copy, on the final netlist.
      - The check on release 1.4's final netlist; it failed on release 1.3's final netlist and on release 1.3's RTL, which read 1 (its spoilt input).
+
+Port defects
+------------
+
+Release 1.5 mends three defects at the ports (doc/release_notes.rst; runs/port-defects.rst). The hazards below were found while the mends were worked out and by the tile ownership proof, and each has its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - A reader that pops the next tile while reads are in flight lets that tile's reads, in another bank pair, pass a read held at its bank by writes, and two pairs' returns meet in the crossbar's OR merge.
+     - The crossbar grants reads in issue order through a read order queue, one a cycle.
+     - The crossbar's assertions (one grant a cycle, a grant only at the head), the ``pool`` run's reads that lose to writes, and the tile ownership proof with an abstract crossbar that returns in order.
+   * - G2
+     - serious
+     - A descriptor written into the FIFO at its pop would sit ahead of the previous tile's data still in flight.
+     - Each pop and read reserves its slot in order, and beats leave in reservation order.
+     - ``output_rate``, ``backpressure`` and the proof's FIFO task.
+   * - G3
+     - serious
+     - Two write ports on every FIFO slot took the starting utilization to 54.80%, out of the band.
+     - One write bus, with a hold register for a descriptor that meets a return (54.11% on the build's floorplan database).
+     - The floorplan check and the utilization own check.
+   * - G4
+     - serious
+     - A return pointer left on a drained descriptor slot takes an older read's return once that slot is reserved again.
+     - The pointer leaves a descriptor slot as soon as the read behind it waits.
+     - The proof's FIFO task, which fails without the change.
+   * - G5
+     - medium
+     - A ``nofs`` tile keyed with the close time goes behind its context's tiles only while ``ts_value`` does not decrease.
+     - The interface states the order rule with that condition.
+     - ``context_write_order``.

@@ -3,7 +3,9 @@ Integration
 
 ``csi_capture`` is one flat ASAP7 block, an L-shaped outline of 255.96 x 239.76 um whose notch of 127.98 x 119.88 um at the lower left holds the chip's D-PHY receiver. It takes four camera ports on their forwarded byte clocks across the notch edges, writes frame tiles into eight SRAM banks, and streams them to the recording DMA at the right edge. The register port, timestamp, core clock and reset, and the test pins are on the top edge.
 
-Release 1.3 is commit ``9823926`` (doc/release_notes.rst), and this document hands it off; it replaces release 1.2 (commit ``31c6323``). It is release 1.1 (commit ``fe83bed``) with the revision field of PARAMS added in metal only, routed on its own nets: every cell keeps its master and place, the pins, outline, chains and clock-tree cells are unchanged, and V4 to M9 are release 1.1's (the ECO's ``frozen`` check). Figures that only those set, such as pin positions, chain lengths and strap extents, come from release 1.1's build, run derivative-second-build (runs/derivative-second-build.rst), a clean-checkout ``make signoff`` that ended ``SIGNOFF PASS``. Figures that a metal change can move, timing, clock arrivals, lane skew, drop and power, are release 1.3's, from run confined-eco (runs/confined-eco.rst), read from its sign-off run's reports and its own checks' logs. Figures of release 1.0 (runs/release.rst) are given only where they are compared, and are marked as such.
+Release 1.5 keeps release 1.1's outline, pins, pin order, LEF, supply straps and PHY view, so the block drops into the chip's floorplan as before. Its cells, clock trees, timing views and GDS are new, and it is not signed off yet (README, Closed and open). At the ports it differs from release 1.3 in three ways that software and the DMA see: the output drains one beat per cycle across tile boundaries, each context's tiles leave in the order they were closed across CTX_CFG writes, and a burst right after a one-cycle burst with an alignment error is taken. PARAMS reads revision 3.
+
+Until release 1.5 is signed off, release 1.3 is the hand-off. Release 1.3 is commit ``9823926`` (doc/release_notes.rst), and the rest of this document gives its figures; it replaces release 1.2 (commit ``31c6323``). It is release 1.1 (commit ``fe83bed``) with the revision field of PARAMS added in metal only, routed on its own nets: every cell keeps its master and place, the pins, outline, chains and clock-tree cells are unchanged, and V4 to M9 are release 1.1's (the ECO's ``frozen`` check). Figures that only those set, such as pin positions, chain lengths and strap extents, come from release 1.1's build, run derivative-second-build (runs/derivative-second-build.rst), a clean-checkout ``make signoff`` that ended ``SIGNOFF PASS``. Figures that a metal change can move, timing, clock arrivals, lane skew, drop and power, are release 1.3's, from run confined-eco (runs/confined-eco.rst), read from its sign-off run's reports and its own checks' logs. Figures of release 1.0 (runs/release.rst) are given only where they are compared, and are marked as such.
 
 Hand-off
 --------

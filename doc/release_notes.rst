@@ -1,6 +1,21 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of ``csi_capture`` mends three defects at the block's ports and is a new mask set. PARAMS bits 23:20 read 3. The register map, modes, constraints, outline, pins, LEF and PHY view are release 1.1's, and the power measures are release 1.4's.
+
+What changed against release 1.4:
+
+* A one-cycle burst on lanes that are not 0, 0-1 or 0-2 is an alignment error found in the burst's fourth idle cycle. It no longer starts a drop, so the next burst, which may begin in the following cycle, is taken whole (``lane_merger``).
+* A tile whose line had no frame start (``nofs``) is queued with the value of ``ts_value`` registered in the cycle it closes, so it goes behind every queued tile of its own context while ``ts_value`` does not decrease. Its descriptor still shows ts 0 (``write_scheduler``, ``tile_reader``).
+* The reader pops the next tile once every read of the current tile has been issued. Each pop and read reserves the next output FIFO slot in order, each return fills its own slot, and the crossbar grants reads in the order they were issued through a read order queue. The output drains one beat per cycle across tile boundaries, so 20 waiting full tiles leave in 1,300 cycles (release 1.4: 1,408), and lines of 1, 4 and 8 bytes at line rate no longer run out of tiles (``tile_reader``, ``output_fifo``, ``bank_crossbar``).
+* The flow repairs the scan inputs' hold 15 ps further than the other ports at the clock-tree and global-route stages (``SCAN_IN_HOLD_MARGIN``, doc/timing.rst).
+* The testbench has a run of three tests for these defects (doc/verification.rst), and the tile ownership proof covers the new reader and FIFO.
+
+Software sees the descriptor ``ts`` and the register map unchanged. A DMA that relied on each context's tiles leaving in close order now gets that order across CTX_CFG writes as well.
+
 Release 1.4
 -----------
 

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified at its top level by one self-checking SystemVerilog testbench, ``tb/csi_capture_tb.sv``, written from the specification and the interface document, and by a Python reference model, ``model/csi_model.py``. The testbench drives the four camera ports, the output stream, the timestamp and the AHB port, predicts every tile that must leave, and checks every beat. Verilator builds it with ``--binary --timing``. It has ten runs, selected by ``+test=NAME`` and ``+seed=N``, which together take about 21 s of simulation (21.4 s in the run of Coverage and mutants). ``+verbose`` prints every burst and every tile.
+The block is verified at its top level by one self-checking SystemVerilog testbench, ``tb/csi_capture_tb.sv``, written from the specification and the interface document, and by a Python reference model, ``model/csi_model.py``. The testbench drives the four camera ports, the output stream, the timestamp and the AHB port, predicts every tile that must leave, and checks every beat. Verilator builds it with ``--binary --timing``. It has eleven runs, selected by ``+test=NAME`` and ``+seed=N``, which together take about 36 s of simulation. ``+test=`` also takes a list of names separated by commas, run one after another with a core reset between them, because signoff's design check allows twelve bench entries. ``+verbose`` prints every burst and every tile.
 
 Testbench
 ---------
@@ -94,11 +94,14 @@ Runs
    * - all_resets
      - Three times from random traffic and random ``out_ready``: all six resets together, each for exactly 4 cycles of its own clock, an AHB read in the first cycle after ``hresetn`` and a burst on each port in the first cycle after its reset, then reconfiguration and exact traffic with every counter checked.
      - resets together
+   * - stray_burst, context_write_order, output_rate
+     - One entry of three tests. ``stray_burst`` sends a one-cycle burst on each lane mask that is not lanes 0, 0-1 or 0-2, exactly 4 idle cycles, and then a whole packet, before a frame start and inside a frame, and a frame start after a burst on lane 1 and on lane 2. PORT_ALIGN and PORT_PACKETS must each rise by one and the packet must leave whole, with CTX_FRAME and the line's frame number following the frame start. ``context_write_order`` holds ``out_ready`` while a long line of port 1 fills the reader, then closes line A of context 0, rewrites CTX_CFG 0 with its own value (in odd rounds in the middle of line A, which then closes with ``forced``) and closes line B. In six rounds A must leave before B, B with ``nofs`` and ts 0. ``output_rate`` holds ``out_ready`` while 20 full tiles wait and then requires their 1,300 beats in 1,300 cycles, and sends lines of 1, 4 and 8 bytes back to back on four ports with CTX_DROPS staying 0. On release 1.4's RTL the three fail with 56, 15 and 1,563 errors (1,408 cycles, up to 89 of 100 lines dropped).
+     - port defects of release 1.4
 
 The revision check
 ------------------
 
-PARAMS bits 23:20 read 2 in release 1.4 (1 in releases 1.2 and 1.3). The bench in ``tb/`` is locked and compares PARAMS with bits 23:20 masked, so the own check ``revision`` (``scripts/check_revision.py``) applies ``tests/cases/revision/revised_bench.patch`` to a copy of the bench under the build folder. The copy's package gives ``REVISION`` = 2, the start of every run stops unless PARAMS bits 31:20 read exactly that, and the ``registers`` run reads PARAMS after reset and after a write with every bit compared. ``make signoff`` runs it on the final netlist, and CI on the RTL. Its spoilt input is release 1.3's RTL, which reads 1, taken from the repository's history (``tests/cases/revision/release_1_3_rtl.sh``). Release 1.3's ECO stage, its patches and its configuration are no longer on main; release 1.3 is rebuilt from commit ``9823926``.
+PARAMS bits 23:20 read 3 in release 1.5 (2 in release 1.4, 1 in releases 1.2 and 1.3). The bench in ``tb/`` compares PARAMS with bits 23:20 masked, so the own check ``revision`` (``scripts/check_revision.py``) applies ``tests/cases/revision/revised_bench.patch`` to a copy of the bench under the build folder. The copy's package gives ``REVISION`` = 3, the start of every run stops unless PARAMS bits 31:20 read exactly that, and the ``registers`` run reads PARAMS after reset and after a write with every bit compared. ``make signoff`` runs it on the final netlist, and CI on the RTL. Its spoilt input is release 1.3's RTL, which reads 1, taken from the repository's history (``tests/cases/revision/release_1_3_rtl.sh``). Release 1.3's ECO stage, its patches and its configuration are kept in ``eco/`` outside the build and CI, and run at commit ``9823926``.
 
 Workload figure
 ---------------
@@ -108,7 +111,7 @@ The ``workload`` run prints ``FIGURE words_per_kcycle N``, the payload data beat
 Coverage and mutants
 --------------------
 
-``make function`` runs signoff's coverage and mutant checks over the ten runs (``signoff help function`` says how mutants are drawn). The figures below come from ``signoff run signoff/csi_capture.toml --only lock,design,bench,coverage,mutants -j 3``, run on 2026-12-26 on the testbench of this page, which took 20 min 30 s.
+``make function`` runs signoff's coverage and mutant checks over the bench's runs (``signoff help function`` says how mutants are drawn). The figures below come from ``signoff run signoff/csi_capture.toml --only lock,design,bench,coverage,mutants -j 3``, run on 2026-12-26 on the testbench of this page, which took 20 min 30 s.
 
 =================================  ==============  ==================================================
 Check                              Bar             Result
@@ -129,7 +132,7 @@ Clear order check
 
 The specification requires a side of the buffer clear to change its pointer at least one of its own cycles before the level that tells the peer. ``tb/clear_order_check.svh`` asserts this in the runs of the whole block. It is bound into both sides of every ``port_buffer`` and stops a run with ``$error`` when a side's request falls or its acknowledge rises although its pointer, binary or Gray, was not zero in the cycle before. Checking starts two cycles after the side's first reset. It is the property of the handshake task of the buffer-clear proof, and the mutant above breaks it whenever a side zeroes a nonzero pointer on the peer's acknowledge.
 
-Signoff's design check fails a bench that reaches inside the design (``bench/inside``), and a bind counts as such. The bench therefore includes the check only when ``CLEAR_ORDER_CHECK`` is defined, which no signoff build does, so signoff's bench, gate simulation, coverage and mutant checks and ``scripts/netlist_workload.py`` build the bench without it. ``python3 tb/clear_order_runs.py`` builds the bench with the check on the RTL and models that ``scripts/netlist_workload.py --rtl`` uses, runs the ten runs and fails unless each ends in BENCH PASS with the check bound to all eight sides.
+Signoff's design check fails a bench that reaches inside the design (``bench/inside``), and a bind counts as such. The bench therefore includes the check only when ``CLEAR_ORDER_CHECK`` is defined, which no signoff build does, so signoff's bench, gate simulation, coverage and mutant checks and ``scripts/netlist_workload.py`` build the bench without it. ``python3 tb/clear_order_runs.py`` builds the bench with the check on the RTL and models that ``scripts/netlist_workload.py --rtl`` uses, runs every run of the bench and fails unless each ends in BENCH PASS with the check bound to all eight sides.
 
 On 2026-12-26 the ten runs passed on the RTL (``python3 tb/clear_order_runs.py --jobs 3``, 319 s to build and 35 s to run). A spoilt copy of the RTL outside the repository, with the ``zeroed`` term removed from ``answered`` in every side, failed three runs with the check's message:
 
@@ -148,7 +151,7 @@ A request dropped after use is one whose clear zeroed a pointer that had been no
 Proofs
 ------
 
-``make formal`` runs the SymbiYosys proofs in ``formal/``, each file with its own prefix under ``build/formal``, and fails unless every task ends in PASS. ``queue_order.sby`` proves the queue's sortedness and per-context order and ``tile_ownership.sby`` that each tile is in exactly one place, both by k-induction with smtbmc and Yices. ``buffer_clear.sby`` proves the port buffer's clear handshake on one ``port_buffer`` with both clocks free at any ratio (``multiclock on``). Its synchronizer flops are modelled without metastability, the resets and the write and read traffic are free after a power-up that holds both resets for 12 rounds of both clocks, and every write carries the number of earlier writes as its data.
+``make formal`` runs the SymbiYosys proofs in ``formal/``, each file with its own prefix under ``build/formal``, and fails unless every task ends in PASS. ``queue_order.sby`` proves the queue's sortedness and per-context order and ``tile_ownership.sby`` that each tile is in exactly one place, both by k-induction with smtbmc and Yices. For the reader, a tile is in one place while its reads are issued and in another from its last read's reservation until that read returns, when it is released. The output FIFO's own facts (pointers, the count of reserved slots against credits, the count of slots waiting for data against the reads in flight, the return slot being the oldest waiting one) form a task of their own, and each of the 15 slots another, so that the file has 51 tasks. ``buffer_clear.sby`` proves the port buffer's clear handshake on one ``port_buffer`` with both clocks free at any ratio (``multiclock on``). Its synchronizer flops are modelled without metastability, the resets and the write and read traffic are free after a power-up that holds both resets for 12 rounds of both clocks, and every write carries the number of earlier writes as its data.
 
 =========  ======================  ==============================================================================
 Task       Engine                  What it proves

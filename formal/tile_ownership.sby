@@ -33,6 +33,22 @@ entry_30
 entry_31
 scheduler
 rest
+fifo
+slot_00
+slot_01
+slot_02
+slot_03
+slot_04
+slot_05
+slot_06
+slot_07
+slot_08
+slot_09
+slot_10
+slot_11
+slot_12
+slot_13
+slot_14
 reach
 
 [options]
@@ -79,6 +95,22 @@ entry_30: read_slang --unroll-limit=100000 -G CHECK=30 csi_pkg.sv tile_queue.sv 
 entry_31: read_slang --unroll-limit=100000 -G CHECK=31 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
 scheduler: read_slang --unroll-limit=100000 -G CHECK=32 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
 rest: read_slang --unroll-limit=100000 -G CHECK=33 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+fifo: read_slang --unroll-limit=100000 -G CHECK=34 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_00: read_slang --unroll-limit=100000 -G CHECK=35 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_01: read_slang --unroll-limit=100000 -G CHECK=36 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_02: read_slang --unroll-limit=100000 -G CHECK=37 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_03: read_slang --unroll-limit=100000 -G CHECK=38 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_04: read_slang --unroll-limit=100000 -G CHECK=39 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_05: read_slang --unroll-limit=100000 -G CHECK=40 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_06: read_slang --unroll-limit=100000 -G CHECK=41 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_07: read_slang --unroll-limit=100000 -G CHECK=42 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_08: read_slang --unroll-limit=100000 -G CHECK=43 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_09: read_slang --unroll-limit=100000 -G CHECK=44 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_10: read_slang --unroll-limit=100000 -G CHECK=45 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_11: read_slang --unroll-limit=100000 -G CHECK=46 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_12: read_slang --unroll-limit=100000 -G CHECK=47 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_13: read_slang --unroll-limit=100000 -G CHECK=48 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
+slot_14: read_slang --unroll-limit=100000 -G CHECK=49 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
 reach: read_slang --unroll-limit=100000 -G CHECK=-1 csi_pkg.sv tile_queue.sv tile_reader.sv output_fifo.sv output_merger.sv write_scheduler.sv tile_ownership_check.sv --top tile_ownership_check
 prep -top tile_ownership_check
 # the units' own assertions assume every handshake in full, so only the ownership is proved here

@@ -136,14 +136,15 @@ module tile_ownership_check
   end
 
   // the tile followed, and where it is
-  localparam logic [2:0] AT_FREE = 3'd0;
-  localparam logic [2:0] AT_CONTEXT = 3'd1;
-  localparam logic [2:0] AT_INSERT = 3'd2;
-  localparam logic [2:0] AT_ARRIVE = 3'd3;
-  localparam logic [2:0] AT_PLACE = 3'd4;
-  localparam logic [2:0] AT_ENTRY = 3'd5;
-  localparam logic [2:0] AT_READER = 3'd6;
-  localparam logic [2:0] AT_RELEASE = 3'd7;
+  localparam logic [3:0] AT_FREE = 4'd0;
+  localparam logic [3:0] AT_CONTEXT = 4'd1;
+  localparam logic [3:0] AT_INSERT = 4'd2;
+  localparam logic [3:0] AT_ARRIVE = 4'd3;
+  localparam logic [3:0] AT_PLACE = 4'd4;
+  localparam logic [3:0] AT_ENTRY = 4'd5;
+  localparam logic [3:0] AT_ISSUE = 4'd6;
+  localparam logic [3:0] AT_FLIGHT = 4'd7;
+  localparam logic [3:0] AT_RELEASE = 4'd8;
 
   // no reset and no init, so the solver picks it once
   logic [4:0] tracked;
@@ -152,9 +153,10 @@ module tile_ownership_check
     tracked <= tracked;
   end
 
-  logic [2:0] where;
+  logic [3:0] where;
   logic [4:0] where_context;
   logic [4:0] where_index;
+  logic [3:0] where_slot;
   logic [4:0] placed_index;
 
   always_comb begin
@@ -203,13 +205,19 @@ module tile_ownership_check
         end
         AT_ENTRY: begin
           if (where_index == '0 && u_output.pop) begin
-            where <= AT_READER;
+            where <= AT_ISSUE;
           end else begin
             where_index <= moved(where_index);
           end
         end
-        AT_READER: begin
-          if (u_output.u_reader.last_return) begin
+        AT_ISSUE: begin
+          if (u_output.u_reader.reserve_last) begin
+            where <= AT_FLIGHT;
+            where_slot <= u_output.u_fifo.reserve_pointer;
+          end
+        end
+        AT_FLIGHT: begin
+          if (read_return_valid && u_output.u_fifo.return_slot == where_slot) begin
             where <= AT_RELEASE;
           end
         end
@@ -220,29 +228,91 @@ module tile_ownership_check
     end
   end
 
+  // output fifo slots, counted from the read pointer
+  logic [3:0]              read_pointer;
+  logic [3:0]              reserve_pointer;
+  logic [3:0]              return_pointer;
+  logic [3:0]              return_slot;
+  logic [3:0]              newest_slot;
+  logic [OUTPUT_SLOTS-1:0] reserved;
+  logic [OUTPUT_SLOTS-1:0] filled;
+  logic [OUTPUT_SLOTS-1:0] slot_desc;
+  logic [OUTPUT_SLOTS-1:0] slot_last;
+  logic [4:0]              reserved_count;
+  logic [4:0]              unreturned_count;
+  logic                    hold_valid;
+  logic [3:0]              hold_slot;
+  logic [4:0]              flight_count;
+  logic [4:0]              offset [OUTPUT_SLOTS];
+  logic [4:0]              offset_return_slot;
+  logic [4:0]              offset_reserve;
+  logic [4:0]              offset_hold;
+
+  assign read_pointer = u_output.u_fifo.read_pointer;
+  assign reserve_pointer = u_output.u_fifo.reserve_pointer;
+  assign return_pointer = u_output.u_fifo.return_pointer;
+  assign return_slot = u_output.u_fifo.return_slot;
+  assign reserved = u_output.u_fifo.reserved;
+  assign filled = u_output.u_fifo.filled;
+  assign hold_valid = u_output.u_fifo.hold_valid;
+  assign hold_slot = u_output.u_fifo.hold_slot;
+  assign newest_slot = reserve_pointer == '0 ? 4'(OUTPUT_SLOTS - 1) : reserve_pointer - 4'd1;
+
+  function automatic logic [3:0] following(input logic [3:0] index);
+    return index == 4'(OUTPUT_SLOTS - 1) ? '0 : index + 4'd1;
+  endfunction
+
+  function automatic logic [4:0] distance(input logic [3:0] index, input logic [3:0] from);
+    return index >= from ? 5'(index - from) : 5'(index) + 5'(OUTPUT_SLOTS) - 5'(from);
+  endfunction
+
+  assign offset_return_slot = distance(return_slot, read_pointer);
+  assign offset_reserve = distance(reserve_pointer, read_pointer);
+  assign offset_hold = distance(hold_slot, read_pointer);
+
+  always_comb begin
+    reserved_count = '0;
+    unreturned_count = '0;
+    flight_count = '0;
+    for (int s = 0; s < OUTPUT_SLOTS; s++) begin
+      offset[s] = distance(4'(s), read_pointer);
+      slot_desc[s] = u_output.u_fifo.slot[s].desc;
+      slot_last[s] = u_output.u_fifo.slot[s].last;
+      reserved_count = reserved_count + 5'(reserved[s]);
+      unreturned_count = unreturned_count + 5'(reserved[s] && !filled[s] && !slot_desc[s]);
+      flight_count = flight_count + 5'(reserved[s] && !filled[s] && slot_last[s]);
+    end
+  end
+
   // places holding the tile
-  logic                in_free;
-  logic [CONTEXTS-1:0] in_context;
-  logic                in_insert;
-  logic                in_arrive;
-  logic                in_place;
-  logic [TILES-1:0]    in_entry;
-  logic                in_reader;
-  logic                in_release;
+  logic                    in_free;
+  logic [CONTEXTS-1:0]     in_context;
+  logic                    in_insert;
+  logic                    in_arrive;
+  logic                    in_place;
+  logic [TILES-1:0]        in_entry;
+  logic                    in_issue;
+  logic [OUTPUT_SLOTS-1:0] in_flight;
+  logic                    in_release;
 
   assign in_free = u_scheduler.tile_free[tracked];
   assign in_insert = insert_valid && insert_desc.tile == tracked;
   assign in_arrive = u_output.u_queue.arrive_valid && u_output.u_queue.arrive_desc.tile == tracked;
   assign in_place = u_output.u_queue.place_valid && u_output.u_queue.place_desc.tile == tracked;
-  assign in_reader = u_output.u_reader.busy && u_output.u_reader.tile == tracked;
+  assign in_issue = u_output.u_reader.issuing && u_output.u_reader.tile == tracked;
   assign in_release = release_valid && release_tile == tracked;
 
+  // A tile whose reads are all issued is held by the slot of its last read until that read returns,
+  // because the reader has let it go and the fifo releases it only on that return.
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       in_context[c] = u_scheduler.context_open[c] && u_scheduler.context_tile[c].tile == tracked;
     end
     for (int i = 0; i < TILES; i++) begin
       in_entry[i] = u_output.u_queue.entry_valid[i] && u_output.u_queue.entry_desc[i].tile == tracked;
+    end
+    for (int s = 0; s < OUTPUT_SLOTS; s++) begin
+      in_flight[s] = reserved[s] && !filled[s] && slot_last[s] && u_output.u_fifo.slot[s].tile == tracked;
     end
   end
 
@@ -252,7 +322,6 @@ module tile_ownership_check
   logic             c_acts;
   logic [5:0]       open_count;
   logic [5:0]       free_count;
-  logic [6:0]       issued;
   logic [6:0]       tiles_held;
 
   always_comb begin
@@ -276,18 +345,22 @@ module tile_ownership_check
     end
   end
 
-  assign issued = u_output.u_reader.issuing ? 7'(u_output.u_reader.next_word) : 7'(u_output.u_reader.last_word) + 7'd1;
   assign tiles_held = 7'(free_count) + 7'(open_count) + 7'(insert_valid) + 7'(queued_tiles)
-    + 7'(u_output.u_reader.busy) + 7'(release_valid);
+    + 7'(u_output.u_reader.issuing) + 7'(flight_count) + 7'(release_valid);
 
-  // invariants, a group for each queue entry, one for the scheduler and one for the rest
+  // invariants, a group for each queue entry, one for the scheduler, one for the rest, one for the fifo
+  // and one for each fifo slot
   localparam int SCHEDULER_GROUP = TILES;
   localparam int REST_GROUP = TILES + 1;
+  localparam int FIFO_GROUP = TILES + 2;
+  localparam int SLOT_GROUP = TILES + 3;
 
-  logic [TILES+1:0] invariant;
-  logic [5:0]       pending;
+  logic [SLOT_GROUP+OUTPUT_SLOTS-1:0] invariant;
+  logic [5:0]                         pending;
+  logic [6:0]                         issued;
 
   assign pending = 6'(u_output.u_queue.arrive_valid) + 6'(u_output.u_queue.place_valid);
+  assign issued = 7'(u_output.u_reader.next_word);
 
   always_comb begin
     for (int i = 0; i < TILES; i++) begin
@@ -348,16 +421,74 @@ module tile_ownership_check
 
     invariant[REST_GROUP] = in_arrive == (where == AT_ARRIVE);
     invariant[REST_GROUP] &= in_place == (where == AT_PLACE);
-    invariant[REST_GROUP] &= in_reader == (where == AT_READER);
+    invariant[REST_GROUP] &= in_issue == (where == AT_ISSUE);
     invariant[REST_GROUP] &= in_release == (where == AT_RELEASE);
+    invariant[REST_GROUP] &= where <= AT_RELEASE;
+    invariant[REST_GROUP] &= where != AT_FLIGHT || where_slot < 4'(OUTPUT_SLOTS);
+    for (int s = 0; s < OUTPUT_SLOTS; s++) begin
+      invariant[REST_GROUP] &= in_flight[s] == (where == AT_FLIGHT && where_slot == 4'(s));
+    end
     invariant[REST_GROUP] &= tiles_held == 7'(TILES);
     invariant[REST_GROUP] &= queued_tiles >= pending;
-    if (u_output.u_reader.busy) begin
-      invariant[REST_GROUP] &= 8'(outstanding) + 8'(read_valid) + 8'(u_output.u_reader.returned) == 8'(issued);
-      invariant[REST_GROUP] &= u_output.u_reader.returned <= u_output.u_reader.last_word;
-      invariant[REST_GROUP] &= !u_output.u_reader.issuing || u_output.u_reader.next_word <= u_output.u_reader.last_word;
-    end else begin
-      invariant[REST_GROUP] &= outstanding == '0 && !read_valid && !u_output.u_reader.issuing;
+
+    // pointers and credits
+    invariant[FIFO_GROUP] = read_pointer < 4'(OUTPUT_SLOTS) && reserve_pointer < 4'(OUTPUT_SLOTS)
+      && return_pointer < 4'(OUTPUT_SLOTS);
+    invariant[FIFO_GROUP] &= reserved_count <= 5'(OUTPUT_SLOTS);
+    invariant[FIFO_GROUP] &= offset_reserve == (reserved_count == 5'(OUTPUT_SLOTS) ? '0 : reserved_count);
+    invariant[FIFO_GROUP] &= 6'(u_output.u_reader.credits) + 6'(reserved_count) + 6'(u_output.slot_freed) == 6'(OUTPUT_SLOTS);
+    invariant[FIFO_GROUP] &= u_output.u_reader.credit_available == (u_output.u_reader.credits != '0);
+
+    // a descriptor that met a return waits for its slot, which is reserved
+    invariant[FIFO_GROUP] &= !hold_valid || (hold_slot < 4'(OUTPUT_SLOTS) && reserved[hold_slot] && slot_desc[hold_slot]
+      && !filled[hold_slot]);
+
+    // every reserved slot without data is a read on its way
+    invariant[FIFO_GROUP] &= 8'(unreturned_count) == 8'(outstanding) + 8'(read_valid);
+
+    // Returns go to the oldest read on its way. The return pointer rests on that read, or on the
+    // descriptor ahead of it, which may have left the fifo already.
+    if (unreturned_count != '0) begin
+      invariant[FIFO_GROUP] &= reserved[return_slot] && !filled[return_slot] && !slot_desc[return_slot];
+      invariant[FIFO_GROUP] &= return_slot == return_pointer || (reserved[return_pointer] && slot_desc[return_pointer])
+        || (!reserved[return_pointer] && slot_desc[return_pointer] && following(return_pointer) == read_pointer
+          && reserve_pointer != return_pointer);
+    end else if (return_pointer != reserve_pointer) begin
+      invariant[FIFO_GROUP] &= following(return_pointer) == reserve_pointer && slot_desc[return_pointer]
+        && (reserved[return_pointer] || reserved_count == '0);
+      invariant[FIFO_GROUP] &= u_output.u_reader.issuing && u_output.u_reader.next_word == '0;
+    end
+
+    if (u_output.u_reader.issuing) begin
+      invariant[FIFO_GROUP] &= u_output.u_reader.next_word <= u_output.u_reader.last_word;
+    end else if (reserved_count != '0) begin
+      invariant[FIFO_GROUP] &= !slot_desc[newest_slot] && slot_last[newest_slot];
+    end
+
+    // Slots in use run from the read pointer, and reads fill them in order. The newest are the reads
+    // issued of the tile being issued, behind its descriptor.
+    for (int s = 0; s < OUTPUT_SLOTS; s++) begin
+      invariant[SLOT_GROUP+s] = reserved[s] == (offset[s] < reserved_count);
+      invariant[SLOT_GROUP+s] &= reserved[s] || !filled[s];
+      if (reserved[s]) begin
+        invariant[SLOT_GROUP+s] &= !slot_desc[s] || !slot_last[s];
+        invariant[SLOT_GROUP+s] &= !slot_desc[s] || filled[s] || (hold_valid && hold_slot == 4'(s));
+        if (!slot_desc[s]) begin
+          invariant[SLOT_GROUP+s] &= filled[s] == (unreturned_count == '0 || offset[s] < offset_return_slot);
+        end
+        if (hold_valid && offset[s] > offset_hold) begin
+          invariant[SLOT_GROUP+s] &= !slot_desc[s];
+        end
+        if (slot_desc[s] && 5'(offset[s]) + 5'd1 < reserved_count) begin
+          invariant[SLOT_GROUP+s] &= !slot_desc[following(4'(s))];
+        end
+        if (u_output.u_reader.issuing && 7'(offset[s]) + issued >= 7'(reserved_count)) begin
+          invariant[SLOT_GROUP+s] &= !slot_desc[s] && !slot_last[s];
+        end
+        if (u_output.u_reader.issuing && 7'(offset[s]) + issued + 7'd1 == 7'(reserved_count)) begin
+          invariant[SLOT_GROUP+s] &= slot_desc[s];
+        end
+      end
     end
   end
 

@@ -54,6 +54,8 @@ module output_fifo
   // Reads return in the order they were reserved, to the first slot that waits for data at or after
   // the pointer. A descriptor slot between two tiles' reads is stepped over, and so is a descriptor
   // slot of the previous lap that is still held, since the next read then goes to the slot after it.
+  // The pointer leaves a descriptor slot as soon as the read behind it waits, because once that slot
+  // is drained and reserved again it would take the older read's return.
   logic [OUTPUT_SLOTS-1:0] waiting;
   logic [3:0]              return_slot;
 
@@ -70,6 +72,8 @@ module output_fifo
       return_pointer <= '0;
     end else if (return_valid) begin
       return_pointer <= next_slot(return_slot);
+    end else if (!waiting[return_pointer] && waiting[next_slot(return_pointer)]) begin
+      return_pointer <= next_slot(return_pointer);
     end
   end
 

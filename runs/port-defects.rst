@@ -1,0 +1,44 @@
+Release 1.5: port defects
+=========================
+
+Release 1.4's RTL lost the burst after a one-cycle burst with a bad lane pattern, let a tile without a frame start overtake its own context's queued tiles after a CTX_CFG write, and idled the output for a read round trip at every tile. This record covers the mends, their tests and proof, and the build of the new RTL.
+
+Causes and mends
+----------------
+
+* ``lane_merger``: a bad last partial word was part of ``error``, which also set ``dropping`` until every valid was low. A lane that never starts is counted as ended when ``age`` reaches 4, which for a one-cycle burst is the burst's fourth idle cycle, so the drop was still set when the next burst began a cycle later and held to its end. The drop is now set only by an error in a cycle with a valid byte, since a bad tail is found with every valid already low.
+* ``write_scheduler``: a tile without a frame start was queued with key 0, ahead of every queued tile that had one, its own context's too. It is now keyed with ``timestamp``, the ``ts_value`` registered in the cycle it closes, and ``tile_reader`` writes ts 0 into the descriptor of a ``nofs`` tile.
+* ``tile_reader``: the next tile was popped only once the last read of the current one had returned. The reader now pops it once every read has been issued. Each pop and read reserves the next output FIFO slot in order, and each return fills its own slot. The crossbar keeps a read order queue of the pair that each read went to and grants a pair's head read only when that pair heads the queue, so reads are granted in issue order, one a cycle. A read held at its bank is never overtaken and the pairs' returns never meet in the merge.
+
+The first FIFO gave every slot two write ports, one for descriptors and one for returns. Its floorplan database read 54.80% starting utilization (12,467 um2 of cells and taps) against the band of 53.5 to 54.5%. One write bus with a hold register for a descriptor that meets a return took it to 54.14% (12,170 um2), and the build below reads 54.11% (release 1.4: 53.52%).
+
+With that bus the ``backpressure`` and ``all_resets`` runs failed on a word out of place. A trace of the FIFO showed the return pointer stepping over a held descriptor slot of the previous lap, so the next read's data went one slot ahead (``output_fifo.sv`` assertion on the return slot). The return now goes to the first slot at or after the pointer that waits for data.
+
+The tile ownership proof, rewritten for the new reader and FIFO, then failed its FIFO task on that RTL: with the oldest read still outstanding, the return pointer could stay on a drained descriptor slot until 14 later reservations reserved that slot again, and the next return would land there instead of on the oldest read. The RTL now moves the pointer off a descriptor slot as soon as the read behind it waits.
+
+Tests
+-----
+
+The testbench's new entry runs ``stray_burst``, ``context_write_order`` and ``output_rate`` (doc/verification.rst). On release 1.4's RTL (``3432251``):
+
+::
+
+    ERROR 1563.560 ns test=stray_burst: lanes 0010: PORT_PACKETS rose by 0 for the packet after the burst
+    ERROR 9833.707 ns test=context_write_order: round 0: ctx 0 tile 1 of line A (flags 01) left after line B, which followed a context write
+    output rate: 1300 beats in 1408 cycles, first beat 1 cycles after out_ready
+    ERROR 5883.435 ns test=output_rate: 1300 beats of 20 waiting tiles took 1408 cycles from the first to the last
+
+On the mended RTL all three pass, with 1,300 beats in 1,300 cycles and no line dropped at 1, 4 or 8 bytes, and signoff's bench passed 19 of 19 items.
+
+Build
+-----
+
+A clean clone of ``619d7c3`` (the RTL before the last FIFO mend) ran ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` from 00:21. It was fast-forwarded to ``030685e`` during the flow, which adds the testbench runs, documents and the revised bench patch of the revision check and changes no flow input. The proof's finding came after the flow had started, so this build's netlist has the return pointer of ``619d7c3``, and the RTL of the freeze differs from it by that one term.
+
+=====================  ===========================================================
+Stage                  Figure
+=====================  ===========================================================
+floorplan              starting utilization 54.11%
+clock tree             hold repair stopped at its cap of 8,560 buffers (RSZ-0060)
+global route           0 overflow; setup +0.1 ps at SS, hold +8.1 ps at FF (estimate)
+=====================  ===========================================================
