@@ -4,13 +4,15 @@
 
 ![layout](runs/layout.png)
 
-**Release 1.4 (power recovery) is built but not yet signed off.** A clean checkout of `194248a` ran `make signoff` as one command (runs/power-recovery.rst): the workload's power at TT is 45.80 mW against the 47.0 mW goal (release 1.3: 51.18 mW; clock network 10.42 to 7.28 mW, registers 6.43 to 4.27 mW), with the outline, pins and views of release 1.1. The whole sign-off run ended `SIGNOFF FAIL csi_capture: 29 passed; failed: record`, because it was not made with `--record` and the figures moved more than 2% from release 1.1's rows; `signoff run --record` on the same build then ended `SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record` and wrote runs/signoff.csv, and signoff/pending is empty again. Two own checks failed: `port_hold` (7.2 ps at FF on `scan_in[4]` against the 10 ps margin) and `scan_shift` (its simulation lacks a model of `ICGx8DC_ASAP7_75t_SL`). `signoff run --release` was not run on it. The figures in this section come from that run; the sections below are release 1.3's.
+**Release 1.5 (port defects) is RTL-frozen and not yet signed off.** It mends three defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, and the output idled for a read round trip at every tile (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The testbench's new entry (`stray_burst`, `context_write_order`, `output_rate`) fails on release 1.4's RTL and passes on release 1.5's, and `make formal` passes with the tile ownership proof rewritten for the new reader. The RTL freeze is commit `77c7b93`. A clean checkout's `make signoff` was started before the proof's last finding, on `619d7c3`, whose output FIFO lacks one term of the freeze's return pointer; its state is in runs/port-defects.rst and under Closed and open below. Release 1.5 therefore has no signed-off layout yet.
+
+**Release 1.4 (power recovery, commit `194248a`) was built and not signed off** (runs/power-recovery.rst): the workload's power at TT was 45.80 mW against the 47.0 mW goal, `signoff run --record` on its build passed, and the own check `port_hold` failed with 7.2 ps at FF on `scan_in[4]`. Release 1.5 keeps its power measures and adds a flow change for that path (doc/timing.rst, hold at the ports).
 
 **Release 1.3 is signed off** and is the current hand-off. It adds the revision field to PARAMS (bits 23:20 read 1) in metal only on release 1.1's layout, routing only the eight nets that the change needs, and it replaces release 1.2, which made the same change with a whole-die route. Release 1.3 is commit `9823926` (local tag `release-1.3`); its figures come from the build of run confined-eco (runs/confined-eco.rst), a clean checkout at `9823926`; later commits add records, views, documents, and scripts and make targets that read the changed wiring (`scripts/revision_windows.py`, `scripts/revision_neighbours.py`), none of which the build or sign-off runs. In that checkout `make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the base (`SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`, every database byte for byte release 1.1's, every own check passing), and after its ECO half was stopped for a slew 10.7 ps under the limit, a new ECO route and `make signoff-revision SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the ECO (`SIGNOFF PASS csi_capture-rev1: 30 passed; not applicable: antenna, levels, faults, record`, every own check passing, `revision_timing` among them). `signoff run signoff/csi_capture_rev1.toml --release` on that build ended `SIGNOFF PASS csi_capture-rev1: 31 passed; not applicable: antenna, levels, faults` (1 h 14 min 39 s, its `record` check passing 17 of 17 items).
 
-Release 1.2 is commit `31c6323` (tag `release-1.2`), release 1.1 commit `fe83bed` (tag `release-1.1`) and release 1.0 commit `3537699` (tag `release-1.0`); how to rebuild each is below.
+Release 1.2 is commit `31c6323` (tag `release-1.2`), release 1.1 commit `fe83bed` (tag `release-1.1`) and release 1.0 commit `3537699` (tag `release-1.0`); how to rebuild each is below. Release 1.3 is rebuilt by `git checkout 9823926`, `build/` linked to an empty folder, and `make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record`, which builds release 1.1's base and the ECO and signs off both; release 1.4 by `git checkout 194248a` and `make signoff SIGNOFF_ARGS=--record`.
 
-The picture is release 1.3's final database, drawn by `flow/scripts/picture.tcl` (`make revision-picture`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange. It equals release 1.1's picture byte for byte, since it draws cells and macros, which the ECO keeps. runs/revision-wiring.png draws the wiring that release 1.3 adds (M2 blue, M3 green, M4 orange) and takes off (grey), with the six cells that it connects (`make revision-wiring`). runs/clock-tree.png shows the `clk_core` tree of release 1.1, which release 1.3 keeps (`make clock-picture`).
+The picture is release 1.3's final database, drawn by `flow/scripts/picture.tcl` (`make revision-picture` at `9823926`): macros in green, cells in blue, clock-tree buffers in purple, lane buffers, capture flops and root buffers in orange. It equals release 1.1's picture byte for byte, since it draws cells and macros, which the ECO keeps. runs/revision-wiring.png draws the wiring that release 1.3 adds (M2 blue, M3 green, M4 orange) and takes off (grey), with the six cells that it connects (`make revision-wiring` at `9823926`). runs/clock-tree.png shows the `clk_core` tree of release 1.1, which release 1.3 keeps (`make clock-picture`).
 
 ## Release 1.3
 
@@ -84,22 +86,22 @@ Release 1.0 is commit `3537699` (local tag `release-1.0`) and is signed off: `ma
 
 ## RTL freeze and outline
 
-The RTL is frozen as of commit `ccb9663`; after freeze an RTL change needs a reason from a report, a review or a failing test. Release 1.1's outline is derived in doc/specification.rst (RTL freeze and outline) from the cell area that the floorplan check and the utilization own check both measure (`scripts/core_utilization.py`, tap cells counted): 24,272 um2 of cells, taps and macros need 44,949 um2 of core at 54.0%; 255.96 x 239.76 um, with H on a 1.08 um grid and W on a 0.216 um grid so that each half of each notch edge is whole rows and sites, gives 44,961 um2 and 53.99%. Release 1.0's text had sized the die, not the core, from that figure. The locked limits hold the bounding box to 61,200 to 61,500 um2.
+The RTL of release 1.5 is frozen as of commit `77c7b93`, whose message names its changes (doc/specification.rst, RTL freeze and outline); after freeze an RTL change needs a reason from a report, a review or a failing test. Release 1.1's outline, which every later release keeps, is derived in doc/specification.rst from the cell area that the floorplan check and the utilization own check both measure (`scripts/core_utilization.py`, tap cells counted): 255.96 x 239.76 um with a 127.98 x 119.88 um notch and a 44,961 um2 core. With the outline fixed, both checks hold the requirements' starting utilization of 54% as 53.5 to 54.5%; release 1.5's floorplan database reads 54.11%. The locked limits hold the bounding box to 61,200 to 61,500 um2.
 
 ## Closed and open
 
-Closed: the specification and interface, the design review table (R, S, D and E cases), the reference model, the RTL (frozen at `ccb9663`), the testbench with its ten runs and the clear order check, coverage in CI (`make function`), constraints for both modes and the flow's own constraints with the test controls free (doc/timing.rst), the PHY's black-box view sized from the notch and its pin check, the flow from synthesis to GDS with scan, the timing ECO by threshold-voltage swaps, the final-stage hooks for the L-shaped die, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad` (doc/own_checks.rst; the spoilt inputs were run again on release 1.1's build and every one failed its check as expected), the lane-skew report and the netlist workload, the hand-off views (`make views`, doc/views.rst), the integration notes (doc/integration.rst), the derivative outline at 54% with its shared utilization measure, the 10 ps hold margin at the ports, the planned `test_mode` tree, the metal-only revision change confined to its nets (release 1.3) with its own configuration, frozen check of V4 to M9, revised bench, revision timing check with the changed nets' slew, and its spoilt inputs (`make own-checks-revision-bad` on release 1.3's build: every spoilt input failed its check as expected), and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (35 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Releases 1.3 (`9823926`), 1.2 (`31c6323`), 1.1 (`fe83bed`) and 1.0 (`3537699`) are signed off; release 1.3 replaces release 1.2. No limit in the locked limits file was found to misstate the requirements.
+Closed: the specification and interface (with the camera ports' clock-stop bound, reserved bits, reset times and wait states), the design review table, the reference model, the RTL of release 1.5 with its freeze, the testbench with its eleven runs and the clear order check, coverage and mutants (`make function` on `619d7c3` with the new runs: bench 19 of 19, coverage 3 of 3, mutants 2 of 2), constraints for both modes and the flow's own constraints, the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO and leakage recovery, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad`, the hand-off views, the 54% outline with its shared utilization measure, the 10 ps hold margin at the ports, and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (51 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Releases 1.3 (`9823926`), 1.2 (`31c6323`), 1.1 (`fe83bed`) and 1.0 (`3537699`) are signed off; release 1.3 is the current hand-off. Release 1.3's metal change stays in `eco/`, outside the build and CI, and runs at `9823926` (eco/README.rst). No limit in the locked limits file was found to misstate the requirements.
 
 Open:
-- Release 1.4 (runs/power-recovery.rst): the power goal is met (45.80 mW against 47.0 mW), but the build is not signed off. `record` failed in `make signoff` because the run was not made with `--record`; `signoff run --record` on the same build passed and wrote runs/signoff.csv, but `make signoff` has not yet passed as one command. The own check `port_hold` fails with 7.2 ps at FF on `scan_in[4]` to `gen_port[1].u_unpacker.carry[7]/SI` against the 10 ps margin: the timing ECO's port pass left it at 7.7 ps, which needs a change in that pass and a new build. `scan_shift` failed in `make signoff` because its netlist reader missed masters that only escaped instance names use (the SRAM gates' `ICGx8DC`); with the reader fixed (this commit) the check passed on the same build. `signoff run --release`, `make own-checks-bad`, the pictures, the views' hand-off, doc/integration.rst and doc/timing.rst for release 1.4 are not done. The starting utilization is 53.52%, 0.02 point inside the band.
+- Release 1.5 is not signed off. `make signoff` has not passed as one command on the freeze's RTL, and `signoff run --release` has not run on any build of it. The build of `619d7c3` (runs/port-defects.rst) has the output FIFO's return pointer without the term that the tile ownership proof asked for, so whatever it gives is a figure of the layout and not a sign-off of the frozen RTL. The next work is a clean checkout's `make signoff SIGNOFF_ARGS=--record` at the freeze or later, then `signoff run --release` and `make own-checks-bad` on that build.
+- The mended reader keeps the output busy while tiles wait, but a descriptor that meets a read return waits in the FIFO's hold register until a cycle without one. With reads bunched behind bank writes the output then idles until that cycle (about 10 cycles once in the `backpressure` run). No target bounds it, and no run measures it.
+- The scan inputs' hold at FF (release 1.4: 7.2 ps on `scan_in[4]` against the project's 10 ps) is repaired 15 ps further in the flow; whether that meets the margin is read only on a finished build.
 - `make lint` fails at Verilator's MODMISSING on the ICG and SRAM macro cells, which the lint command does not read; this was so before release 1.4 and was not looked into.
-- The spare cells are 48 in six clusters, 0.05% of the cell area, with one flop each, all on `clk_core`; none is in a byte-clock or `hclk` domain. Release 1.3 uses an inverter and a NAND2 of cluster corner_right and both inverters of cluster upper_right, and 44 are left (doc/integration.rst, spare cells). `spare_corner_right_1`, the other NAND2 of corner_right, had no clean output access with its neighbours held (a short on M2 at its Y pin). A later metal change needing a register outside `clk_core`, more than one flop in one place, an inverter in upper_right, or more than about seven gates in one cluster cannot be built from them.
-- DRC is judged by signoff on 125 of the die's 624 windows of each build. On release 1.3's layout the whole run's draw and three more draws (`--seed 1` to `3`) passed; together they hold 531 of the 539 shapes that the change adds or takes off, and eight shapes (one of `access_rdata[20]` near (231.1, 235.1) um, seven of `revision_select_n` near (122.5, 219.0) um) lie in no drawn window. The router's checker found no marker on a changed net over the whole box of the new wiring, and the V1 corner rule (V1.S.2) is counted on the whole die (0 pairs); the other rules are not known outside the drawn windows.
-- Extraction: besides the eight changed nets, 1,907 nets have another capacitance than in release 1.1, all but ten within 2 um of a changed shape; ten lie 2.1 to 15.2 um away with changes under 0.1 fF, for a cause not found (`make revision-neighbours` fails on them). Setup and hold of some paths beside the new wiring moved by up to 5.5 ps, and the `clk_core` port budgets at SS and TT moved by +1.7 and -0.3 ps because sign-off's mean-arrival reference register changed (runs/confined-eco.rst).
-- `make signoff` did not run as one command on release 1.3: its base half passed in the same checkout, and the ECO half was stopped for the first route's slew and signed off again by `make signoff-revision` after the route was changed. The base was not routed again in that checkout; its databases are byte for byte release 1.1's.
-- One mutant survives signoff's mutants check, in release 1.1's RTL and in the patched copy alike: the `zeroed` term of the clear handshake's `answered`, which drops a request in the cycle of its zeroing instead of a cycle later. No port shows it, and signoff's mutant runs simulate a flattened netlist in which the handshake has no names, so only the buffer-clear proof and the clear order check (`make clear-order`, which must not be part of signoff's bench) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
+- The spare cells are 48 in six clusters, 0.05% of the cell area, with one flop each, all on `clk_core` (doc/integration.rst, spare cells).
+- DRC is judged by signoff on 125 of the die's 624 windows of each build.
+- One mutant survives signoff's mutants check when drawn: the `zeroed` term of the clear handshake's `answered`, which no port shows; the buffer-clear proof and the clear order check (`make clear-order`) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - The SRAM macros have typical-only Liberty views and empty layouts, so every timing and power figure through them is an estimate.
-- CI (`bash .ci/run`) ran in a fresh clone of `863eb19` with an empty `HOME` and only `PATH` in the environment: 8 passed, 0 failed, in 1,673 s, over its 20-minute aim; the release run and the spoilt-input run shared the machine with it, and the flow through placement of 77,000 instances took 1,462 s. Later commits change documents, records, views and one comment in `.ci/run` only.
+- CI (`bash .ci/run`) has not yet run on a clone of the tree that this README describes. Its last run was on `863eb19` (release 1.3's records), before `.ci/run` gained the floorplan-band step and the revision check on the RTL, and before release 1.4's and 1.5's changes to `rtl/`, `tb/` and the flow scripts.
 
 ## Documents
 
@@ -114,7 +116,7 @@ Open:
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's checks for what sign-off does not measure |
 | [doc/views.rst](doc/views.rst) | the hand-off views that `make views` builds |
 | [doc/integration.rst](doc/integration.rst) | notes for the chip team, spare cells and metal changes |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0 to 1.4 |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0 to 1.5 |
 | [doc/design_review.rst](doc/design_review.rst) | review cases and what covers each |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
