@@ -41,4 +41,11 @@ Stage                  Figure
 floorplan              starting utilization 54.11%
 clock tree             hold repair stopped at its cap of 8,560 buffers (RSZ-0060)
 global route           0 overflow; setup +0.1 ps at SS, hold +8.1 ps at FF (estimate)
+detailed route         0 violations after 7 iterations, 80 min 29 s, peak 35.8 GB
+timing ECO             own extraction: setup +5.2 ps at SS; hold -10.2 ps at FF on 4 endpoints in
+                       ``func`` (before the ECO -18.3 ps on 35); port hold +13.8 ps at FF (scan
+                       inputs' first flops among them)
+leakage recovery       23,761 swaps in 984 s; standard-cell leakage at TT 0.1617 to 0.0947 mW
 =====================  ===========================================================
+
+The timing ECO, which only swaps threshold voltages, left four ``func`` endpoints under 0 ps of hold at FF in its own extraction. Release 1.4's build had none there. Sign-off's extraction decides it; its figures follow below when its run ends.

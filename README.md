@@ -101,7 +101,7 @@ Open:
 - DRC is judged by signoff on 125 of the die's 624 windows of each build.
 - One mutant survives signoff's mutants check when drawn: the `zeroed` term of the clear handshake's `answered`, which no port shows; the buffer-clear proof and the clear order check (`make clear-order`) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - The SRAM macros have typical-only Liberty views and empty layouts, so every timing and power figure through them is an estimate.
-- CI (`bash .ci/run`) has not yet run on a clone of the tree that this README describes. Its last run was on `863eb19` (release 1.3's records), before `.ci/run` gained the floorplan-band step and the revision check on the RTL, and before release 1.4's and 1.5's changes to `rtl/`, `tb/` and the flow scripts.
+- CI (`bash .ci/run`) ran in a fresh clone of `41d2172` with an empty `HOME` and only `PATH` in the environment: 9 passed, 0 failed (docs, place, function, clear-order, floorplan, floorplan-bad-case, floorplan-band, early, revision) in 52 min 7 s, far over its 20-minute aim, because it ran at a lower priority beside the release 1.5 build's timing ECO, final stage and sign-off; placement alone took 1,111 s. Later commits change documents and run records only.
 
 ## Documents
 
