@@ -48,4 +48,15 @@ timing ECO             own extraction: setup +5.2 ps at SS; hold -10.2 ps at FF 
 leakage recovery       23,761 swaps in 984 s; standard-cell leakage at TT 0.1617 to 0.0947 mW
 =====================  ===========================================================
 
-The timing ECO, which only swaps threshold voltages, left four ``func`` endpoints under 0 ps of hold at FF in its own extraction. Release 1.4's build had none there. Sign-off's extraction decides it; its figures follow below when its run ends.
+The timing ECO, which only swaps threshold voltages, left four ``func`` endpoints under 0 ps of hold at FF in its own extraction. Release 1.4's build had none there. Sign-off's extraction agreed. The whole run's ``slack`` check failed 2 of its 36 items, hold at FF in ``func`` and in ``shift``, on the same four endpoints, the worst at -10.2 ps:
+
+::
+
+    u_crossbar.gen_pair[3].u_pair.hold_data[248]/CLK   0.1607
+    .../QN (SDFHx1_ASAP7_75t_R)                         0.1981
+    hold15244/Y (BUFx2_ASAP7_75t_R)                     0.2146
+    u_crossbar.gen_pair[2].u_pair.hold_data[248]/SI     0.2147  data arrival
+    u_crossbar.gen_pair[2].u_pair.hold_data[248]/CLK    0.2169  + library hold 0.0066 = 0.2249 required
+                                                                slack -0.0102
+
+Each is a shift path between neighbouring flops of two bank pairs whose clocks arrive 56 ps apart. The global-route stage's repair left +8.1 ps of hold at FF in its estimate, the route took it below 0, and the timing ECO, which swaps threshold voltages only, could not restore it. The row stands in signoff/pending. The cause to work on is the chain's order across the pairs' branches, or a buffer added by an ECO on the routed database; neither was tried in this session.
