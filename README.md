@@ -4,7 +4,7 @@
 
 ![layout](runs/layout.png)
 
-**Release 1.5 (port defects) is RTL-frozen and not yet signed off.** It mends three defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, and the output idled for a read round trip at every tile (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The testbench's new entry (`stray_burst`, `context_write_order`, `output_rate`) fails on release 1.4's RTL and passes on release 1.5's, and `make formal` passes with the tile ownership proof rewritten for the new reader. The RTL freeze is commit `77c7b93`. A clean checkout's `make signoff` was started before the proof's last finding, on `619d7c3`, whose output FIFO lacks one term of the freeze's return pointer; its state is in runs/port-defects.rst and under Closed and open below. Release 1.5 therefore has no signed-off layout yet.
+**Release 1.5 (port defects) is RTL-frozen and not yet signed off.** It mends three defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, and the output idled for a read round trip at every tile (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The testbench's new entry (`stray_burst`, `context_write_order`, `output_rate`) fails on release 1.4's RTL and passes on release 1.5's, and `make formal` passes with the tile ownership proof rewritten for the new reader. The RTL freeze is commit `77c7b93`. A clean checkout's `make signoff SIGNOFF_ARGS=--record` was started before the proof's last finding, on `619d7c3`, whose output FIFO lacks one term of the freeze's return pointer (runs/port-defects.rst). Its flow reached GDS: 54.11% starting utilization, 0 global-route overflow, 0 detailed-route violations, setup +5.2 ps at SS, and leakage recovery as in release 1.4. Its whole sign-off run, still going when this README was written, had passed lock, rebuilt, size, placement, structure, design, grid, equiv, lvs, parasitics, electrical, corners and crossings, and failed `slack` (34 of 36 items): hold at FF is -10.2 ps in `func` and `shift` on four shift paths between bank pairs, which stands in signoff/pending. The picture is runs/layout-1.5.png. Release 1.5 therefore has no signed-off layout.
 
 **Release 1.4 (power recovery, commit `194248a`) was built and not signed off** (runs/power-recovery.rst): the workload's power at TT was 45.80 mW against the 47.0 mW goal, `signoff run --record` on its build passed, and the own check `port_hold` failed with 7.2 ps at FF on `scan_in[4]`. Release 1.5 keeps its power measures and adds a flow change for that path (doc/timing.rst, hold at the ports).
 
@@ -93,6 +93,7 @@ The RTL of release 1.5 is frozen as of commit `77c7b93`, whose message names its
 Closed: the specification and interface (with the camera ports' clock-stop bound, reserved bits, reset times and wait states), the design review table, the reference model, the RTL of release 1.5 with its freeze, the testbench with its eleven runs and the clear order check, coverage and mutants (`make function` on `619d7c3` with the new runs: bench 19 of 19, coverage 3 of 3, mutants 2 of 2), constraints for both modes and the flow's own constraints, the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO and leakage recovery, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad`, the hand-off views, the 54% outline with its shared utilization measure, the 10 ps hold margin at the ports, and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (51 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Releases 1.3 (`9823926`), 1.2 (`31c6323`), 1.1 (`fe83bed`) and 1.0 (`3537699`) are signed off; release 1.3 is the current hand-off. Release 1.3's metal change stays in `eco/`, outside the build and CI, and runs at `9823926` (eco/README.rst). No limit in the locked limits file was found to misstate the requirements.
 
 Open:
+- Hold at FF: the build of `619d7c3` misses hold by 10.2 ps at FF on four shift paths between bank pairs (`u_crossbar.gen_pair[3].u_pair.hold_data[248]` to `gen_pair[2]`'s `hold_data[248]/SI`, 56 ps of clock skew), left by the route and not restored by the timing ECO's threshold-voltage swaps (signoff/pending). Its port hold in the ECO's extraction is +13.8 ps at FF, over the project's 10 ps; the own checks had not run when this README was written.
 - Release 1.5 is not signed off. `make signoff` has not passed as one command on the freeze's RTL, and `signoff run --release` has not run on any build of it. The build of `619d7c3` (runs/port-defects.rst) has the output FIFO's return pointer without the term that the tile ownership proof asked for, so whatever it gives is a figure of the layout and not a sign-off of the frozen RTL. The next work is a clean checkout's `make signoff SIGNOFF_ARGS=--record` at the freeze or later, then `signoff run --release` and `make own-checks-bad` on that build.
 - The mended reader keeps the output busy while tiles wait, but a descriptor that meets a read return waits in the FIFO's hold register until a cycle without one. With reads bunched behind bank writes the output then idles until that cycle (about 10 cycles once in the `backpressure` run). No target bounds it, and no run measures it.
 - The scan inputs' hold at FF (release 1.4: 7.2 ps on `scan_in[4]` against the project's 10 ps) is repaired 15 ps further in the flow; whether that meets the margin is read only on a finished build.
