@@ -60,3 +60,5 @@ The timing ECO, which only swaps threshold voltages, left four ``func`` endpoint
                                                                 slack -0.0102
 
 Each is a shift path between neighbouring flops of two bank pairs whose clocks arrive 56 ps apart. The global-route stage's repair left +8.1 ps of hold at FF in its estimate, the route took it below 0, and the timing ECO, which swaps threshold voltages only, could not restore it. The row stands in signoff/pending. The cause to work on is the chain's order across the pairs' branches, or a buffer added by an ECO on the routed database; neither was tried in this session.
+
+When this record was last written (04:14), the whole run had also passed lock, rebuilt, size, placement, structure, design, grid, equiv, lvs, parasitics, electrical, corners, crossings, macros, coverage and bench (19 of 19). Its power, drop, DRC, routing, clocks, gate simulation and mutant checks, the own checks and the record of runs/signoff.csv had not ended, so ``make signoff`` is not known to have finished, and ``signoff run --release`` and ``make own-checks-bad`` were not run on this build.

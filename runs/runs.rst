@@ -215,7 +215,7 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 11,889 + 12,172 um2 at the start (53.52%), 12,892 um2 of cells at the end (56.29% with taps)
    * - port-defects.rst, release 1.5, port defects (``make signoff SIGNOFF_ARGS=--record`` of a clean checkout of ``619d7c3``, fast-forwarded to ``030685e`` during the flow)
      - release 1.4's RTL with the three port mends and PARAMS revision 3, without the freeze's return-pointer term
-     - flow to GDS; whole sign-off run still going when this row was written: 13 checks passed, slack failed (hold at FF)
+     - flow to GDS; whole sign-off run still going when this row was written: 16 checks passed, slack failed (hold at FF)
      - +5.2 ps (timing ECO's own extraction, SS)
      - 0
      - -10.2 ps at FF on 4 shift paths in ``func`` and ``shift`` (signoff); from input ports +13.8 ps at FF (timing ECO)

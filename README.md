@@ -4,7 +4,7 @@
 
 ![layout](runs/layout.png)
 
-**Release 1.5 (port defects) is RTL-frozen and not yet signed off.** It mends three defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, and the output idled for a read round trip at every tile (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The testbench's new entry (`stray_burst`, `context_write_order`, `output_rate`) fails on release 1.4's RTL and passes on release 1.5's, and `make formal` passes with the tile ownership proof rewritten for the new reader. The RTL freeze is commit `77c7b93`. A clean checkout's `make signoff SIGNOFF_ARGS=--record` was started before the proof's last finding, on `619d7c3`, whose output FIFO lacks one term of the freeze's return pointer (runs/port-defects.rst). Its flow reached GDS: 54.11% starting utilization, 0 global-route overflow, 0 detailed-route violations, setup +5.2 ps at SS, and leakage recovery as in release 1.4. Its whole sign-off run, still going when this README was written, had passed lock, rebuilt, size, placement, structure, design, grid, equiv, lvs, parasitics, electrical, corners and crossings, and failed `slack` (34 of 36 items): hold at FF is -10.2 ps in `func` and `shift` on four shift paths between bank pairs, which stands in signoff/pending. The picture is runs/layout-1.5.png. Release 1.5 therefore has no signed-off layout.
+**Release 1.5 (port defects) is RTL-frozen and not yet signed off.** It mends three defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, and the output idled for a read round trip at every tile (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The testbench's new entry (`stray_burst`, `context_write_order`, `output_rate`) fails on release 1.4's RTL and passes on release 1.5's, and `make formal` passes with the tile ownership proof rewritten for the new reader. The RTL freeze is commit `77c7b93`. A clean checkout's `make signoff SIGNOFF_ARGS=--record` was started before the proof's last finding, on `619d7c3`, whose output FIFO lacks one term of the freeze's return pointer (runs/port-defects.rst). Its flow reached GDS: 54.11% starting utilization, 0 global-route overflow, 0 detailed-route violations, setup +5.2 ps at SS, and leakage recovery as in release 1.4. Its whole sign-off run, still going when this README was written, had passed lock, rebuilt, size, placement, structure, design, grid, equiv, lvs, parasitics, electrical, corners, crossings, macros, coverage and bench (19 of 19), and failed `slack` (34 of 36 items): hold at FF is -10.2 ps in `func` and `shift` on four shift paths between bank pairs, which stands in signoff/pending. The picture is runs/layout-1.5.png. Release 1.5 therefore has no signed-off layout.
 
 **Release 1.4 (power recovery, commit `194248a`) was built and not signed off** (runs/power-recovery.rst): the workload's power at TT was 45.80 mW against the 47.0 mW goal, `signoff run --record` on its build passed, and the own check `port_hold` failed with 7.2 ps at FF on `scan_in[4]`. Release 1.5 keeps its power measures and adds a flow change for that path (doc/timing.rst, hold at the ports).
 
