@@ -100,7 +100,7 @@ scan_out       out    16      scan chain outputs, 0 in the RTL and the last flop
 Registers
 ---------
 
-Addresses are byte offsets in ``haddr[11:0]``. Unlisted addresses read 0 and ignore writes, with an OKAY response. Bits that a register's row does not list read 0 and ignore writes. RO registers ignore writes unless the table says that a write clears them. Counters are 16 bits wide, stop at 0xFFFF, and read in bits 15:0.
+Addresses are byte offsets in ``haddr[11:0]``. Unlisted addresses read 0 and ignore writes, with an OKAY response. Bits that a register's row does not list read 0 and ignore writes. RO registers ignore writes unless the table says that a write clears them. At power-up and after a core reset every register reads 0, except ID, PARAMS and POOL (32 free tiles, none waiting). Counters are 16 bits wide, stop at 0xFFFF, and read in bits 15:0.
 
 =============  ===============  ======  =========================================================
 Offset         Name             Access  Contents
