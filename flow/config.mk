@@ -195,6 +195,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
 # with its own estimate, while sign-off adds the typical corner and its own extraction; the ECO on the routed
 # database takes what is left.
 export ROUTE_HOLD_SLACK_MARGIN = 10
+# Scan shift hops between clk_core's square branches take this much more hold margin in those repairs
+# (flow/scripts/branch_hold_margin.tcl).
+export BRANCH_HOLD_MARGIN = 20
 # Design repair after global routing aims 25% under the slew limit. With no margin, a BUFx16f from test_mode to
 # 61 clock gates' SE pins over 31 x 69 um gave them 0.39 ns of slew in sign-off's extraction, against its limit
 # of 0.32 ns (runs/first-closure.rst).

@@ -36,3 +36,5 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 971 "Nets held through the repairs after global routing: [llength $::held_nets]."
+
+source $::env(FLOW_SCRIPTS)/branch_hold_margin.tcl
