@@ -118,7 +118,8 @@
       "+test=port_reset +seed=1",
       "+test=core_reset +seed=1",
       "+test=all_resets +seed=1",
-      "+test=stray_burst,context_write_order,output_rate +seed=1"
+      "+test=stray_burst,context_write_order,output_rate +seed=1",
+      "+test=short_tiles +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

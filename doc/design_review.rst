@@ -275,7 +275,7 @@ Release 1.5 mends three defects at the ports (doc/release_notes.rst; runs/port-d
    * - G3
      - serious
      - Two write ports on every FIFO slot took the starting utilization to 54.80%, out of the band.
-     - One write bus, with a hold register for a descriptor that meets a return (54.11% on the build's floorplan database).
+     - One write bus, which a return always has; a descriptor's beat waits in a descriptor queue of 3 entries for a cycle without a return (G6).
      - The floorplan check and the utilization own check.
    * - G4
      - serious
@@ -287,3 +287,8 @@ Release 1.5 mends three defects at the ports (doc/release_notes.rst; runs/port-d
      - A ``nofs`` tile keyed with the close time goes behind its context's tiles only while ``ts_value`` does not decrease.
      - The interface states the order rule with that condition.
      - ``context_write_order``.
+   * - G6
+     - serious
+     - A descriptor held for a cycle without a return stops the reader while the previous tile's reads return back to back, so a short tile after a full one leaves the output idle for up to 5 cycles before the next full tile.
+     - The descriptor queue of 3 entries takes the beat at the pop, and the output takes a beat still queued straight from the queue, so neither the reader nor the output waits for a cycle without a return. The reader stops only while the queue is full.
+     - ``short_tiles``, which fails with the hold register; the proof's FIFO task for the queue's entries; ``backpressure``, whose fills need the 15 slots' room for tiles while the output is held.

@@ -29,7 +29,7 @@ Wrappers hold every SRAM (``sram_256x128``, ``sram_2clk_64x64``), clock gate (``
 Rates
 ~~~~~
 
-At line rate a port delivers 32 bits each byte clock, which is one 16-byte word every 14.4 core cycles, 277.8 words per 1000 core cycles for the four ports. A 1920-pixel RAW12 line is a long packet of 2,880 payload bytes (180 words), which with header, CRC and the minimum gap of 4 byte cycles takes 726 byte cycles, so the four ports offer 275.5 words per 1000 core cycles. While tiles wait and ``out_ready`` is high, the output drains one beat per cycle, across tile boundaries as well, and a line costs 180 data beats and 3 descriptor beats. The sustained workload must deliver at least 270 payload words per 1000 core cycles.
+At line rate a port delivers 32 bits each byte clock, which is one 16-byte word every 14.4 core cycles, 277.8 words per 1000 core cycles for the four ports. A 1920-pixel RAW12 line is a long packet of 2,880 payload bytes (180 words), which with header, CRC and the minimum gap of 4 byte cycles takes 726 byte cycles, so the four ports offer 275.5 words per 1000 core cycles. While tiles wait and ``out_ready`` is high, the output drains one beat per cycle, across tile boundaries as well and a line costs 180 data beats and 3 descriptor beats. The sustained workload must deliver at least 270 payload words per 1000 core cycles.
 
 Each port is served one 16-byte word at a time: the scheduler answers in a few cycles and the crossbar write is acknowledged in a few more, well inside the 14.4 cycles that a word takes to arrive. A buffer of 64 entries holds 64 byte cycles, about 230 core cycles of stall.
 
@@ -149,7 +149,7 @@ Output merger
 
 The queue holds up to 32 closed tiles sorted by key. An insert arrives through a register at the queue, so that the long wire from the scheduler stays out of the compare, and then takes two cycles: the first compares the new key with all entries in parallel, and also with the key being placed by the previous insert; the second shifts the entries behind the insertion point. A new key goes behind every equal key. A pop in either cycle moves the insertion point. Inserts can come in consecutive cycles.
 
-The reader pops the head as soon as every read of the current tile has been issued, without waiting for their data, and then issues the new tile's reads in order. Each pop and each read reserves the next output FIFO slot in order, one reservation per cycle, and each needs a credit, that is, a slot not yet reserved. The FIFO holds 15 slots ahead of the output register, each with a 128-bit beat, the beat's context tag, a descriptor flag, a last flag, the byte count of a tile's last word and the tile number. The descriptor beat is written into its slot at the pop, and each read's data is written into its own slot when it returns, so beats leave in the order of reservation. Reads return in the order they were issued, and each return goes to the oldest slot that waits for data, stepping over descriptor slots. The slots share one write port, so a descriptor that meets a read return is held for a cycle and written in the next cycle without a return, and the reader pops no tile while a descriptor is held.
+The reader pops the head as soon as every read of the current tile has been issued, without waiting for their data, and then issues the new tile's reads in order. Each pop and each read reserves the next output FIFO slot in order, one reservation per cycle, and each needs a credit, that is, a slot not yet reserved. The FIFO holds 15 slots ahead of the output register, each with a 128-bit beat, the beat's context tag, a descriptor flag, a last flag, the byte count of a tile's last word and the tile number. Each read's data is written into its own slot when it returns. A descriptor's slot counts as filled at the pop, and its beat goes at the pop into a descriptor queue of 3 entries. The slots share one write bus: a return always has it, and in a cycle without a return the queue's oldest beat is written into its slot. When the output comes to a descriptor whose beat is still queued, the beat moves from the queue to the output register. Beats therefore leave in the order of reservation, and neither the output nor the reader waits for a descriptor to reach its slot. The reader pops no tile while the queue is full, which takes three descriptors reserved while reads returned in every cycle. Reads return in the order they were issued, and each return goes to the oldest slot that waits for data, stepping over descriptor slots.
 
 A slot moves to the output register once it has been filled and the register is empty or its beat is being taken, and the bytes past the count of a tile's last word are cleared on the way. The slot's credit then returns to the reader. A read returns 5 cycles after it leaves the reader when no write holds its bank, and the loop from a reservation to its credit is 9 cycles, which the 15 slots cover with room for reads held by writes. No beat is dropped when ``out_ready`` falls, and the output drains one beat per cycle while tiles wait and ``out_ready`` is high. The tile goes back to the free pool when its last read returns.
 
@@ -220,7 +220,7 @@ RTL freeze and outline
 
 The RTL under ``rtl/`` is frozen as of commit ``ccb9663``, whose last change was the clear handshake of the port buffer after the buffer-clear proof found a stale acknowledge. From freeze on, an RTL change needs a reason from a report, a review or a failing test, and the change names it.
 
-Release 1.5 mends three defects seen at the ports: a drop set by the late end of a one-cycle burst that took the next burst (``lane_merger``), a tile without a frame start keyed ahead of its own context's queued tiles (``write_scheduler``), and an output idle for a read round trip at every tile (``tile_reader``, ``output_fifo``, ``bank_crossbar``). PARAMS reads revision 3. Each has its own run in the testbench (``stray_burst``, ``context_write_order`` and ``output_rate``), which fails on release 1.4's RTL. Its freeze is declared on the commit that ends these changes, the one that also holds the tile ownership proof of the new reader; the commit message names it, and the README gives its hash.
+Release 1.5 mends three defects seen at the ports: a drop set by the late end of a one-cycle burst that took the next burst (``lane_merger``), a tile without a frame start keyed ahead of its own context's queued tiles (``write_scheduler``), and an output idle for a read round trip at every tile (``tile_reader``, ``output_fifo``, ``bank_crossbar``). PARAMS reads revision 3. Each has its own run in the testbench (``stray_burst``, ``context_write_order`` and ``output_rate``), which fails on release 1.4's RTL. A descriptor that met a read return then waited for a cycle without one and stopped the reader, so a short tile behind a full one left the output idle; the output FIFO's descriptor queue (``output_fifo``) mends it, with its own run (``short_tiles``). Its freeze is declared on the commit that ends these changes, which also holds the tile ownership proof of the new reader and FIFO; the commit message names it, and the README gives its hash.
 
 Release 1.4 changes the RTL again for power, and its freeze is declared on the commit that ends those changes, ``1876367``. Only enables, gating and isolation may change, and the register map, every port's cycle behaviour, ``CONTEXTS`` and the sizes stay release 1.3's. The RTL change is the revision field (PARAMS reads 2); the gating changes are synthesis settings (``flow/scripts/synth.tcl``, ``flow/config.mk``), each named by its row of the power table in runs/power-recovery.rst.
 

@@ -97,6 +97,9 @@ Runs
    * - stray_burst, context_write_order, output_rate
      - One entry of three tests. ``stray_burst`` sends a one-cycle burst on each lane mask that is not lanes 0, 0-1 or 0-2, exactly 4 idle cycles, and then a whole packet, before a frame start and inside a frame, and a frame start after a burst on lane 1 and on lane 2. PORT_ALIGN and PORT_PACKETS must each rise by one and the packet must leave whole, with CTX_FRAME and the line's frame number following the frame start. ``context_write_order`` holds ``out_ready`` while a long line of port 1 fills the reader, then closes line A of context 0, rewrites CTX_CFG 0 with its own value (in odd rounds in the middle of line A, which then closes with ``forced``) and closes line B. In six rounds A must leave before B, B with ``nofs`` and ts 0. ``output_rate`` holds ``out_ready`` while 20 full tiles wait and then requires their 1,300 beats in 1,300 cycles, and sends lines of 1, 4 and 8 bytes back to back on four ports with CTX_DROPS staying 0. On release 1.4's RTL the three fail with 56, 15 and 1,563 errors (1,408 cycles, up to 89 of 100 lines dropped).
      - port defects of release 1.4
+   * - short_tiles
+     - Holds ``out_ready`` while each port closes a full tile and a one-word tile three times over (24 tiles), then requires their 804 beats in 804 cycles with the first within 4 cycles of ``out_ready`` rising and each context's tiles in the order full, one-word. It then holds 24 full tiles, raises ``out_ready`` while port 0 sends one-word lines with gaps of 8 to 30 byte cycles, and requires no idle output cycle from the first beat to the backlog's last, with at least 8 one-word tiles joined. The release 1.5 RTL with the output FIFO's hold register (``e127fef``) fails it: 853 cycles for the 804 beats, and 68 idle cycles in the backlog.
+     - output rate behind short tiles
 
 The revision check
 ------------------

@@ -240,13 +240,12 @@ module tile_ownership_check
   logic [OUTPUT_SLOTS-1:0] slot_last;
   logic [4:0]              reserved_count;
   logic [4:0]              unreturned_count;
-  logic                    hold_valid;
-  logic [3:0]              hold_slot;
+  logic [4:0]              descriptor_slots;
+  logic [3:0]              queue_slot [DESCRIPTOR_SLOTS];
   logic [4:0]              flight_count;
   logic [4:0]              offset [OUTPUT_SLOTS];
   logic [4:0]              offset_return_slot;
   logic [4:0]              offset_reserve;
-  logic [4:0]              offset_hold;
 
   assign read_pointer = u_output.u_fifo.read_pointer;
   assign reserve_pointer = u_output.u_fifo.reserve_pointer;
@@ -254,8 +253,6 @@ module tile_ownership_check
   assign return_slot = u_output.u_fifo.return_slot;
   assign reserved = u_output.u_fifo.reserved;
   assign filled = u_output.u_fifo.filled;
-  assign hold_valid = u_output.u_fifo.hold_valid;
-  assign hold_slot = u_output.u_fifo.hold_slot;
   assign newest_slot = reserve_pointer == '0 ? 4'(OUTPUT_SLOTS - 1) : reserve_pointer - 4'd1;
 
   function automatic logic [3:0] following(input logic [3:0] index);
@@ -268,12 +265,19 @@ module tile_ownership_check
 
   assign offset_return_slot = distance(return_slot, read_pointer);
   assign offset_reserve = distance(reserve_pointer, read_pointer);
-  assign offset_hold = distance(hold_slot, read_pointer);
+
+  // descriptor queue entries from the head
+  always_comb begin
+    for (int i = 0; i < DESCRIPTOR_SLOTS; i++) begin
+      queue_slot[i] = u_output.u_fifo.descriptor_slot[(32'(u_output.u_fifo.descriptor_read_pointer) + i) % DESCRIPTOR_SLOTS];
+    end
+  end
 
   always_comb begin
     reserved_count = '0;
     unreturned_count = '0;
     flight_count = '0;
+    descriptor_slots = '0;
     for (int s = 0; s < OUTPUT_SLOTS; s++) begin
       offset[s] = distance(4'(s), read_pointer);
       slot_desc[s] = u_output.u_fifo.slot[s].desc;
@@ -281,6 +285,7 @@ module tile_ownership_check
       reserved_count = reserved_count + 5'(reserved[s]);
       unreturned_count = unreturned_count + 5'(reserved[s] && !filled[s] && !slot_desc[s]);
       flight_count = flight_count + 5'(reserved[s] && !filled[s] && slot_last[s]);
+      descriptor_slots = descriptor_slots + 5'(reserved[s] && slot_desc[s]);
     end
   end
 
@@ -439,9 +444,21 @@ module tile_ownership_check
     invariant[FIFO_GROUP] &= 6'(u_output.u_reader.credits) + 6'(reserved_count) + 6'(u_output.slot_freed) == 6'(OUTPUT_SLOTS);
     invariant[FIFO_GROUP] &= u_output.u_reader.credit_available == (u_output.u_reader.credits != '0);
 
-    // a descriptor that met a return waits for its slot, which is reserved
-    invariant[FIFO_GROUP] &= !hold_valid || (hold_slot < 4'(OUTPUT_SLOTS) && reserved[hold_slot] && slot_desc[hold_slot]
-      && !filled[hold_slot]);
+    // The descriptor queue's entries name reserved descriptor slots, oldest at the head.
+    invariant[FIFO_GROUP] &= u_output.u_fifo.descriptor_count <= 3'(DESCRIPTOR_SLOTS);
+    invariant[FIFO_GROUP] &= u_output.u_fifo.descriptor_read_pointer < 2'(DESCRIPTOR_SLOTS);
+    invariant[FIFO_GROUP] &= u_output.u_fifo.descriptor_full == (u_output.u_fifo.descriptor_count == 3'(DESCRIPTOR_SLOTS));
+    invariant[FIFO_GROUP] &= 3'(u_output.u_fifo.descriptor_write_pointer)
+      == (3'(u_output.u_fifo.descriptor_read_pointer) + u_output.u_fifo.descriptor_count) % 3'(DESCRIPTOR_SLOTS);
+    invariant[FIFO_GROUP] &= 5'(u_output.u_fifo.descriptor_count) <= descriptor_slots;
+    for (int i = 0; i < DESCRIPTOR_SLOTS; i++) begin
+      if (3'(i) < u_output.u_fifo.descriptor_count) begin
+        invariant[FIFO_GROUP] &= queue_slot[i] < 4'(OUTPUT_SLOTS) && reserved[queue_slot[i]] && slot_desc[queue_slot[i]];
+        if (i > 0) begin
+          invariant[FIFO_GROUP] &= distance(queue_slot[i], read_pointer) > distance(queue_slot[i - 1], read_pointer);
+        end
+      end
+    end
 
     // every reserved slot without data is a read on its way
     invariant[FIFO_GROUP] &= 8'(unreturned_count) == 8'(outstanding) + 8'(read_valid);
@@ -472,12 +489,9 @@ module tile_ownership_check
       invariant[SLOT_GROUP+s] &= reserved[s] || !filled[s];
       if (reserved[s]) begin
         invariant[SLOT_GROUP+s] &= !slot_desc[s] || !slot_last[s];
-        invariant[SLOT_GROUP+s] &= !slot_desc[s] || filled[s] || (hold_valid && hold_slot == 4'(s));
+        invariant[SLOT_GROUP+s] &= !slot_desc[s] || filled[s];
         if (!slot_desc[s]) begin
           invariant[SLOT_GROUP+s] &= filled[s] == (unreturned_count == '0 || offset[s] < offset_return_slot);
-        end
-        if (hold_valid && offset[s] > offset_hold) begin
-          invariant[SLOT_GROUP+s] &= !slot_desc[s];
         end
         if (slot_desc[s] && 5'(offset[s]) + 5'd1 < reserved_count) begin
           invariant[SLOT_GROUP+s] &= !slot_desc[following(4'(s))];

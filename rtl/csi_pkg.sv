@@ -6,6 +6,7 @@ package csi_pkg;
   localparam int TILE_WORDS = 64;
   localparam int OUTPUT_DEPTH = 16;
   localparam int OUTPUT_SLOTS = OUTPUT_DEPTH - 1;
+  localparam int DESCRIPTOR_SLOTS = 3;
 
   // buffer entry kinds, side[1:0]
   localparam logic [1:0] ENTRY_PAYLOAD = 2'd0;

@@ -12,7 +12,7 @@ module output_fifo
   input  logic [3:0]   reserve_bytes,
   input  logic [4:0]   reserve_tile,
   output logic         slot_freed,
-  output logic         descriptor_busy,
+  output logic         descriptor_full,
 
   input  logic         return_valid,
   input  logic [127:0] return_data,
@@ -29,7 +29,8 @@ module output_fifo
 );
 
   // The store holds OUTPUT_SLOTS slots ahead of the output register. A slot is reserved in order by a
-  // descriptor, which fills it at once, or by a read, whose data fills it when it returns.
+  // descriptor, which counts as filled at once since its beat waits in the descriptor queue, or by a
+  // read, whose data fills it when it returns.
   typedef struct packed {
     logic [4:0] tag;
     logic       desc;
@@ -52,10 +53,9 @@ module output_fifo
 
   // return target
   // Reads return in the order they were reserved, to the first slot that waits for data at or after
-  // the pointer. A descriptor slot between two tiles' reads is stepped over, and so is a descriptor
-  // slot of the previous lap that is still held, since the next read then goes to the slot after it.
-  // The pointer leaves a descriptor slot as soon as the read behind it waits, because once that slot
-  // is drained and reserved again it would take the older read's return.
+  // the pointer. A descriptor slot between two tiles' reads is stepped over. The pointer leaves a
+  // descriptor slot as soon as the read behind it waits, because once that slot is drained and
+  // reserved again it would take the older read's return.
   logic [OUTPUT_SLOTS-1:0] waiting;
   logic [3:0]              return_slot;
 
@@ -92,57 +92,87 @@ module output_fifo
     end
   end
 
-  // slot data
-  // One write bus serves the returns and the descriptors. A descriptor that meets a return waits in
-  // the hold register for the next cycle without one, and the reader pops no tile while it waits.
-  logic         hold_valid;
-  logic [127:0] hold_data;
-  logic [3:0]   hold_slot;
+  // descriptor queue
+  // A descriptor's beat goes at its pop into a queue of DESCRIPTOR_SLOTS entries, in the order of
+  // reservation. The head is written into its slot in a cycle without a return, and when the output
+  // comes to the head's slot first, the head moves from the queue to the output register. The reader
+  // pops no tile while the queue is full. A descriptor's two top bits are 0 and are not stored.
+  logic [125:0] descriptor [DESCRIPTOR_SLOTS];
+  logic [3:0]   descriptor_slot [DESCRIPTOR_SLOTS];
+  logic [1:0]   descriptor_write_pointer;
+  logic [1:0]   descriptor_read_pointer;
+  logic [2:0]   descriptor_count;
+  logic [2:0]   descriptor_count_next;
+  logic         descriptor_push;
   logic         descriptor_write;
-  logic [3:0]   descriptor_slot;
-  logic [127:0] write_data;
+  logic         descriptor_bypass;
+  logic         descriptor_take;
+  logic [125:0] head_descriptor;
+  logic [3:0]   head_descriptor_slot;
+  logic         fill;
 
-  assign descriptor_write = !return_valid && (hold_valid || (reserve_valid && reserve_desc));
-  assign descriptor_slot = hold_valid ? hold_slot : reserve_pointer;
-  assign descriptor_busy = hold_valid;
+  function automatic logic [1:0] next_descriptor(logic [1:0] index);
+    return index == 2'(DESCRIPTOR_SLOTS - 1) ? '0 : index + 2'd1;
+  endfunction
+
+  assign head_descriptor = descriptor[descriptor_read_pointer];
+  assign head_descriptor_slot = descriptor_slot[descriptor_read_pointer];
+  assign descriptor_push = reserve_valid && reserve_desc;
+  assign descriptor_write = descriptor_count != '0 && !return_valid;
+  assign descriptor_bypass = descriptor_count != '0 && head_descriptor_slot == read_pointer;
+  assign descriptor_take = descriptor_write || (fill && descriptor_bypass);
+
+  always_comb begin
+    descriptor_count_next = descriptor_count;
+    if (descriptor_push && !descriptor_take) begin
+      descriptor_count_next = descriptor_count + 3'd1;
+    end else if (descriptor_take && !descriptor_push) begin
+      descriptor_count_next = descriptor_count - 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_valid <= 1'b0;
-    end else if (return_valid && reserve_valid && reserve_desc) begin
-      hold_valid <= 1'b1;
-    end else if (!return_valid) begin
-      hold_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (return_valid && reserve_valid && reserve_desc) begin
-      hold_data <= reserve_data;
-      hold_slot <= reserve_pointer;
-    end
-  end
-
-  always_comb begin
-    if (return_valid) begin
-      write_data = return_data;
-    end else if (hold_valid) begin
-      write_data = hold_data;
+      descriptor_write_pointer <= '0;
+      descriptor_read_pointer <= '0;
+      descriptor_count <= '0;
+      descriptor_full <= 1'b0;
     end else begin
-      write_data = reserve_data;
+      if (descriptor_push) begin
+        descriptor_write_pointer <= next_descriptor(descriptor_write_pointer);
+      end
+      if (descriptor_take) begin
+        descriptor_read_pointer <= next_descriptor(descriptor_read_pointer);
+      end
+      descriptor_count <= descriptor_count_next;
+      descriptor_full <= descriptor_count_next == 3'(DESCRIPTOR_SLOTS);
     end
   end
+
+  for (genvar index = 0; index < DESCRIPTOR_SLOTS; index++) begin : gen_descriptor
+    always_ff @(posedge clk) begin
+      if (descriptor_push && descriptor_write_pointer == 2'(index)) begin
+        descriptor[index] <= reserve_data[125:0];
+        descriptor_slot[index] <= reserve_pointer;
+      end
+    end
+  end
+
+  // slot data
+  // One write bus serves the returns and, in cycles without a return, the descriptor queue's head.
+  logic [127:0] write_data;
+
+  assign write_data = return_valid ? return_data : {2'b00, head_descriptor};
 
   for (genvar index = 0; index < OUTPUT_SLOTS; index++) begin : gen_slot
     always_ff @(posedge clk) begin
-      if ((return_valid && return_slot == 4'(index)) || (descriptor_write && descriptor_slot == 4'(index))) begin
+      if ((return_valid && return_slot == 4'(index)) || (descriptor_write && head_descriptor_slot == 4'(index))) begin
         data[index] <= write_data;
       end
     end
   end
 
   // slot state
-  logic fill;
 
   assign fill = reserved[read_pointer] && filled[read_pointer] && (!out_valid || out_ready);
 
@@ -159,10 +189,10 @@ module output_fifo
           if (reserve_valid && reserve_pointer == 4'(index)) begin
             reserved[index] <= 1'b1;
           end
-          if ((return_valid && return_slot == 4'(index)) || (descriptor_write && descriptor_slot == 4'(index))) begin
+          if (return_valid && return_slot == 4'(index)) begin
             filled[index] <= 1'b1;
           end else if (reserve_valid && reserve_pointer == 4'(index)) begin
-            filled[index] <= 1'b0;
+            filled[index] <= reserve_desc;
           end
         end
       end
@@ -217,7 +247,7 @@ module output_fifo
 
   always_ff @(posedge clk) begin
     if (fill) begin
-      out_data <= data[read_pointer] & head_keep;
+      out_data <= descriptor_bypass ? {2'b00, head_descriptor} : data[read_pointer] & head_keep;
     end
   end
 
@@ -244,7 +274,9 @@ module output_fifo
 
   // hazards
   assert property (@(posedge clk) disable iff (rst) reserve_valid -> !reserved[reserve_pointer]);
-  assert property (@(posedge clk) disable iff (rst) !(hold_valid && reserve_valid && reserve_desc));
+  assert property (@(posedge clk) disable iff (rst) descriptor_push -> !descriptor_full);
+  assert property (@(posedge clk) disable iff (rst) descriptor_count <= 3'(DESCRIPTOR_SLOTS));
+  assert property (@(posedge clk) disable iff (rst) descriptor_bypass -> slot[read_pointer].desc);
   assert property (@(posedge clk) disable iff (rst) return_valid -> waiting[return_slot]);
   assert property (@(posedge clk) disable iff (rst)
     !(return_valid && reserve_valid && !reserve_desc && return_slot == reserve_pointer));

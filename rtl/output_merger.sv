@@ -44,7 +44,7 @@ module output_merger
   logic [3:0]   reserve_bytes;
   logic [4:0]   reserve_tile;
   logic         slot_freed;
-  logic         descriptor_busy;
+  logic         descriptor_full;
 
   tile_queue u_queue (
     .clk          (clk),
@@ -77,7 +77,7 @@ module output_merger
     .reserve_bytes     (reserve_bytes),
     .reserve_tile      (reserve_tile),
     .slot_freed        (slot_freed),
-    .descriptor_busy   (descriptor_busy)
+    .descriptor_full   (descriptor_full)
   );
 
   output_fifo u_fifo (
@@ -91,7 +91,7 @@ module output_merger
     .reserve_bytes   (reserve_bytes),
     .reserve_tile    (reserve_tile),
     .slot_freed      (slot_freed),
-    .descriptor_busy (descriptor_busy),
+    .descriptor_full (descriptor_full),
     .return_valid    (read_return_valid),
     .return_data     (read_return_data),
     .release_valid   (release_valid),

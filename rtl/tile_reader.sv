@@ -21,7 +21,7 @@ module tile_reader
   output logic [3:0]   reserve_bytes,
   output logic [4:0]   reserve_tile,
   input  logic         slot_freed,
-  input  logic         descriptor_busy
+  input  logic         descriptor_full
 );
 
   // tile being issued
@@ -41,7 +41,7 @@ module tile_reader
 
   // The next tile is popped once every read of the current one has been issued, while its reads
   // are still in flight. Its slots are reserved behind theirs, so the fifo keeps the order.
-  assign pop = !issuing && head_valid && credit_available && !descriptor_busy;
+  assign pop = !issuing && head_valid && credit_available && !descriptor_full;
   assign issue = issuing && credit_available;
   assign spend = pop || issue;
 

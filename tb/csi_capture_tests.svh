@@ -1472,6 +1472,248 @@
     end
   endtask
 
+  // one-word tiles among full ones, with tiles waiting and out_ready high
+
+  localparam int SPLIT_ROUNDS = 3;
+  localparam int SPLIT_TILES = 4 * 2 * SPLIT_ROUNDS;
+  localparam int SPLIT_BEATS = 4 * SPLIT_ROUNDS * (TILE_WORDS + 3);
+  localparam int BACKLOG_LINES = 6;
+  localparam int BACKLOG_TILES = 4 * BACKLOG_LINES;
+  localparam int BACKLOG_BEATS = BACKLOG_TILES * (TILE_WORDS + 1);
+  localparam int JOINED_MIN = 8;
+  localparam int FIRST_BEAT_CYCLES = 4;
+  localparam int LEAD_CYCLES = 40;
+
+  int left_words [4][$];
+  int idle_after [2][2];
+  bit one_word_feed = 0;
+  bit one_word_feed_done = 0;
+
+  // keys rise with the port number
+  task automatic start_frames_in_port_order(int frame);
+    for (int p = 0; p < 4; p++) begin
+      send_and_wait(new_packet(p, context_vc(p), 'h00, frame + p));
+    end
+  endtask
+
+  // Port 0 starts first, so that the tile which the reader takes before the others close is
+  // context 0's, whose key is the lowest. The tiles then leave in key order.
+  task automatic queue_tiles(int lines_per_port, bit one_word_between);
+    for (int p = 0; p < 4; p++) begin
+      if (p == 1) begin
+        cycles(LEAD_CYCLES);
+      end
+      for (int n = 0; n < lines_per_port; n++) begin
+        port_queue[p].push_back(new_packet(p, context_vc(p), context_dt(p), 16 * TILE_WORDS));
+        if (one_word_between) begin
+          port_queue[p].push_back(new_packet(p, context_vc(p), context_dt(p), 1 + $urandom_range(15)));
+        end
+      end
+    end
+    wait_ports_idle('hF);
+    cycles(300);
+  endtask
+
+  task automatic feed_one_word_lines(int p);
+    packet_t packet;
+    while (one_word_feed) begin
+      packet = new_packet(p, context_vc(p), context_dt(p), 1 + $urandom_range(15));
+      packet.gap = 8 + $urandom_range(22);
+      send_and_wait(packet);
+    end
+    one_word_feed_done = 1;
+  endtask
+
+  // From out_ready rising until full_target beats of full tiles and all_target beats in all have
+  // left. Idle cycles are those without a beat between the first beat and the last. Each run of
+  // them is counted in idle_after by the kinds of the tile before and the tile that it delays
+  // (0 full, 1 one-word).
+  task automatic measure_drain(int full_target, int all_target, output int beats, output int full_beats,
+                               output int one_word_tiles, output int idle, output int startup, output int span);
+    longint ready_cycle;
+    longint first_cycle;
+    longint last_cycle;
+    bit in_full;
+    bit previous_full;
+    int gap;
+    for (int p = 0; p < 4; p++) begin
+      left_words[p].delete();
+    end
+    idle_after = '{'{0, 0}, '{0, 0}};
+    gap = 0;
+    set_out(OUT_READY);
+    @(posedge clk_core);
+    ready_cycle = longint'(core_cycles);
+    beats = 0;
+    full_beats = 0;
+    one_word_tiles = 0;
+    idle = 0;
+    first_cycle = -1;
+    last_cycle = -1;
+    in_full = 1;
+    previous_full = 1;
+    for (int cycle = 0; cycle < 4 * (full_target + all_target) && (full_beats < full_target || beats < all_target); cycle++) begin
+      @(posedge clk_core);
+      if (out_ready !== 1'b1) begin
+        fail("out_ready low while the drain is measured");
+      end
+      if (out_valid === 1'b1 && out_ready) begin
+        if (out_desc) begin
+          previous_full = in_full;
+          in_full = out_data[114:108] == 7'(TILE_WORDS);
+          if (!in_full) begin
+            one_word_tiles++;
+          end
+          if (out_tag < 4) begin
+            left_words[out_tag].push_back(int'(out_data[114:108]));
+          end else begin
+            fail($sformatf("a tile of ctx %0d, which is not enabled", out_tag));
+          end
+        end
+        if (gap > 0) begin
+          idle_after[!previous_full][!in_full] += gap;
+          if (verbose) begin
+            $display("%0d idle before beat %0d, %s of a %s tile after a %s tile", gap, beats, out_desc ? "descriptor" : "data",
+                     in_full ? "full" : "one-word", previous_full ? "full" : "one-word");
+          end
+        end
+        gap = 0;
+        beats++;
+        if (in_full) begin
+          full_beats++;
+        end
+        last_cycle = longint'(core_cycles);
+        if (first_cycle < 0) begin
+          first_cycle = last_cycle;
+        end
+      end else if (first_cycle >= 0) begin
+        idle++;
+        gap++;
+      end
+    end
+    startup = int'(first_cycle - ready_cycle);
+    span = int'(last_cycle - first_cycle + 1);
+  endtask
+
+  function automatic void report_idle();
+    $display("idle cycles in a full tile after a full one %0d, after a one-word one %0d; in a one-word tile after a full one %0d, after a one-word one %0d",
+             idle_after[0][0], idle_after[1][0], idle_after[0][1], idle_after[1][1]);
+  endfunction
+
+  function automatic string left_list(int p);
+    string text;
+    text = "";
+    foreach (left_words[p][i]) begin
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", left_words[p][i])};
+    end
+    return text;
+  endfunction
+
+  task automatic test_short_tiles();
+    int value;
+    int beats;
+    int full_beats;
+    int one_word_tiles;
+    int idle;
+    int startup;
+    int span;
+    string expected;
+    for (int p = 0; p < 4; p++) begin
+      write_config(p, config_word(p, 4 * p + 1, 'h2A + p));
+    end
+
+    // on each port three times a full tile and a one-word tile, behind a held output
+    set_out(OUT_HOLD);
+    cycles(4);
+    start_frames_in_port_order(1000);
+    queue_tiles(SPLIT_ROUNDS, 1);
+    ahb_read('h010, value);
+    if ((value & 'h3F) != TILES - SPLIT_TILES) begin
+      fail($sformatf("POOL reads %h with %0d tiles closed behind a held output", value, SPLIT_TILES));
+    end
+
+    // one beat per cycle from the first to the last, a full tile after a one-word tile included
+    measure_drain(0, SPLIT_BEATS, beats, full_beats, one_word_tiles, idle, startup, span);
+    $display("full and one-word tiles: %0d beats in %0d cycles, %0d idle, first beat %0d cycles after out_ready", beats,
+             span, idle, startup);
+    report_idle();
+    if (beats != SPLIT_BEATS) begin
+      fail($sformatf("%0d of %0d beats left", beats, SPLIT_BEATS));
+    end else if (span != SPLIT_BEATS) begin
+      fail($sformatf("%0d beats of %0d waiting full and one-word tiles took %0d cycles from the first to the last",
+                     SPLIT_BEATS, SPLIT_TILES, span));
+    end
+    if (startup > FIRST_BEAT_CYCLES) begin
+      fail($sformatf("first beat %0d cycles after out_ready rose", startup));
+    end
+    expected = "";
+    for (int n = 0; n < SPLIT_ROUNDS; n++) begin
+      expected = {expected, (n == 0) ? "" : " ", $sformatf("%0d 1", TILE_WORDS)};
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (left_list(p) != expected) begin
+        fail($sformatf("ctx %0d tiles left with %s words, expected %s", p, left_list(p), expected));
+      end
+    end
+    drain(3000);
+    check_lines_done();
+    check_counters("after full and one-word tiles");
+
+    // a backlog of full tiles drains while one-word tiles of port 0 join it ahead of later keys
+    set_out(OUT_HOLD);
+    cycles(4);
+    start_frames_in_port_order(1100);
+    queue_tiles(BACKLOG_LINES, 0);
+    ahb_read('h010, value);
+    if ((value & 'h3F) != TILES - BACKLOG_TILES) begin
+      fail($sformatf("POOL reads %h with %0d tiles closed behind a held output", value, BACKLOG_TILES));
+    end
+    one_word_feed = 1;
+    one_word_feed_done = 0;
+    fork
+      feed_one_word_lines(0);
+    join_none
+    measure_drain(BACKLOG_BEATS, 0, beats, full_beats, one_word_tiles, idle, startup, span);
+    one_word_feed = 0;
+    $display("backlog: %0d beats of %0d full tiles and %0d one-word tiles in %0d cycles, %0d idle, first beat %0d cycles after out_ready",
+             beats, BACKLOG_TILES, one_word_tiles, span, idle, startup);
+    report_idle();
+    if (full_beats != BACKLOG_BEATS) begin
+      fail($sformatf("%0d of %0d beats of the backlog left", full_beats, BACKLOG_BEATS));
+    end else if (idle != 0) begin
+      fail($sformatf("%0d idle cycles while the backlog drained: %0d beats of %0d full and %0d one-word tiles took %0d cycles",
+                     idle, beats, BACKLOG_TILES, one_word_tiles, span));
+    end
+    if (startup > FIRST_BEAT_CYCLES) begin
+      fail($sformatf("first beat %0d cycles after out_ready rose", startup));
+    end
+    if (one_word_tiles < JOINED_MIN) begin
+      fail($sformatf("only %0d one-word tiles joined the backlog, fewer than %0d", one_word_tiles, JOINED_MIN));
+    end
+    expected = "";
+    for (int n = 0; n < BACKLOG_LINES; n++) begin
+      expected = {expected, (n == 0) ? "" : " ", $sformatf("%0d", TILE_WORDS)};
+    end
+    for (int p = 1; p < 4; p++) begin
+      if (left_list(p) != expected) begin
+        fail($sformatf("ctx %0d tiles left with %s words, expected %s", p, left_list(p), expected));
+      end
+    end
+    for (int n = 0; n < one_word_tiles; n++) begin
+      expected = {expected, " 1"};
+    end
+    if (left_list(0) != expected) begin
+      fail($sformatf("ctx 0 tiles left with %s words, expected %s", left_list(0), expected));
+    end
+    while (!one_word_feed_done) begin
+      @(posedge clk_core);
+    end
+    wait_ports_idle('b0001);
+    drain(3000);
+    check_lines_done();
+    check_counters("after the backlog");
+  endtask
+
   function automatic void prepare_test();
     deadline_ns = 120000.0;
     foreach (test_name[i]) begin
@@ -1497,6 +1739,7 @@
       "stray_burst": test_stray_burst();
       "context_write_order": test_context_write_order();
       "output_rate": test_output_rate();
+      "short_tiles": test_short_tiles();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
