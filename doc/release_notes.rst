@@ -10,9 +10,9 @@ What changed against release 1.4:
 
 * A one-cycle burst on lanes that are not 0, 0-1 or 0-2 is an alignment error found in the burst's fourth idle cycle. It no longer starts a drop, so the next burst, which may begin in the following cycle, is taken whole (``lane_merger``).
 * A tile whose line had no frame start (``nofs``) is queued with the value of ``ts_value`` registered in the cycle it closes, so it goes behind every queued tile of its own context while ``ts_value`` does not decrease. Its descriptor still shows ts 0 (``write_scheduler``, ``tile_reader``).
-* The reader pops the next tile once every read of the current tile has been issued. Each pop and read reserves the next output FIFO slot in order, each return fills its own slot, and the crossbar grants reads in the order they were issued through a read order queue. The output drains one beat per cycle across tile boundaries, so 20 waiting full tiles leave in 1,300 cycles (release 1.4: 1,408), and lines of 1, 4 and 8 bytes at line rate no longer run out of tiles (``tile_reader``, ``output_fifo``, ``bank_crossbar``).
-* The flow repairs the scan inputs' hold 15 ps further than the other ports at the clock-tree and global-route stages (``SCAN_IN_HOLD_MARGIN``, doc/timing.rst).
-* The testbench has a run of three tests for these defects (doc/verification.rst), and the tile ownership proof covers the new reader and FIFO.
+* The reader pops the next tile once every read of the current tile has been issued. Each pop and read reserves the next output FIFO slot in order, each return fills its own slot, and the crossbar grants reads in the order they were issued through a read order queue. A descriptor's beat waits in a queue of 3 entries until a cycle without a return writes it into its slot, or moves from there straight to the output register, so neither the reader nor the output waits for it. The output drains one beat per cycle across tile boundaries, so 20 waiting full tiles leave in 1,300 cycles (release 1.4: 1,408), 12 full and 12 one-word tiles in 804 cycles for 804 beats, and lines of 1, 4 and 8 bytes at line rate no longer run out of tiles (``tile_reader``, ``output_fifo``, ``bank_crossbar``).
+* The flow repairs the scan inputs' hold 15 ps further than the other ports at the clock-tree and global-route stages (``SCAN_IN_HOLD_MARGIN``, doc/timing.rst), and shift hops between ``clk_core``'s square branches 20 ps further after global routing (``BRANCH_HOLD_MARGIN``).
+* The testbench has two entries for these defects, ``stray_burst``, ``context_write_order`` and ``output_rate`` in one and ``short_tiles`` in the other (doc/verification.rst), and the tile ownership proof covers the new reader and FIFO.
 
 Software sees the descriptor ``ts`` and the register map unchanged. A DMA that relied on each context's tiles leaving in close order now gets that order across CTX_CFG writes as well.
 

@@ -168,6 +168,13 @@ shift   FF      +2.0             the same as func
 
 The check failed with 18 paths under the margin in the six modes and corners (``port_hold.rpt`` of the check run on release 1.0's ``6_final.odb`` with the ``SS``, ``TT`` and ``FF`` extraction of runs/release.rst). The figures equal sign-off's own hold figures of that run at each corner.
 
+Hold on shift hops between clock branches
+-----------------------------------------
+
+A scan shift hop joins a flop's ``QN`` to the next flop's ``SI``, often through hold buffers only, so its hold slack is the clock skew between the two flops less a short data path. Where the two flops hang from different square buffers of ``clk_core``, the skew comes from the trunk wires from the junction to the squares, which the global-route stage estimates and the route sets: in the build of ``619d7c3`` one such hop read +10.3 ps of hold at FF in the estimate (26.5 ps of skew) and -10.2 ps after the route and the timing ECO (56 ps of skew). 168 of the 17,083 hops of the scan chains cross square branches.
+
+The global-route stage therefore raises the hold uncertainty at the capturing clock pin of each such hop from 10 to 30 ps (``BRANCH_HOLD_MARGIN`` = 20 in ``flow/config.mk``, ``flow/scripts/branch_hold_margin.tcl``) for its repairs, and sets it back before the stage's report and SDC are written, so every later stage and sign-off time the constraints' own 10 ps. On the global-route database of ``619d7c3`` the margin put 148 endpoints under the repair's 10 ps (6 without it). Sign-off's ``slack`` check judges the result.
+
 Results of release 1.3
 ----------------------
 

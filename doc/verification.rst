@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified at its top level by one self-checking SystemVerilog testbench, ``tb/csi_capture_tb.sv``, written from the specification and the interface document, and by a Python reference model, ``model/csi_model.py``. The testbench drives the four camera ports, the output stream, the timestamp and the AHB port, predicts every tile that must leave, and checks every beat. Verilator builds it with ``--binary --timing``. It has eleven runs, selected by ``+test=NAME`` and ``+seed=N``, which together take about 36 s of simulation. ``+test=`` also takes a list of names separated by commas, run one after another with a core reset between them, because signoff's design check allows twelve bench entries. ``+verbose`` prints every burst and every tile.
+The block is verified at its top level by one self-checking SystemVerilog testbench, ``tb/csi_capture_tb.sv``, written from the specification and the interface document, and by a Python reference model, ``model/csi_model.py``. The testbench drives the four camera ports, the output stream, the timestamp and the AHB port, predicts every tile that must leave, and checks every beat. Verilator builds it with ``--binary --timing``. It has twelve runs, selected by ``+test=NAME`` and ``+seed=N``, which together take about 37 s of simulation. ``+test=`` also takes a list of names separated by commas, run one after another with a core reset between them, because signoff's design check allows twelve bench entries. ``+verbose`` prints every burst and every tile.
 
 Testbench
 ---------

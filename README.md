@@ -4,7 +4,7 @@
 
 ![layout](runs/layout.png)
 
-**Release 1.5 (port defects) is RTL-frozen and not yet signed off.** It mends three defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, and the output idled for a read round trip at every tile (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The testbench's new entry (`stray_burst`, `context_write_order`, `output_rate`) fails on release 1.4's RTL and passes on release 1.5's, and `make formal` passes with the tile ownership proof rewritten for the new reader. The RTL freeze is commit `77c7b93`. A clean checkout's `make signoff SIGNOFF_ARGS=--record` was started before the proof's last finding, on `619d7c3`, whose output FIFO lacks one term of the freeze's return pointer (runs/port-defects.rst). Its flow reached GDS: 54.11% starting utilization, 0 global-route overflow, 0 detailed-route violations, setup +5.2 ps at SS, and leakage recovery as in release 1.4. Its whole sign-off run, still going when this README was written, had passed lock, rebuilt, size, placement, structure, design, grid, equiv, lvs, parasitics, electrical, corners, crossings, macros, coverage and bench (19 of 19), and failed `slack` (34 of 36 items): hold at FF is -10.2 ps in `func` and `shift` on four shift paths between bank pairs, which stands in signoff/pending. The picture is runs/layout-1.5.png. Release 1.5 therefore has no signed-off layout.
+**Release 1.5 (port defects) is RTL-frozen and not yet signed off.** It mends four defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, the output idled for a read round trip at every tile, and a descriptor that met a read return stopped the reader, so a short tile behind a full one left the output idle (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The testbench's two new entries (`stray_burst`, `context_write_order`, `output_rate`; `short_tiles`) fail on the RTL they mend and pass on the freeze, and the tile ownership proof passes its 51 tasks on it. The RTL freeze is commit `ce10a03`, whose floorplan database reads 54.28% starting utilization. A clean checkout of `ce10a03` is running `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command, with the flow's hold margin for shift hops between clock branches (commit `9293226`); until it ends, release 1.5 has no layout and no sign-off. The earlier build of `619d7c3`, which lacked the last two FIFO changes, reached GDS and failed `slack` on hold at FF (-10.2 ps on four shift hops between bank pairs), the item that commit `9293226` works on (runs/port-defects.rst). The picture of that build is runs/layout-1.5.png.
 
 **Release 1.4 (power recovery, commit `194248a`) was built and not signed off** (runs/power-recovery.rst): the workload's power at TT was 45.80 mW against the 47.0 mW goal, `signoff run --record` on its build passed, and the own check `port_hold` failed with 7.2 ps at FF on `scan_in[4]`. Release 1.5 keeps its power measures and adds a flow change for that path (doc/timing.rst, hold at the ports).
 
@@ -86,23 +86,23 @@ Release 1.0 is commit `3537699` (local tag `release-1.0`) and is signed off: `ma
 
 ## RTL freeze and outline
 
-The RTL of release 1.5 is frozen as of commit `77c7b93`, whose message names its changes (doc/specification.rst, RTL freeze and outline); after freeze an RTL change needs a reason from a report, a review or a failing test. Release 1.1's outline, which every later release keeps, is derived in doc/specification.rst from the cell area that the floorplan check and the utilization own check both measure (`scripts/core_utilization.py`, tap cells counted): 255.96 x 239.76 um with a 127.98 x 119.88 um notch and a 44,961 um2 core. With the outline fixed, both checks hold the requirements' starting utilization of 54% as 53.5 to 54.5%; release 1.5's floorplan database reads 54.11%. The locked limits hold the bounding box to 61,200 to 61,500 um2.
+The RTL of release 1.5 is frozen as of commit `ce10a03`, whose message names its changes (doc/specification.rst, RTL freeze and outline); after freeze an RTL change needs a reason from a report, a review or a failing test. Release 1.1's outline, which every later release keeps, is derived in doc/specification.rst from the cell area that the floorplan check and the utilization own check both measure (`scripts/core_utilization.py`, tap cells counted): 255.96 x 239.76 um with a 127.98 x 119.88 um notch and a 44,961 um2 core. With the outline fixed, both checks hold the requirements' starting utilization of 54% as 53.5 to 54.5%; release 1.5's floorplan database reads 54.28%. The locked limits hold the bounding box to 61,200 to 61,500 um2.
 
 ## Closed and open
 
-Closed: the specification and interface (with the camera ports' clock-stop bound, reserved bits, reset times and wait states), the design review table, the reference model, the RTL of release 1.5 with its freeze, the testbench with its eleven runs and the clear order check, coverage and mutants (`make function` on `619d7c3` with the new runs: bench 19 of 19, coverage 3 of 3, mutants 2 of 2), constraints for both modes and the flow's own constraints, the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO and leakage recovery, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad`, the hand-off views, the 54% outline with its shared utilization measure, the 10 ps hold margin at the ports, and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (51 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Releases 1.3 (`9823926`), 1.2 (`31c6323`), 1.1 (`fe83bed`) and 1.0 (`3537699`) are signed off; release 1.3 is the current hand-off. Release 1.3's metal change stays in `eco/`, outside the build and CI, and runs at `9823926` (eco/README.rst). No limit in the locked limits file was found to misstate the requirements.
+Closed: the specification and interface (with the camera ports' clock-stop bound, reserved bits, reset times and wait states), the design review table, the reference model, the RTL of release 1.5 with its freeze, the testbench with its twelve runs and the clear order check, coverage and mutants (`make function` on `619d7c3`: bench 19 of 19, coverage 3 of 3, mutants 2 of 2; on `ce10a03` before `short_tiles` was added, signoff's bench passed 19 of 19), constraints for both modes and the flow's own constraints, the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO and leakage recovery, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad`, the hand-off views, the 54% outline with its shared utilization measure, the 10 ps hold margin at the ports, and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (51 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Releases 1.3 (`9823926`), 1.2 (`31c6323`), 1.1 (`fe83bed`) and 1.0 (`3537699`) are signed off; release 1.3 is the current hand-off. Release 1.3's metal change stays in `eco/`, outside the build and CI, and runs at `9823926` (eco/README.rst). No limit in the locked limits file was found to misstate the requirements.
 
 Open:
-- Hold at FF: the build of `619d7c3` misses hold by 10.2 ps at FF on four shift paths between bank pairs (`u_crossbar.gen_pair[3].u_pair.hold_data[248]` to `gen_pair[2]`'s `hold_data[248]/SI`, 56 ps of clock skew), left by the route and not restored by the timing ECO's threshold-voltage swaps (signoff/pending). Its port hold in the ECO's extraction is +13.8 ps at FF, over the project's 10 ps; the own checks had not run when this README was written.
-- Release 1.5 is not signed off. `make signoff` has not passed as one command on the freeze's RTL, and `signoff run --release` has not run on any build of it. The build of `619d7c3` (runs/port-defects.rst) has the output FIFO's return pointer without the term that the tile ownership proof asked for, so whatever it gives is a figure of the layout and not a sign-off of the frozen RTL. The next work is a clean checkout's `make signoff SIGNOFF_ARGS=--record` at the freeze or later, then `signoff run --release` and `make own-checks-bad` on that build.
-- The mended reader keeps the output busy while tiles wait, but a descriptor that meets a read return waits in the FIFO's hold register until a cycle without one. With reads bunched behind bank writes the output then idles until that cycle (about 10 cycles once in the `backpressure` run). No target bounds it, and no run measures it.
+- Release 1.5 is not signed off. The clean checkout's `make signoff` of `ce10a03` was started at 16:34 UTC on 2026-12-30 and had not ended when this README was written; `signoff run --release` and `make own-checks-bad` follow it on the same build. signoff/pending holds the earlier build's hold row until that run shows whether it is closed.
+- Hold at FF on shift hops between clock branches: the build of `619d7c3` missed by 10.2 ps at FF on four hops between bank pairs (56 ps of clock skew), left by the route and not restored by the timing ECO's threshold-voltage swaps. Commit `9293226` gives the 168 hops whose flops hang from different `clk_core` square buffers 20 ps more hold margin in the repairs after global routing; whether that closes it is read only on the running build.
 - The scan inputs' hold at FF (release 1.4: 7.2 ps on `scan_in[4]` against the project's 10 ps) is repaired 15 ps further in the flow; whether that meets the margin is read only on a finished build.
+- The reader stops while the output FIFO's descriptor queue holds 3 descriptors that met read returns in every cycle since their pops; one such stop was seen in `short_tiles`, with no idle output cycle. No run measures the output rate of one-word tiles back to back behind bank writes.
 - `make lint` fails at Verilator's MODMISSING on the ICG and SRAM macro cells, which the lint command does not read; this was so before release 1.4 and was not looked into.
 - The spare cells are 48 in six clusters, 0.05% of the cell area, with one flop each, all on `clk_core` (doc/integration.rst, spare cells).
 - DRC is judged by signoff on 125 of the die's 624 windows of each build.
 - One mutant survives signoff's mutants check when drawn: the `zeroed` term of the clear handshake's `answered`, which no port shows; the buffer-clear proof and the clear order check (`make clear-order`) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - The SRAM macros have typical-only Liberty views and empty layouts, so every timing and power figure through them is an estimate.
-- CI (`bash .ci/run`) ran in a fresh clone of `41d2172` with an empty `HOME` and only `PATH` in the environment: 9 passed, 0 failed (docs, place, function, clear-order, floorplan, floorplan-bad-case, floorplan-band, early, revision) in 52 min 7 s, far over its 20-minute aim, because it ran at a lower priority beside the release 1.5 build's timing ECO, final stage and sign-off; placement alone took 1,111 s. Later commits change documents and run records only.
+- CI (`bash .ci/run`) was started in a fresh clone of `ce10a03` with an empty `HOME` and only `PATH` in the environment, at a lower priority beside the release build; its result is not in this README yet. The last CI result on record is that of `41d2172`: 9 passed, 0 failed, in 52 min 7 s.
 
 ## Documents
 
