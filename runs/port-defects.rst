@@ -62,3 +62,35 @@ The timing ECO, which only swaps threshold voltages, left four ``func`` endpoint
 Each is a shift path between neighbouring flops of two bank pairs whose clocks arrive 56 ps apart. The global-route stage's repair left +8.1 ps of hold at FF in its estimate, the route took it below 0, and the timing ECO, which swaps threshold voltages only, could not restore it. The row stands in signoff/pending. The cause to work on is the chain's order across the pairs' branches, or a buffer added by an ECO on the routed database; neither was tried in this session.
 
 When this record was last written (04:14), the whole run had also passed lock, rebuilt, size, placement, structure, design, grid, equiv, lvs, parasitics, electrical, corners, crossings, macros, coverage and bench (19 of 19). Its power, drop, DRC, routing, clocks, gate simulation and mutant checks, the own checks and the record of runs/signoff.csv had not ended, so ``make signoff`` is not known to have finished, and ``signoff run --release`` and ``make own-checks-bad`` were not run on this build.
+
+Output rate behind short tiles
+------------------------------
+
+The FIFO of ``619d7c3`` wrote a descriptor that met a read return in the next cycle without one, and the reader popped nothing while it waited. A short tile popped right after a full tile's last read therefore waited for all of the full tile's returns, and the output ran dry before the next full tile's first return. The new bench entry ``short_tiles`` measured it on ``e127fef``: 804 beats of 12 full and 12 one-word tiles took 853 cycles (49 idle, in 10 gaps of up to 5 cycles), and a 24-tile backlog drained with one-word lines joining it had 68 idle cycles.
+
+Three mends were tried on the floorplan database and the bench:
+
+=====================================================  ===========  ==========================================
+FIFO                                                   Starting     Bench
+                                                       utilization
+=====================================================  ===========  ==========================================
+descriptor queue of 4, the output reads descriptors    54.54%       not run (out of the 53.5 to 54.5% band)
+from the queue only, the returns alone write the slots
+the same with 3 entries                                54.38%       ``backpressure`` failed: with the output
+                                                                    held, the FIFO kept only 4 one-word tiles,
+                                                                    and its fills found 20 free tiles for 22
+                                                                    probes; 18 of 19 items
+queue of 3 whose head is written into its slot in a    54.28%       19 of 19 items, then ``short_tiles``
+cycle without a return, and goes straight to the                    passing: 804 beats in 804 cycles; backlog
+output register when the output reaches it first                    of 1,596 beats in 1,596 cycles with 18
+(the freeze, ``ce10a03``)                                           one-word tiles joined
+=====================================================  ===========  ==========================================
+
+A probe in a copy of the bench counted the cycles in which the reader had a tile, credit and a full descriptor queue: one in all of ``short_tiles``. The same probe with 4 entries counted none, and that run passed as well. The tile ownership proof's FIFO task now holds the queue's entries as reserved descriptor slots in order from the head, and all 51 tasks pass.
+
+Hold on shift hops between clock branches
+-----------------------------------------
+
+The path of the build above that missed hold at FF, read in sign-off's report: the launching flop's clock came through ``clock_square_lower_1`` and reached it at 160.7 ps, the capturing flop's through ``clock_square_corner_2`` at 216.9 ps, and the data path was the flop's ``QN`` and one hold buffer. On that build's global-route database, timed with the stage's own estimate, the same hop read +10.3 ps of hold at FF with 26.5 ps of skew, and ``clock_square_corner_2`` added 36.9 ps where sign-off's extraction gave it 59.4 ps. The clock-tree stage had padded such hops to its 15 ps margin, and global route's to 10 ps, so the route's extra skew took them below 0.
+
+Two changes were weighed on that database. A hold margin of 25 ps for every path after global routing would have put 14,055 endpoints under it (11,252 of them scan inputs), against 6 at 10 ps, so it was not taken. Raising the hold uncertainty only at the capturing clock pins of the 168 hops whose two flops hang from different square buffers, from 10 to 30 ps, put 148 endpoints under the repair's 10 ps; the margin is taken off again before the stage writes its SDC, which that session showed holding the constraints' uncertainties only. That is commit ``9293226`` (doc/timing.rst, hold on shift hops between clock branches).
