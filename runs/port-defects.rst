@@ -91,6 +91,6 @@ A probe in a copy of the bench counted the cycles in which the reader had a tile
 Hold on shift hops between clock branches
 -----------------------------------------
 
-The path of the build above that missed hold at FF, read in sign-off's report: the launching flop's clock came through ``clock_square_lower_1`` and reached it at 160.7 ps, the capturing flop's through ``clock_square_corner_2`` at 216.9 ps, and the data path was the flop's ``QN`` and one hold buffer. On that build's global-route database, timed with the stage's own estimate, the same hop read +10.3 ps of hold at FF with 26.5 ps of skew, and ``clock_square_corner_2`` added 36.9 ps where sign-off's extraction gave it 59.4 ps. The clock-tree stage had padded such hops to its 15 ps margin, and global route's to 10 ps, so the route's extra skew took them below 0.
+The path of the build above that missed hold at FF, read in sign-off's report: the launching flop's clock came through ``clock_square_lower_1`` and reached it at 160.7 ps, the capturing flop's through ``clock_square_corner_2`` at 216.9 ps, and the data path was the flop's ``QN`` and one hold buffer. On that build's global-route database, timed with the stage's own estimate, the same hop read +10.3 ps of hold at FF with 26.5 ps of skew, and ``clock_square_corner_2`` added 36.9 ps where sign-off's extraction gave it 59.4 ps. Global route's repair, with its 10 ps margin, had left the hop at that +10.3 ps, so the route's extra skew took it below 0.
 
 Two changes were weighed on that database. A hold margin of 25 ps for every path after global routing would have put 14,055 endpoints under it (11,252 of them scan inputs), against 6 at 10 ps, so it was not taken. Raising the hold uncertainty only at the capturing clock pins of the 168 hops whose two flops hang from different square buffers, from 10 to 30 ps, put 148 endpoints under the repair's 10 ps; the margin is taken off again before the stage writes its SDC, which that session showed holding the constraints' uncertainties only. That is commit ``9293226`` (doc/timing.rst, hold on shift hops between clock branches).
