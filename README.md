@@ -97,12 +97,13 @@ Open:
 - Hold at FF on shift hops between clock branches: the build of `619d7c3` missed by 10.2 ps at FF on four hops between bank pairs (56 ps of clock skew), left by the route and not restored by the timing ECO's threshold-voltage swaps. Commit `9293226` gives the 168 hops whose flops hang from different `clk_core` square buffers 20 ps more hold margin in the repairs after global routing; whether that closes it is read only on the running build.
 - The scan inputs' hold at FF (release 1.4: 7.2 ps on `scan_in[4]` against the project's 10 ps) is repaired 15 ps further in the flow; whether that meets the margin is read only on a finished build.
 - The reader stops while the output FIFO's descriptor queue holds 3 descriptors that met read returns in every cycle since their pops; one such stop was seen in `short_tiles`, with no idle output cycle. No run measures the output rate of one-word tiles back to back behind bank writes.
+- `short_tiles` and `output_rate` take the cycle after `out_ready` rises as the start of their drain, so a beat that transfers in the very cycle that `out_ready` rises would go uncounted and the run would fail on the beat count; it has not been seen with seed 1. In `short_tiles`' backlog, one-word tiles that leave after the last full tile are not held to the rate, and two one-word tiles back to back occur by the seed, not by a fixed case.
 - `make lint` fails at Verilator's MODMISSING on the ICG and SRAM macro cells, which the lint command does not read; this was so before release 1.4 and was not looked into.
 - The spare cells are 48 in six clusters, 0.05% of the cell area, with one flop each, all on `clk_core` (doc/integration.rst, spare cells).
 - DRC is judged by signoff on 125 of the die's 624 windows of each build.
 - One mutant survives signoff's mutants check when drawn: the `zeroed` term of the clear handshake's `answered`, which no port shows; the buffer-clear proof and the clear order check (`make clear-order`) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - The SRAM macros have typical-only Liberty views and empty layouts, so every timing and power figure through them is an estimate.
-- CI (`bash .ci/run`) was started in a fresh clone of `ce10a03` with an empty `HOME` and only `PATH` in the environment, at a lower priority beside the release build; its result is not in this README yet. The last CI result on record is that of `41d2172`: 9 passed, 0 failed, in 52 min 7 s.
+- CI (`bash .ci/run`) ran in a fresh clone of `ce10a03` with an empty `HOME` and only `PATH` in the environment: 9 passed, 0 failed (docs, place, function, clear-order, floorplan, floorplan-bad-case, floorplan-band, early, revision) in 3,624 s, far over its 20-minute aim, because it ran at a lower priority beside the release build's placement, global and detailed routing (placement alone 1,024 s). Later commits change documents and run records only.
 
 ## Documents
 
