@@ -94,3 +94,23 @@ Hold on shift hops between clock branches
 The path of the build above that missed hold at FF, read in sign-off's report: the launching flop's clock came through ``clock_square_lower_1`` and reached it at 160.7 ps, the capturing flop's through ``clock_square_corner_2`` at 216.9 ps, and the data path was the flop's ``QN`` and one hold buffer. On that build's global-route database, timed with the stage's own estimate, the same hop read +10.3 ps of hold at FF with 26.5 ps of skew, and ``clock_square_corner_2`` added 36.9 ps where sign-off's extraction gave it 59.4 ps. Global route's repair, with its 10 ps margin, had left the hop at that +10.3 ps, so the route's extra skew took it below 0.
 
 Two changes were weighed on that database. A hold margin of 25 ps for every path after global routing would have put 14,055 endpoints under it (11,252 of them scan inputs), against 6 at 10 ps, so it was not taken. Raising the hold uncertainty only at the capturing clock pins of the 168 hops whose two flops hang from different square buffers, from 10 to 30 ps, put 148 endpoints under the repair's 10 ps; the margin is taken off again before the stage writes its SDC, which that session showed holding the constraints' uncertainties only. That is commit ``9293226`` (doc/timing.rst, hold on shift hops between clock branches).
+
+Build of the freeze
+-------------------
+
+A clean clone of ``ce10a03`` (the freeze, with the flow of ``9293226``) ran ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` as one command from 16:34 UTC on 2026-12-30, ``build/`` linked to an empty cache folder. CI ran beside it at a lower priority until 17:35.
+
+=====================  ===========================================================
+Stage                  Figure
+=====================  ===========================================================
+floorplan              starting utilization 54.28%
+clock tree             hold repair within its 15 ps margin with 7,801 buffers (no cap reached)
+global route           175 of 17,352 shift hops across square branches took the 30 ps hold
+                       uncertainty; repair 224 hold endpoints, 265 buffers; 0 overflow; setup
+                       +0.7 ps at SS, hold +10.0 ps at FF (estimate, constraints' uncertainty)
+detailed route         0 violations, 81 min 31 s, peak 36.4 GB
+timing ECO             own extraction, before: setup -24.0 ps at SS (23 endpoints), hold -5.8 ps
+                       at FF in ``func`` (16 endpoints; the build of ``619d7c3``: -18.3 ps on 35);
+                       after: setup +5.4 ps at SS, hold +3.4 ps at FF, port hold +17.3 ps at FF
+leakage recovery       23,809 swaps in 956 s; standard-cell leakage at TT 0.1729 to 0.1053 mW
+=====================  ===========================================================
