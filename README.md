@@ -4,7 +4,7 @@
 
 ![layout](runs/layout.png)
 
-**Release 1.5 (port defects) is RTL-frozen and not yet signed off.** It mends four defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, the output idled for a read round trip at every tile, and a descriptor that met a read return stopped the reader, so a short tile behind a full one left the output idle (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The testbench's two new entries (`stray_burst`, `context_write_order`, `output_rate`; `short_tiles`) fail on the RTL they mend and pass on the freeze, and the tile ownership proof passes its 51 tasks on it. The RTL freeze is commit `ce10a03`, whose floorplan database reads 54.28% starting utilization. A clean checkout of `ce10a03` is running `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command, with the flow's hold margin for shift hops between clock branches (commit `9293226`); until it ends, release 1.5 has no layout and no sign-off. The earlier build of `619d7c3`, which lacked the last two FIFO changes, reached GDS and failed `slack` on hold at FF (-10.2 ps on four shift hops between bank pairs), the item that commit `9293226` works on (runs/port-defects.rst). The picture of that build is runs/layout-1.5.png.
+**Release 1.5 (port defects) is RTL-frozen and not yet signed off.** It mends four defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, the output idled for a read round trip at every tile, and a descriptor that met a read return stopped the reader, so a short tile behind a full one left the output idle (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The testbench's two new entries (`stray_burst`, `context_write_order`, `output_rate`; `short_tiles`) fail on the RTL they mend and pass on the freeze, and the tile ownership proof passes its 51 tasks on it. The RTL freeze is commit `ce10a03`, whose floorplan database reads 54.28% starting utilization. A clean checkout of `ce10a03` is running `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command, with the flow's hold margin for shift hops between clock branches (commit `9293226`); until it ends, release 1.5 has no layout and no sign-off. The earlier build of `619d7c3`, which lacked the last two FIFO changes, reached GDS and failed `slack` on hold at FF (-10.2 ps on four shift hops between bank pairs), the item that commit `9293226` works on (runs/port-defects.rst). runs/layout-1.5.png is the final database of the clean build of `ce10a03`, drawn by `flow/scripts/picture.tcl`.
 
 **Release 1.4 (power recovery, commit `194248a`) was built and not signed off** (runs/power-recovery.rst): the workload's power at TT was 45.80 mW against the 47.0 mW goal, `signoff run --record` on its build passed, and the own check `port_hold` failed with 7.2 ps at FF on `scan_in[4]`. Release 1.5 keeps its power measures and adds a flow change for that path (doc/timing.rst, hold at the ports).
 
