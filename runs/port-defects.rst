@@ -114,3 +114,5 @@ timing ECO             own extraction, before: setup -24.0 ps at SS (23 endpoint
                        after: setup +5.4 ps at SS, hold +3.4 ps at FF, port hold +17.3 ps at FF
 leakage recovery       23,809 swaps in 956 s; standard-cell leakage at TT 0.1729 to 0.1053 mW
 =====================  ===========================================================
+
+The whole sign-off run of that build ended ``SIGNOFF FAIL csi_capture (not signed off): 26 passed; failed: slack, clocks, goals; not applicable: frozen, antenna, levels, faults, record``. Every timing item of ``slack`` passed: setup +5.4 ps at SS (``u_crossbar.gen_pair[1].u_pair.hold_valid[3]`` to ``wd_in[2]`` of bank 2), hold +3.4 ps at FF in both modes (``gen_pair[3]``'s ``return_data[97]`` to ``read_return_data[97]``), and the check failed only on the pending row of the earlier build, which it found with nothing failing under it. ``clocks`` failed clock-pin slew at TT in both modes: 68.98 ps against 60 ps at ``u_output.u_fifo.out_data[16]``, 22 of 17,374 pins over. ``goals`` failed power: 47.326 mW at TT on the workload against at most 47.0. Bench 20 of 20, coverage, mutants, gate simulation, equivalence, LVS, DRC on its windows, drop (2.04% on VDD) and the electrical checks passed (worst slew 0.3176 ns at SS).

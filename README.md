@@ -4,7 +4,7 @@
 
 ![layout](runs/layout.png)
 
-**Release 1.5 (port defects) is RTL-frozen and not yet signed off.** It mends four defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, the output idled for a read round trip at every tile, and a descriptor that met a read return stopped the reader, so a short tile behind a full one left the output idle (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The testbench's two new entries (`stray_burst`, `context_write_order`, `output_rate`; `short_tiles`) fail on the RTL they mend and pass on the freeze, and the tile ownership proof passes its 51 tasks on it. The RTL freeze is commit `ce10a03`, whose floorplan database reads 54.28% starting utilization. A clean checkout of `ce10a03` is running `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command, with the flow's hold margin for shift hops between clock branches (commit `9293226`); until it ends, release 1.5 has no layout and no sign-off. The earlier build of `619d7c3`, which lacked the last two FIFO changes, reached GDS and failed `slack` on hold at FF (-10.2 ps on four shift hops between bank pairs), the item that commit `9293226` works on (runs/port-defects.rst). runs/layout-1.5.png is the final database of the clean build of `ce10a03`, drawn by `flow/scripts/picture.tcl`.
+**Release 1.5 (port defects) is RTL-frozen and laid out, and not signed off.** It mends four defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, the output idled for a read round trip at every tile, and a descriptor that met a read return stopped the reader, so a short tile behind a full one left the output idle (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The testbench's two new entries (`stray_burst`, `context_write_order`, `output_rate`; `short_tiles`) fail on the RTL they mend and pass on the freeze, and the tile ownership proof passes its 51 tasks on it. The RTL freeze is commit `ce10a03`. A clean checkout of it ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command from 16:34 UTC on 2026-12-30, with the flow's hold margin for shift hops between clock branches (commit `9293226`): 0 overflow, 0 route violations, and its whole sign-off run ended `SIGNOFF FAIL csi_capture (not signed off): 26 passed; failed: slack, clocks, goals`. Timing is met at every corner in both modes (setup +5.4 ps at SS, hold +3.4 ps at FF), and `slack` failed only because signoff/pending still held the earlier build's hold row, now removed. Two items miss and stand in signoff/pending: `clocks`, clock-pin slew 68.98 ps at TT against 60 ps on 22 `clk_core` pins (the worst `u_output.u_fifo.out_data[16]`), and `goals`, power 47.33 mW at TT on the workload against the 47.0 mW goal. runs/layout-1.5.png is that build's final database, drawn by `flow/scripts/picture.tcl`.
 
 **Release 1.4 (power recovery, commit `194248a`) was built and not signed off** (runs/power-recovery.rst): the workload's power at TT was 45.80 mW against the 47.0 mW goal, `signoff run --record` on its build passed, and the own check `port_hold` failed with 7.2 ps at FF on `scan_in[4]`. Release 1.5 keeps its power measures and adds a flow change for that path (doc/timing.rst, hold at the ports).
 
@@ -93,9 +93,7 @@ The RTL of release 1.5 is frozen as of commit `ce10a03`, whose message names its
 Closed: the specification and interface (with the camera ports' clock-stop bound, reserved bits, reset times and wait states), the design review table, the reference model, the RTL of release 1.5 with its freeze, the testbench with its twelve runs and the clear order check, coverage and mutants (`make function` on `619d7c3`: bench 19 of 19, coverage 3 of 3, mutants 2 of 2; on `ce10a03` before `short_tiles` was added, signoff's bench passed 19 of 19), constraints for both modes and the flow's own constraints, the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO and leakage recovery, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad`, the hand-off views, the 54% outline with its shared utilization measure, the 10 ps hold margin at the ports, and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (51 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Releases 1.3 (`9823926`), 1.2 (`31c6323`), 1.1 (`fe83bed`) and 1.0 (`3537699`) are signed off; release 1.3 is the current hand-off. Release 1.3's metal change stays in `eco/`, outside the build and CI, and runs at `9823926` (eco/README.rst). No limit in the locked limits file was found to misstate the requirements.
 
 Open:
-- Release 1.5 is not signed off. The clean checkout's `make signoff` of `ce10a03` was started at 16:34 UTC on 2026-12-30 and had not ended when this README was written; `signoff run --release` and `make own-checks-bad` follow it on the same build. signoff/pending holds the earlier build's hold row until that run shows whether it is closed.
-- Hold at FF on shift hops between clock branches: the build of `619d7c3` missed by 10.2 ps at FF on four hops between bank pairs (56 ps of clock skew), left by the route and not restored by the timing ECO's threshold-voltage swaps. Commit `9293226` gives the 168 hops whose flops hang from different `clk_core` square buffers 20 ps more hold margin in the repairs after global routing; whether that closes it is read only on the running build.
-- The scan inputs' hold at FF (release 1.4: 7.2 ps on `scan_in[4]` against the project's 10 ps) is repaired 15 ps further in the flow; whether that meets the margin is read only on a finished build.
+- Release 1.5 is not signed off. The clean build of `ce10a03` misses two items (signoff/pending): clock-pin slew at TT, 68.98 ps on 22 of 17,374 `clk_core` pins against 60 ps, the worst at the output register `u_output.u_fifo.out_data[16]`, whose leaf gate is to be split or resized in the clock-tree plan; and power, 47.33 mW at TT on the workload against the 47.0 mW goal (release 1.4: 45.80 mW). The own checks of that `make signoff` and `signoff run --release` on the same build had not ended when this README was written; `make own-checks-bad` was not run on it.
 - The reader stops while the output FIFO's descriptor queue holds 3 descriptors that met read returns in every cycle since their pops; one such stop was seen in `short_tiles`, with no idle output cycle. No run measures the output rate of one-word tiles back to back behind bank writes.
 - `short_tiles` and `output_rate` take the cycle after `out_ready` rises as the start of their drain, so a beat that transfers in the very cycle that `out_ready` rises would go uncounted and the run would fail on the beat count; it has not been seen with seed 1. In `short_tiles`' backlog, one-word tiles that leave after the last full tile are not held to the rate, and two one-word tiles back to back occur by the seed, not by a fixed case.
 - `make lint` fails at Verilator's MODMISSING on the ICG and SRAM macro cells, which the lint command does not read; this was so before release 1.4 and was not looked into.
