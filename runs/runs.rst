@@ -222,3 +222,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0 on every layer at global route
      - 0 violations at the end of detailed route
      - 12,155 + 12,172 um2 at the start (54.11%)
+   * - port-defects.rst, release 1.5 freeze (``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` of a clean checkout of ``ce10a03``)
+     - the freeze: the four port mends with the output FIFO's descriptor queue, PARAMS revision 3; flow with the hold margin for shift hops between square branches
+     - flow to GDS; SIGNOFF FAIL csi_capture: 26 passed, failed: slack (the earlier build's pending row only), clocks (clock-pin slew 68.98 ps at TT), goals (power 47.326 mW against 47.0)
+     - +5.4 ps (signoff's extraction, SS; every corner met)
+     - 0
+     - met in both modes, +3.4 ps at FF; from input ports +17.3 ps at FF (timing ECO)
+     - 0 on every layer at global route
+     - 0 violations at the end of detailed route (81 min 31 s, 36.4 GB); DRC clean on the run's windows; LVS clean
+     - 12,235 + 12,172 um2 at the start (54.28%), 13,492 um2 of cells at the end
