@@ -42,11 +42,12 @@ export ABC_AREA         = 0
 export SYNTH_PERIOD_PS  = 888.9
 export CLOCK_GATE_CELL  = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 16
-# The read queues of the bank pairs load an entry of 9 registers at a time and hold still between reads, so
-# they are gated from 8 registers. Other small groups would take the starting utilization below 53.5%
-# (runs/power-recovery.rst).
+# The read queues of the bank pairs load an entry of 9 registers at a time and hold still between reads, and
+# the port unpackers' words load a byte at a time (data toggles 0.027 a clock edge in the workload), so both are
+# gated from 8 registers (runs/power-recovery.rst). Other small groups would take the starting utilization below
+# 53.5%.
 export CLOCK_GATE_SMALL_MIN_FLOPS = 8
-export CLOCK_GATE_SMALL_GROUPS = u_crossbar.gen_pair*.u_pair.queue
+export CLOCK_GATE_SMALL_GROUPS = u_crossbar.gen_pair*.u_pair.queue gen_port*.u_unpacker.word
 
 # outline: an L with the notch for the PHY at the lower left
 # The core stands back from the die edge so that the outer rails keep their vias.
@@ -157,6 +158,12 @@ export CLOCK_LEAF_BUFFERS = 5 BUFx4_ASAP7_75t_SL 12 BUFx8_ASAP7_75t_SL 25 BUFx12
 # capacitance of ICGx5 and twice its internal power, so those 433 clones drew more than half of the gates' and
 # their taps' clock power (runs/power-recovery.rst). ICGx5 keeps their registers' clock slew under 46 ps at TT.
 export CLOCK_LEAF_GATES = 6 ICGx3_ASAP7_75t_SL 15 ICGx4_ASAP7_75t_SL 1000 ICGx5_ASAP7_75t_SL
+# A gate's registers are split further where their estimated leaf load passes this many fF. Release 1.5's first
+# build gave the output register's gate 32 registers over 10.9 by 24.0 um at the right edge (32.8 fF, the largest
+# of any leaf), and 22 of them read up to 68.98 ps of clock slew at TT in sign-off against its 60; the crossbar's
+# read return register, the latest sinks after the tree, hung from gates of 27.7 to 29.9 fF. With 24 fF, 14 of
+# about 1,630 gates split on that build's clock-tree database.
+export CLOCK_LEAF_GATE_LOAD = 24
 export CLOCK_SRAM_GATE  = ICGx8DC_ASAP7_75t_SL
 # tree buffers stay this far (um) outside the macros, beyond their 2 um row keep-out
 export CLOCK_MACRO_KEEPOUT = 2.5

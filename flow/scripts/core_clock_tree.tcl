@@ -9,13 +9,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 
-# groups of at most LIMIT items within SPAN (half perimeter, dbu), split at the median of the longer side
-proc bisect { items limit span } {
+# groups of at most LIMIT items within SPAN (half perimeter, dbu) and, where LOAD is above 0, an estimated leaf
+# load (leaf_load) of at most LOAD fF, split at the median of the longer side
+proc bisect { items limit span { load 0 } } {
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $items] <= $limit && $width + $height <= $span } {
+  if { [llength $items] <= $limit && $width + $height <= $span && ($load <= 0 || [leaf_load $items] <= $load) } {
     return [list $items]
   }
   if { [llength $items] == 1 } {
@@ -23,8 +24,8 @@ proc bisect { items limit span } {
   }
   set sorted [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $items]
   set half [expr { [llength $sorted] / 2 }]
-  return [concat [bisect [lrange $sorted 0 [expr { $half - 1 }]] $limit $span] \
-            [bisect [lrange $sorted $half end] $limit $span]]
+  return [concat [bisect [lrange $sorted 0 [expr { $half - 1 }]] $limit $span $load] \
+            [bisect [lrange $sorted $half end] $limit $span $load]]
 }
 
 proc centre { items } {
@@ -49,6 +50,11 @@ proc wire_estimate { items } {
   set width [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0 }]
   set height [expr { ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0 }]
   return [expr { $width + $height + 0.7 * sqrt([llength $items] * max($width * $height, 1.0)) }]
+}
+
+# estimated load of a leaf in fF: half a fF a register clock pin and the estimated wire
+proc leaf_load { items } {
+  return [expr { 0.5 * [llength $items] + 0.17 * [wire_estimate $items] }]
 }
 
 # the first cell of a size list whose load limit covers the load
@@ -177,15 +183,15 @@ utl::info FLW 986 [format "clk_core sinks: %d free registers, %d clock gates wit
 set leaves {}
 set leaf_count 0
 foreach group [bisect $free_sinks $leaf_fanout $leaf_span] {
-  set load [expr { 0.5 * [llength $group] + 0.17 * [wire_estimate $group] }]
+  set load [leaf_load $group]
   set inst [drive clock_leaf_[incr leaf_count] [sized $leaf_buffers $load] [centre $group] $group NULL]
   lappend leaves [concat [pin_centre [$inst findITerm A]] [list [$inst findITerm A]]]
 }
 set clone_count 0
 dict for {gate sinks} $gated_sinks {
   set first 1
-  foreach group [bisect $sinks $leaf_fanout $leaf_span] {
-    set load [expr { 0.5 * [llength $group] + 0.17 * [wire_estimate $group] }]
+  foreach group [bisect $sinks $leaf_fanout $leaf_span $::env(CLOCK_LEAF_GATE_LOAD)] {
+    set load [leaf_load $group]
     set master [$db findMaster [sized $leaf_gates $load]]
     if { $first } {
       set inst $gate
@@ -376,6 +382,10 @@ set square_points {}
 dict for {square box} $squares {
   set points {}
   foreach quadrant [quarters $box] quadrant_index {0 1 2 3} {
+    # a quadrant that holds no leaf gets no buffer
+    if { ![dict exists $taps ${square}_$quadrant_index] } {
+      continue
+    }
     set point [balance_point [lmap tap [dict get $taps ${square}_$quadrant_index] {lindex $tap 0}] $quadrant]
     dict set quadrant_points ${square}_$quadrant_index $point
     lappend points $point
@@ -406,6 +416,9 @@ dict for {square box} $squares {
   set quadrant_drivers {}
   foreach quadrant_index {0 1 2 3} {
     set key ${square}_$quadrant_index
+    if { ![dict exists $quadrant_points $key] } {
+      continue
+    }
     set point [dict get $quadrant_points $key]
     set tap_pins {}
     foreach tap [dict get $taps $key] {
