@@ -220,12 +220,12 @@ Release 1.4 lowers the block's power on the workload with enables, gating and th
    * - P1
      - serious
      - A gate above a whole branch adds a stage of 55 to 117 ps to an insertion of 305.8 ps against 350, and the tree builder stops on a gate that drives anything but registers or one SRAM. Leakage recovery's slack rule passes every tree buffer and gate, since no data path runs through them, and a swap on one branch moves hold at FF, skew and lane skew.
-     - Idle units stop through their leaf gates' enables only. The tree's cells change only as whole levels (leaf gates of more than 15 registers as ``ICGx5``, taps of 12 leaves), judged on insertion and skew. Leakage recovery leaves out every cell that drives or reads a clock net other than as a register's clock pin, and every gate.
+     - Idle units stop through their leaf gates' enables only. The tree's cells change only as whole levels (leaf gates of more than 15 registers as ``ICGx5``, taps of 12 leaves, gates split at 24 fF of estimated leaf load), judged on insertion and skew. Leakage recovery leaves out every cell that drives or reads a clock net other than as a register's clock pin, and every gate.
      - The clock-tree own check at SS and FF, sign-off's hold at FF, the lane-skew report, and the leakage stage's log of its swaps and of the clock nets it left out (run power-recovery).
    * - P2
      - serious
      - The floorplan check and the utilization own check held 54.0% within 0.1 point, so the first measure that removes enable multiplexers fails both, and the plan counted the area at synthesis rather than on the floorplan database.
-     - Both checks hold the requirements' 53.5 to 54.5%, with the reason written in them. Each measure's area is counted on the floorplan database after the scan swap, and measures whose area leaves the band were cut (the unpackers' words and the other small groups).
+     - Both checks hold the requirements' 53.5 to 54.5%, with the reason written in them. Each measure's area is counted on the floorplan database after the scan swap, and measures whose area leaves the band were cut (the other small groups). The unpackers' words, cut in release 1.4 at 53.38%, are gated in release 1.5 at 54.45%.
      - The floorplan check and the utilization own check on release 1.4's floorplan database, and their spoilt inputs below and above the band (``make check-bad-utilization``, ``make own-checks-bad``).
    * - P3
      - serious

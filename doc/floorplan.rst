@@ -87,9 +87,9 @@ Each byte clock pin drives one ``BUFx12f`` root buffer (instance ``rx_byteclkN_r
 Clock trees
 -----------
 
-The ``clk_core`` tree is built by script (``flow/scripts/core_clock_tree.tcl``) after the tree builder has made the byte-clock and ``hclk`` trees, whose sinks it never sees. The L is three squares of 127 by 119 um, and its inner corner is 123 um from the centre of each, so the ``clk_core`` pin stands on the top edge straight above that corner. A root buffer at the pin drives the trunk down to a junction buffer at the corner, and the junction drives three equal branches, one to each square's centre. In each square an H reaches the four quadrant points. The leaves under a tap are buffers for free registers and clones of a register's own clock gate for gated ones (with the original's ``ENA`` and ``SE`` inputs), so every register is six cells from the pin.
+The ``clk_core`` tree is built by script (``flow/scripts/core_clock_tree.tcl``) after the tree builder has made the byte-clock and ``hclk`` trees, whose sinks it never sees. The L is three squares of 127 by 119 um, and its inner corner is 123 um from the centre of each, so the ``clk_core`` pin stands on the top edge straight above that corner. A root buffer at the pin drives the trunk down to a junction buffer at the corner, and the junction drives three equal branches, one to each square's centre. In each square an H reaches the four quadrant points; a quadrant that holds no leaf has no buffer. The leaves under a tap are buffers for free registers and clones of a register's own clock gate for gated ones (with the original's ``ENA`` and ``SE`` inputs), so every register is six cells from the pin.
 
-Every driver of the tree has a bounded load, because the registers are far from evenly spread: the corner region holds about two thirds of the leaves. A leaf drives at most 32 registers within 35 um (half perimeter), and a tap at most 12 leaves and 60 fF, standing at the centre of its leaves (8 and 40 fF up to release 1.3). A leaf gate is an ``ICGx3`` up to 6 registers, an ``ICGx4`` up to 15 and an ``ICGx5`` above (release 1.3 had ``ICGx8DC`` there, whose clock pin has almost three times the capacitance). The taps of a quadrant are shared among quadrant buffers of at most 8 taps and 40 fF each, all standing at the quadrant's point, so a crowded quadrant of the corner region has several buffers in parallel and a quadrant with two taps has one small buffer. A square buffer drives at most 12 quadrant buffers, which gives the corner region two. Each cell is sized once by its estimated load. The leaves of a quadrant are split at every bank between them, and a buffer whose point falls on a macro stands at the macro's nearer side, so no tap net crosses a bank. A tap left with a single leaf joins the nearest tap that it reaches clear of the banks, because such a tap and its leaf carry almost no load and run ahead of the rest. Each SRAM clock gate stands at its macro's clock pin as a leaf of the nearest tap, an ``ICGx8DC`` sized for the 25 fF pin. Every cell of the tree is SLVT. The root and junction nets are 0.16 um wide on M6 and M7 (0.12 um on M5) at double spacing. The square and quadrant nets, which cross the banks where M6 is the only free horizontal layer, keep the default rule, since global routing stopped with GRT-0228 (an edge count wrapped below zero) whenever they carried a double-spacing rule beside the trunk's. Clock nets are routed on M5 to M7.
+Every driver of the tree has a bounded load, because the registers are far from evenly spread: the corner region holds about two thirds of the leaves. A leaf drives at most 32 registers within 35 um (half perimeter), and a tap at most 12 leaves and 60 fF, standing at the centre of its leaves (8 and 40 fF up to release 1.3). A gate's registers are split further wherever a leaf's estimated load (half a fF a register and 0.17 fF a um of estimated wire) would pass 24 fF: in the first build of release 1.5 the output register's gate drove 32 registers, an estimated 32.8 fF, and 22 of them read up to 68.98 ps of clock-pin slew at TT against sign-off's 60 ps. A leaf gate is an ``ICGx3`` up to 6 registers, an ``ICGx4`` up to 15 and an ``ICGx5`` above (release 1.3 had ``ICGx8DC`` there, whose clock pin has almost three times the capacitance). The taps of a quadrant are shared among quadrant buffers of at most 8 taps and 40 fF each, all standing at the quadrant's point, so a crowded quadrant of the corner region has several buffers in parallel and a quadrant with two taps has one small buffer. A square buffer drives at most 12 quadrant buffers, which gives the corner region two. Each cell is sized once by its estimated load. The leaves of a quadrant are split at every bank between them, and a buffer whose point falls on a macro stands at the macro's nearer side, so no tap net crosses a bank. A tap left with a single leaf joins the nearest tap that it reaches clear of the banks, because such a tap and its leaf carry almost no load and run ahead of the rest. Each SRAM clock gate stands at its macro's clock pin as a leaf of the nearest tap, an ``ICGx8DC`` sized for the 25 fF pin. Every cell of the tree is SLVT. The root and junction nets are 0.16 um wide on M6 and M7 (0.12 um on M5) at double spacing. The square and quadrant nets, which cross the banks where M6 is the only free horizontal layer, keep the default rule, since global routing stopped with GRT-0228 (an edge count wrapped below zero) whenever they carried a double-spacing rule beside the trunk's. Clock nets are routed on M5 to M7.
 
 ``flow/scripts/clock_balance.tcl`` then sizes quadrant buffers one step either way and taps one step down, toward the median leaf arrival, with no cell added. A tap is never sized up, since that would raise its quadrant buffer's load and make every other tap of that buffer later.
 

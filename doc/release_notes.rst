@@ -4,7 +4,7 @@ Release notes
 Release 1.5
 -----------
 
-Release 1.5 of ``csi_capture`` mends three defects at the block's ports and is a new mask set. PARAMS bits 23:20 read 3. The register map, modes, constraints, outline, pins, LEF and PHY view are release 1.1's, and the power measures are release 1.4's.
+Release 1.5 of ``csi_capture`` mends three defects at the block's ports and is a new mask set. PARAMS bits 23:20 read 3. The register map, modes, constraints, outline, pins, LEF and PHY view are release 1.1's, and the power measures are release 1.4's with the two clock-gating changes below.
 
 What changed against release 1.4:
 
@@ -12,6 +12,8 @@ What changed against release 1.4:
 * A tile whose line had no frame start (``nofs``) is queued with the value of ``ts_value`` registered in the cycle it closes, so it goes behind every queued tile of its own context while ``ts_value`` does not decrease. Its descriptor still shows ts 0 (``write_scheduler``, ``tile_reader``).
 * The reader pops the next tile once every read of the current tile has been issued. Each pop and read reserves the next output FIFO slot in order, each return fills its own slot, and the crossbar grants reads in the order they were issued through a read order queue. A descriptor's beat waits in a queue of 3 entries until a cycle without a return writes it into its slot, or moves from there straight to the output register, so neither the reader nor the output waits for it. The output drains one beat per cycle across tile boundaries, so 20 waiting full tiles leave in 1,300 cycles (release 1.4: 1,408), 12 full and 12 one-word tiles in 804 cycles for 804 beats, and lines of 1, 4 and 8 bytes at line rate no longer run out of tiles (``tile_reader``, ``output_fifo``, ``bank_crossbar``).
 * The flow repairs the scan inputs' hold 15 ps further than the other ports at the clock-tree and global-route stages (``SCAN_IN_HOLD_MARGIN``, doc/timing.rst), and shift hops between ``clk_core``'s square branches 20 ps further after global routing (``BRANCH_HOLD_MARGIN``).
+* The port unpackers' words are gated from 8 registers, 64 more clock gates (``CLOCK_GATE_SMALL_GROUPS``), to win back the power that the new reader and FIFO added; the starting utilization is 54.45%.
+* A leaf gate's registers are split further where the leaf's estimated load passes 24 fF (``CLOCK_LEAF_GATE_LOAD``), so that the output register's 32 registers no longer hang from one gate.
 * The testbench has two entries for these defects, ``stray_burst``, ``context_write_order`` and ``output_rate`` in one and ``short_tiles`` in the other (doc/verification.rst), and the tile ownership proof covers the new reader and FIFO.
 
 Software sees the descriptor ``ts`` and the register map unchanged. A DMA that relied on each context's tiles leaving in close order now gets that order across CTX_CFG writes as well.

@@ -199,7 +199,7 @@ resets                      pins             each domain      ``reset_sync``
 Modes and test
 --------------
 
-``func`` runs the clocks above with ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1, so clock gates are transparent and the synchronized resets are inactive. Synthesis gates the clock of every group of at least 16 registers with a common enable (Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R``, its SE pin on ``test_mode``), and the SRAM wrappers gate the macro clocks. A register whose synchronous reset comes before its enable has its enable widened to cover the reset first (enable or reset, ``dfflegalize`` to the enable-first form), so that its group can be gated and the reset still reaches it through the gate, also while its enable is low. The bank pairs' read queues, whose entries load 9 registers at a time, are gated from 8 registers (``CLOCK_GATE_SMALL_GROUPS``). Other groups below 16 keep an enable multiplexer, since gating them lowers the starting utilization below 53.5%. In release 1.4 synthesis gives 262 gates and lists each with its enable and registers in ``synth_clock_gates.txt`` of the synthesis reports. A gated group therefore has either no reset or an enable that covers its reset. Idle units stop through the enables of their leaf gates, and no gate is placed above a branch of the tree. The flow swaps every flop for an SDFH scan flop after synthesis and stitches 16 chains by location: chains 0 to 10 in ``clk_core``, 11 to 14 in ``rx_byteclk0`` to ``rx_byteclk3``, and 15 in ``hclk``. No chain crosses a domain, and none ends on the first stage of a synchronizer. The two static test signals get planned buffer trees of ``BUFx4f`` cells, each driving at most 24 loads that lie together in a band of rows (flow/scripts/fanout_tree.tcl): ``scan_en``'s at placement, and ``test_mode``'s at the clock-tree stage, after the tree builder has split the clock gates into clones beside their registers (1,234 gates in the derivative outline's build), since a tree built before that would gain the clones' loads.
+``func`` runs the clocks above with ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1, so clock gates are transparent and the synchronized resets are inactive. Synthesis gates the clock of every group of at least 16 registers with a common enable (Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R``, its SE pin on ``test_mode``), and the SRAM wrappers gate the macro clocks. A register whose synchronous reset comes before its enable has its enable widened to cover the reset first (enable or reset, ``dfflegalize`` to the enable-first form), so that its group can be gated and the reset still reaches it through the gate, also while its enable is low. The bank pairs' read queues, whose entries load 9 registers at a time, and the port unpackers' words, which load a byte at a time, are gated from 8 registers (``CLOCK_GATE_SMALL_GROUPS``). Other groups below 16 keep an enable multiplexer, since gating all of them took release 1.4's starting utilization below 53.5%. In release 1.5 synthesis gives 345 gates and lists each with its enable and registers in ``synth_clock_gates.txt`` of the synthesis reports. A gated group therefore has either no reset or an enable that covers its reset. Idle units stop through the enables of their leaf gates, and no gate is placed above a branch of the tree. The flow swaps every flop for an SDFH scan flop after synthesis and stitches 16 chains by location: chains 0 to 10 in ``clk_core``, 11 to 14 in ``rx_byteclk0`` to ``rx_byteclk3``, and 15 in ``hclk``. No chain crosses a domain, and none ends on the first stage of a synchronizer. The two static test signals get planned buffer trees of ``BUFx4f`` cells, each driving at most 24 loads that lie together in a band of rows (flow/scripts/fanout_tree.tcl): ``scan_en``'s at placement, and ``test_mode``'s at the clock-tree stage, after the tree builder has split the clock gates into clones beside their registers (1,234 gates in the derivative outline's build), since a tree built before that would gain the clones' loads.
 
 Timing levels
 -------------
