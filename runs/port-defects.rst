@@ -116,3 +116,39 @@ leakage recovery       23,809 swaps in 956 s; standard-cell leakage at TT 0.1729
 =====================  ===========================================================
 
 The whole sign-off run of that build ended ``SIGNOFF FAIL csi_capture (not signed off): 26 passed; failed: slack, clocks, goals; not applicable: frozen, antenna, levels, faults, record``. Every timing item of ``slack`` passed: setup +5.4 ps at SS (``u_crossbar.gen_pair[1].u_pair.hold_valid[3]`` to ``wd_in[2]`` of bank 2), hold +3.4 ps at FF in both modes (``gen_pair[3]``'s ``return_data[97]`` to ``read_return_data[97]``), and the check failed only on the pending row of the earlier build, which it found with nothing failing under it. ``clocks`` failed clock-pin slew at TT in both modes: 68.98 ps against 60 ps at ``u_output.u_fifo.out_data[16]``, 22 of 17,374 pins over. ``goals`` failed power: 47.326 mW at TT on the workload against at most 47.0. Bench 20 of 20, coverage, mutants, gate simulation, equivalence, LVS, DRC on its windows, drop (2.04% on VDD) and the electrical checks passed (worst slew 0.3176 ns at SS).
+
+Closure build: clock leaves and power
+-------------------------------------
+
+The build of the freeze above missed clock-pin slew and power. Its clock-tree database was rebuilt on this machine by a clean ``make signoff`` of ``2b1b86b`` (the same flow inputs as ``ce10a03``), which was stopped early in detailed routing, since its databases up to global routing were the same as the earlier build's in every figure the stages print (7,801 hold buffers at the tree, 175 shift hops across branches, setup +0.7 ps at SS and hold +10.0 ps at FF at global route).
+
+* On that clock-tree database the output register's gate (``_126065_``) drove 32 of the 128 ``out_data`` registers over 10.9 by 24.0 um at the right edge, an estimated leaf load of 32.8 fF (half a fF a register and 0.17 fF a um of estimated wire), the largest of any leaf. The next four were clones of the crossbar's read-return gate at 27.7 to 29.9 fF, and those registers were the latest ``clk_core`` sinks in the stage's estimate (294.5 ps at SS). 14 gates were above 24 fF. A gate's registers are now split further above ``CLOCK_LEAF_GATE_LOAD`` = 24 fF.
+* The port unpackers' 512 word registers load a byte at a time and ran on a free clock, which runs/power-recovery.rst priced at 0.8 mW on release 1.3 (measure 3, cut then for area). With the new reader's queue the floorplan had room: gated from 8 registers they give 64 more gates and a starting utilization of 54.45%, inside the 53.5 to 54.5% band. Synthesis also gave 675 more cells (76,923 against 76,248), mostly ``AND2`` and ``AND3``; the cause was not looked into.
+* With that netlist the lower square's lower-left quadrant holds no ``clk_core`` leaf, and the tree script stopped on it; such a quadrant now gets no buffer.
+
+Both went in as ``f40ba62``. A clean clone of ``f40ba62`` ran ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` as one command from 04:30 UTC on 2026-12-31, ``build/`` linked to an empty cache folder, with CI beside it at a lower priority until 05:25.
+
+=====================  ===========================================================
+Stage                  Figure
+=====================  ===========================================================
+synthesis              345 clock gates, 15,055 registers and macros behind them
+                       (``ce10a03``'s build: 281 and 14,543)
+floorplan              starting utilization 54.45%
+clock tree             1,638 register clock gates (1,323 clones), 27 quadrant buffers,
+                       167 taps; hold repair stopped at its cap of 8,698 buffers
+                       (RSZ-0060) with -24.5 ps at FF left in the stage's estimate,
+                       worst on ``ts_value`` to ``u_scheduler.timestamp``
+global route           0 overflow; repair 680 hold endpoints, 1,162 buffers; 170 of
+                       17,352 shift hops took the 30 ps hold uncertainty; setup
+                       +0.3 ps at SS, hold +10.0 ps at FF (estimate)
+detailed route         0 violations, 36 min 54 s, peak 35.8 GB
+timing ECO             own extraction, before: setup -46.0 ps at SS (61 endpoints),
+                       hold -1.4 ps at FF (1); after: setup +5.2 ps at SS, hold
+                       +5.1 ps at FF, port hold +8.8 ps at FF
+leakage recovery       13,445 swaps in 535 s; standard-cell leakage at TT 0.1778 to
+                       0.1285 mW; a batch of 10,790 swaps was taken back because the
+                       path to ``u_scheduler.timestamp[33]`` fell to 8.7 ps, under its
+                       floor
+=====================  ===========================================================
+
+On the extraction of the make's first, partial sign-off run (copied aside before the whole run emptied the folder), the own ``clock_tree`` check passed: ``clk_core`` insertion 310.1 ps and skew 63.3 ps at SS, 230.9 and 62.1 ps at FF (the build of ``ce10a03``: 364.3 and 81.5 ps at SS). ``signoff run --only clocks,slack`` with its own output folder passed ``slack`` 36 of 36 (setup +5.6 ps, hold +5.1 ps) and every item of ``clocks`` but the pending row of the earlier build, under which nothing failed any more. The own ``port_hold`` check failed by 0.8 ps: ``ts_value[33]``, ``[25]`` and ``[51]`` to ``u_scheduler.timestamp`` read 9.2, 9.8 and 9.8 ps of hold at FF against the project's 10 ps, in both modes. Those registers are among the latest ``clk_core`` sinks after the tree, and the timing ECO, which only swaps threshold voltages, left them under the margin. No buffer ECO on the routed database was tried in this session.

@@ -93,7 +93,7 @@ The RTL of release 1.5 is frozen as of commit `ce10a03`, whose message names its
 Closed: the specification and interface (with the camera ports' clock-stop bound, reserved bits, reset times and wait states), the design review table, the reference model, the RTL of release 1.5 with its freeze, the testbench with its twelve runs and the clear order check, coverage and mutants (`make function` on `619d7c3`: bench 19 of 19, coverage 3 of 3, mutants 2 of 2; on `ce10a03` before `short_tiles` was added, signoff's bench passed 19 of 19), constraints for both modes and the flow's own constraints, the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO and leakage recovery, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad`, the hand-off views, the 54% outline with its shared utilization measure, the 10 ps hold margin at the ports, and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (51 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Releases 1.3 (`9823926`), 1.2 (`31c6323`), 1.1 (`fe83bed`) and 1.0 (`3537699`) are signed off; release 1.3 is the current hand-off. Release 1.3's metal change stays in `eco/`, outside the build and CI, and runs at `9823926` (eco/README.rst). No limit in the locked limits file was found to misstate the requirements.
 
 Open:
-- Release 1.5 is not signed off. The clean build of `ce10a03` misses two items (signoff/pending): clock-pin slew at TT, 68.98 ps on 22 of 17,374 `clk_core` pins against 60 ps, the worst at the output register `u_output.u_fifo.out_data[16]`, whose leaf gate is to be split or resized in the clock-tree plan; and power, 47.33 mW at TT on the workload against the 47.0 mW goal (release 1.4: 45.80 mW). Of that `make signoff`'s own checks, `clock_tree` fails: `clk_core` at SS reaches 364.3 ps of insertion against the requirements' 350 ps and 81.5 ps of skew against 80 ps (FF: 72.7 ps of skew). `phy_pins`, `x_after_reset`, `scan_shift`, `lane_skew`, the lane-skew report (runs/lane-skew-report.rst: at most 5.2 ps a lane and 8.8 ps a port) `port_hold` (worst 17.2 ps at FF, `ts_value[16]`, against the project's 10 ps) and `netlist_workload` (276.0 words per 1000 core cycles on the final netlist) pass; `revision`, `slvt_share` and `utilization` had not ended at 22:00 UTC, when this README was last written, so `make signoff` is not known to have finished. `signoff run --release`, started on the same build at 21:01 UTC, had passed lock, design, grid, crossings, equiv, lvs, parasitics, electrical, slack (36 of 36), corners, sdc, coverage, bench (20 of 20), power, macros and ir and failed clocks (the same clock-pin slew) by then, and had not ended; `make own-checks-bad` was not run on this build. The clock-tree misses and the clock-pin slew at the output register point at the same work: the `clk_core` plan of this netlist.
+- Release 1.5 is not signed off yet. The clean build of `ce10a03` missed clock-pin slew at TT (68.98 ps on 22 `clk_core` pins of the output register against 60 ps), power (47.33 mW against the 47.0 mW goal) and the own `clock_tree` check (364.3 ps of insertion and 81.5 ps of skew at SS); that machine was replaced before its release run and its last own checks ended. Commit `f40ba62` gates the port unpackers' words and splits leaf gates above 24 fF of estimated load (runs/port-defects.rst, closure build). A clean checkout of it is running `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command since 04:30 UTC on 2026-12-31: 0 overflow, 0 route violations, and on the extraction of its first, partial sign-off run the own `clock_tree` check passed (310.1 ps and 63.3 ps at SS), `signoff run --only clocks,slack` passed `slack` 36 of 36 and every `clocks` item but the pending row of the earlier build, and the own `port_hold` check failed by 0.8 ps (`ts_value[33]` to `u_scheduler.timestamp[33]`, 9.2 ps at FF against the project's 10 ps). Power is not yet measured on it.
 - The reader stops while the output FIFO's descriptor queue holds 3 descriptors that met read returns in every cycle since their pops; one such stop was seen in `short_tiles`, with no idle output cycle. No run measures the output rate of one-word tiles back to back behind bank writes.
 - `short_tiles` and `output_rate` take the cycle after `out_ready` rises as the start of their drain, so a beat that transfers in the very cycle that `out_ready` rises would go uncounted and the run would fail on the beat count; it has not been seen with seed 1. In `short_tiles`' backlog, one-word tiles that leave after the last full tile are not held to the rate, and two one-word tiles back to back occur by the seed, not by a fixed case.
 - `make lint` fails at Verilator's MODMISSING on the ICG and SRAM macro cells, which the lint command does not read; this was so before release 1.4 and was not looked into.
