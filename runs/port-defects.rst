@@ -75,7 +75,7 @@ FIFO                                                   Starting     Bench
                                                        utilization
 =====================================================  ===========  ==========================================
 descriptor queue of 4, the output reads descriptors    54.54%       not run (out of the 53.5 to 54.5% band)
-from the queue only, the returns alone write the slots
+from the queue only, the returns alone fill the slots
 the same with 3 entries                                54.38%       ``backpressure`` failed: with the output
                                                                     held, the FIFO kept only 4 one-word tiles,
                                                                     and its fills found 20 free tiles for 22
