@@ -152,3 +152,9 @@ leakage recovery       13,445 swaps in 535 s; standard-cell leakage at TT 0.1778
 =====================  ===========================================================
 
 On the extraction of the make's first, partial sign-off run (copied aside before the whole run emptied the folder), the own ``clock_tree`` check passed: ``clk_core`` insertion 310.1 ps and skew 63.3 ps at SS, 230.9 and 62.1 ps at FF (the build of ``ce10a03``: 364.3 and 81.5 ps at SS). ``signoff run --only clocks,slack`` with its own output folder passed ``slack`` 36 of 36 (setup +5.6 ps, hold +5.1 ps) and every item of ``clocks`` but the pending row of the earlier build, under which nothing failed any more. The own ``port_hold`` check failed by 0.8 ps: ``ts_value[33]``, ``[25]`` and ``[51]`` to ``u_scheduler.timestamp`` read 9.2, 9.8 and 9.8 ps of hold at FF against the project's 10 ps, in both modes. Those registers are among the latest ``clk_core`` sinks after the tree, and the timing ECO, which only swaps threshold voltages, left them under the margin. No buffer ECO on the routed database was tried in this session.
+
+The whole sign-off run of that ``make signoff`` ended ``SIGNOFF FAIL csi_capture (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, antenna, levels, faults, record``. ``clocks`` and ``goals`` each failed only on the earlier build's pending row, under which nothing failed any more: clock-pin slew at TT read 53.356 ps at ``u_output.u_fifo.slot[16]`` (0 of 17,374 pins over 60 ps) and power 46.876 mW at TT on the workload against 47.0 mW (standard cells and the SRAMs' Liberty 23.676 mW, summed from ``power/instances.tsv``, and the SRAMs' fixed 23.2 mW). Setup +5.6 ps at SS, hold +5.1 ps at FF, bench 20 of 20, coverage, mutants, gate simulation, equivalence, LVS, DRC on its windows and drop (1.77% on VDD) passed. The own checks: ``port_hold`` failed as read above (9.2 ps at FF), and ``phy_pins``, ``x_after_reset``, ``scan_shift``, ``clock_tree``, ``lane_skew``, ``lane_skew_report``, ``netlist_workload`` (276.0), ``revision`` (revision 3), ``slvt_share`` (3.0%) and ``utilization`` (54.45% at the start, 57.57% at the end) passed. The make ended ``make signoff failed: signoff port_hold``.
+
+signoff/pending was emptied (``cc86d50``), the clean checkout fast-forwarded to it, and ``signoff run --release --out build/signoff/release -j 10`` on the same build from 07:25 UTC ended ``SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`` with ``record`` 17 of 17.
+
+``make own-checks-bad`` on that build, beside the release run: every spoilt input made its check fail, and every expected line was found but the revision check's, which still named release 1.4's revision 2 while the check read ``PARAMS reads revision 1 on the RTL of .../release_1_3/design.json, expected 3``. The expected line now names revision 3 (``c018f6c``).

@@ -231,3 +231,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0 on every layer at global route
      - 0 violations at the end of detailed route (81 min 31 s, 36.4 GB); DRC clean on the run's windows; LVS clean
      - 12,235 + 12,172 um2 at the start (54.28%), 13,492 um2 of cells at the end
+   * - port-defects.rst, closure build (``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` of a clean checkout of ``f40ba62``)
+     - the freeze ``ce10a03``; flow with the unpackers' words gated from 8 registers and leaf gates split above 24 fF
+     - flow to GDS; SIGNOFF FAIL csi_capture: 27 passed, failed: clocks and goals, each only on the earlier build's pending row (clock-pin slew 53.4 ps at TT, power 46.876 mW against 47.0)
+     - +5.6 ps (signoff's extraction, SS; every corner met)
+     - 0
+     - met in both modes, +5.1 ps at FF; from input ports +9.2 ps at FF against the project's 10 ps (own check ``port_hold`` fails)
+     - 0 on every layer at global route
+     - 0 violations at the end of detailed route (36 min 54 s, 35.8 GB); DRC clean on the run's windows; LVS clean
+     - 12,308 + 12,172 um2 at the start (54.45%), 13,469 um2 of cells at the end
