@@ -157,4 +157,4 @@ The whole sign-off run of that ``make signoff`` ended ``SIGNOFF FAIL csi_capture
 
 signoff/pending was emptied (``cc86d50``), the clean checkout fast-forwarded to it, and ``signoff run --release --out build/signoff/release -j 10`` on the same build from 07:25 UTC ended ``SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`` with ``record`` 17 of 17.
 
-``make own-checks-bad`` on that build, beside the release run: every spoilt input made its check fail, and every expected line was found but the revision check's, which still named release 1.4's revision 2 while the check read ``PARAMS reads revision 1 on the RTL of .../release_1_3/design.json, expected 3``. The expected line now names revision 3 (``c018f6c``).
+``make own-checks-bad`` on that build, beside the release run: every spoilt input made its check fail, and every expected line was found but the revision check's, which still named release 1.4's revision 2 while the check read ``PARAMS reads revision 1 on the RTL of .../release_1_3/design.json, expected 3``. The expected line now names revision 3 (``c018f6c``), and ``make own-checks-bad OWN_CHECKS=revision`` on the same build then ended ``every own check failed its spoilt input as expected``.

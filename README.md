@@ -37,7 +37,7 @@ Targets of the requirements on the clean build of `f40ba62` (sign-off's report a
 | DRC, LVS, antenna | clean | DRC clean on the windows of the whole run's and the release run's draws; 0 route violations; LVS of metal and vias to the cells' pins clean; ASAP7 has no antenna rules | clean on 125 windows |
 | logic, bench, coverage, mutants | equivalence, RTL, gate simulation, crossings, structure; 90% lines and branches | every one passes: bench 20 of 20, 98.99% lines, 98.46% branches, 29 of 30 and 19 of 20 mutants | the same on release 1.3's RTL |
 
-Own checks of that `make signoff`: `phy_pins`, `x_after_reset`, `scan_shift` (16 chains, 17,368 flops), `clock_tree`, `lane_skew`, `lane_skew_report`, `netlist_workload`, `revision` (PARAMS 00342008, revision 3), `slvt_share` and `utilization` pass; `port_hold` fails as above. `make own-checks-bad` on that build: every spoilt input made its check fail; the revision check's expected line still named revision 2 and was corrected (`c018f6c`), and that case was run again (below).
+Own checks of that `make signoff`: `phy_pins`, `x_after_reset`, `scan_shift` (16 chains, 17,368 flops), `clock_tree`, `lane_skew`, `lane_skew_report`, `netlist_workload`, `revision` (PARAMS 00342008, revision 3), `slvt_share` and `utilization` pass; `port_hold` fails as above. `make own-checks-bad` on that build: every spoilt input made its check fail; the revision check's expected line still named revision 2 and was corrected (`c018f6c`), and `make own-checks-bad OWN_CHECKS=revision` on the same build then ended `every own check failed its spoilt input as expected`.
 
 ## Release 1.3
 
