@@ -189,6 +189,11 @@ export HOLD_SLACK_MARGIN = 15
 # the clock-tree and global-route stages, so that sign-off finds at least 10 ps on them at every corner
 # (doc/timing.rst, hold at the ports; flow/scripts/port_hold_margin.tcl).
 export PORT_HOLD_MARGIN = 10
+# The repairs aim this much further on those paths, for what the route takes from the estimate: in release 1.5's
+# build, global route's repair left every port path at least 20 ps of hold in its estimate (worst +10.0 ps at FF
+# with the port delays read 10 ps earlier), and sign-off read 9.2 ps at FF from ts_value[33] on the routed
+# database (runs/port-hold.rst).
+export PORT_HOLD_ROUTE_GUARD = 10
 # The scan inputs' first flops were the worst port hold paths of every build (scan_in[7] at 2.0 and 8.0 ps,
 # scan_in[4] at 7.2 ps at FF), since the stitch leaves them a buffer at the pin and a short wire, so their
 # repair aims this much further.

@@ -1,8 +1,8 @@
 # port hold margin
 # Sourced in place of `source $::env(FUNCTIONAL_SDC)` after the clock trees are built. Every minimum input delay
-# that the constraints set is read PORT_HOLD_MARGIN ps earlier, so that the hold repairs of the clock-tree and
-# global-route stages leave paths from input ports to their first register that much more hold slack than the
-# rest, and the scan inputs' SCAN_IN_HOLD_MARGIN ps earlier still. The maximum delays, the output delays and everything else are the constraints' own. The stage's SDC,
+# that the constraints set is read PORT_HOLD_MARGIN + PORT_HOLD_ROUTE_GUARD ps earlier, so that the hold repairs of
+# the clock-tree and global-route stages leave paths from input ports to their first register that much more hold
+# slack than the rest, and the scan inputs' PORT_HOLD_MARGIN + SCAN_IN_HOLD_MARGIN ps earlier. The maximum delays, the output delays and everything else are the constraints' own. The stage's SDC,
 # which global routing reads, carries the earlier minimum delays; sign-off and the timing ECO read the
 # constraints themselves (doc/timing.rst, hold at the ports).
 rename ::set_input_delay ::port_hold_set_input_delay
@@ -22,7 +22,8 @@ proc ::set_input_delay { args } {
       lappend other_ports $port
     }
   }
-  foreach ports [list $other_ports $scan_ports] margin [list $::env(PORT_HOLD_MARGIN) \
+  foreach ports [list $other_ports $scan_ports] margin [list \
+      [expr { $::env(PORT_HOLD_MARGIN) + $::env(PORT_HOLD_ROUTE_GUARD) }] \
       [expr { $::env(PORT_HOLD_MARGIN) + $::env(SCAN_IN_HOLD_MARGIN) }]] {
     if { $ports ne {} } {
       set port_args [lreplace $args end end $ports]
@@ -37,5 +38,5 @@ rename ::port_hold_set_input_delay ::set_input_delay
 if { $port_hold_status } {
   return -options $port_hold_options $port_hold_message
 }
-utl::info FLW 968 "Minimum input delays read $::env(PORT_HOLD_MARGIN) ps earlier for hold repair,\
+utl::info FLW 968 "Minimum input delays read [expr { $::env(PORT_HOLD_MARGIN) + $::env(PORT_HOLD_ROUTE_GUARD) }] ps earlier for hold repair,\
   scan inputs [expr { $::env(PORT_HOLD_MARGIN) + $::env(SCAN_IN_HOLD_MARGIN) }] ps."
