@@ -147,9 +147,9 @@ Every path from an input port (clock ports aside) to its first register must hav
 
 The reason: the minimum input delays count from a register of the block at the mean clock arrival (port budgets above), so the block's hold slack at a port assumes that the chip's launching register sees its clock edge when that reference register does. Flat timing at the chip's top replaces the reference register by the real launching register, whose clock arrives by the chip's tree, not this block's, and the top's extraction of the port wire differs from the block's. Release 1.0 left 2.0 ps at FF from ``scan_in[7]``, which leaves nothing for either difference. A register-to-register path inside the block has no such unknown and keeps the common margin. The margin is the same 10 ps as the hold uncertainty because that is the smallest figure the project already takes for an unmodelled clock difference at hold; it is not derived from a chip's tree, which is not known.
 
-How the flow meets it (``PORT_HOLD_MARGIN`` = 10 and ``SCAN_IN_HOLD_MARGIN`` = 15 in ``flow/config.mk``):
+How the flow meets it (``PORT_HOLD_MARGIN`` = 10, ``PORT_HOLD_ROUTE_GUARD`` = 10 and ``SCAN_IN_HOLD_MARGIN`` = 15 in ``flow/config.mk``):
 
-* After the clock trees are built, the flow reads the constraints again with every minimum input delay 10 ps earlier (``flow/scripts/port_hold_margin.tcl``). The clock-tree stage's hold repair (15 ps margin) and the global-route stage's hold repair (10 ps margin) therefore leave port paths 10 ps more than the rest in the flow's estimate. The scan inputs' minimum delays are read 25 ps earlier, because their first flops were the worst port paths of every build (``scan_in[7]`` at 2.0 and 8.0 ps in releases 1.0 and 1.1, ``scan_in[4]`` at 7.2 ps in release 1.4, all at FF). Each drives its chain's first flop through one buffer at its pin, and the route took up to 20 ps from what the estimate gave them. The stage SDC files that the later flow stages read carry the earlier minimum delays; the maximum delays, the output delays and the exceptions are the constraints' own. Sign-off, the timing ECO and the own checks read ``constraints/`` itself.
+* After the clock trees are built, the flow reads the constraints again with every minimum input delay 20 ps earlier, the margin and the route guard together (``flow/scripts/port_hold_margin.tcl``). The clock-tree stage's hold repair (15 ps margin) and the global-route stage's hold repair (10 ps margin) therefore leave port paths 20 ps more than the rest in the flow's estimate. The guard covers what the route takes from that estimate. With the delays read only 10 ps earlier, release 1.5's build read 9.2 ps at FF from ``ts_value[33]`` to ``u_scheduler.timestamp[33]`` on the routed database, although global route's repair had left every port path at least 20 ps in its estimate. The scan inputs' minimum delays are read 25 ps earlier, because their first flops were the worst port paths of every build (``scan_in[7]`` at 2.0 and 8.0 ps in releases 1.0 and 1.1, ``scan_in[4]`` at 7.2 ps in release 1.4, all at FF). Each drives its chain's first flop through one buffer at its pin, and the route took up to 20 ps from what the estimate gave them. The stage SDC files that the later flow stages read carry the earlier minimum delays; the maximum delays, the output delays and the exceptions are the constraints' own. Sign-off, the timing ECO and the own checks read ``constraints/`` itself.
 * The timing ECO on the routed database (``flow/scripts/eco_swap.tcl``) takes a third pass after setup and hold: endpoints of paths from input ports whose hold slack, in its own extraction and all six scenes, is under 15 ps (the ECO's hold margin of 5 ps plus the port margin) take slower threshold-voltage cells along the path, and a swap that would take the worst setup slack below its margin is taken back. Its report has a ``port_hold`` row for each scene.
 * The own check ``port_hold`` (``scripts/check_port_hold.tcl``) times every mode and corner on the final database with sign-off's extraction and the constraints, and fails any path from an input port under 10 ps. It is seen to fail on a final database whose scan inputs drive their first flop straight (``tests/cases/port_hold``), and it fails release 1.0's final database (below).
 
