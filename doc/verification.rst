@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified at its top level by one self-checking SystemVerilog testbench, ``tb/csi_capture_tb.sv``, written from the specification and the interface document, and by a Python reference model, ``model/csi_model.py``. The testbench drives the four camera ports, the output stream, the timestamp and the AHB port, predicts every tile that must leave, and checks every beat. Verilator builds it with ``--binary --timing``. It has twelve runs, selected by ``+test=NAME`` and ``+seed=N``, which together take about 37 s of simulation. ``+test=`` also takes a list of names separated by commas, run one after another with a core reset between them, because signoff's design check allows twelve bench entries. ``+verbose`` prints every burst and every tile.
+The block is verified at its top level by one self-checking SystemVerilog testbench, ``tb/csi_capture_tb.sv``, written from the specification and the interface document, and by a Python reference model, ``model/csi_model.py``. The testbench drives the four camera ports, the output stream, the timestamp and the AHB port, predicts every tile that must leave, and checks every beat. Verilator builds it with ``--binary --timing``. It has twelve runs, selected by ``+test=NAME`` and ``+seed=N``, which together take about 42 s of simulation. ``+test=`` also takes a list of names separated by commas, run one after another with a core reset between them, because signoff's design check allows twelve bench entries. ``+verbose`` prints every burst and every tile.
 
 Testbench
 ---------
@@ -9,7 +9,7 @@ Testbench
 Clocks and stimulus
 ~~~~~~~~~~~~~~~~~~~
 
-Every run uses the clock periods of ``design.json`` (``clk_core`` 0.8889 ns, the byte clocks 3.2 ns, ``hclk`` 2.5 ns), except ``overflow``, which slows ``clk_core`` to a fifth (4.444 ns) and for its last phase to a fortieth (35.6 ns). A port at line rate then writes its buffer faster than the core can read it, which no other input can cause, because a blocked output only empties the tile pool. Each clock starts at a random phase, and each byte clock is offset from 3.2 ns by up to 200 ppm so that the ports drift against each other and against the core. Edges are placed on absolute times, so rounding to the 1 ps resolution does not accumulate.
+Every run uses the clock periods of ``design.json`` (``clk_core`` 0.8889 ns, the byte clocks 3.2 ns, ``hclk`` 2.5 ns), except ``overflow``, which slows ``clk_core`` to a fifth (4.444 ns) and for its short-packet train to a fortieth (35.6 ns). A port at line rate then writes its buffer faster than the core can read it, which no other input can cause, because a blocked output only empties the tile pool. Each clock starts at a random phase, and each byte clock is offset from 3.2 ns by up to 200 ppm so that the ports drift against each other and against the core. Edges are placed on absolute times, so rounding to the 1 ps resolution does not accumulate.
 
 Inputs change 0.3 ns (lanes) or 0.2 ns (AHB) after the rising edge of their clock, as from real launch flops. A drive exactly at the edge from a delayed task would be seen by the design's flops at that same edge in Verilator's timing scheduler.
 
@@ -83,8 +83,8 @@ Runs
      - Every register and field, RO writes ignored, unlisted and higher-context addresses, ERROR with no effect for byte, halfword, doubleword and unaligned transfers, IDLE and BUSY, a read right behind a write, every counter on every port to a count of 2 to 5 and its clear by any write, W1C bit by bit, each event alone on each port setting its own IRQ_STATUS bit, a lane gap in the middle of a packet on each port (the words before it leave as a line cut short with ``trunc``), and ``irq`` following each IRQ_ENABLE bit. ``irq`` is raised, survives ``hresetn`` alone with traffic running, is cleared by W1C, raised again and cleared by ``core_rst_n`` alone, with a read during the core reset. Then an access in the first cycle after each reset, ``hresetn`` in each of 14 cycles of a write, ``core_rst_n`` in each of 14 cycles of a read, and a context write in the middle of its line (``forced``).
      - R1, registers
    * - overflow
-     - ``clk_core`` is slowed to a fifth so that back-to-back lines overflow every port buffer. Lines end with ``trunc`` and ``ovf``, PORT_OVERFLOWS and the overflow bit count them, the other error counters stay 0, and short lines with long gaps afterwards pass exactly. On each port PORT_OVERFLOWS must count every packet lost whole (sent packets less PORT_PACKETS) plus at least the lines that left with ``ovf`` and at most the long lines sent, so a packet counted twice or not at all is found. Last, ``clk_core`` runs at a fortieth while 160 short packets arrive on each port with the minimum gap. The buffers fill, later packets start while an end entry is owed and are lost whole, and on every port PORT_PACKETS and PORT_OVERFLOWS together must rise by exactly the packets sent, with at least one lost, so the lost count of an owed end entry is checked to the packet.
-     - buffer overflow, lost count
+     - ``clk_core`` is slowed to a fifth so that back-to-back lines overflow every port buffer. Lines end with ``trunc`` and ``ovf``, PORT_OVERFLOWS and the overflow bit count them, the other error counters stay 0, and short lines with long gaps afterwards pass exactly. On each port PORT_OVERFLOWS must count every packet lost whole (sent packets less PORT_PACKETS) plus at least the lines that left with ``ovf`` and at most the long lines sent, so a packet counted twice or not at all is found. Next, ``clk_core`` runs at a fortieth while 160 short packets arrive on each port with the minimum gap. The buffers fill, later packets start while an end entry is owed and are lost whole, and on every port PORT_PACKETS and PORT_OVERFLOWS together must rise by exactly the packets sent, with at least one lost, so the lost count of an owed end entry is checked to the packet. Then, at a fifth again, each port receives 600 long packets of 1 to 8 payload bytes with a bad CRC and the minimum gap, so that headers also arrive in the byte cycle in which an owed end entry is written. Such a packet must be lost whole. Every packet counts once, so on every port PORT_CRC_ERRORS and PORT_OVERFLOWS together must rise by exactly the packets sent, PORT_PACKETS by the CRC errors plus at most the overflows, and exactly as many lines as CRC errors must leave with ``end`` and ``crc``.
+     - buffer overflow, lost count, a header behind an owed end entry
    * - port_reset
      - Each ``rxN_rst_n`` alone, three times per port at random phases in the middle of a packet, for 4 to 7 cycles, with traffic on all ports. The lanes either stop with the reset, and a new burst starts in the first cycle after it, or continue the packet. The cut line is a prefix with ``trunc``, no stale word appears, no ECC, alignment, CRC or overflow error is counted, and the other ports run on exactly.
      - R2
@@ -100,6 +100,22 @@ Runs
    * - short_tiles
      - Holds ``out_ready`` while each port closes a full tile and a one-word tile three times over (24 tiles), then requires their 804 beats in 804 cycles with the first within 4 cycles of ``out_ready`` rising and each context's tiles in the order full, one-word. It then holds 24 full tiles, raises ``out_ready`` while port 0 sends one-word lines with gaps of 8 to 30 byte cycles, and requires no idle output cycle from the first beat to the backlog's last, with at least 8 one-word tiles joined. The release 1.5 RTL with the output FIFO's hold register (``e127fef``) fails it: 853 cycles for the 804 beats, and 68 idle cycles in the backlog.
      - output rate behind short tiles
+
+Long packets behind an owed end entry
+-------------------------------------
+
+A long header that reaches the write side of a port buffer in the byte cycle in which the buffer writes an owed end entry must be lost whole, with the rest of its packet. The long-packet train at the end of ``overflow`` reaches that cycle many times, and the port counters and the lines that leave show the outcome. On 2026-12-31 ``signoff run signoff/csi_capture.toml --only lock,design,bench --out build/signoff/bench -j 2`` passed all twelve runs, ``overflow`` in 2.9 s. The counters rose over the train as follows:
+
+====  ====  ===============  ==============  ============
+Port  Sent  PORT_CRC_ERRORS  PORT_OVERFLOWS  PORT_PACKETS
+====  ====  ===============  ==============  ============
+0     600   26               574             96
+1     600   26               574             94
+2     600   26               574             95
+3     600   27               573             98
+====  ====  ===============  ==============  ============
+
+A copy of the RTL outside the repository that prints a message in that cycle counted 137 such headers in the same run, 32 to 37 on each port.
 
 The revision check
 ------------------

@@ -664,6 +664,7 @@ module csi_capture_tb;
   int tiles_seen = 0;
   int ovf_tiles = 0;
   int ovf_lines [4] = '{0, 0, 0, 0};
+  int crc_lines [4] = '{0, 0, 0, 0};
   int data_beats = 0;
 
   int sort_left = 0;
@@ -803,6 +804,9 @@ module csi_capture_tb;
       if ((d.flags & FLAG_END) != 0) begin
         ovf_lines[context_port(c)]++;
       end
+    end
+    if ((d.flags & FLAG_END) != 0 && (d.flags & FLAG_CRC) != 0) begin
+      crc_lines[context_port(c)]++;
     end
 
     // sorted order after a hold

@@ -853,6 +853,93 @@
   // port buffer overflow with clk_core slowed to a fifth
 
   localparam int TRAIN_PACKETS = 160;
+  localparam int LONG_TRAIN_PACKETS = 600;
+
+  // long packets with a bad crc, so that headers also arrive in the byte cycle in which an owed end
+  // entry is written; such a packet must be lost whole, so every packet counts once, as a crc error
+  // if it was received whole or as an overflow if it was not
+  task automatic owed_long_starts();
+    int crc_before [4];
+    int overflows_before [4];
+    int packets_before [4];
+    int sent_before [4];
+    int crc_rise [4];
+    int overflow_rise [4];
+    int crc_lines_before [4];
+    int ovf_lines_before [4];
+    for (int p = 0; p < 4; p++) begin
+      ahb_read(port_register(p, PORT_CRC_ERRORS), crc_before[p]);
+      ahb_read(port_register(p, PORT_OVERFLOWS), overflows_before[p]);
+      ahb_read(port_register(p, PORT_PACKETS), packets_before[p]);
+      sent_before[p] = sent_packets[p];
+      crc_lines_before[p] = crc_lines[p];
+      ovf_lines_before[p] = ovf_lines[p];
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < LONG_TRAIN_PACKETS; n++) begin
+        packet_t packet;
+        packet = new_packet(p, p, 'h2C, 1 + n % 8);
+        packet.crc_xor = 1 + $urandom_range(65534);
+        packet.mode = MODE_PREFIX;
+        port_queue[p].push_back(packet);
+      end
+    end
+    wait_ports_idle('hF);
+
+    for (int p = 0; p < 4; p++) begin
+      int sent;
+      int crc_errors;
+      int lost;
+      int received;
+      int value;
+      sent = sent_packets[p] - sent_before[p];
+      for (int attempt = 0; attempt < 40; attempt++) begin
+        ahb_read(port_register(p, PORT_CRC_ERRORS), value);
+        crc_errors = value - crc_before[p];
+        ahb_read(port_register(p, PORT_OVERFLOWS), value);
+        lost = value - overflows_before[p];
+        if (crc_errors + lost >= sent) begin
+          break;
+        end
+        cycles(200);
+      end
+      ahb_read(port_register(p, PORT_PACKETS), value);
+      received = value - packets_before[p];
+      $display("port %0d: %0d long packets with a bad crc, PORT_CRC_ERRORS rose by %0d, PORT_OVERFLOWS by %0d and PORT_PACKETS by %0d",
+               p, sent, crc_errors, lost, received);
+      if (crc_errors == 0) begin
+        fail($sformatf("port %0d received no long packet whole", p));
+      end
+      if (received >= sent) begin
+        fail($sformatf("port %0d lost no long packet whole to a full buffer", p));
+      end
+      if (crc_errors + lost != sent) begin
+        fail($sformatf("port %0d: %0d long packets sent, PORT_CRC_ERRORS rose by %0d and PORT_OVERFLOWS by %0d", p, sent,
+                       crc_errors, lost));
+      end
+      if (received < crc_errors || received - crc_errors > lost) begin
+        fail($sformatf("port %0d: PORT_PACKETS rose by %0d, not %0d received whole plus up to %0d cut", p, received,
+                       crc_errors, lost));
+      end
+      crc_rise[p] = crc_errors;
+      overflow_rise[p] = lost;
+    end
+
+    // each packet received whole leaves as one line with end and crc, and a cut one at most with ovf
+    drain(20000);
+    check_lines_done();
+    for (int p = 0; p < 4; p++) begin
+      if (crc_lines[p] - crc_lines_before[p] != crc_rise[p]) begin
+        fail($sformatf("port %0d: %0d lines left with crc, PORT_CRC_ERRORS rose by %0d", p, crc_lines[p] - crc_lines_before[p],
+                       crc_rise[p]));
+      end
+      if (ovf_lines[p] - ovf_lines_before[p] > overflow_rise[p]) begin
+        fail($sformatf("port %0d: %0d lines left with ovf, PORT_OVERFLOWS rose by %0d", p, ovf_lines[p] - ovf_lines_before[p],
+                       overflow_rise[p]));
+      end
+    end
+    expect_register('h008, IRQ_CRC | IRQ_OVERFLOW, IRQ_CRC | IRQ_OVERFLOW, "after the long packets");
+  endtask
 
   task automatic test_overflow();
     int silent [4] = '{PORT_ECC_ERRORS, PORT_CRC_ERRORS, PORT_UNMATCHED, PORT_ALIGN};
@@ -970,6 +1057,7 @@
       fail($sformatf("%0d tiles carry ovf but PORT_OVERFLOWS adds up to %0d", ovf_tiles, overflows));
     end
     expect_register('h008, IRQ_OVERFLOW, IRQ_OVERFLOW, "overflow bit");
+    owed_long_starts();
   endtask
 
   // each byte-domain reset alone, mid-packet
