@@ -240,3 +240,12 @@ One row for each flow run that decided something. Timing is at the slow corner w
      - 0 on every layer at global route
      - 0 violations at the end of detailed route (36 min 54 s, 35.8 GB); DRC clean on the run's windows; LVS clean
      - 12,308 + 12,172 um2 at the start (54.45%), 13,469 um2 of cells at the end
+   * - port-hold.rst, release 1.6 (``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` of a clean checkout of ``af5b1ea``, fast-forwarded to ``0028a38`` during the flow)
+     - the freeze ``ce10a03``; flow of ``f40ba62`` with port hold repairs 20 ps over the rest
+     - flow to GDS; SIGNOFF PASS csi_capture: 29 passed (power 46.740 mW, clock-pin slew 51.3 ps at TT)
+     - +5.3 ps (signoff's extraction, SS; every corner met)
+     - 0
+     - met in both modes, +5.5 ps at FF; from input ports +19.7 ps at FF (own check ``port_hold`` passes)
+     - 0 on every layer at global route
+     - 0 violations at the end of detailed route (1 h 26 min 31 s, 35.4 GB); DRC clean on the run's windows; LVS clean
+     - 12,308 + 12,172 um2 at the start (54.45%), 13,474 um2 of cells at the end
