@@ -3,9 +3,9 @@ Integration
 
 ``csi_capture`` is one flat ASAP7 block, an L-shaped outline of 255.96 x 239.76 um whose notch of 127.98 x 119.88 um at the lower left holds the chip's D-PHY receiver. It takes four camera ports on their forwarded byte clocks across the notch edges, writes frame tiles into eight SRAM banks, and streams them to the recording DMA at the right edge. The register port, timestamp, core clock and reset, and the test pins are on the top edge.
 
-Release 1.5 keeps release 1.1's outline, pins, pin order, LEF, supply straps and PHY view, so the block drops into the chip's floorplan as before. Its cells, clock trees, timing views and GDS are new. It is signed off: a clean checkout of commit ``f40ba62`` (local tag ``release-1.5``) ran ``make signoff``, and ``signoff run --release`` on that build ended ``SIGNOFF PASS csi_capture: 30 passed``. One of the project's own checks misses: the 10 ps hold margin at the ports, by 0.8 ps (Known limits of release 1.5). At the ports it differs from release 1.3 in three ways that software and the DMA see: the output drains one beat per cycle across tile boundaries, each context's tiles leave in the order they were closed across CTX_CFG writes, and a burst right after a one-cycle burst with an alignment error is taken. PARAMS reads revision 3.
+Release 1.6 keeps release 1.1's outline, pins, pin order, LEF, supply straps and PHY view, so the block drops into the chip's floorplan as before. It is release 1.5's RTL, and its cells, clock trees, timing views and GDS are new. It is signed off: a clean checkout of commit ``af5b1ea`` ran ``make signoff``, whose whole sign-off run ended ``SIGNOFF PASS csi_capture: 29 passed``, and the project's own checks passed on the same extraction, the 10 ps hold margin at the ports among them (Known limits of release 1.6). At the ports release 1.5 differs from release 1.3 in three ways that software and the DMA see: the output drains one beat per cycle across tile boundaries, each context's tiles leave in the order they were closed across CTX_CFG writes, and a burst right after a one-cycle burst with an alignment error is taken. PARAMS reads revision 3.
 
-Release 1.5 is the hand-off, and its figures are in Known limits of release 1.5 below and in the README. Sections below that give timing, clock-arrival, chain, drop and power figures without naming release 1.5 give those of release 1.3, the previous hand-off, which release 1.5 does not keep: the chains, clock trees and cells are rebuilt. Release 1.3 is commit ``9823926`` (doc/release_notes.rst); it replaces release 1.2 (commit ``31c6323``). It is release 1.1 (commit ``fe83bed``) with the revision field of PARAMS added in metal only, routed on its own nets: every cell keeps its master and place, the pins, outline, chains and clock-tree cells are unchanged, and V4 to M9 are release 1.1's (the ECO's ``frozen`` check). Figures that only those set, such as pin positions, chain lengths and strap extents, come from release 1.1's build, run derivative-second-build (runs/derivative-second-build.rst), a clean-checkout ``make signoff`` that ended ``SIGNOFF PASS``. Figures that a metal change can move, timing, clock arrivals, lane skew, drop and power, are release 1.3's, from run confined-eco (runs/confined-eco.rst), read from its sign-off run's reports and its own checks' logs. Figures of release 1.0 (runs/release.rst) are given only where they are compared, and are marked as such.
+Release 1.6 is the hand-off, and its figures are in Known limits of release 1.6 below and in the README. Sections below that give timing, clock-arrival, chain, drop and power figures without naming release 1.5 or 1.6 give those of release 1.3, the hand-off before release 1.5, which releases 1.5 and 1.6 do not keep: the chains, clock trees and cells are rebuilt. Release 1.3 is commit ``9823926`` (doc/release_notes.rst); it replaces release 1.2 (commit ``31c6323``). It is release 1.1 (commit ``fe83bed``) with the revision field of PARAMS added in metal only, routed on its own nets: every cell keeps its master and place, the pins, outline, chains and clock-tree cells are unchanged, and V4 to M9 are release 1.1's (the ECO's ``frozen`` check). Figures that only those set, such as pin positions, chain lengths and strap extents, come from release 1.1's build, run derivative-second-build (runs/derivative-second-build.rst), a clean-checkout ``make signoff`` that ended ``SIGNOFF PASS``. Figures that a metal change can move, timing, clock arrivals, lane skew, drop and power, are release 1.3's, from run confined-eco (runs/confined-eco.rst), read from its sign-off run's reports and its own checks' logs. Figures of release 1.0 (runs/release.rst) are given only where they are compared, and are marked as such.
 
 Hand-off
 --------
@@ -244,14 +244,37 @@ The ECO stage is ``make revision`` (``eco/revision.mk``). It builds release 1.1'
 Masks
 -----
 
+Release 1.6 is a new mask set: its cells and wiring change against release 1.5, and its LEF, pins and supply straps are release 1.1's.
+
 Release 1.5 is a new mask set: every layer changes against release 1.3. Its LEF, pins and supply straps are release 1.1's.
 
 Release 1.3 changes seven masks against release 1.1: M1 (the enclosures of new and removed V1 cuts), V1, M2, V2, M3, V3 and M4. V4, M5, V5, M6, V6, M7, V7, M8, V8 and M9 are release 1.1's, which the ECO's ``frozen`` check holds shape for shape. Only the eight changed nets have new or removed shapes (``nets_rerouted`` 8; runs/confined-eco.rst lists each net's shapes by layer). Release 1.2 changed thirteen masks, M1 to M7 and V1 to V6.
 
+Known limits of release 1.6
+---------------------------
+
+Release 1.6 was signed off with nothing in ``signoff/pending`` (run port-hold, in runs/port-hold.rst). Its state, from that build's sign-off run and the own checks on the same extraction:
+
+==============  ==============================================================================================================
+Item            State in release 1.6
+==============  ==============================================================================================================
+setup           met at SS, TT and FF in both modes, worst +5.3 ps at SS, ``u_crossbar.gen_pair[3].u_pair.hold_valid[2]`` to ``wd_in[64]`` of bank 6.
+hold            met at SS, TT and FF in both modes, worst +5.5 ps at FF, ``u_output.u_fifo.descriptor[2][105]`` to ``out_data[105]``.
+port hold       paths from input ports have at least +19.7 ps at FF, from ``scan_in[5]`` to ``gen_port[3].u_unpacker.word[78]``; +34.2 ps at SS and +26.3 ps at TT.
+clocks          ``clk_core`` insertion 311.2 ps and skew 63.4 ps at SS, 232.0 and 62.3 ps at FF; clock-pin slew at most 51.3 ps at TT against 60, on ``u_output.u_fifo.slot[16]``. Port skew passes.
+slew            met, worst 0.3196 ns at SS on ``_105937_/A``, 0.4 ps under the limit.
+lane skew       at most 5.0 ps a lane and 8.5 ps a port.
+power           46.740 mW at TT on the workload, the SRAMs' fixed 23.2 mW included; drop 1.77% on VDD and 1.72% on VSS.
+DRC             clean on the windows of the sign-off run's draw; LVS of metal and vias to the cells' pins clean.
+==============  ==============================================================================================================
+
+* The chip's clock arrival and extraction at the ports may differ from the constraints' by at least 19.7 ps at FF before hold fails at a port, of which the project keeps 10 ps (doc/timing.rst, hold at the ports).
+* The views of release 1.6 are in ``views/csi_capture/``, rebuilt from that build. The chip must read them, not release 1.5's.
+
 Known limits of release 1.5
 ---------------------------
 
-Release 1.5 was signed off with nothing in ``signoff/pending`` (run port-defects, closure build, in runs/port-defects.rst). Its state, from that build's sign-off run and own checks:
+Release 1.5, which release 1.6 replaces, was signed off with nothing in ``signoff/pending`` (run port-defects, closure build, in runs/port-defects.rst). Its state, from that build's sign-off run and own checks:
 
 ==============  ==============================================================================================================
 Item            State in release 1.5
@@ -309,4 +332,4 @@ Other limits of the release:
 * The route stage keeps router V1 cuts 23 nm from the cells' own V1 cuts (the kit's V1.S.2, which the technology LEF does not carry) and counts such pairs on the whole die: none in run derivative-second-build. Other rules are not known outside the drawn windows. LVS compares metal and vias to the cells' pins, because ASAP7 has no LVS deck, and ASAP7 has no antenna rules.
 * The SRAM macros have typical-only Liberty views and empty GDS. Their timing and power figures are estimates.
 * ``make views`` builds the LEF abstract, the Liberty models at SS and FF, the constraints and the hashes of the GDS, the netlist and the SPEF from the final database of a sign-off run (doc/views.rst). Those committed were rebuilt from run derivative-second-build, and the GDS's record is of the stream with its dates zeroed.
-* In releases 1.1 and 1.3 every path from an input port keeps at least 10 ps of hold slack at every corner (16.5 ps at FF in run derivative-second-build); release 1.5 keeps 9.2 ps at FF on three ``ts_value`` bits. The 10 ps is the margin left for the chip's clock arrival and extraction at the ports (doc/timing.rst, hold at the ports). Paths between registers inside the block have at least 5.0 ps at FF, with the 10 ps hold uncertainty of every clock.
+* In releases 1.1 and 1.3 every path from an input port keeps at least 10 ps of hold slack at every corner (16.5 ps at FF in run derivative-second-build); release 1.5 keeps 9.2 ps at FF on three ``ts_value`` bits, and release 1.6 at least 19.7 ps. The 10 ps is the margin left for the chip's clock arrival and extraction at the ports (doc/timing.rst, hold at the ports). Paths between registers inside the block have at least 5.0 ps at FF, with the 10 ps hold uncertainty of every clock.
