@@ -75,4 +75,6 @@ The worst slew, 0.3196 ns at SS on ``_105937_/A``, is 0.4 ps under signoff's lim
 
 The mutants check's two survivors are the clear handshake's ``zeroed`` term, as before, and, among the control mutants, ``reserved[read_pointer]`` stuck at 1 in the output FIFO's ``fill`` (``rtl/output_fifo.sv``). The RTL is release 1.5's, whose sign-off also caught 19 of 20 control mutants, and its records do not name that survivor. No test for it was written in this session.
 
-Not run on this build: ``signoff run --release``, ``make own-checks-bad``, CI in a fresh clone, and the last own checks of ``make signoff`` itself (see the README for where the make stood when this record was written).
+The make's own pass of the checks then ran them one after another on the whole run's extraction with the same results (``port_hold`` worst +19.7 ps at FF, ``scan_in[5]``), and the make ended ``make signoff passed`` at 03:48 UTC on 2027-01-01, 6 h 0 min 43 s after it started, at a peak of 35.4 GB.
+
+Not run on this build: ``signoff run --release``, ``make own-checks-bad`` and CI in a fresh clone.
