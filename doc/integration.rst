@@ -5,24 +5,25 @@ Integration
 
 Release 1.6 keeps release 1.1's outline, pins, pin order, LEF, supply straps and PHY view, so the block drops into the chip's floorplan as before. It is release 1.5's RTL, and its cells, clock trees, timing views and GDS are new. It is signed off: a clean checkout of commit ``af5b1ea`` ran ``make signoff``, whose whole sign-off run ended ``SIGNOFF PASS csi_capture: 29 passed``, and the project's own checks passed on the same extraction, the 10 ps hold margin at the ports among them (Known limits of release 1.6). At the ports release 1.5 differs from release 1.3 in three ways that software and the DMA see: the output drains one beat per cycle across tile boundaries, each context's tiles leave in the order they were closed across CTX_CFG writes, and a burst right after a one-cycle burst with an alignment error is taken. PARAMS reads revision 3.
 
-Release 1.6 is the hand-off, and its figures are in Known limits of release 1.6 below and in the README. Sections below that give timing, clock-arrival, chain, drop and power figures without naming release 1.5 or 1.6 give those of release 1.3, the hand-off before release 1.5, which releases 1.5 and 1.6 do not keep: the chains, clock trees and cells are rebuilt. Release 1.3 is commit ``9823926`` (doc/release_notes.rst); it replaces release 1.2 (commit ``31c6323``). It is release 1.1 (commit ``fe83bed``) with the revision field of PARAMS added in metal only, routed on its own nets: every cell keeps its master and place, the pins, outline, chains and clock-tree cells are unchanged, and V4 to M9 are release 1.1's (the ECO's ``frozen`` check). Figures that only those set, such as pin positions, chain lengths and strap extents, come from release 1.1's build, run derivative-second-build (runs/derivative-second-build.rst), a clean-checkout ``make signoff`` that ended ``SIGNOFF PASS``. Figures that a metal change can move, timing, clock arrivals, lane skew, drop and power, are release 1.3's, from run confined-eco (runs/confined-eco.rst), read from its sign-off run's reports and its own checks' logs. Figures of release 1.0 (runs/release.rst) are given only where they are compared, and are marked as such.
+Release 1.6 is the hand-off, and its figures are in Known limits of release 1.6 below and in the README. Sections below that give timing, clock-arrival, chain, drop and power figures without naming release 1.5 or 1.6 give those of release 1.3, the hand-off before release 1.6, which releases 1.5 and 1.6 do not keep: the chains, clock trees and cells are rebuilt. Release 1.3 is commit ``9823926`` (doc/release_notes.rst); it replaces release 1.2 (commit ``31c6323``). It is release 1.1 (commit ``fe83bed``) with the revision field of PARAMS added in metal only, routed on its own nets: every cell keeps its master and place, the pins, outline, chains and clock-tree cells are unchanged, and V4 to M9 are release 1.1's (the ECO's ``frozen`` check). Figures that only those set, such as pin positions, chain lengths and strap extents, come from release 1.1's build, run derivative-second-build (runs/derivative-second-build.rst), a clean-checkout ``make signoff`` that ended ``SIGNOFF PASS``. Figures that a metal change can move, timing, clock arrivals, lane skew, drop and power, are release 1.3's, from run confined-eco (runs/confined-eco.rst), read from its sign-off run's reports and its own checks' logs. Figures of release 1.0 (runs/release.rst) are given only where they are compared, and are marked as such.
 
 Hand-off
 --------
 
-=========================  ====================================================================  ================================
-Item                       File                                                                  Built by
-=========================  ====================================================================  ================================
-layout                     ``build/rev1/flow/results/asap7/csi_capture/rev1/6_final.gds``        ``make revision``
-netlist, with scan         ``build/rev1/flow/results/asap7/csi_capture/rev1/6_final.v``          ``make revision``
-constraints, functional    ``constraints/csi_capture.func.sdc``                                  (source)
-constraints, scan shift    ``constraints/csi_capture.shift.sdc``                                 (source)
-crossings of both modes    ``constraints/csi_capture.crossings.tcl``                             (source)
-PHY black-box view         ``views/phy/``                                                        ``views/phy/make_views.py``
-scan chain order           ``build/flow/results/asap7/csi_capture/base/scan_chains.txt``         ``make place``
-lane-skew report           ``runs/lane-skew-report.rst``, rebuilt in ``build/own_checks_rev1/``  ``scripts/lane_skew_report.tcl``
-LEF, Liberty, SDC, hashes  ``views/csi_capture_rev1/`` (doc/views.rst)                           ``make signoff``
-=========================  ====================================================================  ================================
+=========================  ================================================================================================  ===================================================
+Item                       File                                                                                              Built by
+=========================  ================================================================================================  ===================================================
+layout                     ``build/flow/views/csi_capture/csi_capture.gds.gz``, ``6_final.gds`` with its write dates zeroed  ``make signoff``, through ``make views``
+netlist, with scan         ``build/flow/views/csi_capture/csi_capture.v.gz``                                                 ``make signoff``, through ``make views``
+parasitics, SS and FF      ``build/flow/views/csi_capture/csi_capture.SS.spef.gz``, ``.FF.spef.gz``                          ``make signoff``, through ``make views``
+constraints, functional    ``constraints/csi_capture.func.sdc``                                                              (source)
+constraints, scan shift    ``constraints/csi_capture.shift.sdc``                                                             (source)
+crossings of both modes    ``constraints/csi_capture.crossings.tcl``                                                         (source)
+PHY black-box view         ``views/phy/``                                                                                    ``views/phy/make_views.py``
+scan chain order           ``build/flow/results/asap7/csi_capture/base/scan_chains.txt``                                     ``make place``
+lane-skew report           ``runs/lane-skew-report.rst``, rebuilt in ``build/own_checks/lane_skew_report/``                  ``make signoff`` (``scripts/lane_skew_report.tcl``)
+LEF, Liberty, SDC, hashes  ``views/csi_capture/`` (doc/views.rst)                                                            ``make signoff``, through ``make views``
+=========================  ================================================================================================  ===================================================
 
 The GDS leaves the two SRAM masters empty (``GDS_ALLOW_EMPTY`` in ``flow/config.mk``), since the kit's ``fakeram`` macros have an abstract only. The chip merges their layout, or replaces them, at its own level. Both constraint files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival`` and find the crossings file in their own folder, or under ``$PROJECT_ROOT/constraints``.
 
@@ -239,7 +240,7 @@ lower_bottom   2 NAND2, 2 NOR2, 2 INV, AO22, flop      unchanged
 
 With the 44 cells left, a later metal change can build small logic fixes of up to about seven gates in a cluster (a missing term, an inverted condition, a changed constant, a multiplexer from the ``AO22``), and a register on ``clk_core`` at each cluster, outside the scan chains unless a chain is rewired through it. It cannot build a register in a byte-clock or ``hclk`` domain, since no spare flop sits on those trees, nor a change that needs more than one flop or eight gates in one place, a wider datapath, or a new port. Logic far from every cluster pays for the wire: at 888.9 ps a path of about 130 um through two spares fits, and every change must be timed again at every corner.
 
-The ECO stage is ``make revision`` (``eco/revision.mk``). It builds release 1.1's final database if it is missing, copies it into ``build/rev1/flow``, runs ``eco/revision_stage.py`` there (through ``eco/revision.tcl``) and then only the final report and the GDS, and writes nothing into the base's results. The stage edits the netlist, routes the changed nets alone on M2 to M4 in a scratch session read from the DEF with every other net held as special wiring, splices their wiring back, and checks the result with the router's checker over the new wiring; a spare without a clean route is replaced by the cluster's other spare of its kind (runs/confined-eco.rst). ``make signoff`` signs off the base and the ECO side by side (``signoff/csi_capture.toml`` and ``signoff/csi_capture_rev1.toml``), and ``make signoff-revision`` signs off the ECO alone. A later change follows the same pattern: its RTL and testbench changes as patches in ``eco/``, a script that finds its registers by RTL name and its spares by query, a route of its own nets only, and a configuration whose ``[frozen]`` table holds every layer that its nets leave alone.
+Release 1.3's ECO stage is ``make revision`` (``eco/revision.mk``), which runs at commit ``9823926`` (eco/README.rst); the Makefile of later releases does not include it. At that commit it builds release 1.1's final database if it is missing, copies it into ``build/rev1/flow``, runs ``eco/revision_stage.py`` there (through ``eco/revision.tcl``) and then only the final report and the GDS, and writes nothing into the base's results. The stage edits the netlist, routes the changed nets alone on M2 to M4 in a scratch session read from the DEF with every other net held as special wiring, splices their wiring back, and checks the result with the router's checker over the new wiring; a spare without a clean route is replaced by the cluster's other spare of its kind (runs/confined-eco.rst). There ``make signoff`` signs off the base and the ECO side by side (``signoff/csi_capture.toml`` and ``signoff/csi_capture_rev1.toml``), and ``make signoff-revision`` signs off the ECO alone. A later change follows the same pattern: its RTL and testbench changes as patches in ``eco/``, a script that finds its registers by RTL name and its spares by query, a route of its own nets only, and a configuration whose ``[frozen]`` table holds every layer that its nets leave alone.
 
 Masks
 -----
@@ -269,12 +270,12 @@ DRC             clean on the windows of the sign-off run's draw; LVS of metal an
 ==============  ==============================================================================================================
 
 * The chip's clock arrival and extraction at the ports may differ from the constraints' by at least 19.7 ps at FF before hold fails at a port, of which the project keeps 10 ps (doc/timing.rst, hold at the ports).
-* The views of release 1.6 are in ``views/csi_capture/``, rebuilt from that build. The chip must read them, not release 1.5's.
+* The views of release 1.6 are in ``views/csi_capture/``, rebuilt from that build. The chip must read them, not those of release 1.3, the hand-off before it (``views/csi_capture_rev1/``).
 
 Known limits of release 1.5
 ---------------------------
 
-Release 1.5, which release 1.6 replaces, was signed off with nothing in ``signoff/pending`` (run port-defects, closure build, in runs/port-defects.rst). Its state, from that build's sign-off run and own checks:
+Release 1.5, which release 1.6 replaces, was built and not signed off: its ``make signoff`` ended ``make signoff failed: signoff port_hold``, its whole sign-off run having failed ``clocks`` and ``goals`` on the earlier build's rows left in ``signoff/pending`` and the own check ``port_hold`` reading +9.2 ps of hold at FF from ``ts_value[33]`` against the project's 10 ps margin (run port-defects, closure build, in runs/port-defects.rst). Its state, from that build's sign-off run and own checks:
 
 ==============  ==============================================================================================================
 Item            State in release 1.5
@@ -290,7 +291,7 @@ DRC             clean on the windows of the sign-off run's draw; LVS of metal an
 ==============  ==============================================================================================================
 
 * At ``ts_value[33]``, ``[25]`` and ``[51]`` the chip's clock arrival and extraction may differ from the constraints' by at most 9.2 ps at FF before hold fails there, 0.8 ps less than the 10 ps the project keeps at the other ports. No hold buffer ECO on these paths has been made.
-* The views of release 1.5 are in ``views/csi_capture/``, rebuilt from that build. The chip must read them, not release 1.3's.
+* The views of release 1.5 are those of ``views/csi_capture/`` at commit ``a3eb291``, rebuilt from that build.
 
 Known limits of release 1.3
 ---------------------------

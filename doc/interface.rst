@@ -191,11 +191,13 @@ A camera port whose byte clock is stopped during a core reset keeps its buffer c
 
 After a reset is released, AHB transfers get OKAY and bursts are taken whole from the times below, at the clock frequencies given under Ports. A time counts from the rising edge of the reset pin to the sampled address phase of the transfer, or to the first valid byte of the burst at the lane pins. An earlier transfer may get ERROR, and an earlier burst may be dropped.
 
-=============  ============================  ============================
-Reset          AHB transfers get OKAY        A burst is taken whole
-=============  ============================  ============================
-rxN_rst_n      throughout                    from 28.8 ns, on port N
-core_rst_n     from 27 ns                    from 28.3 ns, on every port
-hresetn        from 7.5 ns                   throughout
-=============  ============================  ============================
+=============  ========================================================================================  ============================
+Reset          AHB transfers get OKAY                                                                    A burst is taken whole
+=============  ========================================================================================  ============================
+rxN_rst_n      throughout                                                                                from 28.8 ns, on port N
+core_rst_n     from 27 ns                                                                                from 28.3 ns, on every port
+hresetn        from 7.5 ns, or from 17.5 ns where ``core_rst_n`` was released while ``hresetn`` was low  throughout
+=============  ========================================================================================  ============================
+
+After a core reset the core side of the register bridge reports ready only once a restart level from the ``hclk`` side has come and gone (doc/specification.rst, register access). The ``hclk`` side holds that level high while it is itself in reset, and answers every transfer ERROR until it sees ready. Where ``core_rst_n`` was released while ``hresetn`` was low, the exchange therefore starts from ``hresetn``: the ``hclk`` side leaves reset at the second ``hclk`` edge after the pin rises and drops its restart level at the third, or later where the core's answer reaches it late (a core reset released less than 3 ``clk_core`` cycles, 2.7 ns, before ``hresetn``); the core raises ready at its third edge after the level falls, and the ``hclk`` side sees ready at its second edge after that. At the worst phases of the two clocks the first OKAY comes at most 6 ``hclk`` cycles (15.0 ns) after ``hresetn`` rises in the first case and less than 7 (17.5 ns) in the second. Both ``hresetn`` times count each two-flop synchronizer as passing a level at the second edge of its clock after the level changes; a first flop that resolves late adds one cycle of its clock for each synchronizer on the way.
 

@@ -13,7 +13,7 @@ Release 1.6 of ``csi_capture`` is release 1.5's RTL in a new layout, and is a ne
 Release 1.5
 -----------
 
-Release 1.5 of ``csi_capture`` mends three defects at the block's ports and is a new mask set. It is commit ``f40ba62`` of 2026-12-31 (local tag ``release-1.5``; RTL freeze ``ce10a03``): ``make signoff`` from a clean checkout, and ``signoff run --release`` on that build ended ``SIGNOFF PASS csi_capture: 30 passed``. The own check ``port_hold`` misses the project's 10 ps hold margin at three ``ts_value`` bits by 0.8 ps (doc/integration.rst, known limits of release 1.5). PARAMS bits 23:20 read 3. The register map, modes, constraints, outline, pins, LEF and PHY view are release 1.1's, and the power measures are release 1.4's with the two clock-gating changes below.
+Release 1.5 of ``csi_capture`` mends three defects at the block's ports and is a new mask set. It is commit ``f40ba62`` of 2026-12-31 (local tag ``release-1.5``; RTL freeze ``ce10a03``), built and not signed off: ``make signoff`` from a clean checkout ended ``make signoff failed: signoff port_hold``, and ``signoff run --release`` on that build ended ``SIGNOFF PASS csi_capture: 30 passed``. The own check ``port_hold`` misses the project's 10 ps hold margin at three ``ts_value`` bits by 0.8 ps (doc/integration.rst, known limits of release 1.5). PARAMS bits 23:20 read 3. The register map, modes, constraints, outline, pins, LEF and PHY view are release 1.1's, and the power measures are release 1.4's with the two clock-gating changes below.
 
 What changed against release 1.4:
 

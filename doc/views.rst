@@ -19,7 +19,7 @@ File                                               View                   Made f
 ``csi_capture.sha256``                             record                 SHA-256 of the uncompressed content of every compressed view
 =================================================  =====================  ==========================================================================
 
-Before any view is written, ``scripts/view_sources.py`` compares the SHA-256 of ``6_final.odb``, ``6_final.gds`` and both SDC files with the inputs that the sign-off run lists in its ``report.json``. A difference or a missing file stops ``make views``, and the run's verdict is printed. The command does not list the crossings file among its inputs, so that file is taken from the checkout. Each view is rebuilt only when the content of its sources or its script changes. The committed views in ``views/csi_capture/`` are release 1.4's, rebuilt by ``make views`` from the clean-checkout build of run power-recovery (runs/power-recovery.rst); their LEF, SDC files and crossings file are byte for byte release 1.1's, and their timing views and hashes are new. Release 1.4 is not signed off yet, so release 1.3's hand-off views are those of ``views/csi_capture_rev1/`` (its abstract equal to release 1.1's), and release 1.1's and 1.0's are those of commits ``fe83bed`` and ``3537699``.
+Before any view is written, ``scripts/view_sources.py`` compares the SHA-256 of ``6_final.odb``, ``6_final.gds`` and both SDC files with the inputs that the sign-off run lists in its ``report.json``. A difference or a missing file stops ``make views``, and the run's verdict is printed. The command does not list the crossings file among its inputs, so that file is taken from the checkout. Each view is rebuilt only when the content of its sources or its script changes. The committed views in ``views/csi_capture/`` are release 1.6's, rebuilt by ``make views`` in the ``make signoff`` of the clean-checkout build of ``af5b1ea`` (run port-hold, runs/port-hold.rst); their LEF, SDC files and crossings file are byte for byte release 1.1's, and their timing views and hashes are new. Release 1.3's views are those of ``views/csi_capture_rev1/`` (its abstract equal to release 1.1's), and release 1.1's and 1.0's are those of commits ``fe83bed`` and ``3537699``.
 
 No compressed view is committed (``VIEWS_COMMIT_LIMIT`` is 0): a routed layout, its netlist and its parasitics are rebuilt from the repository, and ``csi_capture.sha256`` keeps the hash of each with a comment that names it. The GDS line of the record is the hash of ``6_final.gds`` with the dates of its library and structures zeroed (``scripts/gds_zero_times.py``); every other byte is the flow's. ASAP7 has one set of extraction rules, so the SS and FF parasitics are equal. In the GDS both SRAM masters are empty cells, because the kit's ``fakeram`` macros have an abstract only.
 

@@ -6,11 +6,11 @@
 
 **Release 1.6 (port hold) is signed off** and is the current hand-off. It is release 1.5's RTL (freeze `ce10a03`, PARAMS revision 3) in a new layout whose hold repairs keep 20 ps more on the paths from input ports than on the rest, where release 1.5 kept 10 ps and missed the project's 10 ps port hold margin at 9.2 ps (doc/timing.rst, hold at the ports; runs/port-hold.rst). A clean checkout of `af5b1ea`, `build/` linked to an empty folder, ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command from 21:48 UTC on 2026-12-31; it was fast-forwarded to `0028a38` during detailed routing, a commit that adds a phase to the bench's `overflow` run and changes no flow input. Its whole sign-off run ended `SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record`. Every own check passed on the extraction of the make's partial run, which differs from the whole run's only in the SPEF date line, run beside the whole run (`port_hold` worst +19.7 ps at FF); the make's own pass of the same checks, one after another after the whole run, then passed every one, and the make ended `make signoff passed` at 03:48 UTC on 2027-01-01 (6 h 0 min 43 s). `signoff run --release` was not run on this build. The figures below and runs/layout-1.6.png come from that build; the views and runs/signoff.csv are its `make views` and `--record`, committed as `ede2aa8` (local tag `release-1.6`), the release commit; later commits change documents and the lane-skew report written by that make's own checks.
 
-**Release 1.5 (port defects) is signed off** and was the hand-off before release 1.6. It mends four defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, the output idled for a read round trip at every tile, and a descriptor that met a read return stopped the reader, so a short tile behind a full one left the output idle (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The RTL freeze is `ce10a03`; the release is commit `f40ba62` (local tag `release-1.5`), which adds two flow changes to the freeze's layout: the port unpackers' words gated from 8 registers, and leaf clock gates split above 24 fF of estimated load. A clean checkout of `f40ba62`, `build/` linked to an empty folder, ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command from 04:30 UTC on 2026-12-31. Its whole sign-off run ended `SIGNOFF FAIL csi_capture (not signed off): 27 passed; failed: clocks, goals`, each only because signoff/pending still held the earlier build's row with nothing failing under it any more; the rows were removed (`cc86d50`), and `signoff run --release` on the same build then ended `SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`. Every own check passed but one: `port_hold` reads 9.2 ps of hold at FF from `ts_value[33]` against the project's 10 ps margin (`ts_value[25]` and `[51]` 9.8 ps), so `make signoff` ended `make signoff failed: signoff port_hold`. Its figures (section Release 1.5) and runs/layout-1.5.png (drawn by `flow/scripts/picture.tcl`) come from that build; later commits change documents, records, views from its `make views`, the pending list and one spoilt input's expected line.
+**Release 1.5 (port defects) was built and not signed off**: its `make signoff` failed, the own check `port_hold` reading 9.2 ps of hold at FF against the project's 10 ps margin. It mends four defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, the output idled for a read round trip at every tile, and a descriptor that met a read return stopped the reader, so a short tile behind a full one left the output idle (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The RTL freeze is `ce10a03`; the release is commit `f40ba62` (local tag `release-1.5`), which adds two flow changes to the freeze's layout: the port unpackers' words gated from 8 registers, and leaf clock gates split above 24 fF of estimated load. A clean checkout of `f40ba62`, `build/` linked to an empty folder, ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command from 04:30 UTC on 2026-12-31. Its whole sign-off run ended `SIGNOFF FAIL csi_capture (not signed off): 27 passed; failed: clocks, goals`, each only because signoff/pending still held the earlier build's row with nothing failing under it any more; the rows were removed (`cc86d50`), and `signoff run --release` on the same build then ended `SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`. Every own check passed but one: `port_hold` reads 9.2 ps of hold at FF from `ts_value[33]` against the project's 10 ps margin (`ts_value[25]` and `[51]` 9.8 ps), so `make signoff` ended `make signoff failed: signoff port_hold`. Its figures (section Release 1.5) and runs/layout-1.5.png (drawn by `flow/scripts/picture.tcl`) come from that build; later commits change documents, records, views from its `make views`, the pending list and one spoilt input's expected line.
 
 **Release 1.4 (power recovery, commit `194248a`) was built and not signed off** (runs/power-recovery.rst): the workload's power at TT was 45.80 mW against the 47.0 mW goal, `signoff run --record` on its build passed, and the own check `port_hold` failed with 7.2 ps at FF on `scan_in[4]`. Release 1.5 keeps its power measures and adds a flow change for that path (doc/timing.rst, hold at the ports).
 
-**Release 1.3 is signed off** and was the hand-off before release 1.5. It adds the revision field to PARAMS (bits 23:20 read 1) in metal only on release 1.1's layout, routing only the eight nets that the change needs, and it replaces release 1.2, which made the same change with a whole-die route. Release 1.3 is commit `9823926` (local tag `release-1.3`); its figures come from the build of run confined-eco (runs/confined-eco.rst), a clean checkout at `9823926`; later commits add records, views, documents, and scripts and make targets that read the changed wiring (`scripts/revision_windows.py`, `scripts/revision_neighbours.py`), none of which the build or sign-off runs. In that checkout `make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the base (`SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`, every database byte for byte release 1.1's, every own check passing), and after its ECO half was stopped for a slew 10.7 ps under the limit, a new ECO route and `make signoff-revision SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the ECO (`SIGNOFF PASS csi_capture-rev1: 30 passed; not applicable: antenna, levels, faults, record`, every own check passing, `revision_timing` among them). `signoff run signoff/csi_capture_rev1.toml --release` on that build ended `SIGNOFF PASS csi_capture-rev1: 31 passed; not applicable: antenna, levels, faults` (1 h 14 min 39 s, its `record` check passing 17 of 17 items).
+**Release 1.3 is signed off** and was the hand-off before release 1.6. It adds the revision field to PARAMS (bits 23:20 read 1) in metal only on release 1.1's layout, routing only the eight nets that the change needs, and it replaces release 1.2, which made the same change with a whole-die route. Release 1.3 is commit `9823926` (local tag `release-1.3`); its figures come from the build of run confined-eco (runs/confined-eco.rst), a clean checkout at `9823926`; later commits add records, views, documents, and scripts and make targets that read the changed wiring (`scripts/revision_windows.py`, `scripts/revision_neighbours.py`), none of which the build or sign-off runs. In that checkout `make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the base (`SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`, every database byte for byte release 1.1's, every own check passing), and after its ECO half was stopped for a slew 10.7 ps under the limit, a new ECO route and `make signoff-revision SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record` signed off the ECO (`SIGNOFF PASS csi_capture-rev1: 30 passed; not applicable: antenna, levels, faults, record`, every own check passing, `revision_timing` among them). `signoff run signoff/csi_capture_rev1.toml --release` on that build ended `SIGNOFF PASS csi_capture-rev1: 31 passed; not applicable: antenna, levels, faults` (1 h 14 min 39 s, its `record` check passing 17 of 17 items).
 
 Release 1.2 is commit `31c6323` (tag `release-1.2`), release 1.1 commit `fe83bed` (tag `release-1.1`) and release 1.0 commit `3537699` (tag `release-1.0`); how to rebuild each is below. Release 1.3 is rebuilt by `git checkout 9823926`, `build/` linked to an empty folder, and `make signoff SIGNOFF_JOBS=7 REV_SIGNOFF_ARGS=--record`, which builds release 1.1's base and the ECO and signs off both; release 1.4 by `git checkout 194248a` and `make signoff SIGNOFF_ARGS=--record`.
 
@@ -137,11 +137,11 @@ Release 1.0 is commit `3537699` (local tag `release-1.0`) and is signed off: `ma
 
 ## RTL freeze and outline
 
-The RTL of release 1.5 is frozen as of commit `ce10a03`, whose message names its changes (doc/specification.rst, RTL freeze and outline); after freeze an RTL change needs a reason from a report, a review or a failing test. Release 1.1's outline, which every later release keeps, is derived in doc/specification.rst from the cell area that the floorplan check and the utilization own check both measure (`scripts/core_utilization.py`, tap cells counted): 255.96 x 239.76 um with a 127.98 x 119.88 um notch and a 44,961 um2 core. With the outline fixed, both checks hold the requirements' starting utilization of 54% as 53.5 to 54.5%; release 1.5's floorplan database reads 54.28%. The locked limits hold the bounding box to 61,200 to 61,500 um2.
+The RTL of release 1.5 is frozen as of commit `ce10a03`, whose message names its changes (doc/specification.rst, RTL freeze and outline); after freeze an RTL change needs a reason from a report, a review or a failing test. Release 1.1's outline, which every later release keeps, is derived in doc/specification.rst from the cell area that the floorplan check and the utilization own check both measure (`scripts/core_utilization.py`, tap cells counted): 255.96 x 239.76 um with a 127.98 x 119.88 um notch and a 44,961 um2 core. With the outline fixed, both checks hold the requirements' starting utilization of 54% as 53.5 to 54.5%; release 1.6's floorplan database reads 54.45%. The locked limits hold the bounding box to 61,200 to 61,500 um2.
 
 ## Closed and open
 
-Closed: the specification and interface (with the camera ports' clock-stop bound, reserved bits, reset times and wait states), the design review table, the reference model, the RTL of release 1.5 with its freeze, the testbench with its twelve runs and the clear order check, coverage and mutants (`make function` on `619d7c3`: bench 19 of 19, coverage 3 of 3, mutants 2 of 2; on `ce10a03` before `short_tiles` was added, signoff's bench passed 19 of 19), constraints for both modes and the flow's own constraints, the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO and leakage recovery, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad`, the hand-off views, the 54% outline with its shared utilization measure, the 10 ps hold margin at the ports, and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (51 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Releases 1.6 (build of `af5b1ea`), 1.5 (`f40ba62`), 1.3 (`9823926`), 1.2 (`31c6323`), 1.1 (`fe83bed`) and 1.0 (`3537699`) are signed off; release 1.6 is the current hand-off, with its power goal (46.740 mW against 47.0 mW), clock-pin slew (51.3 ps against 60 ps) and port hold margin (+19.7 ps at FF against 10 ps) met and signoff/pending empty. The bench's `overflow` run catches a header that arrives on a buffer's write side in the cycle in which an owed end entry is written, which no earlier run reached (doc/verification.rst). Release 1.3's metal change stays in `eco/`, outside the build and CI, and runs at `9823926` (eco/README.rst). No limit in the locked limits file was found to misstate the requirements.
+Closed: the specification and interface (with the camera ports' clock-stop bound, reserved bits, reset times and wait states), the design review table, the reference model, the RTL of release 1.5 with its freeze, the testbench with its twelve runs and the clear order check, coverage and mutants (`make function` on `619d7c3`: bench 19 of 19, coverage 3 of 3, mutants 2 of 2; on `ce10a03` before `short_tiles` was added, signoff's bench passed 19 of 19), constraints for both modes and the flow's own constraints, the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO and leakage recovery, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad`, the hand-off views, the 54% outline with its shared utilization measure, the 10 ps hold margin at the ports, and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (51 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Releases 1.6 (build of `af5b1ea`), 1.3 (`9823926`), 1.2 (`31c6323`), 1.1 (`fe83bed`) and 1.0 (`3537699`) are signed off, and releases 1.5 (`f40ba62`, `port_hold` 9.2 ps at FF) and 1.4 (`194248a`) were built and not signed off; release 1.6 is the current hand-off, with its power goal (46.740 mW against 47.0 mW), clock-pin slew (51.3 ps against 60 ps) and port hold margin (+19.7 ps at FF against 10 ps) met and signoff/pending empty. The bench's `overflow` run catches a header that arrives on a buffer's write side in the cycle in which an owed end entry is written, which no earlier run reached (doc/verification.rst). Release 1.3's metal change stays in `eco/`, outside the build and CI, and runs at `9823926` (eco/README.rst). No limit in the locked limits file was found to misstate the requirements.
 
 Open:
 - `signoff run --release`, `make own-checks-bad` and CI in a fresh clone were not run on release 1.6's build.
