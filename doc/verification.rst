@@ -144,7 +144,7 @@ mutants in control logic           14 of 20        20 of 20 caught, 1 more prove
 
 The whole sign-off run of release 1.0 (``runs/release.rst``), from a clean checkout, gave the same figures: every run passed, 98.9% of lines, 98.4% of branches, 29 of 30 mutants over all modules and 20 of 20 in control logic, with the same survivor.
 
-The whole sign-off run of release 1.6's ``make signoff`` (runs/port-hold.rst), on the bench with the ``overflow`` run's long-packet phase, passed every run and gave 98.99% of lines, 98.46% of branches, 29 of 30 mutants over all modules and 19 of 20 in control logic. Besides the survivor below, its draw left ``reserved[read_pointer]`` stuck at 1 in the output FIFO's ``fill`` (``rtl/output_fifo.sv``) uncaught among the control mutants; no test for it has been written.
+The whole sign-off run of release 1.6's ``make signoff`` (runs/port-hold.rst), on the bench with the ``overflow`` run's long-packet phase, passed every run and gave 98.99% of lines, 98.46% of branches, 29 of 30 mutants over all modules and 19 of 20 in control logic. Besides the survivor below, its draw left ``reserved[read_pointer]`` stuck at 1 in the output FIFO's ``fill`` (``rtl/output_fifo.sv``) uncaught among the control mutants. That term is redundant in every state that the output path reaches: a slot is marked filled only by a return to a slot that waits for data, which is reserved, or by the reservation of a descriptor, which reserves it in the same cycle, and ``fill`` clears both marks together, so ``filled`` implies ``reserved``. Each of the 15 slot tasks of ``tile_ownership.sby`` proves this of its slot (``reserved[s] || !filled[s]``) by induction over the scheduler, queue, reader, FIFO and merger, with read returns only while reads are outstanding, and ``make build/formal/tile_ownership.status`` passed all 51 tasks on release 1.6's RTL (599 s at 8 jobs). Under the proof's assumptions the mutant therefore changes no output, and no run can catch it; signoff's own analysis did not replace it.
 
 The queue fills of ``backpressure`` catch the mutants in queue entry 31 and in the compare tree (a node of bits 24 to 27 at entry 11 and the equality of bit 48 at entry 18), which the counting timestamps of the other runs never reach. The one survivor makes the core side of port 0 drop its clear request in the cycle in which it zeroes its pointer instead of a cycle later (``rtl/clear_handshake.sv``, the ``zeroed`` term of ``answered``). It is not visible at the ports (see Not covered). The buffer-clear proof and the clear order check below catch it, but neither counts in signoff's figures, because signoff's mutant check runs the bench on a flattened netlist of the mutated RTL in which the handshake's signals have no names, so there only a port can catch a mutant.
 

@@ -146,7 +146,7 @@ Closed: the specification and interface (with the camera ports' clock-stop bound
 Open:
 - `signoff run --release`, `make own-checks-bad` and CI in a fresh clone were not run on release 1.6's build.
 - The worst slew of release 1.6 is 0.3196 ns at SS on `_105937_/A`, 0.4 ps under the 0.32 ns limit; its driver was not looked at.
-- Signoff's mutants check left one control mutant uncaught on release 1.6's sign-off: `reserved[read_pointer]` stuck at 1 in the output FIFO's `fill` (`rtl/output_fifo.sv`). Release 1.5's sign-off also caught 19 of 20 control mutants, and its records do not name the survivor. No test for it has been written.
+- Signoff's mutants check left one control mutant uncaught on release 1.6's sign-off: `reserved[read_pointer]` stuck at 1 in the output FIFO's `fill` (`rtl/output_fifo.sv`). The term is redundant: the slot tasks of the tile ownership proof show that a filled slot is always reserved, and the proof passed all 51 tasks on release 1.6's RTL, so under its assumptions the mutant changes no output and no test can catch it (doc/verification.rst). Release 1.5's sign-off also caught 19 of 20 control mutants, and its records do not name the survivor.
 - The bench's twelve runs take 40 to 42 s together with the new `overflow` phase, at signoff's 40 s guide for the bench, which it notes as making gate simulation and mutants slow.
 - The gating of the unpackers' words also gave 675 more synthesized cells (mostly `AND2` and `AND3`) and 477 more hold endpoints at the clock-tree stage; the cause of either was not looked into. The clock-tree script's leaf split and empty-quadrant rule were judged only on this one build.
 - The reader stops while the output FIFO's descriptor queue holds 3 descriptors that met read returns in every cycle since their pops; one such stop was seen in `short_tiles`, with no idle output cycle. No run measures the output rate of one-word tiles back to back behind bank writes.
