@@ -145,7 +145,7 @@ Closed: the specification and interface (with the camera ports' clock-stop bound
 
 Open:
 - `signoff run --release`, `make own-checks-bad` and CI in a fresh clone were not run on release 1.6's build.
-- The worst slew of release 1.6 is 0.3196 ns at SS on `_105937_/A`, 0.4 ps under the 0.32 ns limit; its driver was not looked at.
+- The worst slew of release 1.6 is 0.3196 ns at SS on `_105937_/A`, 0.4 ps under the 0.32 ns limit. On the final database its net `_003212_` has no buffer: the QN of `gen_port[1].u_decoder.entry[20]` (`SDFHx1`) drives the SI of the next flop of its scan chain, beside it, and the `NOR2x1` `_105937_`, whose origin lies 70.7 um to the right and 2.4 um above the flop's. No repair of that net was tried.
 - Signoff's mutants check left one control mutant uncaught on release 1.6's sign-off: `reserved[read_pointer]` stuck at 1 in the output FIFO's `fill` (`rtl/output_fifo.sv`). The term is redundant: the slot tasks of the tile ownership proof show that a filled slot is always reserved, and the proof passed all 51 tasks on release 1.6's RTL, so under its assumptions the mutant changes no output and no test can catch it (doc/verification.rst). Release 1.5's sign-off also caught 19 of 20 control mutants, and its records do not name the survivor.
 - The bench's twelve runs take 40 to 42 s together with the new `overflow` phase, at signoff's 40 s guide for the bench, which it notes as making gate simulation and mutants slow.
 - The gating of the unpackers' words also gave 675 more synthesized cells (mostly `AND2` and `AND3`) and 477 more hold endpoints at the clock-tree stage; the cause of either was not looked into. The clock-tree script's leaf split and empty-quadrant rule were judged only on this one build.
