@@ -4,7 +4,7 @@ Release notes
 Release 1.6
 -----------
 
-Release 1.6 of ``csi_capture`` is release 1.5's RTL in a new layout, and is a new mask set. Its hold repairs at the clock-tree and global-route stages read the minimum input delays of the ports 20 ps earlier (``PORT_HOLD_ROUTE_GUARD`` = 10 ps over the project's 10 ps margin), so that the paths from input ports keep at least 10 ps of hold after routing. Release 1.5 kept 9.2 ps at FF from ``ts_value[33]``. It was built from a clean checkout of ``af5b1ea`` by ``make signoff``, whose whole sign-off run ended ``SIGNOFF PASS csi_capture: 29 passed``. PARAMS bits 23:20 read 3. The register map, modes, constraints, outline, pins, LEF and PHY view are release 1.5's; the timing models and the hashes of the GDS, netlist and SPEF are new (runs/port-hold.rst).
+Release 1.6 of ``csi_capture`` is release 1.5's RTL in a new layout, and is a new mask set. Its hold repairs at the clock-tree and global-route stages read the minimum input delays of the ports 20 ps earlier (``PORT_HOLD_ROUTE_GUARD`` = 10 ps over the project's 10 ps margin), so that the paths from input ports keep at least 10 ps of hold after routing. Release 1.5 kept 9.2 ps at FF from ``ts_value[33]``. It was built from a clean checkout of ``af5b1ea`` by ``make signoff``, whose whole sign-off run ended ``SIGNOFF PASS csi_capture: 29 passed``. ``signoff run --release`` on the same build ended ``SIGNOFF PASS csi_capture: 30 passed``, its ``record`` check included. PARAMS bits 23:20 read 3. The register map, modes, constraints, outline, pins, LEF and PHY view are release 1.5's; the timing models and the hashes of the GDS, netlist and SPEF are new (runs/port-hold.rst).
 
 * Paths from input ports have at least +19.7 ps of hold at FF, +26.3 ps at TT and +34.2 ps at SS, in both modes.
 * Setup +5.3 ps at SS, hold +5.5 ps at FF, power 46.740 mW at TT on the workload, clock-pin slew 51.3 ps at TT, worst slew 0.3196 ns at SS.

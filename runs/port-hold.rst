@@ -77,4 +77,18 @@ The mutants check's two survivors are the clear handshake's ``zeroed`` term, as 
 
 The make's own pass of the checks then ran them one after another on the whole run's extraction with the same results (``port_hold`` worst +19.7 ps at FF, ``scan_in[5]``), and the make ended ``make signoff passed`` at 03:48 UTC on 2027-01-01, 6 h 0 min 43 s after it started, at a peak of 35.4 GB.
 
-Not run on this build: ``signoff run --release``, ``make own-checks-bad`` and CI in a fresh clone.
+The make did not run ``signoff run --release``, ``make own-checks-bad`` or CI in a fresh clone; they ran on the same build folder afterwards (below).
+
+Runs on this build after the make
+---------------------------------
+
+A new checkout of ``6f70797`` (2027-01-01), whose flow inputs, RTL and bench are those of the make's checkout and whose views and runs/signoff.csv are the ones that the make wrote, had ``build/`` linked to the build's folder. Three runs started there at 05:43 UTC side by side:
+
+* ``signoff run signoff/csi_capture.toml --release --out build/signoff/release -j 8`` ended ``SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`` after 6,433 s (1 h 47 min 13 s), its ``record`` check passing 17 of 17 items against runs/signoff.csv and ``rebuilt`` 7 of 7 against the committed views. Its figures equal the whole run's: setup +5.3 ps at SS, hold +5.5 ps at FF, power 46.740 mW, clock-pin slew 51.28 ps, 0 DRC violations on its windows, mutants 29 of 30 and 19 of 20 with the same two survivors.
+* ``make own-checks-bad OWN_OUT=build/own_checks_bad19`` ended ``every own check failed its spoilt input as expected`` after 3,885 s. The first failure of each: ``x_after_reset`` 3 of 22 control outputs and 20 of 24 SRAM control pins unknown; ``scan_shift`` chain 12, 96 of 96 bits wrong; ``clock_tree`` ``clk_core`` skew 312.6 ps at SS; ``lane_skew`` port 1 lane 1 spread 209.1 ps at SS; ``lane_skew_report`` refused the floorplan database; ``port_hold`` -27.0 ps at SS from ``scan_in[9]``; ``netlist_workload`` BENCH FAIL with two lane bits swapped; ``revision`` reads 1 on release 1.3's RTL; ``slvt_share`` 99.6%; ``utilization`` a start of 51.63% and one of 57.83%, outside 53.5 to 54.5%, and the missing final database.
+* ``make build/formal/tile_ownership.status`` in the main checkout passed all 51 tasks in 599 s at 8 jobs. Its 15 slot tasks prove ``reserved[s] || !filled[s]`` for each output FIFO slot, so the ``reserved[read_pointer]`` term of ``fill`` is redundant in every state that the output path reaches under the proof's assumptions, and the control mutant that stuck it at 1 changes no output (doc/verification.rst).
+
+CI (``bash .ci/run``) in a fresh clone of ``8b997c0``, ``build/`` linked to an empty folder and only ``PATH`` and an empty ``HOME`` set, started at 06:45 UTC beside the first two runs: 9 passed, 0 failed in 4,300 s (placement 1,405 s).
+
+The worst slew's net, read from the final database: ``_003212_`` has no buffer; the QN of ``gen_port[1].u_decoder.entry[20]`` (``SDFHx1``) drives the SI of the next flop of its chain, beside it, and ``_105937_`` (``NOR2x1``), whose origin lies 70.7 um to the right of the flop's and 2.4 um above it. No repair of the net was tried.
+

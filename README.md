@@ -4,7 +4,7 @@
 
 ![layout](runs/layout-1.6.png)
 
-**Release 1.6 (port hold) is signed off** and is the current hand-off. It is release 1.5's RTL (freeze `ce10a03`, PARAMS revision 3) in a new layout whose hold repairs keep 20 ps more on the paths from input ports than on the rest, where release 1.5 kept 10 ps and missed the project's 10 ps port hold margin at 9.2 ps (doc/timing.rst, hold at the ports; runs/port-hold.rst). A clean checkout of `af5b1ea`, `build/` linked to an empty folder, ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command from 21:48 UTC on 2026-12-31; it was fast-forwarded to `0028a38` during detailed routing, a commit that adds a phase to the bench's `overflow` run and changes no flow input. Its whole sign-off run ended `SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record`. Every own check passed on the extraction of the make's partial run, which differs from the whole run's only in the SPEF date line, run beside the whole run (`port_hold` worst +19.7 ps at FF); the make's own pass of the same checks, one after another after the whole run, then passed every one, and the make ended `make signoff passed` at 03:48 UTC on 2027-01-01 (6 h 0 min 43 s). `signoff run --release` was not run on this build. The figures below and runs/layout-1.6.png come from that build; the views and runs/signoff.csv are its `make views` and `--record`, committed as `ede2aa8` (local tag `release-1.6`), the release commit; later commits change documents and the lane-skew report written by that make's own checks.
+**Release 1.6 (port hold) is signed off** and is the current hand-off. It is release 1.5's RTL (freeze `ce10a03`, PARAMS revision 3) in a new layout whose hold repairs keep 20 ps more on the paths from input ports than on the rest, where release 1.5 kept 10 ps and missed the project's 10 ps port hold margin at 9.2 ps (doc/timing.rst, hold at the ports; runs/port-hold.rst). A clean checkout of `af5b1ea`, `build/` linked to an empty folder, ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command from 21:48 UTC on 2026-12-31; it was fast-forwarded to `0028a38` during detailed routing, a commit that adds a phase to the bench's `overflow` run and changes no flow input. Its whole sign-off run ended `SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record`. Every own check passed on the extraction of the make's partial run, which differs from the whole run's only in the SPEF date line, run beside the whole run (`port_hold` worst +19.7 ps at FF); the make's own pass of the same checks, one after another after the whole run, then passed every one, and the make ended `make signoff passed` at 03:48 UTC on 2027-01-01 (6 h 0 min 43 s). `signoff run --release` on the same build, run afterwards from a checkout of `6f70797` with `build/` linked to the build's folder, ended `SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults` (1 h 47 min 13 s, its `record` check passing 17 of 17 items), and `make own-checks-bad` there saw every spoilt input fail its check (runs/port-hold.rst). The figures below and runs/layout-1.6.png come from that build; the views and runs/signoff.csv are its `make views` and `--record`, committed as `ede2aa8` (local tag `release-1.6`), the release commit; later commits change documents and the lane-skew report written by that make's own checks.
 
 **Release 1.5 (port defects) was built and not signed off**: its `make signoff` failed, the own check `port_hold` reading 9.2 ps of hold at FF against the project's 10 ps margin. It mends four defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, the output idled for a read round trip at every tile, and a descriptor that met a read return stopped the reader, so a short tile behind a full one left the output idle (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The RTL freeze is `ce10a03`; the release is commit `f40ba62` (local tag `release-1.5`), which adds two flow changes to the freeze's layout: the port unpackers' words gated from 8 registers, and leaf clock gates split above 24 fF of estimated load. A clean checkout of `f40ba62`, `build/` linked to an empty folder, ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command from 04:30 UTC on 2026-12-31. Its whole sign-off run ended `SIGNOFF FAIL csi_capture (not signed off): 27 passed; failed: clocks, goals`, each only because signoff/pending still held the earlier build's row with nothing failing under it any more; the rows were removed (`cc86d50`), and `signoff run --release` on the same build then ended `SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`. Every own check passed but one: `port_hold` reads 9.2 ps of hold at FF from `ts_value[33]` against the project's 10 ps margin (`ts_value[25]` and `[51]` 9.8 ps), so `make signoff` ended `make signoff failed: signoff port_hold`. Its figures (section Release 1.5) and runs/layout-1.5.png (drawn by `flow/scripts/picture.tcl`) come from that build; later commits change documents, records, views from its `make views`, the pending list and one spoilt input's expected line.
 
@@ -144,7 +144,6 @@ The RTL of release 1.5 is frozen as of commit `ce10a03`, whose message names its
 Closed: the specification and interface (with the camera ports' clock-stop bound, reserved bits, reset times and wait states), the design review table, the reference model, the RTL of release 1.5 with its freeze, the testbench with its twelve runs and the clear order check, coverage and mutants (`make function` on `619d7c3`: bench 19 of 19, coverage 3 of 3, mutants 2 of 2; on `ce10a03` before `short_tiles` was added, signoff's bench passed 19 of 19), constraints for both modes and the flow's own constraints, the PHY's black-box view and its pin check, the flow from synthesis to GDS with scan, the timing ECO and leakage recovery, the own checks with `make signoff`, `make own-checks` and `make own-checks-bad`, the hand-off views, the 54% outline with its shared utilization measure, the 10 ps hold margin at the ports, and the proofs: buffer clear (five tasks), queue order (34 tasks) and tile ownership (51 tasks), all passing by PDR and k-induction with smtbmc and Yices (doc/verification.rst). Releases 1.6 (build of `af5b1ea`), 1.3 (`9823926`), 1.2 (`31c6323`), 1.1 (`fe83bed`) and 1.0 (`3537699`) are signed off, and releases 1.5 (`f40ba62`, `port_hold` 9.2 ps at FF) and 1.4 (`194248a`) were built and not signed off; release 1.6 is the current hand-off, with its power goal (46.740 mW against 47.0 mW), clock-pin slew (51.3 ps against 60 ps) and port hold margin (+19.7 ps at FF against 10 ps) met and signoff/pending empty. The bench's `overflow` run catches a header that arrives on a buffer's write side in the cycle in which an owed end entry is written, which no earlier run reached (doc/verification.rst). Release 1.3's metal change stays in `eco/`, outside the build and CI, and runs at `9823926` (eco/README.rst). No limit in the locked limits file was found to misstate the requirements.
 
 Open:
-- `signoff run --release`, `make own-checks-bad` and CI in a fresh clone were not run on release 1.6's build.
 - The worst slew of release 1.6 is 0.3196 ns at SS on `_105937_/A`, 0.4 ps under the 0.32 ns limit. On the final database its net `_003212_` has no buffer: the QN of `gen_port[1].u_decoder.entry[20]` (`SDFHx1`) drives the SI of the next flop of its scan chain, beside it, and the `NOR2x1` `_105937_`, whose origin lies 70.7 um to the right and 2.4 um above the flop's. No repair of that net was tried.
 - Signoff's mutants check left one control mutant uncaught on release 1.6's sign-off: `reserved[read_pointer]` stuck at 1 in the output FIFO's `fill` (`rtl/output_fifo.sv`). The term is redundant: the slot tasks of the tile ownership proof show that a filled slot is always reserved, and the proof passed all 51 tasks on release 1.6's RTL, so under its assumptions the mutant changes no output and no test can catch it (doc/verification.rst). Release 1.5's sign-off also caught 19 of 20 control mutants, and its records do not name the survivor.
 - The bench's twelve runs take 40 to 42 s together with the new `overflow` phase, at signoff's 40 s guide for the bench, which it notes as making gate simulation and mutants slow.
@@ -156,7 +155,7 @@ Open:
 - DRC is judged by signoff on 125 of the die's 624 windows of each build.
 - One mutant survives signoff's mutants check when drawn: the `zeroed` term of the clear handshake's `answered`, which no port shows; the buffer-clear proof and the clear order check (`make clear-order`) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - The SRAM macros have typical-only Liberty views and empty layouts, so every timing and power figure through them is an estimate.
-- CI (`bash .ci/run`) ran in a fresh clone of `f40ba62` with `HOME` set to an empty folder: 9 passed, 0 failed (docs, place, function, clear-order, floorplan, floorplan-bad-case, floorplan-band, early, revision) in 3,308 s, far over its 20-minute aim, because it ran at a lower priority beside the release build's synthesis, placement, clock tree and global route (placement alone 786 s). Later commits change documents, run records, views, the pending list, one spoilt input's expected line, the flow's port hold repair, the bench's `overflow` run and the revision check's bench patch; CI has not run on them in a fresh clone here.
+- CI (`bash .ci/run`) ran in a fresh clone of `8b997c0`, `build/` linked to an empty folder, with only `PATH` and an empty `HOME` set: 9 passed, 0 failed (docs, place, function, clear-order, floorplan, floorplan-bad-case, floorplan-band, early, revision) in 4,300 s, far over its 20-minute aim; it ran beside the release run and `make own-checks-bad` on release 1.6's build, and placement alone took 1,405 s. Later commits change documents and run records only; CI has not run on them in a fresh clone here.
 
 ## Documents
 
