@@ -11,9 +11,13 @@ include flow/flow.mk
 all: lint bench formal place check-floorplan early
 
 # rtl
+# design.json leaves the kit's cells to signoff, which builds them from Liberty, so lint reads the project's
+# models of the two SRAM macros and the proofs' model of the clock gate, which gives the cell's ports
+LINT_CELLS = rtl/models/fakeram_256x128.sv rtl/models/fakeregfile_64x64.sv formal/ICGx1_ASAP7_75t_R.sv
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  --top-module csi_capture $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+	  --top-module csi_capture $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  $(LINT_CELLS)
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)

@@ -150,7 +150,6 @@ Open:
 - The gating of the unpackers' words also gave 675 more synthesized cells (mostly `AND2` and `AND3`) and 477 more hold endpoints at the clock-tree stage; the cause of either was not looked into. The clock-tree script's leaf split and empty-quadrant rule were judged only on this one build.
 - The reader stops while the output FIFO's descriptor queue holds 3 descriptors that met read returns in every cycle since their pops; one such stop was seen in `short_tiles`, with no idle output cycle. No run measures the output rate of one-word tiles back to back behind bank writes.
 - `short_tiles` and `output_rate` take the cycle after `out_ready` rises as the start of their drain, so a beat that transfers in the very cycle that `out_ready` rises would go uncounted and the run would fail on the beat count; it has not been seen with seed 1. In `short_tiles`' backlog, one-word tiles that leave after the last full tile are not held to the rate, and two one-word tiles back to back occur by the seed, not by a fixed case.
-- `make lint` fails at Verilator's MODMISSING on the ICG and SRAM macro cells, which the lint command does not read; this was so before release 1.4 and was not looked into.
 - The spare cells are 48 in six clusters, 0.05% of the cell area, with one flop each, all on `clk_core` (doc/integration.rst, spare cells).
 - DRC is judged by signoff on 125 of the die's 624 windows of each build.
 - One mutant survives signoff's mutants check when drawn: the `zeroed` term of the clear handshake's `answered`, which no port shows; the buffer-clear proof and the clear order check (`make clear-order`) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
@@ -180,7 +179,7 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts (`$FLOW_H
 
 | Command | Result |
 |---|---|
-| `make lint` | Verilator lint of the RTL |
+| `make lint` | Verilator lint (`-Wall`) of the RTL with the SRAM macro models and the proofs' clock-gate model; passes at `922ecab`'s RTL, and fails on a width mismatch put into a scratch copy of `rtl/sync_bit.sv` |
 | `make function` | signoff's lock, design, bench, coverage and mutants checks |
 | `make clear-order` | the ten bench runs with the clear order check bound into the port buffers (doc/verification.rst) |
 | `make formal` | the SymbiYosys proofs under `formal/` |
