@@ -147,7 +147,7 @@ Open:
 - The worst slew of release 1.6 is 0.3196 ns at SS on `_105937_/A`, 0.4 ps under the 0.32 ns limit. On the final database its net `_003212_` has no buffer: the QN of `gen_port[1].u_decoder.entry[20]` (`SDFHx1`) drives the SI of the next flop of its scan chain, beside it, and the `NOR2x1` `_105937_`, whose origin lies 70.7 um to the right and 2.4 um above the flop's. No repair of that net was tried.
 - Signoff's mutants check left one control mutant uncaught on release 1.6's sign-off: `reserved[read_pointer]` stuck at 1 in the output FIFO's `fill` (`rtl/output_fifo.sv`). The term is redundant: the slot tasks of the tile ownership proof show that a filled slot is always reserved, and the proof passed all 51 tasks on release 1.6's RTL, so under its assumptions the mutant changes no output and no test can catch it (doc/verification.rst). Release 1.5's sign-off also caught 19 of 20 control mutants, and its records do not name the survivor.
 - The bench's twelve runs take 40 to 42 s together with the new `overflow` phase, at signoff's 40 s guide for the bench, which it notes as making gate simulation and mutants slow.
-- The gating of the unpackers' words also gave 675 more synthesized cells (mostly `AND2` and `AND3`) and 477 more hold endpoints at the clock-tree stage; the cause of either was not looked into. The clock-tree script's leaf split and empty-quadrant rule were judged only on this one build.
+- The gating of the unpackers' words also gave 477 more hold endpoints at the clock-tree stage, which were not looked into. Its 675 more synthesized cells were read against a synthesis without that gating (76,248 cells, as before): 64 are the new clock gates; the logic before the 512 word registers' D pins is 483 cells smaller (an `AND2` where the hold multiplexer had an `OAI22` or `OA21`); and the rest is the mapping of logic that the gating does not change, which came out larger, most before the decoders' registers (+472 over four ports) and the output path's (+497) (runs/port-hold.rst). The clock-tree script's leaf split and empty-quadrant rule were judged only on this one build.
 - The reader stops while the output FIFO's descriptor queue holds 3 descriptors that met read returns in every cycle since their pops; one such stop was seen in `short_tiles`, with no idle output cycle. No run measures the output rate of one-word tiles back to back behind bank writes.
 - `short_tiles` and `output_rate` take the cycle after `out_ready` rises as the start of their drain, so a beat that transfers in the very cycle that `out_ready` rises would go uncounted and the run would fail on the beat count; it has not been seen with seed 1. In `short_tiles`' backlog, one-word tiles that leave after the last full tile are not held to the rate, and two one-word tiles back to back occur by the seed, not by a fixed case.
 - The spare cells are 48 in six clusters, 0.05% of the cell area, with one flop each, all on `clk_core` (doc/integration.rst, spare cells).
