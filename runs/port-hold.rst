@@ -90,7 +90,7 @@ A new checkout of ``6f70797`` (2027-01-01), whose flow inputs, RTL and bench are
 
 CI (``bash .ci/run``) in a fresh clone of ``8b997c0``, ``build/`` linked to an empty folder and only ``PATH`` and an empty ``HOME`` set, started at 06:45 UTC beside the first two runs: 9 passed, 0 failed in 4,300 s (placement 1,405 s).
 
-The 675 synthesized cells that the gating of the unpackers' words added (runs/port-defects.rst) were read against ``make synth`` of ``88d8b42`` with ``CLOCK_GATE_SMALL_GROUPS`` left at the crossbar queues alone, in a work folder of its own (302 s), which gave 76,248 cells, the number before the gating, against this build's 76,923. Counting in each netlist the cells that lie before a register's D pin or a clock gate's enable, up to the nearest registers, and grouping the registers by their unit (cones overlap, so the groups do not add up to the totals): the four unpackers' cones are 103 to 153 cells smaller gated, and those of the 512 word registers alone 1,582 against 2,065 (318 more ``AND2``, 312 fewer ``OAI22``, 138 fewer ``OA21``), since a gated word register needs no path that holds its value; the four decoders' cones are 75 to 178 cells larger (+472), the output path's 497 larger and the crossbar's 24 larger, though the gating changes none of their logic. So the rise is the 64 clock gates and a different mapping of unchanged logic, larger than the logic that the gating removed.
+The 675 synthesized cells that the gating of the unpackers' words added (runs/port-defects.rst) were read against ``make synth`` of ``88d8b42`` with ``CLOCK_GATE_SMALL_GROUPS`` left at the crossbar queues alone, in a work folder of its own (302 s), which gave 76,248 cells, the number before the gating, against this build's 76,923. ``scripts/cone_cells.py`` counts in each netlist the cells that lie before a register's D pin, a clock gate's enable or a macro's inputs, up to the nearest registers, and groups the registers by their unit (cones overlap, so the groups do not add up to the totals): the four unpackers' cones are 103 to 153 cells smaller gated, and those of the 512 word registers alone 1,582 against 2,065 (318 more ``AND2``, 312 fewer ``OAI22``, 138 fewer ``OA21``), since a gated word register needs no path that holds its value; the four decoders' cones are 75 to 178 cells larger (+472), the output path's 497 larger and the crossbar's 24 larger, though the gating changes none of their logic. So the rise is the 64 clock gates and a different mapping of unchanged logic, larger than the logic that the gating removed.
 
 The worst slew's net, read from the final database: ``_003212_`` has no buffer; the QN of ``gen_port[1].u_decoder.entry[20]`` (``SDFHx1``) drives the SI of the next flop of its chain, beside it, and ``_105937_`` (``NOR2x1``), whose origin lies 70.7 um to the right of the flop's and 2.4 um above it. No repair of the net was tried.
 
