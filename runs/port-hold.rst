@@ -88,6 +88,8 @@ A new checkout of ``6f70797`` (2027-01-01), whose flow inputs, RTL and bench are
 * ``make own-checks-bad OWN_OUT=build/own_checks_bad19`` ended ``every own check failed its spoilt input as expected`` after 3,885 s. The first failure of each: ``x_after_reset`` 3 of 22 control outputs and 20 of 24 SRAM control pins unknown; ``scan_shift`` chain 12, 96 of 96 bits wrong; ``clock_tree`` ``clk_core`` skew 312.6 ps at SS; ``lane_skew`` port 1 lane 1 spread 209.1 ps at SS; ``lane_skew_report`` refused the floorplan database; ``port_hold`` -27.0 ps at SS from ``scan_in[9]``; ``netlist_workload`` BENCH FAIL with two lane bits swapped; ``revision`` reads 1 on release 1.3's RTL; ``slvt_share`` 99.6%; ``utilization`` a start of 51.63% and one of 57.83%, outside 53.5 to 54.5%, and the missing final database.
 * ``make build/formal/tile_ownership.status`` in the main checkout passed all 51 tasks in 599 s at 8 jobs. Its 15 slot tasks prove ``reserved[s] || !filled[s]`` for each output FIFO slot, so the ``reserved[read_pointer]`` term of ``fill`` is redundant in every state that the output path reaches under the proof's assumptions, and the control mutant that stuck it at 1 changes no output (doc/verification.rst).
 
+Two more DRC draws ran on the build from 08:08 UTC, in the checkout of ``922ecab`` beside the analysis below: ``signoff run signoff/csi_capture.toml --only lock,drc --seed 1 --out build/signoff/drc_seed1 -j 6`` and the same with ``--seed 2``. Both ended with ``drc`` passing, 3 of 3 items, in 1,464 s and 1,522 s (73,577 and 74,634 markers in the 18 and 17 rules that stock blocks break too, not judged). Read by ``scripts/drc_window_centres.py``, the whole run's draw and these two cover 237 distinct windows of the 624 (124, 123 and 125 each, three windows with no via or M1 and M2 shapes unread); the release run's draw repeats the whole run's.
+
 CI (``bash .ci/run``) in a fresh clone of ``8b997c0``, ``build/`` linked to an empty folder and only ``PATH`` and an empty ``HOME`` set, started at 06:45 UTC beside the first two runs: 9 passed, 0 failed in 4,300 s (placement 1,405 s).
 
 The 675 synthesized cells that the gating of the unpackers' words added (runs/port-defects.rst) were read against ``make synth`` of ``88d8b42`` with ``CLOCK_GATE_SMALL_GROUPS`` left at the crossbar queues alone, in a work folder of its own (302 s), which gave 76,248 cells, the number before the gating, against this build's 76,923. ``scripts/cone_cells.py`` counts in each netlist the cells that lie before a register's D pin, a clock gate's enable or a macro's inputs, up to the nearest registers, and groups the registers by their unit (cones overlap, so the groups do not add up to the totals): the four unpackers' cones are 103 to 153 cells smaller gated, and those of the 512 word registers alone 1,582 against 2,065 (318 more ``AND2``, 312 fewer ``OAI22``, 138 fewer ``OA21``), since a gated word register needs no path that holds its value; the four decoders' cones are 75 to 178 cells larger (+472), the output path's 497 larger and the crossbar's 24 larger, though the gating changes none of their logic. So the rise is the 64 clock gates and a different mapping of unchanged logic, larger than the logic that the gating removed.
