@@ -4,7 +4,7 @@
 
 ![layout](runs/layout-1.6.png)
 
-**Release 1.6 (port hold) is signed off** and is the current hand-off. It is release 1.5's RTL (freeze `ce10a03`, PARAMS revision 3) in a new layout whose hold repairs keep 20 ps more on the paths from input ports than on the rest, where release 1.5 kept 10 ps and missed the project's 10 ps port hold margin at 9.2 ps (doc/timing.rst, hold at the ports; runs/port-hold.rst). A clean checkout of `af5b1ea`, `build/` linked to an empty folder, ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command from 21:48 UTC on 2026-12-31; it was fast-forwarded to `0028a38` during detailed routing, a commit that adds a phase to the bench's `overflow` run and changes no flow input. Its whole sign-off run ended `SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record`. Every own check passed on the extraction of the make's partial run, which differs from the whole run's only in the SPEF date line, run beside the whole run (`port_hold` worst +19.7 ps at FF); the make's own pass of the same checks, one after another after the whole run, then passed every one, and the make ended `make signoff passed` at 03:48 UTC on 2027-01-01 (6 h 0 min 43 s). `signoff run --release` on the same build, run afterwards from a checkout of `6f70797` with `build/` linked to the build's folder, ended `SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults` (1 h 47 min 13 s, its `record` check passing 17 of 17 items), and `make own-checks-bad` there saw every spoilt input fail its check (runs/port-hold.rst). The figures below and runs/layout-1.6.png come from that build; the views and runs/signoff.csv are its `make views` and `--record`, committed as `ede2aa8` (local tag `release-1.6`), the release commit; later commits change documents and the lane-skew report written by that make's own checks.
+**Release 1.6 (port hold) is signed off** and is the current hand-off. It is release 1.5's RTL (freeze `ce10a03`, PARAMS revision 3) in a new layout whose hold repairs keep 20 ps more on the paths from input ports than on the rest, where release 1.5 kept 10 ps and missed the project's 10 ps port hold margin at 9.2 ps (doc/timing.rst, hold at the ports; runs/port-hold.rst). A clean checkout of `af5b1ea`, `build/` linked to an empty folder, ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command from 21:48 UTC on 2026-12-31; it was fast-forwarded to `0028a38` during detailed routing, a commit that adds a phase to the bench's `overflow` run and changes no flow input. Its whole sign-off run ended `SIGNOFF PASS csi_capture: 29 passed; not applicable: frozen, antenna, levels, faults, record`. Every own check passed on the extraction of the make's partial run, which differs from the whole run's only in the SPEF date line, run beside the whole run (`port_hold` worst +19.7 ps at FF); the make's own pass of the same checks, one after another after the whole run, then passed every one, and the make ended `make signoff passed` at 03:48 UTC on 2027-01-01 (6 h 0 min 43 s). `signoff run --release` on the same build, run afterwards from a checkout of `6f70797` with `build/` linked to the build's folder, ended `SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults` (1 h 47 min 13 s, its `record` check passing 17 of 17 items), and `make own-checks-bad` there saw every spoilt input fail its check (runs/port-hold.rst). The figures below and runs/layout-1.6.png come from that build; the views and runs/signoff.csv are its `make views` and `--record`, committed as `ede2aa8` (local tag `release-1.6`), the release commit; later commits change documents, run records, the lane-skew report written by that make's own checks, the `make lint` target and two analysis scripts (`scripts/cone_cells.py`, `scripts/drc_window_centres.py`), none of which the flow or signoff reads.
 
 **Release 1.5 (port defects) was built and not signed off**: its `make signoff` failed, the own check `port_hold` reading 9.2 ps of hold at FF against the project's 10 ps margin. It mends four defects at the ports of release 1.4: the burst after a one-cycle burst with an alignment error was lost, a context's tiles could leave out of order across a CTX_CFG write, the output idled for a read round trip at every tile, and a descriptor that met a read return stopped the reader, so a short tile behind a full one left the output idle (doc/release_notes.rst, runs/port-defects.rst). PARAMS reads revision 3. The RTL freeze is `ce10a03`; the release is commit `f40ba62` (local tag `release-1.5`), which adds two flow changes to the freeze's layout: the port unpackers' words gated from 8 registers, and leaf clock gates split above 24 fF of estimated load. A clean checkout of `f40ba62`, `build/` linked to an empty folder, ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` as one command from 04:30 UTC on 2026-12-31. Its whole sign-off run ended `SIGNOFF FAIL csi_capture (not signed off): 27 passed; failed: clocks, goals`, each only because signoff/pending still held the earlier build's row with nothing failing under it any more; the rows were removed (`cc86d50`), and `signoff run --release` on the same build then ended `SIGNOFF PASS csi_capture: 30 passed; not applicable: frozen, antenna, levels, faults`. Every own check passed but one: `port_hold` reads 9.2 ps of hold at FF from `ts_value[33]` against the project's 10 ps margin (`ts_value[25]` and `[51]` 9.8 ps), so `make signoff` ended `make signoff failed: signoff port_hold`. Its figures (section Release 1.5) and runs/layout-1.5.png (drawn by `flow/scripts/picture.tcl`) come from that build; later commits change documents, records, views from its `make views`, the pending list and one spoilt input's expected line.
 
