@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 """Count the distinct DRC windows that signoff's draws cover.
 
-Each argument is the drc folder of one signoff run (its window*.gds clips). A window is placed by the
-centre of the bounding box of its first layer with shapes among V1, V2, M1 and M2 (GDS 21, 25, 30 and 35),
-snapped to 5 um, since the clip's own box is the die's. A window with none of those layers is counted as
-unread. Run with $PYTHON_EXE, which has the klayout module:
+Each argument is the drc folder of one signoff run (its window*.gds clips). signoff cuts the die into
+--grid columns by rows of equal windows (26 x 24 = 624 here). A clip's own box is the die's, so a window
+is placed by the centre of the bounding box of its first layer with shapes among V1, V2, M1 and M2 (GDS
+21, 25, 30 and 35), which lies inside the window, and named by the column and row that hold that centre.
+A window with none of those layers is counted as unread. Run with $PYTHON_EXE, which has the klayout
+module:
 
   $PYTHON_EXE scripts/drc_window_centres.py build/signoff/csi_capture/drc build/signoff/drc_seed1/drc
 """
+import argparse
 import glob
 import sys
 
@@ -20,6 +23,7 @@ def centre(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
+    die = top.dbbox()
     for layer in LAYERS:
         index = layout.find_layer(*layer)
         if index is None:
@@ -28,15 +32,19 @@ def centre(path):
         if region.is_empty():
             continue
         box = region.bbox()
-        return ((box.left + box.right) / 2 * layout.dbu, (box.bottom + box.top) / 2 * layout.dbu)
+        return ((box.left + box.right) / 2 * layout.dbu - die.left, (box.bottom + box.top) / 2 * layout.dbu - die.bottom,
+                die.width(), die.height())
     return None
 
 
 def main():
-    if len(sys.argv) < 2:
-        sys.exit('FAIL drc_window_centres: give one or more drc folders')
+    parser = argparse.ArgumentParser()
+    parser.add_argument('folders', nargs='+')
+    parser.add_argument('--grid', default='26x24', help='columns x rows of the die\'s windows')
+    args = parser.parse_args()
+    columns, rows = (int(n) for n in args.grid.split('x'))
     union = set()
-    for folder in sys.argv[1:]:
+    for folder in args.folders:
         clips = sorted(glob.glob(folder + '/window*.gds'))
         if not clips:
             sys.exit(f'FAIL drc_window_centres: no window*.gds in {folder}')
@@ -46,10 +54,11 @@ def main():
             if point is None:
                 unread += 1
                 continue
-            keys.add((round(point[0] / 5), round(point[1] / 5)))
+            x, y, width, height = point
+            keys.add((int(x // (width / columns)), int(y // (height / rows))))
         print(f'{folder}: {len(clips)} windows, {len(keys)} distinct, {unread} unread')
         union |= keys
-    print(f'distinct over all draws: {len(union)}')
+    print(f'distinct over all draws: {len(union)} of {columns * rows}')
 
 
 if __name__ == '__main__':

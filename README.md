@@ -151,7 +151,7 @@ Open:
 - The reader stops while the output FIFO's descriptor queue holds 3 descriptors that met read returns in every cycle since their pops; one such stop was seen in `short_tiles`, with no idle output cycle. No run measures the output rate of one-word tiles back to back behind bank writes.
 - `short_tiles` and `output_rate` take the cycle after `out_ready` rises as the start of their drain, so a beat that transfers in the very cycle that `out_ready` rises would go uncounted and the run would fail on the beat count; it has not been seen with seed 1. In `short_tiles`' backlog, one-word tiles that leave after the last full tile are not held to the rate, and two one-word tiles back to back occur by the seed, not by a fixed case.
 - The spare cells are 48 in six clusters, 0.05% of the cell area, with one flop each, all on `clk_core` (doc/integration.rst, spare cells).
-- DRC is judged by signoff on 125 of the die's 624 windows of each build. On release 1.6's build two more draws (`--seed 1` and `--seed 2`) passed, and with the whole run's they cover 237 distinct windows by `scripts/drc_window_centres.py` (runs/port-hold.rst); the other windows were not checked.
+- DRC is judged by signoff on 125 of the die's 624 windows of each build. On release 1.6's build four more draws (`--seed 1` to `--seed 4`) passed, and with the whole run's they cover 260 distinct windows by `scripts/drc_window_centres.py` (runs/port-hold.rst); the other 364 were not checked.
 - One mutant survives signoff's mutants check when drawn: the `zeroed` term of the clear handshake's `answered`, which no port shows; the buffer-clear proof and the clear order check (`make clear-order`) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - The SRAM macros have typical-only Liberty views and empty layouts, so every timing and power figure through them is an estimate.
 - CI (`bash .ci/run`) ran in a fresh clone of `8b997c0`, `build/` linked to an empty folder, with only `PATH` and an empty `HOME` set: 9 passed, 0 failed (docs, place, function, clear-order, floorplan, floorplan-bad-case, floorplan-band, early, revision) in 4,300 s, far over its 20-minute aim; it ran beside the release run and `make own-checks-bad` on release 1.6's build, and placement alone took 1,405 s. Later commits change documents and run records only; CI has not run on them in a fresh clone here.
