@@ -1,17 +1,19 @@
 #!/usr/bin/env python3
 """Count the distinct DRC windows that signoff's draws cover.
 
-Each argument is the drc folder of one signoff run (its window*.gds clips). signoff cuts the die into
---grid columns by rows of equal windows (26 x 24 = 624 here). A clip's own box is the die's, so a window
-is placed by the centre of the bounding box of its first layer with shapes among V1, V2, M1 and M2 (GDS
-21, 25, 30 and 35), which lies inside the window, and named by the column and row that hold that centre.
-A window with none of those layers is counted as unread. Run with $PYTHON_EXE, which has the klayout
-module:
+Each argument is the drc folder of one signoff run (its window*.gds clips). signoff checks the die in
+windows of about --window um (10 um, signoff help layout); the clips' shapes show the die cut into equal
+windows, as many columns and rows as that size needs (26 x 24 = 624 on this die). A clip's own box is
+the die's, so a window is placed by the centre of the bounding box of its first layer with shapes among
+V1, V2, M1 and M2 (GDS 21, 25, 30 and 35), which lies inside the window, and named by the column and row
+that hold that centre. A window with none of those layers is counted as unread. Run with $PYTHON_EXE,
+which has the klayout module:
 
   $PYTHON_EXE scripts/drc_window_centres.py build/signoff/csi_capture/drc build/signoff/drc_seed1/drc
 """
 import argparse
 import glob
+import math
 import sys
 
 import klayout.db as db
@@ -40,10 +42,9 @@ def centre(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('folders', nargs='+')
-    parser.add_argument('--grid', default='26x24', help='columns x rows of the die\'s windows')
+    parser.add_argument('--window', type=float, default=10.0, help='window side in um')
     args = parser.parse_args()
-    columns, rows = (int(n) for n in args.grid.split('x'))
-    union = set()
+    union, windows = set(), 0
     for folder in args.folders:
         clips = sorted(glob.glob(folder + '/window*.gds'))
         if not clips:
@@ -55,10 +56,13 @@ def main():
                 unread += 1
                 continue
             x, y, width, height = point
+            columns = math.ceil(width / args.window - 1e-9)
+            rows = math.ceil(height / args.window - 1e-9)
+            windows = columns * rows
             keys.add((int(x // (width / columns)), int(y // (height / rows))))
         print(f'{folder}: {len(clips)} windows, {len(keys)} distinct, {unread} unread')
         union |= keys
-    print(f'distinct over all draws: {len(union)} of {columns * rows}')
+    print(f'distinct over all draws: {len(union)} of {windows}')
 
 
 if __name__ == '__main__':
