@@ -88,7 +88,7 @@ A new checkout of ``6f70797`` (2027-01-01), whose flow inputs, RTL and bench are
 * ``make own-checks-bad OWN_OUT=build/own_checks_bad19`` ended ``every own check failed its spoilt input as expected`` after 3,885 s. The first failure of each: ``x_after_reset`` 3 of 22 control outputs and 20 of 24 SRAM control pins unknown; ``scan_shift`` chain 12, 96 of 96 bits wrong; ``clock_tree`` ``clk_core`` skew 312.6 ps at SS; ``lane_skew`` port 1 lane 1 spread 209.1 ps at SS; ``lane_skew_report`` refused the floorplan database; ``port_hold`` -27.0 ps at SS from ``scan_in[9]``; ``netlist_workload`` BENCH FAIL with two lane bits swapped; ``revision`` reads 1 on release 1.3's RTL; ``slvt_share`` 99.6%; ``utilization`` a start of 51.63% and one of 57.83%, outside 53.5 to 54.5%, and the missing final database.
 * ``make build/formal/tile_ownership.status`` in the main checkout passed all 51 tasks in 599 s at 8 jobs. Its 15 slot tasks prove ``reserved[s] || !filled[s]`` for each output FIFO slot, so the ``reserved[read_pointer]`` term of ``fill`` is redundant in every state that the output path reaches under the proof's assumptions, and the control mutant that stuck it at 1 changes no output (doc/verification.rst).
 
-Four more DRC draws ran on the build in the checkout of ``922ecab``: ``signoff run signoff/csi_capture.toml --only lock,drc --seed 1 --out build/signoff/drc_seed1 -j 6`` and the same with ``--seed 2`` from 08:08 UTC, beside the analysis below, and ``--seed 3`` and ``--seed 4`` at ``-j 4`` from 08:40. Each ended with ``drc`` passing, 3 of 3 items, in 1,464, 1,522, 2,161 and 2,270 s (72,769 to 76,094 markers in the 17 or 18 rules that stock blocks break too, not judged). ``scripts/drc_window_centres.py`` names each drawn window by the column and row of the die's 26 x 24 windows that hold the centre of its via and M1 or M2 shapes: the whole run's draw and the four seeds cover 260 distinct windows of the 624 (236 with seeds 1 and 2 alone), since the draws repeat many windows; 12 drawn windows with no such shapes were not placed. The release run's draw repeats the whole run's.
+Four more DRC draws ran on the build in the checkout of ``922ecab``: ``signoff run signoff/csi_capture.toml --only lock,drc --seed 1 --out build/signoff/drc_seed1 -j 6`` and the same with ``--seed 2`` from 08:08 UTC, beside the analysis below, and ``--seed 3`` and ``--seed 4`` at ``-j 4`` from 08:40. Each ended with ``drc`` passing, 3 of 3 items, in 1,464, 1,522, 2,161 and 2,270 s (72,769 to 76,094 markers in the 17 or 18 rules that stock blocks break too, not judged). ``scripts/drc_window_centres.py`` names each drawn window by the column and row of the die's 26 x 24 windows that hold the centre of its V1, V2, V3 or M3 shapes: the whole run's draw and the four seeds cover 260 distinct windows of the 624 (236 with seeds 1 and 2 alone), since the draws repeat many windows; 12 drawn windows with none of those shapes were not placed. The release run's draw repeats the whole run's.
 
 CI (``bash .ci/run``) in a fresh clone of ``8b997c0``, ``build/`` linked to an empty folder and only ``PATH`` and an empty ``HOME`` set, started at 06:45 UTC beside the first two runs: 9 passed, 0 failed in 4,300 s (placement 1,405 s).
 

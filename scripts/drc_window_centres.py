@@ -5,7 +5,7 @@ Each argument is the drc folder of one signoff run (its window*.gds clips). sign
 windows of about --window um (10 um, signoff help layout); the clips' shapes show the die cut into equal
 windows, as many columns and rows as that size needs (26 x 24 = 624 on this die). A clip's own box is
 the die's, so a window is placed by the centre of the bounding box of its first layer with shapes among
-V1, V2, M1 and M2 (GDS 21, 25, 30 and 35), which lies inside the window, and named by the column and row
+V2, V3, V1 and M3 (GDS 25, 35, 21 and 30, in that order), which lies inside the window, and named by the column and row
 that hold that centre. A window with none of those layers is counted as unread. Run with $PYTHON_EXE,
 which has the klayout module:
 
