@@ -154,7 +154,7 @@ Open:
 - DRC is judged by signoff on 125 of the die's 624 windows of each build. On release 1.6's build four more draws (`--seed 1` to `--seed 4`) passed, and with the whole run's they cover 260 distinct windows by `scripts/drc_window_centres.py` (runs/port-hold.rst); the other 364 were not checked.
 - One mutant survives signoff's mutants check when drawn: the `zeroed` term of the clear handshake's `answered`, which no port shows; the buffer-clear proof and the clear order check (`make clear-order`) catch it (doc/verification.rst). Runs with Z3 were not completed for the proofs.
 - The SRAM macros have typical-only Liberty views and empty layouts, so every timing and power figure through them is an estimate.
-- CI (`bash .ci/run`) ran in a fresh clone of `8b997c0`, `build/` linked to an empty folder, with only `PATH` and an empty `HOME` set: 9 passed, 0 failed (docs, place, function, clear-order, floorplan, floorplan-bad-case, floorplan-band, early, revision) in 4,300 s, far over its 20-minute aim; it ran beside the release run and `make own-checks-bad` on release 1.6's build, and placement alone took 1,405 s. Later commits change documents and run records only; CI has not run on them in a fresh clone here.
+- CI (`bash .ci/run`) ran in a fresh clone of `8b997c0`, `build/` linked to an empty folder, with only `PATH` and an empty `HOME` set: 9 passed, 0 failed (docs, place, function, clear-order, floorplan, floorplan-bad-case, floorplan-band, early, revision) in 4,300 s, far over its 20-minute aim; it ran beside the release run and `make own-checks-bad` on release 1.6's build, and placement alone took 1,405 s. Later commits change documents, run records, the `make lint` target (which CI does not run) and two analysis scripts; CI has not run on them in a fresh clone here.
 
 ## Documents
 
